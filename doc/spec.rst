@@ -1,0 +1,425 @@
+.. ===========================================================================
+.. spec.rst  Kupari-KKR engine design specification
+.. ===========================================================================
+
+==========================================
+Kupari-KKR Engine Design Specification
+==========================================
+
+1 Design
+========
+
+The Kupari-KKR engine turns each 64 x 64 pixel crop from an asymmetric-pupil
+camera into a refocused complex field. The log-amplitude of the crop is formed
+at intake, the phase is retrieved along rows by the Kramers-Kronig relation,
+the field is rebuilt and then refocused by the angular-spectrum method. All of
+this runs as 36 radix-2 passes over banked frame buffers, followed by a
+read-out of the final frame two samples per cycle.
+
+The block is one flat hardened level, ``kkr``, on ASAP7 at 1.0 GHz. It holds
+about 50,000 placed standard cells and six ``fakeram7_256x256`` macros, and the
+processor instantiates it once per imaging channel, eight times in all. The
+ports, registers and stream timing seen by users are given in the Kupari-KKR
+Interface Specification. This document gives the arithmetic, the pass
+schedule, the memories, the pipeline, the clocking and the floorplan that the
+RTL, the reference model and the layout follow.
+
+The parameter ``LANES`` sets the number of radix-2 lanes. It is 2 or 4. One
+lane misses the frame bound of section 7, since a group of 16 samples then
+takes 8 cycles and the read-to-write depth grows beyond 17 cycles.
+
+2 Number formats and rounding
+=============================
+
+All samples are 16-bit two's complement. The formats used are listed below.
+
+=================  ==========  ==========================================
+Quantity           Format      Range
+=================  ==========  ==========================================
+Pixel              u12         0 to 4,095
+Log-amplitude      s16, Q4.11  -16 to +16 (1.0 is 2,048)
+Phase (radians)    s16, Q4.11  -16 to +16 rad
+Complex sample     2 x s16     real and imaginary parts, each Q4.11
+Binary angle       u16         2^16 is one full turn
+Cosine, sine       s16, Q1.14  -16,384 to +16,384
+Kernel entry       u16         bit 15 pass bit, bits 14:0 phase (u15 angle)
+=================  ==========  ==========================================
+
+Two operators are used throughout. ``rhe(v, k)`` divides the integer ``v`` by
+2^k and rounds half to even, so that ``q = floor(v / 2^k)`` and
+``r = v - q * 2^k`` give ``q + 1`` if ``r > 2^(k-1)``, or if ``r = 2^(k-1)``
+and ``q`` is odd, and ``q`` otherwise. ``sat16(v)`` clamps ``v`` to
+-32,768 to +32,767. Every table entry below is ``floor(x + 0.5)`` of its real
+value, and no entry lies on a tie.
+
+3 Arithmetic
+============
+
+3.1 Intake
+----------
+
+Each pixel ``p`` becomes a log-amplitude ``a`` in the steps below. ``D`` is the
+dark level and ``G[c]`` the background of column ``c``.
+
+1. ``x = p - D`` if ``p > D``, else ``x = 1``.
+2. ``e`` is the position of the leading one of ``x`` (0 to 11), and
+   ``f = (x << (11 - e)) - 2048`` (11 bits). ``i = f >> 5`` and ``t = f & 31``.
+3. ``LN[i] = floor(32768 * ln(1 + i/64) + 0.5)`` for ``i`` = 0 to 64, so
+   ``LN[64]`` is 22,713.
+4. ``y = LN[i] + rhe((LN[i+1] - LN[i]) * t, 5)`` and
+   ``l = e * 22713 + y``, the natural log of ``x`` in Q.15.
+5. ``a = sat16(rhe(l, 5) - G[c])``. The shift by 5 both halves the log and
+   moves it to Q4.11.
+
+3.2 Rotation on read
+--------------------
+
+Each butterfly input passes through a complex-exponential unit and a rotator
+before the butterfly. For an input sample ``(xr, xi)`` with gain ``k``,
+angle ``th``, and the rebuild flag of its pass, the steps are as follows.
+
+1. Gain. ``k`` = 0 clears the sample, ``k`` = 1 passes it, ``k`` = 2 gives
+   ``sat16(2 * xr)`` and ``sat16(2 * xi)``.
+2. Rebuild, on pass 13 only. The real part is the log-amplitude and the
+   imaginary part the phase. The sample becomes ``(m, 0)`` with
+   ``m = exp2q(xr)``, and ``th`` becomes
+   ``(th + rhe(xi * 41722, 13)) mod 2^16``. The constant is
+   ``2^16 / (2 pi) / 2^11`` in Q.13.
+3. Cosine and sine of ``th`` by ``cossin`` below.
+4. Rotation. ``pr = xr * c - xi * s`` and ``pi = xr * s + xi * c`` as exact
+   integers, then ``sat16(rhe(pr, 14))`` and ``sat16(rhe(pi, 14))``.
+
+With ``th`` = 0 the rotation returns the sample exactly, since ``c`` is then
+16,384 and ``s`` is 0.
+
+``cossin(th)`` uses a quarter-wave sine table
+``T[i] = floor(16384 * sin(pi * i / 256) + 0.5)`` for ``i`` = 0 to 128, with
+``T[128]`` = 16,384. For ``r`` from 0 to 16,384,
+``sinq(r) = T[r >> 7] + rhe((T[(r >> 7) + 1] - T[r >> 7]) * (r & 127), 7)``,
+where the second term is 0 when ``r`` is 16,384. With quadrant
+``q = th[15:14]``, ``r = th[13:0]``, ``S1 = sinq(r)`` and
+``S2 = sinq(16384 - r)``, the result is given by the table below.
+
+==========  ==========  ==========
+``q``       cosine      sine
+==========  ==========  ==========
+0           S2          S1
+1           -S1         S2
+2           -S2         -S1
+3           S1          -S2
+==========  ==========  ==========
+
+``exp2q(a)`` gives ``exp(a)`` in Q4.11 for a log-amplitude ``a``.
+
+1. ``u = rhe(a * 47274, 15)``, which is ``a * log2(e)`` in Q.11.
+2. ``n = u >> 11`` (arithmetic, -24 to +23) and ``v = u & 2047``.
+3. ``E[i] = floor(16384 * 2^(i/64) + 0.5)`` for ``i`` = 0 to 64, with
+   ``E[64]`` = 32,768. With ``i = v >> 5`` and ``t = v & 31``,
+   ``w = E[i] + rhe((E[i+1] - E[i]) * t, 5)``, from 16,384 to 32,767.
+4. With ``s = n - 3``: ``s > 0`` gives 32,767, ``s = 0`` gives ``w``, and
+   ``s < 0`` gives ``rhe(w, min(-s, 16))``.
+
+3.3 Butterfly and scaling
+-------------------------
+
+The butterfly takes the rotated inputs ``A`` (at the position whose pairing bit
+is 0) and ``B`` (pairing bit 1). A forward pass writes
+``sat16(rhe(A + B, 1))`` to A's position and ``sat16(rhe(A - B, 1))`` to B's,
+for each part. An inverse pass writes ``sat16(A + B)`` and ``sat16(A - B)``.
+The 2D round trip of 12 forward and 12 inverse passes therefore has unit gain.
+
+4 Pass schedule
+===============
+
+4.1 Passes
+----------
+
+Samples are numbered ``n = 64 * row + col``, so bits 0 to 5 of ``n`` select
+the column and bits 6 to 11 the row. A pass pairs every sample whose pairing
+bit ``b`` is 0 with the sample ``n + 2^b``. Forward transforms are decimation
+in frequency, with natural order in and bit-reversed order out. Inverse
+transforms are decimation in time, with bit-reversed order in and natural order
+out. The 36 passes of a frame are listed below.
+
+========  ==============  ====================  =========  ==================
+Pass      Pairing bit b   Kind                  Scale      Special on read
+========  ==============  ====================  =========  ==================
+1         5               row forward           1/2        real input from the
+                                                           intake frame
+2 to 6    4, 3, 2, 1, 0   row forward           1/2        none
+7         0               row inverse           1          one-sided mask
+8 to 12   1, 2, 3, 4, 5   row inverse           1          none
+13        5               2D forward, rows      1/2        field rebuild
+14 to 18  4, 3, 2, 1, 0   2D forward, rows      1/2        none
+19 to 24  11, 10, ... 6   2D forward, columns   1/2        none
+25        0               2D inverse, rows      1          kernel
+26 to 30  1, 2, 3, 4, 5   2D inverse, rows      1          none
+31 to 36  6, 7, ... 11    2D inverse, columns   1          none
+========  ==============  ====================  =========  ==================
+
+After pass 12 the real part of each sample holds the log-amplitude and the
+imaginary part the retrieved phase. After pass 36 the frame holds the
+refocused field in natural order.
+
+4.2 Angles, gains and the kernel
+--------------------------------
+
+For a pairing bit ``b``, the local index ``j`` is ``n[5:0]`` when ``b < 6``
+and ``n[11:6]`` otherwise, the local bit is ``l = b mod 6``, and
+``k = j mod 2^l``. A forward pass leaves the twiddle of its difference output
+to the next read, and an inverse pass applies its own twiddle on its read.
+The angle of sample ``n`` on the read of pass ``P`` is the sum, modulo 2^16, of
+the terms below.
+
+- If pass ``P - 1`` is forward with pairing bit ``b'`` and ``n[b'] = 1``:
+  ``-(k' << (15 - l'))``, with ``k'`` and ``l'`` taken for ``b'``.
+- If pass ``P`` is inverse with pairing bit ``b`` and ``n[b] = 1``:
+  ``+(k << (15 - l))``.
+- On pass 25: the kernel angle ``phase << 1`` of the entry for ``n``.
+
+The gain is 1 except on two passes. On pass 7 the frequency of sample ``n``
+is ``f = bitrev6(n[5:0])``, and the gain is 1 for ``f`` = 0 and 32, 2 for
+``f`` = 1 to 31, and 0 for ``f`` = 33 to 63. On pass 25 the gain is the pass
+bit of the kernel entry.
+
+The kernel entry for sample ``n`` on pass 25 belongs to row frequency
+``bitrev6(n[11:6])`` and column frequency ``bitrev6(n[5:0])``. Software loads
+the kernel in natural frequency order, entry ``e = 64 * fr + fc``, and the
+kernel port stores entry ``e`` at the position ``n`` that pass 25 reads.
+
+4.3 Word order and timing of a pass
+-----------------------------------
+
+A pass reads 16 samples at a time, one group, from two words of 8 samples that
+lie in opposite banks. For pass ``P`` with pairing bit ``b``, let ``z = b - 3``
+when ``b >= 3`` and ``z = 0`` otherwise. Group ``g`` (0 to 255) consists of the
+words ``w0`` and ``w1 = w0 + 2^z``, where ``w0`` is ``g`` with a 0 inserted at
+bit ``z``. Groups are read in increasing ``g``. When ``b >= 3`` the pairs are
+slot ``s`` of ``w0`` with slot ``s`` of ``w1``. When ``b < 3`` the pairs lie
+within the 16 samples ``8 * w0`` to ``8 * w0 + 15``.
+
+Pass 1 reads the intake frame, one word per group, in increasing address. Its
+word ``4 * row + q`` holds columns ``8q`` to ``8q + 7`` in slots 0 to 7 and
+columns ``8q + 32`` to ``8q + 39`` in slots 8 to 15, so slot ``s`` pairs with
+slot ``s + 8``.
+
+A group starts every ``G = 8 / LANES`` cycles and a pass takes
+``256 * G`` cycles. Passes follow one another with no gap. Group ``g`` of pass
+``P`` has its read address sampled by the macros at edge
+``E_P + G * g`` with ``E_P = E_1 + 256 * G * (P - 1)``, and the words holding
+its results are written at the edge 15 cycles later. Reads therefore fall on
+even and writes on odd cycles of the pass timeline, and a frame that one pass
+reads while the previous pass drains into it never sees a read and a write on
+one macro in one cycle.
+
+Because the next pass starts before the previous one has drained, each of its
+groups must need only words that are already written. A word written by group
+``g`` of one pass and read by group ``g'`` of the next is safe when
+``G * (g - g') + 15 < 256 * G``, that is when ``g - g'`` is below 252 groups at
+two lanes and below 249 at four. With the order above the largest ``g - g'``
+over all words and all pairs of passes is 128 (passes 18 to 19 and 35 to 36).
+The reference model checks this for every pair of passes, and an assertion in
+the sequencer checks it on every read.
+
+5 Memories
+==========
+
+The six macros are ``fakeram7_256x256``: 256 words of 256 bits, single port,
+218 ps access, 33.25 x 84 um, with every pin on one long edge on M4. Their use
+is given below.
+
+================  =================================  ===========================
+Instance          Contents                           Word layout
+================  =================================  ===========================
+``u_mem_intake``  intake frame, 4,096 log-amplitudes  16 samples a word, slot
+                                                     ``s`` at bits
+                                                     ``16s+15:16s``, as in 4.3
+``u_mem_fa0``,    frame A, 4,096 complex samples     8 samples a word, slot
+``u_mem_fa1``                                        ``s`` at bits
+                                                     ``32s+31:32s``, imaginary
+                                                     part above the real part
+``u_mem_fb0``,    frame B                            as frame A
+``u_mem_fb1``
+``u_mem_kernel``  4,096 kernel entries               16 entries a word, entry
+                                                     for ``n`` at address
+                                                     ``n >> 4``, slot ``n & 15``
+================  =================================  ===========================
+
+Sample ``n`` of a complex frame lies in word ``w = n >> 3``, slot ``n & 7``.
+The word is held in bank ``parity(w[8:0])`` (0 selects ``fa0`` or ``fb0``) at
+macro address ``w[7:0]``. The two words of every group differ in one bit, so
+they always lie in opposite banks. Pass 1 writes frame A, and each later pass
+writes the frame that it does not read, so pass 36 writes frame B. The output
+formatter then reads frame B in raster order, one word every four cycles.
+
+The macros have no write mask, so software updates the kernel through a
+read-modify-write of the macro word, which the interface allows only while the
+engine is idle. No reset clears a macro.
+
+6 Read-to-write pipeline
+========================
+
+The depth of the read-to-write path is counted from the edge at which a
+word's read address is sampled by the macro (cycle 0) to the edge at which the
+word holding its results is written. It is 15 cycles at both lane counts, which
+is odd as section 4.3 needs and leaves two cycles below the bound of 17. The
+stages at ``LANES`` = 2 are listed below.
+
+=======  ====================  ==============================================
+Cycle    Stage                 Content
+=======  ====================  ==============================================
+0        Address               duplicated address, bank and enable registers
+                               in each bank port drive the macro
+1        Macro read            218 ps access, capture in the bank port
+2        Transport and select  up to 150 um to the lanes, bank swap by parity,
+                               choice of the samples for each lane
+3 to 13  Lane, 8 stages        angle sum and table index, table read,
+                               interpolation and quadrant, rotator products,
+                               reduction, final add with rounding, butterfly,
+                               scaling with rounding and saturation
+14       Pack and transport    results into words, back to the bank ports
+15       Write                 write data and address at the macro
+=======  ====================  ==============================================
+
+At two lanes the four butterfly pairs of a group enter the lanes in cycles 3
+to 6, so the last leaves the lanes in cycle 13. Each pair carries a pass tag
+through the lane stages (scale, rebuild, and the gains and angles already
+formed), so that two passes can be in the lanes at once. The sequencer's
+duplicated control registers drive only the first lane stage and the bank
+ports. The logic stages, the macro read and write aside, are balanced to end
+within 200 ps of one another in routed timing.
+
+7 Frame timeline
+================
+
+Let edge 0 be the clock edge that samples a frame's first pixel. The frame
+passes its length check at edge 4,096 and is then committed to the engine.
+The intake writes its last word before edge 4,110, and the first read of pass 1
+is sampled at ``E_1`` = 4,110. The first read of the read-out is sampled at
+``R = E_1 + 36 * 256 * G - G + 16``, the edge after the last write of pass 36,
+and field pair ``q`` (0 to 2,047) is sampled by the receiver at edge
+``R + 4 + q``. The resulting figures are listed below.
+
+===============================================  ==========  ==========
+Figure                                           LANES = 2   LANES = 4
+===============================================  ==========  ==========
+Group period ``G`` (cycles)                      4           2
+Pass length (cycles)                             1,024       512
+First read of the read-out ``R``                 40,986      22,556
+First field pair                                 40,990      22,560
+Last field pair (latency)                        43,037      24,607
+Engine occupancy ``B`` (``R + 2048 - E_1``)      38,924      20,494
+===============================================  ==========  ==========
+
+The latency is fixed: every frame that is processed ends at the same edge
+after its first pixel, so the classifier can assign each field to its cell by
+time alone. A frame is admitted at its first pixel only if the frame that holds
+the engine, if any, leaves it no later than this frame's pass 1 starts, which
+means at least ``B`` cycles between the first pixels of two processed frames.
+At two lanes the bound of 48,000 cycles leaves 4,963 cycles of margin.
+
+8 Clocks, resets and modes
+==========================
+
+The block has two clocks, asynchronous to each other, listed below.
+
+=========  ==========  =================================================
+Clock      Frequency   Contents
+=========  ==========  =================================================
+``clk``    1.0 GHz     all logic except the APB slave
+``pclk``   200 MHz     APB slave, request side of the bridge, ``irq``
+=========  ==========  =================================================
+
+Every register that the datapath reads lives in the ``clk`` domain and is
+written through the bridge. The bridge carries one access at a time with a
+four-phase request and acknowledge through two-stage synchronizers. The
+address, write data and direction are held in ``pclk`` registers while the
+request is high, and the read data and error flag in ``clk`` registers while
+the acknowledge is high. These held registers have no reset and are loaded only
+when a new request or acknowledge is raised, so that they stay stable through a
+reset of either domain. The interrupt level has its own two-stage synchronizer
+into ``pclk``, and the core's reset state has one too. These are the only
+crossings.
+
+Each reset is asserted and released through a synchronizer of two flops in its
+own domain, with no asynchronous clear, so that every flop and clock-gate
+enable sees the reset change at the same edge. ``test_mode`` bypasses both
+synchronizers. Every functional flop that holds control state is reset
+synchronously. Pipeline data registers, the bank ports' data registers and the
+bridge's held registers have no reset, and nothing reads them before they are
+loaded. While a domain's reset is asserted, every clock gate in that domain is
+held open, so that the flops behind it are cleared. The reset rules seen at the
+ports, and the minimum reset length, are given in the Kupari-KKR Interface
+Specification.
+
+Two modes are timed. In ``func``, ``clk`` runs at 1.0 GHz and ``pclk`` at
+200 MHz. In ``shift``, both run at 100 MHz with ``test_mode`` and ``scan_en``
+at 1. Full scan uses eight chains, seven on ``clk`` and one on ``pclk``. No
+chain mixes clocks or ends on a synchronizer's first stage, and the reset
+synchronizers stay off the chains. Clock gates (``ICGx1``) behind ``kkr_icg``
+serve each lane, the intake, the formatter and the kernel port, with their test
+enable on ``scan_en``.
+
+9 Units
+=======
+
+The units are listed below with their first cell estimates at ``LANES`` = 2.
+The measured counts from synthesis are kept in the run records.
+
+================  ==================================================  =======
+Module            Function                                            Cells
+================  ==================================================  =======
+``kkr_apb``       APB slave, bridge, interrupt synchronizer            2,000
+``kkr_regs``      control, status, dark level, counters, kernel         1,500
+                  read-modify-write
+``kkr_intake``    marker and length checks, admission, dark            5,000
+                  subtraction, log table, background in 64 x 16
+                  flops, half-row buffer, packing
+``kkr_seq``       pass schedule, word addresses and banks, angles,     3,000
+                  gains, duplicated control registers
+``kkr_bank``      one per macro, beside it: address, read and write    4,000
+                  data registers
+``kkr_lane``      two complex-exponential units, two rotators,         16,000
+                  butterfly, scaling                                   each
+``kkr_fmt``       read-out of frame B, markers                         1,000
+wrappers          ``kkr_sram``, ``kkr_icg``, ``kkr_sync``,
+                  ``kkr_rst_sync``
+================  ==================================================  =======
+
+10 Floorplan
+============
+
+The core is a strip 3.5 times as wide as it is tall, sized for 53%
+utilization of cells and macros. With about 8,000 um2 of cells and
+16,758 um2 of macros, the core area is ``24,758 / 0.53`` = 46,700 um2, which
+gives about 405 x 116 um. The 84 um macros fit only as one row, flush with the
+north core edge, which leaves a band of rows about 32 um high along the south
+edge. Each macro's pin edge faces a logic channel, never another macro, as
+listed from west to east below.
+
+=======  ==================  ===========  ==========
+Order    Instance            Orientation  Pins face
+=======  ==================  ===========  ==========
+1        ``u_mem_kernel``    MY           channel W
+2        ``u_mem_fa0``       R0           channel W
+3        ``u_mem_fa1``       MY           channel C
+4        ``u_mem_fb0``       R0           channel C
+5        ``u_mem_fb1``       MY           channel E
+6        ``u_mem_intake``    R0           channel E
+=======  ==================  ===========  ==========
+
+The lanes, the sequencer and the formatter sit in channel C and the south
+band. Each frame has one bank at the centre and one about 130 um away. The
+kernel, used by one pass, lies next to the APB logic at the west end, and the
+intake logic in channel E under the pixel pins. Each bank port sits in its
+macro's channel. The sequencer's mode, angle and bank-select registers are
+duplicated for each channel and each lane, kept through synthesis, and listed
+from placed timing.
+
+The power grid uses M1 and M2 rails, M5 to M7 straps (M5 also over the macros
+to their M4 rails), and M8 and M9 straps for the chip's supply, with the
+block's supply pins on M9. Signals stay on M1 to M7. ``clk`` enters at the
+north centre. The registers on port paths sit at the tree's mean arrival,
+since the port budgets count from it. Each macro's clock pin is planned to
+arrive about 50 ps before its bank-port registers, so that the macros' 50 ps
+hold on about 1,600 input pins is met by skew rather than by delay chains.
