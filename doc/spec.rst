@@ -228,22 +228,22 @@ The six macros are ``fakeram7_256x256``: 256 words of 256 bits, single port,
 218 ps access, 33.25 x 84 um, with every pin on one long edge on M4. Their use
 is given below.
 
-================  =================================  ===========================
-Instance          Contents                           Word layout
-================  =================================  ===========================
-``u_mem_intake``  intake frame, 4,096 log-amplitudes  16 samples a word, slot
-                                                     ``s`` at bits
-                                                     ``16s+15:16s``, as in 4.3
-``u_mem_fa0``,    frame A, 4,096 complex samples     8 samples a word, slot
-``u_mem_fa1``                                        ``s`` at bits
-                                                     ``32s+31:32s``, imaginary
-                                                     part above the real part
-``u_mem_fb0``,    frame B                            as frame A
+================  ===================================  ============================
+Instance          Contents                             Word layout
+================  ===================================  ============================
+``u_mem_intake``  intake frame, 4,096 log-amplitudes   16 samples a word, slot
+                                                       ``s`` at bits
+                                                       ``16s+15:16s``, as in 4.3
+``u_mem_fa0``,    frame A, 4,096 complex samples       8 samples a word, slot
+``u_mem_fa1``                                          ``s`` at bits
+                                                       ``32s+31:32s``, imaginary
+                                                       part above the real part
+``u_mem_fb0``,    frame B                              as frame A
 ``u_mem_fb1``
-``u_mem_kernel``  4,096 kernel entries               16 entries a word, entry
-                                                     for ``n`` at address
-                                                     ``n >> 4``, slot ``n & 15``
-================  =================================  ===========================
+``u_mem_kernel``  4,096 kernel entries                 16 entries a word, entry
+                                                       for ``n`` at address
+                                                       ``n >> 4``, slot ``n & 15``
+================  ===================================  ============================
 
 Sample ``n`` of a complex frame lies in word ``w = n >> 3``, slot ``n & 7``.
 The word is held in bank ``parity(w[8:0])`` (0 selects ``fa0`` or ``fb0``) at

@@ -1,0 +1,107 @@
+.. ===========================================================================
+.. design_review.rst  Review findings and their fixes
+.. ===========================================================================
+
+=================================
+Kupari-KKR Design Review Results
+=================================
+
+1 Scope
+=======
+
+The plan was reviewed against the requirements before design work, by readers
+who had no part in it and worked concrete cases through it. A second reading
+of the plan followed, and the changes made while the specification was
+written were reviewed the same way. Every finding below names its failing
+case, its severity, the fix and the test or run that covers it. The bench runs
+are those listed in the design file, and the flow runs are recorded under
+``runs/``.
+
+2 First review
+==============
+
+The findings of the first review are listed below.
+
+=====  ============================================  ========  =================================  ============================
+Id     Failing case                                  Severity  Fix                                Covered by
+=====  ============================================  ========  =================================  ============================
+R1     Pass 1 pairs columns 32 apart, which in       high      Intake words hold columns c to     Bench frames compared with
+       raster words lie two words apart in one                 c+7 and c+32 to c+39 of a row,     the model; depth measured in
+       macro, so the last result is written at                 and the intake buffers half a      the datapath test and the
+       cycle 21, over the bound of 17                          row (512 flops)                    per-stage table
+R2     A frame that waits for a busy engine ends     high      Admission at the first pixel,      Bench workload at spacings
+       up to 78,000 cycles after its first pixel,              and fixed latency (see S1)         either side of the threshold
+       and a sustained spacing below the busy                                                     and the sustained period,
+       time lets latency creep                                                                    figure frame_latency_cycles
+R3     A clock gate whose enable resets to 0         high      Every clock gate is held open      Four-state reset simulation,
+       passes no edge in reset, so flops behind                while its domain's reset is        gate-level runs from random
+       it keep a random state and fld_valid can                asserted                           starts, bench reset in
+       stay 1                                                                                     mid-frame
+R4     An aborted APB write can land after a         medium    The core takes a request only      Bench sweep of rst_n over
+       short core reset, and the next access can               after seeing it low, and the APB   every cycle of a transfer,
+       complete on a stale acknowledge                         side raises one only with the      at the minimum length
+                                                               acknowledge low and the core out
+                                                               of reset
+R5     The interrupt returned only with an           medium    The interrupt level has its own    Bench checks irq with no
+       acknowledge, and was wrong after either                 synchronizer into pclk; both       APB traffic and after each
+       reset alone                                             reset-state crossings listed       reset; crossings check
+R6     At four lanes twelve passes ran at half       medium    Passes that pair inside a word     Model cycle counts at two
+       rate                                                    read words w and w XOR 1, always   and four lanes
+                                                               in opposite banks
+R7     Two passes share the lanes at a boundary,     medium    A pass tag travels with each       Bench frames compared
+       and one mode register per lane applies                  group through the lane stages      bit-exactly with the model
+       the wrong mode to one of them                                                              at the largest overlap
+R8     The macros' 50 ps hold at FF is missed by     low       Macro clock pins about 50 ps       Hold at FF in sign-off,
+       10 to 20 ps on 1,600 pins                               early, remaining hold buffers in   skew in the run records
+                                                               the pin-side channels
+R9     The field outputs looked short once clock     none      None, since port budgets count     Output delay at SS and the
+       insertion was charged to them                           from the mean clock arrival        port-register skew check
+=====  ============================================  ========  =================================  ============================
+
+3 Second review
+===============
+
+The findings of the second reading of the plan are listed below. All four
+held for the plan.
+
+=====  ============================================  ========  =================================  ============================
+Id     Failing case                                  Severity  Fix                                Covered by
+=====  ============================================  ========  =================================  ============================
+S1     With an admission margin, a good frame that   high      Latency is fixed: passes start     Bench frame and workload runs
+       waits in the intake buffer and a later                  4,110 cycles after the first       check the exact edge of the
+       frame that follows a faulty one end at the              pixel, and a frame is admitted     first and last field pair of
+       same time, so the classifier can't tell                 only if the engine is free by      every admitted frame
+       the cells apart                                         then
+S2     Idle counted only the passes, so software     medium    Idle means no admitted frame in    Bench configuration writes
+       could change the dark level and background              intake, passes or read-out, and    during intake end with
+       while a frame was still being received                  one signal serves the status bit   PSLVERR and change nothing
+                                                               and the lock
+S3     An asynchronously asserted reset reaches      high      Both edges of each reset pass      Bench resets at random
+       flops and gate enables at different edges,              two synchronizer flops without a   phases during kernel writes;
+       so a macro write can see a torn address                 clear, so every flop sees the      the reset is timed as an
+       and a gate can glitch                                   change at one edge                 ordinary path
+S4     A reset of one domain clears the bridge's     medium    The held address, write data,      Bench core reset during an
+       held read data or address while the other               read data and error flag have no   acknowledge and APB reset
+       domain still uses it                                    reset and are loaded only when a   during a kernel write
+                                                               request or acknowledge is raised
+=====  ============================================  ========  =================================  ============================
+
+4 Changes made with the specification
+=====================================
+
+The changes below were made while the specification was written, and were
+reviewed with the same cases.
+
+=====  ============================================  ========  =================================  ============================
+Id     Change and the case that checks it            Severity  Reason                             Covered by
+=====  ============================================  ========  =================================  ============================
+C1     Passes follow one another with no gap. The    none      With groups read in increasing     Model lag check for every
+       next pass's read of a word must follow the              order the largest lag is 128       pair of passes, assertion in
+       previous pass's write of it                             groups against 252 allowed         the sequencer on every read
+C2     The core keeps no copy of the APB reset       none      An APB reset clears the request    Bench APB reset during a
+       state. A core that missed an APB reset                  flop, which is all that the core   transfer, crossings check
+       could act on a request that was withdrawn               reads, so the core sees the
+                                                               request fall
+C3     A frame must arrive without gaps. A gap       none      Fixed latency needs every pixel    Bench gap fault
+       inside a frame is a fault                               at a known cycle
+=====  ============================================  ========  =================================  ============================
