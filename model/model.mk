@@ -13,3 +13,4 @@ model:
 model-check:
 	$(PYTHON) model/kkr_model.py timeline --reversed
 	for name in cell noise extreme point; do $(PYTHON) model/kkr_model.py run $(CASES_DIR)/$$name || exit 1; done
+	$(PYTHON) model/check_float.py $(CASES_DIR)
