@@ -151,8 +151,9 @@ IFFT.
 
 The model derives the timeline of section 7 of the Kupari-KKR Engine Design
 Specification from the pass length, the first read at edge 4,110 and the
-read-to-write depth of 15. The figures are listed below and agree with the
-specification.
+read-to-write depth of 15. The figures are listed below. They agree with the
+specification, and the check fails where a figure or the largest lag differs
+from the value that the specification states.
 
 ===============================================  ==========  ==========
 Figure (clock edges after the first pixel)       LANES = 2   LANES = 4

@@ -147,11 +147,18 @@ def main():
     parser.add_argument("--case", action="append", help="compare only this case")
     arguments = parser.parse_args()
 
-    names = arguments.case or sorted(os.listdir(arguments.cases))
+    names = arguments.case or sorted(name for name in os.listdir(arguments.cases)
+                                     if os.path.isdir(os.path.join(arguments.cases, name)))
+    if not names:
+        print("FAIL: no case folder in %s" % arguments.cases)
+        return 1
+
     status = 0
     for name in names:
         folder = os.path.join(arguments.cases, name)
         if not os.path.isdir(folder):
+            print("FAIL: %s is missing" % folder)
+            status = 1
             continue
         figures, exact, stored = compare_case(folder)
 

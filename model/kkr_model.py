@@ -398,6 +398,15 @@ FIRST_PASS_EDGE = 4110
 READ_TO_WRITE = 15
 FRAME_BOUND = 48000
 
+# Figures as stated in the frame timeline table of the specification
+STATED_TIMELINE = {
+    2: {"group period": 4, "pass length": 1024, "first read-out": 40986,
+        "first field pair": 40990, "last field pair": 43037, "occupancy": 38924},
+    4: {"group period": 2, "pass length": 512, "first read-out": 22556,
+        "first field pair": 22560, "last field pair": 24607, "occupancy": 20494},
+}
+STATED_LARGEST_LAG = 128
+
 
 def timeline(lanes):
     period = 8 // lanes
@@ -523,6 +532,12 @@ def command_timeline(arguments):
     for name in names:
         print("%-22s %10d %10d" % (name, figures[2][name], figures[4][name]))
     print("%-22s %10d" % ("margin to bound", FRAME_BOUND - figures[2]["last field pair"]))
+    for lanes in (2, 4):
+        for name in names:
+            if figures[lanes][name] != STATED_TIMELINE[lanes][name]:
+                print("FAIL: LANES=%d %s is %d, the specification states %d"
+                      % (lanes, name, figures[lanes][name], STATED_TIMELINE[lanes][name]))
+                status = 1
 
     for lanes in (2, 4):
         largest, where, faults = check_order(lanes)
@@ -530,6 +545,10 @@ def command_timeline(arguments):
         safe = (GROUPS * period - READ_TO_WRITE - 1) // period
         pairs = ", ".join("%d to %d" % pair for pair in where)
         print("LANES=%d largest lag %d groups (passes %s), safe up to %d" % (lanes, largest, pairs, safe))
+        if largest != STATED_LARGEST_LAG:
+            print("FAIL: LANES=%d largest lag %d, the specification states %d"
+                  % (lanes, largest, STATED_LARGEST_LAG))
+            status = 1
         for fault in faults[:10]:
             print("  FAULT %s" % fault)
         if faults:
