@@ -68,13 +68,13 @@ Case         Content
              illumination varies across the columns. The dark level is the
              mean of a dark frame (100), and the background is the column mean
              of the log-amplitude of a blank frame. The kernel refocuses by
-             -10 um with the pass bit set inside the pupil only (649 entries).
+             -10 um with the pass bit set inside the pupil only (253 entries).
 ``noise``    Uniform random pixels, dark level, background and kernel,
              including the pass bits.
 ``extreme``  Pixels at 0 and 4,095, at the dark level of 2,048 and one above
              and below it, and at every exponent of ``x``. Background columns
              at -32,768, 32,767, 0 and -11,000 saturate the intake and the
-             exponential and underflow it. Kernel phases include 0, a quarter
+             exponential or make it underflow. Kernel phases include 0, a quarter
              turn and 0x7FFF, and a third of the pass bits are 0.
 ``point``    A flat field at 1,000 counts above a dark level of 64, with one
              pixel at 4,095 and one dim pixel. The kernel passes everything
@@ -126,9 +126,9 @@ Kernel multiply           44.0 dB         50.9 dB         35.3 dB         43.5 d
 ========================  ==============  ==============  ==============  ==============
 
 The forward transforms lose the most, because every pass halves the signal and
-rounds. The log-amplitude of ``cell`` spans only about 600 LSB, so the six
-roundings of the row FFT leave about 1 LSB\ :sup:`2` of noise against about
-600 LSB\ :sup:`2` of signal in each bin. The intake figure of ``point`` is low
+rounds. The log-amplitude of ``cell`` has an RMS value of only 190 LSB, so
+after the row FFT each bin holds 574 LSB\ :sup:`2` of signal on average
+against 0.42 LSB\ :sup:`2` of rounding noise from the six passes. The intake figure of ``point`` is low
 because its signal is two pixels, while the flat field carries the rounding of
 the background table. The check fails when the output of ``cell`` or ``point``
 is below 30 dB or ``field.hex`` differs from the model. ``noise`` and
