@@ -215,9 +215,10 @@ one macro in one cycle.
 Because the next pass starts before the previous one has drained, each of its
 groups must need only words that are already written. A word written by group
 ``g`` of one pass and read by group ``g'`` of the next is safe when
-``G * (g - g') + 15 < 256 * G``, that is when ``g - g'`` is below 252 groups at
+``G * (g - g') + 15 < 256 * G``, that is when ``g - g'`` is below 253 groups at
 two lanes and below 249 at four. With the order above the largest ``g - g'``
-over all words and all pairs of passes is 128 (passes 18 to 19 and 35 to 36).
+over all words and all pairs of passes is 128 (passes 18 to 19, 19 to 20 and
+35 to 36).
 The reference model checks this for every pair of passes, and an assertion in
 the sequencer checks it on every read.
 
