@@ -1,0 +1,272 @@
+// ===========================================================================
+// kkr_cexp.sv  Gain, field rebuild and cosine/sine of one input
+// ===========================================================================
+
+module kkr_cexp (
+  input  logic               clk,
+  input  logic               in_kernel,
+  input  logic               in_rebuild,
+  input  logic signed [15:0] in_re,
+  input  logic signed [15:0] in_im,
+  input  logic        [15:0] in_twiddle,
+  input  logic        [1:0]  in_gain,
+  input  logic        [15:0] in_kentry,
+  output logic signed [15:0] out_re,
+  output logic signed [15:0] out_im,
+  output logic signed [15:0] out_cos,
+  output logic signed [15:0] out_sin
+);
+
+  function automatic logic signed [15:0] double_sat(input logic signed [15:0] value);
+    if (value[15] != value[14]) begin
+      return {value[15], {15{~value[15]}}};
+    end
+    return {value[14:0], 1'b0};
+  endfunction
+
+  // =========================================================================
+  // Stage 1: gain and angle sum
+  // =========================================================================
+
+  logic        [1:0]  gain;
+  logic        [15:0] kernel_angle;
+  logic signed [15:0] gain_re;
+  logic signed [15:0] gain_im;
+
+  assign gain         = in_kernel ? {1'b0, in_kentry[15]} : in_gain;
+  assign kernel_angle = in_kernel ? {in_kentry[14:0], 1'b0} : 16'd0;
+
+  // Gain 3 is not used by the schedule and doubles like gain 2.
+  always_comb begin
+    case (gain)
+      2'd0    : gain_re = '0;
+      2'd1    : gain_re = in_re;
+      default : gain_re = double_sat(in_re);
+    endcase
+  end
+
+  always_comb begin
+    case (gain)
+      2'd0    : gain_im = '0;
+      2'd1    : gain_im = in_im;
+      default : gain_im = double_sat(in_im);
+    endcase
+  end
+
+  logic signed [15:0] s1_re;
+  logic signed [15:0] s1_im;
+  logic        [15:0] s1_angle;
+  logic               s1_rebuild;
+
+  always_ff @(posedge clk) begin
+    s1_re      <= gain_re;
+    s1_im      <= gain_im;
+    s1_angle   <= in_twiddle + kernel_angle;
+    s1_rebuild <= in_rebuild;
+  end
+
+  // =========================================================================
+  // Stage 2: rebuild constant multiplies
+  // =========================================================================
+
+  // The phase term is rhe(im * 41722, 13), added to the angle at bit 13 of one
+  // sum. A rounding tie needs im[11:0] = 0x800, and the bit above the tie is
+  // then im[12], so the rounding carry is known from im alone.
+  logic signed [15:0] phase;
+  logic signed [28:0] phase_wide;
+  logic               phase_carry;
+  logic        [28:0] phase_sum;
+
+  assign phase       = s1_rebuild ? s1_im : 16'sd0;
+  assign phase_wide  = {{13{phase[15]}}, phase};
+  assign phase_carry = phase[12:0] != 13'h0800;
+  assign phase_sum   = {s1_angle, 13'd0}
+                     + (phase_wide <<< 15)
+                     + (phase_wide <<< 13)
+                     + (phase_wide <<< 9)
+                     + (phase_wide <<< 8)
+                     - (phase_wide <<< 3)
+                     + (phase_wide <<< 1)
+                     + 29'd4095
+                     + 29'(phase_carry);
+
+  // The level term is rhe(re * 47274, 15). A tie needs re[13:0] = 0x2000, and
+  // the bit above it is then re[14].
+  logic signed [31:0] level_wide;
+  logic               level_carry;
+  logic        [31:0] level_sum;
+
+  assign level_wide  = {{16{s1_re[15]}}, s1_re};
+  assign level_carry = s1_re[14:0] != 15'h2000;
+  assign level_sum   = (level_wide <<< 15)
+                     + (level_wide <<< 14)
+                     - (level_wide <<< 11)
+                     + (level_wide <<< 7)
+                     + (level_wide <<< 5)
+                     + (level_wide <<< 3)
+                     + (level_wide <<< 1)
+                     + 32'd16383
+                     + 32'(level_carry);
+
+  logic signed [15:0] s2_re;
+  logic signed [15:0] s2_im;
+  logic        [15:0] s2_angle;
+  logic signed [16:0] s2_level;
+  logic               s2_rebuild;
+
+  always_ff @(posedge clk) begin
+    s2_re      <= s1_re;
+    s2_im      <= s1_im;
+    s2_angle   <= phase_sum[28:13];
+    s2_level   <= level_sum[31:15];
+    s2_rebuild <= s1_rebuild;
+  end
+
+  // =========================================================================
+  // Stage 3: table reads and interpolation products
+  // =========================================================================
+
+  // The cosine within the quadrant reads the mirrored index and interpolates
+  // from the other end, so no 16384 - r subtraction is needed.
+  logic [6:0]  index;
+  logic [6:0]  fraction;
+  logic [7:0]  fraction_rest;
+  logic [13:0] sine_base;
+  logic [7:0]  sine_step;
+  logic [13:0] cosine_base;
+  logic [7:0]  cosine_step;
+  logic [14:0] sine_product;
+  logic [14:0] cosine_product;
+
+  assign index          = s2_angle[13:7];
+  assign fraction       = s2_angle[6:0];
+  assign fraction_rest  = 8'd128 - {1'b0, fraction};
+
+  kkr_sine_rom u_sine_rom (
+    .index (index),
+    .base  (sine_base),
+    .step  (sine_step)
+  );
+
+  kkr_sine_rom u_cosine_rom (
+    .index (~index),
+    .base  (cosine_base),
+    .step  (cosine_step)
+  );
+
+  assign sine_product   = sine_step * fraction;
+  assign cosine_product = cosine_step * fraction_rest;
+
+  logic signed [5:0] exponent;
+  logic        [5:0] exp_index;
+  logic        [4:0] exp_fraction;
+  logic        [14:0] exp_base;
+  logic        [8:0]  exp_step;
+  logic        [13:0] exp_product;
+  logic signed [6:0]  shift_wide;
+  logic        [4:0]  shift;
+
+  assign exponent     = s2_level[16:11];
+  assign exp_index    = s2_level[10:5];
+  assign exp_fraction = s2_level[4:0];
+
+  kkr_exp2_rom u_exp2_rom (
+    .index (exp_index),
+    .base  (exp_base),
+    .step  (exp_step)
+  );
+
+  assign exp_product = exp_step * exp_fraction;
+  assign shift_wide  = 7'sd3 - exponent;
+  assign shift       = (shift_wide > 7'sd16) ? 5'd16 : shift_wide[4:0];
+
+  logic signed [15:0] s3_re;
+  logic signed [15:0] s3_im;
+  logic               s3_rebuild;
+  logic        [1:0]  s3_quadrant;
+  logic        [13:0] s3_sine_base;
+  logic        [7:0]  s3_sine_interp;
+  logic               s3_sine_round;
+  logic        [13:0] s3_cosine_base;
+  logic        [7:0]  s3_cosine_interp;
+  logic               s3_cosine_round;
+  logic        [14:0] s3_exp_base;
+  logic        [8:0]  s3_exp_interp;
+  logic               s3_exp_round;
+  logic               s3_overflow;
+  logic        [4:0]  s3_shift;
+
+  always_ff @(posedge clk) begin
+    s3_re            <= s2_re;
+    s3_im            <= s2_im;
+    s3_rebuild       <= s2_rebuild;
+    s3_quadrant      <= s2_angle[15:14];
+    s3_sine_base     <= sine_base;
+    s3_sine_interp   <= sine_product[14:7];
+    s3_sine_round    <= sine_product[6] & (sine_product[7] | (|sine_product[5:0]));
+    s3_cosine_base   <= cosine_base;
+    s3_cosine_interp <= cosine_product[14:7];
+    s3_cosine_round  <= cosine_product[6] & (cosine_product[7] | (|cosine_product[5:0]));
+    s3_exp_base      <= exp_base;
+    s3_exp_interp    <= exp_product[13:5];
+    s3_exp_round     <= exp_product[4] & (exp_product[5] | (|exp_product[3:0]));
+    s3_overflow      <= shift_wide < 7'sd0;
+    s3_shift         <= shift;
+  end
+
+  // =========================================================================
+  // Stage 4: interpolation add, quadrant and exponent shift
+  // =========================================================================
+
+  logic signed [15:0] sine;
+  logic signed [15:0] cosine;
+
+  assign sine   = 16'(s3_sine_base) + 16'(s3_sine_interp) + 16'(s3_sine_round);
+  assign cosine = 16'(s3_cosine_base) + 16'(s3_cosine_interp) + 16'(s3_cosine_round);
+
+  logic signed [15:0] quadrant_cos;
+  logic signed [15:0] quadrant_sin;
+
+  always_comb begin
+    case (s3_quadrant)
+      2'd0 : quadrant_cos = cosine;
+      2'd1 : quadrant_cos = -sine;
+      2'd2 : quadrant_cos = -cosine;
+      2'd3 : quadrant_cos = sine;
+    endcase
+  end
+
+  always_comb begin
+    case (s3_quadrant)
+      2'd0 : quadrant_sin = sine;
+      2'd1 : quadrant_sin = cosine;
+      2'd2 : quadrant_sin = -sine;
+      2'd3 : quadrant_sin = -cosine;
+    endcase
+  end
+
+  // A zero shift leaves the half mask empty, so the value passes unrounded.
+  logic [14:0] level;
+  logic [14:0] half_mask;
+  logic [14:0] shifted;
+  logic        guard;
+  logic        sticky;
+  logic        round_up;
+  logic [14:0] magnitude;
+
+  assign level     = s3_exp_base + 15'(s3_exp_interp) + 15'(s3_exp_round);
+  assign half_mask = 15'((16'd1 << s3_shift) >> 1);
+  assign shifted   = level >> s3_shift;
+  assign guard     = |(level & half_mask);
+  assign sticky    = |(level & (half_mask - 15'd1));
+  assign round_up  = guard & (sticky | shifted[0]);
+  assign magnitude = s3_overflow ? 15'h7fff : shifted + 15'(round_up);
+
+  always_ff @(posedge clk) begin
+    out_re  <= s3_rebuild ? {1'b0, magnitude} : s3_re;
+    out_im  <= s3_rebuild ? 16'sd0 : s3_im;
+    out_cos <= quadrant_cos;
+    out_sin <= quadrant_sin;
+  end
+
+endmodule

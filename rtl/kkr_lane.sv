@@ -1,0 +1,203 @@
+// ===========================================================================
+// kkr_lane.sv  Radix-2 lane with rotation on read
+// ===========================================================================
+
+module kkr_lane #(
+  parameter int TAG_W = 8
+) (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             scan_en,
+  input  logic             in_valid,
+  input  logic             in_inverse,
+  input  logic             in_rebuild,
+  input  logic             in_kernel,
+  input  logic [15:0]      in_a_re,
+  input  logic [15:0]      in_a_im,
+  input  logic [15:0]      in_b_re,
+  input  logic [15:0]      in_b_im,
+  input  logic [15:0]      in_a_twiddle,
+  input  logic [15:0]      in_b_twiddle,
+  input  logic [1:0]       in_a_gain,
+  input  logic [1:0]       in_b_gain,
+  input  logic [15:0]      in_a_kentry,
+  input  logic [15:0]      in_b_kentry,
+  input  logic [TAG_W-1:0] in_tag,
+  output logic             out_valid,
+  output logic [15:0]      out_a_re,
+  output logic [15:0]      out_a_im,
+  output logic [15:0]      out_b_re,
+  output logic [15:0]      out_b_im,
+  output logic [TAG_W-1:0] out_tag
+);
+
+  localparam int STAGES = 8;
+
+  function automatic logic signed [15:0] sat16(input logic signed [17:0] value);
+    if (value > 18'sd32767) begin
+      return 16'sh7fff;
+    end
+    if (value < -18'sd32768) begin
+      return 16'sh8000;
+    end
+    return value[15:0];
+  endfunction
+
+  // Forward sums arrive with 1 already added, so an even sum marks a tie.
+  function automatic logic signed [15:0] scale(input logic signed [17:0] value, input logic forward);
+    if (forward) begin
+      return sat16({value[17], value[17:2], value[1] & value[0]});
+    end
+    return sat16(value);
+  endfunction
+
+  // =========================================================================
+  // Valid pipeline and clock gate
+  // =========================================================================
+
+  logic [STAGES:1] valid;
+  logic            gate_enable;
+  logic            gclk;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid <= '0;
+    end else begin
+      valid <= {valid[STAGES-1:1], in_valid};
+    end
+  end
+
+  assign gate_enable = in_valid | (|valid[STAGES-1:1]) | rst;
+
+  kkr_icg u_icg (
+    .clk         (clk),
+    .enable      (gate_enable),
+    .test_enable (scan_en),
+    .gclk        (gclk)
+  );
+
+  assign out_valid = valid[STAGES];
+
+  // =========================================================================
+  // Tag and scaling pipeline
+  // =========================================================================
+
+  logic [TAG_W-1:0] tag [1:STAGES];
+  logic             forward [1:STAGES-1];
+
+  always_ff @(posedge gclk) begin
+    tag[1]     <= in_tag;
+    forward[1] <= ~in_inverse;
+    for (int stage = 2; stage <= STAGES; stage++) begin
+      tag[stage] <= tag[stage-1];
+    end
+    for (int stage = 2; stage < STAGES; stage++) begin
+      forward[stage] <= forward[stage-1];
+    end
+  end
+
+  assign out_tag = tag[STAGES];
+
+  // =========================================================================
+  // Stages 1 to 4: complex exponentials
+  // =========================================================================
+
+  logic signed [15:0] a_re;
+  logic signed [15:0] a_im;
+  logic signed [15:0] a_cos;
+  logic signed [15:0] a_sin;
+  logic signed [15:0] b_re;
+  logic signed [15:0] b_im;
+  logic signed [15:0] b_cos;
+  logic signed [15:0] b_sin;
+
+  kkr_cexp u_cexp_a (
+    .clk        (gclk),
+    .in_kernel  (in_kernel),
+    .in_rebuild (in_rebuild),
+    .in_re      (in_a_re),
+    .in_im      (in_a_im),
+    .in_twiddle (in_a_twiddle),
+    .in_gain    (in_a_gain),
+    .in_kentry  (in_a_kentry),
+    .out_re     (a_re),
+    .out_im     (a_im),
+    .out_cos    (a_cos),
+    .out_sin    (a_sin)
+  );
+
+  kkr_cexp u_cexp_b (
+    .clk        (gclk),
+    .in_kernel  (in_kernel),
+    .in_rebuild (in_rebuild),
+    .in_re      (in_b_re),
+    .in_im      (in_b_im),
+    .in_twiddle (in_b_twiddle),
+    .in_gain    (in_b_gain),
+    .in_kentry  (in_b_kentry),
+    .out_re     (b_re),
+    .out_im     (b_im),
+    .out_cos    (b_cos),
+    .out_sin    (b_sin)
+  );
+
+  // =========================================================================
+  // Stages 5 to 7: rotators
+  // =========================================================================
+
+  logic signed [15:0] a_rot_re;
+  logic signed [15:0] a_rot_im;
+  logic signed [15:0] b_rot_re;
+  logic signed [15:0] b_rot_im;
+
+  kkr_rot u_rot_a (
+    .clk    (gclk),
+    .in_re  (a_re),
+    .in_im  (a_im),
+    .in_cos (a_cos),
+    .in_sin (a_sin),
+    .out_re (a_rot_re),
+    .out_im (a_rot_im)
+  );
+
+  kkr_rot u_rot_b (
+    .clk    (gclk),
+    .in_re  (b_re),
+    .in_im  (b_im),
+    .in_cos (b_cos),
+    .in_sin (b_sin),
+    .out_re (b_rot_re),
+    .out_im (b_rot_im)
+  );
+
+  // =========================================================================
+  // Stage 7: butterfly
+  // =========================================================================
+
+  logic signed [17:0] round_in;
+  logic signed [17:0] s7_sum_re;
+  logic signed [17:0] s7_sum_im;
+  logic signed [17:0] s7_diff_re;
+  logic signed [17:0] s7_diff_im;
+
+  assign round_in = {17'd0, forward[STAGES-2]};
+
+  always_ff @(posedge gclk) begin
+    s7_sum_re  <= 18'(a_rot_re) + 18'(b_rot_re) + round_in;
+    s7_sum_im  <= 18'(a_rot_im) + 18'(b_rot_im) + round_in;
+    s7_diff_re <= 18'(a_rot_re) - 18'(b_rot_re) + round_in;
+    s7_diff_im <= 18'(a_rot_im) - 18'(b_rot_im) + round_in;
+  end
+
+  // =========================================================================
+  // Stage 8: scaling into the output registers
+  // =========================================================================
+
+  always_ff @(posedge gclk) begin
+    out_a_re <= scale(s7_sum_re, forward[STAGES-1]);
+    out_a_im <= scale(s7_sum_im, forward[STAGES-1]);
+    out_b_re <= scale(s7_diff_re, forward[STAGES-1]);
+    out_b_im <= scale(s7_diff_im, forward[STAGES-1]);
+  end
+
+endmodule
