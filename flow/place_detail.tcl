@@ -1,0 +1,43 @@
+# ---------------------------------------------------------------------------
+# place_detail.tcl  Port buffers, repair and legal placement
+# ---------------------------------------------------------------------------
+
+source flow/settings.tcl
+source flow/libraries.tcl
+set_thread_count $threads
+set out $::env(FLOW_OUT)
+
+read_db $out/5_scan_stitch.odb
+read_sdc $::env(SDC)
+set_wire_values
+set_dont_use $dont_use
+stage_hook place_detail
+
+# ---------------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------------
+
+buffer_ports
+estimate_parasitics -placement
+
+# scan_en is held by case analysis in this mode but still needs its tree.
+repair_design -case_ports
+repair_timing -setup -setup_margin $place_setup_margin
+
+# ---------------------------------------------------------------------------
+# Legal placement
+# ---------------------------------------------------------------------------
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_design_area
+
+write_db $out/6_place_detail.odb
+write_def $out/6_place_detail.def
+write_verilog $out/6_place_detail.v

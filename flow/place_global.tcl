@@ -1,0 +1,27 @@
+# ---------------------------------------------------------------------------
+# place_global.tcl  Timing-driven global placement
+# ---------------------------------------------------------------------------
+
+source flow/settings.tcl
+source flow/libraries.tcl
+set_thread_count $threads
+set out $::env(FLOW_OUT)
+
+read_db $out/3_scan_swap.odb
+read_sdc $::env(SDC)
+set_wire_values
+stage_hook place_global
+set_dont_use $dont_use
+
+global_placement -timing_driven -routability_driven \
+    -density $place_density \
+    -pad_left $place_pad -pad_right $place_pad \
+    -random_seed $place_seed
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_design_area
+
+write_db $out/4_place_global.odb
+write_def $out/4_place_global.def

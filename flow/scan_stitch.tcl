@@ -1,0 +1,173 @@
+# ---------------------------------------------------------------------------
+# scan_stitch.tcl  Scan chains stitched by location
+# ---------------------------------------------------------------------------
+
+source flow/settings.tcl
+source flow/libraries.tcl
+source flow/netlist_walk.tcl
+set_thread_count $threads
+set out $::env(FLOW_OUT)
+
+read_db $out/4_place_global.odb
+read_sdc $::env(SDC)
+set_wire_values
+stage_hook scan_stitch
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+
+# ---------------------------------------------------------------------------
+# Scan flops by clock
+# ---------------------------------------------------------------------------
+
+set chain_clocks {}
+foreach {index clock scan_in scan_out} $scan_chains {
+    if {$clock ni $chain_clocks} { lappend chain_clocks $clock }
+}
+foreach clock $chain_clocks { set flops($clock) {} }
+
+foreach inst [$block getInsts] {
+    if {![regexp {^SDFH} [[$inst getMaster] getName]]} continue
+    set clock [clock_of $inst]
+    if {$clock ni $chain_clocks} {
+        error "scan_stitch: [$inst getName] is clocked from '$clock', which has no chain"
+    }
+    lappend flops($clock) $inst
+}
+
+# ---------------------------------------------------------------------------
+# Order
+# ---------------------------------------------------------------------------
+
+# A synchronizer's second stage follows its first in the chain, so that the
+# first stage feeds nothing but the next flop and never ends a chain.
+# Clocks of the flops in the fan-in cone of a net, a few gates deep
+proc cone_clocks {net depth} {
+    lassign [net_source $net] kind source
+    if {$kind ne "inst"} { return {} }
+    if {[is_flop [$source getMaster]]} { return [list [clock_of $source]] }
+    if {$depth == 0} { return {} }
+    set clocks {}
+    foreach iterm [$source getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend clocks {*}[cone_clocks [$iterm getNet] [expr {$depth - 1}]]
+        }
+    }
+    return [lsort -unique $clocks]
+}
+
+proc first_stage_follower {inst} {
+    set own [clock_of $inst]
+    set foreign [lsearch -all -inline -not -exact [cone_clocks [[$inst findITerm D] getNet] 3] $own]
+    if {[llength $foreign] == 0} { return "" }
+    set followers [flops_behind [[$inst findITerm QN] getNet]]
+    if {[llength $followers] != 1} { return "" }
+    return [lindex $followers 0]
+}
+
+# Strips run north to south, alternately up and down, from west to east.
+proc serpentine_key {inst core strip} {
+    lassign [$inst getLocation] x y
+    set column [expr {int(($x - [$core xMin]) / $strip)}]
+    set height [expr {$column % 2 ? [$core yMax] - $y : $y - [$core yMin]}]
+    list $column $height
+}
+
+set strip [expr {round($scan_strip_width * $dbu)}]
+foreach clock $chain_clocks {
+    set grouped {}
+    set units {}
+    foreach inst $flops($clock) {
+        set follower [first_stage_follower $inst]
+        if {$follower ne "" && [regexp {^SDFH} [[$follower getMaster] getName]]} {
+            dict set grouped $inst 1
+            dict set grouped $follower 1
+            lappend units [list $inst $follower]
+        }
+    }
+    foreach inst $flops($clock) {
+        if {![dict exists $grouped $inst]} { lappend units [list $inst] }
+    }
+    set keyed [lmap unit $units {
+        list {*}[serpentine_key [lindex $unit 0] $core $strip] $unit
+    }]
+    set order($clock) [lmap entry [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] {lindex $entry 2}]
+    puts "scan_stitch: $clock has [llength $flops($clock)] scan flops in [llength $order($clock)] units"
+}
+
+# ---------------------------------------------------------------------------
+# Chains
+# ---------------------------------------------------------------------------
+
+proc port_net {block name} {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} { error "scan_stitch: no port $name" }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+proc output_net {block inst} {
+    set iterm [$inst findITerm QN]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "[$inst getName]_scan_out"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+# The RTL ties the scan outputs low; that tie goes once the chain drives them.
+proc drive_port {block name net} {
+    set bterm [$block findBTerm $name]
+    set old [$bterm getNet]
+    if {$old ne "NULL"} {
+        $bterm disconnect
+        set loads [lmap iterm [$old getITerms] {
+            if {[$iterm isInputSignal]} {set iterm} else continue
+        }]
+        if {[llength $loads] == 0 && [llength [$old getBTerms]] == 0} {
+            foreach iterm [$old getITerms] { odb::dbInst_destroy [$iterm getInst] }
+            odb::dbNet_destroy $old
+        }
+    }
+    $bterm connect $net
+}
+
+foreach clock $chain_clocks {
+    set chains [lmap {index chain_clock scan_in scan_out} $scan_chains {
+        if {$chain_clock eq $clock} {list $index $scan_in $scan_out} else continue
+    }]
+    set units $order($clock)
+    set total [llength [concat {*}$units]]
+    set taken 0
+    set next 0
+    foreach chain $chains {
+        lassign $chain index scan_in scan_out
+        set left [expr {[llength $chains] - [lsearch -exact -index 0 $chains $index]}]
+        set share [expr {($total - $taken + $left - 1) / $left}]
+        set members {}
+        while {$next < [llength $units] && ([llength $members] < $share || $left == 1)} {
+            lappend members {*}[lindex $units $next]
+            incr next
+        }
+        set taken [expr {$taken + [llength $members]}]
+
+        set net [port_net $block $scan_in]
+        foreach inst $members {
+            [$inst findITerm SI] connect $net
+            set net [output_net $block $inst]
+        }
+        drive_port $block $scan_out $net
+        puts [format "scan_stitch: chain %d on %-4s %5d flops, %s to %s" \
+            $index $clock [llength $members] $scan_in $scan_out]
+    }
+}
+
+write_db $out/5_scan_stitch.odb
+write_def $out/5_scan_stitch.def
+write_verilog $out/5_scan_stitch.v

@@ -1,0 +1,114 @@
+# ---------------------------------------------------------------------------
+# settings.tcl  Layout settings of kkr, by stage
+# ---------------------------------------------------------------------------
+
+# ---------------------------------------------------------------------------
+# Design
+# ---------------------------------------------------------------------------
+
+set design         kkr
+set platform       $::env(FLOW_HOME)/platforms/asap7
+set threads        4
+set vt_flavours    {LVT RVT SLVT}
+set macro_master   fakeram7_256x256
+set site           asap7sc7p5t
+set row_height     0.270
+set signal_layers  M2-M7
+set clock_layers   M4-M7
+
+# The kit leaves M8 and M9 without resistance, which stops grid analysis.
+set top_layer_rc   {M8 8.4e-3 M9 8.9e-3}
+
+# Cells that repair may not add
+set dont_use {
+    *x1p*_ASAP7*  *xp*_ASAP7*  DFFHQx4*  DFFL*  DFFASRHQN*  DHL*  DLL*
+    SDFL*  ICG*
+}
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+
+set utilization    0.53
+set aspect_ratio   3.5
+set die_margin     2.16
+set macro_halo     2.0
+
+# Macro row, west to east, with the channel that each pin edge faces
+set macro_row {
+    u_mem_kernel  MY  W
+    u_mem_fa0     R0  W
+    u_mem_fa1     MY  C
+    u_mem_fb0     R0  C
+    u_mem_fb1     MY  E
+    u_mem_intake  R0  E
+}
+
+# Share of the free core width that each channel takes
+set channel_weights {W 1 C 2 E 1}
+
+# Macro origins snap to this grid (rows of 0.27 um and M4 tracks of 0.048 um)
+set macro_grid_x   0.432
+set macro_grid_y   2.160
+
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical   {M5 M7}
+set pin_spacing           0.192
+
+set tap_master     TAPCELL_ASAP7_75t_R
+set tap_distance   25
+
+# ---------------------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------------------
+
+# layer  width  spacing  pitch  offset
+set core_straps {
+    M5   0.120  0.072    5.40   0.300
+    M6   0.288  0.096    5.40   0.513
+    M7   0.544  0.160   10.80   1.000
+    M8   1.600  1.000   21.60   2.000
+    M9   1.600  1.000   21.60   2.000
+}
+set rail_width     0.018
+set rail_pitch     0.540
+set supply_pin_layer M9
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+# Chain index, clock and scan ports
+set scan_chains {
+    0 clk  scan_in[0] scan_out[0]
+    1 clk  scan_in[1] scan_out[1]
+    2 clk  scan_in[2] scan_out[2]
+    3 clk  scan_in[3] scan_out[3]
+    4 clk  scan_in[4] scan_out[4]
+    5 clk  scan_in[5] scan_out[5]
+    6 clk  scan_in[6] scan_out[6]
+    7 pclk scan_in[7] scan_out[7]
+}
+set scan_enable_port  scan_en
+
+# Plain flop master and its scan twin, by drive
+set scan_swap {
+    DFFHQNx1 SDFHx1
+    DFFHQNx2 SDFHx2
+    DFFHQNx3 SDFHx3
+}
+
+# The reset synchronizers behind these ports stay off the chains.
+set scan_reset_ports {rst_n presetn}
+
+# Width of the strips that the chains follow, alternately north and south
+set scan_strip_width 10.0
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+
+set place_density  0.62
+set place_pad      1
+set place_seed     1
+set place_setup_margin 0
