@@ -1,0 +1,59 @@
+// ===========================================================================
+// stub_lane.sv  Lane stand-in: eight stages, pass count in imag
+// ===========================================================================
+
+module kkr_lane #(
+  parameter int TAG_W = 8
+) (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             scan_en,
+  input  logic             in_valid,
+  input  logic             in_inverse,
+  input  logic             in_rebuild,
+  input  logic             in_kernel,
+  input  logic [15:0]      in_a_re,
+  input  logic [15:0]      in_a_im,
+  input  logic [15:0]      in_b_re,
+  input  logic [15:0]      in_b_im,
+  input  logic [15:0]      in_a_twiddle,
+  input  logic [15:0]      in_b_twiddle,
+  input  logic [1:0]       in_a_gain,
+  input  logic [1:0]       in_b_gain,
+  input  logic [15:0]      in_a_kentry,
+  input  logic [15:0]      in_b_kentry,
+  input  logic [TAG_W-1:0] in_tag,
+  output logic             out_valid,
+  output logic [15:0]      out_a_re,
+  output logic [15:0]      out_a_im,
+  output logic [15:0]      out_b_re,
+  output logic [15:0]      out_b_im,
+  output logic [TAG_W-1:0] out_tag
+);
+
+  localparam int STAGES = 8;
+
+  logic [STAGES-1:0]             valid;
+  logic [STAGES-1:0][63:0]       data;
+  logic [STAGES-1:0][TAG_W-1:0]  tag;
+
+  // Each sample keeps its real part, and its imaginary part counts the
+  // passes that it has been through.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid <= '0;
+    end else begin
+      valid <= {valid[STAGES-2:0], in_valid};
+    end
+    data <= {data[STAGES-2:0], {in_b_im + 16'd1, in_b_re, in_a_im + 16'd1, in_a_re}};
+    tag  <= {tag[STAGES-2:0], in_tag};
+  end
+
+  assign out_valid = valid[STAGES-1];
+  assign out_a_re  = data[STAGES-1][15:0];
+  assign out_a_im  = data[STAGES-1][31:16];
+  assign out_b_re  = data[STAGES-1][47:32];
+  assign out_b_im  = data[STAGES-1][63:48];
+  assign out_tag   = tag[STAGES-1];
+
+endmodule
