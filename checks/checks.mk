@@ -1,0 +1,155 @@
+# ===========================================================================
+# checks.mk  Targets of the project's own checks
+# ===========================================================================
+
+CHECKS_OUT     ?= build/checks
+FAULTS_OUT     ?= $(CHECKS_OUT)/faults
+SIMULATE       ?= tools/simulate.sh
+OPENROAD       ?= openroad
+export SIMULATE
+
+RUN_CHECK       = checks/run_check.sh
+OPENROAD_CHECK  = $(OPENROAD) -exit -no_init -threads 4
+CHECKS_MAKE     = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+# ---------------------------------------------------------------------------
+# Inputs
+# ---------------------------------------------------------------------------
+
+# The top Makefile's names are taken where it sets them
+CHECK_RTL      ?= $(or $(RTL),rtl/kkr_pkg.sv $(filter-out rtl/kkr_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+CHECK_MODELS   ?= tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram7_256x256.sv
+CHECK_RAM      ?= tb/models/fakeram7_256x256.sv
+
+CHECK_FLOW     ?= $(or $(BUILD),build/flow)
+CHECK_SYNTH    ?= $(or $(SYNTH),$(CHECK_FLOW)/synth)/kkr.v
+CHECK_STITCHED ?= $(CHECK_FLOW)/5_scan_stitch.v
+CHECK_CHAINS   ?= $(CHECK_FLOW)/logs/5_scan_stitch.log
+CHECK_PLACED   ?= $(CHECK_FLOW)/6_place_detail.def
+CHECK_FINAL    ?= $(CHECK_FLOW)/final.def
+CHECK_SPEF     ?=
+CHECK_SDC      ?= $(or $(SDC_FUNC),constraints/kkr_func.sdc)
+CHECK_SDC_MODES ?= func:$(CHECK_SDC) shift:$(or $(SDC_SHIFT),constraints/kkr_shift.sdc)
+
+CELL_MODELS     = $(CHECKS_OUT)/cells/asap7_RVT.v $(CHECKS_OUT)/cells/asap7_LVT.v \
+                  $(CHECKS_OUT)/cells/asap7_SLVT.v
+
+$(CELL_MODELS) &: checks/cell_models.tcl
+	tclsh checks/cell_models.tcl $(CHECKS_OUT)/cells
+
+# ---------------------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------------------
+
+CHECK_TARGETS = check-reset-rtl check-reset-gates check-scan check-slvt \
+                check-depth check-stages check-dups check-clock-slew
+
+.PHONY: checks check-faults check-reset check-slvt-synth $(CHECK_TARGETS)
+
+check-reset: check-reset-rtl check-reset-gates
+
+check-reset-rtl:
+	$(RUN_CHECK) reset_xcheck $(CHECKS_OUT)/reset_xcheck/rtl \
+	    tclsh checks/reset_xcheck.tcl -level rtl -files "$(CHECK_RTL) $(CHECK_MODELS)" \
+	    -out $(CHECKS_OUT)/reset_xcheck/rtl
+
+check-reset-gates: $(CELL_MODELS)
+	$(RUN_CHECK) reset_xcheck $(CHECKS_OUT)/reset_xcheck/gates \
+	    tclsh checks/reset_xcheck.tcl -level gates -files "$(CHECK_SYNTH) $(CELL_MODELS) $(CHECK_RAM)" \
+	    -out $(CHECKS_OUT)/reset_xcheck/gates
+
+check-scan: $(CELL_MODELS)
+	CHECK_OPTIONS='-netlist $(CHECK_STITCHED) -chain_report $(CHECK_CHAINS) -cells $(CHECKS_OUT)/cells -models $(CHECK_RAM) -out $(CHECKS_OUT)/scan_shift' \
+	$(RUN_CHECK) scan_shift $(CHECKS_OUT)/scan_shift $(OPENROAD_CHECK) checks/scan_shift.tcl
+
+check-slvt:
+	CHECK_OPTIONS='-layout $(CHECK_PLACED) -out $(CHECKS_OUT)/slvt_share' \
+	$(RUN_CHECK) slvt_share $(CHECKS_OUT)/slvt_share $(OPENROAD_CHECK) checks/slvt_share.tcl
+
+# The synthesized netlist gives an early figure before placement
+check-slvt-synth:
+	CHECK_OPTIONS='-layout $(CHECK_SYNTH) -out $(CHECKS_OUT)/slvt_share_synth' \
+	$(RUN_CHECK) slvt_share $(CHECKS_OUT)/slvt_share_synth $(OPENROAD_CHECK) checks/slvt_share.tcl
+
+check-depth:
+	$(RUN_CHECK) rw_depth $(CHECKS_OUT)/rw_depth \
+	    tclsh checks/rw_depth.tcl -files "$(CHECK_RTL) $(CHECK_MODELS)" -out $(CHECKS_OUT)/rw_depth
+
+check-stages:
+	CHECK_OPTIONS='-layout $(CHECK_PLACED) -spef "$(CHECK_SPEF)" -sdc $(CHECK_SDC) -out $(CHECKS_OUT)/stage_table' \
+	$(RUN_CHECK) stage_table $(CHECKS_OUT)/stage_table $(OPENROAD_CHECK) checks/stage_table.tcl
+
+check-dups:
+	CHECK_OPTIONS='-layout $(CHECK_PLACED) -sdc $(CHECK_SDC) -out $(CHECKS_OUT)/dup_list' \
+	$(RUN_CHECK) dup_list $(CHECKS_OUT)/dup_list $(OPENROAD_CHECK) checks/dup_list.tcl
+
+check-clock-slew:
+	$(RUN_CHECK) clock_slew $(CHECKS_OUT)/clock_slew \
+	    tclsh checks/clock_slew.tcl -layout $(CHECK_FINAL) -spef "$(CHECK_SPEF)" \
+	    -modes "$(CHECK_SDC_MODES)" -out $(CHECKS_OUT)/clock_slew
+
+# Every check, each run even where an earlier one fails
+checks:
+	@passed=0; failed=0; failures=""; \
+	for target in $(CHECK_TARGETS); do \
+	    if $(CHECKS_MAKE) $$target; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); failures="$$failures $$target"; fi; \
+	done; \
+	echo; [ -z "$$failures" ] || echo "failed:$$failures"; \
+	echo "checks: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# ---------------------------------------------------------------------------
+# Faults
+# ---------------------------------------------------------------------------
+
+# Each check runs on its bad input under tests/cases and must fail there,
+# with the failure that the input was made to cause.
+
+FAULT_TARGETS = fault-reset fault-scan fault-slvt fault-depth fault-stages \
+                fault-dups fault-clock-slew
+
+.PHONY: $(FAULT_TARGETS)
+
+fault-reset:
+	$(RUN_CHECK) --expect-fail 'samples of control outputs were unknown' \
+	    reset_xcheck $(FAULTS_OUT)/reset_xcheck \
+	    tclsh checks/reset_xcheck.tcl -level rtl \
+	    -files "$(filter-out rtl/kkr_rst_sync.sv,$(CHECK_RTL)) tests/cases/reset_xcheck_bad/kkr_rst_sync.sv $(CHECK_MODELS)" \
+	    -out $(FAULTS_OUT)/reset_xcheck
+
+fault-scan: $(CELL_MODELS)
+	@mkdir -p $(FAULTS_OUT)
+	BAD_SOURCE=$(CHECK_STITCHED) BAD_OUTPUT=$(FAULTS_OUT)/scan_shift/kkr_bad.v \
+	    $(OPENROAD_CHECK) tests/cases/scan_shift_bad/make_bad.tcl > $(FAULTS_OUT)/make_scan_bad.log 2>&1 \
+	    || { tail -5 $(FAULTS_OUT)/make_scan_bad.log; exit 1; }
+	CHECK_OPTIONS='-netlist $(FAULTS_OUT)/scan_shift/kkr_bad.v -cells $(CHECKS_OUT)/cells -models $(CHECK_RAM) -out $(FAULTS_OUT)/scan_shift' \
+	$(RUN_CHECK) --expect-fail 'chain 3: .* bits out at the traced length' \
+	    scan_shift $(FAULTS_OUT)/scan_shift $(OPENROAD_CHECK) checks/scan_shift.tcl
+
+fault-slvt:
+	@mkdir -p $(FAULTS_OUT)
+	BAD_SOURCE=$(CHECK_PLACED) BAD_OUTPUT=$(FAULTS_OUT)/slvt_share/kkr_bad.def \
+	    $(OPENROAD_CHECK) tests/cases/slvt_share_bad/make_bad.tcl > $(FAULTS_OUT)/make_slvt_bad.log 2>&1 \
+	    || { tail -5 $(FAULTS_OUT)/make_slvt_bad.log; exit 1; }
+	CHECK_OPTIONS='-layout $(FAULTS_OUT)/slvt_share/kkr_bad.def -out $(FAULTS_OUT)/slvt_share' \
+	$(RUN_CHECK) --expect-fail 'SLVT share .* is over' \
+	    slvt_share $(FAULTS_OUT)/slvt_share $(OPENROAD_CHECK) checks/slvt_share.tcl
+
+fault-depth:
+	$(RUN_CHECK) --expect-fail 'depth 19 is over 17' \
+	    rw_depth $(FAULTS_OUT)/rw_depth \
+	    tclsh checks/rw_depth.tcl \
+	    -files "$(filter-out rtl/kkr_sram.sv,$(CHECK_RTL)) tests/cases/rw_depth_bad/kkr_sram.sv $(CHECK_MODELS)" \
+	    -out $(FAULTS_OUT)/rw_depth
+
+check-faults:
+	@mkdir -p $(FAULTS_OUT)
+	@caught=0; missed=0; misses=""; \
+	for target in $(FAULT_TARGETS); do \
+	    if $(CHECKS_MAKE) $$target; then caught=$$((caught + 1)); \
+	    else missed=$$((missed + 1)); misses="$$misses $$target"; fi; \
+	done; \
+	echo; [ -z "$$misses" ] || echo "not caught:$$misses"; \
+	echo "faults: $$caught passed, $$missed failed"; \
+	[ $$missed -eq 0 ]

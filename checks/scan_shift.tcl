@@ -1,0 +1,201 @@
+# ===========================================================================
+# scan_shift.tcl  Shift simulation through every scan chain
+# ===========================================================================
+
+# Run in openroad, with the options in the environment variable
+# CHECK_OPTIONS.
+
+set check_dir [file dirname [info script]]
+source $check_dir/common.tcl
+source $check_dir/views.tcl
+source $check_dir/scan_walk.tcl
+
+read_options $::env(CHECK_OPTIONS) {
+    netlist       {}
+    top           kkr
+    cells         build/checks/cells
+    models        tb/models/fakeram7_256x256.sv
+    chain_report  {}
+    out           build/checks/scan_shift
+}
+
+run_check scan_shift $option(out) {
+    require_file $option(netlist) "stitched netlist"
+    require_file $option(models) "memory model"
+    foreach flavour {RVT LVT SLVT} {
+        require_file $option(cells)/asap7_$flavour.v "cell models"
+    }
+
+    read_kit_lefs
+    read_layout $option(netlist) $option(top)
+    set block [ord::get_db_block]
+
+    say "Scan shift check of kkr"
+    say ""
+    say "Each chain is traced in the netlist from scan_in to scan_out, through"
+    say "buffers and inverters. The netlist is then simulated with test_mode and"
+    say "scan_en at 1 and both clocks at 100 MHz, from an unknown state. Every chain"
+    say "shifts a pseudo-random pattern, and the 64 bits after the first must leave"
+    say "scan_out exactly one chain length after they enter, inverted where the"
+    say "chain inverts. Capture and the functional paths are not simulated here."
+    say ""
+
+    set failures {}
+
+    # Trace
+    set on_chain [dict create]
+    set traced {}
+    foreach {index clock scan_in scan_out} $chains {
+        set bterm [$block findBTerm $scan_in]
+        if {$bterm eq "NULL"} {
+            error "no port $scan_in"
+        }
+        set net [$bterm getNet]
+        set length 0
+        set inversions 0
+        set wrong_clock 0
+        set end ""
+        while {1} {
+            set stops [next_stops $net 0]
+            if {[llength $stops] != 1} {
+                set names [lmap stop $stops {
+                    expr {[lindex $stop 0] eq "port" ? [lindex $stop 1] : [[lindex $stop 1] getName]}
+                }]
+                lappend failures "chain $index splits or ends after $length flops (next: [join $names {, }])"
+                break
+            }
+            lassign [lindex $stops 0] kind object passed
+            incr inversions $passed
+            if {$kind eq "port"} {
+                set end $object
+                break
+            }
+            set name [$object getName]
+            if {[dict exists $on_chain $name]} {
+                lappend failures "chain $index reaches $name a second time"
+                break
+            }
+            dict set on_chain $name $index
+            incr length
+            # The flop stores SI and shows it on QN, inverted
+            incr inversions
+            if {[source_port [[$object findITerm CLK] getNet]] ne $clock} {
+                incr wrong_clock
+            }
+            set net [[$object findITerm QN] getNet]
+        }
+        if {$end ne "" && $end ne $scan_out} {
+            lappend failures "chain $index ends at $end, not $scan_out"
+        }
+        if {$wrong_clock > 0} {
+            lappend failures "chain $index has $wrong_clock flops not clocked from $clock"
+        }
+        if {$length == 0} {
+            lappend failures "chain $index holds no flop"
+        }
+        lappend traced [list $index $clock $length [expr {$inversions % 2}] $end]
+    }
+
+    # Scan flops left off every chain
+    set scan_flops 0
+    foreach inst [$block getInsts] {
+        if {[is_scan_flop [$inst getMaster]]} { incr scan_flops }
+    }
+    set off_chain [expr {$scan_flops - [dict size $on_chain]}]
+    if {$off_chain > 0} {
+        lappend failures "$off_chain scan flops are on no chain"
+    }
+
+    # The flow's own chain report, where one is given, must agree
+    set reported [dict create]
+    if {$option(chain_report) ne ""} {
+        require_file $option(chain_report) "chain report"
+        set handle [open $option(chain_report)]
+        foreach line [split [read $handle] \n] {
+            if {[regexp {chain (\d+) on (\S+)\s+(\d+) flops} $line -> index clock length]} {
+                dict set reported $index $length
+            }
+        }
+        close $handle
+        if {[dict size $reported] != 8} {
+            error "the chain report names [dict size $reported] chains, not 8"
+        }
+    }
+
+    if {[llength $failures] > 0} {
+        say_table [concat [list {Chain Clock Length Inverts End}] $traced]
+        say ""
+        verdict $failures
+    }
+
+    # Simulation
+    set simulate [expr {[info exists ::env(SIMULATE)] ? $::env(SIMULATE) : "tools/simulate.sh"}]
+    set log [file join $option(out) gates.log]
+    set plusargs {}
+    foreach chain $traced {
+        lassign $chain index clock length inverts
+        lappend plusargs +length$index=$length +invert$index=$inverts
+    }
+    set status [catch {
+        exec $simulate --gates --top scan_shift_tb --log $log \
+            $option(netlist) $option(cells)/asap7_RVT.v $option(cells)/asap7_LVT.v \
+            $option(cells)/asap7_SLVT.v $option(models) $check_dir/scan_shift_tb.sv \
+            {*}$plusargs
+    } output]
+    if {$status} {
+        lappend failures "the simulation failed: [lindex [split $output \n] end]"
+    }
+
+    set results [dict create]
+    set done 0
+    set handle [open $log]
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^SCAN CHAIN (\d+) LENGTH (\d+) INVERT (\d+) MATCHED (\d+) MISMATCHED (\d+) UNKNOWN (\d+) EARLY_KNOWN (\d+)$} $line -> index length invert matched mismatched unknown early]} {
+            dict set results $index [list $matched $mismatched $unknown $early]
+        } elseif {[regexp {^SCAN DONE CYCLES (\d+) WINDOW (\d+)$} $line -> cycles window]} {
+            set done 1
+        } elseif {[regexp {^SCAN ERROR (.*)$} $line -> text]} {
+            lappend failures $text
+        } elseif {[regexp {^SCAN } $line]} {
+            error "unparsed line: $line"
+        }
+    }
+    close $handle
+    if {!$done} {
+        lappend failures "the simulation printed no summary, so it did not reach its end"
+        set window 64
+    }
+
+    set rows [list {Chain Clock Length Reported Inverts Matched Mismatched Unknown Result}]
+    foreach chain $traced {
+        lassign $chain index clock length inverts
+        set report_length [expr {[dict exists $reported $index] ? [dict get $reported $index] : "-"}]
+        set result ok
+        if {![dict exists $results $index]} {
+            set result "no result"
+            lappend failures "chain $index has no simulation result"
+            lappend rows [list $index $clock $length $report_length $inverts - - - $result]
+            continue
+        }
+        lassign [dict get $results $index] matched mismatched unknown early
+        if {$report_length ne "-" && $report_length != $length} {
+            set result "length differs"
+            lappend failures "chain $index traces $length flops, the chain report has $report_length"
+        }
+        if {$matched != $window} {
+            set result "pattern lost"
+            lappend failures "chain $index: $matched of $window bits out at the traced length, $mismatched wrong, $unknown unknown"
+        }
+        lappend rows [list $index $clock $length $report_length $inverts $matched $mismatched $unknown $result]
+    }
+    say_table $rows
+    say ""
+    say_table [list \
+        [list netlist $option(netlist)] \
+        [list "scan flops" $scan_flops] \
+        [list "on chains" [dict size $on_chain]] \
+        [list "chain report" [expr {$option(chain_report) eq "" ? "none given" : $option(chain_report)}]] \
+        [list log $log]]
+    say ""
+    verdict $failures
+}
