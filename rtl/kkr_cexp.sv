@@ -25,7 +25,7 @@ module kkr_cexp (
   endfunction
 
   // =========================================================================
-  // Stage 1: gain and angle sum
+  // Stage 1: gain
   // =========================================================================
 
   logic        [1:0]  gain;
@@ -55,23 +55,25 @@ module kkr_cexp (
 
   logic signed [15:0] s1_re;
   logic signed [15:0] s1_im;
-  logic        [15:0] s1_angle;
+  logic        [15:0] s1_twiddle;
+  logic        [15:0] s1_kernel_angle;
   logic               s1_rebuild;
 
   always_ff @(posedge clk) begin
-    s1_re      <= gain_re;
-    s1_im      <= gain_im;
-    s1_angle   <= in_twiddle + kernel_angle;
-    s1_rebuild <= in_rebuild;
+    s1_re           <= gain_re;
+    s1_im           <= gain_im;
+    s1_twiddle      <= in_twiddle;
+    s1_kernel_angle <= kernel_angle;
+    s1_rebuild      <= in_rebuild;
   end
 
   // =========================================================================
-  // Stage 2: rebuild constant multiplies
+  // Stage 2: angle sum and rebuild constant multiplies
   // =========================================================================
 
-  // The phase term is rhe(im * 41722, 13), added to the angle at bit 13 of one
-  // sum. A rounding tie needs im[11:0] = 0x800, and the bit above the tie is
-  // then im[12], so the rounding carry is known from im alone.
+  // The phase term is rhe(im * 41722, 13), added to both angles at bit 13 of
+  // one sum. A rounding tie needs im[11:0] = 0x800, and the bit above the tie
+  // is then im[12], so the rounding carry is known from im alone.
   logic signed [15:0] phase;
   logic signed [28:0] phase_wide;
   logic               phase_carry;
@@ -80,7 +82,8 @@ module kkr_cexp (
   assign phase       = s1_rebuild ? s1_im : 16'sd0;
   assign phase_wide  = {{13{phase[15]}}, phase};
   assign phase_carry = phase[12:0] != 13'h0800;
-  assign phase_sum   = {s1_angle, 13'd0}
+  assign phase_sum   = {s1_twiddle, 13'd0}
+                     + {s1_kernel_angle, 13'd0}
                      + (phase_wide <<< 15)
                      + (phase_wide <<< 13)
                      + (phase_wide <<< 9)
@@ -126,21 +129,20 @@ module kkr_cexp (
   // Stage 3: table reads and interpolation products
   // =========================================================================
 
-  // The cosine within the quadrant reads the mirrored index and interpolates
-  // from the other end, so no 16384 - r subtraction is needed.
+  // The cosine table runs backwards from T[128] and its interpolation term is
+  // subtracted, which avoids forming 16384 - r. Rounding the subtracted term
+  // to even must then look at the parity of step - term, not of the term.
   logic [6:0]  index;
   logic [6:0]  fraction;
-  logic [7:0]  fraction_rest;
   logic [13:0] sine_base;
   logic [7:0]  sine_step;
-  logic [13:0] cosine_base;
+  logic [14:0] cosine_base;
   logic [7:0]  cosine_step;
   logic [14:0] sine_product;
   logic [14:0] cosine_product;
 
-  assign index          = s2_angle[13:7];
-  assign fraction       = s2_angle[6:0];
-  assign fraction_rest  = 8'd128 - {1'b0, fraction};
+  assign index    = s2_angle[13:7];
+  assign fraction = s2_angle[6:0];
 
   kkr_sine_rom u_sine_rom (
     .index (index),
@@ -148,14 +150,14 @@ module kkr_cexp (
     .step  (sine_step)
   );
 
-  kkr_sine_rom u_cosine_rom (
-    .index (~index),
+  kkr_cosine_rom u_cosine_rom (
+    .index (index),
     .base  (cosine_base),
     .step  (cosine_step)
   );
 
   assign sine_product   = sine_step * fraction;
-  assign cosine_product = cosine_step * fraction_rest;
+  assign cosine_product = cosine_step * fraction;
 
   logic signed [5:0] exponent;
   logic        [5:0] exp_index;
@@ -187,7 +189,7 @@ module kkr_cexp (
   logic        [13:0] s3_sine_base;
   logic        [7:0]  s3_sine_interp;
   logic               s3_sine_round;
-  logic        [13:0] s3_cosine_base;
+  logic        [14:0] s3_cosine_base;
   logic        [7:0]  s3_cosine_interp;
   logic               s3_cosine_round;
   logic        [14:0] s3_exp_base;
@@ -206,7 +208,7 @@ module kkr_cexp (
     s3_sine_round    <= sine_product[6] & (sine_product[7] | (|sine_product[5:0]));
     s3_cosine_base   <= cosine_base;
     s3_cosine_interp <= cosine_product[14:7];
-    s3_cosine_round  <= cosine_product[6] & (cosine_product[7] | (|cosine_product[5:0]));
+    s3_cosine_round  <= cosine_product[6] & ((cosine_product[7] ^ cosine_step[0]) | (|cosine_product[5:0]));
     s3_exp_base      <= exp_base;
     s3_exp_interp    <= exp_product[13:5];
     s3_exp_round     <= exp_product[4] & (exp_product[5] | (|exp_product[3:0]));
@@ -222,7 +224,7 @@ module kkr_cexp (
   logic signed [15:0] cosine;
 
   assign sine   = 16'(s3_sine_base) + 16'(s3_sine_interp) + 16'(s3_sine_round);
-  assign cosine = 16'(s3_cosine_base) + 16'(s3_cosine_interp) + 16'(s3_cosine_round);
+  assign cosine = 16'(s3_cosine_base) - 16'(s3_cosine_interp) - 16'(s3_cosine_round);
 
   logic signed [15:0] quadrant_cos;
   logic signed [15:0] quadrant_sin;

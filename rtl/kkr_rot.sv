@@ -23,24 +23,43 @@ module kkr_rot (
   endfunction
 
   // =========================================================================
-  // Stage 5: products
+  // Stage 5: partial products
   // =========================================================================
 
-  // Every product fits in 31 bits because |cos| and |sin| never exceed 2^14.
-  logic signed [30:0] s5_re_cos;
-  logic signed [30:0] s5_im_sin;
-  logic signed [30:0] s5_re_sin;
-  logic signed [30:0] s5_im_cos;
+  // Cosine and sine are split into a signed high byte and an unsigned low
+  // byte, so each 16 x 16 product is finished by the sum in the next stage.
+  logic signed [7:0] cos_high;
+  logic signed [8:0] cos_low;
+  logic signed [7:0] sin_high;
+  logic signed [8:0] sin_low;
+
+  assign cos_high = in_cos[15:8];
+  assign cos_low  = {1'b0, in_cos[7:0]};
+  assign sin_high = in_sin[15:8];
+  assign sin_low  = {1'b0, in_sin[7:0]};
+
+  logic signed [23:0] s5_re_cos_high;
+  logic signed [23:0] s5_re_cos_low;
+  logic signed [23:0] s5_im_sin_high;
+  logic signed [23:0] s5_im_sin_low;
+  logic signed [23:0] s5_re_sin_high;
+  logic signed [23:0] s5_re_sin_low;
+  logic signed [23:0] s5_im_cos_high;
+  logic signed [23:0] s5_im_cos_low;
 
   always_ff @(posedge clk) begin
-    s5_re_cos <= 31'(in_re * in_cos);
-    s5_im_sin <= 31'(in_im * in_sin);
-    s5_re_sin <= 31'(in_re * in_sin);
-    s5_im_cos <= 31'(in_im * in_cos);
+    s5_re_cos_high <= 24'(in_re * cos_high);
+    s5_re_cos_low  <= 24'(in_re * cos_low);
+    s5_im_sin_high <= 24'(in_im * sin_high);
+    s5_im_sin_low  <= 24'(in_im * sin_low);
+    s5_re_sin_high <= 24'(in_re * sin_high);
+    s5_re_sin_low  <= 24'(in_re * sin_low);
+    s5_im_cos_high <= 24'(in_im * cos_high);
+    s5_im_cos_low  <= 24'(in_im * cos_low);
   end
 
   // =========================================================================
-  // Stage 6: sums with round-half-up offset
+  // Stage 6: product sums with round-half-up offset
   // =========================================================================
 
   // Adding 2^13 rounds half up. A tie shows as zero low bits after the offset
@@ -48,8 +67,16 @@ module kkr_rot (
   logic signed [31:0] real_sum;
   logic signed [31:0] imag_sum;
 
-  assign real_sum = 32'(s5_re_cos) - 32'(s5_im_sin) + 32'sd8192;
-  assign imag_sum = 32'(s5_re_sin) + 32'(s5_im_cos) + 32'sd8192;
+  assign real_sum = (32'(s5_re_cos_high) <<< 8)
+                  + 32'(s5_re_cos_low)
+                  - (32'(s5_im_sin_high) <<< 8)
+                  - 32'(s5_im_sin_low)
+                  + 32'sd8192;
+  assign imag_sum = (32'(s5_re_sin_high) <<< 8)
+                  + 32'(s5_re_sin_low)
+                  + (32'(s5_im_cos_high) <<< 8)
+                  + 32'(s5_im_cos_low)
+                  + 32'sd8192;
 
   logic signed [17:0] s6_real;
   logic               s6_real_tie;

@@ -18,6 +18,7 @@ BUILD = os.path.join(ROOT, "build", "unit-lane")
 RTL = [
     "rtl/kkr_icg.sv",
     "rtl/kkr_sine_rom.sv",
+    "rtl/kkr_cosine_rom.sv",
     "rtl/kkr_exp2_rom.sv",
     "rtl/kkr_cexp.sv",
     "rtl/kkr_rot.sv",
