@@ -170,6 +170,8 @@ module tb_lane;
   int failed;
   int dropped;
   int expected_outputs;
+  int idle_cycles;
+  int gated_edges;
 
   initial begin
     clk        = 1'b0;
@@ -180,6 +182,8 @@ module tb_lane;
     failed     = 0;
     dropped    = 0;
     expected_outputs = 0;
+    idle_cycles = 0;
+    gated_edges = 0;
     load_vectors();
     reset_seen.push_back(1'b0);
     drive(vectors[0]);
@@ -213,6 +217,7 @@ module tb_lane;
 
     edge_count++;
     reset_seen.push_back(rst);
+    idle_cycles = (in_valid || rst) ? 0 : idle_cycles + 1;
 
     // Check the outputs presented in this cycle
     index = edge_count - LATENCY - 1;
@@ -259,11 +264,26 @@ module tb_lane;
     if (edge_count == vectors.size() + LATENCY + 1) begin
       $display("lane: %0d vectors, %0d outputs checked, %0d dropped by reset", vectors.size(),
                expected_outputs, dropped);
+      $display("lane: clock gate closed on %0d idle edges", gated_edges);
       $display("lane: %0d passed, %0d failed", passed, failed);
-      if (failed != 0 || passed == 0 || passed != expected_outputs) begin
+      if (failed != 0 || passed == 0 || passed != expected_outputs || gated_edges == 0) begin
         $fatal(1, "lane test failed");
       end
       $finish;
+    end
+  end
+
+  // The gated clock must stay low once the lane has been empty for a full
+  // pipeline depth. It is sampled just after the edge, while clk is high.
+  always @(posedge clk) begin
+    #0.1;
+    if (idle_cycles >= LATENCY) begin
+      if (dut.gclk !== 1'b0) begin
+        failed++;
+        $display("FAIL gate open at idle edge %0d", edge_count);
+      end else begin
+        gated_edges++;
+      end
     end
   end
 
