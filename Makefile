@@ -112,18 +112,20 @@ flow-check: $(BUILD)/5_scan_stitch.odb
 eqcheck: $(BUILD)/5_scan_stitch.odb
 	$(call equivalence,$(BUILD)/5_scan_stitch.v,$(BUILD)/eqcheck,$(SYNTH))
 
-early: $(BUILD)/5_scan_stitch.odb
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/5_scan_stitch.def --out $(BUILD)/early
+# Early sign-off and the floorplan check read the legal placement.
+early: $(BUILD)/6_place_detail.odb
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/6_place_detail.def --out $(BUILD)/early
 
-floorplan-check: $(BUILD)/5_scan_stitch.odb
+floorplan-check: $(BUILD)/6_place_detail.odb
 	python3 checks/floorplan_check.py --settings flow/settings.tcl --lef-dir $(PLATFORM)/lef \
-	    --floorplan $(BUILD)/1_floorplan.def --placed $(BUILD)/5_scan_stitch.def
+	    --floorplan $(BUILD)/1_floorplan.def --placed $(BUILD)/6_place_detail.def
 
 # The check must reject a floorplan whose macros are mirrored the wrong way.
 floorplan-check-fails:
+	@mkdir -p $(BUILD)
 	! python3 checks/floorplan_check.py --settings flow/settings.tcl --lef-dir $(PLATFORM)/lef \
 	    --floorplan tests/cases/floorplan_mirrored.def --placed tests/cases/floorplan_mirrored.def \
-	    --expect-only macros > $(BUILD)/floorplan_check_fails.log 2>&1 \
+	    --only macros > $(BUILD)/floorplan_check_fails.log 2>&1 \
 	    || { cat $(BUILD)/floorplan_check_fails.log; exit 1; }
 	grep 'FAIL macros' $(BUILD)/floorplan_check_fails.log
 

@@ -102,14 +102,39 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 # APB bridge crossings
 # ---------------------------------------------------------------------------
 
-# Request, acknowledge, interrupt level and reset states cross through
-# two-stage synchronizers, and address, data and read data are held stable
-# until the synchronized handshake samples them. One core period bounds the
-# skew between the held bits.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-# The same bound covers the acknowledge, read data, interrupt and core reset state.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# Names are matched on the full path, which reads u_apb/u_sync_request in a
+# netlist with hierarchy and u_apb.u_sync_request in a flat one.
+proc cells_matching {args} {
+    set found {}
+    foreach pattern $args {
+        set cells [get_cells -hierarchical -filter "full_name =~ $pattern" *]
+        if {[llength $cells] == 0} { error "no cell matches $pattern" }
+        lappend found {*}$cells
+    }
+    return $found
+}
+
+set core_synchronizers [cells_matching *u_sync_request*stage1*]
+set apb_synchronizers  [cells_matching *u_sync_acknowledge*stage1* *u_sync_core_ready*stage1* *u_sync_irq*stage1*]
+set held_request       [cells_matching *u_apb*held_*]
+set held_response      [cells_matching *u_apb*response_*]
+
+# The request enters a two-stage synchronizer in clk, and one core period
+# bounds its wire so that the second stage settles in time.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to $core_synchronizers
+# Acknowledge, core ready state and interrupt level enter synchronizers in pclk.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to $apb_synchronizers
+# Address, write data and direction are held while the request is up and are
+# read only after it has been synchronized, so one core period bounds their skew.
+set_max_delay 1000 -ignore_clock_latency -from $held_request -to [get_clocks clk]
+# Read data and error are held until the acknowledge has been synchronized.
+set_max_delay 1000 -ignore_clock_latency -from $held_response -to [get_clocks pclk]
+
 # A synchronizer's first stage has no hold relation to the other clock.
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
-# Likewise into the APB domain.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks pclk] -to $core_synchronizers
+# Likewise for the synchronizers in pclk.
+set_false_path -hold -from [get_clocks clk] -to $apb_synchronizers
+# Held request words change only while no request is up.
+set_false_path -hold -from $held_request -to [get_clocks clk]
+# Held responses change only while no acknowledge is up.
+set_false_path -hold -from $held_response -to [get_clocks pclk]

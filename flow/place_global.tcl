@@ -22,6 +22,9 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_design_area
+file mkdir $out/reports
+report_checks -path_delay max -group_path_count 20 -format end > $out/reports/place_global_ends.txt
+report_checks -path_delay max -fields {slew cap fanout} -digits 1 > $out/reports/place_global_worst.txt
 
 write_db $out/4_place_global.odb
 write_def $out/4_place_global.def

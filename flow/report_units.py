@@ -45,7 +45,12 @@ def read_modules(path):
 
 
 def unit_name(module):
-    return re.sub(r"(\$\w+|__\w+)$", "", module)
+    # Variants by parameters or by context carry suffixes such as __hash and $1.
+    while True:
+        stripped = re.sub(r"(\$\w+|__\w+)$", "", module)
+        if stripped == module:
+            return module
+        module = stripped
 
 
 def main():

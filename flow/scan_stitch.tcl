@@ -41,29 +41,17 @@ foreach inst [$block getInsts] {
 # ---------------------------------------------------------------------------
 
 # A synchronizer's second stage follows its first in the chain, so that the
-# first stage feeds nothing but the next flop and never ends a chain.
-# Clocks of the flops in the fan-in cone of a net, a few gates deep
-proc cone_clocks {net depth} {
-    lassign [net_source $net] kind source
-    if {$kind ne "inst"} { return {} }
-    if {[is_flop [$source getMaster]]} { return [list [clock_of $source]] }
-    if {$depth == 0} { return {} }
-    set clocks {}
-    foreach iterm [$source getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend clocks {*}[cone_clocks [$iterm getNet] [expr {$depth - 1}]]
-        }
+# first stage feeds nothing but the next flop and never ends a chain. The
+# stages are found by name, as in the constraints.
+proc second_stage {block inst} {
+    global sync_first_stage sync_stage_names
+    set name [$inst getName]
+    if {![string match $sync_first_stage $name]} { return "" }
+    set second [$block findInst [string map $sync_stage_names $name]]
+    if {$second eq "NULL"} {
+        error "scan_stitch: no second stage beside [$inst getName]"
     }
-    return [lsort -unique $clocks]
-}
-
-proc first_stage_follower {inst} {
-    set own [clock_of $inst]
-    set foreign [lsearch -all -inline -not -exact [cone_clocks [[$inst findITerm D] getNet] 3] $own]
-    if {[llength $foreign] == 0} { return "" }
-    set followers [flops_behind [[$inst findITerm QN] getNet]]
-    if {[llength $followers] != 1} { return "" }
-    return [lindex $followers 0]
+    return $second
 }
 
 # Strips run north to south, alternately up and down, from west to east.
@@ -79,8 +67,8 @@ foreach clock $chain_clocks {
     set grouped {}
     set units {}
     foreach inst $flops($clock) {
-        set follower [first_stage_follower $inst]
-        if {$follower ne "" && [regexp {^SDFH} [[$follower getMaster] getName]]} {
+        set follower [second_stage $block $inst]
+        if {$follower ne ""} {
             dict set grouped $inst 1
             dict set grouped $follower 1
             lappend units [list $inst $follower]

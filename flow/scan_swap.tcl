@@ -8,10 +8,10 @@ set_thread_count $threads
 set out $::env(FLOW_OUT)
 
 read_db $out/2_pdn.odb
-read_sdc $::env(SDC)
-set_wire_values
 stage_hook scan_swap
 
+# The constraints are left out here, because the swap replaces the registers
+# that they name. Later stages read them afresh.
 set block [ord::get_db_block]
 set db    [ord::get_db]
 

@@ -101,6 +101,10 @@ set scan_swap {
 # The reset synchronizers behind these ports stay off the chains.
 set scan_reset_ports {rst_n presetn}
 
+# Synchronizer stages, which the chains keep in order
+set sync_first_stage  *u_sync*.stage1*
+set sync_stage_names  {stage1 stage2}
+
 # Width of the strips that the chains follow, alternately north and south
 set scan_strip_width 10.0
 

@@ -1,0 +1,127 @@
+# ---------------------------------------------------------------------------
+# kkr_shift.sdc  Scan shift mode of kkr, times in ps and loads in fF
+# ---------------------------------------------------------------------------
+
+# ---------------------------------------------------------------------------
+# Clocks
+# ---------------------------------------------------------------------------
+
+create_clock -name clk  -period 10000 [get_ports clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
+
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold  10 [all_clocks]
+
+# ---------------------------------------------------------------------------
+# On-chip variation
+# ---------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAM has one typical view only, so its arcs take twice the derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x256]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_256x256]
+
+# ---------------------------------------------------------------------------
+# Test controls
+# ---------------------------------------------------------------------------
+
+# Shift mode bypasses the reset synchronizers.
+set_case_analysis 1 [get_ports test_mode]
+# Shift mode selects the scan inputs and opens every clock gate.
+set_case_analysis 1 [get_ports scan_en]
+
+# ---------------------------------------------------------------------------
+# Drivers and loads
+# ---------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 20 [get_ports fld_*]
+set_load 10 [get_ports {apb_prdata* apb_pready apb_pslverr irq scan_out*}]
+
+# ---------------------------------------------------------------------------
+# Port budgets, 30 percent of the shift period from the mean clock arrival
+# ---------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+set apb_clock  [at_mean_arrival pclk]
+
+set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set core_inputs   [get_ports {rst_n test_mode scan_en pix_*}]
+set apb_inputs    [get_ports {presetn apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set apb_outputs   [get_ports {apb_prdata* apb_pready apb_pslverr irq}]
+
+# Core clock
+set_input_delay  {*}$core_clock -max 3000 $core_inputs
+set_input_delay  {*}$core_clock -min    0 $core_inputs
+set_input_delay  {*}$core_clock -max 3000 $core_scan_in
+set_input_delay  {*}$core_clock -min    0 $core_scan_in
+set_output_delay {*}$core_clock -max 3000 [get_ports fld_*]
+set_output_delay {*}$core_clock -min    0 [get_ports fld_*]
+set_output_delay {*}$core_clock -max 3000 $core_scan_out
+set_output_delay {*}$core_clock -min    0 $core_scan_out
+
+# APB clock
+set_input_delay  {*}$apb_clock  -max 3000 $apb_inputs
+set_input_delay  {*}$apb_clock  -min    0 $apb_inputs
+set_input_delay  {*}$apb_clock  -max 3000 [get_ports {scan_in[7]}]
+set_input_delay  {*}$apb_clock  -min    0 [get_ports {scan_in[7]}]
+set_output_delay {*}$apb_clock  -max 3000 $apb_outputs
+set_output_delay {*}$apb_clock  -min    0 $apb_outputs
+set_output_delay {*}$apb_clock  -max 3000 [get_ports {scan_out[7]}]
+set_output_delay {*}$apb_clock  -min    0 [get_ports {scan_out[7]}]
+
+# ---------------------------------------------------------------------------
+# Asynchronous resets
+# ---------------------------------------------------------------------------
+
+# rst_n and presetn stay asynchronous to the clocks here too, so their paths
+# keep a bound of one shift period past the port budget and no hold check.
+set_max_delay 13000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+# Hold against an asynchronous edge has no meaning.
+set_false_path -hold -from [get_ports {rst_n presetn}]
+
+# ---------------------------------------------------------------------------
+# APB bridge crossings
+# ---------------------------------------------------------------------------
+
+# Names are matched on the full path, which reads u_apb/u_sync_request in a
+# netlist with hierarchy and u_apb.u_sync_request in a flat one.
+proc cells_matching {args} {
+    set found {}
+    foreach pattern $args {
+        set cells [get_cells -hierarchical -filter "full_name =~ $pattern" *]
+        if {[llength $cells] == 0} { error "no cell matches $pattern" }
+        lappend found {*}$cells
+    }
+    return $found
+}
+
+set core_synchronizers [cells_matching *u_sync_request*stage1*]
+set apb_synchronizers  [cells_matching *u_sync_acknowledge*stage1* *u_sync_core_ready*stage1* *u_sync_irq*stage1*]
+set held_request       [cells_matching *u_apb*held_*]
+set held_response      [cells_matching *u_apb*response_*]
+
+# The clocks stay asynchronous in shift, and the chains never cross between
+# them, so the functional crossings keep one shift period as their bound.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks pclk] -to $core_synchronizers
+# Acknowledge, core ready state and interrupt level into pclk.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to $apb_synchronizers
+# Held request words into clk.
+set_max_delay 10000 -ignore_clock_latency -from $held_request -to [get_clocks clk]
+# Held response words into pclk.
+set_max_delay 10000 -ignore_clock_latency -from $held_response -to [get_clocks pclk]
+
+# A synchronizer's first stage has no hold relation to the other clock.
+set_false_path -hold -from [get_clocks pclk] -to $core_synchronizers
+# Likewise for the synchronizers in pclk.
+set_false_path -hold -from [get_clocks clk] -to $apb_synchronizers
+# Held request words change only while no request is up.
+set_false_path -hold -from $held_request -to [get_clocks clk]
+# Held responses change only while no acknowledge is up.
+set_false_path -hold -from $held_response -to [get_clocks pclk]
