@@ -11,11 +11,13 @@ BUILD    ?= build/flow
 SYNTH     = $(BUILD)/synth
 LOGS      = $(BUILD)/logs
 STAMPS    = $(BUILD)/stamps
+FLOW_HOME ?= /opt/orfs/flow
 PLATFORM  = $(FLOW_HOME)/platforms/asap7
 CELL_LEFS = $(addprefix $(PLATFORM)/lef/asap7sc7p5t_28_,$(addsuffix _1x_220121a.lef,L R SL))
 
 include tools/tools.mk
 
+export FLOW_HOME
 export FLOW_OUT = $(BUILD)
 export NETLIST  = $(SYNTH)/$(DESIGN).v
 export SDC      = $(SDC_FUNC)

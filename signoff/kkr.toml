@@ -1,0 +1,105 @@
+# ---------------------------------------------------------------------------
+# kkr.toml  Sign-off configuration of the kkr block
+# ---------------------------------------------------------------------------
+
+include = "signoff/kkr.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/flow/synth/kkr.v"
+def   = "build/flow/final.def"
+gds   = "build/flow/final.gds"
+
+# ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/kkr_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/kkr_shift.sdc"]
+
+# ---------------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------------
+
+[[macro]]
+name = "fakeram7_256x256"
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "Scan flops replace the plain flops after the power grid and are stitched into eight chains after global placement; scan_en low is functional mode, and the RTL ties scan_out low."
+
+# ---------------------------------------------------------------------------
+# Crossings
+# ---------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.request*"]
+reason = "APB request into clk through u_apb.u_sync_request, a two-stage kkr_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.acknowledge*", "u_apb.core_ready*"]
+reason = "Acknowledge and core reset state into pclk through u_sync_acknowledge and u_sync_core_ready"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.irq_level*"]
+reason = "Interrupt level into pclk through u_apb.u_sync_irq, whose second stage drives irq"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.held_*"]
+reason = "Address, write data and direction are held in pclk while the request is up and read in clk only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.response_*"]
+reason = "Read data and error are held in clk until the acknowledge is up and read in pclk only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "presetn"]
+modes  = ["func"]
+reason = "Asynchronous reset inputs, each released through a two-stage kkr_rst_sync in its own domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "presetn"]
+modes  = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, and both resets are held inactive while the chains shift"
+
+# ---------------------------------------------------------------------------
+# Power
+# ---------------------------------------------------------------------------
+
+# Feed points on every other M9 supply strap (43.2 um apart) in two rows,
+# where the chip's bumps reach the block.
+[power]
+sources.VDD = [
+    ["M9",   6.76, 30.0], ["M9",  49.96, 30.0], ["M9",  93.16, 30.0],
+    ["M9", 136.36, 30.0], ["M9", 179.56, 30.0], ["M9", 222.76, 30.0],
+    ["M9", 265.96, 30.0], ["M9", 309.16, 30.0], ["M9", 352.36, 30.0],
+    ["M9",   6.76, 86.0], ["M9",  49.96, 86.0], ["M9",  93.16, 86.0],
+    ["M9", 136.36, 86.0], ["M9", 179.56, 86.0], ["M9", 222.76, 86.0],
+    ["M9", 265.96, 86.0], ["M9", 309.16, 86.0], ["M9", 352.36, 86.0],
+]
+sources.VSS = [
+    ["M9",   4.16, 30.0], ["M9",  47.36, 30.0], ["M9",  90.56, 30.0],
+    ["M9", 133.76, 30.0], ["M9", 176.96, 30.0], ["M9", 220.16, 30.0],
+    ["M9", 263.36, 30.0], ["M9", 306.56, 30.0], ["M9", 349.76, 30.0],
+    ["M9",   4.16, 86.0], ["M9",  47.36, 86.0], ["M9",  90.56, 86.0],
+    ["M9", 133.76, 86.0], ["M9", 176.96, 86.0], ["M9", 220.16, 86.0],
+    ["M9", 263.36, 86.0], ["M9", 306.56, 86.0], ["M9", 349.76, 86.0],
+]
