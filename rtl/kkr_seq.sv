@@ -63,14 +63,12 @@ module kkr_seq
   localparam int PASS_CYCLES = GROUPS * PERIOD;
   localparam int PASS_TOTAL  = PASSES * PASS_CYCLES;
 
-  // frame_time is 0 in the cycle after the commit pulse. A request register
+  // Offsets count from the cycle after the commit pulse. A request register
   // loaded at the end of cycle X drives the bank port in X + 1 and the macro
   // samples it at edge X + 2.
   localparam int READ_START   = PASS1_EDGE - 2 - (COMMIT_EDGE + 2);
   localparam int SELECT_START = READ_START + 3;
-  localparam int LANE_START   = READ_START + 4;
   localparam int WRITE_START  = READ_START + RW_DEPTH;
-  localparam int LAST_WRITE   = WRITE_START + PASS_TOTAL - PERIOD;
 
   // readout_time is 0 in the cycle that issues the first read of frame B
   localparam int READOUT_WORDS = 512;
@@ -158,36 +156,27 @@ module kkr_seq
     return {word, pos[2:0]};
   endfunction
 
-  function automatic logic [15:0] twiddle(input logic [11:0] n, input logic [3:0] bit_index);
-    logic [5:0] local_index;
-    logic [2:0] local_bit;
+  // Twiddle of sample n for the term bit of its pass. Passes 7 and 25 have
+  // both a leftover and an own term, but both are 0 there (local bit 0), so
+  // one term per pass is enough. The sign is applied before the shift,
+  // where k has only 7 bits.
+  function automatic logic [15:0] angle(input logic [11:0] n, input logic [11:0] term_select, input logic term_high,
+                                        input logic [5:0] term_mask, input logic [3:0] term_shift,
+                                        input logic term_negate);
     logic [5:0] k;
-    local_index = (bit_index < 6) ? n[5:0] : n[11:6];
-    local_bit   = (bit_index < 6) ? 3'(bit_index) : 3'(bit_index - 6);
-    k           = local_index & ((6'd1 << local_bit) - 6'd1);
-    return 16'(k) << (15 - local_bit);
-  endfunction
-
-  function automatic logic [15:0] angle(input logic [11:0] n, input logic [5:0] index);
-    logic [3:0]  bit_index;
-    logic [3:0]  prev_bit;
-    logic [15:0] sum;
-    bit_index = pairing_bit(index);
-    prev_bit  = pairing_bit(index - 6'd1);
-    sum       = 16'd0;
-    if (follows_forward(index) && n[prev_bit]) begin
-      sum = sum - twiddle(n, prev_bit);
+    logic [6:0] k_signed;
+    if ((n & term_select) == '0) begin
+      return 16'd0;
     end
-    if (!is_forward(index) && n[bit_index]) begin
-      sum = sum + twiddle(n, bit_index);
-    end
-    return sum;
+    k        = (term_high ? n[11:6] : n[5:0]) & term_mask;
+    k_signed = term_negate ? -{1'b0, k} : {1'b0, k};
+    return 16'(k_signed) << term_shift;
   endfunction
 
   // One-sided mask of pass 7 by the bit-reversed column
-  function automatic logic [1:0] gain(input logic [11:0] n, input logic [5:0] index);
+  function automatic logic [1:0] gain(input logic [11:0] n, input logic mask);
     logic [5:0] frequency;
-    if (index != 6) begin
+    if (!mask) begin
       return 2'd1;
     end
     frequency = {n[0], n[1], n[2], n[3], n[4], n[5]};
@@ -201,29 +190,31 @@ module kkr_seq
   // Frame and read-out timers
   // -------------------------------------------------------------------------
 
+  // Each view of the timeline has its own timer, negative until its first
+  // group, so that no subtraction lies on the request and tag paths.
   logic        pass_active;
-  logic [15:0] frame_time;
+  logic [16:0] read_time;
+  logic [16:0] select_time;
+  logic [16:0] write_time;
+  logic        last_write;
   logic        readout_active;
   logic [11:0] readout_time;
+
+  assign last_write = pass_active && write_time == 17'(PASS_TOTAL - PERIOD + 2);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       pass_active    <= 1'b0;
-      frame_time     <= '0;
       readout_active <= 1'b0;
       readout_time   <= '0;
     end else begin
       if (commit) begin
         pass_active <= 1'b1;
-        frame_time  <= '0;
-      end else if (pass_active) begin
-        frame_time <= frame_time + 16'd1;
-        if (frame_time == 16'(LAST_WRITE)) begin
-          pass_active <= 1'b0;
-        end
+      end else if (last_write) begin
+        pass_active <= 1'b0;
       end
 
-      if (pass_active && frame_time == 16'(LAST_WRITE)) begin
+      if (last_write) begin
         readout_active <= 1'b1;
         readout_time   <= '0;
       end else if (readout_active) begin
@@ -232,6 +223,22 @@ module kkr_seq
           readout_active <= 1'b0;
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_time   <= '0;
+      select_time <= '0;
+      write_time  <= '0;
+    end else if (commit) begin
+      read_time   <= -17'(READ_START - 2);
+      select_time <= -17'(SELECT_START - 1);
+      write_time  <= -17'(WRITE_START - 2);
+    end else if (pass_active) begin
+      read_time   <= read_time + 17'd1;
+      select_time <= select_time + 17'd1;
+      write_time  <= write_time + 17'd1;
     end
   end
 
@@ -248,10 +255,8 @@ module kkr_seq
     logic [1:0]           step;
   } view_t;
 
-  function automatic view_t view(input logic active, input logic [15:0] time_now, input int offset);
-    logic [16:0] t;
-    view_t       result;
-    t            = {1'b0, time_now} - 17'(offset);
+  function automatic view_t view(input logic active, input logic [16:0] t);
+    view_t result;
     result.valid = active && !t[16] && (t[15:0] < 16'(PASS_TOTAL));
     result.step  = 2'(t[15:0] & 16'(PERIOD - 1));
     result.group = 8'(t[15:0] >> STEP_BITS);
@@ -261,69 +266,125 @@ module kkr_seq
 
   view_t read_view;
   view_t select_view;
-  view_t lane_view;
   view_t write_view;
 
-  assign read_view   = view(pass_active, frame_time, READ_START);
-  assign select_view = view(pass_active, frame_time, SELECT_START);
-  assign lane_view   = view(pass_active, frame_time, LANE_START);
-  assign write_view  = view(pass_active, frame_time, WRITE_START);
+  assign read_view   = view(pass_active, read_time);
+  assign select_view = view(pass_active, select_time);
+  assign write_view  = view(pass_active, write_time);
 
   // -------------------------------------------------------------------------
   // Group words
   // -------------------------------------------------------------------------
 
+  // The read and write timers run two cycles ahead of the requests. The
+  // pass's word bit is registered first, then the words, addresses and
+  // frame choices, so that the request registers only choose between them.
+  // A group's first word has the parity of the group index, since it only
+  // gains a zero bit.
+  view_t      read_plan;
+  logic [3:0] read_plan_z;
+  view_t      write_plan;
+  logic [3:0] write_plan_z;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_plan.valid  <= 1'b0;
+      write_plan.valid <= 1'b0;
+    end else begin
+      read_plan.valid  <= read_view.valid;
+      write_plan.valid <= write_view.valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_plan.index  <= read_view.index;
+    read_plan.group  <= read_view.group;
+    read_plan.step   <= read_view.step;
+    read_plan_z      <= word_bit(pairing_bit(read_view.index));
+    write_plan.index <= write_view.index;
+    write_plan.group <= write_view.group;
+    write_plan.step  <= write_view.step;
+    write_plan_z     <= word_bit(pairing_bit(write_view.index));
+  end
+
+  logic [8:0] early_read_w0;
+  logic [8:0] early_read_w1;
+  logic [8:0] early_write_w0;
+  logic [8:0] early_write_w1;
+
+  assign early_read_w0  = first_word(read_plan.group, read_plan_z);
+  assign early_read_w1  = early_read_w0 | (9'd1 << read_plan_z);
+  assign early_write_w0 = first_word(write_plan.group, write_plan_z);
+  assign early_write_w1 = early_write_w0 | (9'd1 << write_plan_z);
+
   logic       read_group;
-  logic [3:0] read_z;
-  logic [8:0] read_w0;
-  logic [8:0] read_w1;
-  logic       read_parity;
   logic       read_a;
   logic       read_b;
+  logic       read_intake;
+  logic       read_kernel;
+  logic [5:0] read_index;
+  logic [7:0] read_group_index;
+  logic [8:0] read_w0;
+  logic [8:0] read_w1;
+  logic [7:0] read_addr0;
+  logic [7:0] read_addr1;
+  logic       write_valid;
   logic       write_group;
-  logic [3:0] write_z;
-  logic [8:0] write_w0;
-  logic [8:0] write_w1;
-  logic       write_parity;
   logic       write_a;
   logic       write_b;
+  logic [5:0] write_index;
+  logic [7:0] write_group_index;
+  logic [7:0] write_addr0;
+  logic [7:0] write_addr1;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_group  <= 1'b0;
+      read_a      <= 1'b0;
+      read_b      <= 1'b0;
+      read_intake <= 1'b0;
+      read_kernel <= 1'b0;
+      write_valid <= 1'b0;
+      write_group <= 1'b0;
+      write_a     <= 1'b0;
+      write_b     <= 1'b0;
+    end else begin
+      read_group  <= read_plan.valid && read_plan.step == 0;
+      read_a      <= read_plan.valid && read_plan.step == 0 && read_plan.index[0];
+      read_b      <= read_plan.valid && read_plan.step == 0 && !read_plan.index[0] && read_plan.index != 0;
+      read_intake <= read_plan.valid && read_plan.step == 0 && read_plan.index == 0;
+      read_kernel <= read_plan.valid && read_plan.step == 0 && read_plan.index == 24;
+      write_valid <= write_plan.valid;
+      write_group <= write_plan.valid && write_plan.step == 0;
+      write_a     <= write_plan.valid && write_plan.step == 0 && !write_plan.index[0];
+      write_b     <= write_plan.valid && write_plan.step == 0 && write_plan.index[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_index        <= read_plan.index;
+    read_group_index  <= read_plan.group;
+    read_w0           <= early_read_w0;
+    read_w1           <= early_read_w1;
+    read_addr0        <= (^read_plan.group) ? early_read_w1[7:0] : early_read_w0[7:0];
+    read_addr1        <= (^read_plan.group) ? early_read_w0[7:0] : early_read_w1[7:0];
+    write_index       <= write_plan.index;
+    write_group_index <= write_plan.group;
+    write_addr0       <= (^write_plan.group) ? early_write_w1[7:0] : early_write_w0[7:0];
+    write_addr1       <= (^write_plan.group) ? early_write_w0[7:0] : early_write_w1[7:0];
+  end
+
   logic       readout_read;
   logic [8:0] readout_word;
-
-  assign read_group  = read_view.valid && read_view.step == 0;
-  assign read_z      = word_bit(pairing_bit(read_view.index));
-  assign read_w0     = first_word(read_view.group, read_z);
-  assign read_w1     = read_w0 | (9'd1 << read_z);
-  assign read_parity = ^read_w0;
-  assign read_a      = read_group && read_view.index[0];
-  assign read_b      = read_group && !read_view.index[0] && read_view.index != 0;
-
-  assign write_group  = write_view.valid && write_view.step == 0;
-  assign write_z      = word_bit(pairing_bit(write_view.index));
-  assign write_w0     = first_word(write_view.group, write_z);
-  assign write_w1     = write_w0 | (9'd1 << write_z);
-  assign write_parity = ^write_w0;
-  assign write_a      = write_group && !write_view.index[0];
-  assign write_b      = write_group && write_view.index[0];
+  logic       readout_bank;
 
   assign readout_read = readout_active && readout_time[1:0] == 2'd0 && readout_time < 12'(4 * READOUT_WORDS);
   assign readout_word = readout_time[10:2];
+  assign readout_bank = ^readout_word;
 
   // -------------------------------------------------------------------------
   // Macro requests
   // -------------------------------------------------------------------------
-
-  logic [7:0] read_addr0;
-  logic [7:0] read_addr1;
-  logic [7:0] write_addr0;
-  logic [7:0] write_addr1;
-  logic       readout_bank;
-
-  assign read_addr0   = read_parity ? read_w1[7:0] : read_w0[7:0];
-  assign read_addr1   = read_parity ? read_w0[7:0] : read_w1[7:0];
-  assign write_addr0  = write_parity ? write_w1[7:0] : write_w0[7:0];
-  assign write_addr1  = write_parity ? write_w0[7:0] : write_w1[7:0];
-  assign readout_bank = ^readout_word;
 
   typedef struct packed {
     logic       ce;
@@ -373,8 +434,8 @@ module kkr_seq
       dup_request_fb1.ce    <= 1'b0;
       dup_request_fb1.we    <= 1'b0;
     end else begin
-      dup_request_kernel.ce <= read_group && read_view.index == 24;
-      dup_request_intake.ce <= read_group && read_view.index == 0;
+      dup_request_kernel.ce <= read_kernel;
+      dup_request_intake.ce <= read_intake;
       dup_request_fa0.ce    <= next_fa0.ce;
       dup_request_fa0.we    <= next_fa0.we;
       dup_request_fa1.ce    <= next_fa1.ce;
@@ -388,9 +449,9 @@ module kkr_seq
 
   always_ff @(posedge clk) begin
     dup_request_kernel.we   <= 1'b0;
-    dup_request_kernel.addr <= read_view.group;
+    dup_request_kernel.addr <= read_group_index;
     dup_request_intake.we   <= 1'b0;
-    dup_request_intake.addr <= read_view.group;
+    dup_request_intake.addr <= read_group_index;
     dup_request_fa0.addr    <= next_fa0.addr;
     dup_request_fa1.addr    <= next_fa1.addr;
     dup_request_fb0.addr    <= next_fb0.addr;
@@ -418,24 +479,44 @@ module kkr_seq
   // Word routing and sample choice
   // -------------------------------------------------------------------------
 
-  logic [3:0]       select_z;
-  logic [8:0]       select_w0;
-  logic [1:0]       dup_route_frame;
-  logic [1:0]       dup_route_swap;
-  logic [LANES-1:0] dup_select_intake;
+  logic       select_valid;
+  logic [5:0] select_index;
+  logic [1:0] select_step_now;
+  logic [3:0] select_z;
+  logic [8:0] select_w0;
+  logic [1:0] select_class_now;
+  logic       select_swap;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      select_valid <= 1'b0;
+    end else begin
+      select_valid <= select_view.valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    select_index     <= select_view.index;
+    select_step_now  <= select_view.step;
+    select_z         <= word_bit(pairing_bit(select_view.index));
+    select_w0        <= first_word(select_view.group, word_bit(pairing_bit(select_view.index)));
+    select_class_now <= pair_class(select_view.index);
+    select_swap      <= ^select_view.group;
+  end
+
+  logic [1:0]            dup_route_frame;
+  logic [1:0]            dup_route_swap;
+  logic [LANES-1:0]      dup_select_intake;
   logic [LANES-1:0][1:0] dup_select_class;
   logic [LANES-1:0][1:0] dup_select_step;
 
-  assign select_z  = word_bit(pairing_bit(select_view.index));
-  assign select_w0 = first_word(select_view.group, select_z);
-
   always_ff @(posedge clk) begin
-    dup_route_frame <= {2{!select_view.index[0]}};
-    dup_route_swap  <= {2{^select_w0 && select_view.index != 0}};
+    dup_route_frame <= {2{!select_index[0]}};
+    dup_route_swap  <= {2{select_swap && select_index != 0}};
     for (int lane = 0; lane < LANES; lane++) begin
-      dup_select_intake[lane] <= select_view.index == 0;
-      dup_select_class[lane]  <= pair_class(select_view.index);
-      dup_select_step[lane]   <= select_view.step;
+      dup_select_intake[lane] <= select_index == 0;
+      dup_select_class[lane]  <= select_class_now;
+      dup_select_step[lane]   <= select_step_now;
     end
   end
 
@@ -449,13 +530,57 @@ module kkr_seq
   // Pass tags for the first lane stage
   // -------------------------------------------------------------------------
 
-  logic [3:0] lane_z;
-  logic [8:0] lane_w0;
-  logic [1:0] lane_class;
+  // The sample numbers and term selects are registered a cycle ahead of the
+  // tags, so that the angles start from registers.
+  logic                   stage_valid;
+  logic [11:0]            stage_term_select;
+  logic                   stage_term_high;
+  logic [5:0]             stage_term_mask;
+  logic [3:0]             stage_term_shift;
+  logic                   stage_term_negate;
+  logic                   stage_inverse;
+  logic                   stage_mask;
+  logic                   stage_rebuild;
+  logic                   stage_kernel;
+  logic [1:0]             stage_class;
+  logic                   stage_swap;
+  logic [LANES-1:0][11:0] stage_n_a;
+  logic [LANES-1:0][11:0] stage_n_b;
+  logic                   term_follows;
+  logic                   term_inverse;
+  logic [3:0]             term_bit;
+  logic [2:0]             term_local;
 
-  assign lane_z     = word_bit(pairing_bit(lane_view.index));
-  assign lane_w0    = first_word(lane_view.group, lane_z);
-  assign lane_class = pair_class(lane_view.index);
+  assign term_follows = follows_forward(select_index);
+  assign term_inverse = !is_forward(select_index);
+  assign term_bit     = term_follows ? pairing_bit(select_index - 6'd1) : pairing_bit(select_index);
+  assign term_local   = (term_bit >= 6) ? 3'(term_bit - 6) : 3'(term_bit);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage_valid <= 1'b0;
+    end else begin
+      stage_valid <= select_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_term_select <= (term_follows || term_inverse) ? (12'd1 << term_bit) : 12'd0;
+    stage_term_high   <= term_bit >= 6;
+    stage_term_mask   <= (6'd1 << term_local) - 6'd1;
+    stage_term_shift  <= 4'(15 - term_local);
+    stage_term_negate <= term_follows;
+    stage_inverse     <= term_inverse;
+    stage_mask        <= select_index == 6;
+    stage_rebuild     <= select_index == 12;
+    stage_kernel      <= select_index == 24;
+    stage_class       <= select_class_now;
+    stage_swap        <= select_swap;
+    for (int lane = 0; lane < LANES; lane++) begin
+      stage_n_a[lane] <= sample(select_w0, select_z, position(3'(LANES * select_step_now + lane), 1'b0, select_class_now));
+      stage_n_b[lane] <= sample(select_w0, select_z, position(3'(LANES * select_step_now + lane), 1'b1, select_class_now));
+    end
+  end
 
   logic [LANES-1:0]       dup_mode_valid;
   logic [LANES-1:0][2:0]  dup_mode_kind;
@@ -467,33 +592,20 @@ module kkr_seq
     if (rst) begin
       dup_mode_valid <= '0;
     end else begin
-      dup_mode_valid <= {LANES{lane_view.valid}};
-    end
-  end
-
-  logic [LANES-1:0][2:0]  next_tag;
-  logic [LANES-1:0][31:0] next_angle;
-  logic [LANES-1:0][3:0]  next_gain;
-
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      logic [2:0]  v;
-      logic [11:0] n_a;
-      logic [11:0] n_b;
-      v                = 3'(LANES * lane_view.step + lane);
-      n_a              = sample(lane_w0, lane_z, position(v, 1'b0, lane_class));
-      n_b              = sample(lane_w0, lane_z, position(v, 1'b1, lane_class));
-      next_tag[lane]   = {lane_class, ^lane_w0};
-      next_angle[lane] = {angle(n_b, lane_view.index), angle(n_a, lane_view.index)};
-      next_gain[lane]  = {gain(n_b, lane_view.index), gain(n_a, lane_view.index)};
+      dup_mode_valid <= {LANES{stage_valid}};
     end
   end
 
   always_ff @(posedge clk) begin
-    dup_mode_kind <= {LANES{!is_forward(lane_view.index), lane_view.index == 12, lane_view.index == 24}};
-    dup_mode_tag  <= next_tag;
-    dup_angle     <= next_angle;
-    dup_gain      <= next_gain;
+    for (int lane = 0; lane < LANES; lane++) begin
+      dup_mode_kind[lane] <= {stage_inverse, stage_rebuild, stage_kernel};
+      dup_mode_tag[lane]  <= {stage_class, stage_swap};
+      dup_angle[lane]     <= {angle(stage_n_b[lane], stage_term_select, stage_term_high, stage_term_mask, stage_term_shift,
+                                    stage_term_negate),
+                              angle(stage_n_a[lane], stage_term_select, stage_term_high, stage_term_mask, stage_term_shift,
+                                    stage_term_negate)};
+      dup_gain[lane]      <= {gain(stage_n_b[lane], stage_mask), gain(stage_n_a[lane], stage_mask)};
+    end
   end
 
   always_comb begin
@@ -534,18 +646,18 @@ module kkr_seq
     logic [7:0] writer;
     previous = index - 6'd1;
     writer   = group_of_word(word, word_bit(pairing_bit(previous)));
-    if (!write_view.valid) begin
+    if (!write_valid) begin
       return 1'b0;
     end
-    return (write_view.index > previous) || (write_view.index == previous && write_view.group >= writer);
+    return (write_index > previous) || (write_index == previous && write_group_index >= writer);
   endfunction
 
   always_ff @(posedge clk) begin
     if (!rst) begin
-      if (read_group && read_view.index != 0) begin
-        assert (written_by_previous(read_w0, read_view.index) && written_by_previous(read_w1, read_view.index))
+      if (read_group && read_index != 0) begin
+        assert (written_by_previous(read_w0, read_index) && written_by_previous(read_w1, read_index))
           else $error("pass %0d group %0d reads words %0d and %0d before pass %0d wrote them",
-                      read_view.index + 1, read_view.group, read_w0, read_w1, read_view.index);
+                      read_index + 1, read_group_index, read_w0, read_w1, read_index);
       end
       assert (!(read_group && write_group))
         else $error("read and write issued in one cycle");
