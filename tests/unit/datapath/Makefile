@@ -37,3 +37,24 @@ run: $(BUILD)/lanes$(LANES)/Vtb_datapath
 
 clean:
 	rm -rf $(BUILD)
+
+# ---------------------------------------------------------------------------
+# One frame through the real units (the APB slave is replaced by a list of
+# core requests) against a case of the reference model
+# ---------------------------------------------------------------------------
+
+CASE     ?= point
+RTL_ALL  := $(ROOT)/rtl/kkr_pkg.sv $(filter-out $(ROOT)/rtl/kkr_pkg.sv $(ROOT)/rtl/kkr_apb.sv,$(sort $(wildcard $(ROOT)/rtl/*.sv)))
+
+.PHONY: field
+
+$(BUILD)/field$(LANES)/Vtb_field: $(RTL_ALL) stub_apb_script.sv $(MODELS) tb_field.sv
+	mkdir -p $(BUILD)/field$(LANES)
+	verilator --binary --timing -Wno-fatal -Wno-WIDTH -j 4 \
+	  --top-module tb_field -GLANES=$(LANES) \
+	  --Mdir $(BUILD)/field$(LANES) -o Vtb_field \
+	  $(RTL_ALL) stub_apb_script.sv $(MODELS) tb_field.sv
+
+field: $(BUILD)/field$(LANES)/Vtb_field
+	$< +case=$(CASE) | tee $(BUILD)/field$(LANES)/$(CASE).log
+	grep -q '^PASS' $(BUILD)/field$(LANES)/$(CASE).log
