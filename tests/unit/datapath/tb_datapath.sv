@@ -361,7 +361,7 @@ module tb_datapath;
     int number;
     int q;
     e = edge_count + 1;
-    if (fld_valid === 1'b1) begin
+    if (tracking && fld_valid === 1'b1) begin
       number = int'(fld_data[15:12]);
       q      = frame_start.exists(number) ? e - frame_start[number] - (R + 4) : -1;
       checked_pairs++;

@@ -68,6 +68,7 @@ module tb_field;
   int start;
   int pairs = 0;
   int errors = 0;
+  bit tracking = 1'b0;
 
   always @(posedge clk) begin
     edge_count <= edge_count + 1;
@@ -76,7 +77,7 @@ module tb_field;
   // Pairs are checked at the falling edge before the edge that takes them
   always @(negedge clk) begin
     int q;
-    if (fld_valid === 1'b1) begin
+    if (tracking && fld_valid === 1'b1) begin
       q = edge_count + 1 - start - FIRST;
       pairs++;
       if (q < 0 || q > 2047) begin
@@ -128,6 +129,8 @@ module tb_field;
     repeat (5) @(posedge clk);
     #1;
     rst_n = 1'b1;
+    repeat (5) @(posedge clk);
+    tracking = 1'b1;
     wait (dut.u_apb.next == ops);
     repeat (10) @(posedge clk);
 
