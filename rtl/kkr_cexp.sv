@@ -71,9 +71,9 @@ module kkr_cexp (
   // Stage 2: angle sum and rebuild constant multiplies
   // =========================================================================
 
-  // The phase term is rhe(im * 41722, 13), added to both angles at bit 13 of
-  // one sum. A rounding tie needs im[11:0] = 0x800, and the bit above the tie
-  // is then im[12], so the rounding carry is known from im alone.
+  // The phase term rhe(im * 41722, 13) joins the twiddle and kernel angle at
+  // bit 13 of one sum. A rounding tie needs im[11:0] = 0x800, and the bit
+  // above the tie is then im[12], so the rounding carry is known from im.
   logic signed [15:0] phase;
   logic signed [28:0] phase_wide;
   logic               phase_carry;
