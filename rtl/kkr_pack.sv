@@ -82,8 +82,8 @@ module kkr_pack
         logic [2:0] v;
         slot           = slot_of(4'(pos), 2'(cls));
         v              = slot[2:0];
-        candidate[cls] = slot[3] ? taps[DEPTH - v / LANES][v % LANES][63:32]
-                                 : taps[DEPTH - v / LANES][v % LANES][31:0];
+        candidate[cls] = slot[3] ? taps[DEPTH - int'(v) / LANES][int'(v) % LANES][63:32]
+                                 : taps[DEPTH - int'(v) / LANES][int'(v) % LANES][31:0];
       end
       if (pos < 8) begin
         word0[32 * pos +: 32] = candidate[group_class];

@@ -67,25 +67,27 @@ module kkr_select #(
       logic [3:0]   pos_a;
       logic [3:0]   pos_b;
       logic [3:0]   pos_kernel;
+      logic [3:0]   pos_kernel_b;
       logic [255:0] word_a;
       logic [255:0] word_b;
-      v          = 3'(LANES * select_step[lane] + lane);
-      pos_a      = position(v, 1'b0, select_class[lane]);
-      pos_b      = position(v, 1'b1, select_class[lane]);
-      pos_kernel = position(v, 1'b0, 2'd0);
-      word_a     = pos_a[3] ? word1 : word0;
-      word_b     = pos_b[3] ? word1 : word0;
+      v            = 3'(LANES * select_step[lane] + lane);
+      pos_a        = position(v, 1'b0, select_class[lane]);
+      pos_b        = position(v, 1'b1, select_class[lane]);
+      pos_kernel   = position(v, 1'b0, 2'd0);
+      pos_kernel_b = pos_kernel | 4'd1;
+      word_a       = pos_a[3] ? word1 : word0;
+      word_b       = pos_b[3] ? word1 : word0;
 
       if (select_intake[lane]) begin
         next_a[lane] = {16'd0, intake_word[16 * v +: 16]};
-        next_b[lane] = {16'd0, intake_word[16 * (v + 8) +: 16]};
+        next_b[lane] = {16'd0, intake_word[16 * (int'(v) + 8) +: 16]};
       end else begin
         next_a[lane] = word_a[32 * pos_a[2:0] +: 32];
         next_b[lane] = word_b[32 * pos_b[2:0] +: 32];
       end
 
       next_a_kentry[lane] = kernel_word[16 * pos_kernel +: 16];
-      next_b_kentry[lane] = kernel_word[16 * (pos_kernel | 4'd1) +: 16];
+      next_b_kentry[lane] = kernel_word[16 * pos_kernel_b +: 16];
     end
   end
 

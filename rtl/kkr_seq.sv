@@ -174,12 +174,12 @@ module kkr_seq
   endfunction
 
   // One-sided mask of pass 7 by the bit-reversed column
-  function automatic logic [1:0] gain(input logic [11:0] n, input logic mask);
+  function automatic logic [1:0] gain(input logic [5:0] column, input logic mask);
     logic [5:0] frequency;
     if (!mask) begin
       return 2'd1;
     end
-    frequency = {n[0], n[1], n[2], n[3], n[4], n[5]};
+    frequency = {column[0], column[1], column[2], column[3], column[4], column[5]};
     if (frequency == 0 || frequency == 32) begin
       return 2'd1;
     end
@@ -392,8 +392,13 @@ module kkr_seq
     logic [7:0] addr;
   } request_t;
 
-  request_t dup_request_kernel;
-  request_t dup_request_intake;
+  typedef struct packed {
+    logic       ce;
+    logic [7:0] addr;
+  } read_request_t;
+
+  read_request_t dup_request_kernel;
+  read_request_t dup_request_intake;
   request_t dup_request_fa0;
   request_t dup_request_fa1;
   request_t dup_request_fb0;
@@ -448,9 +453,7 @@ module kkr_seq
   end
 
   always_ff @(posedge clk) begin
-    dup_request_kernel.we   <= 1'b0;
     dup_request_kernel.addr <= read_group_index;
-    dup_request_intake.we   <= 1'b0;
     dup_request_intake.addr <= read_group_index;
     dup_request_fa0.addr    <= next_fa0.addr;
     dup_request_fa1.addr    <= next_fa1.addr;
@@ -604,7 +607,7 @@ module kkr_seq
                                     stage_term_negate),
                               angle(stage_n_a[lane], stage_term_select, stage_term_high, stage_term_mask, stage_term_shift,
                                     stage_term_negate)};
-      dup_gain[lane]      <= {gain(stage_n_b[lane], stage_mask), gain(stage_n_a[lane], stage_mask)};
+      dup_gain[lane]      <= {gain(stage_n_b[lane][5:0], stage_mask), gain(stage_n_a[lane][5:0], stage_mask)};
     end
   end
 
