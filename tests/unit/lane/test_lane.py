@@ -141,9 +141,14 @@ class Stimulus:
             self.add(rng.randrange(2), 0, 0, a, b)
 
     def write(self, path, corrupt):
+        # The corrupted vector is the first valid one from the middle on
+        target = None
+        if corrupt:
+            target = next(index for index in range(len(self.vectors) // 2, len(self.vectors))
+                          if self.vectors[index][0])
         with open(path, "w") as handle:
             for index, (valid, inverse, rebuild, kernel, a, b, tag, expected) in enumerate(self.vectors):
-                if corrupt and valid and index == len(self.vectors) // 2:
+                if index == target:
                     expected = (expected[0] ^ 1,) + expected[1:]
                 fields = [valid, inverse, rebuild, kernel,
                           a[0] & 0xFFFF, a[1] & 0xFFFF, b[0] & 0xFFFF, b[1] & 0xFFFF,
