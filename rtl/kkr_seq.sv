@@ -70,7 +70,9 @@ module kkr_seq
   localparam int SELECT_START = READ_START + 3;
   localparam int WRITE_START  = READ_START + RW_DEPTH;
 
-  // readout_time is 0 in the cycle that issues the first read of frame B
+  // readout_time is 0 in the cycle that issues the first read of frame B,
+  // two cycles before edge R. The engine stays busy up to the last pair,
+  // which the receiver samples at edge R + 4 + 2,047.
   localparam int READOUT_WORDS = 512;
   localparam int READOUT_PAIRS = 2048;
   localparam int READOUT_START = 2;
@@ -249,10 +251,10 @@ module kkr_seq
   // -------------------------------------------------------------------------
 
   typedef struct packed {
-    logic                 valid;
-    logic [5:0]           index;
-    logic [7:0]           group;
-    logic [1:0]           step;
+    logic       valid;
+    logic [5:0] index;
+    logic [7:0] group;
+    logic [1:0] step;
   } view_t;
 
   function automatic view_t view(input logic active, input logic [16:0] t);
