@@ -134,7 +134,7 @@ module kkr_apb (
         end
 
         APB_REQUEST : begin
-          if (acknowledge_seen) begin
+          if (acknowledge_seen && apb_penable) begin
             request     <= 1'b0;
             apb_pready  <= 1'b1;
             apb_pslverr <= response_err;
@@ -149,12 +149,12 @@ module kkr_apb (
 
         // An error response still keeps apb_pready low for two access cycles
         APB_FAIL : begin
-          if (fail_count == 2'd0) begin
+          if (fail_count != 2'd0) begin
+            fail_count <= fail_count - 2'd1;
+          end else if (apb_penable) begin
             apb_pready  <= 1'b1;
             apb_pslverr <= 1'b1;
             apb_state   <= APB_IDLE;
-          end else begin
-            fail_count <= fail_count - 2'd1;
           end
         end
 
