@@ -22,7 +22,7 @@ define synthesize
 	SYNTH_LIBS="$(SLOW_LIBS) $(MACRO_LIB)" SYNTH_THREADS=$(THREADS) \
 	gatesyn --run-record $(1)/run.json tools/synth.tcl > $(1)/synth.log 2>&1 \
 	    || { tail -30 $(1)/synth.log; exit 1; }
-	grep -E 'FLOW-04[0-6]|PROOF-001' $(1)/synth.log
+	@grep -E 'FLOW-04[0-6]|PROOF-001' $(1)/synth.log
 endef
 
 # ---------------------------------------------------------------------------
@@ -39,7 +39,7 @@ PNR_CHECK = laypnr -exit
 # $(1) stage script, $(2) log
 define layout_stage
 	$(PNR) $(1) > $(2) 2>&1 || { grep -v '^read ' $(2) | tail -30; exit 1; }
-	grep -E '^(floorplan|scan_swap|scan_stitch):|^worst slack|^tns|^Design area|The run ends' $(2) || true
+	@grep -E '^(floorplan|scan_swap|scan_stitch):|^worst slack|^tns|^Design area|The run ends' $(2) || true
 endef
 
 # ---------------------------------------------------------------------------
@@ -61,5 +61,5 @@ define equivalence
 	    tools/eqcheck.yaml > $(2)/job.yaml
 	cd $$(readlink -f $(2)) && eqcheck --config job.yaml > eqcheck.log 2>&1 \
 	    || { tail -20 eqcheck.log; exit 1; }
-	grep Verdict $(2)/eqcheck.log
+	@grep Verdict $(2)/eqcheck.log
 endef
