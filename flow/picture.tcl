@@ -12,9 +12,9 @@ foreach flavour $vt_flavours {
 read_lef $platform/lef/$macro_master.lef
 read_def $::env(PICTURE_DEF)
 
-# Cells and macros show under M5, so the upper straps stay hidden.
+# Rails and straps would hide the cells, so only cell outlines are drawn.
 set hidden {}
-foreach layer {M6 M7 M8 M9 V5 V6 V7 V8} {
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V0 V1 V2 V3 V4 V5 V6 V7 V8 V9} {
     lappend hidden -display_option [list Layers/$layer false]
 }
 
