@@ -29,6 +29,12 @@ repair_timing -setup -setup_margin $place_setup_margin
 # ---------------------------------------------------------------------------
 
 detailed_placement
+
+# Logic that repair rebuilds is placed roughly and legalized afterwards, which
+# cost 80 ps in r001, so timing is repaired once more on the legal placement.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $place_setup_margin
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 global_connect

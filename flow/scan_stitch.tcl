@@ -80,7 +80,8 @@ foreach clock $chain_clocks {
     set keyed [lmap unit $units {
         list {*}[serpentine_key [lindex $unit 0] $core $strip] $unit
     }]
-    set order($clock) [lmap entry [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] {lindex $entry 2}]
+    # Stable sorts: by height within the strip, then by strip
+    set order($clock) [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
     puts "scan_stitch: $clock has [llength $flops($clock)] scan flops in [llength $order($clock)] units"
 }
 
