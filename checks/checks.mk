@@ -85,7 +85,7 @@ check-dups:
 
 check-clock-slew:
 	$(RUN_CHECK) clock_slew $(CHECKS_OUT)/clock_slew \
-	    tclsh checks/clock_slew.tcl -layout $(CHECK_FINAL) -spef "$(CHECK_SPEF)" \
+	    tclsh checks/clock_slew.tcl -layout $(CHECK_FINAL) -netlist $(CHECK_SYNTH) -spef "$(CHECK_SPEF)" \
 	    -modes "$(CHECK_SDC_MODES)" -out $(CHECKS_OUT)/clock_slew
 
 # Every check, each run even where an earlier one fails
@@ -142,6 +142,30 @@ fault-depth:
 	    tclsh checks/rw_depth.tcl \
 	    -files "$(filter-out rtl/kkr_sram.sv,$(CHECK_RTL)) tests/cases/rw_depth_bad/kkr_sram.sv $(CHECK_MODELS)" \
 	    -out $(FAULTS_OUT)/rw_depth
+
+fault-stages:
+	@mkdir -p $(FAULTS_OUT)
+	BAD_SOURCE=$(CHECK_PLACED) BAD_OUTPUT=$(FAULTS_OUT)/stage_table/kkr_bad.def \
+	    $(OPENROAD_CHECK) tests/cases/stage_table_bad/make_bad.tcl > $(FAULTS_OUT)/make_stages_bad.log 2>&1 \
+	    || { tail -5 $(FAULTS_OUT)/make_stages_bad.log; exit 1; }
+	CHECK_OPTIONS='-layout $(FAULTS_OUT)/stage_table/kkr_bad.def -sdc $(CHECK_SDC) -out $(FAULTS_OUT)/stage_table' \
+	$(RUN_CHECK) --expect-fail "stages spread over .* \('lane 5 to 6' against" \
+	    stage_table $(FAULTS_OUT)/stage_table $(OPENROAD_CHECK) checks/stage_table.tcl
+
+fault-dups:
+	@mkdir -p $(FAULTS_OUT)
+	BAD_SOURCE=$(CHECK_PLACED) BAD_OUTPUT=$(FAULTS_OUT)/dup_list/kkr_bad.def \
+	    $(OPENROAD_CHECK) tests/cases/dup_list_bad/make_bad.tcl > $(FAULTS_OUT)/make_dups_bad.log 2>&1 \
+	    || { tail -5 $(FAULTS_OUT)/make_dups_bad.log; exit 1; }
+	CHECK_OPTIONS='-layout $(FAULTS_OUT)/dup_list/kkr_bad.def -sdc $(CHECK_SDC) -out $(FAULTS_OUT)/dup_list' \
+	$(RUN_CHECK) --expect-fail 'no register named dup_\* has a copy' \
+	    dup_list $(FAULTS_OUT)/dup_list $(OPENROAD_CHECK) checks/dup_list.tcl
+
+fault-clock-slew:
+	$(RUN_CHECK) --expect-fail 'func at SS: [0-9]+ pins of clk over 5 ps' \
+	    clock_slew $(FAULTS_OUT)/clock_slew \
+	    tclsh checks/clock_slew.tcl -layout $(CHECK_FINAL) -netlist $(CHECK_SYNTH) -spef "$(CHECK_SPEF)" \
+	    -modes "func:tests/cases/clock_slew_bad/tight_limit.sdc" -out $(FAULTS_OUT)/clock_slew
 
 check-faults:
 	@mkdir -p $(FAULTS_OUT)

@@ -8,7 +8,7 @@
 set check_dir [file dirname [info script]]
 source $check_dir/common.tcl
 source $check_dir/views.tcl
-source $check_dir/scan_walk.tcl
+source $check_dir/walk.tcl
 
 read_options $::env(CHECK_OPTIONS) {
     netlist       {}
@@ -17,6 +17,18 @@ read_options $::env(CHECK_OPTIONS) {
     models        tb/models/fakeram7_256x256.sv
     chain_report  {}
     out           build/checks/scan_shift
+}
+
+# Chain, clock, scan input and scan output, as the interface gives them
+set chains {
+    0 clk  scan_in[0] scan_out[0]
+    1 clk  scan_in[1] scan_out[1]
+    2 clk  scan_in[2] scan_out[2]
+    3 clk  scan_in[3] scan_out[3]
+    4 clk  scan_in[4] scan_out[4]
+    5 clk  scan_in[5] scan_out[5]
+    6 clk  scan_in[6] scan_out[6]
+    7 pclk scan_in[7] scan_out[7]
 }
 
 run_check scan_shift $option(out) {

@@ -47,9 +47,13 @@ proc read_layout {path top} {
     }
 }
 
-# Parasitics: a SPEF where one is given, else estimates from placement
-proc read_parasitics {spef {scene ""}} {
+# Parasitics: a SPEF where one is given, else estimates from placement. A
+# netlist without placement is timed without wires.
+proc read_parasitics {layout spef {scene ""}} {
     global kit_dir
+    if {![string match *.def $layout]} {
+        return "none, the netlist is not placed"
+    }
     if {$spef ne ""} {
         set where [expr {$scene eq "" ? {} : [list -corner $scene]}]
         read_spef {*}$where $spef

@@ -7,7 +7,7 @@
 # samples an unknown mix of D and SI, and the pattern of that chain is lost.
 
 source checks/views.tcl
-source checks/scan_walk.tcl
+source checks/walk.tcl
 
 read_kit_lefs
 read_layout $::env(BAD_SOURCE) kkr
