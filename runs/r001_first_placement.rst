@@ -37,6 +37,7 @@ kkr (all)     1          46,692  6,520.0
 The lanes hold four rotators (10,961 cells) and four complex-exponential
 units (9,948 cells). The SRAM wrappers hold 1,591 inverters, which keep the
 read data in the polarity of the RTL in front of flops that have only QN.
+SLVT cells are 7.1% of the synthesized cells (LVT 11.8%, RVT 81.1%).
 
 3 Floorplan and scan
 ====================
@@ -85,7 +86,7 @@ repair.
 Design repair found 5,542 slew and 900 capacitance violations after the
 stitch and added 9,707 buffers. Setup repair removed 9,122 buffers, added
 13,388 and resized 4,409 cells, 3,506 of them by threshold voltage. The
-placed design holds 63,126 cells with 3,651 taps, at 57% of the core.
+placed design holds 63,126 cells besides 3,651 taps, at 57% of the core.
 SLVT cells are 6.0% of all cells, against 3.8% after global placement.
 
 6 Checks

@@ -16,6 +16,7 @@ Run    RTL commit   Flow commit  Stage reached       WNS     TNS    Hold  Overfl
 =====  ===========  ===========  ==================  ======  =====  ====  ========  ===  =====
 r001   651ac67      6d320aa      global placement    -130.3  -2657  \-    \-        \-   24261
 r001   651ac67      6d320aa      detailed placement  +15.7   0      \-    \-        \-   25146
+r002   651ac67      8075673      detailed placement  +32.4   0      \-    \-        \-   24282
 =====  ===========  ===========  ==================  ======  =====  ====  ========  ===  =====
 
 2 Records
@@ -27,4 +28,5 @@ The runs that decided something have a record of their own.
 Run    Record
 =====  =====================================
 r001   ``r001_first_placement.rst``
+r002   ``r002_stitch_order.rst``
 =====  =====================================
