@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# libraries.tcl  Slow-corner views and wire values
+# libraries.tcl  Slow-corner views, wire values and stage hooks
 # ---------------------------------------------------------------------------
 
 set lib_dir $platform/lib/NLDM
@@ -12,15 +12,6 @@ foreach flavour $vt_flavours {
     }
 }
 read_liberty $lib_dir/$macro_master.lib
-
-proc read_layout_views {} {
-    global platform vt_flavours macro_master
-    read_lef $platform/lef/asap7_tech_1x_201209.lef
-    foreach tag [lmap flavour $vt_flavours {string map {LVT L RVT R SLVT SL} $flavour}] {
-        read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
-    }
-    read_lef $platform/lef/$macro_master.lef
-}
 
 proc set_wire_values {} {
     global platform top_layer_rc signal_layers clock_layers

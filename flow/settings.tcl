@@ -112,7 +112,7 @@ set scan_strip_width 10.0
 # Placement
 # ---------------------------------------------------------------------------
 
-set place_density  0.62
-set place_pad      1
-set place_seed     1
-set place_setup_margin 0
+set place_density       0.62
+set place_pad           1
+set place_seed          1
+set place_setup_margin  0
