@@ -17,6 +17,8 @@ Run    RTL commit   Flow commit  Stage reached       WNS     TNS    Hold  Overfl
 r001   651ac67      6d320aa      global placement    -130.3  -2657  \-    \-        \-   24261
 r001   651ac67      6d320aa      detailed placement  +15.7   0      \-    \-        \-   25146
 r002   651ac67      8075673      detailed placement  +32.4   0      \-    \-        \-   24282
+r003   cf15576      3b20379      global placement    -111.0  -1153  \-    \-        \-   24328
+r003   cf15576      3b20379      detailed placement  +17.2   0      \-    \-        \-   24364
 =====  ===========  ===========  ==================  ======  =====  ====  ========  ===  =====
 
 2 Records
