@@ -261,6 +261,13 @@ class Checker:
                         pending.append(net_of.get((component, "Y")))
             return found
 
+        # Eight chains, seven on clk and one on pclk
+        clocks_of_chains = collections.Counter(chains[1::4])
+        if clocks_of_chains != collections.Counter({"clk": 7, "pclk": 1}):
+            self.fail("chains", "the settings name chains on %s, not seven on clk and one on pclk" % dict(clocks_of_chains))
+        scan_flops = sum(1 for master, location in design.components.values() if master.startswith("SDFH"))
+        stitched = 0
+
         for index, clock, scan_in, scan_out in zip(chains[0::4], chains[1::4], chains[2::4], chains[3::4]):
             net = net_of.get(("PIN", scan_in))
             length, clocks, seen = 0, set(), set()
@@ -288,6 +295,9 @@ class Checker:
                 self.fail("chains", "chain %s mixes or misses its clock: %s" % (index, " ".join(sorted(map(str, clocks)))))
             else:
                 self.note("chains", "chain %s on %s, %d flops" % (index, clock, length))
+            stitched += length
+        if stitched != scan_flops:
+            self.fail("chains", "%d scan flops, of which %d are on the chains" % (scan_flops, stitched))
 
     @staticmethod
     def clock_source(design, net_of, driver, net):
