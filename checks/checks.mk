@@ -29,6 +29,11 @@ CHECK_PLACED   ?= $(CHECK_FLOW)/6_place_detail.def
 CHECK_FINAL    ?= $(CHECK_FLOW)/final.def
 CHECK_SPEF     ?=
 CHECK_SDC      ?= $(or $(SDC_FUNC),constraints/kkr_func.sdc)
+
+# The stage table moves to the routed layout, its SPEF and propagated clocks
+# once they exist.
+CHECK_STAGE_LAYOUT ?= $(CHECK_PLACED)
+CHECK_STAGE_CLOCKS ?= ideal
 CHECK_SDC_MODES ?= func:$(CHECK_SDC) shift:$(or $(SDC_SHIFT),constraints/kkr_shift.sdc)
 
 CELL_MODELS     = $(CHECKS_OUT)/cells/asap7_RVT.v $(CHECKS_OUT)/cells/asap7_LVT.v \
@@ -76,7 +81,7 @@ check-depth:
 	    tclsh checks/rw_depth.tcl -files "$(CHECK_RTL) $(CHECK_MODELS)" -out $(CHECKS_OUT)/rw_depth
 
 check-stages:
-	CHECK_OPTIONS='-layout $(CHECK_PLACED) -spef "$(CHECK_SPEF)" -sdc $(CHECK_SDC) -out $(CHECKS_OUT)/stage_table' \
+	CHECK_OPTIONS='-layout $(CHECK_STAGE_LAYOUT) -spef "$(CHECK_SPEF)" -clocks $(CHECK_STAGE_CLOCKS) -sdc $(CHECK_SDC) -out $(CHECKS_OUT)/stage_table' \
 	$(RUN_CHECK) stage_table $(CHECKS_OUT)/stage_table $(OPENROAD_CHECK) checks/stage_table.tcl
 
 check-dups:
