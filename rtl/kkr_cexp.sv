@@ -17,6 +17,11 @@ module kkr_cexp (
   output logic signed [15:0] out_sin
 );
 
+  typedef struct packed {
+    logic [31:0] sum;
+    logic [31:0] carry;
+  } carry_save_t;
+
   function automatic logic signed [15:0] double_sat(input logic signed [15:0] value);
     if (value[15] != value[14]) begin
       return {value[15], {15{~value[15]}}};
@@ -24,8 +29,26 @@ module kkr_cexp (
     return {value[14:0], 1'b0};
   endfunction
 
+  function automatic carry_save_t compress(input logic [31:0] a, input logic [31:0] b, input logic [31:0] c);
+    compress.sum   = a ^ b ^ c;
+    compress.carry = ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
+
+  // Kogge-Stone adder
+  function automatic logic [31:0] prefix_sum(input logic [31:0] a, input logic [31:0] b);
+    logic [31:0] generate_word;
+    logic [31:0] propagate_word;
+    generate_word  = a & b;
+    propagate_word = a | b;
+    for (int span = 1; span < 32; span = span * 2) begin
+      generate_word  = generate_word | (propagate_word & (generate_word << span));
+      propagate_word = propagate_word & (propagate_word << span);
+    end
+    return a ^ b ^ (generate_word << 1);
+  endfunction
+
   // =========================================================================
-  // Stage 1: gain
+  // Stage 1: gain and level product
   // =========================================================================
 
   logic        [1:0]  gain;
@@ -53,22 +76,86 @@ module kkr_cexp (
     endcase
   end
 
+  // The level term is rhe(re * 47274, 15). Its seven rows are reduced to a
+  // sum and a carry word from the input itself, ahead of the gain select,
+  // which arrives late. The row -(re << 11) is taken as (~re << 11) + 2^11.
+  logic [31:0] level_wide;
+  logic [31:0] level_row [7];
+  carry_save_t level_first;
+  carry_save_t level_second;
+  carry_save_t level_third;
+  carry_save_t level_fourth;
+  carry_save_t level_product;
+
+  assign level_wide   = {{16{in_re[15]}}, in_re};
+  assign level_row[0] = level_wide << 15;
+  assign level_row[1] = level_wide << 14;
+  assign level_row[2] = ~level_wide << 11;
+  assign level_row[3] = level_wide << 7;
+  assign level_row[4] = level_wide << 5;
+  assign level_row[5] = level_wide << 3;
+  assign level_row[6] = level_wide << 1;
+
+  assign level_first   = compress(level_row[0], level_row[1], level_row[2]);
+  assign level_second  = compress(level_row[3], level_row[4], level_row[5]);
+  assign level_third   = compress(level_first.sum, level_first.carry, level_second.sum);
+  assign level_fourth  = compress(level_third.sum, level_third.carry, level_second.carry);
+  assign level_product = compress(level_fourth.sum, level_fourth.carry, level_row[6]);
+
+  // Gain 1 adds 2^11 and the rounding offset 16383 (0x47ff). A doubled input
+  // shifts both words and adds 2^12 and the offset (0x4fff). Gain 0 and the
+  // saturated values 32767 and -32768 give constant sums.
+  carry_save_t level_single;
+  carry_save_t level_double;
+  carry_save_t level_words;
+  logic        level_round;
+
+  assign level_single = compress(level_product.sum, level_product.carry, 32'h47ff);
+  assign level_double = compress(level_product.sum << 1, level_product.carry << 1, 32'h4fff);
+
+  always_comb begin
+    case (gain)
+      2'd0    : level_words = '{sum: 32'h0000_3fff, carry: '0};
+      2'd1    : level_words = level_single;
+      default : begin
+        if (in_re[15] == in_re[14]) begin
+          level_words = level_double;
+        end else if (in_re[15]) begin
+          level_words = '{sum: 32'ha3ab_3fff, carry: '0};
+        end else begin
+          level_words = '{sum: 32'h5c54_8755, carry: '0};
+        end
+      end
+    endcase
+  end
+
+  // A tie needs re[13:0] = 0x2000, and the bit above it is then re[14]. The
+  // rounding carry takes bit 0 of the carry word, which is always free.
+  assign level_round = gain_re[14:0] != 15'h2000;
+
   logic signed [15:0] s1_re;
   logic signed [15:0] s1_im;
   logic        [15:0] s1_twiddle;
   logic        [15:0] s1_kernel_angle;
   logic               s1_rebuild;
+  logic        [31:1] s1_level_sum;
+  logic        [31:2] s1_level_carry;
+  logic               s1_level_round;
 
+  // Bit 0 of the sum is always one and bit 1 of the carry always zero.
   always_ff @(posedge clk) begin
     s1_re           <= gain_re;
     s1_im           <= gain_im;
     s1_twiddle      <= in_twiddle;
     s1_kernel_angle <= kernel_angle;
     s1_rebuild      <= in_rebuild;
+    s1_level_sum    <= level_words.sum[31:1];
+    s1_level_carry  <= level_words.carry[31:2];
+    s1_level_round  <= level_round;
   end
 
   // =========================================================================
-  // Stage 2: angle sum and rebuild constant multiplies
+  // Stage 2: angle sum and level sum
   // =========================================================================
 
   // The phase term rhe(im * 41722, 13) joins the twiddle and kernel angle at
@@ -93,23 +180,11 @@ module kkr_cexp (
                      + 29'd4095
                      + 29'(phase_carry);
 
-  // The level term is rhe(re * 47274, 15). A tie needs re[13:0] = 0x2000, and
-  // the bit above it is then re[14].
-  logic signed [31:0] level_wide;
-  logic               level_carry;
-  logic        [31:0] level_sum;
+  // Written as a prefix adder, because synthesis builds a plain sum of the
+  // two words as a small adder with a long carry chain.
+  logic [31:0] level_sum;
 
-  assign level_wide  = {{16{s1_re[15]}}, s1_re};
-  assign level_carry = s1_re[14:0] != 15'h2000;
-  assign level_sum   = (level_wide <<< 15)
-                     + (level_wide <<< 14)
-                     - (level_wide <<< 11)
-                     + (level_wide <<< 7)
-                     + (level_wide <<< 5)
-                     + (level_wide <<< 3)
-                     + (level_wide <<< 1)
-                     + 32'd16383
-                     + 32'(level_carry);
+  assign level_sum = prefix_sum({s1_level_sum, 1'b1}, {s1_level_carry, 1'b0, s1_level_round});
 
   logic signed [15:0] s2_re;
   logic signed [15:0] s2_im;
