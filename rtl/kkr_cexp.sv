@@ -11,8 +11,10 @@ module kkr_cexp (
   input  logic        [15:0] in_twiddle,
   input  logic        [1:0]  in_gain,
   input  logic        [15:0] in_kentry,
-  output logic signed [15:0] out_re,
-  output logic signed [15:0] out_im,
+  output logic signed [15:0] out_re_cos,
+  output logic signed [15:0] out_re_sin,
+  output logic signed [15:0] out_im_cos,
+  output logic signed [15:0] out_im_sin,
   output logic signed [15:0] out_cos,
   output logic signed [15:0] out_sin
 );
@@ -339,11 +341,21 @@ module kkr_cexp (
   assign round_up  = guard & (sticky | shifted[0]);
   assign magnitude = s3_overflow ? 15'h7fff : shifted + 15'(round_up);
 
+  logic signed [15:0] result_re;
+  logic signed [15:0] result_im;
+
+  assign result_re = s3_rebuild ? {1'b0, magnitude} : s3_re;
+  assign result_im = s3_rebuild ? 16'sd0 : s3_im;
+
+  // Each word is registered once for the cosine products of the rotator and
+  // once for the sine products, which splits its fanout of some 40 loads.
   always_ff @(posedge clk) begin
-    out_re  <= s3_rebuild ? {1'b0, magnitude} : s3_re;
-    out_im  <= s3_rebuild ? 16'sd0 : s3_im;
-    out_cos <= quadrant_cos;
-    out_sin <= quadrant_sin;
+    out_re_cos <= result_re;
+    out_re_sin <= result_re;
+    out_im_cos <= result_im;
+    out_im_sin <= result_im;
+    out_cos    <= quadrant_cos;
+    out_sin    <= quadrant_sin;
   end
 
 endmodule

@@ -102,12 +102,16 @@ module kkr_lane #(
   // Stages 1 to 4: complex exponentials
   // =========================================================================
 
-  logic signed [15:0] a_re;
-  logic signed [15:0] a_im;
+  logic signed [15:0] a_re_cos;
+  logic signed [15:0] a_re_sin;
+  logic signed [15:0] a_im_cos;
+  logic signed [15:0] a_im_sin;
   logic signed [15:0] a_cos;
   logic signed [15:0] a_sin;
-  logic signed [15:0] b_re;
-  logic signed [15:0] b_im;
+  logic signed [15:0] b_re_cos;
+  logic signed [15:0] b_re_sin;
+  logic signed [15:0] b_im_cos;
+  logic signed [15:0] b_im_sin;
   logic signed [15:0] b_cos;
   logic signed [15:0] b_sin;
 
@@ -120,8 +124,10 @@ module kkr_lane #(
     .in_twiddle (in_a_twiddle),
     .in_gain    (in_a_gain),
     .in_kentry  (in_a_kentry),
-    .out_re     (a_re),
-    .out_im     (a_im),
+    .out_re_cos (a_re_cos),
+    .out_re_sin (a_re_sin),
+    .out_im_cos (a_im_cos),
+    .out_im_sin (a_im_sin),
     .out_cos    (a_cos),
     .out_sin    (a_sin)
   );
@@ -135,8 +141,10 @@ module kkr_lane #(
     .in_twiddle (in_b_twiddle),
     .in_gain    (in_b_gain),
     .in_kentry  (in_b_kentry),
-    .out_re     (b_re),
-    .out_im     (b_im),
+    .out_re_cos (b_re_cos),
+    .out_re_sin (b_re_sin),
+    .out_im_cos (b_im_cos),
+    .out_im_sin (b_im_sin),
     .out_cos    (b_cos),
     .out_sin    (b_sin)
   );
@@ -151,23 +159,27 @@ module kkr_lane #(
   logic signed [15:0] b_rot_im;
 
   kkr_rot u_rot_a (
-    .clk    (gclk),
-    .in_re  (a_re),
-    .in_im  (a_im),
-    .in_cos (a_cos),
-    .in_sin (a_sin),
-    .out_re (a_rot_re),
-    .out_im (a_rot_im)
+    .clk       (gclk),
+    .in_re_cos (a_re_cos),
+    .in_re_sin (a_re_sin),
+    .in_im_cos (a_im_cos),
+    .in_im_sin (a_im_sin),
+    .in_cos    (a_cos),
+    .in_sin    (a_sin),
+    .out_re    (a_rot_re),
+    .out_im    (a_rot_im)
   );
 
   kkr_rot u_rot_b (
-    .clk    (gclk),
-    .in_re  (b_re),
-    .in_im  (b_im),
-    .in_cos (b_cos),
-    .in_sin (b_sin),
-    .out_re (b_rot_re),
-    .out_im (b_rot_im)
+    .clk       (gclk),
+    .in_re_cos (b_re_cos),
+    .in_re_sin (b_re_sin),
+    .in_im_cos (b_im_cos),
+    .in_im_sin (b_im_sin),
+    .in_cos    (b_cos),
+    .in_sin    (b_sin),
+    .out_re    (b_rot_re),
+    .out_im    (b_rot_im)
   );
 
   // =========================================================================

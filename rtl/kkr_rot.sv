@@ -4,8 +4,10 @@
 
 module kkr_rot (
   input  logic               clk,
-  input  logic signed [15:0] in_re,
-  input  logic signed [15:0] in_im,
+  input  logic signed [15:0] in_re_cos,
+  input  logic signed [15:0] in_re_sin,
+  input  logic signed [15:0] in_im_cos,
+  input  logic signed [15:0] in_im_sin,
   input  logic signed [15:0] in_cos,
   input  logic signed [15:0] in_sin,
   output logic signed [15:0] out_re,
@@ -28,6 +30,7 @@ module kkr_rot (
 
   // Cosine and sine are split into a signed high byte and an unsigned low
   // byte, so each 16 x 16 product is finished by the sum in the next stage.
+  // The data words come in two copies, one for each kind of product.
   logic signed [7:0] cos_high;
   logic signed [8:0] cos_low;
   logic signed [7:0] sin_high;
@@ -48,14 +51,14 @@ module kkr_rot (
   logic signed [23:0] s5_im_cos_low;
 
   always_ff @(posedge clk) begin
-    s5_re_cos_high <= 24'(in_re * cos_high);
-    s5_re_cos_low  <= 24'(in_re * cos_low);
-    s5_im_sin_high <= 24'(in_im * sin_high);
-    s5_im_sin_low  <= 24'(in_im * sin_low);
-    s5_re_sin_high <= 24'(in_re * sin_high);
-    s5_re_sin_low  <= 24'(in_re * sin_low);
-    s5_im_cos_high <= 24'(in_im * cos_high);
-    s5_im_cos_low  <= 24'(in_im * cos_low);
+    s5_re_cos_high <= 24'(in_re_cos * cos_high);
+    s5_re_cos_low  <= 24'(in_re_cos * cos_low);
+    s5_im_sin_high <= 24'(in_im_sin * sin_high);
+    s5_im_sin_low  <= 24'(in_im_sin * sin_low);
+    s5_re_sin_high <= 24'(in_re_sin * sin_high);
+    s5_re_sin_low  <= 24'(in_re_sin * sin_low);
+    s5_im_cos_high <= 24'(in_im_cos * cos_high);
+    s5_im_cos_low  <= 24'(in_im_cos * cos_low);
   end
 
   // =========================================================================
