@@ -117,6 +117,7 @@ proc cells_matching {args} {
 set core_synchronizers [cells_matching *u_sync_request*stage1*]
 set apb_synchronizers  [cells_matching *u_sync_acknowledge*stage1* *u_sync_core_ready*stage1* *u_sync_irq*stage1*]
 set held_request       [cells_matching *u_apb*held_*]
+set captured_request   [cells_matching *u_apb*captured_*]
 set held_response      [cells_matching *u_apb*response_*]
 
 # The request enters a two-stage synchronizer in clk, and one core period
@@ -125,8 +126,9 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to $core_synch
 # Acknowledge, core ready state and interrupt level enter synchronizers in pclk.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to $apb_synchronizers
 # Address, write data and direction are held while the request is up and are
-# read only after it has been synchronized, so one core period bounds their skew.
-set_max_delay 1000 -ignore_clock_latency -from $held_request -to [get_clocks clk]
+# captured in clk only after it has been synchronized, so one core period
+# bounds their skew to the capture registers.
+set_max_delay 1000 -ignore_clock_latency -from $held_request -to $captured_request
 # Read data and error are held until the acknowledge has been synchronized.
 set_max_delay 1000 -ignore_clock_latency -from $held_response -to [get_clocks pclk]
 
@@ -135,6 +137,6 @@ set_false_path -hold -from [get_clocks pclk] -to $core_synchronizers
 # Likewise for the synchronizers in pclk.
 set_false_path -hold -from [get_clocks clk] -to $apb_synchronizers
 # Held request words change only while no request is up.
-set_false_path -hold -from $held_request -to [get_clocks clk]
+set_false_path -hold -from $held_request -to $captured_request
 # Held responses change only while no acknowledge is up.
 set_false_path -hold -from $held_response -to [get_clocks pclk]

@@ -105,6 +105,7 @@ proc cells_matching {args} {
 set core_synchronizers [cells_matching *u_sync_request*stage1*]
 set apb_synchronizers  [cells_matching *u_sync_acknowledge*stage1* *u_sync_core_ready*stage1* *u_sync_irq*stage1*]
 set held_request       [cells_matching *u_apb*held_*]
+set captured_request   [cells_matching *u_apb*captured_*]
 set held_response      [cells_matching *u_apb*response_*]
 
 # The clocks stay asynchronous in shift, and the chains never cross between
@@ -112,8 +113,8 @@ set held_response      [cells_matching *u_apb*response_*]
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks pclk] -to $core_synchronizers
 # Acknowledge, core ready state and interrupt level into pclk.
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to $apb_synchronizers
-# Held request words into clk.
-set_max_delay 10000 -ignore_clock_latency -from $held_request -to [get_clocks clk]
+# Held request words into their capture registers in clk.
+set_max_delay 10000 -ignore_clock_latency -from $held_request -to $captured_request
 # Held response words into pclk.
 set_max_delay 10000 -ignore_clock_latency -from $held_response -to [get_clocks pclk]
 
@@ -122,6 +123,6 @@ set_false_path -hold -from [get_clocks pclk] -to $core_synchronizers
 # Likewise for the synchronizers in pclk.
 set_false_path -hold -from [get_clocks clk] -to $apb_synchronizers
 # Held request words change only while no request is up.
-set_false_path -hold -from $held_request -to [get_clocks clk]
+set_false_path -hold -from $held_request -to $captured_request
 # Held responses change only while no acknowledge is up.
 set_false_path -hold -from $held_response -to [get_clocks pclk]

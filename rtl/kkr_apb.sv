@@ -174,17 +174,19 @@ module kkr_apb (
     end
   end
 
-  assign creq_write = held_write;
-  assign creq_addr  = held_addr;
-  assign creq_wdata = held_wdata;
-
   // ---------------------------------------------------------------------------
   // Core side
   // ---------------------------------------------------------------------------
 
-  logic [1:0] core_settle;
-  logic       armed;
-  logic       pending;
+  logic [1:0]  core_settle;
+  logic        armed;
+  logic        pending;
+  logic        take;
+  logic        captured_write;
+  logic [13:0] captured_addr;
+  logic [31:0] captured_wdata;
+
+  assign take = armed && request_seen && !acknowledge && !pending;
 
   // After a core reset a request is taken only once it has been seen low,
   // so that a request aborted by the reset never lands later.
@@ -205,7 +207,7 @@ module kkr_apb (
         armed <= 1'b1;
       end
 
-      if (armed && request_seen && !acknowledge && !pending) begin
+      if (take) begin
         creq_valid <= 1'b1;
         pending    <= 1'b1;
       end
@@ -218,6 +220,20 @@ module kkr_apb (
       end
     end
   end
+
+  // The held words cross into clk here and nowhere else. Like them, the
+  // captured words have no reset and change only when a request is taken.
+  always_ff @(posedge clk) begin
+    if (!rst && take) begin
+      captured_write <= held_write;
+      captured_addr  <= held_addr;
+      captured_wdata <= held_wdata;
+    end
+  end
+
+  assign creq_write = captured_write;
+  assign creq_addr  = captured_addr;
+  assign creq_wdata = captured_wdata;
 
   always_ff @(posedge clk) begin
     if (!rst && creq_done) begin

@@ -61,7 +61,8 @@ reason = "Interrupt level into pclk through u_apb.u_sync_irq, whose second stage
 [[crossing]]
 scheme = "qualified"
 from   = ["u_apb.held_*"]
-reason = "Address, write data and direction are held in pclk while the request is up and read in clk only after the synchronized request"
+to     = ["u_apb.captured_*"]
+reason = "Address, write data and direction are held in pclk while the request is up and captured in clk only when the synchronized request is taken"
 
 [[crossing]]
 scheme = "qualified"
