@@ -13,6 +13,7 @@ LOGS      = $(BUILD)/logs
 STAMPS    = $(BUILD)/stamps
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM  = $(FLOW_HOME)/platforms/asap7
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 CELL_LEFS = $(addprefix $(PLATFORM)/lef/asap7sc7p5t_28_,$(addsuffix _1x_220121a.lef,L R SL))
 
 include tools/tools.mk
@@ -23,6 +24,7 @@ export NETLIST  = $(SYNTH)/$(DESIGN).v
 export SDC      = $(SDC_FUNC)
 
 .PHONY: all synth floorplan pdn scan-swap place-global scan-stitch place \
+        cts route-global route-detail eco finish gds views \
         ci-flow flow-check eqcheck early floorplan-check floorplan-check-fails \
         ci ci-function picture clean
 .DELETE_ON_ERROR:
@@ -91,11 +93,92 @@ $(BUILD)/6_place_detail.odb: $(BUILD)/5_scan_stitch.odb flow/place_detail.tcl \
                              $(STAGE_COMMON) $(STAMPS)/placement.tcl tools/hooks/place_detail.tcl
 	$(call layout_stage,flow/place_detail.tcl,$(LOGS)/6_place_detail.log)
 
+cts:          $(BUILD)/7_cts.odb
+route-global: $(BUILD)/8_route_global.odb
+route-detail: $(BUILD)/9_route_detail.odb
+eco:          $(BUILD)/10_eco.odb
+finish:       $(BUILD)/final.odb
+gds:          $(BUILD)/final.gds
+
+$(BUILD)/7_cts.odb: $(BUILD)/6_place_detail.odb flow/cts.tcl flow/corners.tcl \
+                    $(STAGE_COMMON) $(STAMPS)/clock_tree.tcl tools/hooks/cts.tcl
+	$(call layout_stage,flow/cts.tcl,$(LOGS)/7_cts.log)
+
+$(BUILD)/8_route_global.odb: $(BUILD)/7_cts.odb flow/route_global.tcl flow/corners.tcl \
+                             $(STAGE_COMMON) $(STAMPS)/routing.tcl tools/hooks/route_global.tcl
+	$(call layout_stage,flow/route_global.tcl,$(LOGS)/8_route_global.log)
+
+$(BUILD)/9_route_detail.odb: $(BUILD)/8_route_global.odb flow/route_detail.tcl flow/corners.tcl \
+                             $(STAGE_COMMON) $(STAMPS)/routing.tcl tools/hooks/route_detail.tcl
+	$(call layout_stage,flow/route_detail.tcl,$(LOGS)/9_route_detail.log)
+
+# The ECO works on the routed database and runs only where ROUTED names it.
+$(BUILD)/10_eco.odb: $(BUILD)/9_route_detail.odb flow/eco.tcl flow/corners.tcl \
+                     $(STAGE_COMMON) $(STAMPS)/routing.tcl tools/hooks/eco.tcl
+	$(call layout_stage,flow/eco.tcl,$(LOGS)/10_eco.log)
+
+ROUTED ?= $(BUILD)/9_route_detail.odb
+
+$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef &: \
+        $(ROUTED) flow/finish.tcl flow/corners.tcl $(STAGE_COMMON) $(STAMPS)/finish.tcl \
+        tools/hooks/finish.tcl
+	FINISH_FROM=$(notdir $(ROUTED)) $(call layout_stage,flow/finish.tcl,$(LOGS)/11_finish.log)
+
+# Cells are kept as instances, on the kit's layer map. The SRAM has no
+# layout in the kit and stays a black box.
+GDS_TECH  = $(PLATFORM)/KLayout/asap7.lyt
+GDS_LEFS  = $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(PLATFORM)/lef/fakeram7_256x256.lef
+GDS_CELLS = $(addprefix $(PLATFORM)/gds/asap7sc7p5t_28_,$(addsuffix _220121a.gds,L R SL))
+
+$(BUILD)/final.gds: $(BUILD)/final.def flow/gds_merge.py
+	$(KLAYOUT_PYTHON) flow/gds_merge.py --tech $(GDS_TECH) $(addprefix --lef ,$(GDS_LEFS)) \
+	    $(addprefix --gds ,$(GDS_CELLS)) --def $< --top $(DESIGN) \
+	    --black-boxes 'fakeram7_256x256' --out $@ > $(LOGS)/12_gds.log 2>&1 \
+	    || { tail -20 $(LOGS)/12_gds.log; exit 1; }
+	@tail -1 $(LOGS)/12_gds.log
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+
+VIEWS      = build/views
+VIEW_SDC   = $(BUILD)/views.sdc
+VIEW_FILES = $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v \
+             $(VIEWS)/$(DESIGN).sdc $(VIEWS)/$(DESIGN)_SS.lib $(VIEWS)/$(DESIGN)_FF.lib \
+             $(VIEWS)/$(DESIGN)_SS.spef $(VIEWS)/$(DESIGN)_FF.spef
+
+views: $(VIEW_FILES)
+
+# The timing views count no driving cell into their arcs.
+$(VIEW_SDC): $(SDC_FUNC)
+	sed '/^set_driving_cell/d' $< > $@
+
+$(VIEWS)/$(DESIGN).gds: $(BUILD)/final.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/$(DESIGN).v: $(BUILD)/final.v
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+# Each corner is written in a session that loads that corner alone.
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).sdc $(VIEWS)/$(DESIGN)_SS.lib $(VIEWS)/$(DESIGN)_SS.spef &: \
+        $(BUILD)/final.odb $(VIEW_SDC) flow/views.tcl flow/corners.tcl tools/hooks/views.tcl
+	CORNERS=slow VIEWS=$(VIEWS) SDC=$(VIEW_SDC) $(call layout_stage,flow/views.tcl,$(LOGS)/13_views_SS.log)
+
+$(VIEWS)/$(DESIGN)_FF.lib $(VIEWS)/$(DESIGN)_FF.spef &: \
+        $(BUILD)/final.odb $(VIEW_SDC) flow/views.tcl flow/corners.tcl tools/hooks/views.tcl
+	CORNERS=fast VIEWS=$(VIEWS) SDC=$(VIEW_SDC) $(call layout_stage,flow/views.tcl,$(LOGS)/13_views_FF.log)
+
+# ---------------------------------------------------------------------------
+# Picture
+# ---------------------------------------------------------------------------
+
 picture: $(BUILD)/$(DESIGN).png
 
-$(BUILD)/$(DESIGN).png: $(BUILD)/6_place_detail.odb flow/picture.tcl
+$(BUILD)/$(DESIGN).png: $(BUILD)/final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$(id -u) \
-	PICTURE_DEF=$(BUILD)/6_place_detail.def PICTURE_PNG=$@ PICTURE_WIDTH=1600 \
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=1600 \
 	    openroad -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
 
 # ---------------------------------------------------------------------------
@@ -160,13 +243,31 @@ clean:
 # Model, bench and sign-off
 # ---------------------------------------------------------------------------
 
-.PHONY: model bench signoff
-
-model:
-	@echo "make model: the protocol models are not in the repository yet" >&2; exit 1
+.PHONY: bench signoff signoff-timing
 
 bench:
 	@echo "make bench: the testbench is not in the repository yet" >&2; exit 1
 
-signoff:
-	@echo "make signoff: the flow does not reach GDS yet" >&2; exit 1
+include model/model.mk
+
+# The project's own checks read the routed layout, its parasitics and the
+# propagated clocks.
+CHECK_SPEF         = $(BUILD)/final.spef
+CHECK_STAGE_LAYOUT = $(BUILD)/final.def
+CHECK_STAGE_CLOCKS = propagated
+include checks/checks.mk
+
+# Every result is rebuilt where its sources changed, through the GDS and the
+# views. Sign-off and the project's checks both run, and either fails the
+# target.
+signoff: views $(BUILD)/final.gds
+	@mkdir -p build/signoff
+	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) \
+	    > build/signoff/$(DESIGN).log 2>&1; echo $$? > build/signoff/$(DESIGN).status
+	@tail -3 build/signoff/$(DESIGN).log
+	$(MAKE) --no-print-directory checks; echo $$? > build/signoff/checks.status
+	@[ "$$(cat build/signoff/$(DESIGN).status)" = 0 ] && [ "$$(cat build/signoff/checks.status)" = 0 ]
+
+# Timing, limits and clocks alone, between layouts
+signoff-timing: $(BUILD)/final.def $(BUILD)/final.gds
+	signoff run signoff/$(DESIGN).toml --only slack,electrical,clocks --out build/signoff/timing

@@ -116,3 +116,51 @@ set place_density       0.62
 set place_pad           1
 set place_seed          1
 set place_setup_margin  0
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+
+# Setup is repaired at SS and hold at FF, in one session from here on.
+set timing_corners  {slow fast}
+set corner_tags     {slow SS fast FF}
+
+# Clock wires are estimated as M5, which the tree's upper levels mostly use.
+set clock_rc_layer  M5
+set clock_buffers   {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_slew      50
+set clock_skew      30
+
+# Each macro's clock pin is hung on the register tree this far ahead of its
+# bank-port registers, so that the macros' input hold is met by skew.
+set macro_clock_lead   50
+set macro_tap_buffer   BUFx12f_ASAP7_75t_SL
+
+set cts_setup_margin   10
+set cts_hold_margin    5
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+
+# Share of each layer's tracks that global routing holds back for the
+# detailed router
+set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+
+set route_setup_margin  5
+set route_hold_margin   5
+set route_threads       8
+set eco_setup_margin    5
+set eco_hold_margin     3
+
+# ---------------------------------------------------------------------------
+# Finish
+# ---------------------------------------------------------------------------
+
+# Plain fillers of every flavour, since a gap takes the implant of its
+# neighbours. Decap cells are left out.
+set fill_cells {
+    FILLERxp5_ASAP7_75t_R   FILLER_ASAP7_75t_R
+    FILLERxp5_ASAP7_75t_L   FILLER_ASAP7_75t_L
+    FILLERxp5_ASAP7_75t_SL  FILLER_ASAP7_75t_SL
+}
