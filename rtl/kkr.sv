@@ -36,6 +36,9 @@ module kkr #(
   output logic [7:0]  scan_out
 );
 
+  // Each lane carries its part of the pack's six-bit group tag
+  localparam int TAG_W = (6 + LANES - 1) / LANES;
+
   // Chains are stitched after placement
   assign scan_out = '0;
 
@@ -208,15 +211,16 @@ module kkr #(
   logic [LANES-1:0]       lane_inverse;
   logic [LANES-1:0]       lane_rebuild;
   logic [LANES-1:0]       lane_kernel;
-  logic [LANES-1:0][15:0] lane_a_twiddle;
-  logic [LANES-1:0][15:0] lane_b_twiddle;
+  logic [LANES-1:0][5:0]  lane_a_twiddle;
+  logic [LANES-1:0][5:0]  lane_b_twiddle;
   logic [LANES-1:0][1:0]  lane_a_gain;
   logic [LANES-1:0][1:0]  lane_b_gain;
-  logic [LANES-1:0][2:0]  lane_tag;
+  logic [LANES-1:0][TAG_W-1:0] lane_tag;
   logic                   readout_start;
 
   kkr_seq #(
-    .LANES (LANES)
+    .LANES (LANES),
+    .TAG_W (TAG_W)
   ) u_seq (
     .clk            (clk),
     .rst            (rst),
@@ -469,11 +473,11 @@ module kkr #(
   logic [LANES-1:0][15:0] in_a_kentry;
   logic [LANES-1:0][15:0] in_b_kentry;
   logic [LANES-1:0]       out_valid;
-  logic [LANES-1:0][15:0] out_a_re;
-  logic [LANES-1:0][15:0] out_a_im;
-  logic [LANES-1:0][15:0] out_b_re;
-  logic [LANES-1:0][15:0] out_b_im;
-  logic [LANES-1:0][2:0]  out_tag;
+  logic [LANES-1:0][17:0] out_a_re;
+  logic [LANES-1:0][17:0] out_a_im;
+  logic [LANES-1:0][17:0] out_b_re;
+  logic [LANES-1:0][17:0] out_b_im;
+  logic [LANES-1:0][TAG_W-1:0] out_tag;
 
   kkr_select #(
     .LANES (LANES)
@@ -499,7 +503,7 @@ module kkr #(
   );
 
   kkr_lane #(
-    .TAG_W (3)
+    .TAG_W (TAG_W)
   ) u_lane [LANES-1:0] (
     .clk          (clk),
     .rst          (rst),
@@ -531,11 +535,13 @@ module kkr #(
     .LANES (LANES)
   ) u_pack (
     .clk        (clk),
+    .rst        (rst),
+    .valid      (&out_valid),
     .a_re       (out_a_re),
     .a_im       (out_a_im),
     .b_re       (out_b_re),
     .b_im       (out_b_im),
-    .tag        (out_tag[0]),
+    .tag        (6'(out_tag)),
     .bank0_word (pack_bank0),
     .bank1_word (pack_bank1)
   );

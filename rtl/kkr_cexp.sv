@@ -8,7 +8,7 @@ module kkr_cexp (
   input  logic               in_rebuild,
   input  logic signed [15:0] in_re,
   input  logic signed [15:0] in_im,
-  input  logic        [15:0] in_twiddle,
+  input  logic        [5:0]  in_twiddle,
   input  logic        [1:0]  in_gain,
   input  logic        [15:0] in_kentry,
   output logic signed [15:0] out_re_cos,
@@ -54,12 +54,12 @@ module kkr_cexp (
   // =========================================================================
 
   logic        [1:0]  gain;
-  logic        [15:0] kernel_angle;
+  logic        [14:0] kernel_angle;
   logic signed [15:0] gain_re;
   logic signed [15:0] gain_im;
 
   assign gain         = in_kernel ? {1'b0, in_kentry[15]} : in_gain;
-  assign kernel_angle = in_kernel ? {in_kentry[14:0], 1'b0} : 16'd0;
+  assign kernel_angle = in_kernel ? in_kentry[14:0] : 15'd0;
 
   // Gain 3 is not used by the schedule and doubles like gain 2.
   always_comb begin
@@ -137,8 +137,8 @@ module kkr_cexp (
 
   logic signed [15:0] s1_re;
   logic signed [15:0] s1_im;
-  logic        [15:0] s1_twiddle;
-  logic        [15:0] s1_kernel_angle;
+  logic        [5:0]  s1_twiddle;
+  logic        [14:0] s1_kernel_angle;
   logic               s1_rebuild;
   logic        [31:1] s1_level_sum;
   logic        [31:2] s1_level_carry;
@@ -171,8 +171,8 @@ module kkr_cexp (
   assign phase       = s1_rebuild ? s1_im : 16'sd0;
   assign phase_wide  = {{13{phase[15]}}, phase};
   assign phase_carry = phase[12:0] != 13'h0800;
-  assign phase_sum   = {s1_twiddle, 13'd0}
-                     + {s1_kernel_angle, 13'd0}
+  assign phase_sum   = {s1_twiddle, 23'd0}
+                     + {s1_kernel_angle, 14'd0}
                      + (phase_wide <<< 15)
                      + (phase_wide <<< 13)
                      + (phase_wide <<< 9)

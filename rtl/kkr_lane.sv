@@ -16,40 +16,22 @@ module kkr_lane #(
   input  logic [15:0]      in_a_im,
   input  logic [15:0]      in_b_re,
   input  logic [15:0]      in_b_im,
-  input  logic [15:0]      in_a_twiddle,
-  input  logic [15:0]      in_b_twiddle,
+  input  logic [5:0]       in_a_twiddle,
+  input  logic [5:0]       in_b_twiddle,
   input  logic [1:0]       in_a_gain,
   input  logic [1:0]       in_b_gain,
   input  logic [15:0]      in_a_kentry,
   input  logic [15:0]      in_b_kentry,
   input  logic [TAG_W-1:0] in_tag,
   output logic             out_valid,
-  output logic [15:0]      out_a_re,
-  output logic [15:0]      out_a_im,
-  output logic [15:0]      out_b_re,
-  output logic [15:0]      out_b_im,
+  output logic [17:0]      out_a_re,
+  output logic [17:0]      out_a_im,
+  output logic [17:0]      out_b_re,
+  output logic [17:0]      out_b_im,
   output logic [TAG_W-1:0] out_tag
 );
 
   localparam int STAGES = 8;
-
-  function automatic logic signed [15:0] sat16(input logic signed [17:0] value);
-    if (value > 18'sd32767) begin
-      return 16'sh7fff;
-    end
-    if (value < -18'sd32768) begin
-      return 16'sh8000;
-    end
-    return value[15:0];
-  endfunction
-
-  // Forward sums arrive with 1 already added, so an even sum marks a tie.
-  function automatic logic signed [15:0] scale(input logic signed [17:0] value, input logic forward);
-    if (forward) begin
-      return sat16({value[17], value[17:2], value[1] & value[0]});
-    end
-    return sat16(value);
-  endfunction
 
   // =========================================================================
   // Valid pipeline and clock gate
@@ -183,33 +165,36 @@ module kkr_lane #(
   );
 
   // =========================================================================
-  // Stage 7: butterfly
+  // Stage 7: rotated samples
   // =========================================================================
 
-  logic signed [17:0] round_in;
-  logic signed [17:0] s7_sum_re;
-  logic signed [17:0] s7_sum_im;
-  logic signed [17:0] s7_diff_re;
-  logic signed [17:0] s7_diff_im;
-
-  assign round_in = {17'd0, forward[STAGES-2]};
+  logic signed [15:0] s7_a_re;
+  logic signed [15:0] s7_a_im;
+  logic signed [15:0] s7_b_re;
+  logic signed [15:0] s7_b_im;
 
   always_ff @(posedge gclk) begin
-    s7_sum_re  <= 18'(a_rot_re) + 18'(b_rot_re) + round_in;
-    s7_sum_im  <= 18'(a_rot_im) + 18'(b_rot_im) + round_in;
-    s7_diff_re <= 18'(a_rot_re) - 18'(b_rot_re) + round_in;
-    s7_diff_im <= 18'(a_rot_im) - 18'(b_rot_im) + round_in;
+    s7_a_re <= a_rot_re;
+    s7_a_im <= a_rot_im;
+    s7_b_re <= b_rot_re;
+    s7_b_im <= b_rot_im;
   end
 
   // =========================================================================
-  // Stage 8: scaling into the output registers
+  // Stage 8: butterfly into the output registers
   // =========================================================================
 
+  // A forward pass adds 1 ahead of the halving, which the pack applies
+  // together with the saturation.
+  logic signed [17:0] round_in;
+
+  assign round_in = {17'd0, forward[STAGES-1]};
+
   always_ff @(posedge gclk) begin
-    out_a_re <= scale(s7_sum_re, forward[STAGES-1]);
-    out_a_im <= scale(s7_sum_im, forward[STAGES-1]);
-    out_b_re <= scale(s7_diff_re, forward[STAGES-1]);
-    out_b_im <= scale(s7_diff_im, forward[STAGES-1]);
+    out_a_re <= 18'(s7_a_re) + 18'(s7_b_re) + round_in;
+    out_a_im <= 18'(s7_a_im) + 18'(s7_b_im) + round_in;
+    out_b_re <= 18'(s7_a_re) - 18'(s7_b_re) + round_in;
+    out_b_im <= 18'(s7_a_im) - 18'(s7_b_im) + round_in;
   end
 
 endmodule

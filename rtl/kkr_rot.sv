@@ -62,42 +62,88 @@ module kkr_rot (
   end
 
   // =========================================================================
-  // Stage 6: product sums with round-half-up offset
+  // Stage 6: product sums in carry-save form
   // =========================================================================
 
-  // Adding 2^13 rounds half up. A tie shows as zero low bits after the offset
-  // and is turned into round-half-even by clearing the result LSB.
-  logic signed [31:0] real_sum;
-  logic signed [31:0] imag_sum;
+  typedef struct packed {
+    logic [31:0] sum;
+    logic [31:0] carry;
+  } carry_save_t;
 
-  assign real_sum = (32'(s5_re_cos_high) <<< 8)
-                  + 32'(s5_re_cos_low)
-                  - (32'(s5_im_sin_high) <<< 8)
-                  - 32'(s5_im_sin_low)
-                  + 32'sd8192;
-  assign imag_sum = (32'(s5_re_sin_high) <<< 8)
-                  + 32'(s5_re_sin_low)
-                  + (32'(s5_im_cos_high) <<< 8)
-                  + 32'(s5_im_cos_low)
-                  + 32'sd8192;
+  function automatic carry_save_t compress(input logic [31:0] a, input logic [31:0] b, input logic [31:0] c);
+    compress.sum   = a ^ b ^ c;
+    compress.carry = ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
 
-  logic signed [17:0] s6_real;
-  logic               s6_real_tie;
-  logic signed [17:0] s6_imag;
-  logic               s6_imag_tie;
+  // The subtracted products enter inverted, and their two ones join the
+  // round-half-up offset 2^13.
+  logic [31:0] real_row [4];
+  logic [31:0] imag_row [4];
+
+  assign real_row[0] = 32'(s5_re_cos_high) << 8;
+  assign real_row[1] = 32'(s5_re_cos_low);
+  assign real_row[2] = ~(32'(s5_im_sin_high) << 8);
+  assign real_row[3] = ~32'(s5_im_sin_low);
+  assign imag_row[0] = 32'(s5_re_sin_high) << 8;
+  assign imag_row[1] = 32'(s5_re_sin_low);
+  assign imag_row[2] = 32'(s5_im_cos_high) << 8;
+  assign imag_row[3] = 32'(s5_im_cos_low);
+
+  carry_save_t real_first;
+  carry_save_t real_second;
+  carry_save_t real_words;
+  carry_save_t imag_first;
+  carry_save_t imag_second;
+  carry_save_t imag_words;
+
+  assign real_first  = compress(real_row[0], real_row[1], real_row[2]);
+  assign real_second = compress(real_first.sum, real_first.carry, real_row[3]);
+  assign real_words  = compress(real_second.sum, real_second.carry, 32'd8194);
+  assign imag_first  = compress(imag_row[0], imag_row[1], imag_row[2]);
+  assign imag_second = compress(imag_first.sum, imag_first.carry, imag_row[3]);
+  assign imag_words  = compress(imag_second.sum, imag_second.carry, 32'd8192);
+
+  // Bits below the result are added here, which gives the carry into the
+  // result and the tie (zero low bits after the offset).
+  logic [14:0] real_low;
+  logic [14:0] imag_low;
+
+  assign real_low = 15'(real_words.sum[13:0]) + 15'(real_words.carry[13:0]);
+  assign imag_low = 15'(imag_words.sum[13:0]) + 15'(imag_words.carry[13:0]);
+
+  logic [17:0] s6_real_sum;
+  logic [17:0] s6_real_carry;
+  logic        s6_real_low_carry;
+  logic        s6_real_tie;
+  logic [17:0] s6_imag_sum;
+  logic [17:0] s6_imag_carry;
+  logic        s6_imag_low_carry;
+  logic        s6_imag_tie;
 
   always_ff @(posedge clk) begin
-    s6_real     <= real_sum[31:14];
-    s6_real_tie <= real_sum[13:0] == 14'd0;
-    s6_imag     <= imag_sum[31:14];
-    s6_imag_tie <= imag_sum[13:0] == 14'd0;
+    s6_real_sum       <= real_words.sum[31:14];
+    s6_real_carry     <= real_words.carry[31:14];
+    s6_real_low_carry <= real_low[14];
+    s6_real_tie       <= real_low[13:0] == 14'd0;
+    s6_imag_sum       <= imag_words.sum[31:14];
+    s6_imag_carry     <= imag_words.carry[31:14];
+    s6_imag_low_carry <= imag_low[14];
+    s6_imag_tie       <= imag_low[13:0] == 14'd0;
   end
 
   // =========================================================================
-  // Stage 7: even rounding and saturation
+  // Stage 7: final add, even rounding and saturation
   // =========================================================================
 
-  assign out_re = sat16({s6_real[17:1], s6_real[0] & ~s6_real_tie});
-  assign out_im = sat16({s6_imag[17:1], s6_imag[0] & ~s6_imag_tie});
+  // Adding 2^13 rounded half up. A tie is turned into round-half-even by
+  // clearing the result LSB.
+  logic signed [17:0] real_result;
+  logic signed [17:0] imag_result;
+
+  assign real_result = s6_real_sum + s6_real_carry + 18'(s6_real_low_carry);
+  assign imag_result = s6_imag_sum + s6_imag_carry + 18'(s6_imag_low_carry);
+
+  assign out_re = sat16({real_result[17:1], real_result[0] & ~s6_real_tie});
+  assign out_im = sat16({imag_result[17:1], imag_result[0] & ~s6_imag_tie});
 
 endmodule

@@ -5,7 +5,8 @@
 module kkr_seq
   import kkr_pkg::*;
 #(
-  parameter int LANES = 2
+  parameter int LANES = 2,
+  parameter int TAG_W = 3
 ) (
   input  logic                      clk,
   input  logic                      rst,
@@ -45,11 +46,11 @@ module kkr_seq
   output logic [LANES-1:0]          lane_inverse,
   output logic [LANES-1:0]          lane_rebuild,
   output logic [LANES-1:0]          lane_kernel,
-  output logic [LANES-1:0][15:0]    lane_a_twiddle,
-  output logic [LANES-1:0][15:0]    lane_b_twiddle,
+  output logic [LANES-1:0][5:0]     lane_a_twiddle,
+  output logic [LANES-1:0][5:0]     lane_b_twiddle,
   output logic [LANES-1:0][1:0]     lane_a_gain,
   output logic [LANES-1:0][1:0]     lane_b_gain,
-  output logic [LANES-1:0][2:0]     lane_tag,
+  output logic [LANES-1:0][TAG_W-1:0] lane_tag,
 
   output logic                      readout_start
 );
@@ -161,18 +162,21 @@ module kkr_seq
   // Twiddle of sample n for the term bit of its pass. Passes 7 and 25 have
   // both a leftover and an own term, but both are 0 there (local bit 0), so
   // one term per pass is enough. The sign is applied before the shift,
-  // where k has only 7 bits.
-  function automatic logic [15:0] angle(input logic [11:0] n, input logic [11:0] term_select, input logic term_high,
+  // where k has only 7 bits. The shift is at least 10, so only angle bits
+  // 15 to 10 are returned.
+  function automatic logic [5:0] angle(input logic [11:0] n, input logic [11:0] term_select, input logic term_high,
                                         input logic [5:0] term_mask, input logic [3:0] term_shift,
                                         input logic term_negate);
-    logic [5:0] k;
-    logic [6:0] k_signed;
+    logic [5:0]  k;
+    logic [6:0]  k_signed;
+    logic [15:0] full;
     if ((n & term_select) == '0) begin
-      return 16'd0;
+      return 6'd0;
     end
     k        = (term_high ? n[11:6] : n[5:0]) & term_mask;
     k_signed = term_negate ? -{1'b0, k} : {1'b0, k};
-    return 16'(k_signed) << term_shift;
+    full     = 16'(k_signed) << term_shift;
+    return full[15:10];
   endfunction
 
   // One-sided mask of pass 7 by the bit-reversed column
@@ -549,6 +553,7 @@ module kkr_seq
   logic                   stage_kernel;
   logic [1:0]             stage_class;
   logic                   stage_swap;
+  logic [1:0]             stage_step;
   logic [LANES-1:0][11:0] stage_n_a;
   logic [LANES-1:0][11:0] stage_n_b;
   logic                   term_follows;
@@ -581,17 +586,25 @@ module kkr_seq
     stage_kernel      <= select_index == 24;
     stage_class       <= select_class_now;
     stage_swap        <= select_swap;
+    stage_step        <= select_step_now;
     for (int lane = 0; lane < LANES; lane++) begin
       stage_n_a[lane] <= sample(select_w0, select_z, position(3'(LANES * select_step_now + lane), 1'b0, select_class_now));
       stage_n_b[lane] <= sample(select_w0, select_z, position(3'(LANES * select_step_now + lane), 1'b1, select_class_now));
     end
   end
 
-  logic [LANES-1:0]       dup_mode_valid;
-  logic [LANES-1:0][2:0]  dup_mode_kind;
-  logic [LANES-1:0][2:0]  dup_mode_tag;
-  logic [LANES-1:0][31:0] dup_angle;
-  logic [LANES-1:0][3:0]  dup_gain;
+  // The pack's group tag (class, swap, step and scaling) is split over the
+  // lanes, each lane carrying its own part.
+  logic [5:0]                  group_tag;
+  logic [LANES*TAG_W-1:0]      group_tag_wide;
+  logic [LANES-1:0]            dup_mode_valid;
+  logic [LANES-1:0][2:0]       dup_mode_kind;
+  logic [LANES-1:0][TAG_W-1:0] mode_tag;
+  logic [LANES-1:0][11:0]      dup_angle;
+  logic [LANES-1:0][3:0]       dup_gain;
+
+  assign group_tag      = {stage_class, stage_swap, stage_step, !stage_inverse};
+  assign group_tag_wide = (LANES * TAG_W)'(group_tag);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -604,7 +617,7 @@ module kkr_seq
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
       dup_mode_kind[lane] <= {stage_inverse, stage_rebuild, stage_kernel};
-      dup_mode_tag[lane]  <= {stage_class, stage_swap};
+      mode_tag[lane]      <= group_tag_wide[TAG_W * lane +: TAG_W];
       dup_angle[lane]     <= {angle(stage_n_b[lane], stage_term_select, stage_term_high, stage_term_mask, stage_term_shift,
                                     stage_term_negate),
                               angle(stage_n_a[lane], stage_term_select, stage_term_high, stage_term_mask, stage_term_shift,
@@ -619,9 +632,9 @@ module kkr_seq
       lane_inverse[lane]   = dup_mode_kind[lane][2];
       lane_rebuild[lane]   = dup_mode_kind[lane][1];
       lane_kernel[lane]    = dup_mode_kind[lane][0];
-      lane_tag[lane]       = dup_mode_tag[lane];
-      lane_a_twiddle[lane] = dup_angle[lane][15:0];
-      lane_b_twiddle[lane] = dup_angle[lane][31:16];
+      lane_tag[lane]       = mode_tag[lane];
+      lane_a_twiddle[lane] = dup_angle[lane][5:0];
+      lane_b_twiddle[lane] = dup_angle[lane][11:6];
       lane_a_gain[lane]    = dup_gain[lane][1:0];
       lane_b_gain[lane]    = dup_gain[lane][3:2];
     end

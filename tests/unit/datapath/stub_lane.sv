@@ -16,25 +16,34 @@ module kkr_lane #(
   input  logic [15:0]      in_a_im,
   input  logic [15:0]      in_b_re,
   input  logic [15:0]      in_b_im,
-  input  logic [15:0]      in_a_twiddle,
-  input  logic [15:0]      in_b_twiddle,
+  input  logic [5:0]       in_a_twiddle,
+  input  logic [5:0]       in_b_twiddle,
   input  logic [1:0]       in_a_gain,
   input  logic [1:0]       in_b_gain,
   input  logic [15:0]      in_a_kentry,
   input  logic [15:0]      in_b_kentry,
   input  logic [TAG_W-1:0] in_tag,
   output logic             out_valid,
-  output logic [15:0]      out_a_re,
-  output logic [15:0]      out_a_im,
-  output logic [15:0]      out_b_re,
-  output logic [15:0]      out_b_im,
+  output logic [17:0]      out_a_re,
+  output logic [17:0]      out_a_im,
+  output logic [17:0]      out_b_re,
+  output logic [17:0]      out_b_im,
   output logic [TAG_W-1:0] out_tag
 );
 
   localparam int STAGES = 8;
 
+  // A forward pass's results are halved by the pack, so they leave as
+  // twice the value plus the rounding one.
+  function automatic logic [17:0] unscaled(input logic [15:0] value, input logic inverse);
+    if (inverse) begin
+      return 18'(signed'(value));
+    end
+    return (18'(signed'(value)) << 1) | 18'd1;
+  endfunction
+
   logic [STAGES-1:0]             valid;
-  logic [STAGES-1:0][63:0]       data;
+  logic [STAGES-1:0][71:0]       data;
   logic [STAGES-1:0][TAG_W-1:0]  tag;
 
   // Each sample keeps its real part, and its imaginary part counts the
@@ -45,15 +54,16 @@ module kkr_lane #(
     end else begin
       valid <= {valid[STAGES-2:0], in_valid};
     end
-    data <= {data[STAGES-2:0], {in_b_im + 16'd1, in_b_re, in_a_im + 16'd1, in_a_re}};
+    data <= {data[STAGES-2:0], {unscaled(in_b_im + 16'd1, in_inverse), unscaled(in_b_re, in_inverse),
+                                unscaled(in_a_im + 16'd1, in_inverse), unscaled(in_a_re, in_inverse)}};
     tag  <= {tag[STAGES-2:0], in_tag};
   end
 
   assign out_valid = valid[STAGES-1];
-  assign out_a_re  = data[STAGES-1][15:0];
-  assign out_a_im  = data[STAGES-1][31:16];
-  assign out_b_re  = data[STAGES-1][47:32];
-  assign out_b_im  = data[STAGES-1][63:48];
+  assign out_a_re  = data[STAGES-1][17:0];
+  assign out_a_im  = data[STAGES-1][35:18];
+  assign out_b_re  = data[STAGES-1][53:36];
+  assign out_b_im  = data[STAGES-1][71:54];
   assign out_tag   = tag[STAGES-1];
 
 endmodule

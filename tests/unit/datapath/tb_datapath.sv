@@ -329,9 +329,9 @@ module tb_datapath;
           if (dut.in_b_re[lane][15:12] !== 4'(number)) begin
             fail($sformatf("lane %0d pass %0d: B sample from another frame", lane, pass));
           end
-          if (dut.lane_a_twiddle[lane] !== 16'(expected_angle(pass, n_a)) || dut.lane_b_twiddle[lane] !== 16'(expected_angle(pass, n_b))) begin
+          if ({dut.lane_a_twiddle[lane], 10'd0} !== 16'(expected_angle(pass, n_a)) || {dut.lane_b_twiddle[lane], 10'd0} !== 16'(expected_angle(pass, n_b))) begin
             fail($sformatf("lane %0d pass %0d samples %0d %0d: angles %h %h, expected %h %h", lane, pass, n_a, n_b,
-                           dut.lane_a_twiddle[lane], dut.lane_b_twiddle[lane], expected_angle(pass, n_a), expected_angle(pass, n_b)));
+                           {dut.lane_a_twiddle[lane], 10'd0}, {dut.lane_b_twiddle[lane], 10'd0}, expected_angle(pass, n_a), expected_angle(pass, n_b)));
           end
           if (dut.lane_a_gain[lane] !== 2'(expected_gain(pass, n_a)) || dut.lane_b_gain[lane] !== 2'(expected_gain(pass, n_b))) begin
             fail($sformatf("lane %0d pass %0d samples %0d %0d: gains %0d %0d", lane, pass, n_a, n_b,

@@ -63,8 +63,12 @@ def rotate(re, im, gain, angle, rebuild):
     return sat16(rhe(re * cos - im * sin, 14)), sat16(rhe(re * sin + im * cos, 14))
 
 
-def lane(inverse, rebuild, kernel, a, b):
-    """a and b are (re, im, twiddle, gain, kentry) with signed re and im."""
+def lane_sums(inverse, rebuild, kernel, a, b):
+    """Butterfly sums as the lane leaves them, before halving and saturation.
+
+    a and b are (re, im, twiddle, gain, kentry) with signed re and im. A
+    forward pass adds the rounding one of the halving.
+    """
     rotated = []
     for re, im, twiddle, gain, kentry in (a, b):
         angle = twiddle
@@ -73,7 +77,6 @@ def lane(inverse, rebuild, kernel, a, b):
             angle = (twiddle + ((kentry & 0x7FFF) << 1)) & 0xFFFF
         rotated.append(rotate(re, im, gain, angle, rebuild))
     (a_re, a_im), (b_re, b_im) = rotated
-    if inverse:
-        return (sat16(a_re + b_re), sat16(a_im + b_im), sat16(a_re - b_re), sat16(a_im - b_im))
-    return (sat16(rhe(a_re + b_re, 1)), sat16(rhe(a_im + b_im, 1)),
-            sat16(rhe(a_re - b_re, 1)), sat16(rhe(a_im - b_im, 1)))
+    one = 0 if inverse else 1
+    return (a_re + b_re + one, a_im + b_im + one, a_re - b_re + one, a_im - b_im + one)
+

@@ -9,7 +9,7 @@ import random
 import subprocess
 import sys
 
-from lane_model import lane
+from lane_model import lane_sums
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.abspath(os.path.join(HERE, "..", "..", ".."))
@@ -27,8 +27,8 @@ RTL = [
 MODELS = ["tb/models/ICGx1_ASAP7_75t_R.sv"]
 
 EXTREME_DATA = [-32768, -32767, -16384, -2, -1, 0, 1, 2, 16383, 16384, 32766, 32767]
-EDGE_ANGLES = [0, 1, 127, 128, 8191, 8192, 16383, 16384, 16385, 32767, 32768, 32769,
-               49151, 49152, 49153, 65407, 65535]
+# Twiddles are multiples of 2^10, and the lane takes only their bits 15 to 10
+EDGE_TWIDDLES = [value << 10 for value in (0, 1, 15, 16, 17, 31, 32, 33, 47, 48, 49, 63)]
 
 
 # ---------------------------------------------------------------------------
@@ -51,11 +51,11 @@ class Stimulus:
             return rng.choice(EXTREME_DATA)
         return rng.randint(-32768, 32767)
 
-    def angle(self):
+    def twiddle(self):
         rng = self.rng
         if rng.random() < 0.15:
-            return rng.choice(EDGE_ANGLES)
-        return rng.randrange(65536)
+            return rng.choice(EDGE_TWIDDLES)
+        return rng.randrange(64) << 10
 
     def level(self):
         # Log-amplitudes spread over the exponent range, saturation and underflow
@@ -70,7 +70,7 @@ class Stimulus:
     def add(self, inverse, rebuild, kernel, a, b):
         rng = self.rng
         tag = rng.randrange(256)
-        expected = lane(inverse, rebuild, kernel, a, b)
+        expected = lane_sums(inverse, rebuild, kernel, a, b)
         self.vectors.append((1, inverse, rebuild, kernel, a, b, tag, expected))
         while rng.random() < 0.05:
             self.bubble()
@@ -91,7 +91,7 @@ class Stimulus:
         rng = self.rng
         return (self.sample() if re is None else re,
                 self.sample() if im is None else im,
-                self.angle() if twiddle is None else twiddle,
+                self.twiddle() if twiddle is None else twiddle,
                 gain,
                 rng.randrange(65536) if kentry is None else kentry)
 
@@ -118,9 +118,9 @@ class Stimulus:
         # Extreme data at quadrant edges
         for _ in range(random_count // 4):
             a = self.input(re=rng.choice(EXTREME_DATA), im=rng.choice(EXTREME_DATA),
-                           twiddle=rng.choice(EDGE_ANGLES), gain=rng.randrange(3))
+                           twiddle=rng.choice(EDGE_TWIDDLES), gain=rng.randrange(3))
             b = self.input(re=rng.choice(EXTREME_DATA), im=rng.choice(EXTREME_DATA),
-                           twiddle=rng.choice(EDGE_ANGLES), gain=rng.randrange(3))
+                           twiddle=rng.choice(EDGE_TWIDDLES), gain=rng.randrange(3))
             self.add(rng.randrange(2), rng.randrange(2), 0, a, b)
 
         # Every flag combination
@@ -134,11 +134,12 @@ class Stimulus:
             b = self.input(im=value, gain=1)
             self.add(0, 1, 0, a, b)
 
-        # Sweep of every angle with full-scale data
-        for angle in range(65536):
-            a = self.input(re=32767, im=-32768, twiddle=angle)
-            b = self.input(twiddle=(angle * 40503) & 0xFFFF)
-            self.add(rng.randrange(2), 0, 0, a, b)
+        # Sweep of every even angle with full-scale data, by the kernel angle.
+        # Odd angles come from the phase sweep above.
+        for half_angle in range(32768):
+            a = self.input(re=32767, im=-32768, twiddle=0, kentry=0x8000 | half_angle)
+            b = self.input(kentry=0x8000 | ((half_angle * 40503) & 0x7FFF))
+            self.add(1, 0, 1, a, b)
 
     def write(self, path, corrupt):
         # The corrupted vector is the first valid one from the middle on
@@ -153,7 +154,7 @@ class Stimulus:
                 fields = [valid, inverse, rebuild, kernel,
                           a[0] & 0xFFFF, a[1] & 0xFFFF, b[0] & 0xFFFF, b[1] & 0xFFFF,
                           a[2], b[2], a[3], b[3], a[4], b[4], tag]
-                fields += [value & 0xFFFF for value in expected]
+                fields += [value & 0x3FFFF for value in expected]
                 handle.write(" ".join(f"{value:x}" for value in fields) + "\n")
 
 
