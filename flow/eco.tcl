@@ -52,7 +52,12 @@ proc net_pins {block} {
 set pins_before [net_pins $block]
 
 global_route -start_incremental
-repair_design
+# scan_en is held by case analysis, under which its tree shows no input slew.
+# It is left free during repair, so that the tree is sized for the slews
+# that sign-off reads in each mode.
+unset_case_analysis [get_ports $scan_enable_port]
+repair_design -case_ports -slew_margin $repair_slew_margin
+set_case_analysis 0 [get_ports $scan_enable_port]
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
 detailed_placement

@@ -139,6 +139,9 @@ set macro_tap_buffer   BUFx12f_ASAP7_75t_SL
 set cts_setup_margin   10
 set cts_hold_margin    5
 
+# Share of each slew limit kept in hand by design repair, in percent
+set repair_slew_margin 10
+
 # ---------------------------------------------------------------------------
 # Routing
 # ---------------------------------------------------------------------------
