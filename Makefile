@@ -176,10 +176,11 @@ $(VIEWS)/$(DESIGN)_FF.lib $(VIEWS)/$(DESIGN)_FF.spef &: \
 
 picture: $(BUILD)/$(DESIGN).png
 
-$(BUILD)/$(DESIGN).png: $(BUILD)/final.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$(id -u) \
-	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=1600 \
-	    openroad -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
+# Logic cells are shaded by how much of each pixel they cover, fillers left
+# out. Macros are grey, clock buffers red and hold buffers orange.
+$(BUILD)/$(DESIGN).png: $(BUILD)/final.def flow/picture.py
+	python3 flow/picture.py --def $< $(addprefix --lef ,$(CELL_LEFS) $(PLATFORM)/lef/fakeram7_256x256.lef) \
+	    --width 1200 --out $@ > $(LOGS)/picture.log 2>&1 || { cat $(LOGS)/picture.log; exit 1; }
 
 # ---------------------------------------------------------------------------
 # Checks
