@@ -274,11 +274,15 @@ Cycle    Stage                 Content
 1        Macro read            218 ps access, capture in the bank port
 2        Transport and select  up to 150 um to the lanes, bank swap by parity,
                                choice of the samples for each lane
-3 to 13  Lane, 8 stages        angle sum and table index, table read,
-                               interpolation and quadrant, rotator products,
-                               reduction, final add with rounding, butterfly,
-                               scaling with rounding and saturation
-14       Pack and transport    results into words, back to the bank ports
+3 to 13  Lane, 8 stages        gain and level product, angle sum, table
+                               reads and interpolation products,
+                               interpolation add, quadrant and exponent
+                               shift, rotator products, carry-save sums,
+                               final add with rounding and saturation,
+                               butterfly
+14       Pack and transport    halving with rounding and saturation, results
+                               placed in the words (earlier pairs held in the
+                               pack), back to the bank ports
 15       Write                 write data and address at the macro
 =======  ====================  ==============================================
 
