@@ -7,9 +7,13 @@ Layout runs
 
 Each row is one run of the flow up to the stage named. Slacks are in ps at
 the slow corner (SS, 0.63 V, 100 C) with 5% derates and 30 ps setup
-uncertainty, on ideal clocks before the clock tree. Area is the cell and macro
-area of the stage's database in um2. A dash marks a figure that the stage does
-not give yet.
+uncertainty, on ideal clocks before the clock tree. From the clock tree on,
+clocks are propagated and hold is read at the fast corner (FF). Routed rows
+rest on the router's own extraction, and sign-off rows on the sign-off run.
+Overflow counts the gcell edges over the capacity that the 25% layer
+adjustment leaves, and DRC the router's markers (at sign-off, the markers of
+its drc and routing checks). Area is the cell and macro area of the stage's
+database in um2. A dash marks a figure that the stage does not give yet.
 
 =====  ===========  ===========  ==================  ======  =====  ====  ========  ===  =====
 Run    RTL commit   Flow commit  Stage reached       WNS     TNS    Hold  Overflow  DRC  Area
@@ -19,6 +23,14 @@ r001   651ac67      6d320aa      detailed placement  +15.7   0      \-    \-    
 r002   651ac67      8075673      detailed placement  +32.4   0      \-    \-        \-   24282
 r003   cf15576      3b20379      global placement    -111.0  -1153  \-    \-        \-   24328
 r003   cf15576      3b20379      detailed placement  +17.2   0      \-    \-        \-   24364
+r004   4ff08f9      fa9c4f1      clock tree          +27.9   0      +5.9  \-        \-   24590
+r004   4ff08f9      fa9c4f1      global route        +15.2   0      +6.7  0         \-   24732
+r004   4ff08f9      fa9c4f1      detailed route      +25.7   0      +5.6  \-        8    24732
+r004   4ff08f9      fa9c4f1      sign-off            +33.7   0      +4.8  \-        0    24626
+r005   7e953ad      eb1ca7f      detailed placement  +25.5   0      \-    \-        \-   24741
+r005   7e953ad      eb1ca7f      clock tree          +28.8   0      +5.0  \-        \-   24960
+r005   7e953ad      eb1ca7f      global route        +17.4   0      +6.7  16        \-   25056
+r005   7e953ad      eb1ca7f      detailed route      +25.5   0      +4.6  \-        8    25056
 =====  ===========  ===========  ==================  ======  =====  ====  ========  ===  =====
 
 2 Records
@@ -31,4 +43,5 @@ Run    Record
 =====  =====================================
 r001   ``r001_first_placement.rst``
 r002   ``r002_stitch_order.rst``
+r004   ``r004_first_route.rst``
 =====  =====================================
