@@ -180,7 +180,7 @@ picture: $(BUILD)/$(DESIGN).png
 # out. Macros are grey, clock buffers red and hold buffers orange.
 $(BUILD)/$(DESIGN).png: $(BUILD)/final.def flow/picture.py
 	python3 flow/picture.py --def $< $(addprefix --lef ,$(CELL_LEFS) $(PLATFORM)/lef/fakeram7_256x256.lef) \
-	    --width 1200 --out $@ > $(LOGS)/picture.log 2>&1 || { cat $(LOGS)/picture.log; exit 1; }
+	    --width 900 --out $@ > $(LOGS)/picture.log 2>&1 || { cat $(LOGS)/picture.log; exit 1; }
 
 # ---------------------------------------------------------------------------
 # Checks
