@@ -31,6 +31,7 @@ r005   7e953ad      eb1ca7f      detailed placement  +25.5   0      \-    \-    
 r005   7e953ad      eb1ca7f      clock tree          +28.8   0      +5.0  \-        \-   24960
 r005   7e953ad      eb1ca7f      global route        +17.4   0      +6.7  16        \-   25056
 r005   7e953ad      eb1ca7f      detailed route      +25.5   0      +4.6  \-        8    25056
+r005   7e953ad      eb1ca7f      sign-off            +30.7   0      +4.0  \-        0    24950
 =====  ===========  ===========  ==================  ======  =====  ====  ========  ===  =====
 
 2 Records
@@ -44,4 +45,5 @@ Run    Record
 r001   ``r001_first_placement.rst``
 r002   ``r002_stitch_order.rst``
 r004   ``r004_first_route.rst``
+r005   ``r005_scan_enable_slew.rst``
 =====  =====================================
