@@ -31,6 +31,9 @@ global_route -congestion_report_file $out/reports/congestion.rpt -verbose
 # Antennas
 # ---------------------------------------------------------------------------
 
+# The kit's LEF has no antenna rules and the kit no diode cell, so there is
+# nothing to repair. The check stays, so that a LEF with rules shows its
+# violations here.
 check_antennas -report_file $out/reports/antenna_global.txt
 
 # ---------------------------------------------------------------------------
