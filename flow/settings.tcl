@@ -121,26 +121,27 @@ set place_setup_margin  0
 # Clock tree
 # ---------------------------------------------------------------------------
 
-# Setup is repaired at SS and hold at FF, in one session from here on.
-set timing_corners  {slow fast}
-set corner_tags     {slow SS fast FF}
+# Stages from the clock tree on time SS and FF in one session.
+set timing_corners      {slow fast}
+set corner_tags         {slow SS fast FF}
 
-# Clock wires are estimated as M5, which the tree's upper levels mostly use.
-set clock_rc_layer  M5
-set clock_buffers   {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
-set clock_slew      50
-set clock_skew      30
+# Clock wires are estimated with M5's values. The platform's own clock
+# estimate takes 51 ohm/um, against 19 on M5, and overstates the insertion.
+set clock_rc_layer      M5
+set clock_buffers       {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_slew          50
+set clock_skew          30
 
 # Each macro's clock pin is hung on the register tree this far ahead of its
 # bank-port registers, so that the macros' input hold is met by skew.
-set macro_clock_lead   50
-set macro_tap_buffer   BUFx12f_ASAP7_75t_SL
+set macro_clock_lead    50
+set macro_tap_buffer    BUFx12f_ASAP7_75t_SL
 
-set cts_setup_margin   10
-set cts_hold_margin    5
+set cts_setup_margin    10
+set cts_hold_margin     5
 
 # Share of each slew limit kept in hand by design repair, in percent
-set repair_slew_margin 10
+set repair_slew_margin  10
 
 # ---------------------------------------------------------------------------
 # Routing
