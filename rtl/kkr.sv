@@ -433,11 +433,8 @@ module kkr #(
     .rdata (fb1_rdata)
   );
 
-  // Intake: frame writes, then pass 1 reads. The macro is never written
-  // during pass 1, so its read data needs no hold.
-  kkr_bank #(
-    .HOLD (1'b0)
-  ) u_bank_intake (
+  // Intake: frame writes, then pass 1 reads
+  kkr_bank u_bank_intake (
     .clk       (clk),
     .rst       (rst),
     .scan_en   (scan_en),

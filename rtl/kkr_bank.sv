@@ -3,8 +3,7 @@
 // ===========================================================================
 
 module kkr_bank #(
-  parameter bit GATED = 1'b0,
-  parameter bit HOLD  = 1'b1
+  parameter bit GATED = 1'b0
 ) (
   input  logic         clk,
   input  logic         rst,
@@ -76,12 +75,12 @@ module kkr_bank #(
   // Read capture
   // -------------------------------------------------------------------------
 
-  // A write also changes the macro's read data, so the word is held from
-  // the read until the next read. A port whose macro is never written while
-  // its reads are in use sets HOLD to 0 and captures every cycle. The gated
-  // port's capture clock already runs only after a read.
+  // The macro's read data is valid only in the cycle after a read, and a
+  // write or an idle edge changes it, so the word is held from the read
+  // until the next read. The gated port's capture clock already runs only
+  // after a read.
   always_ff @(posedge capture_clk) begin
-    if (GATED || !HOLD || read_pending) begin
+    if (GATED || read_pending) begin
       rdata <= mem_rdata;
     end
   end
