@@ -82,6 +82,15 @@ modes  = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, and both resets are held inactive while the chains shift"
 
 # ---------------------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "Every APB transfer moves a whole word, so the interface ignores the byte address bits 1 and 0"
+
+# ---------------------------------------------------------------------------
 # Power
 # ---------------------------------------------------------------------------
 
