@@ -79,7 +79,11 @@ module kkr_fmt (
       pair_sof   <= pair == 11'd0;
       pair_sol   <= pair[4:0] == 5'd0;
       pair_last  <= pair == 11'd2047;
-      pair_data  <= word[64 * pair[1:0] +: 64];
+      for (int part = 0; part < 4; part++) begin
+        if (pair[1:0] == 2'(part)) begin
+          pair_data <= word[64 * part +: 64];
+        end
+      end
     end
   end
 

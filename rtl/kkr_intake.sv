@@ -462,7 +462,11 @@ module kkr_intake
       if (!column_6[5]) begin
         half_row[column_6[4:0]] <= sample_6;
       end else begin
-        mem_wdata[16 * int'({1'b1, column_6[2:0]}) +: 16] <= sample_6;
+        for (int slot = 8; slot < 16; slot++) begin
+          if (column_6[2:0] == 3'(slot - 8)) begin
+            mem_wdata[16 * slot +: 16] <= sample_6;
+          end
+        end
       end
     end
 

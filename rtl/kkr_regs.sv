@@ -219,7 +219,16 @@ module kkr_regs #(
   logic        kmem_clk;
 
   assign kernel_start = creq_valid && hit_kernel && !access_error;
-  assign kernel_entry = kmem_rdata[16 * kernel_slot +: 16];
+  // Slot choice by comparison rather than an indexed part-select, which
+  // reads the same and maps to one multiplexer per bit
+  always_comb begin
+    kernel_entry = 16'd0;
+    for (int slot = 0; slot < 16; slot++) begin
+      if (kernel_slot == 4'(slot)) begin
+        kernel_entry = kmem_rdata[16 * slot +: 16];
+      end
+    end
+  end
   assign kernel_load  = kernel_active && kernel_write && (kernel_step == 3'd4 || kernel_step == 3'd5);
 
   // Reads of both words go out back to back in steps 1 and 2. Each word's
@@ -277,11 +286,14 @@ module kkr_regs #(
 
   always_ff @(posedge kmem_clk) begin
     if (kernel_load) begin
-      kmem_wdata <= kmem_rdata;
-      if (kernel_step == 3'd4) begin
-        kmem_wdata[16 * kernel_slot +: 16] <= creq_wdata[15:0];
-      end else begin
-        kmem_wdata[16 * kernel_slot +: 16] <= creq_wdata[31:16];
+      for (int slot = 0; slot < 16; slot++) begin
+        if (kernel_slot != 4'(slot)) begin
+          kmem_wdata[16 * slot +: 16] <= kmem_rdata[16 * slot +: 16];
+        end else if (kernel_step == 3'd4) begin
+          kmem_wdata[16 * slot +: 16] <= creq_wdata[15:0];
+        end else begin
+          kmem_wdata[16 * slot +: 16] <= creq_wdata[31:16];
+        end
       end
     end
     if (kernel_active && kernel_step == 3'd4) begin

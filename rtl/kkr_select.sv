@@ -78,16 +78,36 @@ module kkr_select #(
       word_a       = pos_a[3] ? word1 : word0;
       word_b       = pos_b[3] ? word1 : word0;
 
-      if (select_intake[lane]) begin
-        next_a[lane] = {16'd0, intake_word[16 * v +: 16]};
-        next_b[lane] = {16'd0, intake_word[16 * (int'(v) + 8) +: 16]};
-      end else begin
-        next_a[lane] = word_a[32 * pos_a[2:0] +: 32];
-        next_b[lane] = word_b[32 * pos_b[2:0] +: 32];
+      // Slots are chosen by comparison, one multiplexer per bit, rather than
+      // by indexed part-selects
+      next_a[lane]        = '0;
+      next_b[lane]        = '0;
+      next_a_kentry[lane] = '0;
+      next_b_kentry[lane] = '0;
+      for (int slot = 0; slot < 8; slot++) begin
+        if (select_intake[lane]) begin
+          if (v == 3'(slot)) begin
+            next_a[lane] = {16'd0, intake_word[16 * slot +: 16]};
+            next_b[lane] = {16'd0, intake_word[16 * (slot + 8) +: 16]};
+          end
+        end else begin
+          if (pos_a[2:0] == 3'(slot)) begin
+            next_a[lane] = word_a[32 * slot +: 32];
+          end
+          if (pos_b[2:0] == 3'(slot)) begin
+            next_b[lane] = word_b[32 * slot +: 32];
+          end
+        end
       end
 
-      next_a_kentry[lane] = kernel_word[16 * pos_kernel +: 16];
-      next_b_kentry[lane] = kernel_word[16 * pos_kernel_b +: 16];
+      for (int slot = 0; slot < 16; slot++) begin
+        if (pos_kernel == 4'(slot)) begin
+          next_a_kentry[lane] = kernel_word[16 * slot +: 16];
+        end
+        if (pos_kernel_b == 4'(slot)) begin
+          next_b_kentry[lane] = kernel_word[16 * slot +: 16];
+        end
+      end
     end
   end
 
