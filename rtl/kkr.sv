@@ -207,14 +207,14 @@ module kkr #(
   logic [LANES-1:0]       select_intake;
   logic [LANES-1:0][1:0]  select_class;
   logic [LANES-1:0][1:0]  select_step;
+  logic [LANES-1:0]       select_kernel;
+  logic [LANES-1:0][1:0]  select_a_gain;
+  logic [LANES-1:0][1:0]  select_b_gain;
   logic [LANES-1:0]       lane_valid;
-  logic [LANES-1:0]       lane_inverse;
   logic [LANES-1:0]       lane_rebuild;
   logic [LANES-1:0]       lane_kernel;
   logic [LANES-1:0][5:0]  lane_a_twiddle;
   logic [LANES-1:0][5:0]  lane_b_twiddle;
-  logic [LANES-1:0][1:0]  lane_a_gain;
-  logic [LANES-1:0][1:0]  lane_b_gain;
   logic [LANES-1:0][TAG_W-1:0] lane_tag;
   logic                   readout_start;
 
@@ -247,14 +247,14 @@ module kkr #(
     .select_intake  (select_intake),
     .select_class   (select_class),
     .select_step    (select_step),
+    .select_kernel  (select_kernel),
+    .select_a_gain  (select_a_gain),
+    .select_b_gain  (select_b_gain),
     .lane_valid     (lane_valid),
-    .lane_inverse   (lane_inverse),
     .lane_rebuild   (lane_rebuild),
     .lane_kernel    (lane_kernel),
     .lane_a_twiddle (lane_a_twiddle),
     .lane_b_twiddle (lane_b_twiddle),
-    .lane_a_gain    (lane_a_gain),
-    .lane_b_gain    (lane_b_gain),
     .lane_tag       (lane_tag),
     .readout_start  (readout_start)
   );
@@ -467,8 +467,10 @@ module kkr #(
   logic [LANES-1:0][15:0] in_a_im;
   logic [LANES-1:0][15:0] in_b_re;
   logic [LANES-1:0][15:0] in_b_im;
-  logic [LANES-1:0][15:0] in_a_kentry;
-  logic [LANES-1:0][15:0] in_b_kentry;
+  logic [LANES-1:0][14:0] in_a_kangle;
+  logic [LANES-1:0][14:0] in_b_kangle;
+  logic [LANES-1:0]       in_a_level_round;
+  logic [LANES-1:0]       in_b_level_round;
   logic [LANES-1:0]       out_valid;
   logic [LANES-1:0][17:0] out_a_re;
   logic [LANES-1:0][17:0] out_a_im;
@@ -491,41 +493,45 @@ module kkr #(
     .select_intake (select_intake),
     .select_class  (select_class),
     .select_step   (select_step),
+    .select_kernel (select_kernel),
+    .select_a_gain (select_a_gain),
+    .select_b_gain (select_b_gain),
     .a_re          (in_a_re),
     .a_im          (in_a_im),
     .b_re          (in_b_re),
     .b_im          (in_b_im),
-    .a_kentry      (in_a_kentry),
-    .b_kentry      (in_b_kentry)
+    .a_kangle      (in_a_kangle),
+    .b_kangle      (in_b_kangle),
+    .a_level_round (in_a_level_round),
+    .b_level_round (in_b_level_round)
   );
 
   kkr_lane #(
     .TAG_W (TAG_W)
   ) u_lane [LANES-1:0] (
-    .clk          (clk),
-    .rst          (rst),
-    .scan_en      (scan_en),
-    .in_valid     (lane_valid),
-    .in_inverse   (lane_inverse),
-    .in_rebuild   (lane_rebuild),
-    .in_kernel    (lane_kernel),
-    .in_a_re      (in_a_re),
-    .in_a_im      (in_a_im),
-    .in_b_re      (in_b_re),
-    .in_b_im      (in_b_im),
-    .in_a_twiddle (lane_a_twiddle),
-    .in_b_twiddle (lane_b_twiddle),
-    .in_a_gain    (lane_a_gain),
-    .in_b_gain    (lane_b_gain),
-    .in_a_kentry  (in_a_kentry),
-    .in_b_kentry  (in_b_kentry),
-    .in_tag       (lane_tag),
-    .out_valid    (out_valid),
-    .out_a_re     (out_a_re),
-    .out_a_im     (out_a_im),
-    .out_b_re     (out_b_re),
-    .out_b_im     (out_b_im),
-    .out_tag      (out_tag)
+    .clk              (clk),
+    .rst              (rst),
+    .scan_en          (scan_en),
+    .in_valid         (lane_valid),
+    .in_rebuild       (lane_rebuild),
+    .in_kernel        (lane_kernel),
+    .in_a_re          (in_a_re),
+    .in_a_im          (in_a_im),
+    .in_b_re          (in_b_re),
+    .in_b_im          (in_b_im),
+    .in_a_twiddle     (lane_a_twiddle),
+    .in_b_twiddle     (lane_b_twiddle),
+    .in_a_kangle      (in_a_kangle),
+    .in_b_kangle      (in_b_kangle),
+    .in_a_level_round (in_a_level_round),
+    .in_b_level_round (in_b_level_round),
+    .in_tag           (lane_tag),
+    .out_valid        (out_valid),
+    .out_a_re         (out_a_re),
+    .out_a_im         (out_a_im),
+    .out_b_re         (out_b_re),
+    .out_b_im         (out_b_im),
+    .out_tag          (out_tag)
   );
 
   kkr_pack #(

@@ -1,5 +1,5 @@
 // ===========================================================================
-// kkr_cexp.sv  Gain, field rebuild and cosine/sine of one input
+// kkr_cexp.sv  Field rebuild and cosine/sine of one input
 // ===========================================================================
 
 module kkr_cexp (
@@ -9,27 +9,22 @@ module kkr_cexp (
   input  logic signed [15:0] in_re,
   input  logic signed [15:0] in_im,
   input  logic        [5:0]  in_twiddle,
-  input  logic        [1:0]  in_gain,
-  input  logic        [15:0] in_kentry,
+  input  logic        [14:0] in_kangle,
+  input  logic               in_level_round,
   output logic signed [15:0] out_re_cos,
   output logic signed [15:0] out_re_sin,
   output logic signed [15:0] out_im_cos,
   output logic signed [15:0] out_im_sin,
-  output logic signed [15:0] out_cos,
-  output logic signed [15:0] out_sin
+  output logic signed [15:0] out_cos_re,
+  output logic signed [15:0] out_cos_im,
+  output logic signed [15:0] out_sin_re,
+  output logic signed [15:0] out_sin_im
 );
 
   typedef struct packed {
     logic [31:0] sum;
     logic [31:0] carry;
   } carry_save_t;
-
-  function automatic logic signed [15:0] double_sat(input logic signed [15:0] value);
-    if (value[15] != value[14]) begin
-      return {value[15], {15{~value[15]}}};
-    end
-    return {value[14:0], 1'b0};
-  endfunction
 
   function automatic carry_save_t compress(input logic [31:0] a, input logic [31:0] b, input logic [31:0] c);
     compress.sum   = a ^ b ^ c;
@@ -50,44 +45,26 @@ module kkr_cexp (
   endfunction
 
   // =========================================================================
-  // Stage 1: gain and level product
+  // Stage 1: level product and sum
   // =========================================================================
 
-  logic        [1:0]  gain;
-  logic        [14:0] kernel_angle;
-  logic signed [15:0] gain_re;
-  logic signed [15:0] gain_im;
+  // The sample arrives with its gain applied.
+  logic [14:0] kernel_angle;
 
-  assign gain         = in_kernel ? {1'b0, in_kentry[15]} : in_gain;
-  assign kernel_angle = in_kernel ? in_kentry[14:0] : 15'd0;
+  assign kernel_angle = in_kernel ? in_kangle : 15'd0;
 
-  // Gain 3 is not used by the schedule and doubles like gain 2.
-  always_comb begin
-    case (gain)
-      2'd0    : gain_re = '0;
-      2'd1    : gain_re = in_re;
-      default : gain_re = double_sat(in_re);
-    endcase
-  end
-
-  always_comb begin
-    case (gain)
-      2'd0    : gain_im = '0;
-      2'd1    : gain_im = in_im;
-      default : gain_im = double_sat(in_im);
-    endcase
-  end
-
-  // The level term is rhe(re * 47274, 15). Its seven rows are reduced to a
-  // sum and a carry word from the input itself, ahead of the gain select,
-  // which arrives late. The row -(re << 11) is taken as (~re << 11) + 2^11.
+  // The level term is rhe(re * 47274, 15). Its seven rows and one constant
+  // are reduced to a sum and a carry word and added. The row -(re << 11) is
+  // taken as (~re << 11) + 2^11, and the constant 0x47ff holds that 2^11 and
+  // the rounding offset 16383.
   logic [31:0] level_wide;
   logic [31:0] level_row [7];
   carry_save_t level_first;
   carry_save_t level_second;
   carry_save_t level_third;
   carry_save_t level_fourth;
-  carry_save_t level_product;
+  carry_save_t level_fifth;
+  carry_save_t level_words;
 
   assign level_wide   = {{16{in_re[15]}}, in_re};
   assign level_row[0] = level_wide << 15;
@@ -98,66 +75,37 @@ module kkr_cexp (
   assign level_row[5] = level_wide << 3;
   assign level_row[6] = level_wide << 1;
 
-  assign level_first   = compress(level_row[0], level_row[1], level_row[2]);
-  assign level_second  = compress(level_row[3], level_row[4], level_row[5]);
-  assign level_third   = compress(level_first.sum, level_first.carry, level_second.sum);
-  assign level_fourth  = compress(level_third.sum, level_third.carry, level_second.carry);
-  assign level_product = compress(level_fourth.sum, level_fourth.carry, level_row[6]);
+  assign level_first  = compress(level_row[0], level_row[1], level_row[2]);
+  assign level_second = compress(level_row[3], level_row[4], level_row[5]);
+  assign level_third  = compress(level_first.sum, level_first.carry, level_second.sum);
+  assign level_fourth = compress(level_second.carry, level_row[6], 32'h47ff);
+  assign level_fifth  = compress(level_third.sum, level_third.carry, level_fourth.sum);
+  assign level_words  = compress(level_fifth.sum, level_fifth.carry, level_fourth.carry);
 
-  // Gain 1 adds 2^11 and the rounding offset 16383 (0x47ff). A doubled input
-  // shifts both words and adds 2^12 and the offset (0x4fff). Gain 0 and the
-  // saturated values 32767 and -32768 give constant sums.
-  carry_save_t level_single;
-  carry_save_t level_double;
-  carry_save_t level_words;
-  logic        level_round;
+  // The rounding carry comes with the sample and takes bit 0 of the carry
+  // word, which is always free.
+  logic [31:0] level_sum;
 
-  assign level_single = compress(level_product.sum, level_product.carry, 32'h47ff);
-  assign level_double = compress(level_product.sum << 1, level_product.carry << 1, 32'h4fff);
-
-  always_comb begin
-    case (gain)
-      2'd0    : level_words = '{sum: 32'h0000_3fff, carry: '0};
-      2'd1    : level_words = level_single;
-      default : begin
-        if (in_re[15] == in_re[14]) begin
-          level_words = level_double;
-        end else if (in_re[15]) begin
-          level_words = '{sum: 32'ha3ab_3fff, carry: '0};
-        end else begin
-          level_words = '{sum: 32'h5c54_8755, carry: '0};
-        end
-      end
-    endcase
-  end
-
-  // A tie needs re[13:0] = 0x2000, and the bit above it is then re[14]. The
-  // rounding carry takes bit 0 of the carry word, which is always free.
-  assign level_round = gain_re[14:0] != 15'h2000;
+  assign level_sum = prefix_sum(level_words.sum, {level_words.carry[31:1], in_level_round});
 
   logic signed [15:0] s1_re;
   logic signed [15:0] s1_im;
   logic        [5:0]  s1_twiddle;
   logic        [14:0] s1_kernel_angle;
   logic               s1_rebuild;
-  logic        [31:1] s1_level_sum;
-  logic        [31:2] s1_level_carry;
-  logic               s1_level_round;
+  logic signed [16:0] s1_level;
 
-  // Bit 0 of the sum is always one and bit 1 of the carry always zero.
   always_ff @(posedge clk) begin
-    s1_re           <= gain_re;
-    s1_im           <= gain_im;
+    s1_re           <= in_re;
+    s1_im           <= in_im;
     s1_twiddle      <= in_twiddle;
     s1_kernel_angle <= kernel_angle;
     s1_rebuild      <= in_rebuild;
-    s1_level_sum    <= level_words.sum[31:1];
-    s1_level_carry  <= level_words.carry[31:2];
-    s1_level_round  <= level_round;
+    s1_level        <= level_sum[31:15];
   end
 
   // =========================================================================
-  // Stage 2: angle sum and level sum
+  // Stage 2: angle sum
   // =========================================================================
 
   // The phase term rhe(im * 41722, 13) joins the twiddle and kernel angle at
@@ -182,24 +130,22 @@ module kkr_cexp (
                      + 29'd4095
                      + 29'(phase_carry);
 
-  // Written as a prefix adder, because synthesis builds a plain sum of the
-  // two words as a small adder with a long carry chain.
-  logic [31:0] level_sum;
-
-  assign level_sum = prefix_sum({s1_level_sum, 1'b1}, {s1_level_carry, 1'b0, s1_level_round});
-
+  // The fraction is registered once for each table's product, which halves
+  // the fanout of its bits.
   logic signed [15:0] s2_re;
   logic signed [15:0] s2_im;
   logic        [15:0] s2_angle;
+  logic        [6:0]  s2_cosine_fraction;
   logic signed [16:0] s2_level;
   logic               s2_rebuild;
 
   always_ff @(posedge clk) begin
-    s2_re      <= s1_re;
-    s2_im      <= s1_im;
-    s2_angle   <= phase_sum[28:13];
-    s2_level   <= level_sum[31:15];
-    s2_rebuild <= s1_rebuild;
+    s2_re              <= s1_re;
+    s2_im              <= s1_im;
+    s2_angle           <= phase_sum[28:13];
+    s2_cosine_fraction <= phase_sum[19:13];
+    s2_level           <= s1_level;
+    s2_rebuild         <= s1_rebuild;
   end
 
   // =========================================================================
@@ -211,6 +157,7 @@ module kkr_cexp (
   // to even must then look at the parity of step - term, not of the term.
   logic [6:0]  index;
   logic [6:0]  fraction;
+  logic [6:0]  cosine_fraction;
   logic [13:0] sine_base;
   logic [7:0]  sine_step;
   logic [14:0] cosine_base;
@@ -218,8 +165,9 @@ module kkr_cexp (
   logic [14:0] sine_product;
   logic [14:0] cosine_product;
 
-  assign index    = s2_angle[13:7];
-  assign fraction = s2_angle[6:0];
+  assign index           = s2_angle[13:7];
+  assign fraction        = s2_angle[6:0];
+  assign cosine_fraction = s2_cosine_fraction;
 
   kkr_sine_rom u_sine_rom (
     .index (index),
@@ -234,7 +182,7 @@ module kkr_cexp (
   );
 
   assign sine_product   = sine_step * fraction;
-  assign cosine_product = cosine_step * fraction;
+  assign cosine_product = cosine_step * cosine_fraction;
 
   logic signed [5:0] exponent;
   logic        [5:0] exp_index;
@@ -347,15 +295,18 @@ module kkr_cexp (
   assign result_re = s3_rebuild ? {1'b0, magnitude} : s3_re;
   assign result_im = s3_rebuild ? 16'sd0 : s3_im;
 
-  // Each word is registered once for the cosine products of the rotator and
-  // once for the sine products, which splits its fanout of some 40 loads.
+  // Every word is registered once for each rotator product that it enters,
+  // named by the product's other factor, which splits its fanout of some 40
+  // loads.
   always_ff @(posedge clk) begin
     out_re_cos <= result_re;
     out_re_sin <= result_re;
     out_im_cos <= result_im;
     out_im_sin <= result_im;
-    out_cos    <= quadrant_cos;
-    out_sin    <= quadrant_sin;
+    out_cos_re <= quadrant_cos;
+    out_cos_im <= quadrant_cos;
+    out_sin_re <= quadrant_sin;
+    out_sin_im <= quadrant_sin;
   end
 
 endmodule

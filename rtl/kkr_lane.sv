@@ -9,7 +9,6 @@ module kkr_lane #(
   input  logic             rst,
   input  logic             scan_en,
   input  logic             in_valid,
-  input  logic             in_inverse,
   input  logic             in_rebuild,
   input  logic             in_kernel,
   input  logic [15:0]      in_a_re,
@@ -18,10 +17,10 @@ module kkr_lane #(
   input  logic [15:0]      in_b_im,
   input  logic [5:0]       in_a_twiddle,
   input  logic [5:0]       in_b_twiddle,
-  input  logic [1:0]       in_a_gain,
-  input  logic [1:0]       in_b_gain,
-  input  logic [15:0]      in_a_kentry,
-  input  logic [15:0]      in_b_kentry,
+  input  logic [14:0]      in_a_kangle,
+  input  logic [14:0]      in_b_kangle,
+  input  logic             in_a_level_round,
+  input  logic             in_b_level_round,
   input  logic [TAG_W-1:0] in_tag,
   output logic             out_valid,
   output logic [17:0]      out_a_re,
@@ -61,20 +60,15 @@ module kkr_lane #(
   assign out_valid = valid[STAGES];
 
   // =========================================================================
-  // Tag and scaling pipeline
+  // Tag pipeline
   // =========================================================================
 
   logic [TAG_W-1:0] tag [1:STAGES];
-  logic             forward [1:STAGES-1];
 
   always_ff @(posedge gclk) begin
-    tag[1]     <= in_tag;
-    forward[1] <= ~in_inverse;
+    tag[1] <= in_tag;
     for (int stage = 2; stage <= STAGES; stage++) begin
       tag[stage] <= tag[stage-1];
-    end
-    for (int stage = 2; stage < STAGES; stage++) begin
-      forward[stage] <= forward[stage-1];
     end
   end
 
@@ -88,47 +82,55 @@ module kkr_lane #(
   logic signed [15:0] a_re_sin;
   logic signed [15:0] a_im_cos;
   logic signed [15:0] a_im_sin;
-  logic signed [15:0] a_cos;
-  logic signed [15:0] a_sin;
+  logic signed [15:0] a_cos_re;
+  logic signed [15:0] a_cos_im;
+  logic signed [15:0] a_sin_re;
+  logic signed [15:0] a_sin_im;
   logic signed [15:0] b_re_cos;
   logic signed [15:0] b_re_sin;
   logic signed [15:0] b_im_cos;
   logic signed [15:0] b_im_sin;
-  logic signed [15:0] b_cos;
-  logic signed [15:0] b_sin;
+  logic signed [15:0] b_cos_re;
+  logic signed [15:0] b_cos_im;
+  logic signed [15:0] b_sin_re;
+  logic signed [15:0] b_sin_im;
 
   kkr_cexp u_cexp_a (
-    .clk        (gclk),
-    .in_kernel  (in_kernel),
-    .in_rebuild (in_rebuild),
-    .in_re      (in_a_re),
-    .in_im      (in_a_im),
-    .in_twiddle (in_a_twiddle),
-    .in_gain    (in_a_gain),
-    .in_kentry  (in_a_kentry),
-    .out_re_cos (a_re_cos),
-    .out_re_sin (a_re_sin),
-    .out_im_cos (a_im_cos),
-    .out_im_sin (a_im_sin),
-    .out_cos    (a_cos),
-    .out_sin    (a_sin)
+    .clk            (gclk),
+    .in_kernel      (in_kernel),
+    .in_rebuild     (in_rebuild),
+    .in_re          (in_a_re),
+    .in_im          (in_a_im),
+    .in_twiddle     (in_a_twiddle),
+    .in_kangle      (in_a_kangle),
+    .in_level_round (in_a_level_round),
+    .out_re_cos     (a_re_cos),
+    .out_re_sin     (a_re_sin),
+    .out_im_cos     (a_im_cos),
+    .out_im_sin     (a_im_sin),
+    .out_cos_re     (a_cos_re),
+    .out_cos_im     (a_cos_im),
+    .out_sin_re     (a_sin_re),
+    .out_sin_im     (a_sin_im)
   );
 
   kkr_cexp u_cexp_b (
-    .clk        (gclk),
-    .in_kernel  (in_kernel),
-    .in_rebuild (in_rebuild),
-    .in_re      (in_b_re),
-    .in_im      (in_b_im),
-    .in_twiddle (in_b_twiddle),
-    .in_gain    (in_b_gain),
-    .in_kentry  (in_b_kentry),
-    .out_re_cos (b_re_cos),
-    .out_re_sin (b_re_sin),
-    .out_im_cos (b_im_cos),
-    .out_im_sin (b_im_sin),
-    .out_cos    (b_cos),
-    .out_sin    (b_sin)
+    .clk            (gclk),
+    .in_kernel      (in_kernel),
+    .in_rebuild     (in_rebuild),
+    .in_re          (in_b_re),
+    .in_im          (in_b_im),
+    .in_twiddle     (in_b_twiddle),
+    .in_kangle      (in_b_kangle),
+    .in_level_round (in_b_level_round),
+    .out_re_cos     (b_re_cos),
+    .out_re_sin     (b_re_sin),
+    .out_im_cos     (b_im_cos),
+    .out_im_sin     (b_im_sin),
+    .out_cos_re     (b_cos_re),
+    .out_cos_im     (b_cos_im),
+    .out_sin_re     (b_sin_re),
+    .out_sin_im     (b_sin_im)
   );
 
   // =========================================================================
@@ -146,8 +148,10 @@ module kkr_lane #(
     .in_re_sin (a_re_sin),
     .in_im_cos (a_im_cos),
     .in_im_sin (a_im_sin),
-    .in_cos    (a_cos),
-    .in_sin    (a_sin),
+    .in_cos_re (a_cos_re),
+    .in_cos_im (a_cos_im),
+    .in_sin_re (a_sin_re),
+    .in_sin_im (a_sin_im),
     .out_re    (a_rot_re),
     .out_im    (a_rot_im)
   );
@@ -158,8 +162,10 @@ module kkr_lane #(
     .in_re_sin (b_re_sin),
     .in_im_cos (b_im_cos),
     .in_im_sin (b_im_sin),
-    .in_cos    (b_cos),
-    .in_sin    (b_sin),
+    .in_cos_re (b_cos_re),
+    .in_cos_im (b_cos_im),
+    .in_sin_re (b_sin_re),
+    .in_sin_im (b_sin_im),
     .out_re    (b_rot_re),
     .out_im    (b_rot_im)
   );
@@ -184,17 +190,12 @@ module kkr_lane #(
   // Stage 8: butterfly into the output registers
   // =========================================================================
 
-  // A forward pass adds 1 ahead of the halving, which the pack applies
-  // together with the saturation.
-  logic signed [17:0] round_in;
-
-  assign round_in = {17'd0, forward[STAGES-1]};
-
+  // The pack halves and saturates the sums.
   always_ff @(posedge gclk) begin
-    out_a_re <= 18'(s7_a_re) + 18'(s7_b_re) + round_in;
-    out_a_im <= 18'(s7_a_im) + 18'(s7_b_im) + round_in;
-    out_b_re <= 18'(s7_a_re) - 18'(s7_b_re) + round_in;
-    out_b_im <= 18'(s7_a_im) - 18'(s7_b_im) + round_in;
+    out_a_re <= 18'(s7_a_re) + 18'(s7_b_re);
+    out_a_im <= 18'(s7_a_im) + 18'(s7_b_im);
+    out_b_re <= 18'(s7_a_re) - 18'(s7_b_re);
+    out_b_im <= 18'(s7_a_im) - 18'(s7_b_im);
   end
 
 endmodule

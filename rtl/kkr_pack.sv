@@ -42,10 +42,13 @@ module kkr_pack
     return value[15:0];
   endfunction
 
-  // Forward sums arrive with 1 already added, so an even sum marks a tie.
+  // Forward sums are halved with rounding to even. An odd sum is a tie, and
+  // it is rounded up when the halved value would be odd.
   function automatic logic signed [15:0] scale(input logic signed [17:0] value, input logic forward);
+    logic signed [17:0] halved;
     if (forward) begin
-      return sat16({value[17], value[17:2], value[1] & value[0]});
+      halved = {value[17], value[17:1]} + 18'(value[1] & value[0]);
+      return sat16(halved);
     end
     return sat16(value);
   endfunction

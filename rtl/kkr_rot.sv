@@ -8,8 +8,10 @@ module kkr_rot (
   input  logic signed [15:0] in_re_sin,
   input  logic signed [15:0] in_im_cos,
   input  logic signed [15:0] in_im_sin,
-  input  logic signed [15:0] in_cos,
-  input  logic signed [15:0] in_sin,
+  input  logic signed [15:0] in_cos_re,
+  input  logic signed [15:0] in_cos_im,
+  input  logic signed [15:0] in_sin_re,
+  input  logic signed [15:0] in_sin_im,
   output logic signed [15:0] out_re,
   output logic signed [15:0] out_im
 );
@@ -30,16 +32,24 @@ module kkr_rot (
 
   // Cosine and sine are split into a signed high byte and an unsigned low
   // byte, so each 16 x 16 product is finished by the sum in the next stage.
-  // The data words come in two copies, one for each kind of product.
-  logic signed [7:0] cos_high;
-  logic signed [8:0] cos_low;
-  logic signed [7:0] sin_high;
-  logic signed [8:0] sin_low;
+  // Every product has its own copy of both factors.
+  logic signed [7:0] cos_re_high;
+  logic signed [8:0] cos_re_low;
+  logic signed [7:0] cos_im_high;
+  logic signed [8:0] cos_im_low;
+  logic signed [7:0] sin_re_high;
+  logic signed [8:0] sin_re_low;
+  logic signed [7:0] sin_im_high;
+  logic signed [8:0] sin_im_low;
 
-  assign cos_high = in_cos[15:8];
-  assign cos_low  = {1'b0, in_cos[7:0]};
-  assign sin_high = in_sin[15:8];
-  assign sin_low  = {1'b0, in_sin[7:0]};
+  assign cos_re_high = in_cos_re[15:8];
+  assign cos_re_low  = {1'b0, in_cos_re[7:0]};
+  assign cos_im_high = in_cos_im[15:8];
+  assign cos_im_low  = {1'b0, in_cos_im[7:0]};
+  assign sin_re_high = in_sin_re[15:8];
+  assign sin_re_low  = {1'b0, in_sin_re[7:0]};
+  assign sin_im_high = in_sin_im[15:8];
+  assign sin_im_low  = {1'b0, in_sin_im[7:0]};
 
   logic signed [23:0] s5_re_cos_high;
   logic signed [23:0] s5_re_cos_low;
@@ -51,14 +61,14 @@ module kkr_rot (
   logic signed [23:0] s5_im_cos_low;
 
   always_ff @(posedge clk) begin
-    s5_re_cos_high <= 24'(in_re_cos * cos_high);
-    s5_re_cos_low  <= 24'(in_re_cos * cos_low);
-    s5_im_sin_high <= 24'(in_im_sin * sin_high);
-    s5_im_sin_low  <= 24'(in_im_sin * sin_low);
-    s5_re_sin_high <= 24'(in_re_sin * sin_high);
-    s5_re_sin_low  <= 24'(in_re_sin * sin_low);
-    s5_im_cos_high <= 24'(in_im_cos * cos_high);
-    s5_im_cos_low  <= 24'(in_im_cos * cos_low);
+    s5_re_cos_high <= 24'(in_re_cos * cos_re_high);
+    s5_re_cos_low  <= 24'(in_re_cos * cos_re_low);
+    s5_im_sin_high <= 24'(in_im_sin * sin_im_high);
+    s5_im_sin_low  <= 24'(in_im_sin * sin_im_low);
+    s5_re_sin_high <= 24'(in_re_sin * sin_re_high);
+    s5_re_sin_low  <= 24'(in_re_sin * sin_re_low);
+    s5_im_cos_high <= 24'(in_im_cos * cos_im_high);
+    s5_im_cos_low  <= 24'(in_im_cos * cos_im_low);
   end
 
   // =========================================================================

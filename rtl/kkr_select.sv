@@ -1,5 +1,5 @@
 // ===========================================================================
-// kkr_select.sv  Read word routing and sample choice per lane
+// kkr_select.sv  Read word routing, sample choice and gain
 // ===========================================================================
 
 module kkr_select #(
@@ -19,13 +19,18 @@ module kkr_select #(
   input  logic [LANES-1:0]       select_intake,
   input  logic [LANES-1:0][1:0]  select_class,
   input  logic [LANES-1:0][1:0]  select_step,
+  input  logic [LANES-1:0]       select_kernel,
+  input  logic [LANES-1:0][1:0]  select_a_gain,
+  input  logic [LANES-1:0][1:0]  select_b_gain,
 
   output logic [LANES-1:0][15:0] a_re,
   output logic [LANES-1:0][15:0] a_im,
   output logic [LANES-1:0][15:0] b_re,
   output logic [LANES-1:0][15:0] b_im,
-  output logic [LANES-1:0][15:0] a_kentry,
-  output logic [LANES-1:0][15:0] b_kentry
+  output logic [LANES-1:0][14:0] a_kangle,
+  output logic [LANES-1:0][14:0] b_kangle,
+  output logic [LANES-1:0]       a_level_round,
+  output logic [LANES-1:0]       b_level_round
 );
 
   // Group position of the A or B sample of lane slot v
@@ -36,6 +41,22 @@ module kkr_select #(
     end
     x = v[cls] ? {1'b1, ~v} : {1'b0, v};
     return x | (4'(is_b) << cls);
+  endfunction
+
+  function automatic logic [15:0] double_sat(input logic [15:0] value);
+    if (value[15] != value[14]) begin
+      return {value[15], {15{~value[15]}}};
+    end
+    return {value[14:0], 1'b0};
+  endfunction
+
+  // Gain 3 is not used by the schedule and doubles like gain 2.
+  function automatic logic [31:0] apply_gain(input logic [31:0] sample, input logic [1:0] gain);
+    case (gain)
+      2'd0    : return '0;
+      2'd1    : return sample;
+      default : return {double_sat(sample[31:16]), double_sat(sample[15:0])};
+    endcase
   endfunction
 
   // -------------------------------------------------------------------------
@@ -112,17 +133,46 @@ module kkr_select #(
   end
 
   // -------------------------------------------------------------------------
+  // Gain
+  // -------------------------------------------------------------------------
+
+  // The kernel pass takes its gain from the pass bit of the kernel entry.
+  logic [LANES-1:0][31:0] gained_a;
+  logic [LANES-1:0][31:0] gained_b;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [1:0] gain_a;
+      logic [1:0] gain_b;
+      gain_a         = select_kernel[lane] ? {1'b0, next_a_kentry[lane][15]} : select_a_gain[lane];
+      gain_b         = select_kernel[lane] ? {1'b0, next_b_kentry[lane][15]} : select_b_gain[lane];
+      gained_a[lane] = apply_gain(next_a[lane], gain_a);
+      gained_b[lane] = apply_gain(next_b[lane], gain_b);
+    end
+  end
+
+  // -------------------------------------------------------------------------
   // Lane input registers
   // -------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      a_re[lane]     <= next_a[lane][15:0];
-      a_im[lane]     <= next_a[lane][31:16];
-      b_re[lane]     <= next_b[lane][15:0];
-      b_im[lane]     <= next_b[lane][31:16];
-      a_kentry[lane] <= next_a_kentry[lane];
-      b_kentry[lane] <= next_b_kentry[lane];
+      a_re[lane]     <= gained_a[lane][15:0];
+      a_im[lane]     <= gained_a[lane][31:16];
+      b_re[lane]     <= gained_b[lane][15:0];
+      b_im[lane]     <= gained_b[lane][31:16];
+      a_kangle[lane] <= next_a_kentry[lane][14:0];
+      b_kangle[lane] <= next_b_kentry[lane][14:0];
+    end
+  end
+
+  // The rounding carry of the level term in the first lane stage is set
+  // here, where its input has just been formed. It is 0 only on a tie with
+  // an even result, which needs re[14:0] = 0x2000.
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      a_level_round[lane] <= gained_a[lane][14:0] != 15'h2000;
+      b_level_round[lane] <= gained_b[lane][14:0] != 15'h2000;
     end
   end
 

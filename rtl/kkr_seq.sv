@@ -40,16 +40,16 @@ module kkr_seq
   output logic [LANES-1:0]          select_intake,
   output logic [LANES-1:0][1:0]     select_class,
   output logic [LANES-1:0][1:0]     select_step,
+  output logic [LANES-1:0]          select_kernel,
+  output logic [LANES-1:0][1:0]     select_a_gain,
+  output logic [LANES-1:0][1:0]     select_b_gain,
 
   // First lane stage
   output logic [LANES-1:0]          lane_valid,
-  output logic [LANES-1:0]          lane_inverse,
   output logic [LANES-1:0]          lane_rebuild,
   output logic [LANES-1:0]          lane_kernel,
   output logic [LANES-1:0][5:0]     lane_a_twiddle,
   output logic [LANES-1:0][5:0]     lane_b_twiddle,
-  output logic [LANES-1:0][1:0]     lane_a_gain,
-  output logic [LANES-1:0][1:0]     lane_b_gain,
   output logic [LANES-1:0][TAG_W-1:0] lane_tag,
 
   output logic                      readout_start
@@ -518,6 +518,18 @@ module kkr_seq
   logic [LANES-1:0]      dup_select_intake;
   logic [LANES-1:0][1:0] dup_select_class;
   logic [LANES-1:0][1:0] dup_select_step;
+  logic [LANES-1:0]      dup_select_kernel;
+  logic [LANES-1:0][3:0] dup_select_gain;
+  logic [LANES-1:0][11:0] select_n_a;
+  logic [LANES-1:0][11:0] select_n_b;
+
+  // The gains are applied in the select stage, a cycle ahead of the lanes.
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      select_n_a[lane] = sample(select_w0, select_z, position(3'(LANES * select_step_now + lane), 1'b0, select_class_now));
+      select_n_b[lane] = sample(select_w0, select_z, position(3'(LANES * select_step_now + lane), 1'b1, select_class_now));
+    end
+  end
 
   always_ff @(posedge clk) begin
     dup_route_frame <= {2{!select_index[0]}};
@@ -526,6 +538,9 @@ module kkr_seq
       dup_select_intake[lane] <= select_index == 0;
       dup_select_class[lane]  <= select_class_now;
       dup_select_step[lane]   <= select_step_now;
+      dup_select_kernel[lane] <= select_index == 24;
+      dup_select_gain[lane]   <= {gain(select_n_b[lane][5:0], select_index == 6),
+                                  gain(select_n_a[lane][5:0], select_index == 6)};
     end
   end
 
@@ -534,6 +549,14 @@ module kkr_seq
   assign select_intake = dup_select_intake;
   assign select_class  = dup_select_class;
   assign select_step   = dup_select_step;
+  assign select_kernel = dup_select_kernel;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      select_a_gain[lane] = dup_select_gain[lane][1:0];
+      select_b_gain[lane] = dup_select_gain[lane][3:2];
+    end
+  end
 
   // -------------------------------------------------------------------------
   // Pass tags for the first lane stage
@@ -548,7 +571,6 @@ module kkr_seq
   logic [3:0]             stage_term_shift;
   logic                   stage_term_negate;
   logic                   stage_inverse;
-  logic                   stage_mask;
   logic                   stage_rebuild;
   logic                   stage_kernel;
   logic [1:0]             stage_class;
@@ -581,15 +603,14 @@ module kkr_seq
     stage_term_shift  <= 4'(15 - term_local);
     stage_term_negate <= term_follows;
     stage_inverse     <= term_inverse;
-    stage_mask        <= select_index == 6;
     stage_rebuild     <= select_index == 12;
     stage_kernel      <= select_index == 24;
     stage_class       <= select_class_now;
     stage_swap        <= select_swap;
     stage_step        <= select_step_now;
     for (int lane = 0; lane < LANES; lane++) begin
-      stage_n_a[lane] <= sample(select_w0, select_z, position(3'(LANES * select_step_now + lane), 1'b0, select_class_now));
-      stage_n_b[lane] <= sample(select_w0, select_z, position(3'(LANES * select_step_now + lane), 1'b1, select_class_now));
+      stage_n_a[lane] <= select_n_a[lane];
+      stage_n_b[lane] <= select_n_b[lane];
     end
   end
 
@@ -598,10 +619,9 @@ module kkr_seq
   logic [5:0]                  group_tag;
   logic [LANES*TAG_W-1:0]      group_tag_wide;
   logic [LANES-1:0]            dup_mode_valid;
-  logic [LANES-1:0][2:0]       dup_mode_kind;
+  logic [LANES-1:0][1:0]       dup_mode_kind;
   logic [LANES-1:0][TAG_W-1:0] mode_tag;
   logic [LANES-1:0][11:0]      dup_angle;
-  logic [LANES-1:0][3:0]       dup_gain;
 
   assign group_tag      = {stage_class, stage_swap, stage_step, !stage_inverse};
   assign group_tag_wide = (LANES * TAG_W)'(group_tag);
@@ -616,27 +636,23 @@ module kkr_seq
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      dup_mode_kind[lane] <= {stage_inverse, stage_rebuild, stage_kernel};
+      dup_mode_kind[lane] <= {stage_rebuild, stage_kernel};
       mode_tag[lane]      <= group_tag_wide[TAG_W * lane +: TAG_W];
       dup_angle[lane]     <= {angle(stage_n_b[lane], stage_term_select, stage_term_high, stage_term_mask, stage_term_shift,
                                     stage_term_negate),
                               angle(stage_n_a[lane], stage_term_select, stage_term_high, stage_term_mask, stage_term_shift,
                                     stage_term_negate)};
-      dup_gain[lane]      <= {gain(stage_n_b[lane][5:0], stage_mask), gain(stage_n_a[lane][5:0], stage_mask)};
     end
   end
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       lane_valid[lane]     = dup_mode_valid[lane];
-      lane_inverse[lane]   = dup_mode_kind[lane][2];
       lane_rebuild[lane]   = dup_mode_kind[lane][1];
       lane_kernel[lane]    = dup_mode_kind[lane][0];
       lane_tag[lane]       = mode_tag[lane];
       lane_a_twiddle[lane] = dup_angle[lane][5:0];
       lane_b_twiddle[lane] = dup_angle[lane][11:6];
-      lane_a_gain[lane]    = dup_gain[lane][1:0];
-      lane_b_gain[lane]    = dup_gain[lane][3:2];
     end
   end
 

@@ -9,7 +9,6 @@ module kkr_lane #(
   input  logic             rst,
   input  logic             scan_en,
   input  logic             in_valid,
-  input  logic             in_inverse,
   input  logic             in_rebuild,
   input  logic             in_kernel,
   input  logic [15:0]      in_a_re,
@@ -18,10 +17,10 @@ module kkr_lane #(
   input  logic [15:0]      in_b_im,
   input  logic [5:0]       in_a_twiddle,
   input  logic [5:0]       in_b_twiddle,
-  input  logic [1:0]       in_a_gain,
-  input  logic [1:0]       in_b_gain,
-  input  logic [15:0]      in_a_kentry,
-  input  logic [15:0]      in_b_kentry,
+  input  logic [14:0]      in_a_kangle,
+  input  logic [14:0]      in_b_kangle,
+  input  logic             in_a_level_round,
+  input  logic             in_b_level_round,
   input  logic [TAG_W-1:0] in_tag,
   output logic             out_valid,
   output logic [17:0]      out_a_re,
@@ -33,13 +32,15 @@ module kkr_lane #(
 
   localparam int STAGES = 8;
 
-  // A forward pass's results are halved by the pack, so they leave as
-  // twice the value plus the rounding one.
-  function automatic logic [17:0] unscaled(input logic [15:0] value, input logic inverse);
-    if (inverse) begin
+  // A forward pass's results are halved by the pack, so they leave at twice
+  // the value. The pass follows from the count in the imaginary part.
+  function automatic logic [17:0] unscaled(input logic [15:0] value, input logic [15:0] passes);
+    logic forward;
+    forward = passes < 16'd6 || (passes >= 16'd12 && passes < 16'd24);
+    if (!forward) begin
       return 18'(signed'(value));
     end
-    return (18'(signed'(value)) << 1) | 18'd1;
+    return 18'(signed'(value)) << 1;
   endfunction
 
   logic [STAGES-1:0]             valid;
@@ -54,8 +55,8 @@ module kkr_lane #(
     end else begin
       valid <= {valid[STAGES-2:0], in_valid};
     end
-    data <= {data[STAGES-2:0], {unscaled(in_b_im + 16'd1, in_inverse), unscaled(in_b_re, in_inverse),
-                                unscaled(in_a_im + 16'd1, in_inverse), unscaled(in_a_re, in_inverse)}};
+    data <= {data[STAGES-2:0], {unscaled(in_b_im + 16'd1, in_b_im), unscaled(in_b_re, in_b_im),
+                                unscaled(in_a_im + 16'd1, in_a_im), unscaled(in_a_re, in_a_im)}};
     tag  <= {tag[STAGES-2:0], in_tag};
   end
 

@@ -286,6 +286,21 @@ module tb_datapath;
   // Lane input check
   // -------------------------------------------------------------------------
 
+  // The stand-in lanes carry sample and pass numbers in the data, so the
+  // select's gains are held at 1. The sequencer's gains are checked as they
+  // leave it, one cycle ahead of the lane inputs.
+  initial begin
+    force dut.select_a_gain = {LANES{2'd1}};
+    force dut.select_b_gain = {LANES{2'd1}};
+    force dut.select_kernel = '0;
+  end
+
+  logic [LANES-1:0][3:0] select_gain;
+
+  always @(posedge clk) begin
+    select_gain <= dut.u_seq.dup_select_gain;
+  end
+
   int lane_seen [int];
 
   always @(negedge clk) begin
@@ -333,15 +348,15 @@ module tb_datapath;
             fail($sformatf("lane %0d pass %0d samples %0d %0d: angles %h %h, expected %h %h", lane, pass, n_a, n_b,
                            {dut.lane_a_twiddle[lane], 10'd0}, {dut.lane_b_twiddle[lane], 10'd0}, expected_angle(pass, n_a), expected_angle(pass, n_b)));
           end
-          if (dut.lane_a_gain[lane] !== 2'(expected_gain(pass, n_a)) || dut.lane_b_gain[lane] !== 2'(expected_gain(pass, n_b))) begin
+          if (select_gain[lane][1:0] !== 2'(expected_gain(pass, n_a)) || select_gain[lane][3:2] !== 2'(expected_gain(pass, n_b))) begin
             fail($sformatf("lane %0d pass %0d samples %0d %0d: gains %0d %0d", lane, pass, n_a, n_b,
-                           dut.lane_a_gain[lane], dut.lane_b_gain[lane]));
+                           select_gain[lane][1:0], select_gain[lane][3:2]));
           end
-          if (dut.lane_inverse[lane] !== !forward(pass) || dut.lane_rebuild[lane] !== (pass == 13) || dut.lane_kernel[lane] !== (pass == 25)) begin
-            fail($sformatf("lane %0d pass %0d: mode bits %b %b %b", lane, pass, dut.lane_inverse[lane], dut.lane_rebuild[lane], dut.lane_kernel[lane]));
+          if (dut.lane_rebuild[lane] !== (pass == 13) || dut.lane_kernel[lane] !== (pass == 25)) begin
+            fail($sformatf("lane %0d pass %0d: mode bits %b %b", lane, pass, dut.lane_rebuild[lane], dut.lane_kernel[lane]));
           end
-          if (pass == 25 && (dut.in_a_kentry[lane] !== kernel_entry(n_a) || dut.in_b_kentry[lane] !== kernel_entry(n_b))) begin
-            fail($sformatf("lane %0d pass 25 samples %0d %0d: kernel entries %h %h", lane, n_a, n_b, dut.in_a_kentry[lane], dut.in_b_kentry[lane]));
+          if (pass == 25 && (dut.in_a_kangle[lane] !== 15'(kernel_entry(n_a)) || dut.in_b_kangle[lane] !== 15'(kernel_entry(n_b)))) begin
+            fail($sformatf("lane %0d pass 25 samples %0d %0d: kernel angles %h %h", lane, n_a, n_b, dut.in_a_kangle[lane], dut.in_b_kangle[lane]));
           end
           lane_seen[(number * 64 + pass) * 4096 + n_a]++;
         end

@@ -51,11 +51,16 @@ def exp2q(level):
     return rhe(w, min(-s, 16))
 
 
-def rotate(re, im, gain, angle, rebuild):
+def apply_gain(re, im, gain):
+    """Gain of the select stage: 0 clears the sample, 2 doubles it."""
     if gain == 0:
-        re, im = 0, 0
-    elif gain == 2:
-        re, im = sat16(2 * re), sat16(2 * im)
+        return 0, 0
+    if gain == 2:
+        return sat16(2 * re), sat16(2 * im)
+    return re, im
+
+
+def rotate(re, im, angle, rebuild):
     if rebuild:
         angle = (angle + rhe(im * 41722, 13)) & 0xFFFF
         re, im = exp2q(re), 0
@@ -63,20 +68,17 @@ def rotate(re, im, gain, angle, rebuild):
     return sat16(rhe(re * cos - im * sin, 14)), sat16(rhe(re * sin + im * cos, 14))
 
 
-def lane_sums(inverse, rebuild, kernel, a, b):
+def lane_sums(rebuild, kernel, a, b):
     """Butterfly sums as the lane leaves them, before halving and saturation.
 
-    a and b are (re, im, twiddle, gain, kentry) with signed re and im. A
-    forward pass adds the rounding one of the halving.
+    a and b are (re, im, twiddle, kangle) with signed re and im, their gain
+    already applied. The kernel angle counts only on the kernel pass.
     """
     rotated = []
-    for re, im, twiddle, gain, kentry in (a, b):
+    for re, im, twiddle, kangle in (a, b):
         angle = twiddle
         if kernel:
-            gain = kentry >> 15
-            angle = (twiddle + ((kentry & 0x7FFF) << 1)) & 0xFFFF
-        rotated.append(rotate(re, im, gain, angle, rebuild))
+            angle = (twiddle + (kangle << 1)) & 0xFFFF
+        rotated.append(rotate(re, im, angle, rebuild))
     (a_re, a_im), (b_re, b_im) = rotated
-    one = 0 if inverse else 1
-    return (a_re + b_re + one, a_im + b_im + one, a_re - b_re + one, a_im - b_im + one)
-
+    return (a_re + b_re, a_im + b_im, a_re - b_re, a_im - b_im)

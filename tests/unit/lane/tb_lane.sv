@@ -15,7 +15,6 @@ module tb_lane;
 
   typedef struct packed {
     logic             valid;
-    logic             inverse;
     logic             rebuild;
     logic             kernel;
     logic [15:0]      a_re;
@@ -24,10 +23,8 @@ module tb_lane;
     logic [15:0]      b_im;
     logic [15:0]      a_twiddle;
     logic [15:0]      b_twiddle;
-    logic [1:0]       a_gain;
-    logic [1:0]       b_gain;
-    logic [15:0]      a_kentry;
-    logic [15:0]      b_kentry;
+    logic [14:0]      a_kangle;
+    logic [14:0]      b_kangle;
     logic [TAG_W-1:0] tag;
     logic [17:0]      a_re_out;
     logic [17:0]      a_im_out;
@@ -39,7 +36,6 @@ module tb_lane;
   logic             rst;
   logic             scan_en;
   logic             in_valid;
-  logic             in_inverse;
   logic             in_rebuild;
   logic             in_kernel;
   logic [15:0]      in_a_re;
@@ -48,10 +44,10 @@ module tb_lane;
   logic [15:0]      in_b_im;
   logic [5:0]       in_a_twiddle;
   logic [5:0]       in_b_twiddle;
-  logic [1:0]       in_a_gain;
-  logic [1:0]       in_b_gain;
-  logic [15:0]      in_a_kentry;
-  logic [15:0]      in_b_kentry;
+  logic [14:0]      in_a_kangle;
+  logic [14:0]      in_b_kangle;
+  logic             in_a_level_round;
+  logic             in_b_level_round;
   logic [TAG_W-1:0] in_tag;
   logic             out_valid;
   logic [17:0]      out_a_re;
@@ -63,30 +59,29 @@ module tb_lane;
   kkr_lane #(
     .TAG_W (TAG_W)
   ) dut (
-    .clk          (clk),
-    .rst          (rst),
-    .scan_en      (scan_en),
-    .in_valid     (in_valid),
-    .in_inverse   (in_inverse),
-    .in_rebuild   (in_rebuild),
-    .in_kernel    (in_kernel),
-    .in_a_re      (in_a_re),
-    .in_a_im      (in_a_im),
-    .in_b_re      (in_b_re),
-    .in_b_im      (in_b_im),
-    .in_a_twiddle (in_a_twiddle),
-    .in_b_twiddle (in_b_twiddle),
-    .in_a_gain    (in_a_gain),
-    .in_b_gain    (in_b_gain),
-    .in_a_kentry  (in_a_kentry),
-    .in_b_kentry  (in_b_kentry),
-    .in_tag       (in_tag),
-    .out_valid    (out_valid),
-    .out_a_re     (out_a_re),
-    .out_a_im     (out_a_im),
-    .out_b_re     (out_b_re),
-    .out_b_im     (out_b_im),
-    .out_tag      (out_tag)
+    .clk              (clk),
+    .rst              (rst),
+    .scan_en          (scan_en),
+    .in_valid         (in_valid),
+    .in_rebuild       (in_rebuild),
+    .in_kernel        (in_kernel),
+    .in_a_re          (in_a_re),
+    .in_a_im          (in_a_im),
+    .in_b_re          (in_b_re),
+    .in_b_im          (in_b_im),
+    .in_a_twiddle     (in_a_twiddle),
+    .in_b_twiddle     (in_b_twiddle),
+    .in_a_kangle      (in_a_kangle),
+    .in_b_kangle      (in_b_kangle),
+    .in_a_level_round (in_a_level_round),
+    .in_b_level_round (in_b_level_round),
+    .in_tag           (in_tag),
+    .out_valid        (out_valid),
+    .out_a_re         (out_a_re),
+    .out_a_im         (out_a_im),
+    .out_b_re         (out_b_re),
+    .out_b_im         (out_b_im),
+    .out_tag          (out_tag)
   );
 
   // =========================================================================
@@ -99,39 +94,36 @@ module tb_lane;
   task automatic load_vectors();
     int      handle;
     int      fields;
-    int      value [19];
+    int      value [16];
     vector_t vector;
     handle = $fopen(VECTORS, "r");
     if (handle == 0) begin
       $fatal(1, "cannot open %s", VECTORS);
     end
     while (!$feof(handle)) begin
-      fields = $fscanf(handle, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h\n",
+      fields = $fscanf(handle, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h\n",
                        value[0], value[1], value[2], value[3], value[4], value[5], value[6],
                        value[7], value[8], value[9], value[10], value[11], value[12],
-                       value[13], value[14], value[15], value[16], value[17], value[18]);
-      if (fields != 19) begin
+                       value[13], value[14], value[15]);
+      if (fields != 16) begin
         $fatal(1, "line %0d of %s has %0d fields", vectors.size() + 1, VECTORS, fields);
       end
       vector.valid     = value[0][0];
-      vector.inverse   = value[1][0];
-      vector.rebuild   = value[2][0];
-      vector.kernel    = value[3][0];
-      vector.a_re      = value[4][15:0];
-      vector.a_im      = value[5][15:0];
-      vector.b_re      = value[6][15:0];
-      vector.b_im      = value[7][15:0];
-      vector.a_twiddle = value[8][15:0];
-      vector.b_twiddle = value[9][15:0];
-      vector.a_gain    = value[10][1:0];
-      vector.b_gain    = value[11][1:0];
-      vector.a_kentry  = value[12][15:0];
-      vector.b_kentry  = value[13][15:0];
-      vector.tag       = value[14][TAG_W-1:0];
-      vector.a_re_out  = value[15][17:0];
-      vector.a_im_out  = value[16][17:0];
-      vector.b_re_out  = value[17][17:0];
-      vector.b_im_out  = value[18][17:0];
+      vector.rebuild   = value[1][0];
+      vector.kernel    = value[2][0];
+      vector.a_re      = value[3][15:0];
+      vector.a_im      = value[4][15:0];
+      vector.b_re      = value[5][15:0];
+      vector.b_im      = value[6][15:0];
+      vector.a_twiddle = value[7][15:0];
+      vector.b_twiddle = value[8][15:0];
+      vector.a_kangle  = value[9][14:0];
+      vector.b_kangle  = value[10][14:0];
+      vector.tag       = value[11][TAG_W-1:0];
+      vector.a_re_out  = value[12][17:0];
+      vector.a_im_out  = value[13][17:0];
+      vector.b_re_out  = value[14][17:0];
+      vector.b_im_out  = value[15][17:0];
       vectors.push_back(vector);
     end
     $fclose(handle);
@@ -141,21 +133,22 @@ module tb_lane;
   endtask
 
   task automatic drive(input vector_t vector);
-    in_valid     <= vector.valid;
-    in_inverse   <= vector.inverse;
-    in_rebuild   <= vector.rebuild;
-    in_kernel    <= vector.kernel;
-    in_a_re      <= vector.a_re;
-    in_a_im      <= vector.a_im;
-    in_b_re      <= vector.b_re;
-    in_b_im      <= vector.b_im;
-    in_a_twiddle <= vector.a_twiddle[15:10];
-    in_b_twiddle <= vector.b_twiddle[15:10];
-    in_a_gain    <= vector.a_gain;
-    in_b_gain    <= vector.b_gain;
-    in_a_kentry  <= vector.a_kentry;
-    in_b_kentry  <= vector.b_kentry;
-    in_tag       <= vector.tag;
+    in_valid         <= vector.valid;
+    in_rebuild       <= vector.rebuild;
+    in_kernel        <= vector.kernel;
+    in_a_re          <= vector.a_re;
+    in_a_im          <= vector.a_im;
+    in_b_re          <= vector.b_re;
+    in_b_im          <= vector.b_im;
+    in_a_twiddle     <= vector.a_twiddle[15:10];
+    in_b_twiddle     <= vector.b_twiddle[15:10];
+    in_a_kangle      <= vector.a_kangle;
+    in_b_kangle      <= vector.b_kangle;
+    in_tag           <= vector.tag;
+
+    // The select stage flags a tie of the level rounding with an even result
+    in_a_level_round <= vector.a_re[14:0] != 15'h2000;
+    in_b_level_round <= vector.b_re[14:0] != 15'h2000;
   endtask
 
   // =========================================================================

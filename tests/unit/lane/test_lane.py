@@ -9,7 +9,7 @@ import random
 import subprocess
 import sys
 
-from lane_model import lane_sums
+from lane_model import apply_gain, lane_sums
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.abspath(os.path.join(HERE, "..", "..", ".."))
@@ -67,11 +67,22 @@ class Stimulus:
             return rng.randint(-12000, 7000)
         return rng.randint(-32768, 32767)
 
-    def add(self, inverse, rebuild, kernel, a, b):
+    @staticmethod
+    def lane_input(sample, kernel):
+        # The select stage applies the gain, from the pass bit on the kernel pass
+        re, im, twiddle, gain, kentry = sample
+        if kernel:
+            gain = kentry >> 15
+        re, im = apply_gain(re, im, gain)
+        return (re, im, twiddle, kentry & 0x7FFF)
+
+    def add(self, rebuild, kernel, a, b):
         rng = self.rng
         tag = rng.randrange(256)
-        expected = lane_sums(inverse, rebuild, kernel, a, b)
-        self.vectors.append((1, inverse, rebuild, kernel, a, b, tag, expected))
+        a = self.lane_input(a, kernel)
+        b = self.lane_input(b, kernel)
+        expected = lane_sums(rebuild, kernel, a, b)
+        self.vectors.append((1, rebuild, kernel, a, b, tag, expected))
         while rng.random() < 0.05:
             self.bubble()
         if rng.random() < 0.002:
@@ -81,10 +92,10 @@ class Stimulus:
     def bubble(self):
         rng = self.rng
         junk = tuple((rng.randrange(65536), rng.randrange(65536), rng.randrange(65536),
-                      rng.randrange(4), rng.randrange(65536)) for _ in range(2))
+                      rng.randrange(32768)) for _ in range(2))
         a = (signed16(junk[0][0]),) + junk[0][1:]
         b = (signed16(junk[1][0]),) + junk[1][1:]
-        flags = [rng.randrange(2) for _ in range(3)]
+        flags = [rng.randrange(2) for _ in range(2)]
         self.vectors.append((0, *flags, a, b, rng.randrange(256), (0, 0, 0, 0)))
 
     def input(self, gain=1, re=None, im=None, twiddle=None, kentry=None):
@@ -98,22 +109,21 @@ class Stimulus:
     def build(self, random_count):
         rng = self.rng
 
-        # Plain rotation, forward and inverse
+        # Plain rotation
         for _ in range(random_count):
-            self.add(rng.randrange(2), 0, 0, self.input(), self.input())
+            self.add(0, 0, self.input(), self.input())
 
-        # Gains 0, 1 and 2
+        # Samples after gains 0, 1 and 2
         for _ in range(random_count):
-            self.add(rng.randrange(2), 0, 0, self.input(gain=rng.randrange(3)),
-                     self.input(gain=rng.randrange(3)))
+            self.add(0, 0, self.input(gain=rng.randrange(3)), self.input(gain=rng.randrange(3)))
 
         # Field rebuild
         for _ in range(random_count):
-            self.add(0, 1, 0, self.input(re=self.level()), self.input(re=self.level()))
+            self.add(1, 0, self.input(re=self.level()), self.input(re=self.level()))
 
         # Kernel with pass bit 0 and 1
         for _ in range(random_count):
-            self.add(1, 0, 1, self.input(gain=rng.randrange(3)), self.input(gain=rng.randrange(3)))
+            self.add(0, 1, self.input(gain=rng.randrange(3)), self.input(gain=rng.randrange(3)))
 
         # Extreme data at quadrant edges
         for _ in range(random_count // 4):
@@ -121,25 +131,25 @@ class Stimulus:
                            twiddle=rng.choice(EDGE_TWIDDLES), gain=rng.randrange(3))
             b = self.input(re=rng.choice(EXTREME_DATA), im=rng.choice(EXTREME_DATA),
                            twiddle=rng.choice(EDGE_TWIDDLES), gain=rng.randrange(3))
-            self.add(rng.randrange(2), rng.randrange(2), 0, a, b)
+            self.add(rng.randrange(2), 0, a, b)
 
         # Every flag combination
         for _ in range(random_count):
-            self.add(rng.randrange(2), rng.randrange(2), rng.randrange(2),
+            self.add(rng.randrange(2), rng.randrange(2),
                      self.input(gain=rng.randrange(3)), self.input(gain=rng.randrange(3)))
 
         # Sweeps of every level and phase value on the rebuild pass
         for value in range(-32768, 32768):
             a = self.input(re=value, gain=1)
             b = self.input(im=value, gain=1)
-            self.add(0, 1, 0, a, b)
+            self.add(1, 0, a, b)
 
         # Sweep of every even angle with full-scale data, by the kernel angle.
         # Odd angles come from the phase sweep above.
         for half_angle in range(32768):
             a = self.input(re=32767, im=-32768, twiddle=0, kentry=0x8000 | half_angle)
             b = self.input(kentry=0x8000 | ((half_angle * 40503) & 0x7FFF))
-            self.add(1, 0, 1, a, b)
+            self.add(0, 1, a, b)
 
     def write(self, path, corrupt):
         # The corrupted vector is the first valid one from the middle on
@@ -148,12 +158,12 @@ class Stimulus:
             target = next(index for index in range(len(self.vectors) // 2, len(self.vectors))
                           if self.vectors[index][0])
         with open(path, "w") as handle:
-            for index, (valid, inverse, rebuild, kernel, a, b, tag, expected) in enumerate(self.vectors):
+            for index, (valid, rebuild, kernel, a, b, tag, expected) in enumerate(self.vectors):
                 if index == target:
                     expected = (expected[0] ^ 1,) + expected[1:]
-                fields = [valid, inverse, rebuild, kernel,
+                fields = [valid, rebuild, kernel,
                           a[0] & 0xFFFF, a[1] & 0xFFFF, b[0] & 0xFFFF, b[1] & 0xFFFF,
-                          a[2], b[2], a[3], b[3], a[4], b[4], tag]
+                          a[2], b[2], a[3], b[3], tag]
                 fields += [value & 0x3FFFF for value in expected]
                 handle.write(" ".join(f"{value:x}" for value in fields) + "\n")
 
