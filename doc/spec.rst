@@ -273,25 +273,28 @@ Cycle    Stage                 Content
                                in each bank port drive the macro
 1        Macro read            218 ps access, capture in the bank port
 2        Transport and select  up to 150 um to the lanes, bank swap by parity,
-                               choice of the samples for each lane
-3 to 13  Lane, 8 stages        gain and level product, angle sum, table
+                               choice of the samples for each lane, gain
+                               with saturation, tie test of the level
+                               rounding
+3 to 13  Lane, 8 stages        level product and sum, angle sum, table
                                reads and interpolation products,
                                interpolation add, quadrant and exponent
                                shift, rotator products, carry-save sums,
                                final add with rounding and saturation,
                                butterfly
-14       Pack and transport    halving with rounding and saturation, results
-                               placed in the words (earlier pairs held in the
-                               pack), back to the bank ports
+14       Pack and transport    halving with rounding to even and
+                               saturation, results placed in the words
+                               (earlier pairs held in the pack), back to the
+                               bank ports
 15       Write                 write data and address at the macro
 =======  ====================  ==============================================
 
 At two lanes the four butterfly pairs of a group enter the lanes in cycles 3
 to 6, so the last leaves the lanes in cycle 13. Each pair carries a pass tag
-through the lane stages (scale, rebuild, and the gains and angles already
-formed), so that two passes can be in the lanes at once. The sequencer's
-duplicated control registers drive only the first lane stage and the bank
-ports. The logic stages, the macro read and write aside, are balanced to end
+through the lane stages (rebuild, kernel, angles and the pack's group tag
+with the scale), so that two passes can be in the lanes at once. The
+sequencer's duplicated control registers drive only the select stage, the
+first lane stage and the bank ports. The logic stages, the macro read and write aside, are balanced to end
 within 200 ps of one another in routed timing.
 
 7 Frame timeline
