@@ -32,6 +32,11 @@ r005   7e953ad      eb1ca7f      clock tree          +28.8   0      +5.0  \-    
 r005   7e953ad      eb1ca7f      global route        +17.4   0      +6.7  16        \-   25056
 r005   7e953ad      eb1ca7f      detailed route      +25.5   0      +4.6  \-        8    25056
 r005   7e953ad      eb1ca7f      sign-off            +30.7   0      +4.0  \-        0    24950
+r006   8589f9a      b3d4335      detailed placement  +12.9   0      \-    \-        \-   24889
+r006   8589f9a      b3d4335      clock tree          +22.9   0      +5.7  \-        \-   25191
+r006   8589f9a      b3d4335      global route        +16.8   0      +5.4  2         \-   25311
+r006   8589f9a      b3d4335      detailed route      +25.2   0      +4.5  \-        8    25311
+r006   8589f9a      b3d4335      sign-off            +37.0   0      +4.3  \-        0    25203
 =====  ===========  ===========  ==================  ======  =====  ====  ========  ===  =====
 
 2 Records
@@ -46,4 +51,5 @@ r001   ``r001_first_placement.rst``
 r002   ``r002_stitch_order.rst``
 r004   ``r004_first_route.rst``
 r005   ``r005_scan_enable_slew.rst``
+r006   ``r006_make_signoff.rst``
 =====  =====================================
