@@ -28,28 +28,25 @@ report_worst_slack -min -digits 1
 # Repair
 # ---------------------------------------------------------------------------
 
-# Every cell that stands now is locked, so that only new and resized cells
-# move when the repairs are legalized.
-set standing {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend standing $inst
-    }
-}
-
-# Pins of each net before the repair, to find the nets that it touches
+# Pins of each net, with the master and place of each instance, to find the
+# nets that the repair touches
 proc net_pins {block} {
     set pins {}
     foreach net [$block getNets] {
         if {[$net isSpecial]} continue
         dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
-            list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+            set inst [$iterm getInst]
+            list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]
         }]]
     }
     return $pins
 }
 set pins_before [net_pins $block]
+
+set masters {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 
 global_route -start_incremental
 # scan_en is held by case analysis, under which its tree shows no input slew.
@@ -60,19 +57,29 @@ repair_design -case_ports -slew_margin $repair_slew_margin
 set_case_analysis 0 [get_ports $scan_enable_port]
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
-detailed_placement
-foreach inst $standing {
-    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-}
 
-# Wires of nets whose pins changed are taken out, so that the detailed
-# router lays them again from the new guides.
+# Cells that the repair left as they were are locked while the new and
+# resized ones are legalized, so that routed wires stay valid.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] &&
+        [dict get $masters $name] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# Wires of nets whose pins, cells or places changed are taken out, so that
+# the detailed router lays them again from the new guides.
 set touched 0
 set pins_after [net_pins $block]
 dict for {name pins} $pins_after {
     if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
-        set net [$block findNet $name]
-        set wire [$net getWire]
+        set wire [[$block findNet $name] getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
         incr touched
     }

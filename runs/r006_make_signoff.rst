@@ -40,6 +40,12 @@ feed points over the east end of the core and a stronger grid or feed under
 the south band. Both are changes to the power grid or to the feed points of
 the sign-off configuration, and none to the routing.
 
+The ECO stage, revised so that only new and resized cells move around
+locked neighbours, was tried on a copy of this routed database. It added 39
+hold buffers to reach its 3 ps margin, rerouted the 112 nets that they
+touched in 14 s, and raised hold at FF from +4.5 to +5.6 ps by the router's
+own timing, with setup unchanged. It is not part of this layout.
+
 The project's checks passed but for the stage table, whose logic stages
 spread over 342 ps against the 200 ps allowed (``lane 7 to 8`` against
 ``transport and select``).
