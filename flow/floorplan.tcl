@@ -102,14 +102,17 @@ foreach {channel weight} $channel_weights {
     set channel_width($channel) [expr {$free_width * $weight / $weight_sum}]
 }
 
-# Pairs that share a channel face it from both sides, and the two macros
-# between channels stand back to back with no row between them.
+# Pairs that share a channel face it from both sides. The two macros between
+# channels stand back to back, at least a site apart, because the router marks
+# their facing obstructions at a gap of 0.014 um.
 set macro_y [expr {$core_y0 + $band_height}]
 set x $core_x0
 set previous_channel ""
 foreach {parent orientation channel} $macro_row {
     if {$previous_channel ne "" && $channel eq $previous_channel} {
         set x [expr {$x + 2 * $macro_halo + $channel_width($channel)}]
+    } elseif {$previous_channel ne ""} {
+        set x [expr {$x + $site_width}]
     }
     if {$parent eq [lindex $macro_row end-2]} {
         set x [snap_down [expr {$core_x1 - $macro_width}] $macro_grid_x]
