@@ -25,7 +25,4 @@ check_run -allow STA-1122
 # lays. Density is left to the KLayout deck.
 check_run -allow DRT-9890
 
-# The router's markers between the abutted SRAM pairs are judged by sign-off.
-check_run -note {route_violations off {SRAM pairs abut in the floorplan, judged by sign-off}}
-
-check_run {routed antennas clocked setup hold limits}
+check_run {routed route_violations antennas clocked setup hold limits}

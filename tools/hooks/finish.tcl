@@ -22,10 +22,7 @@ check_run -allow STA-1122
 # lays. Density is left to the KLayout deck.
 check_run -allow DRT-9890
 
-# The router's markers between the abutted SRAM pairs are judged by sign-off.
-check_run -note {route_violations off {SRAM pairs abut in the floorplan, judged by sign-off}}
-
-check_run {placement power_grid routed clocked}
+check_run {placement power_grid routed route_violations clocked}
 
 # The final timing is reported here and judged by sign-off.
 check_run -note {setup off {judged by sign-off}}

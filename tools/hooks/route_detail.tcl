@@ -25,12 +25,7 @@ check_run -allow STA-1122
 # lays. Density is left to the KLayout deck.
 check_run -allow DRT-9890
 
-check_run {routed antennas clocked}
-
-# The markers left by the router lie between the obstructions of the SRAM
-# pairs that the floorplan places back to back, which routing cannot mend.
-# Sign-off's routing check judges them.
-check_run -note {route_violations off {SRAM pairs abut in the floorplan, judged by sign-off}}
+check_run {routed route_violations antennas clocked}
 
 # Timing on extracted wires is judged by sign-off on the final layout, and
 # the ECO stage takes up what it finds.
