@@ -36,6 +36,7 @@ intake:
 # ---------------------------------------------------------------------------
 
 regs:
+	mkdir -p $(BUILD)/regs
 	for lanes in 2 4; do \
 	  $(VERILATE) --timescale 1ns/10ps --top-module tb_regs -GLANES=$$lanes \
 	    --Mdir $(BUILD)/regs/obj_lanes$$lanes $(RTL_FILES) $(MODEL_FILES) $(HERE)/tb_regs.sv > $(BUILD)/regs_build_$$lanes.log 2>&1 || exit 1; \
@@ -49,6 +50,7 @@ regs:
 APB_CLOCKS := 5.0:0.37 4.93:2.1 5.07:1.3 5.0:0.0
 
 apb:
+	mkdir -p $(BUILD)/apb
 	for clock in $(APB_CLOCKS); do \
 	  period=$${clock%%:*}; offset=$${clock##*:}; \
 	  $(VERILATE) --timescale 1ns/1ps --top-module tb_apb -GPCLK_PERIOD=$$period -GPCLK_OFFSET=$$offset \
