@@ -291,11 +291,11 @@ Cycle    Stage                 Content
 
 At two lanes the four butterfly pairs of a group enter the lanes in cycles 3
 to 6, so the last leaves the lanes in cycle 13. Each pair carries a pass tag
-through the lane stages (rebuild, kernel, angles and the pack's group tag
-with the scale), so that two passes can be in the lanes at once. The
-sequencer's duplicated control registers drive only the select stage, the
-first lane stage and the bank ports. The logic stages, the macro read and write aside, are balanced to end
-within 200 ps of one another in routed timing.
+through the lane stages (rebuild, kernel, angles and the pack's group tag with
+the scale), so that two passes can be in the lanes at once. The sequencer's
+duplicated control registers drive only the select stage, the first lane stage
+and the bank ports. The logic stages, the macro read and write aside, are
+balanced to end within 200 ps of one another in routed timing.
 
 7 Frame timeline
 ================
