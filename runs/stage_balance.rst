@@ -1,0 +1,69 @@
+=============================================
+Balance of the read-to-write pipeline stages
+=============================================
+
+1 Target
+========
+
+The specification asks that the worst path delays of the logic stages of the
+read-to-write pipeline, macro read and write aside, lie within 20% of the
+period of one another, 200 ps at 1.0 GHz, in routed timing. The project's
+``checks/stage_table.tcl`` (``make check-stages``) measures the spread. The
+figures below are placed timing at the slow corner with ideal clocks, each
+from a build of its own under ``build/``. The routed figure of the final run
+is given in that run's record.
+
+2 Attempts
+==========
+
+The first placement of the full RTL showed a spread of 734 ps. Three
+attempts followed, each with a different means, and are listed below.
+
+=======  =======================================================  ==========  =========
+Attempt  Change                                                   Spread ps   Commit
+=======  =======================================================  ==========  =========
+1        halving, rounding and word assembly moved from the        734 to 351  7e953ad
+         lane into the pack, rotator sum split over two stages,
+         butterfly into lane stage 8, constant duplicate
+         registers removed
+2        gain and kernel pass bit moved into the select stage,     338 to 206  ebbd1df
+         level sum finished in lane stage 1, rounding of the
+         halving into the pack, duplicated interpolation and
+         cosine and sine registers
+3        level sum split between lane stages 1 and 2, rotator     206 to 202  none
+         low-bit add in stage 6 and a 20-bit add in stage 7
+=======  =======================================================  ==========  =========
+
+The stage figures before and after the second attempt, the last committed
+one, are listed below in ps.
+
+==========================  ==========  =========
+Stage                       Before      After
+==========================  ==========  =========
+transport and select        589         826
+select to lane 1            894         919
+lane 1 to 2                 907         897
+lane 2 to 3                 926         901
+lane 3 to 4                 915         825
+lane 4 to 5                 913         921
+lane 5 to 6                 903         848
+lane 6 to 7                 771         752
+lane 7 to 8                 852         823
+lane output to pack         681         715
+pack to write register      796         757
+spread                      338         206
+==========================  ==========  =========
+
+3 Cause of the remaining spread
+===============================
+
+The third attempt gained 4 ps, within the 60 to 120 ps by which placement
+alone moves the transport and pack stages between builds, and was not
+committed. The pack stage holds only the halving increment (about 350 ps) and
+the slot multiplexer (about 290 ps), and the only adder that could move into
+it is the butterfly, whose upper bits then run in parallel with the increment.
+Synthesis also builds ripple adders wherever a stage has slack and fast
+adders only where it must, so trimming a deep stage lowers it little and
+loading a light one raises it. A spread below 200 ps with margin would need
+every stage at or below about 860 ps placed, which moving logic across stage
+boundaries does not reach. The target stays open with its best figure.
