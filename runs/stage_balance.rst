@@ -19,20 +19,20 @@ is given in that run's record.
 The first placement of the full RTL showed a spread of 734 ps. Three
 attempts followed, each with a different means, and are listed below.
 
-=======  =======================================================  ==========  =========
-Attempt  Change                                                   Spread ps   Commit
-=======  =======================================================  ==========  =========
-1        halving, rounding and word assembly moved from the        734 to 351  7e953ad
-         lane into the pack, rotator sum split over two stages,
-         butterfly into lane stage 8, constant duplicate
-         registers removed
-2        gain and kernel pass bit moved into the select stage,     338 to 206  ebbd1df
-         level sum finished in lane stage 1, rounding of the
-         halving into the pack, duplicated interpolation and
-         cosine and sine registers
-3        level sum split between lane stages 1 and 2, rotator     206 to 202  none
+=======  ====================================================  ==========  =======
+Attempt  Change                                                Spread ps   Commit
+=======  ====================================================  ==========  =======
+1        halving, rounding and word assembly moved from the    734 to 351  7e953ad
+         lane into the pack, rotator sum split over two
+         stages, butterfly into lane stage 8, constant
+         duplicate registers removed
+2        gain and kernel pass bit moved into the select        338 to 206  ebbd1df
+         stage, level sum finished in lane stage 1, rounding
+         of the halving into the pack, duplicated
+         interpolation and cosine and sine registers
+3        level sum split between lane stages 1 and 2, rotator  206 to 202  none
          low-bit add in stage 6 and a 20-bit add in stage 7
-=======  =======================================================  ==========  =========
+=======  ====================================================  ==========  =======
 
 The stage figures before and after the second attempt, the last committed
 one, are listed below in ps.
