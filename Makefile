@@ -244,7 +244,7 @@ clean:
 # Model, bench and sign-off
 # ---------------------------------------------------------------------------
 
-.PHONY: bench signoff signoff-timing
+.PHONY: bench signoff bumps signoff-timing
 
 bench:
 	@echo "make bench: the testbench is not in the repository yet" >&2; exit 1
@@ -261,13 +261,20 @@ include checks/checks.mk
 # Every result is rebuilt where its sources changed, through the GDS and the
 # views. Sign-off and the project's checks both run, and either fails the
 # target.
-signoff: views $(BUILD)/final.gds
+signoff: views $(BUILD)/final.gds signoff/$(DESIGN).bumps.toml
 	@mkdir -p build/signoff
 	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) \
 	    > build/signoff/$(DESIGN).log 2>&1; echo $$? > build/signoff/$(DESIGN).status
 	@tail -3 build/signoff/$(DESIGN).log
 	$(MAKE) --no-print-directory checks; echo $$? > build/signoff/checks.status
 	@[ "$$(cat build/signoff/$(DESIGN).status)" = 0 ] && [ "$$(cat build/signoff/checks.status)" = 0 ]
+
+# Feed points of the IR-drop check, under the bumps over the M9 straps
+bumps: signoff/$(DESIGN).bumps.toml
+
+signoff/$(DESIGN).bumps.toml: $(BUILD)/2_pdn.odb signoff/bump_sources.py $(STAMPS)/power_grid.tcl
+	python3 signoff/bump_sources.py --def $(BUILD)/2_pdn.def --settings flow/settings.tcl > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 # Timing, limits and clocks alone, between layouts
 signoff-timing: $(BUILD)/final.def $(BUILD)/final.gds

@@ -62,17 +62,28 @@ set tap_distance   25
 # Power grid
 # ---------------------------------------------------------------------------
 
+# Sign-off takes 0.4 ohm a square on M8 and M9, as on M7, so a 1.6 um strap
+# has 0.25 ohm/um and most of the drop lies along the M9 straps next to the
+# bumps. Each rail's M8 and M9 straps stand 10.8 um apart, so that every bump
+# pad covers at least one strap of its net.
 # layer  width  spacing  pitch  offset
 set core_straps {
     M5   0.120  0.072    5.40   0.300
     M6   0.288  0.096    5.40   0.513
     M7   0.544  0.160   10.80   1.000
-    M8   1.600  1.000   21.60   2.000
-    M9   1.600  1.000   21.60   2.000
+    M8   1.600  1.000   10.80   2.000
+    M9   1.600  1.000   10.80   2.000
 }
-set rail_width     0.018
-set rail_pitch     0.540
+set rail_width       0.018
+set rail_pitch       0.540
 set supply_pin_layer M9
+
+# The block assumes micro-bumps on a 43.2 um square array (four M9 pitches)
+# over the whole die, VDD and VSS alternating as on a chessboard, with 16 um
+# pads. Each bump reaches the M9 straps of its net under its pad, and the
+# IR-drop check is fed there (signoff/kkr.bumps.toml, from make bumps).
+set bump_pitch       43.2
+set bump_pad         16.0
 
 # ---------------------------------------------------------------------------
 # Scan

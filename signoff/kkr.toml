@@ -2,7 +2,8 @@
 # kkr.toml  Sign-off configuration of the kkr block
 # ---------------------------------------------------------------------------
 
-include = "signoff/kkr.limits.toml"
+# The IR-drop check's feed points under the chip's bumps come from make bumps.
+include = ["signoff/kkr.limits.toml", "signoff/kkr.bumps.toml"]
 design  = "design.json"
 
 [files]
@@ -89,27 +90,3 @@ reason = "test_mode bypasses the reset synchronizers, and both resets are held i
 what   = "unread_input"
 names  = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "Every APB transfer moves a whole word, so the interface ignores the byte address bits 1 and 0"
-
-# ---------------------------------------------------------------------------
-# Power
-# ---------------------------------------------------------------------------
-
-# Feed points on every other M9 supply strap (43.2 um apart) in two rows,
-# where the chip's bumps reach the block.
-[power]
-sources.VDD = [
-    ["M9",   6.76, 30.0], ["M9",  49.96, 30.0], ["M9",  93.16, 30.0],
-    ["M9", 136.36, 30.0], ["M9", 179.56, 30.0], ["M9", 222.76, 30.0],
-    ["M9", 265.96, 30.0], ["M9", 309.16, 30.0], ["M9", 352.36, 30.0],
-    ["M9",   6.76, 86.0], ["M9",  49.96, 86.0], ["M9",  93.16, 86.0],
-    ["M9", 136.36, 86.0], ["M9", 179.56, 86.0], ["M9", 222.76, 86.0],
-    ["M9", 265.96, 86.0], ["M9", 309.16, 86.0], ["M9", 352.36, 86.0],
-]
-sources.VSS = [
-    ["M9",   4.16, 30.0], ["M9",  47.36, 30.0], ["M9",  90.56, 30.0],
-    ["M9", 133.76, 30.0], ["M9", 176.96, 30.0], ["M9", 220.16, 30.0],
-    ["M9", 263.36, 30.0], ["M9", 306.56, 30.0], ["M9", 349.76, 30.0],
-    ["M9",   4.16, 86.0], ["M9",  47.36, 86.0], ["M9",  90.56, 86.0],
-    ["M9", 133.76, 86.0], ["M9", 176.96, 86.0], ["M9", 220.16, 86.0],
-    ["M9", 263.36, 86.0], ["M9", 306.56, 86.0], ["M9", 349.76, 86.0],
-]
