@@ -220,7 +220,8 @@ floorplan-check-fails:
 # ---------------------------------------------------------------------------
 
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
-CI_STEPS = ci-function ci-flow eqcheck early floorplan-check floorplan-check-fails
+CI_STEPS = ci-function ci-flow eqcheck early floorplan-check floorplan-check-fails \
+           signoff-verdict-fails
 
 ci-function:
 	signoff run signoff/$(DESIGN).toml --only $(CI_FUNCTION_CHECKS) --out build/ci/function
@@ -244,7 +245,7 @@ clean:
 # Model, bench and sign-off
 # ---------------------------------------------------------------------------
 
-.PHONY: bench signoff bumps signoff-timing
+.PHONY: bench signoff signoff-verdict signoff-verdict-fails bumps signoff-timing
 
 bench:
 	@echo "make bench: the testbench is not in the repository yet" >&2; exit 1
@@ -259,15 +260,37 @@ CHECK_STAGE_CLOCKS = propagated
 include checks/checks.mk
 
 # Every result is rebuilt where its sources changed, through the GDS and the
-# views. Sign-off and the project's checks both run, and either fails the
-# target.
+# views. Sign-off and the project's checks both run and leave their reports,
+# and either fails the target. SIGNOFF_FLAGS=--record records the run.
+SIGNOFF_FLAGS ?=
+SIGNOFF_LOG   ?= build/signoff/$(DESIGN).log
+
 signoff: views $(BUILD)/final.gds signoff/$(DESIGN).bumps.toml
 	@mkdir -p build/signoff
-	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) \
-	    > build/signoff/$(DESIGN).log 2>&1; echo $$? > build/signoff/$(DESIGN).status
-	@tail -3 build/signoff/$(DESIGN).log
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) \
+	    > $(SIGNOFF_LOG) 2>&1; echo $$? > build/signoff/$(DESIGN).status
+	@tail -3 $(SIGNOFF_LOG)
 	$(MAKE) --no-print-directory checks; echo $$? > build/signoff/checks.status
-	@[ "$$(cat build/signoff/$(DESIGN).status)" = 0 ] && [ "$$(cat build/signoff/checks.status)" = 0 ]
+	@$(MAKE) --no-print-directory signoff-verdict; verdict=$$?; \
+	checks=$$(cat build/signoff/checks.status); \
+	[ "$$checks" = 0 ] || echo "make signoff: the project's checks failed"; \
+	[ $$verdict = 0 ] && [ "$$checks" = 0 ]
+
+# Sign-off exits 0 on SIGNOFF OPEN and PARTIAL as well, so its last line is
+# read. Only SIGNOFF PASS, with no check at FAIL or ERROR, passes.
+signoff-verdict:
+	@verdict=$$(tail -n 1 $(SIGNOFF_LOG)); \
+	failing=$$(grep -cE '^(FAIL|ERROR) ' $(SIGNOFF_LOG)); \
+	echo "verdict: $$verdict"; \
+	case "$$verdict" in "SIGNOFF PASS "*) ;; *) echo "signoff-verdict: not signed off"; exit 1 ;; esac; \
+	[ "$$failing" = 0 ] || { echo "signoff-verdict: $$failing checks at FAIL or ERROR"; exit 1; }
+
+# The verdict check must reject a run that is only open.
+signoff-verdict-fails:
+	@mkdir -p $(BUILD)
+	! $(MAKE) --no-print-directory signoff-verdict SIGNOFF_LOG=tests/cases/signoff_open.log \
+	    > $(BUILD)/signoff_verdict_fails.log 2>&1 || { cat $(BUILD)/signoff_verdict_fails.log; exit 1; }
+	grep 'signoff-verdict: not signed off' $(BUILD)/signoff_verdict_fails.log
 
 # Feed points of the IR-drop check, under the bumps over the M9 straps
 bumps: signoff/$(DESIGN).bumps.toml
