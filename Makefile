@@ -219,7 +219,7 @@ floorplan-check-fails:
 # CI
 # ---------------------------------------------------------------------------
 
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 CI_STEPS = ci-function ci-flow eqcheck early floorplan-check floorplan-check-fails \
            signoff-verdict-fails
 
