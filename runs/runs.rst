@@ -37,6 +37,11 @@ r006   8589f9a      b3d4335      clock tree          +22.9   0      +5.7  \-    
 r006   8589f9a      b3d4335      global route        +16.8   0      +5.4  2         \-   25311
 r006   8589f9a      b3d4335      detailed route      +25.2   0      +4.5  \-        8    25311
 r006   8589f9a      b3d4335      sign-off            +37.0   0      +4.3  \-        0    25203
+r007   5c7a51f      30ffb1b      detailed placement  +14.5   0      \-    \-        \-   24755
+r007   5c7a51f      30ffb1b      clock tree          +26.9   0      +5.3  \-        \-   24914
+r007   5c7a51f      30ffb1b      global route        +19.4   0      +6.1  3         \-   25026
+r007   5c7a51f      30ffb1b      detailed route      +29.2   0      +5.1  \-        0    25026
+r007   5c7a51f      30ffb1b      sign-off            +36.6   0      +4.2  \-        0    24919
 =====  ===========  ===========  ==================  ======  =====  ====  ========  ===  =====
 
 2 Records
@@ -52,4 +57,5 @@ r002   ``r002_stitch_order.rst``
 r004   ``r004_first_route.rst``
 r005   ``r005_scan_enable_slew.rst``
 r006   ``r006_make_signoff.rst``
+r007   ``r007_final_signoff.rst``
 =====  =====================================
