@@ -77,7 +77,12 @@ section on resets.
 5 Power
 =======
 
-The block draws from one supply pair on its M9 straps. The IR-drop limit of
-3% per rail is taken by the block alone, against ideal sources on its M9
-straps, so the chip's own drop above M9 comes on top and must be budgeted
-separately.
+The block draws from one supply pair on its M9 straps, which stand 10.8 um
+apart for each rail. Its IR drop was signed off with the supply fed from
+micro-bumps on a 43.2 um square array over the whole block, VDD and VSS
+alternating as on a chessboard, with 16 um pads, each feeding the M9 straps of
+its net that lie under it (``signoff/bump_sources.py`` writes these points).
+The chip must feed the block at least as densely. The block's drop was then
+1.21% on VDD and 1.12% on VSS (run r007) against the limit of 3% per rail. The
+limit is taken by the block alone, so the chip's own drop above M9 comes on
+top and must be budgeted separately.

@@ -54,16 +54,18 @@ pack to write register      796         757
 spread                      338         206
 ==========================  ==========  =========
 
-3 Cause of the remaining spread
-===============================
+3 Result
+========
 
 The third attempt gained 4 ps, within the 60 to 120 ps by which placement
 alone moves the transport and pack stages between builds, and was not
 committed. The pack stage holds only the halving increment (about 350 ps) and
-the slot multiplexer (about 290 ps), and the only adder that could move into
-it is the butterfly, whose upper bits then run in parallel with the increment.
-Synthesis also builds ripple adders wherever a stage has slack and fast
-adders only where it must, so trimming a deep stage lowers it little and
-loading a light one raises it. A spread below 200 ps with margin would need
-every stage at or below about 860 ps placed, which moving logic across stage
-boundaries does not reach. The target stays open with its best figure.
+the slot multiplexer (about 290 ps), and synthesis builds ripple adders
+wherever a stage has slack, so moving logic across stage boundaries does not
+lower the placed spread much further.
+
+In routed timing with propagated clocks, which the target binds, the RTL of
+the second attempt meets it. The final run r007 gives a spread of 172.3 ps,
+from ``transport and select`` at 729.4 ps to ``lane 4 to 5`` at 901.7 ps,
+as ``r007_stage_table.txt`` lists. Placement noise is of the order of the
+28 ps of margin, so a later layout change can move the figure either way.
