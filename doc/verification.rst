@@ -87,14 +87,14 @@ S2         ``faults`` (configuration writes in intake end with an error)
 ======================
 
 The sign-off mutant check catches 29 of 30 mutants over all modules and 18 of
-20 in control logic (RTL of commit 445c907). The three survivors are listed
+20 in control logic (run r007, RTL of commit 5c7a51f). The three survivors are listed
 below. Each changes nothing that the ports can show within the specification,
 so no bench run can catch it, and each stays listed here.
 
 =========  ==============================================  ==============================
 Survivor   Mutation                                        Why no port shows it
 =========  ==============================================  ==============================
-27         ``u_seq.dup_request_kernel`` resets to 1        it adds one kernel read in the
+29         ``u_seq.dup_request_kernel`` resets to 1        it adds one kernel read in the
                                                            first cycle after a core
                                                            reset, before any APB transfer
                                                            can reach the core
@@ -110,9 +110,13 @@ Survivor   Mutation                                        Why no port shows it
                                                            the true timing
 =========  ==============================================  ==============================
 
-The runs together cover the RTL's lines and branches beyond the sign-off bar
-of 90% each. The saturation of the forward butterfly and of the intake's low
-side cannot be reached by any input, as the reference model shows.
+The runs together cover 1,291 of 1,293 lines (99.8%) and 737 of 741 branches
+(99.5%) of the RTL in run r007, against the sign-off bar of 90% each. The
+uncovered points are the intake's low-side saturation, which no input reaches
+since the log is never negative, the case of two faults in one cycle, the
+idle arm of the background table, whose clock gate opens only for a write or
+a reset, and the test-mode arm of the reset synchronizer, which the bench
+holds at 0.
 
 5 What is not checked
 =====================
