@@ -25,7 +25,7 @@ export SDC      = $(SDC_FUNC)
 
 .PHONY: all synth floorplan pdn scan-swap place-global scan-stitch place \
         cts route-global route-detail eco finish gds views \
-        ci-flow flow-check eqcheck early floorplan-check floorplan-check-fails \
+        ci-flow flow-check equivalence early floorplan-check floorplan-check-fails \
         ci ci-function picture clean
 .DELETE_ON_ERROR:
 
@@ -195,8 +195,8 @@ flow-check: $(BUILD)/5_scan_stitch.odb
 	    || { grep 'flow_check' $(LOGS)/flow_check.log; tail -5 $(LOGS)/flow_check.log; exit 1; }
 	grep 'flow_check' $(LOGS)/flow_check.log
 
-eqcheck: $(BUILD)/5_scan_stitch.odb
-	$(call equivalence,$(BUILD)/5_scan_stitch.v,$(BUILD)/eqcheck,$(SYNTH))
+equivalence: $(BUILD)/5_scan_stitch.odb
+	$(call equivalence,$(BUILD)/5_scan_stitch.v,$(BUILD)/equivalence,$(SYNTH))
 
 # Early sign-off and the floorplan check read the legal placement.
 early: $(BUILD)/6_place_detail.odb
@@ -220,7 +220,7 @@ floorplan-check-fails:
 # ---------------------------------------------------------------------------
 
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
-CI_STEPS = ci-function ci-flow eqcheck early floorplan-check floorplan-check-fails \
+CI_STEPS = ci-function ci-flow equivalence early floorplan-check floorplan-check-fails \
            signoff-verdict-fails
 
 ci-function:
