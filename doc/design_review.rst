@@ -89,19 +89,34 @@ S4     A reset of one domain clears the bridge's     medium    The held address,
 4 Changes made with the specification
 =====================================
 
-The changes below were made while the specification was written, and were
-reviewed with the same cases.
+The changes below were made while the specification was written. They were
+then reviewed by a reader who had no part in them, who worked every pair of
+passes at both lane counts, both resets during transfers, and the admission
+rule at the minimum spacing, and found no fault in the changes themselves. The
+two gaps that the reading found in the written specification are listed as C4
+and C5.
 
 =====  ============================================  ========  =================================  ============================
 Id     Change and the case that checks it            Severity  Reason                             Covered by
 =====  ============================================  ========  =================================  ============================
 C1     Passes follow one another with no gap. The    none      With groups read in increasing     Model lag check for every
        next pass's read of a word must follow the              order the largest lag is 128       pair of passes, assertion in
-       previous pass's write of it                             groups against 252 allowed         the sequencer on every read
+       previous pass's write of it                             groups, against 252 allowed at     the sequencer on every read
+                                                               two lanes and 248 at four
 C2     The core keeps no copy of the APB reset       none      An APB reset clears the request    Bench APB reset during a
        state. A core that missed an APB reset                  flop, which is all that the core   transfer, crossings check
        could act on a request that was withdrawn               reads, so the core sees the
                                                                request fall
 C3     A frame must arrive without gaps. A gap       none      Fixed latency needs every pixel    Bench gap fault
        inside a frame is a fault                               at a known cycle
+C4     A first pixel at the edge that commits the    medium    The specification now says that    Bench workload, with a frame
+       frame before it could be read as a start                the open frame is committed and    4,096 cycles after an
+       fault, which would admit it while the                   the new one dropped, as the RTL    admitted one
+       committed frame still needs the intake                  does
+       and frame memories
+C5     The rule that the core takes a request only   low       Both rules are now in the          Bench sweep of rst_n over
+       after seeing it low, and that the APB side              specification, as the RTL has      every cycle of a transfer
+       withdraws it when the core is in reset, was             them
+       missing from the specification, so a write
+       that ended with an error could land later
 =====  ============================================  ========  =================================  ============================

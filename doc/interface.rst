@@ -96,7 +96,9 @@ Long   ``pix_valid`` is 1 and ``pix_sof`` is 0 in the cycle after the
 
 A frame that passes these checks is committed at edge 4,096 and is always
 processed to the end, whatever happens later at the ports, unless the core is
-reset. Valid pixels outside any frame are ignored and not counted, except a
+reset. A first pixel at edge 4,096 itself is not a start fault: the frame
+before it is committed at that edge, and the new frame is judged by section
+2.2, which drops it. Valid pixels outside any frame are ignored and not counted, except a
 long fault. The counters and interrupt flags of a dropped or faulty frame
 change within three core cycles of the edge that samples the pixel deciding
 it.
@@ -231,6 +233,8 @@ Counter clear and its event in one cycle    the counter reads 1 afterwards
 cycle
 A dropped first pixel that also ends an     both counters grow and both flags
 open frame as a start fault                 are set
+A first pixel in the cycle after a          the open frame is committed, and
+frame's 4,096th pixel                       the new frame is dropped
 Configuration write and a frame             cannot meet, since writes need
                                             ``ENABLE`` at 0 and frames 1
 Kernel access and the engine's kernel       cannot meet, since kernel access
@@ -259,7 +263,10 @@ following.
   sampled four or more ``clk`` cycles after ``rst_n`` rises is handled
   normally, and is dropped because ``ENABLE`` is 0 after reset.
 - Every APB transfer that the core can't complete ends with an error. A
-  transfer in progress when ``rst_n`` falls ends normally or with an error. A
+  transfer in progress when ``rst_n`` falls ends normally or with an error.
+  The APB side withdraws a request once it sees the core in reset, and the
+  core, after leaving reset, takes a request only once it has seen the
+  request low, so a transfer that ended with an error never lands later. A
   transfer that starts its access phase six or more ``pclk`` cycles after
   ``rst_n`` rises ends normally, and one that starts earlier ends normally or
   with an error.

@@ -345,7 +345,11 @@ address, write data and direction are held in ``pclk`` registers while the
 request is high, and the read data and error flag in ``clk`` registers while
 the acknowledge is high. These held registers have no reset and are loaded only
 when a new request or acknowledge is raised, so that they stay stable through a
-reset of either domain. The interrupt level has its own two-stage synchronizer
+reset of either domain. The ``pclk`` side raises a request only while the
+synchronized acknowledge is low and the core is seen out of reset, and drops it
+once it sees the core in reset. After its own reset the core takes a request
+only once it has seen the request low, so that a request aborted by a core
+reset never lands later. The interrupt level has its own two-stage synchronizer
 into ``pclk``, and the core's reset state has one too. These are the only
 crossings.
 
