@@ -375,28 +375,40 @@ enable on ``scan_en``.
 9 Units
 =======
 
-The units are listed below with their first cell estimates at ``LANES`` = 2.
-The measured counts from synthesis are kept in the run records.
+The units are listed below with their first cell estimates at ``LANES`` = 2
+and the counts of the synthesized netlist of run r007 (RTL of commit
+5c7a51f), each unit with its submodules and without macros.
 
-================  ==================================================  =======
-Module            Function                                            Cells
-================  ==================================================  =======
-``kkr_apb``       APB slave, bridge, interrupt synchronizer            2,000
-``kkr_regs``      control, status, dark level, counters, kernel         1,500
-                  read-modify-write
-``kkr_intake``    marker and length checks, admission, dark            5,000
-                  subtraction, log table, background in 64 x 16
-                  flops, half-row buffer, packing
-``kkr_seq``       pass schedule, word addresses and banks, angles,     3,000
-                  gains, duplicated control registers
-``kkr_bank``      one per macro, beside it: address, read and write    4,000
-                  data registers
-``kkr_lane``      two complex-exponential units, two rotators,         16,000
-                  butterfly, scaling                                   each
-``kkr_fmt``       read-out of frame B, markers                         1,000
-wrappers          ``kkr_sram``, ``kkr_icg``, ``kkr_sync``,
+================  ============================================  ========  ===========
+Module            Function                                      Estimate  Synthesized
+================  ============================================  ========  ===========
+``kkr_apb``       APB slave, bridge, interrupt synchronizer     2,000     472
+``kkr_regs``      control, status, dark level, counters,        1,500     2,176
+                  kernel read-modify-write
+``kkr_intake``    marker and length checks, admission, dark     5,000     7,421
+                  subtraction, log table, background in 64 x
+                  16 flops, half-row buffer, packing
+``kkr_seq``       pass schedule, word addresses and banks,      3,000     1,414
+                  angles, gains, duplicated registers
+``kkr_bank``      six, one beside each macro: address, read     4,000     4,570
+                  and write data registers
+``kkr_select``    transport and select, gain                    \-        2,418
+``kkr_lane``      two, each with two complex-exponential units  32,000    23,213
+                  (``kkr_cexp``), two rotators (``kkr_rot``)
+                  and the butterfly
+``kkr_pack``      halving, rounding, word assembly              \-        1,123
+``kkr_fmt``       read-out of frame B, markers                  1,000     549
+wrappers          ``kkr_sram``, ``kkr_icg``, ``kkr_sync``,      \-        1,633
                   ``kkr_rst_sync``
-================  ==================================================  =======
+``kkr``           logic that synthesis keeps in the top level   \-        4,509
+total                                                           48,000    49,498
+================  ============================================  ========  ===========
+
+The wrappers' count is mostly inverters at the memory outputs, since the scan
+flops of the kit have only an inverted output. ``LANES`` is set to 2. The
+synthesized block then holds 49,498 cells and the placed one 54,958. Four
+lanes would add about 23,000 cells, and one lane misses the frame bound, so two
+lanes come nearest the planned 50,000 cells.
 
 10 Floorplan
 ============
