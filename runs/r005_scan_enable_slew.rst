@@ -59,7 +59,7 @@ hold buffer in all. Hold repair still added 1,904 buffers after the tree and
 hold, most of them scan inputs (``u_bank_intake.mem_wdata`` 100,
 ``u_bank_fa1.rdata`` 32, ``u_bank_fa0.rdata`` 31) and none a macro pin.
 Sign-off measured 41.3 ps of clock skew, 24.5 ps between the port registers
-and the mean arrival (the limit is 30 ps), 37.0 ps of clock slew at TT (the
+and the mean arrival (the limit is 50 ps), 37.0 ps of clock slew at TT (the
 limit is 60 ps) and 227 ps of insertion at SS.
 
 4 Routing
