@@ -28,8 +28,10 @@ and its figures `runs/signoff.csv`. No item is pending, so there is no
 needs a reason from a report, a review finding or a failing test. CI runs the
 checks of `make ci` on every landing, coverage included from the freeze on.
 
-What stays open is listed with its reasons in the documents: the IR-drop
-figures assume the bump array given in `doc/integration.rst`; the stage
+What stays open is listed with its reasons in the documents: the core's
+aspect ratio is 3.54 rather than 3.5, since its height is taken in whole
+2.16 um steps of the macro grid while utilization is held at 53.00%; the
+IR-drop figures assume the bump array given in `doc/integration.rst`; the stage
 spread of 172.3 ps leaves 28 ps against placement noise
 (`runs/stage_balance.rst`); three mutants survive because no port can show
 them, and the bench does not run scan, four lanes, or the order of events
