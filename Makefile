@@ -206,14 +206,20 @@ floorplan-check: $(BUILD)/6_place_detail.odb
 	python3 checks/floorplan_check.py --settings flow/settings.tcl --lef-dir $(PLATFORM)/lef \
 	    --floorplan $(BUILD)/1_floorplan.def --placed $(BUILD)/6_place_detail.def
 
-# The check must reject a floorplan whose macros are mirrored the wrong way.
+# The check must reject a floorplan whose macros are mirrored the wrong way,
+# and an outline of the earlier shape.
 floorplan-check-fails:
 	@mkdir -p $(BUILD)
 	! python3 checks/floorplan_check.py --settings flow/settings.tcl --lef-dir $(PLATFORM)/lef \
 	    --floorplan tests/cases/floorplan_mirrored.def --placed tests/cases/floorplan_mirrored.def \
 	    --only macros > $(BUILD)/floorplan_check_fails.log 2>&1 \
 	    || { cat $(BUILD)/floorplan_check_fails.log; exit 1; }
-	grep 'FAIL macros' $(BUILD)/floorplan_check_fails.log
+	grep 'FAIL macros u_mem_fa1.u_macro is N, expected FN' $(BUILD)/floorplan_check_fails.log
+	! python3 checks/floorplan_check.py --settings flow/settings.tcl --lef-dir $(PLATFORM)/lef \
+	    --floorplan tests/cases/floorplan_old_outline.def --placed tests/cases/floorplan_old_outline.def \
+	    --only outline > $(BUILD)/floorplan_outline_fails.log 2>&1 \
+	    || { cat $(BUILD)/floorplan_outline_fails.log; exit 1; }
+	grep 'FAIL outline die 402.354 x 116.640 um has aspect ratio 3.450' $(BUILD)/floorplan_outline_fails.log
 
 # ---------------------------------------------------------------------------
 # CI

@@ -13,7 +13,7 @@ import os
 import re
 import sys
 
-GROUPS = ("utilization", "keepouts", "pins", "macros", "chains", "layers")
+GROUPS = ("outline", "utilization", "keepouts", "pins", "macros", "chains", "layers")
 ORIENTATION = {"R0": "N", "MY": "FN", "MX": "FS", "R180": "S"}
 LAYER_ORDER = ["M%d" % level for level in range(1, 10)]
 
@@ -100,9 +100,7 @@ class Checker:
         self.settings, self.sizes, self.classes = settings, sizes, classes
         self.floorplan, self.placed, self.groups = floorplan, placed, groups
         self.failures = 0
-        margin = float(settings["die_margin"])
-        die = placed.die
-        self.core = (die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin)
+        self.core = tuple(float(value) for value in settings["core_area"])
         self.master = settings["macro_master"]
         self.row_height = float(settings["row_height"])
 
@@ -121,6 +119,29 @@ class Checker:
                 found[parent] = (name, location)
         return found
 
+    def outline(self):
+        """The die and core of both DEFs are the frozen ones, and the die has the
+        target aspect ratio within the site and row grid."""
+        die = tuple(float(value) for value in self.settings["die_area"])
+        for label, design in (("floorplan", self.floorplan), ("placed", self.placed)):
+            if any(abs(a - b) > 1e-3 for a, b in zip(design.die, die)):
+                self.fail("outline", "%s die %s is not the frozen die %s" % (
+                    label, " ".join("%.3f" % value for value in design.die), " ".join("%.3f" % value for value in die)))
+        width, height = self.floorplan.die[2] - self.floorplan.die[0], self.floorplan.die[3] - self.floorplan.die[1]
+        aspect = width / height
+        target = float(self.settings["aspect_ratio"])
+        if abs(aspect - target) > 0.01:
+            self.fail("outline", "die %.3f x %.3f um has aspect ratio %.3f, target %.2f within 0.01" % (width, height, aspect, target))
+        else:
+            self.note("outline", "die %.3f x %.3f um, aspect ratio %.4f, %.0f um2" % (width, height, aspect, width * height))
+        rows = [row for row in self.floorplan.rows if row[0] >= self.core[0] - 1e-3]
+        if rows:
+            bottom, top = min(row[1] for row in rows), max(row[1] for row in rows) + self.row_height
+            if abs(bottom - self.core[1]) > 1e-3 or abs(top - self.core[3]) > 1e-3:
+                self.fail("outline", "rows span %.3f to %.3f um, core %.3f to %.3f um" % (bottom, top, self.core[1], self.core[3]))
+        else:
+            self.fail("outline", "the floorplan has no rows")
+
     def utilization(self):
         design = self.floorplan
         cells = macros = 0.0
@@ -130,20 +151,13 @@ class Checker:
                 macros += width * height
             elif "WELLTAP" not in self.classes.get(master, "") and "ENDCAP" not in self.classes.get(master, ""):
                 cells += width * height
-        margin = float(self.settings["die_margin"])
-        die = design.die
-        width, height = die[2] - die[0] - 2 * margin, die[3] - die[1] - 2 * margin
+        width, height = self.core[2] - self.core[0], self.core[3] - self.core[1]
         utilization = (cells + macros) / (width * height)
         target = float(self.settings["utilization"])
-        aspect = width / height
         if abs(utilization - target) > 0.005:
-            self.fail("utilization", "%.2f%% at the floorplan, target %.0f%%" % (100 * utilization, 100 * target))
+            self.fail("utilization", "%.2f%% at the floorplan, target %.1f%% within 0.5 points" % (100 * utilization, 100 * target))
         else:
-            self.note("utilization", "%.2f%% of a %.2f x %.2f um core" % (100 * utilization, width, height))
-        if abs(aspect / float(self.settings["aspect_ratio"]) - 1) > 0.02:
-            self.fail("utilization", "aspect ratio %.3f, target %s" % (aspect, self.settings["aspect_ratio"]))
-        else:
-            self.note("utilization", "aspect ratio %.3f" % aspect)
+            self.note("utilization", "%.2f%% of a %.3f x %.3f um core" % (100 * utilization, width, height))
 
     def keepouts(self):
         design = self.placed
@@ -228,7 +242,7 @@ class Checker:
                 self.fail("macros", "%s is not east of the macro before it" % name)
             previous = x
             gap = self.core[3] - (y + height)
-            if gap < -1e-3 or gap >= self.row_height:
+            if gap < -1e-3 or gap >= float(self.settings["macro_grid_y"]):
                 self.fail("macros", "%s ends %.3f um below the north core edge" % (name, gap))
         self.note("macros", "order, orientation and north edge checked for %d macros" % len(expected))
 

@@ -413,11 +413,29 @@ lanes come nearest the planned 50,000 cells.
 10 Floorplan
 ============
 
-The core is a strip 3.5 times as wide as it is tall, sized for 53%
-utilization of cells and macros. With about 8,000 um2 of cells and
-16,758 um2 of macros, the core area is ``24,758 / 0.53`` = 46,700 um2, which
-gives about 405 x 116 um. The 84 um macros fit only as one row, flush with the
-north core edge, which leaves a band of rows about 32 um high along the south
+The die is 3.5 times as wide as it is tall, and its core starts at 53%
+utilization of cells and macros. The frozen netlist holds 6,937.8 um2 of
+cells and 16,758.0 um2 of macros (six of 33.25 x 84.0 um), so the core needs
+``23,695.8 / 0.53`` = 44,709 um2. With a margin of 2.16 um on each side
+(eight rows, on the macro grid), a die of width ``3.5 H`` and height ``H``
+meets ``(3.5 H - 4.32) (H - 4.32)`` = 44,709 um2 at ``H`` = 115.81 um. The
+core height is then taken as 413 rows of 0.27 um and the core width as 7,427
+sites of 0.054 um. The outline is fixed at these figures in the layout
+settings.
+
+The die and core are given below.
+
+==========  ===================  ==============  =========  ============
+Outline     Size (um)            Area (um2)      Aspect     Utilization
+==========  ===================  ==============  =========  ============
+Die         405.378 x 115.830    46,955          3.4998     \-
+Core        401.058 x 111.510    44,722          3.5966     52.98%
+==========  ===================  ==============  =========  ============
+
+The 84 um macros fit only as one row. Their origins lie on a grid of 2.16 um
+(the least common multiple of the 0.27 um rows and the 0.048 um M4 tracks),
+so the row stands at y = 28.08 um, 1.59 um below the north core edge, inside
+the macros' 2 um halo. That leaves a band of rows 25.92 um high along the south
 edge. Each macro's pin edge faces a logic channel, never another macro, as
 listed from west to east below.
 

@@ -25,7 +25,8 @@ set dbu [$block getDbUnitsPerMicron]
 # Outline
 # ---------------------------------------------------------------------------
 
-# Measured areas of the synthesized netlist
+# Die and core are fixed at RTL freeze. The areas of the netlist give the
+# starting utilization, which the floorplan check holds to its target.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -39,40 +40,29 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
 
-# The macros stand at the north edge, on the row grid and on M4 tracks, so
-# the band below them takes whole steps of the macro grid, and their top lies
-# less than a row below the edge. The height follows from the area.
-set ideal_height [expr {sqrt($core_area / $aspect_ratio)}]
-set macro_rows   [expr {int(ceil($macro_height / $row_height - 1e-6))}]
-set band_steps   [expr {round(($ideal_height - $macro_rows * $row_height) / $macro_grid_y)}]
-set band_height  [expr {$band_steps * $macro_grid_y}]
-set core_height  [expr {$band_height + $macro_rows * $row_height}]
+lassign $die_area  die_x0 die_y0 die_x1 die_y1
+lassign $core_area core_x0 core_y0 core_x1 core_y1
+set core_width  [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+
 foreach lib [[ord::get_db] getLibs] {
     set row_site [$lib findSite $site]
     if {$row_site ne "NULL"} break
 }
-set site_width   [expr {double([$row_site getWidth]) / $dbu}]
-set core_width   [expr {round($core_area / $core_height / $site_width) * $site_width}]
-
-set core_x0 $die_margin
-set core_y0 $die_margin
-set core_x1 [expr {$core_x0 + $core_width}]
-set core_y1 [expr {$core_y0 + $core_height}]
-set die_x1  [expr {$core_x1 + $die_margin}]
-set die_y1  [expr {$core_y1 + $die_margin}]
+set site_width [expr {double([$row_site getWidth]) / $dbu}]
 
 initialize_floorplan -site $site \
-    -die_area  [list 0 0 $die_x1 $die_y1] \
-    -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+    -die_area  $die_area \
+    -core_area $core_area
 
 source $platform/openRoad/make_tracks.tcl
 set_wire_values
 stage_hook floorplan
 
-puts [format "floorplan: core %.3f x %.3f um, band %.3f um, cells %.1f um2, macros %.1f um2, utilization %.2f %%" \
-    $core_width $core_height $band_height $cell_area $macro_area \
+puts [format "floorplan: die %.3f x %.3f um, aspect %.3f, core %.3f x %.3f um, cells %.1f um2, macros %.1f um2, utilization %.2f %%" \
+    [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] [expr {($die_x1 - $die_x0) / ($die_y1 - $die_y0)}] \
+    $core_width $core_height $cell_area $macro_area \
     [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # ---------------------------------------------------------------------------
@@ -102,10 +92,13 @@ foreach {channel weight} $channel_weights {
     set channel_width($channel) [expr {$free_width * $weight / $weight_sum}]
 }
 
+# The macro row stands on the macro grid, as close below the north core edge
+# as the grid allows.
+set macro_y [snap_down [expr {$core_y1 - $macro_height}] $macro_grid_y]
+
 # Pairs that share a channel face it from both sides. The two macros between
 # channels stand back to back, at least a site apart, because the router marks
 # their facing obstructions at a gap of 0.014 um.
-set macro_y [expr {$core_y0 + $band_height}]
 set x $core_x0
 set previous_channel ""
 foreach {parent orientation channel} $macro_row {
@@ -147,7 +140,7 @@ foreach parent $order {
 # ---------------------------------------------------------------------------
 
 set centre [expr {($channel_x0(C) + $channel_x1(C)) / 2}]
-set band_top [expr {$core_y0 + $band_height}]
+set band_top $macro_y
 
 proc ports {pattern} { lmap port [get_ports $pattern] {get_name $port} }
 

@@ -29,6 +29,10 @@ set dont_use {
 # Floorplan
 # ---------------------------------------------------------------------------
 
+# Die and core, derived in the specification (Floorplan) from the frozen
+# netlist: a die 3.5 times as wide as it is tall, at 53.0% utilization
+set die_area       {0 0 405.378 115.830}
+set core_area      {2.160 2.160 403.218 113.670}
 set utilization    0.53
 set aspect_ratio   3.5
 set die_margin     2.16

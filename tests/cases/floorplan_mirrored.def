@@ -6,13 +6,13 @@ DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN kkr ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 393228 116640 ) ;
+DIEAREA ( 0 0 ) ( 405378 115830 ) ;
 COMPONENTS 6 ;
-    - u_mem_kernel.u_macro fakeram7_256x256 + FIRM ( 2160 30240 ) FN ;
-    - u_mem_fa0.u_macro fakeram7_256x256 + FIRM ( 83808 30240 ) N ;
-    - u_mem_fa1.u_macro fakeram7_256x256 + FIRM ( 117072 30240 ) N ;
-    - u_mem_fb0.u_macro fakeram7_256x256 + FIRM ( 242784 30240 ) N ;
-    - u_mem_fb1.u_macro fakeram7_256x256 + FIRM ( 276048 30240 ) FN ;
-    - u_mem_intake.u_macro fakeram7_256x256 + FIRM ( 356832 30240 ) N ;
+    - u_mem_kernel.u_macro fakeram7_256x256 + FIRM ( 2160 28080 ) FN ;
+    - u_mem_fa0.u_macro fakeram7_256x256 + FIRM ( 86832 28080 ) N ;
+    - u_mem_fa1.u_macro fakeram7_256x256 + FIRM ( 120528 28080 ) N ;
+    - u_mem_fb0.u_macro fakeram7_256x256 + FIRM ( 252720 28080 ) N ;
+    - u_mem_fb1.u_macro fakeram7_256x256 + FIRM ( 286416 28080 ) FN ;
+    - u_mem_intake.u_macro fakeram7_256x256 + FIRM ( 369792 28080 ) N ;
 END COMPONENTS
 END DESIGN
