@@ -12,6 +12,9 @@ create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold  10 [all_clocks]
 
+# The trees are built to this slew at the slow corner, and integration keeps it.
+set_max_transition 50 -clock_path [all_clocks]
+
 # ---------------------------------------------------------------------------
 # On-chip variation
 # ---------------------------------------------------------------------------
