@@ -93,15 +93,22 @@ check-clock-slew:
 	    tclsh checks/clock_slew.tcl -layout $(CHECK_FINAL) -netlist $(CHECK_SYNTH) -spef "$(CHECK_SPEF)" \
 	    -modes "$(CHECK_SDC_MODES)" -out $(CHECKS_OUT)/clock_slew
 
-# Every check, each run even where an earlier one fails
+# Every check, each run even where an earlier one fails. A check that has
+# nothing to judge is counted apart and does not fail the target.
 checks:
-	@passed=0; failed=0; failures=""; \
+	@passed=0; failed=0; unjudged=0; failures=""; skipped=""; \
 	for target in $(CHECK_TARGETS); do \
-	    if $(CHECKS_MAKE) $$target; then passed=$$((passed + 1)); \
+	    mkdir -p $(CHECKS_OUT); rm -f $(CHECKS_OUT)/$$target.status; \
+	    CHECK_STATUS_FILE=$(CHECKS_OUT)/$$target.status $(CHECKS_MAKE) $$target; made=$$?; \
+	    status=$$(cat $(CHECKS_OUT)/$$target.status 2>/dev/null || echo 1); \
+	    [ $$made = 0 ] || [ "$$status" = 3 ] || status=1; \
+	    if [ "$$status" = 0 ]; then passed=$$((passed + 1)); \
+	    elif [ "$$status" = 3 ]; then unjudged=$$((unjudged + 1)); skipped="$$skipped $$target"; \
 	    else failed=$$((failed + 1)); failures="$$failures $$target"; fi; \
 	done; \
 	echo; [ -z "$$failures" ] || echo "failed:$$failures"; \
-	echo "checks: $$passed passed, $$failed failed"; \
+	[ -z "$$skipped" ] || echo "not applicable:$$skipped"; \
+	echo "checks: $$passed passed, $$failed failed, $$unjudged not applicable"; \
 	[ $$failed -eq 0 ]
 
 # ---------------------------------------------------------------------------
@@ -171,6 +178,10 @@ fault-clock-slew:
 	    clock_slew $(FAULTS_OUT)/clock_slew \
 	    tclsh checks/clock_slew.tcl -layout $(CHECK_FINAL) -netlist $(CHECK_SYNTH) -spef "$(CHECK_SPEF)" \
 	    -modes "func:tests/cases/clock_slew_bad/tight_limit.sdc" -out $(FAULTS_OUT)/clock_slew
+	$(RUN_CHECK) clock_slew $(FAULTS_OUT)/clock_slew_unlimited \
+	    tclsh checks/clock_slew.tcl -layout $(CHECK_FINAL) -netlist $(CHECK_SYNTH) -spef "$(CHECK_SPEF)" \
+	    -modes "func:tests/cases/clock_slew_bad/no_limit.sdc" -out $(FAULTS_OUT)/clock_slew_unlimited; \
+	    status=$$?; [ $$status = 3 ] || { echo "clock_slew without a limit exited $$status, not 3"; exit 1; }
 
 check-faults:
 	@mkdir -p $(FAULTS_OUT)

@@ -96,10 +96,7 @@ run_check clock_slew $option(out) {
     say ""
 
     if {$limited == 0} {
-        say "No mode's constraints set set_max_transition -clock_path, so there is"
-        say "no clock slew limit to check."
-        say ""
-        verdict {}
+        not_applicable "no mode's constraints set set_max_transition -clock_path"
     }
     if {!$final} {
         error "the constraints limit clock slew, but the final layout '$option(layout)' is missing"

@@ -85,6 +85,16 @@ proc verdict {failures} {
     exit [expr {[llength $failures] == 0 ? 0 : 1}]
 }
 
+# A check with nothing to judge ends apart from PASS, with exit status 3.
+proc not_applicable {reason} {
+    global report_name report_dir report_lines
+    say "NOT APPLICABLE $report_name: $reason"
+    set handle [open [file join $report_dir report.txt] w]
+    puts $handle [join $report_lines \n]
+    close $handle
+    exit 3
+}
+
 # Runs the body of a check. Any error in it, a missing input or a parse
 # failure among them, ends the check with FAIL.
 proc run_check {name directory body} {

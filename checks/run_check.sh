@@ -6,7 +6,8 @@
 # Usage: checks/run_check.sh [--expect-fail PATTERN] NAME OUT COMMAND...
 #
 # A check passes only if its command exits 0 and its report ends with
-# "PASS NAME". With --expect-fail the run is a fault test, which passes only
+# "PASS NAME". A check that has nothing to judge ends with "NOT APPLICABLE
+# NAME: reason" and exit status 3, which is passed on. With --expect-fail the run is a fault test, which passes only
 # if the report ends with "FAIL NAME: ..." and holds a line matching PATTERN.
 
 set -u
@@ -35,9 +36,18 @@ else
     echo "$last"
 fi
 
+# A check with nothing to judge exits 3, which is neither a pass nor a
+# failure. CHECK_STATUS_FILE, where set, receives the exit status.
 if [ -z "$expect" ]; then
-    [ "$status" -eq 0 ] && [ "$last" = "PASS $name" ]
-    exit $?
+    if [ "$status" -eq 3 ] && [[ "$last" == "NOT APPLICABLE $name:"* ]]; then
+        result=3
+    elif [ "$status" -eq 0 ] && [ "$last" = "PASS $name" ]; then
+        result=0
+    else
+        result=1
+    fi
+    [ -z "${CHECK_STATUS_FILE:-}" ] || echo $result > "$CHECK_STATUS_FILE"
+    exit $result
 fi
 
 if [ -f "$out/report.txt" ] && [[ "$last" == "FAIL $name:"* ]] &&
