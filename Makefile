@@ -251,10 +251,11 @@ clean:
 # Model, bench and sign-off
 # ---------------------------------------------------------------------------
 
-.PHONY: bench signoff signoff-verdict signoff-verdict-fails bumps signoff-timing
+.PHONY: bench signoff release signoff-verdict signoff-verdict-fails bumps signoff-timing
 
+# Every run of tb/runs.txt on the RTL, as sign-off runs them
 bench:
-	@echo "make bench: the testbench is not in the repository yet" >&2; exit 1
+	signoff run signoff/$(DESIGN).toml --only bench --out build/bench
 
 include model/model.mk
 
@@ -281,6 +282,10 @@ signoff: views $(BUILD)/final.gds signoff/$(DESIGN).bumps.toml
 	checks=$$(cat build/signoff/checks.status); \
 	[ "$$checks" = 0 ] || echo "make signoff: the project's checks failed"; \
 	[ $$verdict = 0 ] && [ "$$checks" = 0 ]
+
+# The release run applies the release bars, under which nothing may be open.
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--release $(SIGNOFF_FLAGS)"
 
 # Sign-off exits 0 on SIGNOFF OPEN and PARTIAL as well, so its last line is
 # read. Only SIGNOFF PASS, with no check at FAIL or ERROR, passes.
