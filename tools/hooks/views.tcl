@@ -2,6 +2,14 @@
 # views.tcl  laypnr end checks of the hand-off views
 # ---------------------------------------------------------------------------
 
+# The constraints of each mode are written with both corners loaded, as in the
+# stages after placement, and take the same three allowances as those.
+if {[llength $corners] > 1} {
+    check_run -allow STA-1140
+    check_run -allow STA-1556
+    check_run -allow STA-1122
+}
+
 # apb_paddr[1:0] select bytes of a word and load nothing. Their input delays
 # name a reference pin once the tree exists, and laypnr then counts the two
 # ports as untimed ends. Sign-off's constrained check judges the rest.
