@@ -141,17 +141,13 @@ $(BUILD)/final.gds: $(BUILD)/final.def flow/gds_merge.py
 # Hand-off views
 # ---------------------------------------------------------------------------
 
-VIEWS      = build/views
-VIEW_SDC   = $(BUILD)/views.sdc
-VIEW_FILES = $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v \
-             $(VIEWS)/$(DESIGN).sdc $(VIEWS)/$(DESIGN)_SS.lib $(VIEWS)/$(DESIGN)_FF.lib \
-             $(VIEWS)/$(DESIGN)_SS.spef $(VIEWS)/$(DESIGN)_FF.spef
+VIEWS     ?= $(BUILD)/views
+VIEW_MODES = func shift
+VIEW_FILES = $(addprefix $(VIEWS)/$(DESIGN),.gds .lef .v $(VIEW_MODES:%=_%.sdc) \
+             _SS.lib _FF.lib _SS.spef _FF.spef)
+VIEW_DEPS  = $(BUILD)/final.odb flow/views.tcl flow/corners.tcl flow/settings.tcl tools/hooks/views.tcl
 
 views: $(VIEW_FILES)
-
-# The timing views count no driving cell into their arcs.
-$(VIEW_SDC): $(SDC_FUNC)
-	sed '/^set_driving_cell/d' $< > $@
 
 $(VIEWS)/$(DESIGN).gds: $(BUILD)/final.gds
 	@mkdir -p $(VIEWS)
@@ -161,14 +157,47 @@ $(VIEWS)/$(DESIGN).v: $(BUILD)/final.v
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
-# Each corner is written in a session that loads that corner alone.
-$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).sdc $(VIEWS)/$(DESIGN)_SS.lib $(VIEWS)/$(DESIGN)_SS.spef &: \
-        $(BUILD)/final.odb $(VIEW_SDC) flow/views.tcl flow/corners.tcl tools/hooks/views.tcl
-	CORNERS=slow VIEWS=$(VIEWS) SDC=$(VIEW_SDC) $(call layout_stage,flow/views.tcl,$(LOGS)/13_views_SS.log)
+# Each mode's constraints are written whole, driving cells included, with the
+# port budgets resolved on the final layout.
+$(VIEWS)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc $(VIEW_DEPS)
+	VIEWS=$(VIEWS) VIEW_MODE=$* SDC=$< $(call layout_stage,flow/views.tcl,$(LOGS)/13_views_$*.log)
 
-$(VIEWS)/$(DESIGN)_FF.lib $(VIEWS)/$(DESIGN)_FF.spef &: \
-        $(BUILD)/final.odb $(VIEW_SDC) flow/views.tcl flow/corners.tcl tools/hooks/views.tcl
-	CORNERS=fast VIEWS=$(VIEWS) SDC=$(VIEW_SDC) $(call layout_stage,flow/views.tcl,$(LOGS)/13_views_FF.log)
+# The timing models count no driving cell into their arcs.
+VIEW_MODEL_SDC = $(BUILD)/views_func.sdc
+
+$(VIEW_MODEL_SDC): $(SDC_FUNC)
+	@mkdir -p $(@D)
+	sed '/^set_driving_cell/d' $< > $@
+
+# Each corner is written in a session that loads that corner alone.
+$(VIEWS)/$(DESIGN)_SS.lib $(VIEWS)/$(DESIGN)_SS.spef $(VIEWS)/$(DESIGN).lef &: $(VIEW_MODEL_SDC) $(VIEW_DEPS)
+	CORNERS=slow VIEWS=$(VIEWS) VIEW_MODE=func SDC=$< \
+	    $(call layout_stage,flow/views.tcl,$(LOGS)/13_views_SS.log)
+
+$(VIEWS)/$(DESIGN)_FF.lib $(VIEWS)/$(DESIGN)_FF.spef &: $(VIEW_MODEL_SDC) $(VIEW_DEPS)
+	CORNERS=fast VIEWS=$(VIEWS) VIEW_MODE=func SDC=$< \
+	    $(call layout_stage,flow/views.tcl,$(LOGS)/13_views_FF.log)
+
+# The integrator's reading of the views, for the release record
+.PHONY: view-summary view-summary-fails
+
+view-summary: $(VIEW_FILES) flow/view_summary.py
+	python3 flow/view_summary.py --views $(VIEWS) --design $(DESIGN) \
+	    --limits signoff/$(DESIGN).limits.toml > $(BUILD)/view_summary.txt 2>&1 \
+	    || { cat $(BUILD)/view_summary.txt; exit 1; }
+	cat $(BUILD)/view_summary.txt
+
+# The reading must stop on a Liberty model that ends early.
+view-summary-fails: $(VIEW_FILES) flow/view_summary.py
+	@rm -rf $(BUILD)/views_cut && mkdir -p $(BUILD)/views_cut
+	cp $(filter-out %_SS.lib %.gds %.spef,$(VIEW_FILES)) $(BUILD)/views_cut/
+	ln -sf $(abspath $(VIEWS))/$(DESIGN)_SS.spef $(abspath $(VIEWS))/$(DESIGN)_FF.spef \
+	    $(abspath $(VIEWS))/$(DESIGN).gds $(BUILD)/views_cut/
+	head -n 3000 $(VIEWS)/$(DESIGN)_SS.lib > $(BUILD)/views_cut/$(DESIGN)_SS.lib
+	! python3 flow/view_summary.py --views $(BUILD)/views_cut --design $(DESIGN) \
+	    --limits signoff/$(DESIGN).limits.toml > $(BUILD)/view_summary_fails.log 2>&1 \
+	    || { cat $(BUILD)/view_summary_fails.log; exit 1; }
+	grep 'view_summary: $(DESIGN)_SS.lib' $(BUILD)/view_summary_fails.log
 
 # ---------------------------------------------------------------------------
 # Picture
