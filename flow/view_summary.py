@@ -5,7 +5,6 @@
 
 import argparse
 import bisect
-import hashlib
 import os
 import re
 import sys
