@@ -91,9 +91,9 @@ Clock      Pin              Position um     func period  shift period
 ``pclk``   west, M6         y = 20.048      5.0 ns       10 ns
 =========  ===============  ==============  ===========  ===========
 
-The constraints limit the slew of every clock pin in the block to 50 ps at
-SS, the block's own clock pins included, so the chip must deliver each clock
-with an edge no slower than that.
+The constraints limit the slew on every clock path of the block to 50 ps,
+the block's clock pins included, so the chip must deliver each clock with an
+edge no slower than that.
 
 3.2 Insertion delay
 -------------------
