@@ -350,10 +350,12 @@ Each view leaves out what is noted below.
 - The netlist holds the tap cells, which have no logic model.
 - Each SDC view holds every command of its mode's constraints with the port
   budgets resolved, so it sources no file. The driving cells name no library,
-  so that either corner finds its own cell. Since the budgets refer to the
-  register nearest the mean at both corners, port figures timed with the view
-  can differ by a few picoseconds from sign-off, which takes each corner's
-  own register.
+  so that either corner finds its own cell. The budgets refer to the
+  register nearest the mean at both corners, where sign-off takes each
+  corner's own. Timed from the views in OpenSTA, the ``clk`` reference
+  register of the SDC views was clocked 20 ps earlier at SS and 2 ps earlier
+  at FF than sign-off's (trial build of commit ec69c3d), so port figures
+  timed with the views differ from sign-off's by as much.
 - In the shift view, timed in OpenSTA, an ``ICGx1`` whose test enable is held
   at 1 passes no clock edge, so the registers behind the clock gates are
   untimed there, the ``clk`` reference register among them. Sign-off and the
