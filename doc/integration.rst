@@ -334,8 +334,8 @@ File                   Size      Mode        Corner    Content
 ``kkr.gds``            121.6 MB  \-          \-        final layout with the kit's cells
 ``kkr.lef``            32.6 kB   \-          \-        abstract: outline, pins, obstructions
 ``kkr.v``              10.4 MB   \-          \-        flat netlist, fillers left out
-``kkr_func.sdc``       98.7 kB   func        both      constraints with budgets resolved
-``kkr_shift.sdc``      98.8 kB   shift       both      constraints with budgets resolved
+``kkr_func.sdc``       95.1 kB   func        both      constraints with budgets resolved
+``kkr_shift.sdc``      95.1 kB   shift       both      constraints with budgets resolved
 ``kkr_SS.lib``         493.5 kB  func        SS        timing model of the block
 ``kkr_FF.lib``         504.3 kB  func        FF        timing model of the block
 ``kkr_SS.spef``        76.9 MB   \-          SS        parasitics of the final layout
