@@ -35,6 +35,58 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers e
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Input and output pins of every cell on a clock's tree, down to the clock
+# pins of registers and macros
+proc clock_tree_pins {clock} {
+    set found {}
+    set nets [lmap source [get_property [get_clocks $clock] sources] {get_nets [get_full_name $source]}]
+    set seen [dict create]
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+        set net [lindex $nets $index]
+        if {[dict exists $seen [get_full_name $net]]} continue
+        dict set seen [get_full_name $net] 1
+        foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            set cell [get_cells -of_objects $pin]
+            set master [get_property $cell ref_name]
+            if {[regexp {^(DFF|SDF|fakeram)} $master]} {
+                if {[get_property $pin is_clock]} { lappend found $pin }
+                continue
+            }
+            if {[regexp {^ICG} $master] && [get_property $pin lib_pin_name] ne "CLK"} continue
+            lappend found $pin
+            foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+                lappend found $output
+                set next [get_nets -quiet -of_objects $output]
+                if {$next ne ""} { lappend nets $next }
+            }
+        }
+    }
+    return $found
+}
+
+# Worst slew on each tree at SS, the slower of the two corners
+proc report_tree_slew {label} {
+    global clock_slew_limit
+    foreach clock [lmap clock [all_clocks] {get_full_name $clock}] {
+        set worst 0.0
+        set worst_pin ""
+        set over 0
+        set pins [clock_tree_pins $clock]
+        foreach pin $pins {
+            set slew [get_property $pin slew_max]
+            if {$slew > $clock_slew_limit} { incr over }
+            if {$slew > $worst} {
+                set worst $slew
+                set worst_pin [get_full_name $pin]
+            }
+        }
+        puts [format "cts: %-4s tree slew after %-8s %5d pins, worst %5.1f ps at %s, %d over %.0f ps" \
+            $clock $label [llength $pins] $worst $worst_pin $over $clock_slew_limit]
+    }
+}
+
+report_tree_slew building
+
 # ---------------------------------------------------------------------------
 # Macro clock taps
 # ---------------------------------------------------------------------------
@@ -81,12 +133,86 @@ proc net_driver_location {net} {
 # Each macro's clock pin gets a buffer of its own, fed from the ungated tree
 # net whose arrival comes nearest to the lead below the mean of the bank-port
 # registers. The nets are ranked by their driver's arrival and distance, and
-# the best few are timed with the tap beside the macro pin and beside the
-# net's driver, where a strong tap keeps the long wire off the tree.
+# the best few are timed in four ways: the tap beside the macro pin, the tap
+# beside the net's driver, and the tap beside the pin behind a small feed
+# buffer beside the driver or halfway to it. The feed buffer keeps the tap's
+# large input off a weak tree net and splits a long wire. A way that puts a tree pin over the tap slew limit, or leaves the
+# macro inputs short of the hold margin at FF, is taken only where none
+# other is left.
 set tree_nets [ungated_tree_nets [[$block findBTerm clk] getNet]]
-set tap_candidates 10
+set tap_candidates 12
 set wire_delay_per_um 0.25
 set tap_delay 20.0
+
+proc tap_slew {macro tap_inst feed_inst net} {
+    set pins [list $macro/clk [$tap_inst getName]/A [$tap_inst getName]/Y]
+    if {$feed_inst ne ""} { lappend pins [$feed_inst getName]/A [$feed_inst getName]/Y }
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    set worst 0.0
+    foreach pin $pins {
+        set slew [get_property [get_pins $pin] slew_max]
+        if {$slew > $worst} { set worst $slew }
+    }
+    return $worst
+}
+
+# A place outside every macro, its halo and the placement blockages, so that
+# legalizing moves the cell little from where it was timed. A place inside
+# is moved across the nearest edge, and again where that edge lies in
+# another box, as between the back-to-back pairs.
+proc clear_of_macros {place} {
+    global block macros macro_halo dbu
+    set margin [expr {round(($macro_halo + 1.0) * $dbu)}]
+    set boxes {}
+    foreach macro $macros {
+        set box [$macro getBBox]
+        lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                            [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    lassign $place x0 y0
+    set frontier [list $place]
+    for {set round 0} {$round < 4} {incr round} {
+        set clear {}
+        set next {}
+        foreach point $frontier {
+            lassign $point x y
+            set inside ""
+            foreach box $boxes {
+                lassign $box x_low y_low x_high y_high
+                if {$x > $x_low && $x < $x_high && $y > $y_low && $y < $y_high} {
+                    set inside $box
+                    break
+                }
+            }
+            if {$inside eq ""} {
+                lappend clear [list [expr {abs($x - $x0) + abs($y - $y0)}] $x $y]
+                continue
+            }
+            lassign $inside x_low y_low x_high y_high
+            lappend next [list $x_low $y] [list $x_high $y] [list $x $y_low] [list $x $y_high]
+        }
+        if {[llength $clear]} {
+            return [lrange [lindex [lsort -integer -index 0 $clear] 0] 1 2]
+        }
+        set frontier $next
+    }
+    return $place
+}
+
+proc worst_hold {pins} {
+    set worst 1e30
+    foreach pin $pins {
+        set slack [get_property $pin slack_min]
+        if {$slack < $worst} { set worst $slack }
+    }
+    return $worst
+}
 
 foreach inst $macros {
     set name  [$inst getName]
@@ -99,6 +225,7 @@ foreach inst $macros {
     }
     if {![llength $registers]} { error "cts: no bank-port register drives $name" }
     set target [expr {[mean [lmap register $registers {late_arrival $register}]] - $macro_clock_lead}]
+    set data_inputs [get_pins -of_objects [get_cells $name] -filter "direction == input && name != clk"]
 
     set pin_box [$pin getBBox]
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
@@ -113,42 +240,106 @@ foreach inst $macros {
     set ranked [lrange [lsort -real -index 0 $ranked] 0 [expr {$tap_candidates - 1}]]
 
     $pin connect $clock_net($name)
+    set pin_place [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]]
     set tap [insert_buffer -buffer_cell $macro_tap_buffer -load_pins [list $name/clk] \
-        -buffer_name ${name}_clock_tap -net_name ${name}_clock_tap \
-        -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]]]
+        -buffer_name ${name}_clock_tap -net_name ${name}_clock_tap -location $pin_place]
     set tap_inst  [$block findInst [get_full_name $tap]]
     set tap_input [$tap_inst findITerm A]
+    set feed [insert_buffer -buffer_cell $macro_feed_buffer -load_pins [list [$tap_inst getName]/A] \
+        -buffer_name ${name}_clock_feed -net_name ${name}_clock_feed -location $pin_place]
+    set feed_inst  [$block findInst [get_full_name $feed]]
+    set feed_input [$feed_inst findITerm A]
+    set feed_net   [$tap_input getNet]
 
-    set best_gap 1e30
+    set best_score 1e30
     foreach candidate $ranked {
         set net [lindex $candidate 1]
-        $tap_input disconnect
-        $tap_input connect $net
-        foreach place [list [list $pin_x $pin_y] [net_driver_location $net]] {
-            $tap_inst setLocation {*}$place
+        set driver_place [net_driver_location $net]
+        lassign $driver_place driver_x driver_y
+        set middle_place [clear_of_macros [list [expr {($driver_x + $pin_x) / 2}] [expr {($driver_y + $pin_y) / 2}]]]
+        set tap_place [clear_of_macros [list $pin_x $pin_y]]
+        foreach way {pin driver feed middle} {
+            $tap_input disconnect
+            $feed_input disconnect
+            if {$way in {feed middle}} {
+                $feed_input connect $net
+                $tap_input connect $feed_net
+                $feed_inst setLocation {*}[expr {$way eq "feed" ? $driver_place : $middle_place}]
+                $tap_inst setLocation {*}$tap_place
+                set used $feed_inst
+            } else {
+                $tap_input connect $net
+                $tap_inst setLocation {*}[expr {$way eq "pin" ? $tap_place : $driver_place}]
+                set used ""
+            }
             estimate_parasitics -placement
             set arrival [late_arrival $name/clk]
-            set gap [expr {abs($arrival - $target)}]
-            if {$gap < $best_gap} {
-                set best_gap $gap
-                set best_net $net
-                set best_place $place
-                set best_arrival $arrival
+            set slew [tap_slew $name $tap_inst $used $net]
+            set hold [worst_hold $data_inputs]
+            set score [expr {abs($arrival - $target)}]
+            if {$hold < $cts_hold_margin} { set score [expr {$score + 1000 + $cts_hold_margin - $hold}] }
+            if {$slew > $macro_tap_slew} { set score [expr {$score + 10000 + $slew}] }
+            if {$score < $best_score} {
+                set best_score $score
+                set best [list $net $way [$tap_inst getLocation] [$feed_inst getLocation] $arrival $slew $hold]
             }
         }
     }
-    $tap_inst setLocation {*}$best_place
+    lassign $best best_net best_way best_tap_place feed_place best_arrival best_slew best_hold
     $tap_input disconnect
-    $tap_input connect $best_net
-    puts [format "cts: %-22s tap on %-24s at %6.1f ps, target %6.1f ps, %d bank-port registers" \
-        $name [$best_net getName] $best_arrival $target [llength $registers]]
+    $feed_input disconnect
+    $tap_inst setLocation {*}$best_tap_place
+    if {$best_way in {feed middle}} {
+        $feed_input connect $best_net
+        $tap_input connect $feed_net
+        $feed_inst setLocation {*}$feed_place
+    } else {
+        $tap_input connect $best_net
+        odb::dbInst_destroy $feed_inst
+        odb::dbNet_destroy $feed_net
+    }
+    puts [format "cts: %-22s tap on %-24s by %-6s at %6.1f ps, target %6.1f ps, slew %5.1f ps, macro hold %+6.1f ps, %d bank-port registers" \
+        $name [$best_net getName] $best_way $best_arrival $target $best_slew $best_hold [llength $registers]]
 }
 
 detailed_placement
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------------------
-# Timing repair
+# Tree drivers
+# ---------------------------------------------------------------------------
+
+# The builder aims its leaves under the limit but leaves some inner nets near
+# 45 ps. Their buffers are sized up, a step each round, until their loads
+# are within clock_net_slew or the largest size is reached.
+set db [ord::get_db]
+for {set round 0} {$round < 4} {incr round} {
+    set drivers [dict create]
+    foreach clock [lmap clock [all_clocks] {get_full_name $clock}] {
+        foreach pin [clock_tree_pins $clock] {
+            if {[get_property $pin direction] ne "input"} continue
+            if {[get_property $pin slew_max] <= $clock_net_slew} continue
+            set driver [[[$block findInst [get_full_name [get_cells -of_objects $pin]]] findITerm [get_property $pin lib_pin_name]] getNet]
+            set driver [$driver getFirstOutput]
+            if {$driver ne "NULL"} { dict set drivers [[$driver getInst] getName] 1 }
+        }
+    }
+    set resized 0
+    foreach name [dict keys $drivers] {
+        set inst [$block findInst $name]
+        set size [lsearch -exact $clock_resize_buffers [[$inst getMaster] getName]]
+        if {$size < 0 || $size == [llength $clock_resize_buffers] - 1} continue
+        $inst swapMaster [$db findMaster [lindex $clock_resize_buffers [expr {$size + 1}]]]
+        incr resized
+    }
+    puts "cts: round $round, [dict size $drivers] tree drivers over $clock_net_slew ps, $resized resized"
+    if {$resized == 0} break
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+# ---------------------------------------------------------------------------
+# Constraints on the tree
 # ---------------------------------------------------------------------------
 
 # The port budgets now count from the registers' mean arrival, so the
@@ -157,6 +348,11 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+report_tree_slew sizing
+
+# ---------------------------------------------------------------------------
+# Timing repair
+# ---------------------------------------------------------------------------
 
 file mkdir $out/reports
 report_checks -path_delay min -group_path_count 5000 -format end > $out/reports/cts_hold_before.txt
@@ -178,6 +374,7 @@ global_connect
 # ---------------------------------------------------------------------------
 
 estimate_parasitics -placement
+report_tree_slew repair
 report_clock_latency
 report_clock_skew
 report_worst_slack -max -digits 1

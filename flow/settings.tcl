@@ -144,13 +144,28 @@ set corner_tags         {slow SS fast FF}
 # estimate takes 51 ohm/um, against 19 on M5, and overstates the insertion.
 set clock_rc_layer      M5
 set clock_buffers       {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
-set clock_slew          50
+set clock_slew          40
 set clock_skew          30
+
+# The constraints hold every tree pin to 50 ps at SS, and routing adds up to
+# 15 ps on long clock wires. The builder aims the leaves at clock_slew, and
+# a tree buffer whose loads see more than clock_net_slew on the placement's
+# wires takes the next size of clock_resize_buffers.
+set clock_slew_limit    50
+set clock_net_slew      38
+set clock_resize_buffers {
+    BUFx4_ASAP7_75t_SL  BUFx6f_ASAP7_75t_SL  BUFx8_ASAP7_75t_SL  BUFx12f_ASAP7_75t_SL
+    BUFx16f_ASAP7_75t_SL  BUFx24_ASAP7_75t_SL
+}
 
 # Each macro's clock pin is hung on the register tree this far ahead of its
 # bank-port registers, so that the macros' input hold is met by skew.
 set macro_clock_lead    50
 set macro_tap_buffer    BUFx12f_ASAP7_75t_SL
+set macro_feed_buffer   BUFx6f_ASAP7_75t_SL
+
+# Aim of the tap's own pins and of the tree net that feeds it
+set macro_tap_slew      32
 
 set cts_setup_margin    10
 set cts_hold_margin     5
