@@ -100,9 +100,17 @@ eco:          $(BUILD)/10_eco.odb
 finish:       $(BUILD)/final.odb
 gds:          $(BUILD)/final.gds
 
-$(BUILD)/7_cts.odb: $(BUILD)/6_place_detail.odb flow/cts.tcl flow/corners.tcl \
-                    $(STAGE_COMMON) $(STAMPS)/clock_tree.tcl tools/hooks/cts.tcl
+# The clock tree stage stitches the chains again along the tree, and the
+# hold misses before repair are counted by class on the tree as built and
+# on the new chains.
+$(BUILD)/7_cts.odb: $(BUILD)/6_place_detail.odb flow/cts.tcl flow/corners.tcl flow/scan_restitch.tcl \
+                    flow/netlist_walk.tcl flow/hold_classes.tcl $(SDC_SHIFT) $(STAGE_COMMON) \
+                    $(STAMPS)/clock_tree.tcl $(STAMPS)/scan.tcl tools/hooks/cts.tcl tools/hooks/hold_classes.tcl
 	$(call layout_stage,flow/cts.tcl,$(LOGS)/7_cts.log)
+	HOLD_DB=$(BUILD)/7_cts_tree.odb HOLD_TAG=tree SDC_SHIFT=$(SDC_SHIFT) \
+	    $(call layout_stage,flow/hold_classes.tcl,$(LOGS)/7_cts_hold_tree.log)
+	HOLD_DB=$(BUILD)/7_cts_restitched.odb HOLD_TAG=restitched SDC_SHIFT=$(SDC_SHIFT) \
+	    $(call layout_stage,flow/hold_classes.tcl,$(LOGS)/7_cts_hold_restitched.log)
 
 $(BUILD)/8_route_global.odb: $(BUILD)/7_cts.odb flow/route_global.tcl flow/corners.tcl \
                              $(STAGE_COMMON) $(STAMPS)/routing.tcl tools/hooks/route_global.tcl
@@ -227,13 +235,18 @@ flow-check: $(BUILD)/5_scan_stitch.odb
 equivalence: $(BUILD)/5_scan_stitch.odb
 	$(call equivalence,$(BUILD)/5_scan_stitch.v,$(BUILD)/equivalence,$(SYNTH))
 
-# Early sign-off and the floorplan check read the legal placement.
+# Early sign-off reads the legal placement.
 early: $(BUILD)/6_place_detail.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/6_place_detail.def --out $(BUILD)/early
 
-floorplan-check: $(BUILD)/6_place_detail.odb
+# The chains are stitched again along the clock tree, so their group reads
+# the clock tree stage.
+floorplan-check: $(BUILD)/6_place_detail.odb $(BUILD)/7_cts.odb
 	python3 checks/floorplan_check.py --settings flow/settings.tcl --lef-dir $(PLATFORM)/lef \
-	    --floorplan $(BUILD)/1_floorplan.def --placed $(BUILD)/6_place_detail.def
+	    --floorplan $(BUILD)/1_floorplan.def --placed $(BUILD)/6_place_detail.def \
+	    --only outline utilization keepouts pins macros layers
+	python3 checks/floorplan_check.py --settings flow/settings.tcl --lef-dir $(PLATFORM)/lef \
+	    --floorplan $(BUILD)/1_floorplan.def --placed $(BUILD)/7_cts.def --only chains
 
 # The check must reject a floorplan whose macros are mirrored the wrong way,
 # and an outline of the earlier shape.

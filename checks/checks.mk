@@ -23,8 +23,8 @@ CHECK_RAM      ?= tb/models/fakeram7_256x256.sv
 
 CHECK_FLOW     ?= $(or $(BUILD),build/flow)
 CHECK_SYNTH    ?= $(or $(SYNTH),$(CHECK_FLOW)/synth)/kkr.v
-CHECK_STITCHED ?= $(CHECK_FLOW)/5_scan_stitch.v
-CHECK_CHAINS   ?= $(CHECK_FLOW)/logs/5_scan_stitch.log
+CHECK_STITCHED ?= $(CHECK_FLOW)/final.v
+CHECK_CHAINS   ?= $(CHECK_FLOW)/logs/7_cts.log
 CHECK_PLACED   ?= $(CHECK_FLOW)/6_place_detail.def
 CHECK_FINAL    ?= $(CHECK_FLOW)/final.def
 CHECK_SPEF     ?=

@@ -1,9 +1,10 @@
 # ---------------------------------------------------------------------------
-# cts.tcl  Clock trees, macro clock taps and timing repair
+# cts.tcl  Clock trees, macro taps, scan chains and timing repair
 # ---------------------------------------------------------------------------
 
 source flow/settings.tcl
 source flow/corners.tcl
+source flow/netlist_walk.tcl
 stage_hook cts
 read_corner_libraries
 set_thread_count $threads
@@ -349,6 +350,17 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_tree_slew sizing
+
+# The hold class report reads the tree before and after the chains change.
+write_db $out/7_cts_tree.odb
+
+# ---------------------------------------------------------------------------
+# Scan chains along the tree
+# ---------------------------------------------------------------------------
+
+source flow/scan_restitch.tcl
+estimate_parasitics -placement
+write_db $out/7_cts_restitched.odb
 
 # ---------------------------------------------------------------------------
 # Timing repair

@@ -123,6 +123,10 @@ set sync_stage_names  {stage1 stage2}
 # Width of the strips that the chains follow, alternately north and south
 set scan_strip_width 10.0
 
+# After the clock tree, leaves whose arrivals at FF lie this close (ps) are
+# taken nearest first by the chains.
+set scan_leaf_band   2.0
+
 # ---------------------------------------------------------------------------
 # Placement
 # ---------------------------------------------------------------------------
