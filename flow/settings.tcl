@@ -171,7 +171,10 @@ set macro_feed_buffer   BUFx6f_ASAP7_75t_SL
 # Aim of the tap's own pins and of the tree net that feeds it
 set macro_tap_slew      32
 
-set cts_setup_margin    10
+# Setup repair aims every path at 60 ps of slack, so that the lane stages,
+# which repair alone leaves at its margin, end within the stage balance
+# target of the short transport and pack stages with room for placement noise.
+set cts_setup_margin    60
 set cts_hold_margin     5
 
 # Share of each slew limit kept in hand by design repair, in percent
@@ -185,7 +188,7 @@ set repair_slew_margin  10
 # detailed router
 set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 
-set route_setup_margin  5
+set route_setup_margin  55
 set route_hold_margin   5
 set route_threads       8
 set eco_setup_margin    5
