@@ -42,6 +42,10 @@ r007   5c7a51f      30ffb1b      clock tree          +26.9   0      +5.3  \-    
 r007   5c7a51f      30ffb1b      global route        +19.4   0      +6.1  3         \-   25026
 r007   5c7a51f      30ffb1b      detailed route      +29.2   0      +5.1  \-        0    25026
 r007   5c7a51f      30ffb1b      sign-off            +36.6   0      +4.2  \-        0    24919
+r008   5c7a51f      91c0e1d      detailed placement  +37.4   0      \-    \-        \-   24739
+r008   5c7a51f      91c0e1d      clock tree          +28.5   0      +6.7  \-        \-   24852
+r008   5c7a51f      91c0e1d      global route        +23.8   0      +7.0  2         \-   24889
+r008   5c7a51f      91c0e1d      detailed route      +28.8   0      +2.6  \-        0    24889
 =====  ===========  ===========  ==================  ======  =====  ====  ========  ===  =====
 
 2 Records
@@ -58,4 +62,5 @@ r004   ``r004_first_route.rst``
 r005   ``r005_scan_enable_slew.rst``
 r006   ``r006_make_signoff.rst``
 r007   ``r007_final_signoff.rst``
+r008   ``r008_hold_repair.rst``
 =====  =====================================
