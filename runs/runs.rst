@@ -46,6 +46,11 @@ r008   5c7a51f      91c0e1d      detailed placement  +37.4   0      \-    \-    
 r008   5c7a51f      91c0e1d      clock tree          +28.5   0      +6.7  \-        \-   24852
 r008   5c7a51f      91c0e1d      global route        +23.8   0      +7.0  2         \-   24889
 r008   5c7a51f      91c0e1d      detailed route      +28.8   0      +2.6  \-        0    24889
+r009   5c7a51f      c25fb9c      detailed placement  +37.4   0      \-    \-        \-   24739
+r009   5c7a51f      c25fb9c      clock tree          +69.9   0      +6.1  \-        \-   24859
+r009   5c7a51f      c25fb9c      global route        +77.3   0      +6.1  1         \-   24920
+r009   5c7a51f      c25fb9c      detailed route      +87.8   0      +6.3  \-        0    24920
+r009   5c7a51f      c25fb9c      sign-off            +96.5   0      +6.3  \-        0    24813
 =====  ===========  ===========  ==================  ======  =====  ====  ========  ===  =====
 
 2 Records
@@ -63,4 +68,5 @@ r005   ``r005_scan_enable_slew.rst``
 r006   ``r006_make_signoff.rst``
 r007   ``r007_final_signoff.rst``
 r008   ``r008_hold_repair.rst``
+r009   ``r009_final_signoff.rst``
 =====  =====================================
