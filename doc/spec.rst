@@ -368,7 +368,10 @@ Two modes are timed. In ``func``, ``clk`` runs at 1.0 GHz and ``pclk`` at
 200 MHz. In ``shift``, both run at 100 MHz with ``test_mode`` and ``scan_en``
 at 1. Full scan uses eight chains, seven on ``clk`` and one on ``pclk``. No
 chain mixes clocks or ends on a synchronizer's first stage, and the reset
-synchronizers stay off the chains. Clock gates (``ICGx1``) behind ``kkr_icg``
+synchronizers stay off the chains. Once the clock tree stands, each chain
+visits the flops of one tree leaf together and passes from leaf to leaf in
+falling order of clock arrival, so that a chain link never captures on a
+later clock than it launches on. Clock gates (``ICGx1``) behind ``kkr_icg``
 serve each lane, the intake, the formatter and the kernel port, with their test
 enable on ``scan_en``.
 
@@ -376,7 +379,7 @@ enable on ``scan_en``.
 =======
 
 The units are listed below with their first cell estimates at ``LANES`` = 2
-and the counts of the synthesized netlist of run r007 (RTL of commit
+and the counts of the synthesized netlist of run r009 (RTL of commit
 5c7a51f), each unit with its submodules and without macros.
 
 ================  ============================================  ========  ===========
@@ -406,7 +409,7 @@ total                                                           48,000    49,498
 
 The wrappers' count is mostly inverters at the memory outputs, since the scan
 flops of the kit have only an inverted output. ``LANES`` is set to 2. The
-synthesized block then holds 49,498 cells and the placed one 54,958. Four
+synthesized block then holds 49,498 cells and the placed one 53,456 (run r009). Four
 lanes would add about 23,000 cells, and one lane misses the frame bound, so two
 lanes come nearest the planned 50,000 cells.
 

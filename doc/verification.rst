@@ -87,7 +87,7 @@ S2         ``faults`` (configuration writes in intake end with an error)
 ======================
 
 The sign-off mutant check catches 29 of 30 mutants over all modules and 18 of
-20 in control logic (run r007, RTL of commit 5c7a51f). The three survivors are listed
+20 in control logic (run r009, RTL of commit 5c7a51f). The three survivors are listed
 below. Each changes nothing that the ports can show within the specification,
 so no bench run can catch it, and each stays listed here.
 
@@ -111,7 +111,7 @@ Survivor   Mutation                                        Why no port shows it
 =========  ==============================================  ==============================
 
 The runs together cover 1,291 of 1,293 lines (99.8%) and 737 of 741 branches
-(99.5%) of the RTL in run r007, against the sign-off bar of 90% each. The
+(99.5%) of the RTL in run r009, against the sign-off bar of 90% each. The
 uncovered points are the intake's low-side saturation, which no input reaches
 since the log is never negative, the case of two faults in one cycle, the
 idle arm of the background table, whose clock gate opens only for a write or
