@@ -12,54 +12,55 @@ angular-spectrum method, in 36 radix-2 passes over banked frame buffers, and
 sends the field two samples per cycle a fixed 43,037 cycles after the crop's
 first pixel. This repository holds the hardened block `kkr` on ASAP7 at
 1.0 GHz: about 50,000 placed cells and six `fakeram7_256x256` macros in a
-strip 3.5 times as wide as it is tall, placed once in each of the eight
+die of 405.378 x 115.830 um, 3.5 times as wide as it is tall, placed once in each of the eight
 imaging channels.
 
-![Final layout of run r007: macros grey, logic shaded by density, clock buffers red, hold buffers orange](runs/r007_final.png)
+![Final layout of run r009: macros grey, logic shaded by density, clock buffers red, hold buffers orange](runs/r009_final.png)
 
 ## Status
 
-The block is signed off. Run r007 (`make signoff` on a clean export of
-commit 30ffb1b) ended with `SIGNOFF PASS kkr: 28 passed` and the project's
-own checks with `8 passed, 0 failed`; its record is
-`runs/r007_final_signoff.rst`, its status lines `runs/signoff/r007_kkr.txt`
-and its figures `runs/signoff.csv`. No item is pending, so there is no
-`signoff/pending`. The RTL is frozen at commit 5c7a51f, and a later RTL change
-needs a reason from a report, a review finding or a failing test. CI runs the
-checks of `make ci` on every landing, coverage included from the freeze on.
+The block is signed off in its frozen outline. Run r009 (`make signoff` on
+a clean clone of commit c25fb9c) ended with `SIGNOFF PASS kkr: 27 passed`
+and the project's own checks with `8 passed, 0 failed, 0 not applicable`;
+its record is `runs/r009_final_signoff.rst`, its status lines
+`runs/signoff/r009_kkr.txt` and its figures `runs/signoff.csv`. The lock
+check was not applicable there, since the clone stood in a folder without
+the locked limits beside it. No item is pending, so there is no
+`signoff/pending`. The RTL is frozen at commit 5c7a51f and the outline at
+405.378 x 115.830 um. CI runs the checks of `make ci` on every landing.
 
-What stays open is listed with its reasons in the documents: the core's
-aspect ratio is 3.54 rather than 3.5, since its height is taken in whole
-2.16 um steps of the macro grid while utilization is held at 53.00%; the
-IR-drop figures assume the bump array given in `doc/integration.rst`; the stage
-spread of 172.3 ps leaves 28 ps against placement noise
-(`runs/stage_balance.rst`); three mutants survive because no port can show
+What stays open is listed with its reasons in the documents: the IR-drop
+figures assume the bump array given in `doc/integration.rst`; power and the
+paths through the SRAMs rest on the macro's typical view and are estimates;
+hold at FF keeps +6.3 ps; three mutants survive because no port can show
 them, and the bench does not run scan, four lanes, or the order of events
-within one core cycle (`doc/verification.rst`).
+within one core cycle (`doc/verification.rst`). The views and their limits
+are listed in `doc/integration.rst`.
 
 The targets of the requirements are listed below against the measured
-results. Every figure comes from run r007, made on commit 30ffb1b with the
+results. Every figure comes from run r009, made on commit c25fb9c with the
 RTL of commit 5c7a51f, unless the row names another source.
 
-| Target | Specification | Measured (r007) | Judged by |
+| Target | Specification | Measured (r009) | Judged by |
 |---|---|---|---|
-| Core clock, setup | 1.0 GHz at SS, 0.63 V, 100 C, 30 ps uncertainty, 5% OCV | +36.6 ps worst slack, both modes | sign-off slack |
-| Hold | at FF, 10 ps uncertainty | +4.2 ps worst slack | sign-off slack |
+| Core clock, setup | 1.0 GHz at SS, 0.63 V, 100 C, 30 ps uncertainty, 5% OCV | +96.5 ps worst slack, both modes | sign-off slack |
+| Hold | at FF, 10 ps uncertainty | +6.3 ps worst slack, 857 hold buffers | sign-off slack, `runs/r008_hold_repair.rst` |
 | APB clock and shift mode | 200 MHz asynchronous; shift at 100 MHz | 36 of 36 slack items pass | sign-off slack, crossings |
-| Port budgets | pixels in 350 ps, field out 450 ps, APB 2.75 ns | met; port registers within 25.2 ps of the mean arrival (limit 50) | sign-off sdc, slack, clocks |
-| Outline | 3.5 times as wide as tall, 53% starting utilization | 398.0 x 112.3 um core, aspect 3.54, 53.00% at the floorplan | `checks/floorplan_check.py` |
+| Port budgets | pixels in 350 ps, field out 450 ps, APB 2.75 ns | met; port registers within 14.1 ps of the mean arrival (limit 50) | sign-off sdc, slack, clocks |
+| Clock tree slew | 50 ps on every tree pin, both modes (constraints) | 44.1 ps at SS, 31.5 ps at TT, 30.8 ps at FF | `checks/clock_slew.tcl` |
+| Outline | 3.5 times as wide as tall, 53% starting utilization | die 405.378 x 115.830 um (aspect 3.50, 46,955 um2), core 401.058 x 111.510 um, 52.98% at the floorplan | `checks/floorplan_check.py`, sign-off goals |
 | Pin edges | pixels north, field south, APB and irq west | all 188 signal pins on their edges | `checks/floorplan_check.py` |
 | Layers | signals M1 to M7, M8 and M9 for power | signals M2 to M7, supply pins on M9 | sign-off routing |
-| Vt mix | SLVT at most 28% of cells | 4.16% | `checks/slvt_share.tcl` |
-| Static IR drop | 3% per rail, 5 mW per accessed macro | VDD 1.21%, VSS 1.12% | sign-off ir |
+| Vt mix | SLVT at most 28% of cells | 4.79% | `checks/slvt_share.tcl` |
+| Static IR drop | 3% per rail, 5 mW per accessed macro | VDD 1.06%, VSS 0.81% | sign-off ir |
 | Read-to-write depth | at most 17 cycles | 15 in every pass | `checks/rw_depth.tcl` |
 | Frame latency | at most 48,000 cycles at two lanes | 43,037, fixed | bench workload, sign-off goals |
-| Stage balance | logic stages within 200 ps of one another, routed | 172.3 ps spread | `checks/stage_table.tcl`, `runs/r007_stage_table.txt` |
-| Duplicated registers | listed with fanout and slack | 22 groups of 44 copies, worst copy +59.8 ps | `checks/dup_list.tcl`, `runs/r007_dup_list.txt` |
-| Size | about 50,000 placed cells and six macros | 54,958 cells (49,498 after synthesis), 6 macros | sign-off placement, size |
+| Stage balance | logic stages within 200 ps of one another, routed | 160.3 ps spread | `checks/stage_table.tcl`, `runs/r009_stage_table.txt` |
+| Duplicated registers | listed with fanout and slack | 22 groups of 44 copies, worst copy +100.4 ps | `checks/dup_list.tcl`, `runs/r009_dup_list.txt` |
+| Size | about 50,000 placed cells and six macros | 53,456 cells (49,498 after synthesis), 6 macros | sign-off placement, size |
 | Layout | DRC and LVS clean | 0 markers, lvs passed | sign-off drc, lvs, routing |
 | Function | bit-exact to the reference model | 12 bench runs pass on RTL, synthesized and final netlists; mutants 29 of 30 and 18 of 20; 99.8% of lines and 99.5% of branches covered | sign-off bench, gatesim, mutants, coverage |
-| Power | (for information) | 64.0 mW at TT on the workload | sign-off power |
+| Power | (for information) | 64.3 mW at TT on the workload | sign-off power |
 
 ## Using the repository
 
@@ -67,7 +68,9 @@ RTL of commit 5c7a51f, unless the row names another source.
 |---|---|
 | `make ci` | the CI checks: sign-off lock, design, bench, mutants and coverage; the flow through global placement with its end checks; equivalence of that netlist; the early sign-off run; the floorplan and scan check. `.ci/run` runs it. |
 | `make signoff` | rebuilds every result from a clean checkout (synthesis to GDS and the hand-off views), runs the sign-off command and the project's own checks, and fails where they fail |
-| `make views` | the hand-off views in `build/views/`: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC |
+| `make release` | `make signoff` under the release bars, with nothing open |
+| `make views` | the hand-off views in `build/flow/views/`: GDS, LEF, Liberty and SPEF at SS and FF, netlist, an SDC for each mode |
+| `make view-summary` | reads the views as an integrator would and prints what it read |
 | `make model` | regenerates the test vectors under `tests/cases/` from the reference model |
 | `make checks` | the project's own checks (`checks/checks.mk`) on the last build |
 
@@ -85,6 +88,7 @@ is a link to a cache folder and is never committed.
 | `doc/spec.rst` | design specification: arithmetic, pass schedule, memories, pipeline, timeline, clocks, floorplan |
 | `doc/interface.rst` | ports, streams, registers, admission, faults, resets |
 | `doc/integration.rst` | notes for chip integration |
+| `doc/release.rst` | release 1.0: commits, targets, views and what stays open or estimated |
 | `doc/design_review.rst` | review findings, fixes and the runs that cover them |
 | `doc/model.rst` | the reference model and its test cases |
 | `doc/verification.rst` | the testbench, mutants, coverage and what is not checked |
