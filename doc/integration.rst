@@ -16,18 +16,13 @@ without change. The views are built by ``make views`` from the routed
 database and read back by ``make view-summary``, whose printout goes into the
 release record.
 
-The figures in the tables below were taken from the trial build of commit
-ec69c3d, with its views written by the view scripts of commit a752208. They are
-to be replaced by the figures of the final sign-off run, and every table names
-the run that made its figures.
-
 2 Outline and pins
 ==================
 
 2.1 Outline
 -----------
 
-The outline of the abstract is given below (trial build of commit ec69c3d).
+The outline of the abstract is given below (run r009, commit c25fb9c).
 The origin is the lower left corner of the die.
 
 ==================  ====================  =========================================
@@ -48,8 +43,8 @@ its own M9 straps, as section 5 describes.
 
 Each neighbour meets its own interface on the facing edge. The pin groups are
 listed below with the centre coordinates of their first and last pins, along
-the edge (x on the north and south edges, y on the west edge), from the trial
-build of commit ec69c3d.
+the edge (x on the north and south edges, y on the west edge), from run r009,
+commit c25fb9c.
 
 ==========================================  ======  ==========  ========  ========
 Pins                                        Edge    Layers      From um   To um
@@ -82,7 +77,7 @@ Pins                                        Edge    Layers      From um   To um
 ----------------------------
 
 The two clocks are asynchronous to each other and may come from unrelated
-sources. Their entry points are listed below (trial build of commit ec69c3d).
+sources. Their entry points are listed below (run r009, commit c25fb9c).
 
 =========  ===============  ==============  ===========  ===========
 Clock      Pin              Position um     func period  shift period
@@ -100,18 +95,20 @@ edge no slower than that.
 
 The insertion delay from each clock pin to the registers is given below. The
 figures are the clock tree paths of the Liberty models at 50 ps of slew at the
-pin, as ``make view-summary`` read them (trial build of commit ec69c3d).
+pin, as ``make view-summary`` read them (run r009, commit c25fb9c).
 
 =========  ===========  ===========  ===========  ===========
 Clock      SS earliest  SS latest    FF earliest  FF latest
 =========  ===========  ===========  ===========  ===========
-``clk``    134.8 ps     241.1 ps     97.3 ps      161.1 ps
-``pclk``   46.3 ps      55.2 ps      31.1 ps      38.1 ps
+``clk``    188.8 ps     268.9 ps     122.7 ps     174.0 ps
+``pclk``   45.8 ps      54.3 ps      30.1 ps      36.9 ps
 =========  ===========  ===========  ===========  ===========
 
 The earliest ``clk`` arrivals are at the six SRAM clock pins, which are hung on
-the tree about 50 ps ahead of their bank-port registers to meet the macros'
-input hold. The chip's clock tree must take the block's clock pins as sinks
+the tree ahead of their bank-port registers to meet the macros' input hold.
+The tree aims at a lead of 50 ps, and after clock tree synthesis the six
+macros were clocked 29 to 45 ps ahead of the mean of their bank-port
+registers. The chip's clock tree must take the block's clock pins as sinks
 with these insertion delays, so that the block's neighbours are clocked with
 the block's registers rather than with its clock pins.
 
@@ -139,21 +136,24 @@ Every minimum delay is 0, and every input is driven by a ``BUFx4_ASAP7_75t_R``
 in the constraints. In each SDC view the budgets refer to one register's clock
 pin, the one nearest the mean arrival at both corners. The timing models and
 sign-off take the register nearest the mean at their own corner. These
-registers are listed below (trial build of commit ec69c3d).
+registers are listed below (run r009, commit c25fb9c).
 
-=========  ====================================  ===============================
-Clock      SDC views (both corners)              Models (SS, FF)
-=========  ====================================  ===============================
-``clk``    ``u_bank_kernel.mem_wdata[14]``       ``u_seq.dup_angle[0]``,
-                                                 ``u_bank_kernel.mem_wdata[186]``
-``pclk``   ``u_apb.apb_pready``                  ``u_apb.apb_pready`` at both
-=========  ====================================  ===============================
+=========  =============  ========================================  ===================================
+Clock      Timing         SS                                        FF
+=========  =============  ========================================  ===================================
+``clk``    SDC views      ``u_intake.background[12][6]``            ``u_intake.background[12][6]``
+``clk``    models         ``u_lane[1].u_cexp_a.out_cos_im[11]``     ``u_fmt.fld_data[11]``
+``clk``    sign-off       ``u_lane[0].out_b_im[7]``                 ``u_bank_intake.mem_wdata[65]``
+``pclk``   SDC views      ``u_apb.apb_prdata[0]``                   ``u_apb.apb_prdata[0]``
+``pclk``   models         ``u_apb.apb_prdata[0]``                   ``u_apb.apb_prdata[0]``
+``pclk``   sign-off       ``u_apb.u_sync_acknowledge.stage1``       ``u_apb.held_wdata[0]``
+=========  =============  ========================================  ===================================
 
 4.2 Figures of the timing models
 --------------------------------
 
 The worst figure of each port group in the Liberty models is listed below
-with its margin against the budget (trial build of commit ec69c3d). It was
+with its margin against the budget (run r009, commit c25fb9c). It was
 read at 50 ps of slew on clock and data pins and at the loads of section 4.1.
 Each limit takes the period, the budget and the model's insertion delay at
 its less favourable end, so a positive margin means the budget holds with
@@ -162,16 +162,16 @@ that much to spare. The chip's own clock uncertainty comes off the margin.
 =======  ==========  ===========  ===========  ===========  ===========
 Ports    Check       SS worst     SS margin    FF worst     FF margin
 =======  ==========  ===========  ===========  ===========  ===========
-pix_*    setup       146.6 ps     +262.2 ps    78.1 ps      +410.8 ps
-pix_*    hold        64.0 ps      +70.8 ps     51.2 ps      +46.1 ps
-fld_*    delay max   413.1 ps     +271.7 ps    228.9 ps     +418.5 ps
-fld_*    delay min   352.2 ps     +111.1 ps    203.1 ps     +42.1 ps
-apb_*    setup       393.8 ps     +1801.1 ps   187.1 ps     +2024.8 ps
-apb_*    hold        4.4 ps       +41.9 ps     9.3 ps       +21.7 ps
-apb_*    delay max   285.0 ps     +2011.3 ps   143.2 ps     +2137.9 ps
-apb_*    delay min   202.8 ps     +147.7 ps    110.0 ps     +71.9 ps
-irq      delay max   237.4 ps     +2059.0 ps   120.9 ps     +2160.2 ps
-irq      delay min   228.1 ps     +172.9 ps    116.2 ps     +78.0 ps
+pix_*    setup       133.5 ps     +247.7 ps    48.3 ps      +427.7 ps
+pix_*    hold        112.3 ps     +76.5 ps     84.1 ps      +38.6 ps
+fld_*    delay max   452.1 ps     +286.7 ps    242.2 ps     +430.5 ps
+fld_*    delay min   382.0 ps     +113.2 ps    219.4 ps     +45.4 ps
+apb_*    setup       495.8 ps     +1699.9 ps   238.6 ps     +1974.5 ps
+apb_*    hold        1.5 ps       +44.3 ps     4.4 ps       +25.7 ps
+apb_*    delay max   654.0 ps     +1641.8 ps   261.6 ps     +2018.5 ps
+apb_*    delay min   203.1 ps     +148.8 ps    108.6 ps     +71.7 ps
+irq      delay max   238.3 ps     +2057.5 ps   119.5 ps     +2160.5 ps
+irq      delay min   228.6 ps     +174.3 ps    115.2 ps     +78.2 ps
 =======  ==========  ===========  ===========  ===========  ===========
 
 The models hold no arc for ``test_mode`` and ``scan_en``, which are constant
@@ -185,7 +185,7 @@ bounded by a maximum delay and have no hold check.
 5.1 Power
 ---------
 
-The power of one instance is given below (trial build of commit ec69c3d).
+The power of one instance is given below (run r009, commit c25fb9c).
 Sign-off's power check simulated the final netlist with its parasitics on
 the ``workload`` run of the testbench (seed 1), in the functional mode at the
 TT corner, and averaged the power over the whole run of 411.2 us. That run
@@ -195,13 +195,13 @@ some of them at random spacings.
 ==========================  ==========  ==========================================
 Figure                      Value       Note
 ==========================  ==========  ==========================================
-Power per instance, TT      63.81 mW    every pin annotated with activity
-SRAMs                       47.68 mW    six macros, from their typical Liberty view
-Registers                   8.89 mW
-Combinational logic         3.74 mW
-Clock network               3.50 mW
-Leakage                     0.82 mW     part of the groups above
-Eight instances             510.5 mW    eight times the figure per instance
+Power per instance, TT      64.27 mW    every pin annotated with activity
+SRAMs                       47.67 mW    six macros, from their typical Liberty view
+Registers                   8.96 mW
+Combinational logic         3.76 mW
+Clock network               3.88 mW
+Leakage                     0.87 mW     part of the groups above
+Eight instances             514.2 mW    eight times the figure per instance
 ==========================  ==========  ==========================================
 
 The activity comes from a simulation without cell delays, so glitch power is
@@ -212,9 +212,9 @@ computed at SS or FF.
 5.2 Supply feed
 ---------------
 
-The block has one supply pair. Its M9 straps run north to south
-over the whole core, and the IR-drop sign-off fed them from an array of
-micro-bumps over the block, as listed below.
+The block has one supply pair. Its M9 straps run north to south over the
+whole core, and the IR-drop sign-off fed them from an array of micro-bumps
+over the block, as listed below (run r009, commit c25fb9c).
 
 ==========================  ==========================================
 Item                        Value
@@ -224,32 +224,36 @@ First strap centre          ``VDD`` x = 6.760 um, ``VSS`` x = 4.160 um
 Bump pitch                  43.2 um in x and y
 Bump pad                    16 um square
 Bumps over one block        10 columns x 3 rows, 15 ``VDD``, 15 ``VSS``
-First bump centre           (6.777, 15.120) um in block coordinates
+First bump centre           (8.289, 14.715) um in block coordinates
 Nets                        chessboard, ``VDD`` where column plus row
                             is even
-Feed points                 150 a rail on the M9 straps under the pads
+Feed points                 150 ``VDD`` and 280 ``VSS``, ten on each
+                            M9 strap under a pad of its net
 Drop limit                  3% per rail, for the block alone
 ==========================  ==========================================
 
 The static drop that sign-off found with this feed, at the power of section
-5.1, is given below (trial build of commit ec69c3d).
+5.1, is given below (run r009, commit c25fb9c).
 
 ==========  ==========  ==========  ======  ============================================
 Rail        Drop        Drop mV     Limit   Worst point
 ==========  ==========  ==========  ======  ============================================
-``VDD``     1.17%       8.19        3%      ``rebuffer2347`` at (250.236, 112.05)
-``VSS``     1.15%       8.08        3%      ``u_mem_fb0.u_macro_clock_tap4539``
-                                            at (250.074, 112.32)
+``VDD``     1.06%       7.40        3%      ``u_mem_fb0.u_macro_clock_tap5008``
+                                            at (250.074, 112.05)
+``VSS``     0.81%       5.68        3%      ``u_mem_fb0.u_macro_clock_tap5008``
+                                            at (250.074, 111.78)
 ==========  ==========  ==========  ======  ============================================
 
 These figures hold only if the chip gives every copy the same feed. Its bump
 array must keep the 43.2 um pitch and 16 um pads over the whole outline, with
 the nets in the same chessboard, and every copy must stand at the same offset
-from the array, with a bump centre at (6.777, 15.120) um of the block. Since
+from the array, with a bump centre at (8.289, 14.715) um of the block. Since
 a pad is wider than one strap pitch of its rail, each pad then covers at least
-one strap of its own net. The chip's own drop down to the bumps is not part
-of the block's 3% and must be budgeted separately. Drop under switching
-activity was not analysed.
+one strap of its own net. At this offset every ``VDD`` pad covers one strap
+and 13 of the 15 ``VSS`` pads cover two, which gives the feed point counts
+above. The chip's own drop down to the bumps is not part of the block's 3%
+and must be budgeted separately. Drop under switching activity was not
+analysed.
 
 6 Resets
 ========
@@ -275,8 +279,9 @@ alone loses the frame being received and any frame in the engine, and
 core cannot complete ends with an error, and ``irq`` falls within four
 ``pclk`` cycles. An APB reset alone abandons a transfer in progress and leaves
 frame processing and the core registers untouched. The kernel memory keeps
-its content through either reset, apart from a kernel write in progress. The full rules are given in the Kupari-KKR
-Interface Specification, section Resets.
+its content through either reset, apart from a kernel write in progress. The
+full rules are given in the Kupari-KKR Interface Specification, section
+Resets.
 
 7 Test
 ======
@@ -301,22 +306,30 @@ views.
 7.2 Scan chains
 ---------------
 
-The eight chains are listed below (trial build of commit ec69c3d). No chain
-mixes clocks or ends on a synchronizer's first stage, and the four reset
-synchronizer flops are off the chains.
+The chains are stitched again after clock tree synthesis, along the leaves of
+the tree. Each chain visits every flop of a leaf before it moves on, and goes
+from leaf to leaf in falling order of clock arrival, so that a shift path
+between two leaves launches late and captures early. Leaves whose arrivals lie
+within 2 ps of each other count as equal. No chain mixes clocks or ends on a
+synchronizer's first stage, and the four reset synchronizer flops are off the
+chains. The eight chains are listed below (run r009, commit c25fb9c).
 
-=======  ========  ===============  ================  ==========
-Chain    Clock     Input            Output            Flops
-=======  ========  ===============  ================  ==========
-0        ``clk``   ``scan_in[0]``   ``scan_out[0]``   1,409
-1        ``clk``   ``scan_in[1]``   ``scan_out[1]``   1,409
-2        ``clk``   ``scan_in[2]``   ``scan_out[2]``   1,409
-3        ``clk``   ``scan_in[3]``   ``scan_out[3]``   1,409
-4        ``clk``   ``scan_in[4]``   ``scan_out[4]``   1,408
-5        ``clk``   ``scan_in[5]``   ``scan_out[5]``   1,408
-6        ``clk``   ``scan_in[6]``   ``scan_out[6]``   1,408
-7        ``pclk``  ``scan_in[7]``   ``scan_out[7]``   92
-=======  ========  ===============  ================  ==========
+=======  ========  ===============  ================  ==========  ========
+Chain    Clock     Input            Output            Flops       Leaves
+=======  ========  ===============  ================  ==========  ========
+0        ``clk``   ``scan_in[0]``   ``scan_out[0]``   1,408       45
+1        ``clk``   ``scan_in[1]``   ``scan_out[1]``   1,408       46
+2        ``clk``   ``scan_in[2]``   ``scan_out[2]``   1,408       74
+3        ``clk``   ``scan_in[3]``   ``scan_out[3]``   1,410       74
+4        ``clk``   ``scan_in[4]``   ``scan_out[4]``   1,408       80
+5        ``clk``   ``scan_in[5]``   ``scan_out[5]``   1,410       71
+6        ``clk``   ``scan_in[6]``   ``scan_out[6]``   1,408       55
+7        ``pclk``  ``scan_in[7]``   ``scan_out[7]``   92          7
+=======  ========  ===============  ================  ==========  ========
+
+The ``clk`` chains pass from one leaf to another 438 times, 198 of them to a
+leaf clocked later, by at most 2.0 ps. The ``pclk`` chain does so 6 times, 4 of
+them to a later leaf, by at most 0.5 ps.
 
 The scan flops of the kit have only an inverted output, and each one passes
 that output to the next, so a bit is inverted once for every flop it passes.
@@ -326,20 +339,20 @@ that output to the next, so a bit is inverted once for every flop it passes.
 
 The views that ``make views`` writes into the view folder (``VIEWS``, by
 default ``views`` under the build folder) are listed below with their sizes in
-the trial build of commit ec69c3d.
+run r009, commit c25fb9c.
 
 =====================  ========  ==========  ========  =====================================
 File                   Size      Mode        Corner    Content
 =====================  ========  ==========  ========  =====================================
-``kkr.gds``            121.6 MB  \-          \-        final layout with the kit's cells
+``kkr.gds``            119.0 MB  \-          \-        final layout with the kit's cells
 ``kkr.lef``            32.6 kB   \-          \-        abstract: outline, pins, obstructions
-``kkr.v``              10.4 MB   \-          \-        flat netlist, fillers left out
-``kkr_func.sdc``       95.1 kB   func        both      constraints with budgets resolved
-``kkr_shift.sdc``      95.1 kB   shift       both      constraints with budgets resolved
-``kkr_SS.lib``         493.5 kB  func        SS        timing model of the block
-``kkr_FF.lib``         504.3 kB  func        FF        timing model of the block
-``kkr_SS.spef``        76.9 MB   \-          SS        parasitics of the final layout
-``kkr_FF.spef``        76.9 MB   \-          FF        parasitics of the final layout
+``kkr.v``              10.3 MB   \-          \-        flat netlist, fillers left out
+``kkr_func.sdc``       95.9 kB   func        both      constraints with budgets resolved
+``kkr_shift.sdc``      96.0 kB   shift       both      constraints with budgets resolved
+``kkr_SS.lib``         524.6 kB  func        SS        timing model of the block
+``kkr_FF.lib``         516.5 kB  func        FF        timing model of the block
+``kkr_SS.spef``        73.8 MB   \-          SS        parasitics of the final layout
+``kkr_FF.spef``        73.8 MB   \-          FF        parasitics of the final layout
 =====================  ========  ==========  ========  =====================================
 
 Each view leaves out what is noted below.
@@ -352,10 +365,10 @@ Each view leaves out what is noted below.
   budgets resolved, so it sources no file. The driving cells name no library,
   so that either corner finds its own cell. The budgets refer to the
   register nearest the mean at both corners, where sign-off takes each
-  corner's own. Timed from the views in OpenSTA, the ``clk`` reference
-  register of the SDC views was clocked 20 ps earlier at SS and 2 ps earlier
-  at FF than sign-off's (trial build of commit ec69c3d), so port figures
-  timed with the views differ from sign-off's by as much.
+  corner's own. In sign-off's timing of run r009, the ``clk`` reference
+  register of the SDC views is clocked 2.9 ps later at SS and 5.4 ps later at
+  FF than sign-off's, so port figures timed with the views can differ from
+  sign-off's by about as much.
 - In the shift view, timed in OpenSTA, an ``ICGx1`` whose test enable is held
   at 1 passes no clock edge, so the registers behind the clock gates are
   untimed there, the ``clk`` reference register among them. Sign-off and the
@@ -366,6 +379,6 @@ Each view leaves out what is noted below.
   synchronizers and held words). The SRAM has a typical view only, timed with
   twice the derate of the cells, so every figure that rests on it is an
   estimate.
-- The SS and FF parasitics come from the kit's one extraction rule set, so
-  their net capacitances are equal. Each was written in its own corner's
-  session.
+- The SS and FF parasitics come from the kit's one extraction rule set, and
+  each was written in its own corner's session. Their net capacitances agree
+  on every net but one, which differs in the last digit written.
