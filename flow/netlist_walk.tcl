@@ -58,3 +58,44 @@ proc clock_of {inst} {
     if {$kind eq "port"} { return $source }
     return ""
 }
+
+# ---------------------------------------------------------------------------
+# Scan chains
+# ---------------------------------------------------------------------------
+
+proc chain_clocks {chains} {
+    set clocks {}
+    foreach {index clock scan_in scan_out} $chains {
+        if {$clock ni $clocks} { lappend clocks $clock }
+    }
+    return $clocks
+}
+
+# Scan flops of each chain clock, in database order, as a dict
+proc scan_flops {block clocks stage} {
+    set flops [dict create]
+    foreach clock $clocks { dict set flops $clock {} }
+    foreach inst [$block getInsts] {
+        if {![regexp {^SDFH} [[$inst getMaster] getName]]} continue
+        set clock [clock_of $inst]
+        if {$clock ni $clocks} {
+            error "$stage: [$inst getName] is clocked from '$clock', which has no chain"
+        }
+        dict lappend flops $clock $inst
+    }
+    return $flops
+}
+
+# A synchronizer's second stage follows its first in the chain, so that the
+# first stage feeds nothing but the next flop and never ends a chain. The
+# stages are found by name, as in the constraints.
+proc second_stage {block inst stage} {
+    global sync_first_stage sync_stage_names
+    set name [$inst getName]
+    if {![string match $sync_first_stage $name]} { return "" }
+    set second [$block findInst [string map $sync_stage_names $name]]
+    if {$second eq "NULL"} {
+        error "$stage: no second stage beside $name"
+    }
+    return $second
+}

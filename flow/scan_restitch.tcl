@@ -13,35 +13,12 @@
 # Scan flops by clock
 # ---------------------------------------------------------------------------
 
-set chain_clocks {}
-foreach {index clock scan_in scan_out} $scan_chains {
-    if {$clock ni $chain_clocks} { lappend chain_clocks $clock }
-}
-foreach clock $chain_clocks { set restitch_flops($clock) {} }
-
-foreach inst [$block getInsts] {
-    if {![regexp {^SDFH} [[$inst getMaster] getName]]} continue
-    set clock [clock_of $inst]
-    if {$clock ni $chain_clocks} {
-        error "scan_restitch: [$inst getName] is clocked from '$clock', which has no chain"
-    }
-    lappend restitch_flops($clock) $inst
-}
+set chain_clocks [chain_clocks $scan_chains]
+array set restitch_flops [scan_flops $block $chain_clocks scan_restitch]
 
 # ---------------------------------------------------------------------------
 # Units and leaves
 # ---------------------------------------------------------------------------
-
-# A synchronizer's second stage stays right behind its first, as in the
-# first stitch, so both travel as one unit.
-proc restitch_second_stage {block inst} {
-    global sync_first_stage sync_stage_names
-    set name [$inst getName]
-    if {![string match $sync_first_stage $name]} { return "" }
-    set second [$block findInst [string map $sync_stage_names $name]]
-    if {$second eq "NULL"} { error "scan_restitch: no second stage beside $name" }
-    return $second
-}
 
 proc clock_arrival {inst} {
     get_property [get_pins [$inst getName]/CLK] arrival_min_rise
@@ -105,10 +82,11 @@ foreach clock $chain_clocks {
         if {$chain_clock eq $clock} {list $index $scan_in $scan_out} else continue
     }]
 
+    # Each synchronizer's two stages travel as one unit
     set grouped [dict create]
     set units {}
     foreach inst $restitch_flops($clock) {
-        set follower [restitch_second_stage $block $inst]
+        set follower [second_stage $block $inst scan_restitch]
         if {$follower ne ""} {
             dict set grouped $inst 1
             dict set grouped $follower 1

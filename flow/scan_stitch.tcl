@@ -21,38 +21,12 @@ set core  [$block getCoreArea]
 # Scan flops by clock
 # ---------------------------------------------------------------------------
 
-set chain_clocks {}
-foreach {index clock scan_in scan_out} $scan_chains {
-    if {$clock ni $chain_clocks} { lappend chain_clocks $clock }
-}
-foreach clock $chain_clocks { set flops($clock) {} }
-
-foreach inst [$block getInsts] {
-    if {![regexp {^SDFH} [[$inst getMaster] getName]]} continue
-    set clock [clock_of $inst]
-    if {$clock ni $chain_clocks} {
-        error "scan_stitch: [$inst getName] is clocked from '$clock', which has no chain"
-    }
-    lappend flops($clock) $inst
-}
+set chain_clocks [chain_clocks $scan_chains]
+array set flops [scan_flops $block $chain_clocks scan_stitch]
 
 # ---------------------------------------------------------------------------
 # Order
 # ---------------------------------------------------------------------------
-
-# A synchronizer's second stage follows its first in the chain, so that the
-# first stage feeds nothing but the next flop and never ends a chain. The
-# stages are found by name, as in the constraints.
-proc second_stage {block inst} {
-    global sync_first_stage sync_stage_names
-    set name [$inst getName]
-    if {![string match $sync_first_stage $name]} { return "" }
-    set second [$block findInst [string map $sync_stage_names $name]]
-    if {$second eq "NULL"} {
-        error "scan_stitch: no second stage beside [$inst getName]"
-    }
-    return $second
-}
 
 # Strips run north to south, alternately up and down, from west to east.
 proc serpentine_key {inst core strip} {
@@ -67,7 +41,7 @@ foreach clock $chain_clocks {
     set grouped {}
     set units {}
     foreach inst $flops($clock) {
-        set follower [second_stage $block $inst]
+        set follower [second_stage $block $inst scan_stitch]
         if {$follower ne ""} {
             dict set grouped $inst 1
             dict set grouped $follower 1
