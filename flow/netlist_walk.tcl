@@ -99,3 +99,45 @@ proc second_stage {block inst stage} {
     }
     return $second
 }
+
+# Units of the chains: each synchronizer's two stages as one unit, in the
+# order of the flops, then every other flop alone
+proc scan_units {block flops stage} {
+    set grouped [dict create]
+    set units {}
+    foreach inst $flops {
+        set follower [second_stage $block $inst $stage]
+        if {$follower ne ""} {
+            dict set grouped $inst 1
+            dict set grouped $follower 1
+            lappend units [list $inst $follower]
+        }
+    }
+    foreach inst $flops {
+        if {![dict exists $grouped $inst]} { lappend units [list $inst] }
+    }
+    return $units
+}
+
+# Net of a scan port, made where the port has none
+proc port_net {block name stage} {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} { error "$stage: no port $name" }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+# Net of a scan flop's output, made where the output is open
+proc output_net {block inst} {
+    set iterm [$inst findITerm QN]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "[$inst getName]_scan_out"]
+        $iterm connect $net
+    }
+    return $net
+}

@@ -20,6 +20,16 @@ array set restitch_flops [scan_flops $block $chain_clocks scan_restitch]
 # Units and leaves
 # ---------------------------------------------------------------------------
 
+# Units under the leaf net of their first flop, as a dict
+proc units_by_leaf {units} {
+    set leaves [dict create]
+    foreach unit $units {
+        set leaf [[[lindex $unit 0] findITerm CLK] getNet]
+        dict lappend leaves [$leaf getName] $unit
+    }
+    return $leaves
+}
+
 proc clock_arrival {inst} {
     get_property [get_pins [$inst getName]/CLK] arrival_min_rise
 }
@@ -53,27 +63,6 @@ proc nearest_order {units place} {
 # Chains
 # ---------------------------------------------------------------------------
 
-proc restitch_port_net {block name} {
-    set bterm [$block findBTerm $name]
-    if {$bterm eq "NULL"} { error "scan_restitch: no port $name" }
-    set net [$bterm getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block $name]
-        $bterm connect $net
-    }
-    return $net
-}
-
-proc restitch_output_net {block inst} {
-    set iterm [$inst findITerm QN]
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block "[$inst getName]_scan_out"]
-        $iterm connect $net
-    }
-    return $net
-}
-
 set scan_out_ports [lmap {index clock scan_in scan_out} $scan_chains {set scan_out}]
 set old_scan_nets {}
 
@@ -82,28 +71,11 @@ foreach clock $chain_clocks {
         if {$chain_clock eq $clock} {list $index $scan_in $scan_out} else continue
     }]
 
-    # Each synchronizer's two stages travel as one unit
-    set grouped [dict create]
-    set units {}
-    foreach inst $restitch_flops($clock) {
-        set follower [second_stage $block $inst scan_restitch]
-        if {$follower ne ""} {
-            dict set grouped $inst 1
-            dict set grouped $follower 1
-            lappend units [list $inst $follower]
-        }
-    }
-    foreach inst $restitch_flops($clock) {
-        if {![dict exists $grouped $inst]} { lappend units [list $inst] }
-    }
+    set units [scan_units $block $restitch_flops($clock) scan_restitch]
 
     # Leaves from west to east by their mean x, every unit under the leaf
     # net of its first flop
-    set leaves [dict create]
-    foreach unit $units {
-        set leaf [[[lindex $unit 0] findITerm CLK] getNet]
-        dict lappend leaves [$leaf getName] $unit
-    }
+    set leaves [units_by_leaf $units]
     set keyed {}
     dict for {leaf members} $leaves {
         set xs [lmap unit $members {lindex [[lindex $unit 0] getLocation] 0}]
@@ -148,11 +120,7 @@ foreach clock $chain_clocks {
 
         # Leaves in falling order of arrival, each taken whole from the
         # flop nearest to where the chain stands
-        set pieces [dict create]
-        foreach unit $members {
-            set leaf [[[lindex $unit 0] findITerm CLK] getNet]
-            dict lappend pieces [$leaf getName] $unit
-        }
+        set pieces [units_by_leaf $members]
         set ranked {}
         dict for {leaf piece} $pieces {
             set arrivals [lmap unit $piece {clock_arrival [lindex $unit 0]}]
@@ -208,7 +176,7 @@ foreach clock $chain_clocks {
         }
 
         # Stitch
-        set net [restitch_port_net $block $scan_in]
+        set net [port_net $block $scan_in scan_restitch]
         foreach inst $order {
             set si [$inst findITerm SI]
             if {[$si getNet] ne "NULL"} {
@@ -216,7 +184,7 @@ foreach clock $chain_clocks {
                 $si disconnect
             }
             $si connect $net
-            set net [restitch_output_net $block $inst]
+            set net [output_net $block $inst]
         }
         set bterm [$block findBTerm $scan_out]
         if {[$bterm getNet] ne "NULL"} {

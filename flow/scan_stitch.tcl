@@ -38,19 +38,7 @@ proc serpentine_key {inst core strip} {
 
 set strip [expr {round($scan_strip_width * $dbu)}]
 foreach clock $chain_clocks {
-    set grouped {}
-    set units {}
-    foreach inst $flops($clock) {
-        set follower [second_stage $block $inst scan_stitch]
-        if {$follower ne ""} {
-            dict set grouped $inst 1
-            dict set grouped $follower 1
-            lappend units [list $inst $follower]
-        }
-    }
-    foreach inst $flops($clock) {
-        if {![dict exists $grouped $inst]} { lappend units [list $inst] }
-    }
+    set units [scan_units $block $flops($clock) scan_stitch]
     set keyed [lmap unit $units {
         list {*}[serpentine_key [lindex $unit 0] $core $strip] $unit
     }]
@@ -62,27 +50,6 @@ foreach clock $chain_clocks {
 # ---------------------------------------------------------------------------
 # Chains
 # ---------------------------------------------------------------------------
-
-proc port_net {block name} {
-    set bterm [$block findBTerm $name]
-    if {$bterm eq "NULL"} { error "scan_stitch: no port $name" }
-    set net [$bterm getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block $name]
-        $bterm connect $net
-    }
-    return $net
-}
-
-proc output_net {block inst} {
-    set iterm [$inst findITerm QN]
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block "[$inst getName]_scan_out"]
-        $iterm connect $net
-    }
-    return $net
-}
 
 # The RTL ties the scan outputs low; that tie goes once the chain drives them.
 proc drive_port {block name net} {
@@ -120,7 +87,7 @@ foreach clock $chain_clocks {
         }
         set taken [expr {$taken + [llength $members]}]
 
-        set net [port_net $block $scan_in]
+        set net [port_net $block $scan_in scan_stitch]
         foreach inst $members {
             [$inst findITerm SI] connect $net
             set net [output_net $block $inst]
