@@ -21,18 +21,21 @@ The release is identified by the commits and runs below.
 Item                           Value
 =============================  ==================================================
 Version                        1.0
+Release commit                 ac41944
 Frozen RTL                     commit 5c7a51f
 Sign-off run                   r009, ``make signoff`` on a clean clone of commit
                                c25fb9c, ``SIGNOFF PASS kkr: 27 passed``
-Release run                    r010, ``make release`` on a clean checkout of the
-                               release commit, recorded in
-                               ``runs/r010_release.rst``
+Release run                    r010, ``make release`` on a clean clone of commit
+                               ac41944, ``SIGNOFF PASS kkr: 29 passed``, the
+                               project's checks 8 passed
 =============================  ==================================================
 
-The release run rebuilds every result from the RTL and applies the release
-bars of the sign-off command, under which nothing may be open. The layout
-figures below come from run r009, and the release run is held to them by the
-sign-off command's record check.
+The release run rebuilt every result from the RTL and applied the release
+bars of the sign-off command, under which nothing may be open. Its final DEF
+equals that of run r009 byte for byte, and its record check found every
+figure equal to run r009's, so the figures below come from run r009. Its
+record is ``runs/r010_release.rst``. Commits after ac41944 change records
+and documents only.
 
 2 Targets
 =========
@@ -89,7 +92,8 @@ File                   Size      Mode        Corner
 ``kkr_FF.spef``        73.8 MB   \-          FF
 =====================  ========  ==========  ========
 
-``make view-summary`` read the views once as an integrator would. The
+``make view-summary`` read the views of the release run once as an
+integrator would (``runs/r010_view_summary.txt``). The
 abstract's outline equals the frozen die, its 188 signal pins equal the
 netlist's ports and lie on their planned edges, each rail has 37 M9 straps
 1.6 um wide at a 10.8 um pitch, and M1 to M9 are obstructed over the whole

@@ -51,6 +51,7 @@ r009   5c7a51f      c25fb9c      clock tree          +69.9   0      +6.1  \-    
 r009   5c7a51f      c25fb9c      global route        +77.3   0      +6.1  1         \-   24920
 r009   5c7a51f      c25fb9c      detailed route      +87.8   0      +6.3  \-        0    24920
 r009   5c7a51f      c25fb9c      sign-off            +96.5   0      +6.3  \-        0    24813
+r010   5c7a51f      ac41944      sign-off            +96.5   0      +6.3  \-        0    24813
 =====  ===========  ===========  ==================  ======  =====  ====  ========  ===  =====
 
 2 Records
@@ -69,4 +70,5 @@ r006   ``r006_make_signoff.rst``
 r007   ``r007_final_signoff.rst``
 r008   ``r008_hold_repair.rst``
 r009   ``r009_final_signoff.rst``
+r010   ``r010_release.rst``
 =====  =====================================
