@@ -137,9 +137,9 @@ proc net_driver_location {net} {
 # the best few are timed in four ways: the tap beside the macro pin, the tap
 # beside the net's driver, and the tap beside the pin behind a small feed
 # buffer beside the driver or halfway to it. The feed buffer keeps the tap's
-# large input off a weak tree net and splits a long wire. A way that puts a tree pin over the tap slew limit, or leaves the
-# macro inputs short of the hold margin at FF, is taken only where none
-# other is left.
+# large input off a weak tree net and splits a long wire. A way that puts a
+# tree pin over the tap slew limit, or leaves the macro inputs short of the
+# hold margin at FF, is taken only where none other is left.
 set tree_nets [ungated_tree_nets [[$block findBTerm clk] getNet]]
 set tap_candidates 12
 set wire_delay_per_um 0.25

@@ -63,7 +63,6 @@ proc nearest_order {units place} {
 # Chains
 # ---------------------------------------------------------------------------
 
-set scan_out_ports [lmap {index clock scan_in scan_out} $scan_chains {set scan_out}]
 set old_scan_nets {}
 
 foreach clock $chain_clocks {
