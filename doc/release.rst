@@ -35,7 +35,9 @@ bars of the sign-off command, under which nothing may be open. Its final DEF
 equals that of run r009 byte for byte, and its record check found every
 figure equal to run r009's, so the figures below come from run r009. Its
 record is ``runs/r010_release.rst``. Commits after ac41944 change records
-and documents only.
+and documents, apart from commit c632aa2, which drops one unused variable
+and rewraps a comment in two flow scripts. A rebuild after it gives the same
+final DEF, byte for byte.
 
 2 Targets
 =========

@@ -72,3 +72,11 @@ r008   ``r008_hold_repair.rst``
 r009   ``r009_final_signoff.rst``
 r010   ``r010_release.rst``
 =====  =====================================
+
+Two builds between r007 and r008 have no row, since each was made only to
+judge one change, and their figures stand in other records. The first build
+of the frozen outline (commit ec69c3d) routed with +34.3 ps of setup and
++4.1 ps of hold by the router's own timing, and failed the stage balance
+target at 207.5 ps (``stage_balance.rst``, section 4). The build of commit
+2b90696, the first with the 50 ps clock slew limit, stopped in the clock tree
+stage on 13 clock pins over the limit (``r008_hold_repair.rst``, section 2).

@@ -23,8 +23,9 @@ This is release 1.0, commit ac41944 (`doc/release.rst`). Its release run
 r010 (`make release` on a clean clone of that commit) ended with
 `SIGNOFF PASS kkr: 29 passed; not applicable: frozen, antenna, rebuilt,
 levels, faults` and the project's checks with `8 passed, 0 failed, 0 not
-applicable` (`runs/r010_release.rst`). Later commits change records and
-documents only.
+applicable` (`runs/r010_release.rst`). Later commits change records and documents,
+and c632aa2 drops one unused variable and rewraps a comment in two flow
+scripts; a rebuild after it gives the same final DEF, byte for byte.
 
 The block is signed off in its frozen outline. Run r009 (`make signoff` on
 a clean clone of commit c25fb9c) ended with `SIGNOFF PASS kkr: 27 passed`
