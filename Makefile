@@ -7,7 +7,26 @@ RTL_DIR  ?= rtl
 RTL       = $(RTL_DIR)/kkr_pkg.sv $(filter-out $(RTL_DIR)/kkr_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
 SDC_FUNC  = constraints/kkr_func.sdc
 SDC_SHIFT = constraints/kkr_shift.sdc
-BUILD    ?= build/flow
+
+# Speed grade: 1g0 is the 1.0 GHz grade of release 1.0, 1g2 the 1.2 GHz
+# grade. Each grade's sign-off file, signoff/kkr.grade_GRADE.toml, sets the
+# core period that the functional SDC reads; the flow takes it from there,
+# so that both read one figure. Each grade builds in a folder of its own.
+GRADE      ?= 1g0
+GRADE_FILE  = signoff/$(DESIGN).grade_$(GRADE).toml
+CLK_PERIOD_PS := $(shell sed -n 's/^vars *= *{ *CLK_PERIOD_PS *= *"\([0-9.]*\)" *}.*/\1/p' $(GRADE_FILE) 2>/dev/null)
+ifneq ($(words $(CLK_PERIOD_PS)),1)
+$(error $(GRADE_FILE) does not give one CLK_PERIOD_PS for GRADE '$(GRADE)')
+endif
+export CLK_PERIOD_PS
+
+GRADE_BUILD  = build/$(GRADE)
+BUILD       ?= $(GRADE_BUILD)/flow
+CHECKS_OUT  ?= $(GRADE_BUILD)/checks
+# Sign-off names the 1.0 GHz grade kkr and the others kkr-GRADE.
+SIGNOFF_NAME = $(if $(filter 1g0,$(GRADE)),$(DESIGN),$(DESIGN)-$(GRADE))
+SIGNOFF      = signoff run signoff/$(DESIGN).toml -D grade=$(GRADE)
+SIGNOFF_OUT  = $(GRADE_BUILD)/signoff
 SYNTH     = $(BUILD)/synth
 LOGS      = $(BUILD)/logs
 STAMPS    = $(BUILD)/stamps
@@ -44,7 +63,17 @@ $(STAMPS)/%.tcl: flow/settings.tcl
 	    { rule = /^# -+$$/ } section == wanted' $< > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
-STAGE_COMMON = flow/libraries.tcl $(SDC_FUNC) $(STAMPS)/design.tcl
+# The grade's period, rewritten only when it changes, so that a new period
+# restarts the flow at synthesis.
+$(STAMPS)/period.txt: FORCE
+	@mkdir -p $(@D)
+	@echo '$(CLK_PERIOD_PS)' > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+.PHONY: FORCE
+FORCE:
+
+STAGE_COMMON = flow/libraries.tcl $(SDC_FUNC) $(STAMPS)/design.tcl $(STAMPS)/period.txt
 
 # ---------------------------------------------------------------------------
 # Synthesis
@@ -52,7 +81,7 @@ STAGE_COMMON = flow/libraries.tcl $(SDC_FUNC) $(STAMPS)/design.tcl
 
 synth: $(SYNTH)/$(DESIGN).v
 
-$(SYNTH)/$(DESIGN).v: $(RTL) $(SDC_FUNC) tools/synth.tcl tools/tools.mk
+$(SYNTH)/$(DESIGN).v: $(RTL) $(SDC_FUNC) $(STAMPS)/period.txt tools/synth.tcl tools/tools.mk
 	$(call synthesize,$(SYNTH))
 	python3 flow/report_units.py $(SYNTH)/$(DESIGN).hier.v $(CELL_LEFS) > $(SYNTH)/units.txt
 	cat $(SYNTH)/units.txt
@@ -237,7 +266,7 @@ equivalence: $(BUILD)/5_scan_stitch.odb
 
 # Early sign-off reads the legal placement.
 early: $(BUILD)/6_place_detail.odb
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/6_place_detail.def --out $(BUILD)/early
+	$(SIGNOFF) --early $(BUILD)/6_place_detail.def --out $(BUILD)/early
 
 # The chains are stitched again along the clock tree, so their group reads
 # the clock tree stage.
@@ -272,7 +301,7 @@ CI_STEPS = ci-function ci-flow equivalence early floorplan-check floorplan-check
            signoff-verdict-fails
 
 ci-function:
-	signoff run signoff/$(DESIGN).toml --only $(CI_FUNCTION_CHECKS) --out build/ci/function
+	$(SIGNOFF) --only $(CI_FUNCTION_CHECKS) --out build/ci/function
 
 # Every step runs, and the last line counts them.
 ci:
@@ -297,7 +326,7 @@ clean:
 
 # Every run of tb/runs.txt on the RTL, as sign-off runs them
 bench:
-	signoff run signoff/$(DESIGN).toml --only bench --out build/bench
+	$(SIGNOFF) --only bench --out build/bench
 
 include model/model.mk
 
@@ -312,16 +341,16 @@ include checks/checks.mk
 # views. Sign-off and the project's checks both run and leave their reports,
 # and either fails the target. SIGNOFF_FLAGS=--record records the run.
 SIGNOFF_FLAGS ?=
-SIGNOFF_LOG   ?= build/signoff/$(DESIGN).log
+SIGNOFF_LOG   ?= $(SIGNOFF_OUT)/$(SIGNOFF_NAME).log
 
 signoff: views $(BUILD)/final.gds signoff/$(DESIGN).bumps.toml
-	@mkdir -p build/signoff
-	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) \
-	    > $(SIGNOFF_LOG) 2>&1; echo $$? > build/signoff/$(DESIGN).status
+	@mkdir -p $(SIGNOFF_OUT)
+	$(SIGNOFF) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(SIGNOFF_NAME) \
+	    > $(SIGNOFF_LOG) 2>&1; echo $$? > $(SIGNOFF_OUT)/$(SIGNOFF_NAME).status
 	@tail -3 $(SIGNOFF_LOG)
-	$(MAKE) --no-print-directory checks; echo $$? > build/signoff/checks.status
+	$(MAKE) --no-print-directory checks; echo $$? > $(SIGNOFF_OUT)/checks.status
 	@$(MAKE) --no-print-directory signoff-verdict; verdict=$$?; \
-	checks=$$(cat build/signoff/checks.status); \
+	checks=$$(cat $(SIGNOFF_OUT)/checks.status); \
 	[ "$$checks" = 0 ] || echo "make signoff: the project's checks failed"; \
 	[ $$verdict = 0 ] && [ "$$checks" = 0 ]
 
@@ -354,4 +383,4 @@ signoff/$(DESIGN).bumps.toml: $(BUILD)/2_pdn.odb signoff/bump_sources.py $(STAMP
 
 # Timing, limits and clocks alone, between layouts
 signoff-timing: $(BUILD)/final.def $(BUILD)/final.gds
-	signoff run signoff/$(DESIGN).toml --only slack,electrical,clocks --out build/signoff/timing
+	$(SIGNOFF) --only slack,electrical,clocks --out $(SIGNOFF_OUT)/timing

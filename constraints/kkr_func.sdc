@@ -6,7 +6,19 @@
 # Clocks
 # ---------------------------------------------------------------------------
 
-create_clock -name clk  -period 1000 [get_ports clk]
+# The speed grade sets the core period in ps (CLK_PERIOD_PS: 1000 for the
+# 1.0 GHz grade, 833.3 for the 1.2 GHz grade). Every session that reads this
+# file sets it: make from GRADE, and the sign-off configuration from its
+# modes' variables. There is no default, so that no grade is timed at
+# another's period.
+if {![info exists ::env(CLK_PERIOD_PS)] || ![string is double -strict $::env(CLK_PERIOD_PS)]} {
+    error "kkr_func.sdc: CLK_PERIOD_PS is not set to a period in ps"
+}
+set core_period $::env(CLK_PERIOD_PS)
+# Test, reset and scan ports take 30 percent of the core period.
+set core_test_budget [expr {0.3 * $core_period}]
+
+create_clock -name clk  -period $core_period [get_ports clk]
 create_clock -name pclk -period 5000 [get_ports pclk]
 
 set_clock_uncertainty -setup 30 [all_clocks]
@@ -75,13 +87,13 @@ set_output_delay {*}$apb_clock  -max 2750 [get_ports irq]
 set_output_delay {*}$apb_clock  -min    0 [get_ports irq]
 
 # Resets and test ports
-set_input_delay  {*}$core_clock -max  300 [get_ports {rst_n test_mode scan_en}]
+set_input_delay  {*}$core_clock -max $core_test_budget [get_ports {rst_n test_mode scan_en}]
 set_input_delay  {*}$core_clock -min    0 [get_ports {rst_n test_mode scan_en}]
 set_input_delay  {*}$apb_clock  -max 1500 [get_ports presetn]
 set_input_delay  {*}$apb_clock  -min    0 [get_ports presetn]
-set_input_delay  {*}$core_clock -max  300 $core_scan_in
+set_input_delay  {*}$core_clock -max $core_test_budget $core_scan_in
 set_input_delay  {*}$core_clock -min    0 $core_scan_in
-set_output_delay {*}$core_clock -max  300 $core_scan_out
+set_output_delay {*}$core_clock -max $core_test_budget $core_scan_out
 set_output_delay {*}$core_clock -min    0 $core_scan_out
 set_input_delay  {*}$apb_clock  -max 1500 [get_ports {scan_in[7]}]
 set_input_delay  {*}$apb_clock  -min    0 [get_ports {scan_in[7]}]
@@ -95,9 +107,9 @@ set_output_delay {*}$apb_clock  -min    0 [get_ports {scan_out[7]}]
 # rst_n and presetn are asserted at any time and enter two-stage reset
 # synchronizers, so their paths keep a bound of one core period past the
 # port budget and no hold check.
-set_max_delay 1300 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay [expr {$core_test_budget + $core_period}] -ignore_clock_latency -from [get_ports rst_n]
 # The same bound past the budget of presetn.
-set_max_delay 2500 -ignore_clock_latency -from [get_ports presetn]
+set_max_delay [expr {1500 + $core_period}] -ignore_clock_latency -from [get_ports presetn]
 # Hold at the first synchronizer stage has no meaning for an asynchronous edge.
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
@@ -125,15 +137,15 @@ set held_response      [cells_matching *u_apb*response_*]
 
 # The request enters a two-stage synchronizer in clk, and one core period
 # bounds its wire so that the second stage settles in time.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to $core_synchronizers
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to $core_synchronizers
 # Acknowledge, core ready state and interrupt level enter synchronizers in pclk.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to $apb_synchronizers
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to $apb_synchronizers
 # Address, write data and direction are held while the request is up and are
 # captured in clk only after it has been synchronized, so one core period
 # bounds their skew to the capture registers.
-set_max_delay 1000 -ignore_clock_latency -from $held_request -to $captured_request
+set_max_delay $core_period -ignore_clock_latency -from $held_request -to $captured_request
 # Read data and error are held until the acknowledge has been synchronized.
-set_max_delay 1000 -ignore_clock_latency -from $held_response -to [get_clocks pclk]
+set_max_delay $core_period -ignore_clock_latency -from $held_response -to [get_clocks pclk]
 
 # A synchronizer's first stage has no hold relation to the other clock.
 set_false_path -hold -from [get_clocks pclk] -to $core_synchronizers

@@ -3,25 +3,19 @@
 # ---------------------------------------------------------------------------
 
 # The IR-drop check's feed points under the chip's bumps come from make bumps.
-include = ["signoff/kkr.limits.toml", "signoff/kkr.bumps.toml"]
+# The speed grade's file holds its modes, with the core period that the
+# functional SDC reads, and its name and goals: signoff run signoff/kkr.toml
+# -D grade=1g2 signs off the 1.2 GHz grade, and the default the 1.0 GHz one.
+include = ["signoff/kkr.limits.toml", "signoff/kkr.bumps.toml", "signoff/kkr.grade_$grade.toml"]
 design  = "design.json"
 
+[vars]
+grade = "1g0"
+
 [files]
-synth = "build/flow/synth/kkr.v"
-def   = "build/flow/final.def"
-gds   = "build/flow/final.gds"
-
-# ---------------------------------------------------------------------------
-# Modes
-# ---------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/kkr_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/kkr_shift.sdc"]
+synth = "build/$grade/flow/synth/kkr.v"
+def   = "build/$grade/flow/final.def"
+gds   = "build/$grade/flow/final.gds"
 
 # ---------------------------------------------------------------------------
 # Macros

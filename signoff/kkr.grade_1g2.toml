@@ -1,0 +1,22 @@
+# ---------------------------------------------------------------------------
+# kkr.grade_1g2.toml  Speed grade of 1.2 GHz, for kkr.toml
+# ---------------------------------------------------------------------------
+
+# Its own name gives the grade its own rows of runs/signoff.csv and lets
+# open items be listed for it alone.
+name = "kkr-1g2"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/kkr_func.sdc"]
+vars = { CLK_PERIOD_PS = "833.3" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/kkr_shift.sdc"]
+
+# The locked period is only the longest one that a grade may have; this
+# grade runs the core at 1.2 GHz.
+[[goal]]
+figure = "period_ns"
+max    = 0.8334
