@@ -132,7 +132,7 @@ run_check stage_table $option(out) {
     }
 
     set failures {}
-    set rows [list [list Stage Kind Launch Capture "Delay (ps)" "Slack (ps)" "Worst path"]]
+    set rows [list [list Stage Kind "Launch pins" "Capture pins" "Delay (ps)" "Slack (ps)" "Worst path"]]
     set logic_delays {}
     foreach {name kind from to} $stages {
         set launch  [stage_pins $cells $from launch]
@@ -176,6 +176,8 @@ run_check stage_table $option(out) {
     say "Each stage's delay runs from the clock pin of the launching register to"
     say "the data pin of the capturing one. The logic stages must lie within"
     say "[format %.0f [expr {100 * $option(share)}]] % of the period of one another. The macro read and write are listed aside."
+    say "Launch pins counts the clock pins that launch a stage, and capture pins"
+    say "the data and macro input pins that capture it."
     say ""
     say_table $rows
     say ""
