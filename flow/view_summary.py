@@ -360,7 +360,7 @@ SDC_COMMANDS = {
 
 def read_sdc(path):
     name = os.path.basename(path)
-    commands, references, objects, libraries = {}, set(), set(), set()
+    commands, references, objects, libraries, periods = {}, set(), set(), set(), {}
     with open(path) as sdc:
         statement, start = "", 0
         for number, line in enumerate(sdc, 1):
@@ -383,10 +383,12 @@ def read_sdc(path):
                 objects.add((kind, found))
             references.update(re.findall(r"-reference_pin \[get_pins \{([^}]*)\}\]", statement))
             libraries.update(re.findall(r"-library (\S+)", statement))
+            periods.update((clock, float(period)) for clock, period
+                           in re.findall(r"create_clock -name (\S+) -period (\S+)", statement))
             statement = ""
         if statement:
             fail(name, start, "file ends inside a command")
-    return commands, references, objects, libraries
+    return commands, references, objects, libraries, periods
 
 
 # ---------------------------------------------------------------------------
@@ -430,12 +432,9 @@ def group_of(port):
 
 def budgets(limits_path):
     with open(limits_path, "rb") as limits_file:
-        limits = tomllib.load(limits_file)
-    timing = limits.get("timing", {})
-    periods = {clock["name"]: clock["period_ns"] * 1000 for clock in timing.get("clock", [])
-               if "func" in clock.get("modes", [])}
+        ports = tomllib.load(limits_file).get("timing", {}).get("port", [])
     found = {}
-    for port in timing.get("port", []):
+    for port in ports:
         if "func" not in port.get("modes", []):
             continue
         for pattern in port["name"]:
@@ -443,9 +442,9 @@ def budgets(limits_path):
                 found[pattern] = {key: [value * 1000 for value in port[key]]
                                   for key in ("input_ns", "output_ns") if key in port}
     missing = [group for group in GROUPS if group not in found]
-    if missing or not periods:
-        raise ReadError(f"{os.path.basename(limits_path)}: no func budget for {' '.join(missing) or 'the clocks'}")
-    return periods, found
+    if missing:
+        raise ReadError(f"{os.path.basename(limits_path)}: no func budget for {' '.join(missing)}")
+    return found
 
 
 # ---------------------------------------------------------------------------
@@ -597,24 +596,18 @@ def report_liberty(path, liberty, ports, periods, port_budgets):
         for (check, clock), values in sorted(figures.items(), key=lambda entry: order.index(entry[0][0])):
             period = periods.get(clock)
             if period is None:
-                fail(name, 0, f"no func period for clock {clock}")
+                fail(name, 0, f"clock {clock} has no period in the func SDC view")
             earliest, latest = insertion[clock]["min"], insertion[clock]["max"]
+            value, pin = worst(values, min if check == "delay min" else max)
             if check == "setup":
-                value, pin = worst(values, max)
                 limit = period - latest - budget["input_ns"][1]
-                margin = limit - value
             elif check == "hold":
-                value, pin = worst(values, max)
                 limit = earliest + budget["input_ns"][0]
-                margin = limit - value
             elif check == "delay max":
-                value, pin = worst(values, max)
                 limit = period + earliest - budget["output_ns"][1]
-                margin = limit - value
             else:
-                value, pin = worst(values, min)
                 limit = latest - budget["output_ns"][0]
-                margin = value - limit
+            margin = value - limit if check == "delay min" else limit - value
             print(f"  {group:<6} {check:<10} {clock:<5} {value:>8.1f}  {pin:<16} {limit:>8.1f} {margin:>+8.1f}")
         if not figures:
             print(f"  {group:<6} no arcs")
@@ -626,6 +619,7 @@ def main():
     parser.add_argument("--views", required=True)
     parser.add_argument("--design", required=True)
     parser.add_argument("--limits", required=True)
+    parser.add_argument("--period", nargs=2, action="append", default=[], metavar=("CLOCK", "PS"))
     parser.add_argument("--die", type=float, nargs=2, default=[405.378, 115.830])
     parser.add_argument("--clock-slew", type=float, default=50.0)
     parser.add_argument("--data-slew", type=float, default=50.0)
@@ -661,9 +655,10 @@ def main():
     report_lef(read_lef(os.path.join(args.views, f"{design}.lef"), design), ports, expected_edges)
 
     # Constraints
+    mode_periods = {}
     for mode in ("func", "shift"):
         name = f"{design}_{mode}.sdc"
-        commands, references, objects, libraries = read_sdc(os.path.join(args.views, name))
+        commands, references, objects, libraries, mode_periods[mode] = read_sdc(os.path.join(args.views, name))
         unknown = sorted(found for kind, found in objects
                          if (found.rsplit("/", 1)[0] if kind == "pins" else found) not in instances)
         print(f"SDC {name}: {sum(commands.values())} commands, no source or helper; "
@@ -673,11 +668,15 @@ def main():
         print(f"  pins and cells not in the netlist: {' '.join(unknown[:5]) or 'none'}"
               + (f" and {len(unknown) - 5} more" if len(unknown) > 5 else ""))
 
-    # Timing models
-    periods, port_budgets = budgets(args.limits)
+    # Timing models, at the periods of the func SDC view
+    periods, port_budgets = mode_periods["func"], budgets(args.limits)
+    for clock, expected in args.period:
+        if periods.get(clock) != float(expected):
+            raise ReadError(f"{design}_func.sdc: clock {clock} has period {periods.get(clock)} ps, not {expected} ps")
     print(f"Timing models at {args.clock_slew:g} ps clock slew, {args.data_slew:g} ps data slew, "
           f"{args.field_load:g} fF on fld_* and {args.other_load:g} fF on other outputs; "
           f"each limit takes the model's clock insertion at its less favourable end")
+    print("  periods of the func SDC view: " + ", ".join(f"{clock} {ps:g} ps" for clock, ps in sorted(periods.items())))
     for corner in ("SS", "FF"):
         path = os.path.join(args.views, f"{design}_{corner}.lib")
         report_liberty(path, read_liberty(path, design), ports, periods, port_budgets)

@@ -15,6 +15,8 @@ file mkdir $views
 read_db $out/final.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+# The log gives the clock periods, since the grade sets the functional one.
+report_clock_properties
 set_propagated_clock [all_clocks]
 set_wire_values
 
