@@ -29,6 +29,8 @@ CHECK_PLACED   ?= $(CHECK_FLOW)/6_place_detail.def
 CHECK_FINAL    ?= $(CHECK_FLOW)/final.def
 CHECK_SPEF     ?=
 CHECK_SDC      ?= $(or $(SDC_FUNC),constraints/kkr_func.sdc)
+CHECK_LEF      ?= $(or $(VIEWS),$(CHECK_FLOW)/views)/kkr.lef
+CHECK_TECH_LEF ?= $(or $(PLATFORM),$(FLOW_HOME)/platforms/asap7)/lef/asap7_tech_1x_201209.lef
 
 # The stage table moves to the routed layout, its SPEF and propagated clocks
 # once they exist.
@@ -47,7 +49,7 @@ $(CELL_MODELS) &: checks/cell_models.tcl
 # ---------------------------------------------------------------------------
 
 CHECK_TARGETS = check-reset-rtl check-reset-gates check-scan check-slvt \
-                check-depth check-stages check-dups check-clock-slew
+                check-depth check-stages check-dups check-clock-slew check-lef-pins
 
 .PHONY: checks check-faults check-reset check-slvt-synth $(CHECK_TARGETS)
 
@@ -93,6 +95,12 @@ check-clock-slew:
 	    tclsh checks/clock_slew.tcl -layout $(CHECK_FINAL) -netlist $(CHECK_SYNTH) -spef "$(CHECK_SPEF)" \
 	    -modes "$(CHECK_SDC_MODES)" -out $(CHECKS_OUT)/clock_slew
 
+# The abstract of every grade keeps the pins of release 1.0.
+check-lef-pins:
+	$(RUN_CHECK) lef_pins $(CHECKS_OUT)/lef_pins \
+	    python3 checks/lef_pins.py --lef $(CHECK_LEF) --reference checks/kkr_pins_1g0.txt \
+	    --out $(CHECKS_OUT)/lef_pins
+
 # Every check, each run even where an earlier one fails. A check that has
 # nothing to judge is counted apart and does not fail the target.
 checks:
@@ -119,7 +127,7 @@ checks:
 # with the failure that the input was made to cause.
 
 FAULT_TARGETS = fault-reset fault-scan fault-slvt fault-depth fault-stages \
-                fault-dups fault-clock-slew
+                fault-dups fault-clock-slew fault-lef-pins
 
 .PHONY: $(FAULT_TARGETS)
 
@@ -182,6 +190,15 @@ fault-clock-slew:
 	    tclsh checks/clock_slew.tcl -layout $(CHECK_FINAL) -netlist $(CHECK_SYNTH) -spef "$(CHECK_SPEF)" \
 	    -modes "func:tests/cases/clock_slew_bad/no_limit.sdc" -out $(FAULTS_OUT)/clock_slew_unlimited; \
 	    status=$$?; [ $$status = 3 ] || { echo "clock_slew without a limit exited $$status, not 3"; exit 1; }
+
+fault-lef-pins:
+	@mkdir -p $(FAULTS_OUT)/lef_pins
+	python3 tests/cases/lef_pins_bad/make_bad.py --lef $(CHECK_LEF) --tech $(CHECK_TECH_LEF) \
+	    --pin pix_sof --out $(FAULTS_OUT)/lef_pins/kkr_bad.lef
+	$(RUN_CHECK) --expect-fail 'pin pix_sof: moved by 0\.064 um in x' \
+	    lef_pins $(FAULTS_OUT)/lef_pins \
+	    python3 checks/lef_pins.py --lef $(FAULTS_OUT)/lef_pins/kkr_bad.lef \
+	    --reference checks/kkr_pins_1g0.txt --out $(FAULTS_OUT)/lef_pins
 
 check-faults:
 	@mkdir -p $(FAULTS_OUT)
