@@ -97,7 +97,7 @@ place-global: $(BUILD)/4_place_global.odb
 scan-stitch:  $(BUILD)/5_scan_stitch.odb
 place:        $(BUILD)/6_place_detail.odb
 
-$(BUILD)/1_floorplan.odb: $(SYNTH)/$(DESIGN).v flow/floorplan.tcl $(STAGE_COMMON) \
+$(BUILD)/1_floorplan.odb: $(SYNTH)/$(DESIGN).v flow/floorplan.tcl flow/pins.txt $(STAGE_COMMON) \
                           $(STAMPS)/floorplan.tcl tools/hooks/floorplan.tcl
 	@mkdir -p $(LOGS)
 	$(call layout_stage,flow/floorplan.tcl,$(LOGS)/1_floorplan.log)

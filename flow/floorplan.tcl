@@ -121,12 +121,7 @@ foreach {parent orientation channel} $macro_row {
     set previous_channel $channel
 }
 
-# Channel spans between the macro edges
 set order [lmap {parent orientation channel} $macro_row {set parent}]
-foreach {channel west east} {W 0 1 C 2 3 E 4 5} {
-    set channel_x0($channel) [expr {$macro_x([lindex $order $west]) + $macro_width}]
-    set channel_x1($channel) $macro_x([lindex $order $east])
-}
 
 # Halos hold the placer off the macro edges.
 foreach parent $order {
@@ -139,23 +134,39 @@ foreach parent $order {
 # Pins
 # ---------------------------------------------------------------------------
 
-set centre [expr {($channel_x0(C) + $channel_x1(C)) / 2}]
-set band_top $macro_y
+# Every grade keeps the pins of release 1.0, where the edge constraints had
+# placed them on that netlist, so that each grade drops into the same slot.
+# A pin placer would move them with any change of the netlist.
+set pin_file [open $pin_list]
+set pin_lines [split [read $pin_file] \n]
+close $pin_file
 
-proc ports {pattern} { lmap port [get_ports $pattern] {get_name $port} }
+set tech [ord::get_db_tech]
+set placed_pins 0
+foreach line $pin_lines {
+    if {[regexp {^\s*(#|$)} $line]} continue
+    if {[regexp {^units (\d+)$} $line -> units]} {
+        if {$units != $dbu} { error "floorplan: $pin_list is in $units units a micron, the block in $dbu" }
+        continue
+    }
+    if {[llength $line] != 6} { error "floorplan: $pin_list: line not understood: $line" }
+    lassign $line name layer_name x0 y0 x1 y1
+    set bterm [$block findBTerm $name]
+    set layer [$tech findLayer $layer_name]
+    if {$bterm eq "NULL"} { error "floorplan: $pin_list names $name, which is not a port" }
+    if {$layer eq "NULL"} { error "floorplan: $pin_list names layer $layer_name" }
+    if {[llength [$bterm getBPins]] > 0} { error "floorplan: $pin_list places $name twice" }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $layer $x0 $y0 $x1 $y1
+    $bpin setPlacementStatus PLACED
+    incr placed_pins
+}
 
-set_io_pin_constraint -pin_names {clk rst_n} \
-    -region top:[expr {$centre - 4}]-[expr {$centre + 4}]
-set_io_pin_constraint -pin_names [ports pix_*] \
-    -region top:[expr {$channel_x0(E) + $macro_halo}]-[expr {$channel_x1(E) - $macro_halo}]
-set_io_pin_constraint -pin_names [ports fld_*] \
-    -region bottom:[expr {$centre - 20}]-[expr {$centre + 20}]
-set_io_pin_constraint -pin_names [concat [ports pclk] [ports presetn] [ports apb_*] [ports irq] \
-                                         [ports test_mode] [ports scan_*]] \
-    -region left:$core_y0-$band_top
-
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
-    -min_distance $pin_spacing -corner_avoidance $die_margin
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {[llength [$bterm getBPins]] == 0} { error "floorplan: port [$bterm getName] is not in $pin_list" }
+}
+puts "floorplan: $placed_pins pins placed from $pin_list"
 
 # ---------------------------------------------------------------------------
 # Taps

@@ -55,9 +55,9 @@ set channel_weights {W 1 C 2 E 1}
 set macro_grid_x   0.432
 set macro_grid_y   2.160
 
-set pin_layers_horizontal {M4 M6}
-set pin_layers_vertical   {M5 M7}
-set pin_spacing           0.192
+# Signal pins, frozen at release 1.0 for every grade: pixels and clk north,
+# field south, APB, irq, pclk, test and scan west, on M4 to M7
+set pin_list       flow/pins.txt
 
 set tap_master     TAPCELL_ASAP7_75t_R
 set tap_distance   25
