@@ -20,3 +20,7 @@ sdc  = ["constraints/kkr_shift.sdc"]
 [[goal]]
 figure = "period_ns"
 max    = 0.8334
+
+# The power check's workload runs the core clock at the grade's period.
+[power]
+workload = "test=workload,case=cell,seed=1 +period_ns=0.8333"
