@@ -31,7 +31,7 @@ foreach inst $macros {
 }
 
 clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] \
-    -max_slew $clock_slew -max_skew $clock_skew
+    -max_slew $clock_slew -max_skew $clock_skew -apply_ndr $clock_ndr_levels
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

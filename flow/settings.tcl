@@ -162,6 +162,9 @@ set clock_resize_buffers {
     BUFx16f_ASAP7_75t_SL  BUFx24_ASAP7_75t_SL
 }
 
+# Levels of the tree whose nets get the builder's non-default rule
+set clock_ndr_levels   none
+
 # Each macro's clock pin is hung on the register tree this far ahead of its
 # bank-port registers, so that the macros' input hold is met by skew.
 set macro_clock_lead    50
