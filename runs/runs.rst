@@ -54,6 +54,38 @@ r009   5c7a51f      c25fb9c      sign-off            +96.5   0      +6.3  \-    
 r010   5c7a51f      ac41944      sign-off            +96.5   0      +6.3  \-        0    24813
 =====  ===========  ===========  ==================  ======  =====  ====  ========  ===  =====
 
+The runs of the speed grades, from r011 on, are listed below with the grade
+in a column of its own (1g0 for 1.0 GHz, 1g2 for 1.2 GHz). Their RTL is that
+of commit 5c7a51f. Rows of a build in the working tree name the commit that
+it equals, and a sign-off row marked "timing" comes from
+``make signoff-timing`` alone.
+
+=====  =====  ===========  ==================  ======  =====  ====  ========  ===  =====
+Run    Grade  Flow commit  Stage reached       WNS     TNS    Hold  Overflow  DRC  Area
+=====  =====  ===========  ==================  ======  =====  ====  ========  ===  =====
+r011   1g2    77d059f      detailed placement  +14.4   0      \-    \-        \-   24933
+r011   1g2    77d059f      clock tree          +69.5   0      +5.9  \-        \-   25056
+r011   1g2    77d059f      global route        +82.3   0      +5.3  \-        \-   25268
+r011   1g2    77d059f      detailed route      +92.6   0      +3.3  \-        \-   25268
+r011   1g2    77d059f      sign-off            +96.9   0      +3.0  \-        0    25161
+r012   1g2    948a2e8      detailed placement  +12.7   0      \-    \-        \-   24932
+r012   1g2    948a2e8      clock tree          +66.5   0      +5.3  \-        \-   25052
+r012   1g2    948a2e8      global route        +78.6   0      +5.1  \-        \-   25246
+r012   1g0    10f62b2      detailed placement  +37.4   0      \-    \-        \-   24739
+r012   1g0    10f62b2      clock tree          +69.9   0      +6.1  \-        \-   24859
+r012   1g0    10f62b2      global route        +72.8   0      +5.7  2         \-   24912
+r012   1g0    10f62b2      detailed route      +80.9   0      +4.4  \-        0    24912
+r012   1g0    10f62b2      sign-off, timing    +86.2   0      +5.3  \-        \-   \-
+r013   1g2    290eb4a      detailed placement  +12.7   0      \-    \-        \-   24932
+r013   1g2    290eb4a      clock tree          +66.5   0      +5.3  \-        \-   25052
+r013   1g2    290eb4a      global route        +78.2   0      +5.2  3         \-   25245
+r013   1g2    290eb4a      detailed route      +82.6   0      +2.4  \-        0    25245
+=====  =====  ===========  ==================  ======  =====  ====  ========  ===  =====
+
+The global-route stage of r012 on the 1.2 GHz grade stopped on one clock pin
+over its slew limit (``r012_clock_rule.rst``). Overflow and router markers of
+r011 were not kept.
+
 2 Records
 =========
 
@@ -71,6 +103,8 @@ r007   ``r007_final_signoff.rst``
 r008   ``r008_hold_repair.rst``
 r009   ``r009_final_signoff.rst``
 r010   ``r010_release.rst``
+r011   ``r011_grade_1g2_first.rst``
+r012   ``r012_clock_rule.rst``
 =====  =====================================
 
 Two builds between r007 and r008 have no row, since each was made only to
