@@ -80,6 +80,7 @@ r013   1g2    290eb4a      detailed placement  +12.7   0      \-    \-        \-
 r013   1g2    290eb4a      clock tree          +66.5   0      +5.3  \-        \-   25052
 r013   1g2    290eb4a      global route        +78.2   0      +5.2  3         \-   25245
 r013   1g2    290eb4a      detailed route      +82.6   0      +2.4  \-        0    25245
+r013   1g2    290eb4a      sign-off            +89.6   0      +1.8  \-        0    25138
 =====  =====  ===========  ==================  ======  =====  ====  ========  ===  =====
 
 The global-route stage of r012 on the 1.2 GHz grade stopped on one clock pin
@@ -105,6 +106,7 @@ r009   ``r009_final_signoff.rst``
 r010   ``r010_release.rst``
 r011   ``r011_grade_1g2_first.rst``
 r012   ``r012_clock_rule.rst``
+r013   ``r013_grade_1g2_signoff.rst``
 =====  =====================================
 
 Two builds between r007 and r008 have no row, since each was made only to
