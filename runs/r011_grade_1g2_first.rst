@@ -15,6 +15,12 @@ and repair only had to meet 1 ns. Sign-off ended on
 ``SIGNOFF FAIL kkr-1g2: 26 passed; failed: power, ir``. Its figures were not
 kept, since the layout changed after it (sections 3 and 4).
 
+The grade's configuration was read by ``signoff validate`` (with the grade
+written in, since validate takes no variables) and run with ``--only
+lock,sdc`` while this layout was being built, not before it as planned. Both
+passed: lock on 3 of 3 items and sdc on 21 of 21, with the period read as
+833.3 ps.
+
 2 Timing by stage
 =================
 
