@@ -16,7 +16,8 @@ the field is rebuilt and then refocused by the angular-spectrum method. All of
 this runs as 36 radix-2 passes over banked frame buffers, followed by a
 read-out of the final frame two samples per cycle.
 
-The block is one flat hardened level, ``kkr``, on ASAP7 at 1.0 GHz. It holds
+The block is one flat hardened level, ``kkr``, on ASAP7. It is built from one
+RTL in two speed grades, with the core clock at 1.0 GHz or 1.2 GHz. It holds
 about 50,000 placed standard cells and six ``fakeram7_256x256`` macros, and the
 processor instantiates it once per imaging channel, eight times in all. The
 ports, registers and stream timing seen by users are given in the Kupari-KKR
@@ -331,12 +332,12 @@ At two lanes the bound of 48,000 cycles leaves 4,963 cycles of margin.
 
 The block has two clocks, asynchronous to each other, listed below.
 
-=========  ==========  =================================================
-Clock      Frequency   Contents
-=========  ==========  =================================================
-``clk``    1.0 GHz     all logic except the APB slave
-``pclk``   200 MHz     APB slave, request side of the bridge, ``irq``
-=========  ==========  =================================================
+==========  ==================  =================================================
+Clock       Frequency           Contents
+==========  ==================  =================================================
+``clk``     1.0 or 1.2 GHz      all logic except the APB slave
+``pclk``    200 MHz             APB slave, request side of the bridge, ``irq``
+==========  ==================  =================================================
 
 Every register that the datapath reads lives in the ``clk`` domain and is
 written through the bridge. The bridge carries one access at a time with a
@@ -364,8 +365,8 @@ held open, so that the flops behind it are cleared. The reset rules seen at the
 ports, and the minimum reset length, are given in the Kupari-KKR Interface
 Specification.
 
-Two modes are timed. In ``func``, ``clk`` runs at 1.0 GHz and ``pclk`` at
-200 MHz. In ``shift``, both run at 100 MHz with ``test_mode`` and ``scan_en``
+Two modes are timed. In ``func``, ``clk`` runs at the grade's frequency and
+``pclk`` at 200 MHz. In ``shift``, both run at 100 MHz in either grade with ``test_mode`` and ``scan_en``
 at 1. Full scan uses eight chains, seven on ``clk`` and one on ``pclk``. No
 chain mixes clocks or ends on a synchronizer's first stage, and the reset
 synchronizers stay off the chains. Once the clock tree stands, each chain
@@ -375,50 +376,89 @@ later clock than it launches on. Clock gates (``ICGx1``) behind ``kkr_icg``
 serve each lane, the intake, the formatter and the kernel port, with their test
 enable on ``scan_en``.
 
+The speed grade only changes the core period. Both grades are built from the
+same frozen RTL, outline, pins, macro row and power grid, and they are listed
+below.
+
+=========  ==========  ===========  ==============  ================================
+Grade      ``clk``     Period       Sign-off name   Sign-off file
+=========  ==========  ===========  ==============  ================================
+``1g0``    1.0 GHz     1,000 ps     ``kkr``         ``signoff/kkr.grade_1g0.toml``
+``1g2``    1.2 GHz     833.3 ps     ``kkr-1g2``     ``signoff/kkr.grade_1g2.toml``
+=========  ==========  ===========  ==============  ================================
+
+The grade is chosen with ``GRADE`` on the make command line, and ``1g0``
+(release 1.0) is the default. The grade's sign-off file sets the core period
+as ``CLK_PERIOD_PS``, make passes it to every stage of the flow, and the
+functional constraints take ``clk`` from it. The constraints have no default
+period, so that no grade can be timed at another's. Each grade builds in a
+folder of its own (``build/GRADE``), and ``make signoff GRADE=1g2`` signs
+off the 1.2 GHz grade under its own name.
+
+The budgets that follow the core period are listed below. The pixel, field,
+APB and ``irq`` budgets are absolute and equal in both grades, and so are the
+shift mode's.
+
+======================================  ============  ==========  ==========
+Budget                                  Rule          1.0 GHz     1.2 GHz
+======================================  ============  ==========  ==========
+``rst_n``, ``test_mode``, ``scan_en``,  30% of the    300 ps      250.0 ps
+``scan_in[6:0]``, ``scan_out[6:0]``     period
+``rst_n`` to its synchronizer           budget plus   1,300 ps    1,083.3 ps
+                                        one period
+``presetn`` to its synchronizer         1.5 ns plus   2,500 ps    2,333.3 ps
+                                        one period
+Crossings between ``clk`` and ``pclk``  one period    1,000 ps    833.3 ps
+======================================  ============  ==========  ==========
+
 9 Units
 =======
 
 The units are listed below with their first cell estimates at ``LANES`` = 2
-and the counts of the synthesized netlist of run r009 (RTL of commit
-5c7a51f), each unit with its submodules and without macros.
+and the counts of the synthesized netlists of both grades, from runs r009
+(1.0 GHz) and r013 (1.2 GHz) of the RTL of commit 5c7a51f. Each count holds
+the unit with its submodules and without macros.
 
-================  ============================================  ========  ===========
-Module            Function                                      Estimate  Synthesized
-================  ============================================  ========  ===========
-``kkr_apb``       APB slave, bridge, interrupt synchronizer     2,000     472
-``kkr_regs``      control, status, dark level, counters,        1,500     2,176
+================  ============================================  ========  =========  =========
+Module            Function                                      Estimate  1.0 GHz    1.2 GHz
+================  ============================================  ========  =========  =========
+``kkr_apb``       APB slave, bridge, interrupt synchronizer     2,000     472        477
+``kkr_regs``      control, status, dark level, counters,        1,500     2,176      2,173
                   kernel read-modify-write
-``kkr_intake``    marker and length checks, admission, dark     5,000     7,421
+``kkr_intake``    marker and length checks, admission, dark     5,000     7,421      7,406
                   subtraction, log table, background in 64 x
                   16 flops, half-row buffer, packing
-``kkr_seq``       pass schedule, word addresses and banks,      3,000     1,414
+``kkr_seq``       pass schedule, word addresses and banks,      3,000     1,414      1,373
                   angles, gains, duplicated registers
-``kkr_bank``      six, one beside each macro: address, read     4,000     4,570
+``kkr_bank``      six, one beside each macro: address, read     4,000     4,570      4,605
                   and write data registers
-``kkr_select``    transport and select, gain                    \-        2,418
-``kkr_lane``      two, each with two complex-exponential units  32,000    23,213
+``kkr_select``    transport and select, gain                    \-        2,418      2,424
+``kkr_lane``      two, each with two complex-exponential units  32,000    23,213     25,022
                   (``kkr_cexp``), two rotators (``kkr_rot``)
                   and the butterfly
-``kkr_pack``      halving, rounding, word assembly              \-        1,123
-``kkr_fmt``       read-out of frame B, markers                  1,000     549
-wrappers          ``kkr_sram``, ``kkr_icg``, ``kkr_sync``,      \-        1,633
+``kkr_pack``      halving, rounding, word assembly              \-        1,123      1,133
+``kkr_fmt``       read-out of frame B, markers                  1,000     549        549
+wrappers          ``kkr_sram``, ``kkr_icg``, ``kkr_sync``,      \-        1,633      1,634
                   ``kkr_rst_sync``
-``kkr``           logic that synthesis keeps in the top level   \-        4,509
-total                                                           48,000    49,498
-================  ============================================  ========  ===========
+``kkr``           logic that synthesis keeps in the top level   \-        4,509      4,482
+total                                                           48,000    49,498     51,278
+================  ============================================  ========  =========  =========
 
 The wrappers' count is mostly inverters at the memory outputs, since the scan
 flops of the kit have only an inverted output. ``LANES`` is set to 2. The
-synthesized block then holds 49,498 cells and the placed one 53,456 (run r009). Four
-lanes would add about 23,000 cells, and one lane misses the frame bound, so two
-lanes come nearest the planned 50,000 cells.
+synthesized block then holds 49,498 cells and the placed one 53,456 at
+1.0 GHz (run r009), and 51,278 and 55,436 at 1.2 GHz (run r013). The shorter
+period makes synthesis build faster adders in the rotators and exponentials,
+which accounts for most of the difference. Four lanes would add about 23,000
+cells, and one lane misses the frame bound, so two lanes come nearest the
+planned 50,000 cells.
 
 10 Floorplan
 ============
 
 The die is 3.5 times as wide as it is tall, and its core starts at 53%
-utilization of cells and macros. The frozen netlist holds 6,937.8 um2 of
-cells and 16,758.0 um2 of macros (six of 33.25 x 84.0 um), so the core needs
+utilization of cells and macros. The netlist of release 1.0 holds 6,937.8 um2
+of cells and 16,758.0 um2 of macros (six of 33.25 x 84.0 um), so the core needs
 ``23,695.8 / 0.53`` = 44,709 um2. With a margin of 2.16 um on each side
 (eight rows, on the macro grid), a die of width ``3.5 H`` and height ``H``
 meets ``(3.5 H - 4.32) (H - 4.32)`` = 44,709 um2 at ``H`` = 115.81 um. The
@@ -428,12 +468,27 @@ settings.
 
 The die and core are given below.
 
-==========  ===================  ==============  =========  ============
-Outline     Size (um)            Area (um2)      Aspect     Utilization
-==========  ===================  ==============  =========  ============
-Die         405.378 x 115.830    46,955          3.4998     \-
-Core        401.058 x 111.510    44,722          3.5966     52.98%
-==========  ===================  ==============  =========  ============
+==========  ===================  ==============  =========
+Outline     Size (um)            Area (um2)      Aspect
+==========  ===================  ==============  =========
+Die         405.378 x 115.830    46,955          3.4998
+Core        401.058 x 111.510    44,722          3.5966
+==========  ===================  ==============  =========
+
+The 1.2 GHz grade is placed in the same outline, with the pins, macro row
+and power grid of release 1.0. Its netlist holds 7,119.6 um2 of cells, so
+its core starts at 53.39%, which the floorplan check accepts since it lies
+within 0.5 points of 53%. The utilization of both grades is given below.
+
+==========================  ==============  ==============
+Figure                      1.0 GHz (r009)  1.2 GHz (r013)
+==========================  ==============  ==============
+Cells after synthesis       49,498          51,278
+Cell area after synthesis   6,937.8 um2     7,119.6 um2
+Utilization at floorplan    52.98%          53.39%
+Cells after routing         53,456          55,436
+Utilization after routing   55.7%           56.4%
+==========================  ==============  ==============
 
 The 84 um macros fit only as one row. Their origins lie on a grid of 2.16 um
 (the least common multiple of the 0.27 um rows and the 0.048 um M4 tracks),
@@ -468,3 +523,31 @@ north centre. The registers on port paths sit at the tree's mean arrival,
 since the port budgets count from it. Each macro's clock pin is planned to
 arrive about 50 ps before its bank-port registers, so that the macros' 50 ps
 hold on about 1,600 input pins is met by skew rather than by delay chains.
+
+11 Power
+========
+
+Power is found by sign-off's power check at the TT corner in the functional
+mode. It simulates the final netlist with its parasitics on the testbench's
+workload run (seed 1), which runs the core clock at the grade's period, and
+averages over the whole run. The figures of one instance are given below.
+
+=========================  ==============  ==============
+Group                      1.0 GHz (r009)  1.2 GHz (r013)
+=========================  ==============  ==============
+SRAMs, six macros          47.67 mW        51.04 mW
+Registers                  8.96 mW         11.16 mW
+Combinational logic        3.76 mW         4.93 mW
+Clock network              3.88 mW         4.73 mW
+Total                      64.27 mW        71.85 mW
+Leakage, within the above  0.87 mW         0.95 mW
+=========================  ==============  ==============
+
+The SRAM view of the kit states only part of a macro's power, so sign-off
+adds the specification's 5 mW per accessed macro to every macro instance
+(``macro_mw`` in the ``[power]`` table of the locked limits). At 1.2 GHz
+each macro thus takes 8.36 to 8.70 mW, of which 3.36 to 3.70 mW come from
+its Liberty view, against 7.82 to 8.11 mW at 1.0 GHz. The IR-drop check
+takes every instance's power from the power check, so it draws the same
+macro current, 5 mW above the Liberty figure. Both checks rest on the
+typical-only SRAM view, and their figures are estimates.
