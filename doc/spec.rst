@@ -477,8 +477,8 @@ Core        401.058 x 111.510    44,722          3.5966
 
 The 1.2 GHz grade is placed in the same outline, with the pins, macro row
 and power grid of release 1.0. Its netlist holds 7,119.6 um2 of cells, so
-its core starts at 53.39%, which the floorplan check accepts since it lies
-within 0.5 points of 53%. The utilization of both grades is given below.
+its core starts at 53.39%, within the 0.5 points around 53% that the
+floorplan check allows. The utilization of both grades is given below.
 
 ==========================  ==============  ==============
 Figure                      1.0 GHz (r009)  1.2 GHz (r013)
