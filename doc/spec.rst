@@ -543,9 +543,9 @@ Total                      64.27 mW        71.85 mW
 Leakage, within the above  0.87 mW         0.95 mW
 =========================  ==============  ==============
 
-The SRAM view of the kit states only part of a macro's power, so sign-off
-adds the specification's 5 mW per accessed macro to every macro instance
-(``macro_mw`` in the ``[power]`` table of the locked limits). At 1.2 GHz
+Sign-off adds the specification's 5 mW per accessed macro to the power that
+each macro's Liberty view gives, on every macro instance (``macro_mw`` in the
+``[power]`` table of the locked limits). At 1.2 GHz
 each macro thus takes 8.36 to 8.70 mW, of which 3.36 to 3.70 mW come from
 its Liberty view, against 7.82 to 8.11 mW at 1.0 GHz. The IR-drop check
 takes every instance's power from the power check, so it draws the same
