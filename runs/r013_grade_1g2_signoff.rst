@@ -96,8 +96,10 @@ Die area                        47,000 um2            46,955 um2
 ==============================  ====================  ==========================
 
 Power at TT on the workload is 71.85 mW, of which the six macros draw
-51.04 mW. The IR-drop check takes the specification's 5 mW for each
-accessed macro, which is below the 8.5 mW per macro of the power check.
+51.04 mW. The power check takes each macro's power from its typical Liberty
+view (3.36 to 3.70 mW) and adds the specification's 5 mW for each accessed
+macro, so each macro counts 8.36 to 8.70 mW. The IR-drop check takes every
+instance's power from the power check, these figures included.
 Utilization is 53.39% at the floorplan and 56.4% after routing, with 55,436
 placed cells. The longest logic stage is lane 5 to 6 (673.4 ps) and the
 shortest lane output to pack (546.7 ps).
