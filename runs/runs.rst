@@ -81,6 +81,8 @@ r013   1g2    290eb4a      clock tree          +66.5   0      +5.3  \-        \-
 r013   1g2    290eb4a      global route        +78.2   0      +5.2  3         \-   25245
 r013   1g2    290eb4a      detailed route      +82.6   0      +2.4  \-        0    25245
 r013   1g2    290eb4a      sign-off            +89.6   0      +1.8  \-        0    25138
+r014   1g2    797ab90      sign-off            +89.6   0      +1.8  \-        0    25138
+r015   1g0    797ab90      sign-off            +86.2   0      +5.3  \-        0    24805
 =====  =====  ===========  ==================  ======  =====  ====  ========  ===  =====
 
 The global-route stage of r012 on the 1.2 GHz grade stopped on one clock pin
@@ -107,6 +109,8 @@ r010   ``r010_release.rst``
 r011   ``r011_grade_1g2_first.rst``
 r012   ``r012_clock_rule.rst``
 r013   ``r013_grade_1g2_signoff.rst``
+r014   ``r014_release_1_1.rst``
+r015   ``r014_release_1_1.rst``
 =====  =====================================
 
 Two builds between r007 and r008 have no row, since each was made only to
