@@ -24,8 +24,10 @@ the 1.0 GHz figures from sign-off run r009 (commit c25fb9c) and the 1.2 GHz
 figures from sign-off run r013 (commit 290eb4a). Both runs passed. The flow
 now builds the clock trees of both grades without the tree builder's
 non-default rule, so a 1.0 GHz layout built today differs from release 1.0's.
-The 1.0 GHz figures below are release 1.0's until that grade's next release
-run.
+The 1.0 GHz figures below stay release 1.0's. The release run of release
+1.1 (run r015) rebuilt that grade with +86.2 ps of setup and +5.3 ps of hold
+slack, and its figures are listed in the release notes (Kupari-KKR Engine
+Release Notes, section Targets of release 1.1).
 
 2 Outline and pins
 ==================

@@ -3,11 +3,131 @@
 .. ===========================================================================
 
 =====================================
-Kupari-KKR Engine Release 1.0
+Kupari-KKR Engine Release Notes
 =====================================
 
-1 Release
-=========
+1 Release 1.1
+=============
+
+1.1 Release
+-----------
+
+Release 1.1 adds a speed grade to the hardened block ``kkr``. The same RTL,
+outline, pins, macro row and power grid are now signed off at 1.0 GHz and at
+1.2 GHz, so either grade drops into the same slot in each of the eight
+imaging channels. The grade is chosen by ``make ... GRADE=1g0`` (1.0 GHz,
+the default) or ``GRADE=1g2`` (1.2 GHz). The release is identified by the
+commits and runs below.
+
+=============================  ==================================================
+Item                           Value
+=============================  ==================================================
+Version                        1.1
+Release commit                 797ab90
+Frozen RTL                     commit 5c7a51f
+Sign-off run, 1.2 GHz          r013, ``make signoff GRADE=1g2`` with ``--record``
+                               on a clean clone of commit 290eb4a,
+                               ``SIGNOFF PASS kkr-1g2: 28 passed``
+Release run, 1.2 GHz           r014, ``make release GRADE=1g2`` on a clean clone
+                               of commit 797ab90, ``SIGNOFF PASS kkr-1g2: 29
+                               passed``, the project's checks 9 passed
+Release run, 1.0 GHz           r015, ``make release`` on a clean clone of commit
+                               797ab90, ``SIGNOFF PASS kkr: 29
+                               passed``, the project's checks
+                               9 passed
+=============================  ==================================================
+
+Both release runs rebuilt every result from the RTL and applied the release
+bars, under which nothing may be open, and both compared the locked limits
+and testbench. Run r014's final DEF equals run r013's byte for byte, and its
+record check passed on 19 of 19 figures. Run r015 compared the 1.0 GHz grade
+with the figures of release 1.0 (run r009) and passed its record check on
+19 of 19 figures. Commits after 797ab90 change records and documents only.
+
+1.2 Changes from release 1.0
+----------------------------
+
+The changes below apply to both grades.
+
+- The functional constraints take the core period from ``CLK_PERIOD_PS``,
+  which the grade's sign-off file sets. Test, reset and scan port budgets
+  stay at 30% of the period and the crossing bounds at one period.
+- The signal pins are placed from ``flow/pins.txt``, the pins of release
+  1.0, rather than by the pin placer, which had moved 117 pins on the new
+  netlist (run r011). The LEF pin check holds every grade to them.
+- The clock trees are built without the builder's non-default rule, which
+  had taken one tree pin of the 1.2 GHz grade to 55 ps on the global routes
+  (run r012). The 1.0 GHz layout therefore differs from release 1.0's. Its
+  slacks moved from +96.5 to +86.2 ps (setup) and from +6.3 to
+  +5.3 ps (hold).
+
+1.3 Targets
+-----------
+
+Every target of the requirements is closed in both grades. The figures of
+the two release runs are listed below.
+
+===========================  ==========================  ======================  ======================
+Target                       Specification               1.0 GHz, run r015       1.2 GHz, run r014
+===========================  ==========================  ======================  ======================
+Core clock at SS             1.0 or 1.2 GHz, 0.63 V      +86.2 ps setup          +89.6 ps setup
+Hold at FF                   10 ps uncertainty           +5.3 ps                 +1.8 ps
+APB clock, shift mode        200 MHz, 100 MHz            every item met          every item met
+Port-register skew           5% of the period            18.8 ps (of 50)         15.7 ps (of 41.7)
+Clock tree slew              50 ps, both modes           44.0 ps at SS           43.4 ps at SS
+Outline                      46,955 um2, 3.5 to 1        equal                   equal
+Utilization                  53% at the floorplan        52.98%, 55.7%           53.39%, 56.4%
+                             (then after routing)
+Pins                         release 1.0's               equal                   equal
+SLVT share                   at most 28%                 4.79%                   5.34%
+Static IR drop               3% per rail                 VDD 1.06%, VSS 0.81%    VDD 1.29%, VSS 1.01%
+Read-to-write depth          at most 17 cycles           15                      15
+Frame latency                at most 48,000 cycles       43,037                  43,037
+Stage spread                 20% of the period           159.8 ps (of 200)       126.7 ps (of 166.7)
+Duplicated registers         listed                      22 groups, +100.4 ps    22 groups, +34.5 ps
+Placed cells                 about 50,000                53,387                  55,436
+Power at TT                  for information             64.26 mW                71.85 mW
+DRC and LVS                  clean                       0 markers, passed       0 markers, passed
+===========================  ==========================  ======================  ======================
+
+The per-stage tables and duplicated-register lists are
+``runs/r015_stage_table.txt``, ``runs/r014_stage_table.txt``,
+``runs/r015_dup_list.txt`` and ``runs/r014_dup_list.txt``. The closure of
+the 1.2 GHz grade is recorded by class in ``runs/r013_grade_1g2_signoff.rst``.
+
+1.4 Views
+---------
+
+``make views GRADE=...`` writes each grade's views into
+``build/GRADE/flow/views``. They are the same kinds of file as in release 1.0
+(section 2.3). The functional SDC view of the 1.2 GHz grade gives ``clk`` a
+period of 833.3 ps. ``make view-summary GRADE=1g2`` read the views of run
+r014 (``runs/r014_view_summary.txt``). Its smallest margins against the port
+budgets were ``pix_*`` hold at +26.0 ps (SS) and +22.3 ps (FF), and
+``fld_*`` minimum delay at +73.0 ps (SS) and +40.6 ps (FF). The LEF abstract
+of each grade equals release 1.0's in every pin and in size
+(``make check-lef-pins``).
+
+1.5 Open and estimated items
+----------------------------
+
+Nothing is pending in either grade, and there is no ``signoff/pending`` or
+``tb/pending``. The items of section 2.4 still hold, with the changes below.
+
+- Hold at FF keeps +1.8 ps in the 1.2 GHz grade, on the ``scan_in[7]`` port
+  into the head of the ``pclk`` chain, a path that only the shift mode uses.
+- The 1.2 GHz grade draws 71.85 mW at TT, of which the macros draw 51.04 mW.
+  The power check counts each macro's typical Liberty power plus the
+  specification's 5 mW for each accessed macro, and the IR-drop check takes
+  the same figures.
+- The period appears twice in the 1.2 GHz grade's sign-off file: as the
+  functional mode's variable and as the power workload's ``+period_ns``.
+
+2 Release 1.0
+=============
+
+2.1 Release
+-----------
 
 Release 1.0 hands the hardened block ``kkr`` to chip integration: the
 Kramers-Kronig phase retrieval and refocus engine on ASAP7 at 1.0 GHz, with
@@ -39,8 +159,8 @@ and documents, apart from commit c632aa2, which drops one unused variable
 and rewraps a comment in two flow scripts. A rebuild after it gives the same
 final DEF, byte for byte.
 
-2 Targets
-=========
+2.2 Targets
+-----------
 
 Every target of the requirements is closed. The targets and the figures of
 run r009 are listed below.
@@ -72,8 +192,8 @@ duplicated-register list, clock slew) passed in the same run. The per-stage
 table and the duplicated-register list are ``runs/r009_stage_table.txt`` and
 ``runs/r009_dup_list.txt``.
 
-3 Views
-=======
+2.3 Views
+---------
 
 ``make views`` writes the hand-off views from the signed-off routed
 database. They are listed below with their sizes in run r009. The
@@ -120,8 +240,8 @@ irq      delay max   +2057.5 ps   +2160.5 ps
 irq      delay min   +174.3 ps    +78.2 ps
 =======  ==========  ===========  ===========
 
-4 Open and estimated items
-==========================
+2.4 Open and estimated items
+----------------------------
 
 Nothing is pending at sign-off. The items below are estimates, assumptions
 or limits of the verification, and each is described further in the
