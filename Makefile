@@ -23,8 +23,9 @@ export CLK_PERIOD_PS
 GRADE_BUILD  = build/$(GRADE)
 BUILD       ?= $(GRADE_BUILD)/flow
 CHECKS_OUT  ?= $(GRADE_BUILD)/checks
-# Sign-off names the 1.0 GHz grade kkr and the others kkr-GRADE.
-SIGNOFF_NAME = $(if $(filter 1g0,$(GRADE)),$(DESIGN),$(DESIGN)-$(GRADE))
+# The run's name is the one that the grade file gives ahead of its first
+# table, else the level's.
+SIGNOFF_NAME := $(or $(shell sed -n '/^\[/q; s/^name *= *"\([^"]*\)".*/\1/p' $(GRADE_FILE)),$(DESIGN))
 SIGNOFF      = signoff run signoff/$(DESIGN).toml -D grade=$(GRADE)
 SIGNOFF_OUT  = $(GRADE_BUILD)/signoff
 SYNTH     = $(BUILD)/synth
