@@ -42,7 +42,10 @@ bars, under which nothing may be open, and both compared the locked limits
 and testbench. Run r014's final DEF equals run r013's byte for byte, and its
 record check passed on 19 of 19 figures. Run r015 compared the 1.0 GHz grade
 with the figures of release 1.0 (run r009) and passed its record check on
-19 of 19 figures. Commits after 797ab90 change records and documents only.
+19 of 19 figures. Commits after 797ab90 change records and documents,
+apart from commit 6a39743, which has the Makefile take each grade's sign-off
+name from its sign-off file. The names, and so every output folder, stay as
+they were.
 
 1.2 Changes from release 1.0
 ----------------------------

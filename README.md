@@ -24,7 +24,9 @@ row and power grid.
 This is release 1.1, commit 797ab90 (`doc/release.rst`). Its release runs,
 each `make release` on a clean clone of that commit with the locked limits
 and testbench compared, ended as below. Later commits change records and
-documents only.
+documents, apart from 6a39743, which has the Makefile take each grade's
+sign-off name from its sign-off file; the names, and so every output
+folder, stay as they were.
 
 | Grade | Command | Release run | Sign-off | Project's checks |
 |---|---|---|---|---|
