@@ -71,12 +71,15 @@ proc chain_clocks {chains} {
     return $clocks
 }
 
-# Scan flops of each chain clock, in database order, as a dict
+# Scan flops of each chain clock, in database order, as a dict. The spare
+# flops stay off the chains, as the spare plan has them.
 proc scan_flops {block clocks stage} {
+    global spare_pattern
     set flops [dict create]
     foreach clock $clocks { dict set flops $clock {} }
     foreach inst [$block getInsts] {
         if {![regexp {^SDFH} [[$inst getMaster] getName]]} continue
+        if {[string match $spare_pattern [$inst getName]]} continue
         set clock [clock_of $inst]
         if {$clock ni $clocks} {
             error "$stage: [$inst getName] is clocked from '$clock', which has no chain"

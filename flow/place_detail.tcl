@@ -7,7 +7,7 @@ source flow/libraries.tcl
 set_thread_count $threads
 set out $::env(FLOW_OUT)
 
-read_db $out/5_scan_stitch.odb
+read_db $out/5_spares.odb
 read_sdc $::env(SDC)
 set_wire_values
 set_dont_use $dont_use

@@ -19,6 +19,10 @@ set clock_layers   M4-M7
 # The kit leaves M8 and M9 without resistance, which stops grid analysis.
 set top_layer_rc   {M8 8.4e-3 M9 8.9e-3}
 
+# Spare cells carry this prefix, and the scan stages, repair and the checks
+# know them by it.
+set spare_pattern  spare_*
+
 # Cells that repair may not add
 set dont_use {
     *x1p*_ASAP7*  *xp*_ASAP7*  DFFHQx4*  DFFL*  DFFASRHQN*  DHL*  DLL*
@@ -126,6 +130,38 @@ set scan_strip_width 10.0
 # After the clock tree, leaves whose arrivals at FF lie this close (ps) are
 # taken nearest first by the chains.
 set scan_leaf_band   2.0
+
+# ---------------------------------------------------------------------------
+# Spares
+# ---------------------------------------------------------------------------
+
+# Groups of spare cells stand on a square pattern of 21.6 um (two M7 strap
+# pitches) over the core. A point whose group would reach into a macro's
+# keep-out or past the core is left out. Every logic cell then lies within
+# spare_reach of a group, as the specification's spare plan derives.
+set spare_pitch    21.6
+set spare_origin   {8.64 15.12}
+set spare_reach    20.0
+
+# Role, master and count of the cells of one group, in the order in which
+# they stand in its row
+set spare_cells {
+    flop   SDFHx1_ASAP7_75t_R   2
+    inv    INVx1_ASAP7_75t_R    2
+    nand2  NAND2x1_ASAP7_75t_R  2
+    nor2   NOR2x1_ASAP7_75t_R   2
+    aoi21  AOI21x1_ASAP7_75t_R  1
+    oai21  OAI21x1_ASAP7_75t_R  1
+    aoi22  AOI22x1_ASAP7_75t_R  1
+    xor2   XOR2x1_ASAP7_75t_R   1
+    buf    BUFx2_ASAP7_75t_R    1
+    tiehi  TIEHIx1_ASAP7_75t_R  1
+    tielo  TIELOx1_ASAP7_75t_R  1
+}
+
+# Inputs of these roles are tied high, so that their outputs rest low; every
+# other input, the flops' D, SI and SE included, is tied low.
+set spare_tied_high {nand2 aoi21 aoi22}
 
 # ---------------------------------------------------------------------------
 # Placement
