@@ -39,7 +39,7 @@ PNR_CHECK = laypnr -exit
 # $(1) stage script, $(2) log
 define layout_stage
 	$(PNR) $(1) > $(2) 2>&1 || { grep -v '^read ' $(2) | tail -30; exit 1; }
-	@grep -E '^(floorplan|scan_swap|scan_stitch|cts|eco):|^worst slack|^tns|^Design area|The run ends' $(2) || true
+	@grep -E '^(floorplan|scan_swap|scan_stitch|spares|cts|eco):|^worst slack|^tns|^Design area|The run ends' $(2) || true
 endef
 
 # ---------------------------------------------------------------------------
