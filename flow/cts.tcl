@@ -339,6 +339,39 @@ for {set round 0} {$round < 4} {incr round} {
     estimate_parasitics -placement
 }
 
+# A net still over clock_net_slew under the largest driver is a long wire,
+# such as one across a macro pair. It gets a buffer of that size halfway,
+# moved clear of the macros, because on one such 95 um net the routed slew
+# came 12 ps above the placement's estimate and over the limit.
+set largest [lindex $clock_resize_buffers end]
+set split 0
+foreach name [dict keys $drivers] {
+    set inst [$block findInst $name]
+    if {[[$inst getMaster] getName] ne $largest} continue
+    set net [[$inst findITerm Y] getNet]
+    set loads [lmap iterm [$net getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
+    set load_pins [lmap iterm $loads {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+    lassign [$inst getLocation] driver_x driver_y
+    set load_x [mean [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 0}]]
+    set load_y [mean [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 1}]]
+    lassign [clear_of_macros [list [expr {round(($driver_x + $load_x) / 2)}] [expr {round(($driver_y + $load_y) / 2)}]]] x y
+    set core [$block getCoreArea]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+    set before [tcl::mathfunc::max {*}[lmap pin $load_pins {get_property [get_pins $pin] slew_max}]]
+    insert_buffer -buffer_cell $largest -load_pins $load_pins -buffer_name ${name}_split \
+        -net_name [$net getName]_split -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    estimate_parasitics -placement
+    set after [tcl::mathfunc::max {*}[lmap pin $load_pins {get_property [get_pins $pin] slew_max}]]
+    puts [format "cts: %s split at (%.1f, %.1f) um, %d loads, slew %.1f ps before, %.1f ps after" \
+        [$net getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [llength $loads] $before $after]
+    incr split
+}
+if {$split} {
+    detailed_placement
+    estimate_parasitics -placement
+}
+
 # ---------------------------------------------------------------------------
 # Constraints on the tree
 # ---------------------------------------------------------------------------
