@@ -339,10 +339,11 @@ for {set round 0} {$round < 4} {incr round} {
     estimate_parasitics -placement
 }
 
-# A net still over clock_net_slew under the largest driver is a long wire,
-# such as one across a macro pair. It gets a buffer of that size halfway,
-# moved clear of the macros, because on one such 95 um net the routed slew
-# came 12 ps above the placement's estimate and over the limit.
+# A net still over clock_net_slew under the largest driver and longer than
+# clock_split_length is a long wire, such as one across a macro pair. It
+# gets a buffer of that size halfway, moved clear of the macros, because on
+# one such 95 um net the routed slew came 12 ps above the placement's
+# estimate and over the limit.
 set largest [lindex $clock_resize_buffers end]
 set split 0
 foreach name [dict keys $drivers] {
@@ -354,6 +355,8 @@ foreach name [dict keys $drivers] {
     lassign [$inst getLocation] driver_x driver_y
     set load_x [mean [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 0}]]
     set load_y [mean [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 1}]]
+    set length [expr {(abs($load_x - $driver_x) + abs($load_y - $driver_y)) / $dbu}]
+    if {$length < $clock_split_length} continue
     lassign [clear_of_macros [list [expr {round(($driver_x + $load_x) / 2)}] [expr {round(($driver_y + $load_y) / 2)}]]] x y
     set core [$block getCoreArea]
     set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
@@ -363,8 +366,8 @@ foreach name [dict keys $drivers] {
         -net_name [$net getName]_split -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     estimate_parasitics -placement
     set after [tcl::mathfunc::max {*}[lmap pin $load_pins {get_property [get_pins $pin] slew_max}]]
-    puts [format "cts: %s split at (%.1f, %.1f) um, %d loads, slew %.1f ps before, %.1f ps after" \
-        [$net getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [llength $loads] $before $after]
+    puts [format "cts: %s split at (%.1f, %.1f) um, %.1f um to %d loads, slew %.1f ps before, %.1f ps after" \
+        [$net getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $length [llength $loads] $before $after]
     incr split
 }
 if {$split} {

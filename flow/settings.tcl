@@ -198,6 +198,11 @@ set clock_resize_buffers {
     BUFx16f_ASAP7_75t_SL  BUFx24_ASAP7_75t_SL
 }
 
+# A tree net whose loads lie this far from its driver (um, Manhattan, to
+# their centre) and that stays over clock_net_slew under the largest driver
+# is split halfway. Shorter nets gain nothing from a split.
+set clock_split_length  50
+
 # The builder's double-spacing rule stays off every level of the tree. On the
 # global routes a net under it read 12 ps more slew than under single spacing,
 # which took one tree pin past the limit.
@@ -233,7 +238,7 @@ set route_setup_margin  55
 set route_hold_margin   5
 set route_threads       8
 set eco_setup_margin    5
-set eco_hold_margin     3
+set eco_hold_margin     6
 
 # ---------------------------------------------------------------------------
 # Finish
