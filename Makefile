@@ -213,8 +213,9 @@ flow-check: $(BUILD)/5_scan_stitch.odb
 	    || { grep 'flow_check' $(LOGS)/flow_check.log; tail -5 $(LOGS)/flow_check.log; exit 1; }
 	grep 'flow_check' $(LOGS)/flow_check.log
 
-equivalence: $(BUILD)/5_scan_stitch.odb
-	$(call equivalence,$(BUILD)/5_scan_stitch.v,$(BUILD)/equivalence,$(SYNTH))
+# The spares stand in the netlist and must leave its function as it was.
+equivalence: $(BUILD)/5_spares.odb
+	$(call equivalence,$(BUILD)/5_spares.v,$(BUILD)/equivalence,$(SYNTH))
 
 # Early sign-off reads the legal placement.
 early: $(BUILD)/6_place_detail.odb
