@@ -55,7 +55,8 @@ for line in open(options.def_file):
             instances.append((name, master, float(x) / units, float(y) / units, orientation))
 
 # Each pixel counts the share of its area that logic cells cover. Fillers are
-# left out, macros, clock buffers and hold buffers get colours of their own.
+# left out, macros, clock buffers, hold buffers and spare cells get colours of
+# their own. A spare row is drawn three pixels high, so that every group shows.
 x0, y0, x1, y1 = die
 scale = options.width / (x1 - x0)
 height = int(round((y1 - y0) * scale))
@@ -75,6 +76,9 @@ for name, master, x, y, orientation in instances:
     row0, row1 = pixel_span(y1 - y - cell_height, y1 - y, height)
     if master in block_masters:
         kind[row0:row1, column0:column1] = 1
+    elif name.startswith("spare_"):
+        middle = (row0 + row1) // 2
+        kind[max(0, middle - 1):min(height, middle + 2), column0:column1] = 4
     elif name.startswith("clkbuf") or name.endswith("_clock_tap"):
         kind[row0:row1, column0:column1] = 2
     else:
@@ -90,6 +94,7 @@ image = (empty + (full - empty) * density).astype(numpy.uint8)
 image[kind == 3] = (230, 150, 40)
 image[kind == 1] = (150, 150, 150)
 image[kind == 2] = (210, 30, 30)
+image[kind == 4] = (20, 160, 60)
 
 def chunk(tag, data):
     return struct.pack(">I", len(data)) + tag + data + struct.pack(">I", zlib.crc32(tag + data) & 0xFFFFFFFF)
