@@ -38,6 +38,24 @@ proc set_wire_values {} {
     set_routing_layers -signal $signal_layers -clock $clock_layers
 }
 
+# The kit has one set of extraction rules, so every corner reads the same
+# SPEF, each by a read of its own.
+proc read_extracted {spef} {
+    global platform corners
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef
+    foreach corner $corners { read_spef -corner $corner $spef }
+}
+
+# Sign-off reads the constraints after the extracted wires, and their port
+# budgets refer to the register nearest the mean clock arrival on them. A
+# stage that reads them before its parasitics picks another register, whose
+# clock at FF came 0.5 ps later on the pclk ports.
+proc read_constraints {} {
+    read_sdc $::env(SDC)
+    set_propagated_clock [all_clocks]
+}
+
 proc stage_hook {stage} {
     if {![info exists ::env(FLOW_HOOKS)]} return
     set hook $::env(FLOW_HOOKS)/$stage.tcl

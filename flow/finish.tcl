@@ -9,10 +9,8 @@ read_corner_libraries
 set_thread_count $threads
 set out $::env(FLOW_OUT)
 
-read_db $out/[expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "9_route_detail.odb"}]
+read_db $out/[expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "10_eco.odb"}]
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
 set_wire_values
 
 # ---------------------------------------------------------------------------
@@ -32,9 +30,8 @@ write_verilog -remove_cells $fill_cells $out/final.v
 # Extracted timing
 # ---------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/final.spef
-read_spef $out/final.spef
+read_extracted $out/final.spef
+read_constraints
 file mkdir $out/reports
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

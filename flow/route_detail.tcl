@@ -11,6 +11,9 @@ set out $::env(FLOW_OUT)
 
 read_db $out/8_route_global.odb
 set ::clock_tree_built 1
+# The router weighs nets by their slack, so the constraints are read ahead
+# of it. Their port budgets then refer to registers chosen before any wire
+# is timed, and the ECO stage reads them again on the extracted wires.
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 set_wire_values
@@ -32,9 +35,7 @@ write_def $out/9_route_detail.def
 # Extracted timing
 # ---------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/9_route_detail.spef
-read_spef $out/9_route_detail.spef
+read_extracted $out/9_route_detail.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
