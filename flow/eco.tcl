@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# eco.tcl  Timing ECO on the routed database
+# eco.tcl  Timing repair on the extracted wires of the route
 # ---------------------------------------------------------------------------
 
 source flow/settings.tcl
@@ -11,16 +11,13 @@ set out $::env(FLOW_OUT)
 
 read_db $out/9_route_detail.odb
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
 set_wire_values
 set_dont_use $dont_use
 
 set block [ord::get_db_block]
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/eco_before.spef
-read_spef $out/eco_before.spef
+read_extracted $out/10_eco_before.spef
+read_constraints
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -56,10 +53,14 @@ unset_case_analysis [get_ports $scan_enable_port]
 repair_design -case_ports -slew_margin $repair_slew_margin
 set_case_analysis 0 [get_ports $scan_enable_port]
 repair_timing -setup -setup_margin $eco_setup_margin
+# Hold is repaired under the functional case analysis. Every hold end of the
+# shift mode is also a functional end, with the same slack at FF, while a
+# free scan_en would add a check at each scan enable pin that no mode times.
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
 
 # Cells that the repair left as they were are locked while the new and
-# resized ones are legalized, so that routed wires stay valid.
+# resized ones are legalized, so that routed wires stay valid. FIXED cells,
+# the spares among them, stay where they stand.
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -84,7 +85,21 @@ dict for {name pins} $pins_after {
         incr touched
     }
 }
-puts "eco: [dict size $pins_after] nets, $touched touched"
+
+# Cells that the repair added, removed and resized
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+        incr added
+    } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+        incr resized
+    }
+}
+set removed [expr {[dict size $masters] - ([llength [$block getInsts]] - $added)}]
+puts "eco: $added cells added, $removed removed, $resized resized, [dict size $pins_after] nets, $touched touched"
+
 global_route -end_incremental
 
 # ---------------------------------------------------------------------------
@@ -103,9 +118,7 @@ write_def $out/10_eco.def
 # Extracted timing
 # ---------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/10_eco.spef
-read_spef $out/10_eco.spef
+read_extracted $out/10_eco.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1

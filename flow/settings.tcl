@@ -237,6 +237,10 @@ set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set route_setup_margin  55
 set route_hold_margin   5
 set route_threads       8
+
+# The ECO repairs hold on the extracted wires to 1 ps past the 5 ps kept in
+# hand at FF, because the flow's extraction gave ends under 10 ps up to
+# 0.6 ps more slack than sign-off's.
 set eco_setup_margin    5
 set eco_hold_margin     6
 
