@@ -8,6 +8,7 @@ the exit status is 1 on any failure. --only limits the run to some groups."""
 
 import argparse
 import collections
+import fnmatch
 import glob
 import os
 import re
@@ -279,7 +280,14 @@ class Checker:
         clocks_of_chains = collections.Counter(chains[1::4])
         if clocks_of_chains != collections.Counter({"clk": 7, "pclk": 1}):
             self.fail("chains", "the settings name chains on %s, not seven on clk and one on pclk" % dict(clocks_of_chains))
-        scan_flops = sum(1 for master, location in design.components.values() if master.startswith("SDFH"))
+        # Spare flops stay off the chains and are known by the flow's name pattern.
+        spare_pattern = self.settings.get("spare_pattern")
+        if not spare_pattern:
+            self.fail("chains", "the settings give no spare_pattern")
+            return
+        flops = [name for name, (master, location) in design.components.items() if master.startswith("SDFH")]
+        spares = [name for name in flops if fnmatch.fnmatchcase(name, spare_pattern)]
+        scan_flops = len(flops) - len(spares)
         stitched = 0
 
         for index, clock, scan_in, scan_out in zip(chains[0::4], chains[1::4], chains[2::4], chains[3::4]):
@@ -300,6 +308,10 @@ class Checker:
                     net = None
                     break
                 seen.add(component)
+                if fnmatch.fnmatchcase(component, spare_pattern):
+                    self.fail("chains", "chain %s passes spare flop %s, which must stay off the chains" % (index, component))
+                else:
+                    stitched += 1
                 length += 1
                 clocks.add(self.clock_source(design, net_of, driver, net_of.get((component, "CLK"))))
                 net = net_of.get((component, "QN"))
@@ -309,9 +321,9 @@ class Checker:
                 self.fail("chains", "chain %s mixes or misses its clock: %s" % (index, " ".join(sorted(map(str, clocks)))))
             else:
                 self.note("chains", "chain %s on %s, %d flops" % (index, clock, length))
-            stitched += length
         if stitched != scan_flops:
             self.fail("chains", "%d scan flops, of which %d are on the chains" % (scan_flops, stitched))
+        self.note("chains", "%d spare flops (%s) are not counted as scan flops" % (len(spares), spare_pattern))
 
     @staticmethod
     def clock_source(design, net_of, driver, net):

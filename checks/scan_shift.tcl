@@ -16,6 +16,7 @@ read_options $::env(CHECK_OPTIONS) {
     cells         build/checks/cells
     models        tb/models/fakeram7_256x256.sv
     chain_report  {}
+    settings      flow/settings.tcl
     out           build/checks/scan_shift
 }
 
@@ -37,6 +38,15 @@ run_check scan_shift $option(out) {
     foreach flavour {RVT LVT SLVT} {
         require_file $option(cells)/asap7_$flavour.v "cell models"
     }
+    require_file $option(settings) "flow settings"
+
+    # Spare flops stay off the chains and are known by the flow's name
+    # pattern. The settings are sourced apart, so that their names stay out
+    # of this script.
+    set reader [interp create]
+    $reader eval [list source $option(settings)]
+    set spare_pattern [$reader eval {set spare_pattern}]
+    interp delete $reader
 
     read_kit_lefs
     read_layout $option(netlist) $option(top)
@@ -49,7 +59,9 @@ run_check scan_shift $option(out) {
     say "scan_en at 1 and both clocks at 100 MHz, from an unknown state. Every chain"
     say "shifts a pseudo-random pattern, and the 64 bits after the first must leave"
     say "scan_out exactly one chain length after they enter, inverted where the"
-    say "chain inverts. Capture and the functional paths are not simulated here."
+    say "chain inverts. Spare flops ($spare_pattern) must be on no chain and are"
+    say "not counted as scan flops. Capture and the functional paths are not"
+    say "simulated here."
     say ""
 
     set failures {}
@@ -88,6 +100,9 @@ run_check scan_shift $option(out) {
                 break
             }
             dict set on_chain $name $index
+            if {[string match $spare_pattern $name]} {
+                lappend failures "chain $index passes spare flop $name, which must stay off the chains"
+            }
             incr length
             # The flop stores SI and shows it on QN, inverted
             incr inversions
@@ -109,11 +124,18 @@ run_check scan_shift $option(out) {
     }
 
     # Scan flops left off every chain
-    set scan_flops 0
+    set scan_flops  0
+    set spare_flops 0
+    set off_chain   0
     foreach inst [$block getInsts] {
-        if {[is_scan_flop [$inst getMaster]]} { incr scan_flops }
+        if {![is_scan_flop [$inst getMaster]]} continue
+        if {[string match $spare_pattern [$inst getName]]} {
+            incr spare_flops
+            continue
+        }
+        incr scan_flops
+        if {![dict exists $on_chain [$inst getName]]} { incr off_chain }
     }
-    set off_chain [expr {$scan_flops - [dict size $on_chain]}]
     if {$off_chain > 0} {
         lappend failures "$off_chain scan flops are on no chain"
     }
@@ -206,6 +228,7 @@ run_check scan_shift $option(out) {
         [list netlist $option(netlist)] \
         [list "scan flops" $scan_flops] \
         [list "on chains" [dict size $on_chain]] \
+        [list "spare flops" "$spare_flops, named $spare_pattern"] \
         [list "chain report" [expr {$option(chain_report) eq "" ? "none given" : $option(chain_report)}]] \
         [list log $log]]
     say ""
