@@ -27,10 +27,12 @@ CHECK_STITCHED ?= $(CHECK_FLOW)/final.v
 CHECK_CHAINS   ?= $(CHECK_FLOW)/logs/7_cts.log
 CHECK_PLACED   ?= $(CHECK_FLOW)/6_place_detail.def
 CHECK_FINAL    ?= $(CHECK_FLOW)/final.def
+CHECK_SPARES   ?= $(CHECK_FLOW)/5_spares.def
 CHECK_SPEF     ?=
 CHECK_SDC      ?= $(or $(SDC_FUNC),constraints/kkr_func.sdc)
 CHECK_LEF      ?= $(or $(VIEWS),$(CHECK_FLOW)/views)/kkr.lef
-CHECK_TECH_LEF ?= $(or $(PLATFORM),$(FLOW_HOME)/platforms/asap7)/lef/asap7_tech_1x_201209.lef
+CHECK_LEF_DIR  ?= $(or $(PLATFORM),$(FLOW_HOME)/platforms/asap7)/lef
+CHECK_TECH_LEF ?= $(CHECK_LEF_DIR)/asap7_tech_1x_201209.lef
 
 # The stage table moves to the routed layout, its SPEF and propagated clocks
 # once they exist.
@@ -49,7 +51,8 @@ $(CELL_MODELS) &: checks/cell_models.tcl
 # ---------------------------------------------------------------------------
 
 CHECK_TARGETS = check-reset-rtl check-reset-gates check-scan check-slvt \
-                check-depth check-stages check-dups check-clock-slew check-lef-pins
+                check-depth check-stages check-dups check-clock-slew check-lef-pins \
+                check-spares
 
 .PHONY: checks check-faults check-reset check-slvt-synth $(CHECK_TARGETS)
 
@@ -101,6 +104,11 @@ check-lef-pins:
 	    python3 checks/lef_pins.py --lef $(CHECK_LEF) --reference checks/kkr_pins_1g0.txt \
 	    --out $(CHECKS_OUT)/lef_pins
 
+# The spares of the routed layout are held to the spare stage's own layout.
+check-spares:
+	CHECK_OPTIONS='-layout $(CHECK_FINAL) -reference $(CHECK_SPARES) -out $(CHECKS_OUT)/spares' \
+	$(RUN_CHECK) spares $(CHECKS_OUT)/spares $(OPENROAD_CHECK) checks/spares.tcl
+
 # Every check, each run even where an earlier one fails. A check that has
 # nothing to judge is counted apart and does not fail the target.
 checks:
@@ -127,7 +135,7 @@ checks:
 # with the failure that the input was made to cause.
 
 FAULT_TARGETS = fault-reset fault-scan fault-slvt fault-depth fault-stages \
-                fault-dups fault-clock-slew fault-lef-pins
+                fault-dups fault-clock-slew fault-lef-pins fault-spares
 
 .PHONY: $(FAULT_TARGETS)
 
@@ -199,6 +207,44 @@ fault-lef-pins:
 	    lef_pins $(FAULTS_OUT)/lef_pins \
 	    python3 checks/lef_pins.py --lef $(FAULTS_OUT)/lef_pins/kkr_bad.lef \
 	    --reference checks/kkr_pins_1g0.txt --out $(FAULTS_OUT)/lef_pins
+
+# Bad copies of the routed layout, one fault of the spare plan in each,
+# beside a clean copy on which the checks must pass
+SPARES_BAD = $(FAULTS_OUT)/spares_bad
+
+define make_spares_bad
+	@mkdir -p $(SPARES_BAD)
+	BAD_SOURCE=$(CHECK_FINAL) BAD_DIR=$(SPARES_BAD) \
+	    $(OPENROAD_CHECK) tests/cases/spares_bad/make_bad.tcl > $(FAULTS_OUT)/make_spares_bad.log 2>&1 \
+	    || { tail -5 $(FAULTS_OUT)/make_spares_bad.log; exit 1; }
+	@grep '^make_bad:' $(FAULTS_OUT)/make_spares_bad.log
+endef
+
+# $(1) case, $(2) a failure that the case must cause. A miss is noted and
+# the cases after it still run.
+define spare_fault
+	CHECK_OPTIONS='-layout $(SPARES_BAD)/$(1).def -reference $(CHECK_SPARES) -out $(FAULTS_OUT)/spares/$(1)' \
+	$(RUN_CHECK) --expect-fail '$(2)' spares $(FAULTS_OUT)/spares/$(1) $(OPENROAD_CHECK) checks/spares.tcl \
+	    || echo $(1) >> $(FAULTS_OUT)/spares/missed
+endef
+
+fault-spares:
+	$(make_spares_bad)
+	@mkdir -p $(FAULTS_OUT)/spares; rm -f $(FAULTS_OUT)/spares/missed
+	CHECK_OPTIONS='-layout $(SPARES_BAD)/clean.def -reference $(CHECK_SPARES) -out $(FAULTS_OUT)/spares/clean' \
+	$(RUN_CHECK) spares $(FAULTS_OUT)/spares/clean $(OPENROAD_CHECK) checks/spares.tcl \
+	    || echo "clean (did not pass)" >> $(FAULTS_OUT)/spares/missed
+	$(call spare_fault,missing,group spare_[0-9_]+ lacks xor2_0 \(XOR2x1_ASAP7_75t_R\))
+	$(call spare_fault,renamed,spare cell spare_[0-9_]+_inverter_1 breaks the naming scheme)
+	$(call spare_fault,resized,spare_[0-9_]+_buf_0 is BUFx4_ASAP7_75t_R. the spare stage placed BUFx2_ASAP7_75t_R)
+	$(call spare_fault,moved,spare_[0-9_]+_nor2_1 moved from .* after the spare stage)
+	$(call spare_fault,untied,spare_[0-9_]+_nand2_0 input A is open)
+	$(call spare_fault,crosstied,spare_[0-9_]+_aoi22_0 input B2 is on spare_[0-9_]+_tie_lo. not on spare_[0-9_]+_tie_hi)
+	$(call spare_fault,output,spare_[0-9_]+_inv_0 output Y is connected to)
+	$(call spare_fault,unclocked,spare flop spare_[0-9_]+_flop_0 has its CLK open)
+	$(call spare_fault,chain,spare flop spare_[0-9_]+_flop_1 is on chain 2)
+	$(call spare_fault,far,cell [^ ]+ lies [0-9.]+ um from the nearest full group)
+	@if [ -s $(FAULTS_OUT)/spares/missed ]; then echo "spares: not caught: $$(tr '\n' ' ' < $(FAULTS_OUT)/spares/missed)"; exit 1; fi
 
 check-faults:
 	@mkdir -p $(FAULTS_OUT)
