@@ -135,7 +135,8 @@ checks:
 # with the failure that the input was made to cause.
 
 FAULT_TARGETS = fault-reset fault-scan fault-slvt fault-depth fault-stages \
-                fault-dups fault-clock-slew fault-lef-pins fault-spares
+                fault-dups fault-clock-slew fault-lef-pins fault-spares \
+                fault-scan-spare fault-chains-spare
 
 .PHONY: $(FAULT_TARGETS)
 
@@ -245,6 +246,23 @@ fault-spares:
 	$(call spare_fault,chain,spare flop spare_[0-9_]+_flop_1 is on chain 2)
 	$(call spare_fault,far,cell [^ ]+ lies [0-9.]+ um from the nearest full group)
 	@if [ -s $(FAULTS_OUT)/spares/missed ]; then echo "spares: not caught: $$(tr '\n' ' ' < $(FAULTS_OUT)/spares/missed)"; exit 1; fi
+
+# The scan checks take a spare flop on a chain as a fault.
+fault-scan-spare: $(CELL_MODELS)
+	$(make_spares_bad)
+	CHECK_OPTIONS='-netlist $(SPARES_BAD)/chain.v -cells $(CHECKS_OUT)/cells -models $(CHECK_RAM) -out $(FAULTS_OUT)/scan_shift_spare' \
+	$(RUN_CHECK) --expect-fail 'chain 2 passes spare flop spare_[0-9_]+_flop_1' \
+	    scan_shift $(FAULTS_OUT)/scan_shift_spare $(OPENROAD_CHECK) checks/scan_shift.tcl
+
+fault-chains-spare:
+	$(make_spares_bad)
+	python3 checks/floorplan_check.py --settings flow/settings.tcl --lef-dir $(CHECK_LEF_DIR) \
+	    --floorplan $(SPARES_BAD)/clean.def --placed $(SPARES_BAD)/clean.def --only chains \
+	    > $(FAULTS_OUT)/chains_spare_clean.log 2>&1 || { cat $(FAULTS_OUT)/chains_spare_clean.log; exit 1; }
+	! python3 checks/floorplan_check.py --settings flow/settings.tcl --lef-dir $(CHECK_LEF_DIR) \
+	    --floorplan $(SPARES_BAD)/chain.def --placed $(SPARES_BAD)/chain.def --only chains \
+	    > $(FAULTS_OUT)/chains_spare.log 2>&1 || { cat $(FAULTS_OUT)/chains_spare.log; exit 1; }
+	grep 'FAIL chains chain 2 passes spare flop spare_' $(FAULTS_OUT)/chains_spare.log
 
 check-faults:
 	@mkdir -p $(FAULTS_OUT)
