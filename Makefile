@@ -157,12 +157,14 @@ $(BUILD)/9_route_detail.odb: $(BUILD)/8_route_global.odb flow/route_detail.tcl f
                              $(STAGE_COMMON) $(STAMPS)/routing.tcl tools/hooks/route_detail.tcl
 	$(call layout_stage,flow/route_detail.tcl,$(LOGS)/9_route_detail.log)
 
-# The ECO works on the routed database and runs only where ROUTED names it.
+# The ECO repairs setup and hold on the extracted wires of the routed
+# database, with the constraints read after them, and the finish stage reads
+# its result.
 $(BUILD)/10_eco.odb: $(BUILD)/9_route_detail.odb flow/eco.tcl flow/corners.tcl \
                      $(STAGE_COMMON) $(STAMPS)/routing.tcl tools/hooks/eco.tcl
 	$(call layout_stage,flow/eco.tcl,$(LOGS)/10_eco.log)
 
-ROUTED ?= $(BUILD)/9_route_detail.odb
+ROUTED ?= $(BUILD)/10_eco.odb
 
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef &: \
         $(ROUTED) flow/finish.tcl flow/corners.tcl $(STAGE_COMMON) $(STAMPS)/finish.tcl \
