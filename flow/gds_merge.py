@@ -60,6 +60,11 @@ if via_cells == 0:
     print("gds_merge: ERROR no via cells, the LEF vias were not read")
     errors += 1
 
-merged.write(options.out)
+# KLayout stamps every library and cell with the time of writing unless told
+# not to, and two builds of one layout would then differ.
+save_options = db.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+merged.write(options.out, save_options)
 print(f"gds_merge: {options.out}, {merged.cells()} cells, {via_cells} via cells, {errors} errors")
 sys.exit(1 if errors else 0)
