@@ -5,6 +5,7 @@
 
 import argparse
 import bisect
+import fnmatch
 import os
 import re
 import sys
@@ -360,7 +361,7 @@ SDC_COMMANDS = {
 
 def read_sdc(path):
     name = os.path.basename(path)
-    commands, references, objects, libraries, periods = {}, set(), set(), set(), {}
+    commands, references, objects, libraries, periods, held = {}, set(), set(), set(), {}, []
     with open(path) as sdc:
         statement, start = "", 0
         for number, line in enumerate(sdc, 1):
@@ -383,12 +384,14 @@ def read_sdc(path):
                 objects.add((kind, found))
             references.update(re.findall(r"-reference_pin \[get_pins \{([^}]*)\}\]", statement))
             libraries.update(re.findall(r"-library (\S+)", statement))
+            if command == "set_case_analysis":
+                held += re.findall(r"\[get_(ports|pins) \{([^}]*)\}\]", statement)
             periods.update((clock, float(period)) for clock, period
                            in re.findall(r"create_clock -name (\S+) -period (\S+)", statement))
             statement = ""
         if statement:
             fail(name, start, "file ends inside a command")
-    return commands, references, objects, libraries, periods
+    return commands, references, objects, libraries, periods, held
 
 
 # ---------------------------------------------------------------------------
@@ -420,7 +423,7 @@ def read_spef(path):
 # Port groups and budgets
 # ---------------------------------------------------------------------------
 
-GROUPS = ["pix_*", "fld_*", "apb_*", "irq"]
+GROUPS = ["pix_*", "fld_*", "apb_*", "irq", "scan_in*", "scan_out*"]
 
 
 def group_of(port):
@@ -430,21 +433,36 @@ def group_of(port):
     return None
 
 
-def budgets(limits_path):
+# For each mode, group and key, the first port entry of the limits that names
+# the mode and matches the group binds. A budget is in ps, or a share of the
+# period of the arc's clock.
+def budgets(limits_path, mode):
     with open(limits_path, "rb") as limits_file:
         ports = tomllib.load(limits_file).get("timing", {}).get("port", [])
     found = {}
-    for port in ports:
-        if "func" not in port.get("modes", []):
-            continue
-        for pattern in port["name"]:
-            if pattern in GROUPS:
-                found[pattern] = {key: [value * 1000 for value in port[key]]
-                                  for key in ("input_ns", "output_ns") if key in port}
-    missing = [group for group in GROUPS if group not in found]
-    if missing:
-        raise ReadError(f"{os.path.basename(limits_path)}: no func budget for {' '.join(missing)}")
+    for group in GROUPS:
+        budget = {}
+        for port in ports:
+            if mode not in port.get("modes", []):
+                continue
+            if not any(fnmatch.fnmatchcase(group.replace("*", "0"), name) for name in port["name"]):
+                continue
+            for key in ("input", "output"):
+                if key in budget:
+                    continue
+                if f"{key}_ns" in port:
+                    budget[key] = ("ps", [value * 1000 for value in port[f"{key}_ns"]])
+                elif f"{key}_pct" in port:
+                    budget[key] = ("pct", port[f"{key}_pct"])
+        if not budget:
+            raise ReadError(f"{os.path.basename(limits_path)}: no {mode} budget for {group}")
+        found[group] = budget
     return found
+
+
+def budget_ps(budget, key, period):
+    kind, values = budget[key]
+    return values if kind == "ps" else [value / 100 * period for value in values]
 
 
 # ---------------------------------------------------------------------------
@@ -574,7 +592,7 @@ def report_liberty(path, liberty, ports, periods, port_budgets):
     print(f"  inputs without a hold arc to a clock: {bus_names(no_hold) or 'none'}")
     print(f"  outputs without a delay arc from a clock: {bus_names(no_delay) or 'none'}")
 
-    print(f"  {'group':<6} {'check':<10} {'clock':<5} {'worst':>8}  {'at pin':<16} {'limit':>8} {'margin':>8}   ps")
+    print(f"  {'group':<9} {'check':<10} {'clock':<5} {'worst':>8}  {'at pin':<16} {'limit':>8} {'margin':>8}   ps")
     for group in GROUPS:
         members = [pin for pin in signal if group_of(pin) == group]
         figures = {}
@@ -596,21 +614,25 @@ def report_liberty(path, liberty, ports, periods, port_budgets):
         for (check, clock), values in sorted(figures.items(), key=lambda entry: order.index(entry[0][0])):
             period = periods.get(clock)
             if period is None:
-                fail(name, 0, f"clock {clock} has no period in the func SDC view")
+                fail(name, 0, f"clock {clock} has no period in the SDC view of the model's mode")
             earliest, latest = insertion[clock]["min"], insertion[clock]["max"]
             value, pin = worst(values, min if check == "delay min" else max)
+            key = "input" if check in ("setup", "hold") else "output"
+            if key not in budget:
+                fail(name, 0, f"the limits give {group} no {key} budget")
+            low, high = budget_ps(budget, key, period)
             if check == "setup":
-                limit = period - latest - budget["input_ns"][1]
+                limit = period - latest - high
             elif check == "hold":
-                limit = earliest + budget["input_ns"][0]
+                limit = earliest + low
             elif check == "delay max":
-                limit = period + earliest - budget["output_ns"][1]
+                limit = period + earliest - high
             else:
-                limit = latest - budget["output_ns"][0]
+                limit = latest - low
             margin = value - limit if check == "delay min" else limit - value
-            print(f"  {group:<6} {check:<10} {clock:<5} {value:>8.1f}  {pin:<16} {limit:>8.1f} {margin:>+8.1f}")
+            print(f"  {group:<9} {check:<10} {clock:<5} {value:>8.1f}  {pin:<16} {limit:>8.1f} {margin:>+8.1f}")
         if not figures:
-            print(f"  {group:<6} no arcs")
+            print(f"  {group:<9} no arcs")
 
 
 def main():
@@ -629,14 +651,16 @@ def main():
     args.load = lambda pin: args.field_load if pin.startswith("fld_") else args.other_load
 
     design = args.design
-    files = [f"{design}{suffix}" for suffix in (".gds", ".lef", ".v", "_func.sdc", "_shift.sdc",
-                                                 "_SS.lib", "_FF.lib", "_SS.spef", "_FF.spef")]
+    cases = [(mode, corner) for mode in ("func", "shift") for corner in ("SS", "FF")]
+    files = ([f"{design}{suffix}" for suffix in (".gds", ".lef", ".v")]
+             + [f"{design}_{mode}_{corner}.{kind}" for kind in ("sdc", "lib") for mode, corner in cases]
+             + [f"{design}_{corner}.spef" for corner in ("SS", "FF")])
     print(f"Views in {args.views}")
     for name in files:
         path = os.path.join(args.views, name)
         if not os.path.isfile(path):
             raise ReadError(f"{name}: missing")
-        print(f"  {name:<16} {size_text(path):>9}")
+        print(f"  {name:<20} {size_text(path):>9}")
 
     # Netlist
     ports, instances = read_netlist(os.path.join(args.views, f"{design}.v"), design)
@@ -655,31 +679,39 @@ def main():
     report_lef(read_lef(os.path.join(args.views, f"{design}.lef"), design), ports, expected_edges)
 
     # Constraints
-    mode_periods = {}
-    for mode in ("func", "shift"):
-        name = f"{design}_{mode}.sdc"
-        commands, references, objects, libraries, mode_periods[mode] = read_sdc(os.path.join(args.views, name))
+    session_periods = {}
+    for mode, corner in cases:
+        name = f"{design}_{mode}_{corner}.sdc"
+        commands, references, objects, libraries, periods, held = read_sdc(os.path.join(args.views, name))
+        session_periods[mode, corner] = periods
         unknown = sorted(found for kind, found in objects
                          if (found.rsplit("/", 1)[0] if kind == "pins" else found) not in instances)
-        print(f"SDC {name}: {sum(commands.values())} commands, no source or helper; "
+        print(f"SDC {name}: {sum(commands.values())} commands, nothing sourced; "
               + ", ".join(f"{command} {count}" for command, count in sorted(commands.items())))
         print(f"  budgets refer to {' '.join(sorted(references)) or 'NO reference pin'}")
         print(f"  libraries named: {' '.join(sorted(libraries)) or 'none'}")
         print(f"  pins and cells not in the netlist: {' '.join(unknown[:5]) or 'none'}"
               + (f" and {len(unknown) - 5} more" if len(unknown) > 5 else ""))
-
-    # Timing models, at the periods of the func SDC view
-    periods, port_budgets = mode_periods["func"], budgets(args.limits)
+        held_ports = sorted(found for kind, found in held if kind == "ports")
+        held_pins = sorted({found.rsplit("/", 1)[-1] for kind, found in held if kind == "pins"})
+        print(f"  case analysis on ports {' '.join(held_ports) or 'none'}, on "
+              f"{sum(1 for kind, _ in held if kind == 'pins')} pins ({' '.join(held_pins) or 'none'})")
     for clock, expected in args.period:
-        if periods.get(clock) != float(expected):
-            raise ReadError(f"{design}_func.sdc: clock {clock} has period {periods.get(clock)} ps, not {expected} ps")
+        for corner in ("SS", "FF"):
+            if session_periods["func", corner].get(clock) != float(expected):
+                raise ReadError(f"{design}_func_{corner}.sdc: clock {clock} has period "
+                                f"{session_periods['func', corner].get(clock)} ps, not {expected} ps")
+
+    # Timing models, each at the periods of the SDC view of its mode and corner
     print(f"Timing models at {args.clock_slew:g} ps clock slew, {args.data_slew:g} ps data slew, "
           f"{args.field_load:g} fF on fld_* and {args.other_load:g} fF on other outputs; "
           f"each limit takes the model's clock insertion at its less favourable end")
-    print("  periods of the func SDC view: " + ", ".join(f"{clock} {ps:g} ps" for clock, ps in sorted(periods.items())))
-    for corner in ("SS", "FF"):
-        path = os.path.join(args.views, f"{design}_{corner}.lib")
-        report_liberty(path, read_liberty(path, design), ports, periods, port_budgets)
+    for mode, corner in cases:
+        periods = session_periods[mode, corner]
+        path = os.path.join(args.views, f"{design}_{mode}_{corner}.lib")
+        print(f"  periods of {design}_{mode}_{corner}.sdc: "
+              + ", ".join(f"{clock} {ps:g} ps" for clock, ps in sorted(periods.items())))
+        report_liberty(path, read_liberty(path, design), ports, periods, budgets(args.limits, mode))
 
     # Parasitics
     totals = {}

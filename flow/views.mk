@@ -2,12 +2,26 @@
 # views.mk  Hand-off views of kkr, included by the Makefile
 # ---------------------------------------------------------------------------
 
-VIEWS     ?= $(BUILD)/views
-VIEW_MODES = func shift
-VIEW_FILES = $(addprefix $(VIEWS)/$(DESIGN),.gds .lef .v $(VIEW_MODES:%=_%.sdc) \
-             _SS.lib _FF.lib _SS.spef _FF.spef)
-VIEW_DEPS  = $(BUILD)/final.odb flow/views.tcl flow/corners.tcl flow/settings.tcl tools/hooks/views.tcl \
-             $(STAMPS)/period.txt
+VIEWS         ?= $(BUILD)/views
+VIEW_MODES     = func shift
+VIEW_CORNERS   = SS FF
+VIEW_CASES  = $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(mode)_%))
+VIEW_SPEFS     = $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.spef)
+VIEW_SDCS      = $(VIEW_CASES:%=$(VIEWS)/$(DESIGN)_%.sdc)
+VIEW_LIBS      = $(VIEW_CASES:%=$(VIEWS)/$(DESIGN)_%.lib)
+VIEW_FILES     = $(addprefix $(VIEWS)/$(DESIGN),.gds .lef .v) $(VIEW_SDCS) $(VIEW_LIBS) $(VIEW_SPEFS)
+VIEW_DEPS      = flow/views.tcl flow/corners.tcl flow/settings.tcl $(STAMPS)/period.txt
+
+# Each run takes VIEW_THREADS threads, so that make -j4 views keeps to four
+# in all.
+VIEW_THREADS  ?= 1
+VIEW_ENV       = VIEWS=$(VIEWS) VIEW_THREADS=$(VIEW_THREADS)
+
+# Parasitics and constraints are written by sign-off's timer, so that they
+# refer to the wires and registers that sign-off times (flow/views.tcl).
+VIEW_TIMER     = openroad -no_splash -no_init -exit
+
+.PHONY: views
 
 views: $(VIEW_FILES)
 
@@ -19,31 +33,65 @@ $(VIEWS)/$(DESIGN).v: $(BUILD)/final.v
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
-# Each mode's constraints are written whole, driving cells included, with the
-# port budgets resolved on the final layout. Every session that reads the
-# functional SDC takes the grade's period from CLK_PERIOD_PS in the environment.
-$(VIEWS)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc $(VIEW_DEPS)
-	VIEWS=$(VIEWS) VIEW_MODE=$* SDC=$< $(call layout_stage,flow/views.tcl,$(LOGS)/13_views_$*.log)
+$(VIEW_SPEFS) &: $(BUILD)/final.def $(VIEW_DEPS)
+	@mkdir -p $(VIEWS)
+	VIEW_STEP=spef $(VIEW_ENV) $(VIEW_TIMER) flow/views.tcl > $(LOGS)/13_views_spef.log 2>&1 \
+	    || { tail -20 $(LOGS)/13_views_spef.log; exit 1; }
 
-# The timing models count no driving cell into their arcs.
-VIEW_MODEL_SDC = $(BUILD)/views_func.sdc
+# One run for each mode and corner writes the mode's constraints whole,
+# driving cells included, with the port budgets resolved on the final layout.
+# Every run that reads the functional SDC takes the grade's period from
+# CLK_PERIOD_PS in the environment.
+$(VIEWS)/$(DESIGN)_%_SS.sdc: constraints/$(DESIGN)_%.sdc $(VIEW_SPEFS) $(VIEW_DEPS)
+	CORNERS=slow VIEW_STEP=sdc VIEW_MODE=$* SDC=$< $(VIEW_ENV) $(VIEW_TIMER) flow/views.tcl \
+	    > $(LOGS)/13_views_$*_SS.log 2>&1 || { grep '^views\|Error' $(LOGS)/13_views_$*_SS.log; exit 1; }
+	@grep '^views:' $(LOGS)/13_views_$*_SS.log
 
-$(VIEW_MODEL_SDC): $(SDC_FUNC)
-	@mkdir -p $(@D)
-	sed '/^set_driving_cell/d' $< > $@
+$(VIEWS)/$(DESIGN)_%_FF.sdc: constraints/$(DESIGN)_%.sdc $(VIEW_SPEFS) $(VIEW_DEPS)
+	CORNERS=fast VIEW_STEP=sdc VIEW_MODE=$* SDC=$< $(VIEW_ENV) $(VIEW_TIMER) flow/views.tcl \
+	    > $(LOGS)/13_views_$*_FF.log 2>&1 || { grep '^views\|Error' $(LOGS)/13_views_$*_FF.log; exit 1; }
+	@grep '^views:' $(LOGS)/13_views_$*_FF.log
 
-# Each corner is written in a session that loads that corner alone.
-$(VIEWS)/$(DESIGN)_SS.lib $(VIEWS)/$(DESIGN)_SS.spef $(VIEWS)/$(DESIGN).lef &: $(VIEW_MODEL_SDC) $(VIEW_DEPS)
-	CORNERS=slow VIEWS=$(VIEWS) VIEW_MODE=func SDC=$< \
-	    $(call layout_stage,flow/views.tcl,$(LOGS)/13_views_SS.log)
+# Each model is written from the SDC view of its mode and corner, and the
+# run of the functional model at SS writes the abstract too.
+$(VIEWS)/$(DESIGN)_func_SS.lib $(VIEWS)/$(DESIGN).lef &: $(VIEWS)/$(DESIGN)_func_SS.sdc $(BUILD)/final.odb \
+                                                         $(VIEW_DEPS) tools/hooks/views.tcl
+	CORNERS=slow VIEW_STEP=model VIEW_MODE=func VIEW_LEF=1 $(VIEW_ENV) \
+	    $(call layout_stage,flow/views.tcl,$(LOGS)/13_views_func_SS_model.log)
 
-$(VIEWS)/$(DESIGN)_FF.lib $(VIEWS)/$(DESIGN)_FF.spef &: $(VIEW_MODEL_SDC) $(VIEW_DEPS)
-	CORNERS=fast VIEWS=$(VIEWS) VIEW_MODE=func SDC=$< \
-	    $(call layout_stage,flow/views.tcl,$(LOGS)/13_views_FF.log)
+$(VIEWS)/$(DESIGN)_%_SS.lib: $(VIEWS)/$(DESIGN)_%_SS.sdc $(BUILD)/final.odb $(VIEW_DEPS) tools/hooks/views.tcl
+	CORNERS=slow VIEW_STEP=model VIEW_MODE=$* $(VIEW_ENV) \
+	    $(call layout_stage,flow/views.tcl,$(LOGS)/13_views_$*_SS_model.log)
 
-# The integrator's reading of the views, for the release record. The models
-# are judged at the clock periods of the functional SDC view, which must give
-# clk the grade's period, and against the port budgets of the limits.
+$(VIEWS)/$(DESIGN)_%_FF.lib: $(VIEWS)/$(DESIGN)_%_FF.sdc $(BUILD)/final.odb $(VIEW_DEPS) tools/hooks/views.tcl
+	CORNERS=fast VIEW_STEP=model VIEW_MODE=$* $(VIEW_ENV) \
+	    $(call layout_stage,flow/views.tcl,$(LOGS)/13_views_$*_FF_model.log)
+
+# ---------------------------------------------------------------------------
+# Committed views and checksums
+# ---------------------------------------------------------------------------
+
+# The abstract, the models and the constraints of the grade are committed in
+# views/GRADE. Netlist, GDS and parasitics stay in the build.
+VIEW_COMMITTED = views/$(GRADE)
+
+.PHONY: views-commit view-sums
+
+views-commit: $(VIEWS)/$(DESIGN).lef $(VIEW_LIBS) $(VIEW_SDCS)
+	@mkdir -p $(VIEW_COMMITTED)
+	cp $^ $(VIEW_COMMITTED)/
+
+# Checksums of the grade's layout views, for the release notes
+view-sums: $(VIEWS)/$(DESIGN).gds $(BUILD)/final.def $(VIEWS)/$(DESIGN).v $(VIEW_SPEFS)
+	@sha256sum $^ | sed 's|  $(BUILD)/|  |'
+
+# ---------------------------------------------------------------------------
+# Integrator's reading
+# ---------------------------------------------------------------------------
+
+# The integrator's reading of the views, for the release record. Each model
+# is judged at the clock periods of the SDC view of its mode and corner, and
+# the functional views must give clk the grade's period.
 .PHONY: view-summary view-summary-fails
 
 VIEW_SUMMARY = python3 flow/view_summary.py --design $(DESIGN) --limits signoff/$(DESIGN).limits.toml
@@ -57,13 +105,89 @@ view-summary: $(VIEW_FILES) flow/view_summary.py
 # whose clk period is not the grade's.
 view-summary-fails: $(VIEW_FILES) flow/view_summary.py
 	@rm -rf $(BUILD)/views_cut && mkdir -p $(BUILD)/views_cut
-	cp $(filter-out %_SS.lib %.gds %.spef,$(VIEW_FILES)) $(BUILD)/views_cut/
-	ln -sf $(abspath $(VIEWS))/$(DESIGN)_SS.spef $(abspath $(VIEWS))/$(DESIGN)_FF.spef \
-	    $(abspath $(VIEWS))/$(DESIGN).gds $(BUILD)/views_cut/
-	head -n 3000 $(VIEWS)/$(DESIGN)_SS.lib > $(BUILD)/views_cut/$(DESIGN)_SS.lib
+	cp $(filter-out %_func_SS.lib %.gds %.spef,$(VIEW_FILES)) $(BUILD)/views_cut/
+	ln -sf $(abspath $(VIEW_SPEFS) $(VIEWS)/$(DESIGN).gds) $(BUILD)/views_cut/
+	head -n 3000 $(VIEWS)/$(DESIGN)_func_SS.lib > $(BUILD)/views_cut/$(DESIGN)_func_SS.lib
 	! $(VIEW_SUMMARY) --views $(BUILD)/views_cut --period clk $(CLK_PERIOD_PS) \
 	    > $(BUILD)/view_summary_fails.log 2>&1 || { cat $(BUILD)/view_summary_fails.log; exit 1; }
-	grep 'view_summary: $(DESIGN)_SS.lib' $(BUILD)/view_summary_fails.log
+	grep 'view_summary: $(DESIGN)_func_SS.lib' $(BUILD)/view_summary_fails.log
 	! $(VIEW_SUMMARY) --views $(VIEWS) --period clk 1 \
 	    > $(BUILD)/view_summary_period.log 2>&1 || { cat $(BUILD)/view_summary_period.log; exit 1; }
-	grep 'view_summary: $(DESIGN)_func.sdc: clock clk has period' $(BUILD)/view_summary_period.log
+	grep 'view_summary: $(DESIGN)_func_SS.sdc: clock clk has period' $(BUILD)/view_summary_period.log
+
+# ---------------------------------------------------------------------------
+# Port figures against sign-off
+# ---------------------------------------------------------------------------
+
+# Every port group of the views is timed in one run for each mode and
+# corner (netlist view, the kit's Liberty of the corner, the SRAM's, the SPEF
+# view and the SDC view), and compared with the same figures of sign-off's
+# run, timed on its own layout, parasitics and constraints as read. Each
+# model is timed in a wrapper that instantiates it under the SDC view's port
+# constraints. On sign-off's own layout, parasitics and constraints the
+# layout tool's timer put output figures up to 13 ps below sign-off's, and
+# OpenSTA gave sign-off's, so the check times in OpenSTA.
+VIEW_SIGNOFF  ?= $(SIGNOFF_OUT)/$(SIGNOFF_NAME)
+VIEW_PORTS    ?= $(BUILD)/view_ports
+VIEW_STA       = sta -no_splash -no_init -exit -threads $(VIEW_THREADS)
+VIEW_COMPARE   = python3 checks/view_ports.py compare --cases $(VIEW_CASES) \
+                 --layout $(BUILD)/final.def --signoff-layout $(VIEW_SIGNOFF)/layout/final.def
+view_mode      = $(firstword $(subst _, ,$(1)))
+view_corner    = $(lastword $(subst _, ,$(1)))
+view_spef      = $(VIEWS)/$(DESIGN)_$(call view_corner,$(1)).spef
+signoff_sdc    = $(VIEW_SIGNOFF)/timing/$(call view_mode,$(1))/$(call view_corner,$(1))/effective.sdc
+signoff_spef   = $(VIEW_SIGNOFF)/parasitics/$(call view_corner,$(1)).spef
+
+.PHONY: view-ports view-ports-fails
+
+view-ports: $(VIEW_CASES:%=$(VIEW_PORTS)/views_%.txt) $(VIEW_CASES:%=$(VIEW_PORTS)/signoff_%.txt) \
+            $(VIEW_CASES:%=$(VIEW_PORTS)/model_%.txt) checks/view_ports.py
+	$(VIEW_COMPARE) --figures $(VIEW_PORTS) --report $(VIEW_SIGNOFF)/report.json \
+	    > $(VIEW_PORTS)/view_ports.txt 2>&1; status=$$?; cat $(VIEW_PORTS)/view_ports.txt; exit $$status
+
+# $(1) side, $(2) mode and corner, $(3) netlist, $(4) SDC, $(5) its time unit, $(6) SPEF, $(7) figure file
+define view_timing
+	@mkdir -p $(dir $(7))
+	VIEW_SIDE=$(1) VIEW_MODE=$(call view_mode,$(2)) VIEW_CORNER=$(call view_corner,$(2)) \
+	VIEW_NETLIST=$(3) VIEW_TOP=$(DESIGN) VIEW_SDC=$(4) VIEW_SDC_UNIT=$(5) VIEW_SPEF=$(6) \
+	VIEW_FIGURES=$(7).new $(VIEW_STA) checks/view_ports.tcl > $(7:.txt=.log) 2>&1 \
+	    || { grep -v '^read\|Warning' $(7:.txt=.log) | tail -10; exit 1; }
+	mv $(7).new $(7)
+endef
+
+$(VIEW_PORTS)/views_%.txt: $(VIEWS)/$(DESIGN)_%.sdc $(VIEWS)/$(DESIGN).v $(VIEW_SPEFS) checks/view_ports.tcl
+	$(call view_timing,views,$*,$(VIEWS)/$(DESIGN).v,$<,ps,$(call view_spef,$*),$@)
+
+$(VIEW_PORTS)/signoff_%.txt: $(VIEW_SIGNOFF)/report.json checks/view_ports.tcl
+	$(call view_timing,signoff,$*,$(VIEW_SIGNOFF)/layout/final.v,$(call signoff_sdc,$*),ns,$(call signoff_spef,$*),$@)
+
+$(VIEW_PORTS)/model_%.txt: $(VIEWS)/$(DESIGN)_%.lib $(VIEWS)/$(DESIGN)_%.sdc $(VIEW_PORTS)/views_%.txt \
+                          checks/view_ports.tcl checks/view_ports.py
+	python3 checks/view_ports.py wrapper --netlist $(VIEWS)/$(DESIGN).v --design $(DESIGN) \
+	    --sdc $(VIEWS)/$(DESIGN)_$*.sdc --figures $(VIEW_PORTS)/views_$*.txt --out $(VIEW_PORTS)/wrapper_$*
+	VIEW_SIDE=model VIEW_MODE=$(call view_mode,$*) VIEW_CORNER=$(call view_corner,$*) VIEW_MODEL=$< \
+	VIEW_NETLIST=$(VIEW_PORTS)/wrapper_$*.v VIEW_TOP=$(DESIGN)_wrapper VIEW_SDC=$(VIEW_PORTS)/wrapper_$*.sdc \
+	VIEW_SDC_UNIT=ps VIEW_FIGURES=$@.new $(VIEW_STA) checks/view_ports.tcl > $(@:.txt=.log) 2>&1 \
+	    || { grep -v '^read\|Warning' $(@:.txt=.log) | tail -10; exit 1; }
+	mv $@.new $@
+
+# The check must fail on an SDC view whose fld_* output budget at FF is 2 ps
+# longer, and on a shift view that holds scan_en at 1 on the port, which leaves
+# the registers behind the clock gates unclocked.
+VIEW_BAD = $(BUILD)/view_ports_bad
+
+view-ports-fails: view-ports
+	@rm -rf $(VIEW_BAD) && mkdir -p $(VIEW_BAD)
+	cp $(VIEW_PORTS)/*.txt $(VIEW_BAD)/
+	sed 's/^\(set_output_delay \)450\.0000\( .* -max .*fld_\)/\1452.0000\2/' \
+	    $(VIEWS)/$(DESIGN)_func_FF.sdc > $(VIEW_BAD)/$(DESIGN)_func_FF.sdc
+	! cmp -s $(VIEW_BAD)/$(DESIGN)_func_FF.sdc $(VIEWS)/$(DESIGN)_func_FF.sdc
+	$(call view_timing,views,func_FF,$(VIEWS)/$(DESIGN).v,$(VIEW_BAD)/$(DESIGN)_func_FF.sdc,ps,$(call view_spef,FF),$(VIEW_BAD)/views_func_FF.txt)
+	sed '/^set_case_analysis 1 \[get_pins {.*\/SE}\]$$/d' \
+	    $(VIEWS)/$(DESIGN)_shift_SS.sdc > $(VIEW_BAD)/$(DESIGN)_shift_SS.sdc
+	echo 'set_case_analysis 1 [get_ports {scan_en}]' >> $(VIEW_BAD)/$(DESIGN)_shift_SS.sdc
+	$(call view_timing,views,shift_SS,$(VIEWS)/$(DESIGN).v,$(VIEW_BAD)/$(DESIGN)_shift_SS.sdc,ps,$(call view_spef,SS),$(VIEW_BAD)/views_shift_SS.txt)
+	! $(VIEW_COMPARE) --figures $(VIEW_BAD) --report $(VIEW_SIGNOFF)/report.json \
+	    > $(VIEW_BAD)/view_ports.txt 2>&1 || { cat $(VIEW_BAD)/view_ports.txt; exit 1; }
+	grep 'view_ports: FAIL func_FF fld_ setup: views .* more than 1 ps' $(VIEW_BAD)/view_ports.txt
+	grep 'view_ports: FAIL shift_SS views: [1-9][0-9]* registers unclocked' $(VIEW_BAD)/view_ports.txt

@@ -1,0 +1,138 @@
+# ===========================================================================
+# view_ports.tcl  Worst port slack by group, one mode and corner
+# ===========================================================================
+
+set side    $::env(VIEW_SIDE)
+set mode    $::env(VIEW_MODE)
+set corner  $::env(VIEW_CORNER)
+set kit_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# ---------------------------------------------------------------------------
+# Design
+# ---------------------------------------------------------------------------
+
+foreach flavour {LVT RVT SLVT} {
+    foreach group [list AO_${flavour}_${corner}_nldm_211120.lib.gz \
+                        INVBUF_${flavour}_${corner}_nldm_220122.lib.gz \
+                        OA_${flavour}_${corner}_nldm_211120.lib.gz \
+                        SEQ_${flavour}_${corner}_nldm_220123.lib \
+                        SIMPLE_${flavour}_${corner}_nldm_211120.lib.gz] {
+        read_liberty $kit_dir/asap7sc7p5t_$group
+    }
+}
+if {$side eq "model"} {
+    read_liberty $::env(VIEW_MODEL)
+} else {
+    read_liberty $kit_dir/fakeram7_256x256.lib
+}
+read_verilog $::env(VIEW_NETLIST)
+link_design $::env(VIEW_TOP)
+
+# Sign-off writes its constraints in ns.
+set_cmd_units -time $::env(VIEW_SDC_UNIT) -capacitance fF
+read_sdc $::env(VIEW_SDC)
+set_cmd_units -time ps -capacitance fF
+
+# Sign-off times the registers behind the clock gates in shift mode, which
+# this timer leaves unclocked once scan_en is held at 1 on the port. Its
+# constraints get the move of the shift SDC views: scan_en is held at 1 on
+# the pins that its buffer tree reaches, clock gates aside, and the port is
+# false-pathed. The figures that sign-off reported confirm the result.
+if {$side eq "signoff" && $mode eq "shift"} {
+    set port [get_ports scan_en]
+    unset_case_analysis $port
+    set todo [list [get_nets scan_en] 1]
+    set held 0
+    while {[llength $todo]} {
+        set todo [lassign $todo net value]
+        foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+            set cell [get_cells -of_objects $pin]
+            set master [get_lib_cells -of_objects $cell]
+            if {[get_property $master is_buffer] || [get_property $master is_inverter]} {
+                set next [expr {[get_property $master is_inverter] ? 1 - $value : $value}]
+                lappend todo [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]] $next
+            } elseif {1 ni [lmap output [get_pins -of_objects $cell -filter "direction == output"] {
+                                sta::is_clock $output }]} {
+                set_case_analysis $value $pin
+                incr held
+            }
+        }
+    }
+    set_false_path -from $port
+    puts "view_ports: scan_en held on $held pins"
+}
+
+if {$side ne "model"} {
+    read_spef $::env(VIEW_SPEF)
+}
+
+# ---------------------------------------------------------------------------
+# Figures
+# ---------------------------------------------------------------------------
+
+set figures [open $::env(VIEW_FIGURES) w]
+puts $figures "case $mode $corner $side"
+
+if {$side ne "model"} {
+    set pins [all_registers -edge_triggered -clock_pins]
+    set unclocked 0
+    foreach pin $pins {
+        if {[get_property $pin arrival_max_rise] eq "-INF"} {
+            incr unclocked
+        }
+    }
+    puts $figures "registers [llength $pins] unclocked $unclocked"
+}
+
+# Clock arrival at each reference pin, which a model's port delays add
+if {$side eq "views"} {
+    set file [open $::env(VIEW_SDC)]
+    set text [read $file]
+    close $file
+    set found {}
+    foreach {- clock pin} [regexp -all -inline {get_clocks \{(\S+)\}\] \S+ -add_delay -reference_pin \[get_pins \{([^\}]+)\}\]} $text] {
+        dict set found $clock $pin
+    }
+    dict for {clock pin} $found {
+        set object [get_pins $pin]
+        puts $figures "reference $clock $pin [get_property $object arrival_min_rise] [get_property $object arrival_max_rise]"
+    }
+}
+
+# group      end     ports
+set port_groups {
+    pix_       input   {pix_*}
+    fld_       output  {fld_*}
+    apb_in     input   {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}
+    apb_out    output  {apb_prdata* apb_pready apb_pslverr}
+    irq        output  {irq}
+    scan_in    input   {scan_in*}
+    scan_out   output  {scan_out*}
+    rst_n      input   {rst_n}
+    presetn    input   {presetn}
+    test_mode  input   {test_mode}
+    scan_en    input   {scan_en}
+}
+
+foreach {group end patterns} $port_groups {
+    puts $figures "group $group $end [join $patterns { }]"
+    set ports [get_ports $patterns]
+    set where [expr {$end eq "input" ? "-from" : "-to"}]
+    foreach {check delay} {setup max hold min} {
+        set worst {}
+        foreach path [find_timing_paths $where $ports -path_delay $delay -group_path_count 1 -sort_by_slack] {
+            set slack [get_property $path slack]
+            if {$worst eq "" || $slack < [lindex $worst 0]} {
+                set worst [list $slack [get_full_name [get_property $path startpoint]] \
+                               [get_full_name [get_property $path endpoint]]]
+            }
+        }
+        if {$worst eq ""} {
+            puts $figures "figure $group $check untimed"
+        } else {
+            puts $figures "figure $group $check [join $worst { }]"
+        }
+    }
+}
+puts $figures "end"
+close $figures
