@@ -2,13 +2,10 @@
 # views.tcl  laypnr end checks of the hand-off views
 # ---------------------------------------------------------------------------
 
-# The constraints of each mode are written with both corners loaded, as in the
-# stages after placement, and take the same three allowances as those.
-if {[llength $corners] > 1} {
-    check_run -allow STA-1140
-    check_run -allow STA-1556
-    check_run -allow STA-1122
-}
+# laypnr writes the abstract and the timing models, each model in a run of
+# one corner. openroad writes the parasitics and the SDC views: laypnr's
+# extraction read 7.6% more wire capacitance than sign-off's, and its clock
+# arrivals chose other reference registers for the port budgets.
 
 # apb_paddr[1:0] select bytes of a word and load nothing. Their input delays
 # name a reference pin once the tree exists, and laypnr then counts the two
