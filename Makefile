@@ -46,7 +46,7 @@ export SDC      = $(SDC_FUNC)
 .PHONY: all synth floorplan pdn scan-swap place-global scan-stitch place \
         spares cts route-global route-detail eco finish gds views \
         ci-flow flow-check equivalence early floorplan-check floorplan-check-fails \
-        ci ci-function picture clean
+        ci ci-function spares-cts picture clean
 .DELETE_ON_ERROR:
 
 all: place
@@ -253,10 +253,14 @@ floorplan-check-fails:
 
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 CI_STEPS = ci-function ci-flow equivalence early floorplan-check floorplan-check-fails \
-           signoff-verdict-fails
+           spares-cts signoff-verdict-fails
 
 ci-function:
 	$(SIGNOFF) --only $(CI_FUNCTION_CHECKS) --out build/ci/function
+
+# The spare check on the clock tree stage, which CI builds for the chains
+spares-cts: $(BUILD)/7_cts.odb
+	$(MAKE) --no-print-directory check-spares CHECK_FINAL=$(BUILD)/7_cts.def CHECKS_OUT=$(BUILD)/checks_cts
 
 # Every step runs, and the last line counts them.
 ci:
