@@ -129,7 +129,7 @@ view-summary-fails: $(VIEW_FILES) flow/view_summary.py
 # OpenSTA gave sign-off's, so the check times in OpenSTA.
 VIEW_SIGNOFF  ?= $(SIGNOFF_OUT)/$(SIGNOFF_NAME)
 VIEW_PORTS    ?= $(BUILD)/view_ports
-VIEW_STA       = sta -no_splash -no_init -exit -threads $(VIEW_THREADS)
+VIEW_STA       = timeout 1200 sta -no_splash -no_init -exit -threads $(VIEW_THREADS)
 VIEW_COMPARE   = python3 checks/view_ports.py compare --cases $(VIEW_CASES) \
                  --layout $(BUILD)/final.def --signoff-layout $(VIEW_SIGNOFF)/layout/final.def
 view_mode      = $(firstword $(subst _, ,$(1)))
