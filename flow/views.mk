@@ -5,7 +5,7 @@
 VIEWS         ?= $(BUILD)/views
 VIEW_MODES     = func shift
 VIEW_CORNERS   = SS FF
-VIEW_CASES  = $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(mode)_%))
+VIEW_CASES     = $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(mode)_%))
 VIEW_SPEFS     = $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.spef)
 VIEW_SDCS      = $(VIEW_CASES:%=$(VIEWS)/$(DESIGN)_%.sdc)
 VIEW_LIBS      = $(VIEW_CASES:%=$(VIEWS)/$(DESIGN)_%.lib)
