@@ -217,10 +217,11 @@ set macro_feed_buffer   BUFx6f_ASAP7_75t_SL
 # Aim of the tap's own pins and of the tree net that feeds it
 set macro_tap_slew      32
 
-# Setup repair aims every path at 60 ps of slack, so that the lane stages,
-# which repair alone leaves at its margin, end within the stage balance
-# target of the short transport and pack stages with room for placement noise.
-set cts_setup_margin    60
+# Setup repair aims every path at a tenth of the period, so that the lane
+# stages, which repair alone leaves at its margin, end within the stage
+# balance target of the short transport and pack stages with room for
+# placement noise. At 60 ps, the 1.0 GHz build with spares spread 223.6 ps.
+set cts_setup_margin    [expr {0.10 * $::env(CLK_PERIOD_PS)}]
 set cts_hold_margin     5
 
 # Share of each slew limit kept in hand by design repair, in percent
@@ -234,7 +235,7 @@ set repair_slew_margin  10
 # detailed router
 set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 
-set route_setup_margin  55
+set route_setup_margin  [expr {0.095 * $::env(CLK_PERIOD_PS)}]
 set route_hold_margin   5
 set route_threads       8
 
