@@ -84,3 +84,45 @@ reason = "test_mode bypasses the reset synchronizers, and both resets are held i
 what   = "unread_input"
 names  = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "Every APB transfer moves a whole word, so the interface ignores the byte address bits 1 and 0"
+
+# ---------------------------------------------------------------------------
+# Committed views
+# ---------------------------------------------------------------------------
+
+# Each grade's abstract, timing models and SDC views are committed under
+# views/GRADE by make views-commit, and must equal the ones just built.
+[[rebuilt]]
+committed = "views/$grade/kkr.lef"
+built     = "build/$grade/flow/views/kkr.lef"
+
+[[rebuilt]]
+committed = "views/$grade/kkr_func_SS.lib"
+built     = "build/$grade/flow/views/kkr_func_SS.lib"
+
+[[rebuilt]]
+committed = "views/$grade/kkr_func_FF.lib"
+built     = "build/$grade/flow/views/kkr_func_FF.lib"
+
+[[rebuilt]]
+committed = "views/$grade/kkr_shift_SS.lib"
+built     = "build/$grade/flow/views/kkr_shift_SS.lib"
+
+[[rebuilt]]
+committed = "views/$grade/kkr_shift_FF.lib"
+built     = "build/$grade/flow/views/kkr_shift_FF.lib"
+
+[[rebuilt]]
+committed = "views/$grade/kkr_func_SS.sdc"
+built     = "build/$grade/flow/views/kkr_func_SS.sdc"
+
+[[rebuilt]]
+committed = "views/$grade/kkr_func_FF.sdc"
+built     = "build/$grade/flow/views/kkr_func_FF.sdc"
+
+[[rebuilt]]
+committed = "views/$grade/kkr_shift_SS.sdc"
+built     = "build/$grade/flow/views/kkr_shift_SS.sdc"
+
+[[rebuilt]]
+committed = "views/$grade/kkr_shift_FF.sdc"
+built     = "build/$grade/flow/views/kkr_shift_FF.sdc"
