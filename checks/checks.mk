@@ -52,7 +52,7 @@ $(CELL_MODELS) &: checks/cell_models.tcl
 
 CHECK_TARGETS = check-reset-rtl check-reset-gates check-scan check-slvt \
                 check-depth check-stages check-dups check-clock-slew check-lef-pins \
-                check-spares
+                check-spares check-view-ports
 
 .PHONY: checks check-faults check-reset check-slvt-synth $(CHECK_TARGETS)
 
@@ -103,6 +103,12 @@ check-lef-pins:
 	$(RUN_CHECK) lef_pins $(CHECKS_OUT)/lef_pins \
 	    python3 checks/lef_pins.py --lef $(CHECK_LEF) --reference checks/kkr_pins_1g0.txt \
 	    --out $(CHECKS_OUT)/lef_pins
+
+# The views' port figures against sign-off's run of the same layout, whose
+# timing runs are independent and go four at a time
+check-view-ports:
+	$(MAKE) --no-print-directory -j4 view-ports
+	@[ -z "$(CHECK_STATUS_FILE)" ] || echo 0 > $(CHECK_STATUS_FILE)
 
 # The spares of the routed layout are held to the spare stage's own layout.
 check-spares:
