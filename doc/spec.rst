@@ -551,3 +551,102 @@ its Liberty view, against 7.82 to 8.11 mW at 1.0 GHz. The IR-drop check
 takes every instance's power from the power check, so it draws the same
 macro current, 5 mW above the Liberty figure. Both checks rest on the
 typical-only SRAM view, and their figures are estimates.
+
+12 Spare cells
+==============
+
+The block carries spare cells so that a later functional change of a few
+gates and a register bit can be made in the metal layers alone, anywhere in
+the logic. They serve later changes only, take no part in the function, and
+are counted apart from the function's cells. The flow adds them after the
+scan chains are stitched on the global placement, so the starting
+utilization of section 10 stays that of the function's cells.
+
+Each group holds the cells below, in one row. Every cell is RVT, as are most
+of the design's own flops, and of the smallest drive that a repair may use.
+
+==========  =======================  =====  ================================================
+Role        Cell                     Count  Change that it serves
+==========  =======================  =====  ================================================
+``flop``    ``SDFHx1_ASAP7_75t_R``   2      a register bit, a scan flop without reset as
+                                            the design's own
+``inv``     ``INVx1_ASAP7_75t_R``    2      an inverted enable, select or output
+``nand2``   ``NAND2x1_ASAP7_75t_R``  2      a gated enable, a changed decode term
+``nor2``    ``NOR2x1_ASAP7_75t_R``   2      a gated enable, a synchronous reset term
+``aoi21``   ``AOI21x1_ASAP7_75t_R``  1      a register bit's reset or load term
+``oai21``   ``OAI21x1_ASAP7_75t_R``  1      the same term in the other polarity
+``aoi22``   ``AOI22x1_ASAP7_75t_R``  1      a two-way select, a read-back term
+``xor2``    ``XOR2x1_ASAP7_75t_R``   1      an inverted or compared bit
+``buf``     ``BUFx2_ASAP7_75t_R``    1      a repeater on a moved net
+``tiehi``   ``TIEHIx1_ASAP7_75t_R``  1      the group's high inputs, a constant changed to 1
+``tielo``   ``TIELOx1_ASAP7_75t_R``  1      the group's low inputs, a constant changed to 0
+==========  =======================  =====  ================================================
+
+A register bit with its read-back and reset takes one ``flop``, a ``nor2``
+or ``aoi21`` ahead of its D input for the synchronous reset and load, and the
+``aoi22`` or a ``nand2`` into the read multiplexer of the register file. A
+changed constant takes its value from a tie cell of the nearest group.
+
+The groups stand on a square pattern of 21.6 um (two M7 strap pitches)
+whose first point lies at (8.64, 15.12) um. A point whose group would reach
+into a macro's keep-out or past the core is left out. Of the 95 points in
+the core, 55 remain: 19 in the south band and 9 in each of the four rows
+above it, 2 in channel W, 5 in channel C and 2 in channel E. A group is
+placed centred on its point, on legal sites, steps over any tap in its way,
+and is fixed there. Every standard cell of the logic area lies within 20 um
+of a full group, measured from the cell's centre to the nearest point of the
+group's outline. The pattern gives about 15 um at most.
+
+Every input of a spare gate is tied through its own group's tie cells. The
+inputs of ``nand2``, ``aoi21`` and ``aoi22`` go to the tie-high cell, so
+that their outputs rest low, and every other input, the flops' D, SI and SE
+included, goes to the tie-low cell. Every gate output is left open. The
+spare gates, the tie cells and their two nets are dont_touch, so that no
+repair sizes, buffers or moves them. The spare flops are not dont_touch,
+since the tree builder stops on a dont_touch flop. They are clocked from
+the ``clk`` tree as ordinary sinks, and no repair touches them because no
+timed path starts or ends on them. They stay off the scan chains, so that a
+change can use one without restitching a chain. A register bit added in this
+way is therefore not on a chain unless the change also links its SI and QN
+into one.
+
+Names follow one scheme. A group is ``spare_CC_R``, where ``CC`` is the
+pattern column in two digits and ``R`` the pattern row, its cells are
+``spare_CC_R_ROLE_N`` with ``N`` counting from 0, and its tie nets are
+``spare_CC_R_tie_hi`` and ``spare_CC_R_tie_lo``. The scan stages and the
+checks know the spares by the prefix ``spare_``.
+
+The 55 groups hold 825 cells, 110 of them flops. A group covers 1.88 um2, so
+the spares take 103.4 um2, about 1.3% of the function's cell area and 1.5% of
+the placed cells. The figures of each grade are given in the release notes.
+
+The spare check (``checks/spares.tcl``, in ``make checks``) reads the routed
+layout and the layout that the spare stage wrote. A group is full when it
+holds every cell of the list above with its own cell. Each group must stand
+in one row on its pattern point, and every spare must be fixed and keep the
+cell, location and orientation that the spare stage gave it. The check
+fails on an input on the wrong tie net or on none, on a connected output, on
+a spare flop that is not clocked from ``clk`` through a tree buffer or that
+a scan input reaches, and on a standard cell farther than 20 um from a full
+group. Fill, decap and tap cells are not counted. The dont_touch marks are
+not carried in a DEF and are not checked, and placement legality is left to
+sign-off. CI runs the same check on the clock tree stage's layout.
+
+13 Base of record
+=================
+
+Release 1.2 is the base that later changes keep. Its layouts of both grades
+are rebuilt by ``make`` from the release commit alone, and a later change
+rebuilds them from that commit before it alters them. The base consists of
+the RTL of commit 5c7a51f, the locked testbench, the outline, pins, macro
+row and power grid of release 1.0, the spare cells of section 12, and the
+flow of the release commit. Each grade's abstract, timing models and SDC
+views are committed under ``views/GRADE`` and compared with the ones just
+built by sign-off's ``rebuilt`` check. The GDS, final DEF, netlist and SPEF
+views are not committed. The release notes give their SHA-256 sums as the
+release run wrote them, and two clean builds of the release commit give the
+same sums.
+
+A later functional change is made as an ECO on the routed database of this
+base, with the spare cells of the groups nearest the changed logic, and
+leaves the base layers as they are.
