@@ -20,16 +20,16 @@ kkr-1g2,bench_frame_latency_cycles,43037
 kkr-1g2,bench_frames_dropped,5
 kkr-1g2,bench_workload_end_ns,411191
 kkr-1g2,bench_workload_start_ns,86071
-kkr-1g2,cell_area_um2,8379.88
+kkr-1g2,cell_area_um2,8452.24
 kkr-1g2,core_area_um2,44722
 kkr-1g2,die_area_um2,46954.9
 kkr-1g2,excepted_endpoints,3470
 kkr-1g2,exceptions,25
-kkr-1g2,hold_slack_ns,0.001781
+kkr-1g2,hold_slack_ns,0.007895
 kkr-1g2,max_delays_ns,27.2499
 kkr-1g2,period_ns,0.8333
-kkr-1g2,power_mw,71.8522
-kkr-1g2,setup_slack_ns,0.08959
+kkr-1g2,power_mw,72.225
+kkr-1g2,setup_slack_ns,0.108829
 kkr-1g2,synth_cells,51278
 kkr-1g2,timed_endpoints,43234
-kkr-1g2,wire_length_um,536992
+kkr-1g2,wire_length_um,537351
