@@ -17,17 +17,32 @@ database and read back by ``make view-summary``, whose printout goes into the
 release record.
 
 The block comes in two speed grades from the same RTL, with the core clock at
-1.0 GHz (release 1.0) or 1.2 GHz. Both have the same outline, pins, macro row
-and power grid, so either grade fits the same place in the chip. Where a
-figure differs between the grades, the notes give it in one column per grade,
-the 1.0 GHz figures from sign-off run r009 (commit c25fb9c) and the 1.2 GHz
-figures from sign-off run r013 (commit 290eb4a). Both runs passed. The flow
-now builds the clock trees of both grades without the tree builder's
-non-default rule, so a 1.0 GHz layout built today differs from release 1.0's.
-The 1.0 GHz figures below stay release 1.0's. The release run of release
-1.1 (run r015) rebuilt that grade with +86.2 ps of setup and +5.3 ps of hold
-slack, and its figures are listed in the release notes (Kupari-KKR Engine
-Release Notes, section Targets of release 1.1).
+1.0 GHz or 1.2 GHz. Both have the same outline, pins, macro row and power
+grid, so either grade fits the same place in the chip. These notes describe
+release 1.2. Where a figure differs between the grades, it is given in one
+column per grade, the 1.0 GHz figures from sign-off run r019 and the 1.2 GHz
+figures from sign-off run r020. Each run built its grade with ``make
+signoff`` from a clean clone of commit 95c304a and recorded the result.
+Both runs ended in SIGNOFF PASS with 29 checks passed, and the project's
+checks passed 11 of 11 in each.
+
+Release 1.2 adds spare cells to both grades (section 2.3), and its layouts
+are the base that later metal-only changes keep. Hold is now repaired in an
+ECO stage after detailed routing, on the extracted wires of each corner, to
+a margin of 6 ps in the router's timing. At sign-off, hold at FF must keep
+at least 5 ps of slack beyond its clock uncertainty in both modes. Setup
+repair aims at a margin of 10% of the period. The worst slack that sign-off
+found over both modes is listed below. It includes the clock uncertainty of
+the specification, 30 ps for setup and 10 ps for hold.
+
+===================  ======  ==============  ==============
+Check                Corner  1.0 GHz (r019)  1.2 GHz (r020)
+===================  ======  ==============  ==============
+Setup                SS      +114.8 ps       +108.8 ps
+Hold                 FF      +8.2 ps         +7.9 ps
+===================  ======  ==============  ==============
+
+The views are now written for each mode and corner (section 8).
 
 2 Outline and pins
 ==================
@@ -35,9 +50,9 @@ Release Notes, section Targets of release 1.1).
 2.1 Outline
 -----------
 
-The outline of the abstract is given below (run r009, commit c25fb9c). The
-1.2 GHz grade has the same abstract. The origin is the lower left corner of
-the die.
+The outline of the abstract is given below. Runs r019 and r020 wrote the
+same LEF file, so the figures hold for both grades. The origin is the lower
+left corner of the die.
 
 ==================  ====================  =========================================
 Item                Value                 Note
@@ -55,16 +70,15 @@ its own M9 straps, as section 5 describes.
 Every signal pin of both grades is placed from one list frozen at release
 1.0. The project's LEF pin check (``checks/lef_pins.py``) compares the size
 and every pin's name, direction, layers and rectangles in a grade's LEF with
-release 1.0's. It passed on the LEF of each grade, for the 1.2 GHz grade in
-run r013.
+release 1.0's. It passed on the LEF of run r019 and on that of run r020.
 
 2.2 Pins
 --------
 
 Each neighbour meets its own interface on the facing edge. The pin groups are
 listed below with the centre coordinates of their first and last pins, along
-the edge (x on the north and south edges, y on the west edge), from run r009,
-commit c25fb9c. The 1.2 GHz grade has the same pins.
+the edge (x on the north and south edges, y on the west edge), as the LEF of
+both runs gives them.
 
 ==========================================  ======  ==========  ========  ========
 Pins                                        Edge    Layers      From um   To um
@@ -89,6 +103,24 @@ Pins                                        Edge    Layers      From um   To um
 ``apb_pwdata[31:0]``                        west    M4, M6       20.412    27.728
 ``apb_prdata[31:0]``                        west    M4, M6       22.544    26.364
 ==========================================  ======  ==========  ========  ========
+
+2.3 Spare cells
+---------------
+
+Both grades contain 55 groups of spare cells, 825 cells in all, of which 110
+are flops. They take 103.4 um2 inside the core, are fixed in place and take
+no part in the function. The outline, the pins and the obstructions of the
+abstract are those of release 1.0, so the spares change nothing at the
+block's boundary. The power figures of section 5 include the spares, which
+draw 0.13 mW at 1.0 GHz and 0.16 mW at 1.2 GHz, nearly all of it in the spare
+flops.
+
+A later functional change is made with the spares nearest the changed logic
+and in the metal layers alone, so it keeps the base layers of release 1.2. It
+leaves the abstract and the pins as they are, and gives new versions of the
+other views. The spare flops are clocked from the ``clk`` tree as ordinary
+sinks. The cell list and the placement rule are given in the Kupari-KKR Engine
+Design Specification, section Spare cells.
 
 3 Clocks
 ========
@@ -116,26 +148,33 @@ edge no slower than that.
 
 The insertion delay from each clock pin to the registers is given below,
 from the earliest to the latest register. The figures are the clock tree
-paths of the Liberty models at 50 ps of slew at the pin, as ``make
-view-summary`` read them from the views of each run.
+paths of the functional Liberty models at 50 ps of slew at the pin, as the
+view summary (``flow/view_summary.py``, run by ``make view-summary``) reads
+them from the views of each run. The shift models give the same figures.
 
 =========  ======  ====================  ====================
-Clock      Corner  1.0 GHz (r009)        1.2 GHz (r013)
+Clock      Corner  1.0 GHz (r019)        1.2 GHz (r020)
 =========  ======  ====================  ====================
-``clk``    SS      188.8 to 268.9 ps     163.9 to 246.6 ps
-``clk``    FF      122.7 to 174.0 ps     110.2 to 157.6 ps
-``pclk``   SS      45.8 to 54.3 ps       46.6 to 54.9 ps
-``pclk``   FF      30.1 to 36.9 ps       30.3 to 37.5 ps
+``clk``    SS      179.1 to 284.9 ps     188.1 to 289.7 ps
+``clk``    FF      115.3 to 183.9 ps     127.9 to 188.6 ps
+``pclk``   SS      46.6 to 55.2 ps       46.7 to 55.2 ps
+``pclk``   FF      30.5 to 37.7 ps       30.5 to 37.9 ps
 =========  ======  ====================  ====================
 
-The earliest ``clk`` arrivals are at the six SRAM clock pins, which are hung on
-the tree ahead of their bank-port registers to meet the macros' input hold.
-The tree aims at a lead of 50 ps. After clock tree synthesis the six macros
-were clocked 29 to 45 ps ahead of the mean of their bank-port registers in
-run r009, and 30 to 51 ps ahead in run r013. The chip's clock tree must take
-the block's clock pins as sinks with the insertion delays of the grade it
-places, so that the block's neighbours are clocked with the block's registers
-rather than with its clock pins.
+The earliest ``clk`` arrivals are at the six SRAM clock pins, which are hung
+on the tree ahead of their bank-port registers to meet the macros' input hold.
+The tree aims to clock each macro 50 ps ahead of its bank-port registers. In
+the clock tree stage's timing the six macros were clocked 18 to 42 ps ahead of
+the mean of their bank-port registers in run r019, and 38 to 48 ps ahead in
+run r020. The chip's clock tree must take the block's clock pins as sinks with
+the insertion delays of the grade it places, so that the block's neighbours
+are clocked with the block's registers rather than with its clock pins.
+
+A tree net whose loads lie at least 50 um from its driver, and whose slew
+stays over the aim under the largest driver, is split by a buffer halfway
+along it, placed clear of the macros. In both runs this split the branch of
+the ``u_intake`` clock gate that runs across the ``fa`` macro pair (96.2 um in
+run r019, 97.9 um in run r020). Run r019 also split a leaf net of 55.1 um.
 
 4 Port timing
 =============
@@ -158,55 +197,53 @@ other ports         30%           30%           of the period of their clock
 ==================  ============  ============  ================================
 
 Only the budgets of the other ports follow the core period. On ``clk`` they
-are 300 ps at 1.0 GHz and 250.0 ps at 1.2 GHz.
+are 300 ps at 1.0 GHz and 250.0 ps at 1.2 GHz. Every minimum delay is 0, and
+every input is driven by a ``BUFx4_ASAP7_75t_R`` in the constraints.
 
-Every minimum delay is 0, and every input is driven by a ``BUFx4_ASAP7_75t_R``
-in the constraints. In each SDC view the budgets refer to one register's clock
-pin, the one nearest the mean arrival at both corners. The timing models and
-sign-off take the register nearest the mean at their own corner. These
-registers are listed below.
+4.2 Reference registers
+-----------------------
 
-=========  =========  =========  ========================================  ===================================
-Clock      Timing     Grade      SS                                        FF
-=========  =========  =========  ========================================  ===================================
-``clk``    SDC views  1.0 GHz    ``u_intake.background[12][6]``            ``u_intake.background[12][6]``
-``clk``    SDC views  1.2 GHz    ``u_lane[1].s7_a_im[5]``                  ``u_lane[1].s7_a_im[5]``
-``clk``    models     1.0 GHz    ``u_lane[1].u_cexp_a.out_cos_im[11]``     ``u_fmt.fld_data[11]``
-``clk``    models     1.2 GHz    ``u_lane[1].out_a_re[10]``                ``u_intake.position_2[9]``
-``clk``    sign-off   1.0 GHz    ``u_lane[0].out_b_im[7]``                 ``u_bank_intake.mem_wdata[65]``
-``clk``    sign-off   1.2 GHz    ``u_intake.half_row[20][1]``              ``u_bank_fb0.rdata[105]``
-``pclk``   SDC views  1.0 GHz    ``u_apb.apb_prdata[0]``                   ``u_apb.apb_prdata[0]``
-``pclk``   SDC views  1.2 GHz    ``u_apb.apb_prdata[13]``                  ``u_apb.apb_prdata[13]``
-``pclk``   models     1.0 GHz    ``u_apb.apb_prdata[0]``                   ``u_apb.apb_prdata[0]``
-``pclk``   models     1.2 GHz    ``u_apb.apb_prdata[13]``                  ``u_apb.apb_prdata[13]``
-``pclk``   sign-off   1.0 GHz    ``u_apb.u_sync_acknowledge.stage1``       ``u_apb.held_wdata[0]``
-``pclk``   sign-off   1.2 GHz    ``u_apb.held_wdata[20]``                  ``u_apb.held_wdata[15]``
-=========  =========  =========  ========================================  ===================================
+In each SDC view the budgets refer to the clock pin of one register, the one
+whose clock arrival at the view's corner lies nearest the mean arrival. It is
+chosen on the extracted wires of the final layout, and it is the register
+that sign-off takes at that corner. In both runs the SDC views named the same
+registers as sign-off's constraints at SS and at FF, in both modes. The
+timing models are written from the SDC views and take the same registers.
+Since the register differs between the corners, each SDC view holds only at
+its corner. The registers are listed below.
 
-The 1.0 GHz registers come from run r009 and the 1.2 GHz registers from run
-r013. Sign-off also measured how far the clock of each register on a port
-path lies from the mean arrival, against a limit of 5% of the clock's period
+=========  =======  ========================================  ========================================
+Clock      Grade    SS                                        FF
+=========  =======  ========================================  ========================================
+``clk``    1.0 GHz  ``u_intake.half_row[21][5]``              ``u_intake.mem_wdata[187]``
+``clk``    1.2 GHz  ``u_lane[0].u_cexp_b.out_im_sin[13]``     ``u_intake.background[48][5]``
+``pclk``   1.0 GHz  ``u_apb.fail_count[1]``                   ``u_apb.apb_pslverr``
+``pclk``   1.2 GHz  ``u_apb.held_wdata[1]``                   ``u_apb.held_wdata[15]``
+=========  =======  ========================================  ========================================
+
+Sign-off also measured how far the clock of each register on a port path
+lies from the mean arrival, against a limit of 5% of the clock's period
 (50.0 ps on ``clk`` at 1.0 GHz, 41.7 ps at 1.2 GHz, and 250 ps on ``pclk``).
 The mean arrival and the largest distance, the port-register skew, are given
-below.
+below. The shift mode has the same figures.
 
 =========  ======  ==============  ==============  ==============  ==============
 Clock      Corner  Mean, 1.0 GHz   Skew, 1.0 GHz   Mean, 1.2 GHz   Skew, 1.2 GHz
-                   (r009)          (r009)          (r013)          (r013)
+                   (r019)          (r019)          (r020)          (r020)
 =========  ======  ==============  ==============  ==============  ==============
-``clk``    SS      233.5 ps        7.6 ps          222.1 ps        15.7 ps
-``clk``    FF      149.0 ps        14.1 ps         141.0 ps        6.5 ps
-``pclk``   SS      56.7 ps         0.8 ps          57.3 ps         0.5 ps
-``pclk``   FF      33.9 ps         0.7 ps          34.3 ps         0.7 ps
+``clk``    SS      232.1 ps        30.2 ps         242.6 ps        23.5 ps
+``clk``    FF      148.8 ps        21.9 ps         155.6 ps        19.0 ps
+``pclk``   SS      58.5 ps         0.7 ps          58.6 ps         0.5 ps
+``pclk``   FF      34.8 ps         0.8 ps          35.0 ps         0.8 ps
 =========  ======  ==============  ==============  ==============  ==============
 
-4.2 Figures of the timing models
+4.3 Figures of the timing models
 --------------------------------
 
-The worst figure of each port group in the Liberty models of the 1.0 GHz
-grade is listed below with its margin against the budget (run r009, commit
-c25fb9c). It was read at 50 ps of slew on clock and data pins and at the
-loads of section 4.1. Each limit takes the period, the budget and the model's
+The worst figure of each port group in the functional Liberty models of the
+1.0 GHz grade is listed below with its margin against the budget (run r019).
+It was read at 50 ps of slew on clock and data pins and at the loads of
+section 4.1. Each limit takes the period, the budget and the model's
 insertion delay at its less favourable end, so a positive margin means the
 budget holds with that much to spare. The chip's own clock uncertainty comes
 off the margin.
@@ -214,43 +251,93 @@ off the margin.
 =======  ==========  ===========  ===========  ===========  ===========
 Ports    Check       SS worst     SS margin    FF worst     FF margin
 =======  ==========  ===========  ===========  ===========  ===========
-pix_*    setup       133.5 ps     +247.7 ps    48.3 ps      +427.7 ps
-pix_*    hold        112.3 ps     +76.5 ps     84.1 ps      +38.6 ps
-fld_*    delay max   452.1 ps     +286.7 ps    242.2 ps     +430.5 ps
-fld_*    delay min   382.0 ps     +113.2 ps    219.4 ps     +45.4 ps
-apb_*    setup       495.8 ps     +1699.9 ps   238.6 ps     +1974.5 ps
-apb_*    hold        1.5 ps       +44.3 ps     4.4 ps       +25.7 ps
-apb_*    delay max   654.0 ps     +1641.8 ps   261.6 ps     +2018.5 ps
-apb_*    delay min   203.1 ps     +148.8 ps    108.6 ps     +71.7 ps
-irq      delay max   238.3 ps     +2057.5 ps   119.5 ps     +2160.5 ps
-irq      delay min   228.6 ps     +174.3 ps    115.2 ps     +78.2 ps
+pix_*    setup       91.0 ps      +274.1 ps    27.5 ps      +438.6 ps
+pix_*    hold        96.7 ps      +82.4 ps     69.3 ps      +46.0 ps
+fld_*    delay max   447.9 ps     +281.2 ps    238.1 ps     +427.2 ps
+fld_*    delay min   385.1 ps     +100.2 ps    215.6 ps     +31.7 ps
+apb_*    setup       514.7 ps     +1680.0 ps   247.4 ps     +1964.9 ps
+apb_*    hold        -17.7 ps     +64.4 ps     -4.2 ps      +34.8 ps
+apb_*    delay max   305.0 ps     +1991.6 ps   148.8 ps     +2131.7 ps
+apb_*    delay min   229.5 ps     +174.2 ps    119.2 ps     +81.6 ps
+irq      delay max   256.7 ps     +2039.9 ps   124.9 ps     +2155.6 ps
+irq      delay min   234.8 ps     +179.6 ps    118.1 ps     +80.5 ps
 =======  ==========  ===========  ===========  ===========  ===========
 
 The same figures of the 1.2 GHz grade, read in the same way at its period of
-833.3 ps, are listed below (run r013, commit 290eb4a).
+833.3 ps, are listed below (run r020).
 
 =======  ==========  ===========  ===========  ===========  ===========
 Ports    Check       SS worst     SS margin    FF worst     FF margin
 =======  ==========  ===========  ===========  ===========  ===========
-pix_*    setup       41.0 ps      +195.7 ps    3.9 ps       +321.8 ps
-pix_*    hold        137.9 ps     +26.0 ps     88.0 ps      +22.3 ps
-fld_*    delay max   406.3 ps     +141.0 ps    228.8 ps     +264.7 ps
-fld_*    delay min   319.5 ps     +73.0 ps     198.1 ps     +40.6 ps
-apb_*    setup       579.7 ps     +1615.4 ps   279.6 ps     +1932.8 ps
-apb_*    hold        -16.9 ps     +63.4 ps     -3.3 ps      +33.7 ps
-apb_*    delay max   306.0 ps     +1990.6 ps   149.6 ps     +2130.7 ps
-apb_*    delay min   236.9 ps     +182.0 ps    121.1 ps     +83.5 ps
-irq      delay max   252.3 ps     +2044.3 ps   122.9 ps     +2157.5 ps
-irq      delay min   229.3 ps     +174.4 ps    116.0 ps     +78.5 ps
+pix_*    setup       7.7 ps       +185.9 ps    2.7 ps       +292.0 ps
+pix_*    hold        143.4 ps     +44.6 ps     107.2 ps     +20.7 ps
+fld_*    delay max   431.4 ps     +139.9 ps    243.7 ps     +267.5 ps
+fld_*    delay min   338.2 ps     +48.5 ps     210.3 ps     +21.7 ps
+apb_*    setup       572.6 ps     +1622.2 ps   277.5 ps     +1934.6 ps
+apb_*    hold        -16.3 ps     +63.0 ps     -3.2 ps      +33.7 ps
+apb_*    delay max   322.9 ps     +1973.8 ps   155.1 ps     +2125.4 ps
+apb_*    delay min   235.0 ps     +179.8 ps    121.0 ps     +83.1 ps
+irq      delay max   256.1 ps     +2040.6 ps   124.7 ps     +2155.9 ps
+irq      delay min   233.6 ps     +178.4 ps    117.8 ps     +79.9 ps
 =======  ==========  ===========  ===========  ===========  ===========
 
-The ``fld_*`` margins shrink most at 1.2 GHz, since the field budget of
-450 ps is absolute while the period is 166.7 ps shorter.
+The margin of the ``fld_*`` maximum delay shrinks most at 1.2 GHz, by
+141.3 ps at SS and 159.7 ps at FF, since the field budget of 450 ps is
+absolute while the period is 166.7 ps shorter.
+
+The shift models give the same worst figures as the functional models of
+their corner, and are judged against the shift budgets at 10 ns. The setup
+and maximum delay margins of the scan ports are then over 6.6 ns in both
+grades.
+Their hold and minimum delay margins, from the worst pin of each check, are
+listed below.
+
+=========  ==========  ======  ==========  ==========  ==========  ==========
+Ports      Check       Clock   1.0 GHz SS  1.0 GHz FF  1.2 GHz SS  1.2 GHz FF
+=========  ==========  ======  ==========  ==========  ==========  ==========
+scan_in*   hold        clk     +40.6 ps    +11.0 ps    +23.1 ps    +30.3 ps
+scan_in*   hold        pclk    +64.2 ps    +33.8 ps    +63.8 ps    +33.5 ps
+scan_out*  delay min   clk     +91.4 ps    +34.9 ps    +65.1 ps    +25.2 ps
+scan_out*  delay min   pclk    +131.9 ps   +59.4 ps    +138.0 ps   +62.8 ps
+=========  ==========  ======  ==========  ==========  ==========  ==========
 
 In both grades the models hold no arc for ``test_mode`` and ``scan_en``,
-which are constant in the functional mode, nor for ``apb_paddr[1:0]``, which
-load nothing. The resets ``rst_n`` and ``presetn`` have setup arcs only,
-since their paths are bounded by a maximum delay and have no hold check.
+which are held constant in both modes, nor for ``apb_paddr[1:0]``, which load
+nothing. The resets ``rst_n`` and ``presetn`` have setup arcs only, since
+their paths are bounded by a maximum delay and have no hold check.
+
+4.4 Accuracy of the timing models
+---------------------------------
+
+Each model was timed against sign-off in the view-ports check (section
+8.2). A wrapper netlist that instantiates the model was timed in OpenSTA
+under the port constraints of the SDC view of the same mode and corner, with
+its loads, driving cells and derates. A budget that the SDC view counts from
+its reference register counts in the wrapper from the clock at the model's
+pin plus that register's clock arrival, the late arrival for maximum delays
+and the early one for minimum delays. The worst setup and hold slack of each
+port group was then compared with sign-off's figure at the same mode and
+corner. The largest differences are listed below, other groups meaning
+all port groups except the two resets. A negative difference means that the
+model reads less slack than sign-off and is pessimistic.
+
+========================================  ======================  ======================
+Figure                                    1.0 GHz (r019)          1.2 GHz (r020)
+========================================  ======================  ======================
+Other groups, most pessimistic            -1.69 ps, ``scan_in``   -2.97 ps, ``scan_in``
+                                          setup at SS             setup at FF
+Other groups, most optimistic             +0.58 ps, ``scan_in``   +1.82 ps, ``pix_*``
+                                          hold at SS              hold at FF
+``rst_n`` setup                           +90.8 to +211.6 ps      +139.9 to +220.6 ps
+``presetn`` setup                         +26.9 to +42.7 ps       +27.0 to +42.5 ps
+========================================  ======================  ======================
+
+The other groups gave the same largest differences in both modes. Port
+figures timed with the models can therefore differ from sign-off's by up to
+3 ps, apart from the resets. The figures of ``rst_n`` and ``presetn`` are
+optimistic, because their bound ignores clock latency and the model folds
+the insertion delay into their setup arcs. These two ports must be judged
+with the SDC view.
 
 5 Power and supply
 ==================
@@ -267,23 +354,23 @@ cycles, some of them at random spacings, and lasts 411.2 us at 1.0 GHz and
 347.2 us at 1.2 GHz.
 
 ==========================  ==============  ==============
-Figure                      1.0 GHz (r009)  1.2 GHz (r013)
+Figure                      1.0 GHz (r019)  1.2 GHz (r020)
 ==========================  ==============  ==============
-Power per instance, TT      64.27 mW        71.85 mW
-SRAMs, six macros           47.67 mW        51.04 mW
-Registers                   8.96 mW         11.16 mW
-Combinational logic         3.76 mW         4.93 mW
-Clock network               3.88 mW         4.73 mW
-Leakage, within the above   0.87 mW         0.95 mW
-Eight instances             514.2 mW        574.8 mW
+Power per instance, TT      64.63 mW        72.22 mW
+SRAMs, six macros           47.66 mW        51.05 mW
+Registers                   9.13 mW         11.40 mW
+Combinational logic         3.77 mW         4.84 mW
+Clock network               4.07 mW         4.93 mW
+Leakage, within the above   0.87 mW         0.96 mW
+Eight instances             517.0 mW        577.8 mW
 ==========================  ==============  ==============
 
 Every pin was annotated with activity in both runs. The activity comes from
 a simulation without cell delays, so glitch power is left out. The SRAM
 figure is the power of each macro's typical Liberty view plus the
 specification's 5 mW per accessed macro, which sign-off adds to every macro
-instance. Each macro thus takes 7.82 to 8.11 mW at 1.0 GHz and 8.36 to
-8.70 mW at 1.2 GHz. The SRAMs draw 74% of the power at 1.0 GHz and 71% at
+instance. Each macro thus takes 7.82 to 8.10 mW at 1.0 GHz and 8.36 to
+8.71 mW at 1.2 GHz. The SRAMs draw 74% of the power at 1.0 GHz and 71% at
 1.2 GHz, and their figure is an estimate. No power was computed at SS or FF.
 
 5.2 Supply feed
@@ -291,8 +378,8 @@ instance. Each macro thus takes 7.82 to 8.11 mW at 1.0 GHz and 8.36 to
 
 The block has one supply pair, with the same grid in both grades. Its M9
 straps run north to south over the whole core, and the IR-drop sign-off fed
-them from an array of micro-bumps over the block, as listed below (runs r009
-and r013).
+them from an array of micro-bumps over the block, as listed below (runs r019
+and r020).
 
 ==========================  ==========================================
 Item                        Value
@@ -312,21 +399,21 @@ Drop limit                  3% per rail, for the block alone
 
 The static drop that sign-off found with this feed is given below. The
 IR-drop check took every instance's power from the power check of section
-5.1, 64.27 mW in all at 1.0 GHz and 71.85 mW at 1.2 GHz. Its macro currents
+5.1, 64.63 mW in all at 1.0 GHz and 72.22 mW at 1.2 GHz. Its macro currents
 therefore include the specification's 5 mW per accessed macro on top of the
 Liberty power, as the SRAM figure of section 5.1 does.
 
 ==========  ==============  ========  ========  ======  ====================================
 Rail        Grade           Drop      Drop mV   Limit   Worst point
 ==========  ==============  ========  ========  ======  ====================================
-``VDD``     1.0 GHz (r009)  1.06%     7.40      3%      ``u_mem_fb0.u_macro_clock_tap5008``
+``VDD``     1.0 GHz (r019)  1.17%     8.20      3%      ``clkbuf_leaf_2_clk_split4996``
+                                                        at (249.75, 60.75)
+``VDD``     1.2 GHz (r020)  1.30%     9.10      3%      ``u_mem_fb0.u_macro_clock_tap4318``
                                                         at (250.074, 112.05)
-``VDD``     1.2 GHz (r013)  1.29%     9.06      3%      ``u_mem_fb0.u_macro_clock_tap4315``
-                                                        at (250.074, 112.05)
-``VSS``     1.0 GHz (r009)  0.81%     5.68      3%      ``u_mem_fb0.u_macro_clock_tap5008``
-                                                        at (250.074, 111.78)
-``VSS``     1.2 GHz (r013)  1.01%     7.07      3%      ``clkbuf_3_4_0_clk``
-                                                        at (250.236, 61.56)
+``VSS``     1.0 GHz (r019)  1.00%     7.01      3%      ``clkbuf_leaf_2_clk_split4996``
+                                                        at (249.75, 61.02)
+``VSS``     1.2 GHz (r020)  0.95%     6.64      3%      ``clkbuf_2_2_0_clk``
+                                                        at (249.804, 86.94)
 ==========  ==============  ========  ========  ======  ====================================
 
 These figures hold only if the chip gives every copy the same feed. Its bump
@@ -397,33 +484,37 @@ from leaf to leaf in falling order of clock arrival, so that a shift path
 between two leaves launches late and captures early. Leaves whose arrivals lie
 within 2 ps of each other count as equal. No chain mixes clocks or ends on a
 synchronizer's first stage, and the four reset synchronizer flops are off the
-chains. The eight chains are listed below. Their lengths are equal in both
-grades, while the leaves they pass follow each grade's clock tree.
+chains. The 110 spare flops are off the chains as well, so that a later
+change can use one without restitching a chain. The eight chains hold 9,952
+scan flops, and in both runs the scan shift check found all of them on a
+chain and no spare flop on any. The chains are listed below. Their lengths
+are equal in both grades, while the leaves they pass follow each grade's
+clock tree.
 
 =======  ========  ===============  ================  ======  ==============  ==============
 Chain    Clock     Input            Output            Flops   Leaves,         Leaves,
-                                                              1.0 GHz (r009)  1.2 GHz (r013)
+                                                              1.0 GHz (r019)  1.2 GHz (r020)
 =======  ========  ===============  ================  ======  ==============  ==============
-0        ``clk``   ``scan_in[0]``   ``scan_out[0]``   1,408   45              44
-1        ``clk``   ``scan_in[1]``   ``scan_out[1]``   1,408   46              42
-2        ``clk``   ``scan_in[2]``   ``scan_out[2]``   1,408   74              58
-3        ``clk``   ``scan_in[3]``   ``scan_out[3]``   1,410   74              54
-4        ``clk``   ``scan_in[4]``   ``scan_out[4]``   1,408   80              56
-5        ``clk``   ``scan_in[5]``   ``scan_out[5]``   1,410   71              49
-6        ``clk``   ``scan_in[6]``   ``scan_out[6]``   1,408   55              57
-7        ``pclk``  ``scan_in[7]``   ``scan_out[7]``   92      7               8
+0        ``clk``   ``scan_in[0]``   ``scan_out[0]``   1,408   48              56
+1        ``clk``   ``scan_in[1]``   ``scan_out[1]``   1,408   52              48
+2        ``clk``   ``scan_in[2]``   ``scan_out[2]``   1,408   73              69
+3        ``clk``   ``scan_in[3]``   ``scan_out[3]``   1,410   73              81
+4        ``clk``   ``scan_in[4]``   ``scan_out[4]``   1,408   72              78
+5        ``clk``   ``scan_in[5]``   ``scan_out[5]``   1,410   55              65
+6        ``clk``   ``scan_in[6]``   ``scan_out[6]``   1,408   70              74
+7        ``pclk``  ``scan_in[7]``   ``scan_out[7]``   92      8               8
 =======  ========  ===============  ================  ======  ==============  ==============
 
 The passes from one leaf to another are counted below.
 
 ==========================================  ==============  ==============
-Figure                                      1.0 GHz (r009)  1.2 GHz (r013)
+Figure                                      1.0 GHz (r019)  1.2 GHz (r020)
 ==========================================  ==============  ==============
-``clk`` chains, passes between leaves       438             353
-``clk`` chains, passes to a later leaf      198, by 2.0 ps  165, by 1.9 ps
+``clk`` chains, passes between leaves       436             464
+``clk`` chains, passes to a later leaf      180, by 1.7 ps  216, by 1.9 ps
                                             at most         at most
-``pclk`` chain, passes between leaves       6               7
-``pclk`` chain, passes to a later leaf      4, by 0.5 ps    4, by 0.4 ps
+``pclk`` chain, passes between leaves       7               7
+``pclk`` chain, passes to a later leaf      3, by 0.4 ps    4, by 0.4 ps
                                             at most         at most
 ==========================================  ==============  ==============
 
@@ -433,55 +524,105 @@ that output to the next, so a bit is inverted once for every flop it passes.
 8 Views
 =======
 
+8.1 Files
+---------
+
 ``make views GRADE=1g0`` builds the views of the 1.0 GHz grade and ``make
 views GRADE=1g2`` those of the 1.2 GHz grade, each into the view folder of
 its grade (``VIEWS``, by default ``build/GRADE/flow/views``). Both grades
-give the same files, which are listed below with their sizes in runs r009
-and r013.
+give the same files, which are listed below with their sizes in runs r019
+and r020.
 
 =====================  ========  ========  ======  ======  =====================================
 File                   1.0 GHz   1.2 GHz   Mode    Corner  Content
 =====================  ========  ========  ======  ======  =====================================
-``kkr.gds``            119.0 MB  119.8 MB  \-      \-      final layout with the kit's cells
-``kkr.lef``            32.6 kB   32.6 kB   \-      \-      abstract: outline, pins, obstructions
-``kkr.v``              10.3 MB   10.6 MB   \-      \-      flat netlist, fillers left out
-``kkr_func.sdc``       95.9 kB   94.5 kB   func    both    constraints with budgets resolved
-``kkr_shift.sdc``      96.0 kB   94.6 kB   shift   both    constraints with budgets resolved
-``kkr_SS.lib``         524.6 kB  503.8 kB  func    SS      timing model of the block
-``kkr_FF.lib``         516.5 kB  503.1 kB  func    FF      timing model of the block
-``kkr_SS.spef``        73.8 MB   75.9 MB   \-      SS      parasitics of the final layout
-``kkr_FF.spef``        73.8 MB   75.9 MB   \-      FF      parasitics of the final layout
+``kkr.gds``            120.4 MB  119.8 MB  \-      \-      final layout with the kit's cells
+``kkr.lef``            32.8 kB   32.8 kB   \-      \-      abstract: outline, pins, obstructions
+``kkr.v``              10.5 MB   10.7 MB   \-      \-      flat netlist, fillers left out
+``kkr_func_SS.sdc``    93.6 kB   95.0 kB   func    SS      constraints with budgets resolved
+``kkr_func_FF.sdc``    93.2 kB   94.2 kB   func    FF      constraints with budgets resolved
+``kkr_shift_SS.sdc``   801.5 kB  802.9 kB  shift   SS      constraints with budgets resolved
+``kkr_shift_FF.sdc``   801.1 kB  802.1 kB  shift   FF      constraints with budgets resolved
+``kkr_func_SS.lib``    518.9 kB  508.6 kB  func    SS      timing model of the block
+``kkr_func_FF.lib``    515.5 kB  517.7 kB  func    FF      timing model of the block
+``kkr_shift_SS.lib``   519.1 kB  508.9 kB  shift   SS      timing model of the block
+``kkr_shift_FF.lib``   515.7 kB  517.9 kB  shift   FF      timing model of the block
+``kkr_SS.spef``        106.4 MB  104.8 MB  \-      SS      parasitics of the final layout
+``kkr_FF.spef``        106.4 MB  104.8 MB  \-      FF      parasitics of the final layout
 =====================  ========  ========  ======  ======  =====================================
 
 The views of one grade must not be mixed with the other's, since the netlist,
-the timing models and the parasitics of the grades differ. The SDC views of
-each grade hold its own ``clk`` period.
+the timing models and the parasitics of the grades differ. The functional SDC
+views of each grade hold the ``clk`` period of that grade. Each SDC view
+belongs to one mode and one corner, and must be read with the kit's Liberty
+and the SPEF view of that corner, because its port budgets refer to the
+reference register of that corner (section 4.2). Each timing model likewise
+serves its mode and corner only.
 
 Each view leaves out what is noted below.
 
 - The GDS holds the SRAMs as black boxes, since the kit has no layout of
   ``fakeram7_256x256``.
 - The LEF has no antenna figures, since the kit has no antenna rules.
-- The netlist holds the tap cells, which have no logic model.
-- Each SDC view holds every command of its mode's constraints with the port
-  budgets resolved, so it sources no file. The driving cells name no library,
-  so that either corner finds its own cell. The budgets refer to the
-  register nearest the mean at both corners, where sign-off takes each
-  corner's own. In sign-off's timing, the ``clk`` reference register of the
-  SDC views is clocked 2.9 ps later at SS and 5.4 ps later at FF than
-  sign-off's in run r009, and 5.3 ps later at SS and 3.1 ps later at FF in
-  run r013. Port figures timed with the views can differ from sign-off's by
-  about as much.
-- In the shift view, timed in OpenSTA, an ``ICGx1`` whose test enable is held
-  at 1 passes no clock edge, so the registers behind the clock gates are
-  untimed there, the ``clk`` reference register among them. Sign-off and the
-  router's timer time them.
-- The timing models cover the functional mode alone, so the scan ports' shift
-  timing is in the shift SDC view only. They count no driving cell into their
-  arcs and hold no exception that ends on an inner register (the bridge's
-  synchronizers and held words). The SRAM has a typical view only, timed with
-  twice the derate of the cells, so every figure that rests on it is an
-  estimate.
-- The SS and FF parasitics come from the kit's one extraction rule set, and
-  each was written in its own corner's session. Their net capacitances agree
-  on every net but one, which differs in the last digit written.
+- The netlist holds the tap cells, which have no logic model, and the spare
+  cells.
+
+8.2 Constraints and parasitics
+------------------------------
+
+The SPEF views are extracted from the final DEF with the kit's rule file and
+via resistances, as sign-off extracts them. The kit has one rule set, so the
+SS and FF files are equal. Each SDC view holds every command of its mode with
+the port budgets resolved, so it sources no file, and its driving cells name
+no library. Times are given in picoseconds.
+
+In shift mode ``scan_en`` is held at 1. The shift SDC views hold it on the SE
+pins of the 9,952 scan flops and declare a false path from the port. The SE
+pins of the clock gates are left free, because OpenSTA passes no rising edge
+through an ``ICGx1`` whose SE is held at 1. A gate with a free SE passes every
+clock edge, as it does with SE high. A hold on the port instead leaves the
+registers behind the clock gates unclocked, and the view-ports check fails
+wherever a register clock pin is left so. With the views as written, all
+register clock pins see their clock edge in both modes (10,072 in each run,
+the spare flops included), and the shift models time all registers as well.
+
+``make view-ports`` times each port group of the views in OpenSTA, once for
+each mode and corner, with the netlist view, the kit's Liberty of the corner,
+the SRAM's view, the SPEF view and the SDC view. It compares the worst setup
+and hold slack of each group with the same figure timed on sign-off's
+layout, parasitics and constraints, which it confirms against sign-off's
+worst items. It fails at a difference over 1 ps, and ``make checks`` runs
+it. Its results in both runs are listed below.
+
+==========================================  ==============  ==============
+Figure                                      1.0 GHz (r019)  1.2 GHz (r020)
+==========================================  ==============  ==============
+Port figures compared                       64              64
+Worst items of sign-off confirmed           11              11
+Largest difference of the SDC views         0.002 ps        0.001 ps
+Result                                      pass            pass
+==========================================  ==============  ==============
+
+8.3 Timing models
+-----------------
+
+Each timing model is written from the SDC view of its mode and corner
+without the driving cells, and takes the same reference registers. The
+shift models time the scan ports against the shift budgets (section 4.3).
+The models carry no on-chip-variation derate, so the chip's 5% derates must
+be applied to the instance. They hold no exception that ends on an inner
+register (the bridge's synchronizers and held words). The SRAM has a typical
+view only, timed with twice the derate of the cells, so every figure that
+rests on it is an estimate. The measured difference of the models to
+sign-off is given in section 4.4.
+
+8.4 Committed views and checksums
+---------------------------------
+
+The LEF, the timing models and the SDC views of each grade are committed under
+``views/GRADE`` by ``make views-commit``, and sign-off's ``rebuilt`` check
+compares them with the ones just built. The GDS is written without time stamps
+and the SPEF views with a blank date, so that two builds of one layout give
+equal files. ``make view-sums`` prints the SHA-256 sums of the GDS, the final
+DEF, the netlist and the SPEF views of a grade. The sums of release 1.2 are
+given in the Kupari-KKR Engine Release Notes, release 1.2.
