@@ -83,11 +83,43 @@ r013   1g2    290eb4a      detailed route      +82.6   0      +2.4  \-        0 
 r013   1g2    290eb4a      sign-off            +89.6   0      +1.8  \-        0    25138
 r014   1g2    797ab90      sign-off            +89.6   0      +1.8  \-        0    25138
 r015   1g0    797ab90      sign-off            +86.2   0      +5.3  \-        0    24805
+r016   1g2    086c696      sign-off, timing    +89.6   0      +7.7  \-        \-   \-
+r016   1g2    086c696      sign-off, timing    +98.7   0      +7.8  \-        \-   \-
+r016   1g0    086c696      sign-off, timing    +89.8   0      +8.1  \-        \-   \-
+r017   1g0    c7dff9d      clock tree          +76.1   0      +5.1  \-        \-   25020
+r017   1g0    c7dff9d      global route        \-      \-     \-    \-        \-   \-
+r017   1g0    88c29eb      detailed route      +74.7   0      +3.3  \-        0    25147
+r017   1g2    88c29eb      detailed route      +91.1   0      +2.4  \-        0    25296
+r018   1g0    7d3d3e6      ECO                 +109.3  0      +8.4  \-        0    25124
+r018   1g2    7d3d3e6      ECO                 +102.4  0      +8.2  \-        0    25317
+r019   1g0    95c304a      detailed placement  +28.6   0      \-    \-        \-   24840
+r019   1g0    95c304a      clock tree          +109.2  0      +5.1  \-        \-   25048
+r019   1g0    95c304a      global route        +105.5  0      +5.1  1         \-   25119
+r019   1g0    95c304a      detailed route      +109.3  0      +4.0  \-        0    25119
+r019   1g0    95c304a      ECO                 +109.3  0      +8.4  \-        0    25124
+r019   1g0    95c304a      sign-off            +114.8  0      +8.2  \-        0    25017
+r020   1g2    95c304a      detailed placement  +13.1   0      \-    \-        \-   25035
+r020   1g2    95c304a      clock tree          +84.3   0      +5.0  \-        \-   25167
+r020   1g2    95c304a      global route        +95.2   0      +5.2  2         \-   25307
+r020   1g2    95c304a      detailed route      +102.4  0      +3.0  \-        0    25307
+r020   1g2    95c304a      ECO                 +102.4  0      +8.2  \-        0    25317
+r020   1g2    95c304a      sign-off            +108.8  0      +7.9  \-        0    25210
+r021   1g0    7985b8d      sign-off            +114.8  0      +8.2  \-        0    25017
+r022   1g2    7985b8d      sign-off            +108.8  0      +7.9  \-        0    25210
+r023   1g0    7985b8d      ECO                 +109.3  0      +8.4  \-        0    25124
+r023   1g2    7985b8d      ECO                 +102.4  0      +8.2  \-        0    25317
 =====  =====  ===========  ==================  ======  =====  ====  ========  ===  =====
 
 The global-route stage of r012 on the 1.2 GHz grade stopped on one clock pin
 over its slew limit (``r012_clock_rule.rst``). Overflow and router markers of
-r011 were not kept.
+r011 were not kept. The first row of r016 is the ECO and finish stages of
+commit 086c696 run on the routed database of release 1.1 (r014), and its
+other rows are builds of that commit. The global-route stage of r017 at
+commit c7dff9d stopped on one clock pin over its slew limit
+(``r017_spare_cells.rst``). From r016 on, a sign-off row's area is the cell
+and macro area of sign-off's placement check, spares included. Run r023
+built both grades of the release commit again through the views, to compare
+the sums of their files with the release runs'.
 
 2 Records
 =========
@@ -111,6 +143,14 @@ r012   ``r012_clock_rule.rst``
 r013   ``r013_grade_1g2_signoff.rst``
 r014   ``r014_release_1_1.rst``
 r015   ``r014_release_1_1.rst``
+r016   ``r016_hold_eco.rst``
+r017   ``r017_spare_cells.rst``
+r018   ``r018_stage_spread.rst``
+r019   ``r019_base_signoff.rst``
+r020   ``r019_base_signoff.rst``
+r021   ``r021_release_1_2.rst``
+r022   ``r021_release_1_2.rst``
+r023   ``r021_release_1_2.rst``
 =====  =====================================
 
 Two builds between r007 and r008 have no row, since each was made only to
