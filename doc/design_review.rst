@@ -120,3 +120,64 @@ C5     The rule that the core takes a request only   low       Both rules are no
        missing from the specification, so a write
        that ended with an error could land later
 =====  ============================================  ========  =================================  ============================
+
+5 ECO-ready base
+================
+
+Release 1.1 was read against what a block in production needs to take later
+changes cheaply and to hand over views that an integrator can use as they
+are. The four gaps found are listed below with the work and the test or run
+that now covers each.
+
+=====  ============================================  =================================  ============================
+Id     Gap                                           Fix                                Covered by
+=====  ============================================  =================================  ============================
+G1     No spare cells, so no functional change can   55 groups of 15 spare cells on a   Spare check in make checks
+       be made in the metal layers alone             regular pattern over the logic     and in CI, its fault target,
+                                                     area, tied, fixed and dont_touch   runs r017, r019 to r022
+                                                     (specification, section 12)
+G2     Hold at FF of the 1.2 GHz grade kept only     Hold repaired in an ECO stage on   Run r016; sign-off slack in
+       +1.8 ps at sign-off, where the flow's timing  the extracted wires, with the      runs r019 to r022 (at least
+       read its 5 ps margin                          constraints read after them        +5 ps in both grades and
+                                                                                        modes)
+G3     No timing model of shift mode; the shift SDC  SDC views and models for each      view-ports check and its
+       view leaves the registers behind clock gates  mode and corner, written on        fault target; view summary
+       untimed in OpenSTA; port budgets of the SDC   sign-off's parasitics and          of the release runs
+       views refer to a register 3 to 5 ps off       reference registers; the gates'
+       sign-off's                                    test enable freed in the shift
+                                                     views
+G4     Nothing of the hand-off committed or          Views of each grade under          Sign-off rebuilt in runs r021
+       identified; the GDS and SDC views carry       views/GRADE, named under           and r022; sums of two clean
+       build times                                   [[rebuilt]]; GDS and SPEF          builds compared (run r023)
+                                                     written without times; SHA-256
+                                                     sums in the release notes
+=====  ============================================  =================================  ============================
+
+The findings of the review of that work, before it was built, are listed
+below.
+
+=====  ============================================  ========  =================================  ============================
+Id     Failing case                                  Severity  Fix                                Covered by
+=====  ============================================  ========  =================================  ============================
+E1     The scan stages take every scan flop, and     high      The spare flops stay off the       Spare check, scan-shift
+       the floorplan and scan-shift checks count               chains by their name, in the       check and its spare fault,
+       every scan flop as a chain member, so spare             scan stages and in both checks     floorplan chain fault, runs
+       flops would be stitched or counted missing                                                 r019 and r020
+E2     A dont_touch spare flop stops the tree        high      Spare flops stay free and are      Sign-off constrained and
+       builder, and a register pin without a clock             clocked from the clk tree as       clocks checks, spare check
+       fails sign-off's constrained check                      ordinary sinks, D, SI and SE
+                                                               tied low
+E3     Hold of scan_in[7] into the head of the pclk  high      Cause found by run r016: repair    Sign-off hold at FF of runs
+       chain at +1.8 ps, repaired only on global               only on global-route estimates     r019 to r022
+       route estimates                                         (3.1 ps) and the constraints read
+                                                               before the wires (0.5 ps). The
+                                                               ECO stage repairs on extracted
+                                                               wires at a 6 ps margin
+E4     A 1 ps agreement between the timing models    medium    The SDC views are held to 1 ps     view-ports check; the
+       and sign-off can't be measured, since the               on the netlist and SPEF views.     models' difference and its
+       models carry no driving cell and no inner               For the models the difference      method in the integration
+       reference pin                                           is measured and given              notes
+E5     Checksums and rebuilt fail on views that      medium    GDS written without timestamps,    Sign-off rebuilt; two clean
+       carry build times                                       SPEF views with a blank date,      builds compared (run r023)
+                                                               SDC views without a date
+=====  ============================================  ========  =================================  ============================

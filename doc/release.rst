@@ -6,10 +6,193 @@
 Kupari-KKR Engine Release Notes
 =====================================
 
-1 Release 1.1
+1 Release 1.2
 =============
 
 1.1 Release
+-----------
+
+Release 1.2 makes the hardened block ``kkr`` a base for later changes, in
+both speed grades. It adds spare cells for changes in the metal layers
+alone, closes hold at FF with at least 5 ps at sign-off, writes views that
+an integrator can time at each corner and in shift mode, and commits and
+identifies the hand-off. The function, the RTL of commit 5c7a51f, the
+locked testbench, the die, the pins, the macro row and the power grid are
+those of release 1.1. The release is identified by the commits and runs
+below.
+
+=============================  ==================================================
+Item                           Value
+=============================  ==================================================
+Version                        1.2
+Release commit                 7985b8d
+Frozen RTL                     commit 5c7a51f
+Sign-off run, 1.0 GHz          r019, ``make signoff SIGNOFF_FLAGS=--record`` on a
+                               clean clone of commit 95c304a, ``SIGNOFF PASS
+                               kkr: 29 passed``, the project's checks 11 passed
+Sign-off run, 1.2 GHz          r020, ``make signoff GRADE=1g2`` with ``--record``
+                               on a clean clone of commit 95c304a, ``SIGNOFF
+                               PASS kkr-1g2: 29 passed``, the project's checks
+                               11 passed
+Release run, 1.0 GHz           r021, ``make release`` on a clean clone of commit
+                               7985b8d, ``SIGNOFF PASS kkr: 30 passed``, the
+                               project's checks 11 passed
+Release run, 1.2 GHz           r022, ``make release GRADE=1g2`` on a clean clone
+                               of commit 7985b8d, ``SIGNOFF PASS kkr-1g2: 30
+                               passed``, the project's checks 11 passed
+Repeat build                   r023, ``make views`` and ``make view-sums`` of
+                               both grades on a second clean clone of commit
+                               7985b8d
+=============================  ==================================================
+
+Both release runs rebuilt every result from the RTL and applied the release
+bars, under which nothing may be open, compared the locked limits and
+testbench, compared the committed views with the ones just built
+(``rebuilt``), and held the main figures to the rows that runs r019 and
+r020 recorded (``record``). Commits after 7985b8d change records and
+documents only.
+
+1.2 Changes from release 1.1
+----------------------------
+
+The changes below apply to both grades.
+
+- Spare cells. 55 groups of 15 cells (two scan flops, inverters, NAND2,
+  NOR2, AOI21, OAI21, AOI22, XOR2, a buffer and tie cells) stand on a
+  21.6 um pattern over the logic area, channels included. They are added
+  after the scan stitch, tied, fixed and dont_touch, and their flops are
+  clocked from the ``clk`` tree and kept off the chains (Kupari-KKR Engine
+  Design Specification, section Spare cells). The spare check holds them to
+  the plan in ``make checks`` and in CI.
+- Hold. An ECO stage between detailed routing and the final database
+  repairs hold on the extracted wires, with the constraints read after them
+  and a margin of 6 ps (run r016). The routed stages read the parasitics
+  once for each corner.
+- Setup repair aims at 10% of the period at the clock tree and 9.5% at
+  global route, which keeps the stage spread within its target with the
+  spares in place (run r018).
+- A clock tree net that stays over the net slew aim under the largest
+  buffer, and whose loads lie at least 50 um away, is split halfway (run
+  r017). Each grade splits one branch across the ``fa`` macro pair.
+- Views. An SDC view and a timing model are written for each mode and
+  corner. Each SDC view refers its port budgets to sign-off's register at
+  its corner. The shift views hold ``scan_en`` on the scan flops' enable
+  pins, so that OpenSTA times the registers behind the clock gates. The
+  view-ports check holds every port group of the views to sign-off's
+  figures within 1 ps.
+- Hand-off. Each grade's abstract, timing models and SDC views are
+  committed under ``views/1g0`` and ``views/1g2`` and compared with every
+  new build by sign-off's ``rebuilt`` check. The GDS is written without
+  time stamps and the SPEF views without a date.
+
+1.3 Targets
+-----------
+
+Every target of the requirements is closed in both grades. The figures of
+the two release runs are listed below. They equal those of runs r019 and
+r020, whose final DEFs the release runs rebuilt byte for byte.
+
+===========================  ==========================  ======================  ======================
+Target                       Specification               1.0 GHz, run r021       1.2 GHz, run r022
+===========================  ==========================  ======================  ======================
+Core clock at SS             1.0 or 1.2 GHz, 0.63 V      +114.8 ps setup         +108.8 ps setup
+Hold at FF, both modes       at least +5 ps (the flow's  +8.2 ps                 +7.9 ps
+                             own margin)
+APB clock, shift mode        200 MHz, 100 MHz            every item met          every item met
+Port-register skew           5% of the period            30.2 ps (of 50)         23.5 ps (of 41.7)
+Clock tree slew              50 ps, both modes           42.9 ps at SS           42.4 ps at SS
+Outline                      46,955 um2, 3.5 to 1        equal                   equal
+Utilization                  53% at the floorplan        52.98%, 56.2%           53.39%, 56.6%
+                             (then after routing)
+Pins                         release 1.0's               equal                   equal
+SLVT share                   at most 28%                 4.20%                   6.34%
+Static IR drop               3% per rail                 VDD 1.17%, VSS 1.00%    VDD 1.30%, VSS 0.95%
+Read-to-write depth          at most 17 cycles           15                      15
+Frame latency                at most 48,000 cycles       43,037                  43,037
+Stage spread                 20% of the period           145.4 ps (of 200)       125.6 ps (of 166.7)
+Duplicated registers         listed                      22 groups, +46.9 ps     22 groups, +52.9 ps
+Placed cells                 about 50,000                55,124, of which 825    56,021, of which 825
+                                                         spares                  spares
+Views against sign-off       within 1 ps, every port     under 0.01 ps           under 0.01 ps
+                             group
+Power at TT                  for information             64.63 mW                72.23 mW
+DRC and LVS                  clean                       0 markers, passed       0 markers, passed
+===========================  ==========================  ======================  ======================
+
+The per-stage tables and duplicated-register lists are
+``runs/r021_stage_table.txt``, ``runs/r022_stage_table.txt``,
+``runs/r021_dup_list.txt`` and ``runs/r022_dup_list.txt``. The closure of
+both grades is recorded by class in ``runs/r019_base_signoff.rst``.
+
+1.4 Spare cells
+---------------
+
+The spare cells of both grades are listed below beside the function's
+cells, as the spare check counted them on the release layouts.
+
+==============================  ==================  ==================
+Figure                          1.0 GHz             1.2 GHz
+==============================  ==================  ==================
+Groups, full                    55 of 55            55 of 55
+Spare cells, of them flops      825, 110            825, 110
+Function cells                  54,299              55,196
+Share of the placed cells       1.50%               1.47%
+Spare area                      103.4 um2           103.4 um2
+Function cell area              8,155.4 um2         8,348.8 um2
+Share of the cell area          1.27%               1.24%
+Largest distance to a group     15.01 um (of 20)    15.12 um (of 20)
+==============================  ==================  ==================
+
+The starting utilization of section 1.3 is that of the function's cells,
+since the spares are added after the floorplan.
+
+1.5 Views and checksums
+-----------------------
+
+``make views GRADE=...`` writes the views of a grade, and the committed
+ones stand under ``views/GRADE`` (Kupari-KKR Integration Notes, section
+Views). The SHA-256 sums of the files that are not committed are listed
+below, as the release runs wrote them (``make view-sums``). The repeat build
+r023 gave the same sums for every file.
+
+==================  =====  ================================================================
+File                Grade  SHA-256
+==================  =====  ================================================================
+``kkr.gds``         1g0    aae3157a5e59f9f362d76b311ccc8aadb7a48d333c76231b1bc3e7247ec6080f
+``final.def``       1g0    778c69b87267b1c74204e7570fa83a3e0e668764544a573a083e45ff9fa8331b
+``kkr.v``           1g0    0437ae52487cf7b5128521c00dd3b523b6c53ca6507dcc6b9294b21b039b775a
+``kkr_SS.spef``     1g0    34fe90821ec3964d222c2f158dc9569414aa2c14260804e0225c16b51f4559b2
+``kkr_FF.spef``     1g0    34fe90821ec3964d222c2f158dc9569414aa2c14260804e0225c16b51f4559b2
+``kkr.gds``         1g2    6e9840bccab923fb681bbd694043944a2ea4b6d6671eb04ce8c7aefb12d5ecd8
+``final.def``       1g2    948a307a8929763dd57f7c337799199f9e7772bd3ded64d1c8e0942dcfd9fea2
+``kkr.v``           1g2    430693db2b64184a161d2a9ad4c959a2447d3cdbad3d93869992db1c027914a7
+``kkr_SS.spef``     1g2    a6a4e186fe800d340800e60d01623324ee2812dec0029f0533d1379e994afba5
+``kkr_FF.spef``     1g2    a6a4e186fe800d340800e60d01623324ee2812dec0029f0533d1379e994afba5
+==================  =====  ================================================================
+
+1.6 Open and estimated items
+----------------------------
+
+Nothing is pending in either grade, and there is no ``signoff/pending`` or
+``tb/pending``. The items of section 3.4 still hold, with the changes below.
+
+- The timing models read ``rst_n`` and ``presetn`` 27 to 221 ps optimistic
+  against sign-off, because their bound ignores clock latency while the
+  models fold the insertion delay into the setup arc. These two ports must
+  be judged with the SDC views. Every other port group of the models lies
+  within 1.7 ps (1.0 GHz) and 3.0 ps (1.2 GHz) of sign-off's figure.
+- The spare check reads no dont_touch marks, since a DEF does not carry
+  them, and no metal-only change has yet been made on the spares.
+- Hold is repaired under the functional constraints only. Every shift-mode
+  hold end is also a functional end, and both modes read the same worst
+  hold at sign-off.
+- The period appears twice in the 1.2 GHz grade's sign-off file: as the
+  functional mode's variable and as the power workload's ``+period_ns``.
+
+2 Release 1.1
+=============
+
+2.1 Release
 -----------
 
 Release 1.1 adds a speed grade to the hardened block ``kkr``. The same RTL,
@@ -47,7 +230,7 @@ apart from commit 6a39743, which has the Makefile take each grade's sign-off
 name from its sign-off file. The names, and so every output folder, stay as
 they were.
 
-1.2 Changes from release 1.0
+2.2 Changes from release 1.0
 ----------------------------
 
 The changes below apply to both grades.
@@ -64,7 +247,7 @@ The changes below apply to both grades.
   slacks moved from +96.5 to +86.2 ps (setup) and from +6.3 to
   +5.3 ps (hold).
 
-1.3 Targets
+2.3 Targets
 -----------
 
 Every target of the requirements is closed in both grades. The figures of
@@ -98,12 +281,12 @@ The per-stage tables and duplicated-register lists are
 ``runs/r015_dup_list.txt`` and ``runs/r014_dup_list.txt``. The closure of
 the 1.2 GHz grade is recorded by class in ``runs/r013_grade_1g2_signoff.rst``.
 
-1.4 Views
+2.4 Views
 ---------
 
 ``make views GRADE=...`` writes each grade's views into
 ``build/GRADE/flow/views``. They are the same kinds of file as in release 1.0
-(section 2.3). The functional SDC view of the 1.2 GHz grade gives ``clk`` a
+(section 3.3). The functional SDC view of the 1.2 GHz grade gives ``clk`` a
 period of 833.3 ps. ``make view-summary GRADE=1g2`` read the views of run
 r014 (``runs/r014_view_summary.txt``). Its smallest margins against the port
 budgets were ``pix_*`` hold at +26.0 ps (SS) and +22.3 ps (FF), and
@@ -111,11 +294,11 @@ budgets were ``pix_*`` hold at +26.0 ps (SS) and +22.3 ps (FF), and
 of each grade equals release 1.0's in every pin and in size
 (``make check-lef-pins``).
 
-1.5 Open and estimated items
+2.5 Open and estimated items
 ----------------------------
 
 Nothing is pending in either grade, and there is no ``signoff/pending`` or
-``tb/pending``. The items of section 2.4 still hold, with the changes below.
+``tb/pending``. The items of section 3.4 still hold, with the changes below.
 
 - Hold at FF keeps +1.8 ps in the 1.2 GHz grade, on the ``scan_in[7]`` port
   into the head of the ``pclk`` chain, a path that only the shift mode uses.
@@ -126,10 +309,10 @@ Nothing is pending in either grade, and there is no ``signoff/pending`` or
 - The period appears twice in the 1.2 GHz grade's sign-off file: as the
   functional mode's variable and as the power workload's ``+period_ns``.
 
-2 Release 1.0
+3 Release 1.0
 =============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.0 hands the hardened block ``kkr`` to chip integration: the
@@ -162,7 +345,7 @@ and documents, apart from commit c632aa2, which drops one unused variable
 and rewraps a comment in two flow scripts. A rebuild after it gives the same
 final DEF, byte for byte.
 
-2.2 Targets
+3.2 Targets
 -----------
 
 Every target of the requirements is closed. The targets and the figures of
@@ -195,7 +378,7 @@ duplicated-register list, clock slew) passed in the same run. The per-stage
 table and the duplicated-register list are ``runs/r009_stage_table.txt`` and
 ``runs/r009_dup_list.txt``.
 
-2.3 Views
+3.3 Views
 ---------
 
 ``make views`` writes the hand-off views from the signed-off routed
@@ -243,7 +426,7 @@ irq      delay max   +2057.5 ps   +2160.5 ps
 irq      delay min   +174.3 ps    +78.2 ps
 =======  ==========  ===========  ===========
 
-2.4 Open and estimated items
+3.4 Open and estimated items
 ----------------------------
 
 Nothing is pending at sign-off. The items below are estimates, assumptions
