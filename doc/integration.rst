@@ -625,4 +625,7 @@ compares them with the ones just built. The GDS is written without time stamps
 and the SPEF views with a blank date, so that two builds of one layout give
 equal files. ``make view-sums`` prints the SHA-256 sums of the GDS, the final
 DEF, the netlist and the SPEF views of a grade. The sums of release 1.2 are
-given in the Kupari-KKR Engine Release Notes, release 1.2.
+given in the Kupari-KKR Engine Release Notes, release 1.2. In the release
+runs r021 and r022 the ``rebuilt`` check found the committed views equal to
+the ones just built, and a second clean build of the release commit (run
+r023) gave the same sums as the release runs for every one of these files.
