@@ -50,7 +50,7 @@ records and documents only.
 - Nothing is pending in either grade, so there is no `signoff/pending` or
   `tb/pending`. The RTL is frozen at commit 5c7a51f, and the testbench is
   locked as it stood at release 1.0. CI runs the checks of `make ci` on every
-  landing and passed on commit CI_COMMIT in CI_MINUTES minutes.
+  landing and passed on commit 69f33d8 in 8.4 minutes.
 
 What stays open is listed with its reasons in the documents: the timing
 models read `rst_n` and `presetn` up to 221 ps optimistic, so those two
