@@ -39,24 +39,13 @@ set_cmd_units -time ps -capacitance fF
 # the pins that its buffer tree reaches, clock gates aside, and the port is
 # false-pathed. The figures that sign-off reported confirm the result.
 if {$side eq "signoff" && $mode eq "shift"} {
+    source flow/port_tree.tcl
     set port [get_ports scan_en]
     unset_case_analysis $port
-    set todo [list [get_nets scan_en] 1]
     set held 0
-    while {[llength $todo]} {
-        set todo [lassign $todo net value]
-        foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-            set cell [get_cells -of_objects $pin]
-            set master [get_lib_cells -of_objects $cell]
-            if {[get_property $master is_buffer] || [get_property $master is_inverter]} {
-                set next [expr {[get_property $master is_inverter] ? 1 - $value : $value}]
-                lappend todo [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]] $next
-            } elseif {1 ni [lmap output [get_pins -of_objects $cell -filter "direction == output"] {
-                                sta::is_clock $output }]} {
-                set_case_analysis $value $pin
-                incr held
-            }
-        }
+    dict for {value pins} [tree_loads scan_en 1] {
+        set_case_analysis $value $pins
+        incr held [llength $pins]
     }
     set_false_path -from $port
     puts "view_ports: scan_en held on $held pins"

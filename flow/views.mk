@@ -10,7 +10,7 @@ VIEW_SPEFS     = $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.spef)
 VIEW_SDCS      = $(VIEW_CASES:%=$(VIEWS)/$(DESIGN)_%.sdc)
 VIEW_LIBS      = $(VIEW_CASES:%=$(VIEWS)/$(DESIGN)_%.lib)
 VIEW_FILES     = $(addprefix $(VIEWS)/$(DESIGN),.gds .lef .v) $(VIEW_SDCS) $(VIEW_LIBS) $(VIEW_SPEFS)
-VIEW_DEPS      = flow/views.tcl flow/corners.tcl flow/settings.tcl $(STAMPS)/period.txt
+VIEW_DEPS      = flow/views.tcl flow/port_tree.tcl flow/corners.tcl flow/settings.tcl $(STAMPS)/period.txt
 
 # Each run takes VIEW_THREADS threads, so that make -j4 views keeps to four
 # in all.
@@ -158,7 +158,7 @@ endef
 $(VIEW_PORTS)/views_%.txt: $(VIEWS)/$(DESIGN)_%.sdc $(VIEWS)/$(DESIGN).v $(VIEW_SPEFS) checks/view_ports.tcl
 	$(call view_timing,views,$*,$(VIEWS)/$(DESIGN).v,$<,ps,$(call view_spef,$*),$@)
 
-$(VIEW_PORTS)/signoff_%.txt: $(VIEW_SIGNOFF)/report.json checks/view_ports.tcl
+$(VIEW_PORTS)/signoff_%.txt: $(VIEW_SIGNOFF)/report.json checks/view_ports.tcl flow/port_tree.tcl
 	$(call view_timing,signoff,$*,$(VIEW_SIGNOFF)/layout/final.v,$(call signoff_sdc,$*),ns,$(call signoff_spef,$*),$@)
 
 $(VIEW_PORTS)/model_%.txt: $(VIEWS)/$(DESIGN)_%.lib $(VIEWS)/$(DESIGN)_%.sdc $(VIEW_PORTS)/views_%.txt \
