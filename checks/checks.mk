@@ -108,7 +108,7 @@ check-lef-pins:
 # timing runs are independent and go four at a time
 check-view-ports:
 	$(MAKE) --no-print-directory -j4 view-ports
-	@[ -z "$(CHECK_STATUS_FILE)" ] || echo 0 > $(CHECK_STATUS_FILE)
+	@if [ -n "$(CHECK_STATUS_FILE)" ]; then echo 0 > "$(CHECK_STATUS_FILE)"; fi
 
 # The spares of the routed layout are held to the spare stage's own layout.
 check-spares:
