@@ -106,3 +106,16 @@ proc run_check {name directory body} {
     }
     verdict [list "check ended without a verdict"]
 }
+
+# The settings are sourced in an interpreter of their own, so that their
+# names stay apart from the check's own.
+proc read_settings {path names} {
+    set reader [interp create]
+    $reader eval [list source $path]
+    set values [dict create]
+    foreach name $names {
+        dict set values $name [$reader eval [list set $name]]
+    }
+    interp delete $reader
+    return $values
+}

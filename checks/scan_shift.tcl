@@ -41,12 +41,8 @@ run_check scan_shift $option(out) {
     require_file $option(settings) "flow settings"
 
     # Spare flops stay off the chains and are known by the flow's name
-    # pattern. The settings are sourced apart, so that their names stay out
-    # of this script.
-    set reader [interp create]
-    $reader eval [list source $option(settings)]
-    set spare_pattern [$reader eval {set spare_pattern}]
-    interp delete $reader
+    # pattern.
+    set spare_pattern [dict get [read_settings $option(settings) spare_pattern] spare_pattern]
 
     read_kit_lefs
     read_layout $option(netlist) $option(top)

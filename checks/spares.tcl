@@ -18,19 +18,6 @@ read_options $::env(CHECK_OPTIONS) {
     out        build/checks/spares
 }
 
-# The settings are sourced in an interpreter of their own, so that their
-# names stay apart from this script's.
-proc read_settings {path names} {
-    set reader [interp create]
-    $reader eval [list source $path]
-    set values [dict create]
-    foreach name $names {
-        dict set values $name [$reader eval [list set $name]]
-    }
-    interp delete $reader
-    return $values
-}
-
 # Master, location and orientation of the spares in a DEF, read as text
 proc def_spares {path pattern} {
     set handle [open $path]
