@@ -50,7 +50,12 @@ bars, under which nothing may be open, compared the locked limits and
 testbench, compared the committed views with the ones just built
 (``rebuilt``), and held the main figures to the rows that runs r019 and
 r020 recorded (``record``). Commits after 7985b8d change records and
-documents only.
+documents, apart from f6a8e25, e99eaf9 and 8a1f00a. These make the shift
+views and the view-ports check share one walk of the ``scan_en`` tree, mend
+the status file of the view-ports check run alone, and let two checks share
+one settings reader. The 1.0 GHz views rebuilt after them are byte-identical
+to the committed ones, and the project's checks passed 11 of 11 on the
+release layout. The 1.2 GHz views were not rebuilt.
 
 1.2 Changes from release 1.1
 ----------------------------

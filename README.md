@@ -28,7 +28,12 @@ modes, SDC views and timing models for each mode and corner, and the
 grade's abstract, models and SDC views committed under `views/GRADE`. Its
 release runs, each `make release` on a clean clone of that commit with the
 locked limits and testbench compared, ended as below. Later commits change
-records and documents only.
+records and documents, apart from f6a8e25, e99eaf9 and 8a1f00a, which make
+the shift views and the view-ports check share one walk of the `scan_en`
+tree, mend the status file of a check run alone, and let two checks share
+one settings reader. The 1.0 GHz views rebuilt after them are byte-identical
+to the committed ones, and the project's checks passed 11 of 11 on the
+release layout; the 1.2 GHz views were not rebuilt.
 
 | Grade | Command | Release run | Sign-off | Project's checks |
 |---|---|---|---|---|
@@ -50,7 +55,7 @@ records and documents only.
 - Nothing is pending in either grade, so there is no `signoff/pending` or
   `tb/pending`. The RTL is frozen at commit 5c7a51f, and the testbench is
   locked as it stood at release 1.0. CI runs the checks of `make ci` on every
-  landing and passed on commit 69f33d8 in 8.4 minutes.
+  landing and passed on commit 8a1f00a in 7.7 minutes.
 
 What stays open is listed with its reasons in the documents: the timing
 models read `rst_n` and `presetn` up to 221 ps optimistic, so those two
