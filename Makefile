@@ -13,7 +13,13 @@ SDC_SHIFT = constraints/kkr_shift.sdc
 # core period that the functional SDC reads; the flow takes it from there,
 # so that both read one figure. Each grade builds in a folder of its own.
 GRADE      ?= 1g0
-GRADE_FILE  = signoff/$(DESIGN).grade_$(GRADE).toml
+
+# Sign-off configuration: kkr is release 1.2's base; a change made on the
+# base's layout has its own, kkr_CHANGE, whose layout is built in
+# build/GRADE/CHANGE from the base's.
+CONFIG     ?= $(DESIGN)
+CHANGE      = $(patsubst $(DESIGN)_%,%,$(filter $(DESIGN)_%,$(CONFIG)))
+GRADE_FILE  = signoff/$(CONFIG).grade_$(GRADE).toml
 CLK_PERIOD_PS := $(shell sed -n 's/^vars *= *{ *CLK_PERIOD_PS *= *"\([0-9.]*\)" *}.*/\1/p' $(GRADE_FILE) 2>/dev/null)
 ifneq ($(words $(CLK_PERIOD_PS)),1)
 $(error $(GRADE_FILE) does not give one CLK_PERIOD_PS for GRADE '$(GRADE)')
@@ -22,11 +28,12 @@ export CLK_PERIOD_PS
 
 GRADE_BUILD  = build/$(GRADE)
 BUILD       ?= $(GRADE_BUILD)/flow
-CHECKS_OUT  ?= $(GRADE_BUILD)/checks
+LAYOUT       = $(if $(CHANGE),$(GRADE_BUILD)/$(CHANGE),$(BUILD))
+CHECKS_OUT  ?= $(if $(CHANGE),$(LAYOUT)/checks,$(GRADE_BUILD)/checks)
 # The run's name is the one that the grade file gives ahead of its first
 # table, else the level's.
 SIGNOFF_NAME := $(or $(shell sed -n '/^\[/q; s/^name *= *"\([^"]*\)".*/\1/p' $(GRADE_FILE)),$(DESIGN))
-SIGNOFF      = signoff run signoff/$(DESIGN).toml -D grade=$(GRADE)
+SIGNOFF      = signoff run signoff/$(CONFIG).toml -D grade=$(GRADE)
 SIGNOFF_OUT  = $(GRADE_BUILD)/signoff
 SYNTH     = $(BUILD)/synth
 LOGS      = $(BUILD)/logs
@@ -177,12 +184,13 @@ GDS_TECH  = $(PLATFORM)/KLayout/asap7.lyt
 GDS_LEFS  = $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(PLATFORM)/lef/fakeram7_256x256.lef
 GDS_CELLS = $(addprefix $(PLATFORM)/gds/asap7sc7p5t_28_,$(addsuffix _220121a.gds,L R SL))
 
-$(BUILD)/final.gds: $(BUILD)/final.def flow/gds_merge.py
+%/final.gds: %/final.def flow/gds_merge.py
+	@mkdir -p $*/logs
 	$(KLAYOUT_PYTHON) flow/gds_merge.py --tech $(GDS_TECH) $(addprefix --lef ,$(GDS_LEFS)) \
 	    $(addprefix --gds ,$(GDS_CELLS)) --def $< --top $(DESIGN) \
-	    --black-boxes 'fakeram7_256x256' --out $@ > $(LOGS)/12_gds.log 2>&1 \
-	    || { tail -20 $(LOGS)/12_gds.log; exit 1; }
-	@tail -1 $(LOGS)/12_gds.log
+	    --black-boxes 'fakeram7_256x256' --out $@ > $*/logs/12_gds.log 2>&1 \
+	    || { tail -20 $*/logs/12_gds.log; exit 1; }
+	@tail -1 $*/logs/12_gds.log
 
 # ---------------------------------------------------------------------------
 # Hand-off views
@@ -200,13 +208,14 @@ include eco/eco.mk
 # Picture
 # ---------------------------------------------------------------------------
 
-picture: $(BUILD)/$(DESIGN).png
+picture: $(LAYOUT)/$(DESIGN).png
 
 # Logic cells are shaded by how much of each pixel they cover, fillers left
 # out. Macros are grey, clock buffers red and hold buffers orange.
-$(BUILD)/$(DESIGN).png: $(BUILD)/final.def flow/picture.py
+$(LAYOUT)/$(DESIGN).png: $(LAYOUT)/final.def flow/picture.py
+	@mkdir -p $(LAYOUT)/logs
 	python3 flow/picture.py --def $< $(addprefix --lef ,$(CELL_LEFS) $(PLATFORM)/lef/fakeram7_256x256.lef) \
-	    --width 900 --out $@ > $(LOGS)/picture.log 2>&1 || { cat $(LOGS)/picture.log; exit 1; }
+	    --width 900 --out $@ > $(LAYOUT)/logs/picture.log 2>&1 || { cat $(LAYOUT)/logs/picture.log; exit 1; }
 
 # ---------------------------------------------------------------------------
 # Checks
@@ -297,8 +306,8 @@ include model/model.mk
 
 # The project's own checks read the routed layout, its parasitics and the
 # propagated clocks.
-CHECK_SPEF         = $(BUILD)/final.spef
-CHECK_STAGE_LAYOUT = $(BUILD)/final.def
+CHECK_SPEF         = $(LAYOUT)/final.spef
+CHECK_STAGE_LAYOUT = $(LAYOUT)/final.def
 CHECK_STAGE_CLOCKS = propagated
 include checks/checks.mk
 
@@ -308,7 +317,7 @@ include checks/checks.mk
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOG   ?= $(SIGNOFF_OUT)/$(SIGNOFF_NAME).log
 
-signoff: views $(BUILD)/final.gds signoff/$(DESIGN).bumps.toml
+signoff: views $(LAYOUT)/final.gds signoff/$(DESIGN).bumps.toml
 	@mkdir -p $(SIGNOFF_OUT)
 	$(SIGNOFF) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(SIGNOFF_NAME) \
 	    > $(SIGNOFF_LOG) 2>&1; echo $$? > $(SIGNOFF_OUT)/$(SIGNOFF_NAME).status
@@ -347,5 +356,5 @@ signoff/$(DESIGN).bumps.toml: $(BUILD)/2_pdn.odb signoff/bump_sources.py $(STAMP
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 # Timing, limits and clocks alone, between layouts
-signoff-timing: $(BUILD)/final.def $(BUILD)/final.gds
+signoff-timing: $(LAYOUT)/final.def $(LAYOUT)/final.gds
 	$(SIGNOFF) --only slack,electrical,clocks --out $(SIGNOFF_OUT)/timing

@@ -16,3 +16,5 @@ base-sums: $(BUILD)/final.def $(BUILD)/final.gds
 	    elif [ "$$found" != "$$wanted" ]; then echo "base-sums: $(BUILD)/$$file is $$found, release 1.2 has $$wanted"; status=1; \
 	    else echo "base-sums: $$file of grade $(GRADE) is release 1.2's"; fi; \
 	done; exit $$status
+
+include eco/single/single.mk

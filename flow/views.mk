@@ -2,7 +2,8 @@
 # views.mk  Hand-off views of kkr, included by the Makefile
 # ---------------------------------------------------------------------------
 
-VIEWS         ?= $(BUILD)/views
+VIEWS         ?= $(LAYOUT)/views
+VIEW_LOGS      = $(LAYOUT)/logs
 VIEW_MODES     = func shift
 VIEW_CORNERS   = SS FF
 VIEW_CASES     = $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(mode)_%))
@@ -15,7 +16,7 @@ VIEW_DEPS      = flow/views.tcl flow/port_tree.tcl flow/corners.tcl flow/setting
 # Each run takes VIEW_THREADS threads, so that make -j4 views keeps to four
 # in all.
 VIEW_THREADS  ?= 1
-VIEW_ENV       = VIEWS=$(VIEWS) VIEW_THREADS=$(VIEW_THREADS)
+VIEW_ENV       = FLOW_OUT=$(LAYOUT) VIEWS=$(VIEWS) VIEW_THREADS=$(VIEW_THREADS)
 
 # Parasitics and constraints are written by sign-off's timer, so that they
 # refer to the wires and registers that sign-off times (flow/views.tcl).
@@ -25,18 +26,18 @@ VIEW_TIMER     = openroad -no_splash -no_init -exit
 
 views: $(VIEW_FILES)
 
-$(VIEWS)/$(DESIGN).gds: $(BUILD)/final.gds
+$(VIEWS)/$(DESIGN).gds: $(LAYOUT)/final.gds
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/$(DESIGN).v: $(BUILD)/final.v
+$(VIEWS)/$(DESIGN).v: $(LAYOUT)/final.v
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEW_SPEFS) &: $(BUILD)/final.def $(VIEW_DEPS)
+$(VIEW_SPEFS) &: $(LAYOUT)/final.def $(VIEW_DEPS)
 	@mkdir -p $(VIEWS)
-	VIEW_STEP=spef $(VIEW_ENV) $(VIEW_TIMER) flow/views.tcl > $(LOGS)/13_views_spef.log 2>&1 \
-	    || { tail -20 $(LOGS)/13_views_spef.log; exit 1; }
+	VIEW_STEP=spef $(VIEW_ENV) $(VIEW_TIMER) flow/views.tcl > $(VIEW_LOGS)/13_views_spef.log 2>&1 \
+	    || { tail -20 $(VIEW_LOGS)/13_views_spef.log; exit 1; }
 
 # One run for each mode and corner writes the mode's constraints whole,
 # driving cells included, with the port budgets resolved on the final layout.
@@ -44,28 +45,28 @@ $(VIEW_SPEFS) &: $(BUILD)/final.def $(VIEW_DEPS)
 # CLK_PERIOD_PS in the environment.
 $(VIEWS)/$(DESIGN)_%_SS.sdc: constraints/$(DESIGN)_%.sdc $(VIEW_SPEFS) $(VIEW_DEPS)
 	CORNERS=slow VIEW_STEP=sdc VIEW_MODE=$* SDC=$< $(VIEW_ENV) $(VIEW_TIMER) flow/views.tcl \
-	    > $(LOGS)/13_views_$*_SS.log 2>&1 || { grep '^views\|Error' $(LOGS)/13_views_$*_SS.log; exit 1; }
-	@grep '^views:' $(LOGS)/13_views_$*_SS.log
+	    > $(VIEW_LOGS)/13_views_$*_SS.log 2>&1 || { grep '^views\|Error' $(VIEW_LOGS)/13_views_$*_SS.log; exit 1; }
+	@grep '^views:' $(VIEW_LOGS)/13_views_$*_SS.log
 
 $(VIEWS)/$(DESIGN)_%_FF.sdc: constraints/$(DESIGN)_%.sdc $(VIEW_SPEFS) $(VIEW_DEPS)
 	CORNERS=fast VIEW_STEP=sdc VIEW_MODE=$* SDC=$< $(VIEW_ENV) $(VIEW_TIMER) flow/views.tcl \
-	    > $(LOGS)/13_views_$*_FF.log 2>&1 || { grep '^views\|Error' $(LOGS)/13_views_$*_FF.log; exit 1; }
-	@grep '^views:' $(LOGS)/13_views_$*_FF.log
+	    > $(VIEW_LOGS)/13_views_$*_FF.log 2>&1 || { grep '^views\|Error' $(VIEW_LOGS)/13_views_$*_FF.log; exit 1; }
+	@grep '^views:' $(VIEW_LOGS)/13_views_$*_FF.log
 
 # Each model is written from the SDC view of its mode and corner, and the
 # run of the functional model at SS writes the abstract too.
-$(VIEWS)/$(DESIGN)_func_SS.lib $(VIEWS)/$(DESIGN).lef &: $(VIEWS)/$(DESIGN)_func_SS.sdc $(BUILD)/final.odb \
+$(VIEWS)/$(DESIGN)_func_SS.lib $(VIEWS)/$(DESIGN).lef &: $(VIEWS)/$(DESIGN)_func_SS.sdc $(LAYOUT)/final.odb \
                                                          $(VIEW_DEPS) tools/hooks/views.tcl
 	CORNERS=slow VIEW_STEP=model VIEW_MODE=func VIEW_LEF=1 $(VIEW_ENV) \
-	    $(call layout_stage,flow/views.tcl,$(LOGS)/13_views_func_SS_model.log)
+	    $(call layout_stage,flow/views.tcl,$(VIEW_LOGS)/13_views_func_SS_model.log)
 
-$(VIEWS)/$(DESIGN)_%_SS.lib: $(VIEWS)/$(DESIGN)_%_SS.sdc $(BUILD)/final.odb $(VIEW_DEPS) tools/hooks/views.tcl
+$(VIEWS)/$(DESIGN)_%_SS.lib: $(VIEWS)/$(DESIGN)_%_SS.sdc $(LAYOUT)/final.odb $(VIEW_DEPS) tools/hooks/views.tcl
 	CORNERS=slow VIEW_STEP=model VIEW_MODE=$* $(VIEW_ENV) \
-	    $(call layout_stage,flow/views.tcl,$(LOGS)/13_views_$*_SS_model.log)
+	    $(call layout_stage,flow/views.tcl,$(VIEW_LOGS)/13_views_$*_SS_model.log)
 
-$(VIEWS)/$(DESIGN)_%_FF.lib: $(VIEWS)/$(DESIGN)_%_FF.sdc $(BUILD)/final.odb $(VIEW_DEPS) tools/hooks/views.tcl
+$(VIEWS)/$(DESIGN)_%_FF.lib: $(VIEWS)/$(DESIGN)_%_FF.sdc $(LAYOUT)/final.odb $(VIEW_DEPS) tools/hooks/views.tcl
 	CORNERS=fast VIEW_STEP=model VIEW_MODE=$* $(VIEW_ENV) \
-	    $(call layout_stage,flow/views.tcl,$(LOGS)/13_views_$*_FF_model.log)
+	    $(call layout_stage,flow/views.tcl,$(VIEW_LOGS)/13_views_$*_FF_model.log)
 
 # ---------------------------------------------------------------------------
 # Committed views and checksums
@@ -73,7 +74,7 @@ $(VIEWS)/$(DESIGN)_%_FF.lib: $(VIEWS)/$(DESIGN)_%_FF.sdc $(BUILD)/final.odb $(VI
 
 # The abstract, the models and the constraints of the grade are committed in
 # views/GRADE. Netlist, GDS and parasitics stay in the build.
-VIEW_COMMITTED = views/$(GRADE)
+VIEW_COMMITTED = views/$(if $(CHANGE),$(CHANGE)/)$(GRADE)
 
 .PHONY: views-commit view-sums
 
@@ -82,8 +83,8 @@ views-commit: $(VIEWS)/$(DESIGN).lef $(VIEW_LIBS) $(VIEW_SDCS)
 	cp $^ $(VIEW_COMMITTED)/
 
 # Checksums of the grade's layout views, for the release notes
-view-sums: $(VIEWS)/$(DESIGN).gds $(BUILD)/final.def $(VIEWS)/$(DESIGN).v $(VIEW_SPEFS)
-	@sha256sum $^ | sed 's|  $(BUILD)/|  |'
+view-sums: $(VIEWS)/$(DESIGN).gds $(LAYOUT)/final.def $(VIEWS)/$(DESIGN).v $(VIEW_SPEFS)
+	@sha256sum $^ | sed 's|  $(LAYOUT)/|  |'
 
 # ---------------------------------------------------------------------------
 # Integrator's reading
@@ -97,23 +98,23 @@ view-sums: $(VIEWS)/$(DESIGN).gds $(BUILD)/final.def $(VIEWS)/$(DESIGN).v $(VIEW
 VIEW_SUMMARY = python3 flow/view_summary.py --design $(DESIGN) --limits signoff/$(DESIGN).limits.toml
 
 view-summary: $(VIEW_FILES) flow/view_summary.py
-	$(VIEW_SUMMARY) --views $(VIEWS) --period clk $(CLK_PERIOD_PS) > $(BUILD)/view_summary.txt 2>&1 \
-	    || { cat $(BUILD)/view_summary.txt; exit 1; }
-	cat $(BUILD)/view_summary.txt
+	$(VIEW_SUMMARY) --views $(VIEWS) --period clk $(CLK_PERIOD_PS) > $(LAYOUT)/view_summary.txt 2>&1 \
+	    || { cat $(LAYOUT)/view_summary.txt; exit 1; }
+	cat $(LAYOUT)/view_summary.txt
 
 # The reading must stop on a Liberty model that ends early, and on views
 # whose clk period is not the grade's.
 view-summary-fails: $(VIEW_FILES) flow/view_summary.py
-	@rm -rf $(BUILD)/views_cut && mkdir -p $(BUILD)/views_cut
-	cp $(filter-out %_func_SS.lib %.gds %.spef,$(VIEW_FILES)) $(BUILD)/views_cut/
-	ln -sf $(abspath $(VIEW_SPEFS) $(VIEWS)/$(DESIGN).gds) $(BUILD)/views_cut/
-	head -n 3000 $(VIEWS)/$(DESIGN)_func_SS.lib > $(BUILD)/views_cut/$(DESIGN)_func_SS.lib
-	! $(VIEW_SUMMARY) --views $(BUILD)/views_cut --period clk $(CLK_PERIOD_PS) \
-	    > $(BUILD)/view_summary_fails.log 2>&1 || { cat $(BUILD)/view_summary_fails.log; exit 1; }
-	grep 'view_summary: $(DESIGN)_func_SS.lib' $(BUILD)/view_summary_fails.log
+	@rm -rf $(LAYOUT)/views_cut && mkdir -p $(LAYOUT)/views_cut
+	cp $(filter-out %_func_SS.lib %.gds %.spef,$(VIEW_FILES)) $(LAYOUT)/views_cut/
+	ln -sf $(abspath $(VIEW_SPEFS) $(VIEWS)/$(DESIGN).gds) $(LAYOUT)/views_cut/
+	head -n 3000 $(VIEWS)/$(DESIGN)_func_SS.lib > $(LAYOUT)/views_cut/$(DESIGN)_func_SS.lib
+	! $(VIEW_SUMMARY) --views $(LAYOUT)/views_cut --period clk $(CLK_PERIOD_PS) \
+	    > $(LAYOUT)/view_summary_fails.log 2>&1 || { cat $(LAYOUT)/view_summary_fails.log; exit 1; }
+	grep 'view_summary: $(DESIGN)_func_SS.lib' $(LAYOUT)/view_summary_fails.log
 	! $(VIEW_SUMMARY) --views $(VIEWS) --period clk 1 \
-	    > $(BUILD)/view_summary_period.log 2>&1 || { cat $(BUILD)/view_summary_period.log; exit 1; }
-	grep 'view_summary: $(DESIGN)_func_SS.sdc: clock clk has period' $(BUILD)/view_summary_period.log
+	    > $(LAYOUT)/view_summary_period.log 2>&1 || { cat $(LAYOUT)/view_summary_period.log; exit 1; }
+	grep 'view_summary: $(DESIGN)_func_SS.sdc: clock clk has period' $(LAYOUT)/view_summary_period.log
 
 # ---------------------------------------------------------------------------
 # Port figures against sign-off
@@ -128,10 +129,10 @@ view-summary-fails: $(VIEW_FILES) flow/view_summary.py
 # layout tool's timer put output figures up to 13 ps below sign-off's, and
 # OpenSTA gave sign-off's, so the check times in OpenSTA.
 VIEW_SIGNOFF  ?= $(SIGNOFF_OUT)/$(SIGNOFF_NAME)
-VIEW_PORTS    ?= $(BUILD)/view_ports
+VIEW_PORTS    ?= $(LAYOUT)/view_ports
 VIEW_STA       = timeout 1200 sta -no_splash -no_init -exit -threads $(VIEW_THREADS)
 VIEW_COMPARE   = python3 checks/view_ports.py compare --cases $(VIEW_CASES) \
-                 --layout $(BUILD)/final.def --signoff-layout $(VIEW_SIGNOFF)/layout/final.def
+                 --layout $(LAYOUT)/final.def --signoff-layout $(VIEW_SIGNOFF)/layout/final.def
 view_mode      = $(firstword $(subst _, ,$(1)))
 view_corner    = $(lastword $(subst _, ,$(1)))
 view_spef      = $(VIEWS)/$(DESIGN)_$(call view_corner,$(1)).spef
@@ -174,7 +175,7 @@ $(VIEW_PORTS)/model_%.txt: $(VIEWS)/$(DESIGN)_%.lib $(VIEWS)/$(DESIGN)_%.sdc $(V
 # The check must fail on an SDC view whose fld_* output budget at FF is 2 ps
 # longer, and on a shift view that holds scan_en at 1 on the port, which leaves
 # the registers behind the clock gates unclocked.
-VIEW_BAD = $(BUILD)/view_ports_bad
+VIEW_BAD = $(LAYOUT)/view_ports_bad
 
 view-ports-fails: view-ports
 	@rm -rf $(VIEW_BAD) && mkdir -p $(VIEW_BAD)
