@@ -13,6 +13,7 @@ source $check_dir/walk.tcl
 read_options $::env(CHECK_OPTIONS) {
     layout     {}
     reference  {}
+    patch      {}
     settings   flow/settings.tcl
     clock      clk
     out        build/checks/spares
@@ -72,12 +73,36 @@ proc clock_path {net} {
     return [list deep [$net getName] $levels $inversions]
 }
 
+# Distance from a point to the nearest group outline of a list, as
+# {distance prefix}
+proc nearest_group {x y groups} {
+    set nearest inf
+    set nearest_group ""
+    foreach group $groups {
+        lassign $group prefix x_low y_low x_high y_high
+        set dx [expr {$x < $x_low ? $x_low - $x : ($x > $x_high ? $x - $x_high : 0.0)}]
+        set dy [expr {$y < $y_low ? $y_low - $y : ($y > $y_high ? $y - $y_high : 0.0)}]
+        set distance [expr {hypot($dx, $dy)}]
+        if {$distance < $nearest} {
+            set nearest $distance
+            set nearest_group $prefix
+        }
+    }
+    return [list $nearest $nearest_group]
+}
+
 set def_orient {R0 N R90 W R180 S R270 E MY FN MYR90 FE MX FS MXR90 FW}
 
 run_check spares $option(out) {
     require_file $option(layout) "layout (DEF)"
     require_file $option(reference) "layout of the spare stage (DEF)"
     require_file $option(settings) "flow settings"
+    set patched [expr {$option(patch) ne ""}]
+    set patch_cells {}
+    if {$patched} {
+        require_file $option(patch) "patch netlist"
+        set patch_cells [read_patch $option(patch)]
+    }
 
     set plan [read_settings $option(settings) \
         {spare_pattern spare_pitch spare_origin spare_reach spare_cells spare_tied_high scan_chains}]
@@ -103,6 +128,19 @@ run_check spares $option(out) {
     set core  [$block getCoreArea]
 
     set failures {}
+
+    # Patch: used spares and the base pins that it moves
+    set used  [dict create]
+    set moves {}
+    foreach cell $patch_cells {
+        lassign $cell master name pins
+        if {[string match $spare_pattern $name]} {
+            dict set used $name [list $master $pins]
+        } else {
+            lappend moves $cell
+        }
+    }
+    set chain_spares [expr {$patched ? [patch_chain_spares $patch_cells $spare_pattern $block] : {}}]
 
     # Cells
     set groups       [dict create]
@@ -154,6 +192,7 @@ run_check spares $option(out) {
     # Groups
     lassign $spare_origin origin_x origin_y
     set full     {}
+    set free     {}
     set on_point 0
     foreach label [lsort [dict keys $groups]] {
         set prefix [string map [list * $label] $spare_pattern]
@@ -208,6 +247,16 @@ run_check spares $option(out) {
         }
         if {$complete} {
             lappend full [list $prefix $x_low $y_low $x_high $y_high]
+            set free_roles {}
+            foreach {role master count} $spare_cells {
+                for {set index 0} {$index < $count} {incr index} {
+                    if {![dict exists $used [[dict get $members ${role}_$index] getName]]} {
+                        lappend free_roles $role
+                        break
+                    }
+                }
+            }
+            lappend free [list $prefix $x_low $y_low $x_high $y_high $free_roles]
         }
 
         # Ties and outputs
@@ -216,6 +265,7 @@ run_check spares $option(out) {
         set tie_low  ${prefix}_tie_lo
         dict for {key inst} $members {
             set name [$inst getName]
+            if {[dict exists $used $name]} continue
             set role [lindex [split $key _] 0]
             set type [[$inst getMaster] getType]
             if {$type in {CORE_TIEHIGH CORE_TIELOW}} {
@@ -293,8 +343,76 @@ run_check spares $option(out) {
         }
     }
 
+    # Used spares, each pin on the net of the patch and none on a tie net
+    dict for {name entry} $used {
+        lassign $entry master pins
+        set inst [find_inst $block $name]
+        if {$inst eq "NULL"} {
+            lappend failures "the patch uses $name, which the layout lacks"
+            continue
+        }
+        if {[[$inst getMaster] getName] ne $master} {
+            lappend failures "the patch takes $name as $master, the layout has [[$inst getMaster] getName]"
+        }
+        foreach iterm [$inst getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+                if {[dict exists $pins $pin]} {
+                    lappend failures "the patch moves $pin of spare flop $name, which stays on the $option(clock) tree"
+                }
+            } elseif {([$iterm isInputSignal] || [$iterm isOutputSignal]) && ![dict exists $pins $pin]} {
+                lappend failures "the patch leaves pin $pin of $name unlisted"
+            }
+        }
+        dict for {pin wanted} $pins {
+            set iterm [$inst findITerm $pin]
+            if {$iterm eq "NULL"} {
+                lappend failures "the patch names pin $pin of $name, which [[$inst getMaster] getName] lacks"
+                continue
+            }
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                lappend failures "used spare $name pin $pin is open, the patch puts it on $wanted"
+                continue
+            }
+            set now [plain_name [$net getName]]
+            if {$now ne $wanted} {
+                lappend failures "used spare $name pin $pin is on $now, the patch puts it on $wanted"
+            }
+            if {[string match $spare_pattern $now] && [regexp {_tie_(hi|lo)$} $now]} {
+                lappend failures "used spare $name pin $pin is left on tie net $now"
+            }
+        }
+    }
+
+    # Base pins that the patch moves
+    set moved_pins 0
+    foreach cell $moves {
+        lassign $cell master name pins
+        set inst [find_inst $block $name]
+        if {$inst eq "NULL"} {
+            lappend failures "the patch moves pins of $name, which the layout lacks"
+            continue
+        }
+        if {[[$inst getMaster] getName] ne $master} {
+            lappend failures "the patch takes $name as $master, the layout has [[$inst getMaster] getName]"
+        }
+        dict for {pin wanted} $pins {
+            incr moved_pins
+            set iterm [$inst findITerm $pin]
+            if {$iterm eq "NULL"} {
+                lappend failures "the patch names pin $pin of $name, which [[$inst getMaster] getName] lacks"
+            } elseif {[$iterm getNet] eq "NULL"} {
+                lappend failures "$name pin $pin is open, the patch moves it to $wanted"
+            } elseif {[plain_name [[$iterm getNet] getName]] ne $wanted} {
+                lappend failures "$name pin $pin is on [plain_name [[$iterm getNet] getName]], the patch moves it to $wanted"
+            }
+        }
+    }
+
     # Chains
     set chain_flops 0
+    set chained_spares 0
     foreach {index clock scan_in scan_out} $scan_chains {
         set bterm [$block findBTerm $scan_in]
         if {$bterm eq "NULL"} {
@@ -308,10 +426,30 @@ run_check spares $option(out) {
                 if {$kind ne "flop" || [info exists chained([$flop getName])]} continue
                 set chained([$flop getName]) $index
                 incr chain_flops
-                if {[string match $spare_pattern [$flop getName]]} {
+                if {[dict exists $chain_spares [$flop getName]]} {
+                    incr chained_spares
+                } elseif {[string match $spare_pattern [$flop getName]]} {
                     lappend failures "spare flop [$flop getName] is on chain $index"
                 }
                 lappend pending [[$flop findITerm QN] getNet]
+            }
+        }
+    }
+
+    # A spare that the patch links into a chain stands right ahead of the
+    # flop whose SI the patch moves to its QN.
+    dict for {name next} $chain_spares {
+        if {![info exists chained($name)]} {
+            lappend failures "the patch links $name into a chain, which no scan input reaches"
+        } elseif {$next eq ""} {
+            lappend failures "the patch links $name into chain $chained($name) but moves no SI to its QN"
+        } else {
+            set stops [next_stops [[[find_inst $block $name] findITerm QN] getNet] 0]
+            set names [lmap stop $stops {
+                expr {[lindex $stop 0] eq "port" ? [lindex $stop 1] : [plain_name [[lindex $stop 1] getName]]}
+            }]
+            if {$names ne [list $next]} {
+                lappend failures "$name on chain $chained($name) leads to [join $names {, }], not to $next as the patch has it"
             }
         }
     }
@@ -354,36 +492,60 @@ run_check spares $option(out) {
         }
     }
 
-    # Reach
-    set reach     [expr {$spare_reach * $dbu}]
-    set farthest  0.0
-    set far_cell  ""
-    set far_group ""
-    set too_far   0
+    # Reach, to the full groups and with a patch also to the groups that
+    # keep a free cell of every role and of each role
+    set reach [expr {$spare_reach * $dbu}]
     if {[llength $full] == 0} {
         lappend failures "no group is full, so no cell is within reach of one"
     }
+    set sets [dict create full $full]
+    if {$patched} {
+        set every {}
+        foreach group $free {
+            if {[llength [lindex $group 5]] == [llength $spare_cells] / 3} { lappend every [lrange $group 0 4] }
+        }
+        dict set sets free $every
+        foreach {role master count} $spare_cells {
+            set keeping {}
+            foreach group $free {
+                if {$role in [lindex $group 5]} { lappend keeping [lrange $group 0 4] }
+            }
+            dict set sets $role $keeping
+        }
+    }
+
+    # Sets that hold the same groups are measured once
+    set unique   {}
+    set measured [dict create]
+    set reaches [dict create]
+    dict for {key group_list} $sets {
+        set index [lsearch -exact $unique $group_list]
+        if {$index < 0} {
+            set index [llength $unique]
+            lappend unique $group_list
+        }
+        dict set measured $key $index
+        dict set reaches $key [list 0.0 "" "" 0 [llength $group_list]]
+    }
+    set too_far 0
     foreach inst $logic {
         if {[llength $full] == 0} break
         set box [$inst getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
         set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
-        set nearest inf
-        foreach group $full {
-            lassign $group prefix x_low y_low x_high y_high
-            set dx [expr {$x < $x_low ? $x_low - $x : ($x > $x_high ? $x - $x_high : 0.0)}]
-            set dy [expr {$y < $y_low ? $y_low - $y : ($y > $y_high ? $y - $y_high : 0.0)}]
-            set distance [expr {hypot($dx, $dy)}]
-            if {$distance < $nearest} {
-                set nearest $distance
-                set nearest_group $prefix
+        set nearest_of [lmap group_list $unique {nearest_group $x $y $group_list}]
+        dict for {key index} $measured {
+            lassign [lindex $nearest_of $index] nearest nearest_group
+            lassign [dict get $reaches $key] most cell group beyond count
+            if {$nearest > $most} {
+                set most  $nearest
+                set cell  [$inst getName]
+                set group $nearest_group
             }
+            if {$nearest > $reach} { incr beyond }
+            dict set reaches $key [list $most $cell $group $beyond $count]
         }
-        if {$nearest > $farthest} {
-            set farthest  $nearest
-            set far_cell  [$inst getName]
-            set far_group $nearest_group
-        }
+        lassign [lindex $nearest_of [dict get $measured full]] nearest nearest_group
         if {$nearest > $reach} {
             incr too_far
             if {$too_far <= 10} {
@@ -395,6 +557,7 @@ run_check spares $option(out) {
     if {$too_far > 10} {
         lappend failures "$too_far cells lie farther than $spare_reach um from a full group"
     }
+    lassign [dict get $reaches full] farthest far_cell far_group
 
     # Pattern points in the core, for the record
     set points 0
@@ -427,6 +590,16 @@ run_check spares $option(out) {
     say "decap and tap cells are not counted. Don't-touch marks are not carried in a"
     say "DEF and are not checked."
     say ""
+    if {$patched} {
+        say "The spares that the patch uses must have every listed pin on the patch's"
+        say "net and none on a tie net, and the patch must list all their pins but a"
+        say "flop's CLK. Every base pin that the patch moves must be on its new net. A"
+        say "spare flop may lie on a chain only where the patch links it in, right"
+        say "ahead of the flop whose SI it takes. The reach is also measured to the"
+        say "groups that keep a free cell of every role and of each role. These"
+        say "figures are reported and not held to the limit."
+        say ""
+    }
     say_table [list \
         [list layout $option(layout)] \
         [list "spare stage" $option(reference)] \
@@ -445,5 +618,24 @@ run_check spares $option(out) {
         [list "flops on the scan chains" $chain_flops] \
         [list "not counted" "$physical fill, decap and tap cells, $macros macros"]]
     say ""
+    if {$patched} {
+        set groups_used [lsort -unique [lmap name [dict keys $used] {regsub {_[a-z0-9]+_\d+$} $name {}}]]
+        say_table [list \
+            [list patch $option(patch)] \
+            [list "used spares" "[dict size $used] in [llength $groups_used] groups ([join $groups_used {, }])"] \
+            [list "linked into chains" "$chained_spares of [dict size $chain_spares]"] \
+            [list "base pins moved" $moved_pins]]
+        say ""
+        say "The reach to the groups that keep a free cell follows, by role."
+        say ""
+        set rows [list [list Groups Count "Largest distance" From To "Beyond $spare_reach um"]]
+        dict for {key figures} $reaches {
+            lassign $figures most cell group beyond count
+            set label [expr {$key eq "full" ? "full" : ($key eq "free" ? "free cell of every role" : "free $key")}]
+            lappend rows [list $label $count [format "%.2f um" [expr {$most / $dbu}]] $cell $group $beyond]
+        }
+        say_table $rows
+        say ""
+    }
     verdict $failures
 }
