@@ -16,6 +16,7 @@ read_options $::env(CHECK_OPTIONS) {
     cells         build/checks/cells
     models        tb/models/fakeram7_256x256.sv
     chain_report  {}
+    patch         {}
     settings      flow/settings.tcl
     out           build/checks/scan_shift
 }
@@ -43,10 +44,18 @@ run_check scan_shift $option(out) {
     # Spare flops stay off the chains and are known by the flow's name
     # pattern.
     set spare_pattern [dict get [read_settings $option(settings) spare_pattern] spare_pattern]
+    set patched [expr {$option(patch) ne ""}]
+    if {$patched} {
+        require_file $option(patch) "patch netlist"
+        set patch_cells [read_patch $option(patch)]
+    }
 
     read_kit_lefs
     read_layout $option(netlist) $option(top)
     set block [ord::get_db_block]
+
+    # Spare flops that the patch links into a chain, each ahead of a base flop
+    set chain_spares [expr {$patched ? [patch_chain_spares $patch_cells $spare_pattern $block] : {}}]
 
     say "Scan shift check of kkr"
     say ""
@@ -59,6 +68,13 @@ run_check scan_shift $option(out) {
     say "not counted as scan flops. Capture and the functional paths are not"
     say "simulated here."
     say ""
+    if {$patched} {
+        say "The patch links spare flops into chains, which are then one flop longer"
+        say "each. Such a spare must stand right ahead of the flop whose SI the patch"
+        say "moves to its QN, and the chain report's length of that chain must grow"
+        say "by one. Every other spare flop must still be on no chain."
+        say ""
+    }
 
     set failures {}
 
@@ -96,7 +112,8 @@ run_check scan_shift $option(out) {
                 break
             }
             dict set on_chain $name $index
-            if {[string match $spare_pattern $name]} {
+            lappend order($index) [plain_name $name]
+            if {![dict exists $chain_spares $name] && [string match $spare_pattern $name]} {
                 lappend failures "chain $index passes spare flop $name, which must stay off the chains"
             }
             incr length
@@ -117,6 +134,24 @@ run_check scan_shift $option(out) {
             lappend failures "chain $index holds no flop"
         }
         lappend traced [list $index $clock $length [expr {$inversions % 2}] $end]
+    }
+
+    # Each linked spare ahead of its flop, which gives the chain one more
+    set added [dict create]
+    dict for {name next} $chain_spares {
+        if {![dict exists $on_chain $name]} {
+            lappend failures "the patch links $name into a chain, which no scan input reaches"
+            continue
+        }
+        set index [dict get $on_chain $name]
+        set position [lsearch -exact $order($index) $name]
+        set after [lindex $order($index) [expr {$position + 1}]]
+        if {$next eq ""} {
+            lappend failures "the patch links $name into chain $index but moves no SI to its QN"
+        } elseif {$after ne $next} {
+            lappend failures "chain $index passes $name and then [expr {$after eq "" ? [lindex [lsearch -inline -index 0 $traced $index] 4] : $after}], not $next as the patch has it"
+        }
+        dict incr added $index
     }
 
     # Scan flops left off every chain
@@ -197,26 +232,35 @@ run_check scan_shift $option(out) {
     }
 
     set rows [list {Chain Clock Length Reported Inverts Matched Mismatched Unknown Result}]
+    if {$patched} {
+        set rows [list {Chain Clock Length Reported Patch Inverts Matched Mismatched Unknown Result}]
+    }
     foreach chain $traced {
         lassign $chain index clock length inverts
         set report_length [expr {[dict exists $reported $index] ? [dict get $reported $index] : "-"}]
+        set columns [list $report_length]
+        if {$patched} {
+            set more [expr {[dict exists $added $index] ? [dict get $added $index] : 0}]
+            lappend columns +$more
+            if {$report_length ne "-"} { incr report_length $more }
+        }
         set result ok
         if {![dict exists $results $index]} {
             set result "no result"
             lappend failures "chain $index has no simulation result"
-            lappend rows [list $index $clock $length $report_length $inverts - - - $result]
+            lappend rows [list $index $clock $length {*}$columns $inverts - - - $result]
             continue
         }
         lassign [dict get $results $index] matched mismatched unknown early
         if {$report_length ne "-" && $report_length != $length} {
             set result "length differs"
-            lappend failures "chain $index traces $length flops, the chain report has $report_length"
+            lappend failures "chain $index traces $length flops, the chain report has [expr {$patched ? "$report_length with the patch" : $report_length}]"
         }
         if {$matched != $window} {
             set result "pattern lost"
             lappend failures "chain $index: $matched of $window bits out at the traced length, $mismatched wrong, $unknown unknown"
         }
-        lappend rows [list $index $clock $length $report_length $inverts $matched $mismatched $unknown $result]
+        lappend rows [list $index $clock $length {*}$columns $inverts $matched $mismatched $unknown $result]
     }
     say_table $rows
     say ""
@@ -224,8 +268,9 @@ run_check scan_shift $option(out) {
         [list netlist $option(netlist)] \
         [list "scan flops" $scan_flops] \
         [list "on chains" [dict size $on_chain]] \
-        [list "spare flops" "$spare_flops, named $spare_pattern"] \
+        [list "spare flops" "$spare_flops, named $spare_pattern[expr {$patched ? ", [dict size $chain_spares] linked in by the patch" : ""}]"] \
         [list "chain report" [expr {$option(chain_report) eq "" ? "none given" : $option(chain_report)}]] \
+        {*}[expr {$patched ? [list [list patch $option(patch)]] : {}}] \
         [list log $log]]
     say ""
     verdict $failures
