@@ -50,6 +50,63 @@ def read_lef_sizes(lef_dir):
     return sizes, classes
 
 
+def plain(name):
+    """A DEF or netlist name without its escapes, as a patch names it."""
+    return re.sub(r"\\(.)", r"\1", name)
+
+
+def read_patch(path):
+    """Cells of a patch netlist, as (master, instance, {pin: net}) in order."""
+    text = open(path).read()
+    text = re.sub(r"//[^\n]*|/\*.*?\*/", lambda match: re.sub(r"[^\n]", " ", match.group(0)), text, flags=re.S)
+    tokens = [(match.group(0), text.count("\n", 0, match.start()) + 1)
+              for match in re.finditer(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\[\d+\]|[().,;]|\S", text)]
+    tokens.append(("", "end"))
+    position = 0
+
+    def expect(wanted, what):
+        nonlocal position
+        token, line = tokens[min(position, len(tokens) - 1)]
+        position += 1
+        if token != wanted if wanted else not re.fullmatch(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*", token):
+            raise ValueError("unparsed patch %s, line %s: '%s' where %s was due" % (path, line, token, what))
+        return token.lstrip("\\")
+
+    expect("module", "module")
+    expect(None, "the module name")
+    if tokens[position][0] == "(":
+        expect("(", "(")
+        expect(")", "')' (a patch has no ports)")
+    expect(";", ";")
+    cells = []
+    while tokens[position][0] != "endmodule":
+        master = expect(None, "a cell type or endmodule")
+        instance = expect(None, "an instance name")
+        pins = {}
+        expect("(", "(")
+        while tokens[position][0] != ")":
+            expect(".", "a pin")
+            pin = expect(None, "a pin name")
+            expect("(", "(")
+            net = expect(None, "a net name")
+            if re.fullmatch(r"\[\d+\]", tokens[position][0]):
+                net += tokens[position][0]
+                position += 1
+            expect(")", ")")
+            if pin in pins:
+                raise ValueError("patch %s lists pin %s of %s twice" % (path, pin, instance))
+            pins[pin] = net
+            if tokens[position][0] == ",":
+                position += 1
+        expect(")", ")")
+        expect(";", ";")
+        cells.append((master, instance, pins))
+    position += 1
+    if tokens[position][0]:
+        raise ValueError("unparsed patch %s, line %s: '%s' after endmodule" % ((path,) + tokens[position][::-1]))
+    return cells
+
+
 class Def:
     """The parts of a DEF that the checks need, in microns."""
 
@@ -97,9 +154,10 @@ class Def:
 # ---------------------------------------------------------------------------
 
 class Checker:
-    def __init__(self, settings, sizes, classes, floorplan, placed, groups):
+    def __init__(self, settings, sizes, classes, floorplan, placed, groups, patch=None):
         self.settings, self.sizes, self.classes = settings, sizes, classes
         self.floorplan, self.placed, self.groups = floorplan, placed, groups
+        self.patch = patch
         self.failures = 0
         self.core = tuple(float(value) for value in settings["core_area"])
         self.master = settings["macro_master"]
@@ -290,6 +348,25 @@ class Checker:
         scan_flops = len(flops) - len(spares)
         stitched = 0
 
+        # A spare flop that the patch links in has SI listed and SE on the
+        # scan_en tree, and goes ahead of the flop whose SI moves to its QN.
+        linked = {}
+        if self.patch is not None:
+            try:
+                cells = read_patch(self.patch)
+            except (OSError, ValueError) as error:
+                self.fail("chains", "could not read the patch: %s" % error)
+                return
+            plain_nets = {plain(net): net for net in design.nets}
+            for master, instance, pins in cells:
+                if not fnmatch.fnmatchcase(instance, spare_pattern) or "SE" not in pins or "SI" not in pins:
+                    continue
+                if self.clock_source(design, net_of, driver, plain_nets.get(pins["SE"])) != "scan_en":
+                    continue
+                linked[instance] = [other for _, other, other_pins in cells
+                                    if other != instance and "QN" in pins and other_pins.get("SI") == pins["QN"]]
+        found = {}
+
         for index, clock, scan_in, scan_out in zip(chains[0::4], chains[1::4], chains[2::4], chains[3::4]):
             net = net_of.get(("PIN", scan_in))
             length, clocks, seen = 0, set(), set()
@@ -308,7 +385,9 @@ class Checker:
                     net = None
                     break
                 seen.add(component)
-                if fnmatch.fnmatchcase(component, spare_pattern):
+                if plain(component) in linked:
+                    found[plain(component)] = (index, net_of.get((component, "QN")))
+                elif fnmatch.fnmatchcase(component, spare_pattern):
                     self.fail("chains", "chain %s passes spare flop %s, which must stay off the chains" % (index, component))
                 else:
                     stitched += 1
@@ -323,6 +402,19 @@ class Checker:
                 self.note("chains", "chain %s on %s, %d flops" % (index, clock, length))
         if stitched != scan_flops:
             self.fail("chains", "%d scan flops, of which %d are on the chains" % (scan_flops, stitched))
+        for spare, following in sorted(linked.items()):
+            if spare not in found:
+                self.fail("chains", "the patch links %s into a chain, which no scan input reaches" % spare)
+                continue
+            index, net = found[spare]
+            after = [plain(component) for component, pin in reach(net) if pin == "SI"]
+            if len(following) != 1:
+                self.fail("chains", "the patch links %s into chain %s but moves %d SI pins to its QN" % (spare, index, len(following)))
+            elif after != following:
+                self.fail("chains", "chain %s passes %s and then %s, not %s as the patch has it" % (
+                    index, spare, " ".join(after) or "no flop", following[0]))
+            else:
+                self.note("chains", "chain %s passes %s ahead of %s, as the patch links it" % (index, spare, following[0]))
         self.note("chains", "%d spare flops (%s) are not counted as scan flops" % (len(spares), spare_pattern))
 
     @staticmethod
@@ -374,10 +466,11 @@ def main():
     parser.add_argument("--floorplan", required=True, help="DEF written by the floorplan stage")
     parser.add_argument("--placed", required=True, help="DEF with the stitched chains")
     parser.add_argument("--only", nargs="*", choices=GROUPS, default=list(GROUPS))
+    parser.add_argument("--patch", help="patch netlist of a metal change, whose linked spare flops may stand on a chain")
     arguments = parser.parse_args()
     sizes, classes = read_lef_sizes(arguments.lef_dir)
     checker = Checker(read_settings(arguments.settings), sizes, classes,
-                      Def(arguments.floorplan), Def(arguments.placed), arguments.only)
+                      Def(arguments.floorplan), Def(arguments.placed), arguments.only, arguments.patch)
     sys.exit(checker.run())
 
 
