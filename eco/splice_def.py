@@ -253,10 +253,10 @@ def splice(args, chunks, entries, chosen, path):
         if re.search(r"\+ (ROUTED|FIXED|COVER|NOSHIELD)\b", " ".join(lines)):
             raise Failure(f"net {name} carries wiring in the patched DEF")
         if name not in scratch:
-            raise Failure(f"net {name} is not in the routed session's DEF")
+            raise Failure(f"net {name} is not in the scratch DEF")
         new_head, new_wiring = split_entry(scratch[name])
         if connection_words(new_head) != connection_words(lines):
-            raise Failure(f"net {name} has other connections in the routed session's DEF")
+            raise Failure(f"net {name} has other connections in the scratch DEF")
         if not new_wiring:
             spliced.append(lines)
             continue
@@ -413,7 +413,7 @@ def main():
     parser.add_argument("--nets", required=True, help="file of net names to route, one a line")
     parser.add_argument("--layers", required=True, help="lowest and highest routing layer")
     parser.add_argument("--lef", required=True, help="technology LEF")
-    parser.add_argument("--scratch", help="DEF of the routing session")
+    parser.add_argument("--scratch", help="DEF written by the scratch routing run")
     parser.add_argument("--output", required=True, help="spliced DEF, or the DEF to prove with --check")
     parser.add_argument("--check", action="store_true", help="prove an existing output only")
     parser.add_argument("--drc", required=True, help="router marker report")
