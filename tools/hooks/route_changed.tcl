@@ -1,8 +1,8 @@
 # ---------------------------------------------------------------------------
-# route_changed.tcl  laypnr end checks of a change's routing session
+# route_changed.tcl  laypnr end checks of changed-net routing
 # ---------------------------------------------------------------------------
 
-# The session loads no timing, so global routing weighs no net by slack.
+# The run loads no timing, so global routing weighs no net by slack.
 check_run -allow GRT-0300
 
 # The kit's LEF gives density rules for a pad layer that no routing step
