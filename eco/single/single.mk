@@ -65,3 +65,55 @@ $(SINGLE_BUILD)/1_patch.odb $(SINGLE_BUILD)/1_patch.def $(SINGLE_BUILD)/1_patch.
 single-equivalence: RTL = $(SINGLE_RTL)
 single-equivalence: $(SINGLE_BUILD)/1_patch.odb $(SINGLE_RTL)
 	$(call equivalence,$(SINGLE_BUILD)/1_patch.v,$(SINGLE_BUILD)/equivalence,$(SYNTH))
+
+# The changed nets are routed on M1 to M4 around every other net's wiring,
+# held as it is, and spliced into the patched DEF.
+SINGLE_ROUTE_LAYERS = M1 M4
+SINGLE_ROUTE_ENV    = PATCHED_DEF=$(SINGLE_BUILD)/1_patch.def ROUTE_NETS=$(SINGLE_BUILD)/eco_patch_nets.txt \
+                      ROUTE_LAYERS="$(SINGLE_ROUTE_LAYERS)" ROUTE_THREADS=$(THREADS) ROUTE_OUT=$(SINGLE_BUILD)/route
+
+$(SINGLE_BUILD)/2_route.def: $(SINGLE_BUILD)/1_patch.def eco/route_changed.tcl eco/splice_def.py \
+                             tools/hooks/route_changed.tcl
+	@rm -rf $(SINGLE_BUILD)/route && mkdir -p $(SINGLE_BUILD)/route
+	$(SINGLE_ROUTE_ENV) $(call layout_stage,eco/route_changed.tcl,$(SINGLE_BUILD)/logs/2_route.log)
+	python3 eco/splice_def.py --patched $(SINGLE_BUILD)/1_patch.def --nets $(SINGLE_BUILD)/eco_patch_nets.txt \
+	    --layers "$(SINGLE_ROUTE_LAYERS)" --lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	    --scratch $(SINGLE_BUILD)/route/scratch.def --drc $(SINGLE_BUILD)/route/route_drc.rpt \
+	    --output $(SINGLE_BUILD)/route/routed.def --report $(SINGLE_BUILD)/route/report.txt \
+	    > $(SINGLE_BUILD)/logs/2_splice.log 2>&1 || { tail -20 $(SINGLE_BUILD)/logs/2_splice.log; exit 1; }
+	ROUTE_STEP=check $(SINGLE_ROUTE_ENV) $(call layout_stage,eco/route_changed.tcl,$(SINGLE_BUILD)/logs/2_route_check.log)
+	cp $(SINGLE_BUILD)/route/routed.def $@
+
+# The routed DEF becomes the database of the later stages, which are the
+# flow's own: the finish stage, the GDS and the views.
+$(SINGLE_BUILD)/3_routed.odb: $(SINGLE_BUILD)/2_route.def $(SINGLE_DIR)/import.tcl flow/corners.tcl \
+                              $(STAGE_COMMON) tools/hooks/eco_import.tcl
+	FLOW_OUT=$(SINGLE_BUILD) $(call layout_stage,$(SINGLE_DIR)/import.tcl,$(SINGLE_BUILD)/logs/3_import.log)
+
+$(SINGLE_BUILD)/final.odb $(SINGLE_BUILD)/final.def $(SINGLE_BUILD)/final.v $(SINGLE_BUILD)/final.spef &: \
+        $(SINGLE_BUILD)/3_routed.odb flow/finish.tcl flow/corners.tcl $(STAGE_COMMON) $(STAMPS)/finish.tcl \
+        tools/hooks/finish.tcl
+	FLOW_OUT=$(SINGLE_BUILD) FINISH_FROM=3_routed.odb \
+	    $(call layout_stage,flow/finish.tcl,$(SINGLE_BUILD)/logs/11_finish.log)
+
+# ---------------------------------------------------------------------------
+# Sign-off of the change
+# ---------------------------------------------------------------------------
+
+ifeq ($(CHANGE),single)
+signoff: single-sources $(SINGLE_BUILD)/synth/$(DESIGN).v
+CHECK_PATCH = $(SINGLE_PATCH)
+endif
+
+# Setup at SS and hold at FF of the paths through the change's new nets,
+# beside the block's worst, on sign-off's netlist, parasitics and constraints
+.PHONY: single-paths
+
+single-paths: $(SINGLE_DIR)/paths.tcl
+	@mkdir -p $(SINGLE_BUILD)/paths
+	@for case in func_SS func_FF shift_SS shift_FF; do \
+	    PATHS_MODE=$${case%_*} PATHS_CORNER=$${case#*_} PATHS_SIGNOFF=$(SIGNOFF_OUT)/$(SIGNOFF_NAME) \
+	    timeout 1200 sta -no_splash -no_init -exit -threads $(THREADS) $(SINGLE_DIR)/paths.tcl \
+	        > $(SINGLE_BUILD)/paths/$$case.log 2>&1 || { tail -5 $(SINGLE_BUILD)/paths/$$case.log; exit 1; }; \
+	done
+	@grep -h '^paths:' $(SINGLE_BUILD)/paths/*.log | tee $(SINGLE_BUILD)/paths.txt
