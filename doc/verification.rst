@@ -128,3 +128,125 @@ flag updates is checked through ``irq`` alone. ``test_mode`` and ``scan_en``
 stay 0 in the bench, and scan is checked by the project's own scan-shift
 simulation instead. ``LANES`` = 4 is covered by the unit tests and the model,
 but not by the top-level bench, which may not override parameters.
+
+6 Single-frame capture
+======================
+
+Release 1.3 adds ``CTRL.SINGLE``. Its bench is a patch to the locked
+testbench, applied to a copy as the RTL change is, and its twelve runs replace
+those of section 2. Every check of section 2 is kept and passes with
+``SINGLE`` at 0, with two changes to the runs. The faults run writes
+``0xFFFFFFFD`` to ``CTRL`` before its lock checks instead of all ones, so that
+bit 1 stays 0 and ``CTRL`` still reads 1. The two seeds of ``reset_sweep``
+run as two rounds of one run (``+rounds=2``), the second round drawing its
+points from seed 6, which frees one run for the new test.
+
+6.1 Cases
+---------
+
+The new cases, the run that carries each and what is checked at the ports are
+listed below.
+
+=========================  =================  ===============================================
+Case                       Run                Checked
+=========================  =================  ===============================================
+Read-back                  ``single``         ``CTRL`` after writes of 2, all ones,
+                                              ``0xFFFFFFFC``, 1 and 3, and ``DARK`` writable
+                                              with ``SINGLE`` alone at 1
+One frame of four          ``single``         first pixels at edges 0, 4,096, 38,924 and
+                                              43,027 with ``SINGLE`` and ``ENABLE`` at 1:
+                                              the first field exact, three frames dropped
+                                              and counted, ``CTRL`` reading 2 in intake,
+                                              then ``IDLE`` and ``KERNEL`` and ``DARK``
+                                              writable with no further ``CTRL`` write
+Re-arming                  ``single``         a frame dropped before the next write, then
+                                              one exact field for each of two writes
+Kernel change              ``single``         the refocus case's kernel written between two
+                                              captures, then the cell case's again, each
+                                              field compared with the model for its kernel
+Faulty admitted frames     ``single``         a first pixel with ``pix_sol`` at 0, a start
+                                              fault on the second pixel and a gap, each
+                                              with ``SINGLE`` at 1: one error, ``CTRL``
+                                              reading 2 and the next frame dropped
+Core reset                 ``single``         ``rst_n`` in mid-capture and while armed
+                                              before any frame: ``CTRL`` reads 0, the next
+                                              frame is dropped, and a capture after both
+                                              resets is exact
+Requests that meet         ``faults``         the sweeps of section 6.2
+=========================  =================  ===============================================
+
+The refocus case under ``tests/cases/single/`` has the pixels, dark level and
+background of the cell case and a kernel for a distance of 4 um instead of
+10 um. Its script writes it with the reference model.
+
+6.2 Requests that meet
+----------------------
+
+The cases of the table of requests that meet (Kupari-KKR Interface
+Specification, section 5) that involve ``CTRL`` or a clear are swept at the
+ports in a later phase of the faults run. Each trial writes one register and
+drives first pixels on consecutive edges from an offset after the ``pclk``
+edge that samples the write's setup phase. The offset runs from 0 to 39
+``clk`` edges. Afterwards the trial reads ``DROP_COUNT``, ``ERROR_COUNT`` and
+``CTRL``, or the cleared register. The setup phase is placed so that its
+``pclk`` edge lies further from every ``clk`` edge than ten cycles of drift
+between the two clocks, so an offset names the same core edge in every trial.
+The bench takes the bridge's latency to be repeatable at such a phase, and
+checks each outcome against the others rather than against a fixed latency.
+
+The sweeps and the outcome required of each are listed below. Offset ``s`` is
+the first at which a write of ``ENABLE`` = 1 admits the frame, so the core
+performs the write at offset ``s - 1``, which must come after the setup phase
+and before the transfer ends.
+
+================  ==========  ======  ================================================
+Write             Before      Pixels  Required outcome
+================  ==========  ======  ================================================
+``CTRL`` = 1      ``CTRL`` 0  1       dropped before ``s``, admitted from ``s``
+``CTRL`` = 0      ``CTRL`` 1  1       admitted before ``s``, dropped from ``s``
+``CTRL`` = 3      ``CTRL`` 2  1       dropped with ``CTRL`` reading 3 before ``s``,
+                                      admitted with ``CTRL`` reading 2 from ``s``
+``CTRL`` = 1      ``CTRL`` 3  1       admitted with ``CTRL`` reading 1 at every
+                                      offset
+``CTRL`` = 3      ``CTRL`` 3  3       one error, two drops and ``CTRL`` reading 3
+                                      before ``s - 2``, two errors, one drop and
+                                      ``CTRL`` reading 2 at ``s - 2`` alone, one
+                                      error, two drops and ``CTRL`` reading 2 after it
+``DROP_COUNT``    2 drops     1       reads 0, then 1, with one switch
+``IRQ_STATUS`` 2  2 drops     1       ``DROPPED`` reads 0, then 1, with one switch
+================  ==========  ======  ================================================
+
+The fourth sweep checks a write at edge 0 of an admitted frame, whose clear
+follows the new ``SINGLE``, and a write at edge 1, which stands. In the fifth
+the trial at ``s - 2`` is the write in the clearing cycle. Its pixel at edge 1
+is dropped as a start fault and its pixel at edge 2 is admitted by the written
+``ENABLE``. In the faults run (seed 2) ``s`` is 5 and both clears switch at
+offset 2. The other rows of the table are unchanged from release 1.2 and stay
+covered as section 2 describes.
+
+6.3 Run times
+-------------
+
+The run times below were measured by sign-off's bench check on the patched
+copies, with the change's twelve runs, while another sign-off ran on the
+machine. The twelve runs of release 1.2 took 5.62 s in all on the same copies.
+
+=======================================  ========
+Run                                      Time, s
+=======================================  ========
+``+test=frame +case=cell +seed=11``      0.37
+``+test=frame +case=noise +seed=12``     0.60
+``+test=frame +case=extreme +seed=13``   0.38
+``+test=frame +case=point +seed=14``     0.46
+``+test=workload +case=cell +seed=1``    1.43
+``+test=faults +seed=2``                 0.65
+``+test=reset_core +seed=3``             1.05
+``+test=reset_apb +seed=4``              0.60
+``+test=reset_sweep +seed=5 +rounds=2``  0.61
+``+test=single +case=cell +seed=6``      2.06
+``+test=reset_random +seed=7``           0.18
+``+test=reset_random +seed=8``           0.22
+Total                                    8.58
+=======================================  ========
+
+The total is well within the specification's limit of 40 s.
