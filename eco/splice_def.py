@@ -350,7 +350,7 @@ def report(args, routed, held, special, metals, cuts, order, vias, units):
             rows.append((name, pins, None))
             continue
         lengths, via_counts, patches, levels = wiring_figures(name, wiring, metals, cuts, vias, units)
-        if max(levels) > top_index:
+        if levels and max(levels) > top_index:
             faults.append(f"net {name} has wiring above {top}")
         for layer, value in lengths.items():
             totals[layer] = totals.get(layer, 0.0) + value
