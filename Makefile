@@ -268,10 +268,22 @@ floorplan-check-fails:
 
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 CI_STEPS = ci-function ci-flow equivalence early floorplan-check floorplan-check-fails \
-           spares-cts signoff-verdict-fails
+           spares-cts signoff-verdict-fails ci-single ci-single-layout
 
 ci-function:
 	$(SIGNOFF) --only $(CI_FUNCTION_CHECKS) --out build/ci/function
+
+# The single-frame change's bench runs on its patched RTL and bench copies
+CI_SINGLE_CHECKS ?= design,bench
+
+ci-single: single-sources
+	signoff run signoff/$(DESIGN)_single.toml -D grade=$(GRADE) --only $(CI_SINGLE_CHECKS) --out build/ci/single
+
+# The change on the 1.0 GHz base: the base's sums, the patch, its routing,
+# the spare check and sign-off's frozen check
+ci-single-layout: $(GRADE_BUILD)/single/final.def
+	$(MAKE) --no-print-directory check-spares CONFIG=$(DESIGN)_single
+	signoff run signoff/$(DESIGN)_single.toml -D grade=$(GRADE) --only frozen --out build/ci/single-frozen
 
 # The spare check on the clock tree stage, which CI builds for the chains
 spares-cts: $(BUILD)/7_cts.odb
@@ -307,6 +319,8 @@ include model/model.mk
 # The project's own checks read the routed layout, its parasitics and the
 # propagated clocks.
 CHECK_SPEF         = $(LAYOUT)/final.spef
+CHECK_FINAL        = $(LAYOUT)/final.def
+CHECK_STITCHED     = $(LAYOUT)/final.v
 CHECK_STAGE_LAYOUT = $(LAYOUT)/final.def
 CHECK_STAGE_CLOCKS = propagated
 include checks/checks.mk

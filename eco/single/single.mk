@@ -100,9 +100,13 @@ $(SINGLE_BUILD)/final.odb $(SINGLE_BUILD)/final.def $(SINGLE_BUILD)/final.v $(SI
 # Sign-off of the change
 # ---------------------------------------------------------------------------
 
+# The project's checks read the change's RTL, netlists and patch; the stages
+# before the patch are the base's.
 ifeq ($(CHANGE),single)
 signoff: single-sources $(SINGLE_BUILD)/synth/$(DESIGN).v
 CHECK_PATCH = $(SINGLE_PATCH)
+CHECK_RTL   = $(SINGLE_RTL)
+CHECK_SYNTH = $(SINGLE_BUILD)/synth/$(DESIGN).v
 endif
 
 # Setup at SS and hold at FF of the paths through the change's new nets,
