@@ -73,7 +73,9 @@ frame is admitted if both conditions below hold, and dropped otherwise.
 The figure 38,924 is the engine's occupancy per frame at ``LANES`` = 2. At
 ``LANES`` = 4 it is 20,494. A dropped frame adds 1 to ``DROP_COUNT``, sets
 ``IRQ_STATUS.DROPPED``, and its pixels are ignored. A first pixel that is
-sampled while the core is in reset is ignored and not counted.
+sampled while the core is in reset is ignored and not counted. With
+``CTRL.SINGLE`` at 1 the admission of a frame also clears ``ENABLE``, as
+section 2.5 describes.
 
 2.3 Checks and commitment
 -------------------------
@@ -110,6 +112,46 @@ The dark level ``DARK`` and the background table ``BG`` are applied as
 pixels arrive, as the Kupari-KKR Engine Design Specification describes in its
 section on intake arithmetic. Both can change only while the engine is idle
 (section 4.4), so a frame always sees one set of values.
+
+2.5 Single-frame capture
+------------------------
+
+With ``CTRL.SINGLE`` at 1 the engine takes one frame for each write of
+``ENABLE`` = 1 and then stops by itself. The admission of a frame by section
+2.2 also clears ``ENABLE``, whatever follows at the ports. The admitted frame
+is checked, committed and processed as any other, and later first pixels are
+dropped and counted as with ``ENABLE`` at 0. An admitted frame that fails a
+check of section 2.3, for example on a first pixel with ``pix_sol`` at 0 or a
+start fault on its second pixel, still uses up the write, and the error
+interrupt tells software to write ``ENABLE`` = 1 again. After the frame's
+field ``ENABLE`` reads 0 and ``STATUS.IDLE`` reads 1, so the configuration
+lock (section 4.4) is open for the next kernel without a further ``CTRL``
+write. ``SINGLE`` keeps its value. With ``SINGLE`` at 0, ``ENABLE`` changes
+only by a write or a core reset.
+
+Edge 0 is the edge that samples the frame's first pixel, as in section 2.2.
+If ``SINGLE`` is 1 after edge 0 and the frame is admitted, ``ENABLE`` clears
+at edge 1. A write to ``CTRL`` that the core performs at edge 0 therefore
+decides the clear by its ``SINGLE``, although the admission still sees the
+old ``ENABLE``. A first pixel sampled at edge 1 is a start fault of the
+admitted frame (section 2.3) and is judged by section 2.2 with ``ENABLE`` at
+0, so it is dropped and not admitted as a second frame. The outcome of a
+``CTRL`` write around the admission of a frame with ``SINGLE`` at 1 is given
+below.
+
+==================  ======================================================
+``CTRL`` write at   Outcome
+==================  ======================================================
+none                ``ENABLE`` clears at edge 1
+edge 0              the old ``ENABLE`` admits the frame, and ``ENABLE``
+                    clears at edge 1 if the written ``SINGLE`` is 1
+edge 1              the written ``ENABLE`` and ``SINGLE`` stand, a first
+                    pixel at edge 1 is dropped, and one at edge 2 or later
+                    sees the written ``ENABLE``
+edge 2 or later     while the frame arrives, the written values stand, and a
+                    written ``ENABLE`` = 1 arms the engine for a later frame,
+                    which the busy rule of section 2.2 may still drop
+==================  ======================================================
 
 3 Field stream
 ==============
@@ -164,7 +206,8 @@ Address       Name             Access  Reset       Content
 ============  ===============  ======  ==========  ===========================
 0x0000        ``ID``           RO      0x4B4B5202  bits 31:8 0x4B4B52, bits
                                                    7:0 ``LANES``
-0x0004        ``CTRL``         RW      0           bit 0 ``ENABLE``
+0x0004        ``CTRL``         RW      0           bit 0 ``ENABLE``, bit 1
+                                                   ``SINGLE``
 0x0008        ``STATUS``       RO      0x1         bit 0 ``IDLE``, bit 1
                                                    ``INTAKE``, bit 2
                                                    ``ENGINE``
@@ -235,8 +278,24 @@ A dropped first pixel that also ends an     both counters grow and both flags
 open frame as a start fault                 are set
 A first pixel in the cycle after a          the open frame is committed, and
 frame's 4,096th pixel                       the new frame is dropped
+``CTRL`` write at edge 0 of a frame         the old ``ENABLE`` admits the
+admitted with ``SINGLE`` at 1               frame, and the written ``SINGLE``
+                                            decides the clear at edge 1
+``CTRL`` write at edge 1, where             the written ``ENABLE`` and
+``SINGLE`` clears ``ENABLE``                ``SINGLE`` stand, and a first
+                                            pixel at edge 1 is still dropped
+``CTRL`` write at edge 2 or later while     the written values stand
+a frame admitted with ``SINGLE`` at 1
+arrives
+A first pixel at edge 1 after an            dropped as with ``ENABLE`` at 0,
+admission with ``SINGLE`` at 1              and a start fault of the admitted
+                                            frame, so both ``DROP_COUNT`` and
+                                            ``ERROR_COUNT`` grow
 Configuration write and a frame             cannot meet, since writes need
-                                            ``ENABLE`` at 0 and frames 1
+                                            ``ENABLE`` at 0 and ``IDLE`` at 1,
+                                            while a frame is admitted with
+                                            ``ENABLE`` at 1 and holds ``IDLE``
+                                            at 0 until it ends
 Kernel access and the engine's kernel       cannot meet, since kernel access
 read                                        needs ``IDLE``
 Two APB transfers                           serialized by the protocol
