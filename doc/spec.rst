@@ -650,3 +650,171 @@ same sums.
 A later functional change is made as an ECO on the routed database of this
 base, with the spare cells of the groups nearest the changed logic, and
 leaves the base layers as they are.
+
+Release 1.3 keeps release 1.2 as its base layout. Its one change,
+single-frame capture (section 14), is made in the metal layers of both
+grades of that base, and the base's final DEF and GDS must carry the sums of
+the release notes before the change is applied.
+
+14 Single-frame capture
+=======================
+
+14.1 Function
+-------------
+
+Release 1.3 adds bit 1 of ``CTRL``, ``SINGLE``. While it is 1, the admission
+of a frame also clears ``CTRL.ENABLE``, so each write of ``ENABLE`` = 1
+admits one frame. Software that sweeps the refocus kernel frame by frame has
+to stop the engine after each frame to rewrite ``KERNEL``, which is locked
+while ``ENABLE`` is 1. With ``ENABLE`` alone it must write 0 while a frame is
+still arriving and before the camera's next first pixel. That write races the
+camera at the frame rate and must also cross the APB synchronizers. With
+``SINGLE`` the engine stops by itself, and the configuration lock opens after
+the frame's field without a further ``CTRL`` write. With ``SINGLE`` at 0 the
+block behaves as release 1.2. The rules and cycles seen at the ports are
+given in the Kupari-KKR Interface Specification, sections 2.5 and 5.
+
+14.2 Logic
+----------
+
+The change adds a few lines to ``kkr_regs`` and ``kkr_intake``, and the top
+level ``kkr`` carries the admission term to the register file and the clear
+back to the intake. The new and changed terms are listed below.
+
+================  ==============  ============================================
+Signal            Unit            Function
+================  ==============  ============================================
+``ctrl_write``    ``kkr_regs``    ``write_enable && hit_register && word ==
+                                  CTRL``
+``single_clear``  ``kkr_regs``    ``ctrl_single && admit``
+``ctrl_enable``   ``kkr_regs``    bit 0 of a ``CTRL`` write, else 0 on
+                                  ``single_clear``
+``ctrl_single``   ``kkr_regs``    bit 1 of a ``CTRL`` write
+``port_enable``   ``kkr_intake``  ``ctrl_enable && !single_clear``,
+                                  registered
+================  ==============  ============================================
+
+The clear is taken from the intake's admission term in the cycle after edge
+0, and it acts at edge 1 on ``ENABLE`` and on ``port_enable``, the registered
+copy of ``ENABLE`` that the admission reads. A clear of ``ENABLE`` alone
+would leave the copy at 1 for one more cycle. A first pixel at edge 1, which
+is a start fault of the admitted frame and is judged again by the admission
+rule, would then be admitted as a second frame. A clear taken from the
+receiving register would miss a frame whose first pixel has ``pix_sol`` at 0,
+because such a frame is admitted but never sets that register. Both cases are
+finding K1 of the Kupari-KKR Design Review Results.
+
+A ``CTRL`` write that the core performs at edge 1 takes precedence over the
+clear, and both bits take the written values. A write is then never lost, it
+reads back as written, and its outcome is the same at edge 1 as at any later
+edge of the frame. The intake's copy is cleared at edge 1 whatever the write,
+so a first pixel at edge 1 is still dropped.
+
+``SINGLE`` is cleared with ``ENABLE`` by a core reset, synchronously from the
+synchronized reset as the other control registers are (section 8).
+
+14.3 Change in metal
+--------------------
+
+The change is made in the metal layers alone, on the routed layouts of both
+grades of release 1.2 (release commit 7985b8d, runs r021 and r022). The
+frozen RTL, testbench and flow scripts are not edited and still rebuild
+release 1.2. The RTL change and the bench change are patches in
+``eco/single/`` (``rtl.patch`` and ``tb.patch``), which make applies to
+copies in ``build/single``. The patched RTL is synthesized as the base was,
+and the result is the netlist that equivalence checking proves the changed
+layout against. Before the change is applied, make compares each grade's
+base DEF and GDS with the sums of release 1.2 held in
+``eco/single/base.sha256``.
+
+A patch netlist for each grade (``eco/single/patch_1g0.v`` and
+``eco/single/patch_1g2.v``) binds the new gates to spare cells of the groups
+nearest their loads and moves four pins of base cells.
+``eco/single/apply.tcl`` applies it to the base's routed database. It checks
+each named cell and net against the base, lifts the dont_touch mark of the
+spares that it uses, moves their pins off the tie nets and leaves the changed
+nets without wiring. The spare cells used in each grade are listed below by
+role (section 12).
+
+==========  ============================================  =======  =======
+Role        Use                                           1.0 GHz  1.2 GHz
+==========  ============================================  =======  =======
+``flop``    the ``SINGLE`` register                       1        1
+``aoi22``   load term of ``SINGLE``                       1        1
+``nor2``    clear, its gating of ``ENABLE`` and of        4        4
+            ``port_enable``, ``CTRL`` address decode
+``nand2``   ``CTRL`` read-back, write term of bit 1       1        2
+``oai21``   ``CTRL`` read-back                            1        1
+``inv``     polarity of the terms above                   5        5
+total                                                     13       14
+==========  ============================================  =======  =======
+
+Both grades take their spares from the groups ``spare_02_2``, ``spare_02_3``,
+``spare_03_3`` and ``spare_03_4``. The grades differ in the load term of
+``SINGLE``, which each builds from the nets that its own synthesis left, so
+the 1.2 GHz grade uses one more ``nand2``. The base pins that the patch moves
+are listed below.
+
+==================================  ====================================  ====================================
+Pin                                 1.0 GHz                               1.2 GHz
+==================================  ====================================  ====================================
+Load term of ``ENABLE``             ``u_regs._3014_`` (AO32), B2          ``u_regs._2636_`` (AO32), B2
+D of the intake's copy              ``u_intake.port_enable``              ``u_intake.port_enable``
+``CTRL`` read-back, bit 1           ``u_regs._3349_`` (AND3), C           ``u_regs._3437_`` (OA211), C
+SI of the flop behind ``SINGLE``    ``u_intake.background[41][1]``        ``u_bank_kernel.mem_wdata[95]``
+==================================  ====================================  ====================================
+
+The ``SINGLE`` register joins the nearest scan chain in metal. Its SI comes
+from the QN of the flop ahead, its QN drives the SI of the flop behind, and
+its SE is on a leaf of the ``scan_en`` tree, so the block stays full scan and
+that chain grows by one flop. The spare check, the scan shift check and the
+floorplan check's chains read the patch netlist. They accept a spare flop
+that the patch links into a chain right ahead of its flop, and still fail on
+any other spare on a chain (finding K5).
+
+14.4 Routing
+------------
+
+Only the nets whose pins changed are routed again, 29 at 1.0 GHz and 33 at
+1.2 GHz, the 13 and 14 new nets included. They are routed on M1 to M4 in a
+session of their own (``eco/route_changed.tcl``), in which every other net is
+held as special wiring of its exact shapes, so that the router neither moves
+nor reroutes it. A plain incremental route moves neighbouring wires and clock
+trunks, which would break the held layers and shift hold at FF (finding K3).
+The session fails on an open, a marker, wiring above M4 or a held shape that
+changed. ``eco/splice_def.py`` then splices the new wiring into the patched
+DEF and proves the other nets, the special nets and the other sections
+byte-identical, and a second run of the session checks the spliced layout
+whole.
+
+The patch's anchors, the base nets that gain or lose a pin, were chosen among
+base nets wired on M1 to M4 only. A rerouted net therefore has no wiring on
+M5 or above in the base, so M5 to M9 and the vias V4 to V8 stay as they are
+and only the masks of M1 to M4 and the vias up to V3 change. The spliced DEF
+is read back into a database, and the finish stage, the GDS and the views are
+then made by the flow's own stages in ``build/GRADE/single``.
+
+14.5 Sign-off
+-------------
+
+The change has its own sign-off configuration, ``signoff/kkr_single.toml``,
+with the grade files ``signoff/kkr_single.grade_1g0.toml`` and
+``signoff/kkr_single.grade_1g2.toml``. It includes the locked limits of the
+base, and its own names give the change its own output folder and its own
+rows in the sign-off record (finding K4). ``make signoff CONFIG=kkr_single
+GRADE=1g2`` signs off the 1.2 GHz change. A ``[frozen]`` table names the
+grade's base layout (``build/GRADE/flow/final.def``) and keeps its base
+layers, placement, clock tree, ports, pins, pin order and outline, with the
+layers V4 to M9 held. The goals of each grade are listed below.
+
+==========================================  ==================  ==================
+Item                                        1.0 GHz             1.2 GHz
+==========================================  ==================  ==================
+Sign-off name                               ``kkr-single``      ``kkr-1g2-single``
+Cells added, removed, resized or moved      0                   0
+Nets rerouted, at most                      29                  33
+==========================================  ==================  ==================
+
+A sign-off run of the 1.0 GHz change limited to the frozen check passed 17
+of 17 items. It found V4 to M9 unchanged, no cell added, removed, resized or
+moved, and 29 nets rerouted.
