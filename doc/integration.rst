@@ -19,10 +19,11 @@ release record.
 The block comes in two speed grades from the same RTL, with the core clock at
 1.0 GHz or 1.2 GHz. Both have the same outline, pins, macro row and power
 grid, so either grade fits the same place in the chip. These notes describe
-release 1.2. Where a figure differs between the grades, it is given in one
-column per grade, the 1.0 GHz figures from sign-off run r019 and the 1.2 GHz
-figures from sign-off run r020. Each run built its grade with ``make
-signoff`` from a clean clone of commit 95c304a and recorded the result.
+release 1.2, and section 9 adds what release 1.3 changes. Where a figure
+differs between the grades, it is given in one column per grade, the 1.0 GHz
+figures from sign-off run r019 and the 1.2 GHz figures from sign-off run
+r020. Each run built its grade with ``make signoff`` from a clean clone of
+commit 95c304a and recorded the result.
 Both runs ended in SIGNOFF PASS with 29 checks passed, and the project's
 checks passed 11 of 11 in each.
 
@@ -629,3 +630,53 @@ given in the Kupari-KKR Engine Release Notes, release 1.2. In the release
 runs r021 and r022 the ``rebuilt`` check found the committed views equal to
 the ones just built, and a second clean build of the release commit (run
 r023) gave the same sums as the release runs for every one of these files.
+
+9 Single-frame capture
+======================
+
+9.1 Software
+------------
+
+Release 1.3 adds bit 1 of ``CTRL``, ``SINGLE``. With ``SINGLE`` at 1 the
+engine clears ``CTRL.ENABLE`` when it admits a frame, so each write of
+``ENABLE`` = 1 takes one frame, and software no longer has to stop the
+engine between two frames of the camera. The rules are given in the
+Kupari-KKR Interface Specification, section 2.5. A kernel sweep runs as
+follows.
+
+1. Write the kernel through ``KERNEL``, and ``DARK`` or ``BG`` if they
+   change. The configuration lock is open, since ``ENABLE`` is 0 and the
+   engine is idle.
+2. Write 3 to ``CTRL``, which sets ``SINGLE`` and ``ENABLE``.
+3. Wait for ``IRQ_STATUS.DONE``, or poll until ``CTRL`` reads 2 and
+   ``STATUS.IDLE`` reads 1. Then clear ``DONE``.
+4. Repeat from step 1 with the next kernel.
+
+Note that ``STATUS.IDLE`` also reads 1 while the engine is armed and the
+frame has not yet arrived, so a polling loop must see ``ENABLE`` at 0 first.
+If ``IRQ_STATUS.ERROR`` is set instead of ``DONE``, the admitted frame failed
+a check and used up the write. Software then clears the flag and writes 3 to
+``CTRL`` again, with the kernel left as it is. Frames that arrive while the
+engine is not armed are dropped and set ``IRQ_STATUS.DROPPED``, so a sweep
+can run with that interrupt masked.
+
+``SINGLE`` keeps its value through the sweep. A write to ``CTRL`` loads both
+bits, so a write of 1 returns the engine to continuous capture and a write of
+0 stops it. A core reset clears ``SINGLE`` with ``ENABLE``.
+
+The ``SINGLE`` register is a spare flop linked into the nearest scan chain
+in metal, so in release 1.3 one chain of section 7.2 holds one more flop.
+
+9.2 Views
+---------
+
+The change is made in the metal layers of release 1.2's layouts. Sign-off's
+frozen check holds its outline, ports and pins to those of sections 2.1 and
+2.2, and the other views are new. ``make views CONFIG=kkr_single
+GRADE=1g2`` builds the views of the 1.2 GHz change into
+``build/1g2/single/views``, with the files of section 8.1. As for the base, the LEF, the timing models and the SDC views
+are committed by ``make views-commit CONFIG=kkr_single``, under
+``views/single/1g0`` and ``views/single/1g2``, and sign-off's ``rebuilt``
+check of ``kkr-single`` and ``kkr-1g2-single`` compares them with the ones
+just built. The views of release 1.3 must not be mixed with those of release
+1.2, since the netlist, the timing models and the parasitics differ.
