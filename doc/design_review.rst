@@ -181,3 +181,71 @@ E5     Checksums and rebuilt fail on views that      medium    GDS written witho
        carry build times                                       SPEF views with a blank date,      builds compared (run r023)
                                                                SDC views without a date
 =====  ============================================  ========  =================================  ============================
+
+6 Single-frame capture change
+=============================
+
+Before it was built, the plan of release 1.3, a register bit ``CTRL.SINGLE``
+made in the metal layers alone on both grades, was read against the
+requirements, the register file and intake RTL, the spare plan and the
+documentation of sign-off. The five findings are listed below, and each was
+taken into the change as found.
+
+=====  ============================================  ========  =================================  ============================
+Id     Failing case                                  Severity  Fix                                Covered by
+=====  ============================================  ========  =================================  ============================
+K1     Admission reads port_enable, a registered     high      The clear is taken from the        Bench cases with SINGLE at
+       copy of CTRL.ENABLE. A clear of ENABLE                  admission term and acts on ENABLE  1: a first pixel with
+       alone, or one taken from the receiving                  and its registered copy. The       pix_sol at 0, a start fault
+       register, lets a start fault on the next                interface gives the outcome of a   on the second pixel, and
+       pixel be judged again by the admission rule             CTRL write in the clearing cycle   CTRL writes swept around the
+       and admitted as a second frame. A first                 and later in the frame             admission
+       pixel with pix_sol at 0 never sets the
+       receiving register, so nothing would clear
+K2     The bench may hold twelve runs, and the base  high      The new cases are later phases of  Sign-off's design, bench,
+       uses all twelve. Mutants are drawn from the             existing runs or fill a run freed  gatesim and mutants checks
+       RTL without assertions and the bench may not            by merging two seeds, all at the   on the patched copies
+       reach inside the design, so no internal                 ports. The survivors stay listed
+       assertion can catch the three survivors                 as they are
+K3     A plain incremental route moves neighbouring  high      Every other net is held as         Sign-off's frozen check with
+       wires and clock trunks. The held layers and             special wiring in a routing        its held layers and goals,
+       the bound on rerouted nets would then fail,             session of its own, the patch's    and hold at FF
+       and moved trunks shift hold at FF                       nets are routed there and spliced
+                                                               into the DEF
+K4     Included sign-off files add up and cannot     medium    The change has grade files of its  Sign-off's record check,
+       override one another, and the base's grade              own with its own names, and the    with separate rows for
+       files set the names kkr and kkr-1g2. The                Makefile takes the name and        kkr-single and
+       change's names could not be set over them,              output folder from the file in     kkr-1g2-single
+       and its runs would share the base's output              use
+       folder and record rows
+K5     A functional register left off every chain    medium    The patch links the used spare     Scan shift simulation
+       breaks full scan, and both scan checks fail             flop into the nearest chain in     through the changed chain,
+       on a spare flop on a chain                              metal. The checks accept a used    and the failing cases of
+                                                               spare that the patch names and     both scan checks
+                                                               still fail on any other spare on
+                                                               a chain
+=====  ============================================  ========  =================================  ============================
+
+Three gaps found while the change was made are listed below with the work
+and the check that now covers each.
+
+=====  ============================================  =================================  ============================
+Id     Gap                                           Fix                                Covered by
+=====  ============================================  =================================  ============================
+J2     No change had yet been made on the spare      Single-frame capture is the first  Sign-off's frozen check of
+       cells, so nothing showed that a functional    metal-only change, made on         kkr-single and
+       change could be made on them in the metal     release 1.2's spares in both       kkr-1g2-single
+       layers alone                                  grades with its routing held to
+                                                     M1 to M4 (specification, section
+                                                     14)
+J3     The 1.2 GHz views were not rebuilt after      Both grades' base layouts and      Base sign-off of both grades
+       commit f6a8e25 moved the shift views' walk    views rebuilt and signed off at    at that commit, with the
+       of the scan_en tree into one shared script,   the first commit of the change     rebuilt check passing
+       so only the 1.0 GHz views were shown equal
+       to the committed ones
+J4     Same-cycle cases of the table of requests     A later phase of the faults run    The change's bench sweeps
+       that meet were checked only through totals,   sweeps first pixels over the       (Kupari-KKR Verification,
+       and SINGLE adds cases that turn on a single   edges around CTRL and clear        section 6.2)
+       edge                                          writes, with the outcome required
+                                                     at each offset
+=====  ============================================  =================================  ============================
