@@ -207,13 +207,13 @@ K2     The bench may hold twelve runs, and the base  high      The new cases are
        RTL without assertions and the bench may not            by merging two seeds, all at the   on the patched copies
        reach inside the design, so no internal                 ports. The survivors stay listed
        assertion can catch the three survivors                 as they are
-K3     A plain incremental route moves neighbouring  high      Every other net is held as         Sign-off's frozen check with
-       wires and clock trunks. The held layers and             special wiring in a routing        its held layers and goals,
-       the bound on rerouted nets would then fail,             session of its own, the patch's    and hold at FF
-       and moved trunks shift hold at FF                       nets are routed there and spliced
-                                                               into the DEF
-K4     Included sign-off files add up and cannot     medium    The change has grade files of its  Sign-off's record check,
-       override one another, and the base's grade              own with its own names, and the    with separate rows for
+K3     A plain incremental route moves neighbouring  high      All other nets are held as         Sign-off's frozen check with
+       wires and clock trunks. The held layers and             special wiring in a separate       its held layers and goals,
+       the bound on rerouted nets would then fail,             router run, and the patch's nets   and hold at FF
+       and moved trunks shift hold at FF                       routed there are spliced into the
+                                                               DEF
+K4     Included sign-off files add up and cannot     medium    The change has separate grade      Sign-off's record check,
+       override one another, and the base's grade              files that set its names, and the  with separate rows for
        files set the names kkr and kkr-1g2. The                Makefile takes the name and        kkr-single and
        change's names could not be set over them,              output folder from the file in     kkr-1g2-single
        and its runs would share the base's output              use
@@ -240,7 +240,7 @@ J2     No change had yet been made on the spare      Single-frame capture is the
                                                      14)
 J3     The 1.2 GHz views were not rebuilt after      Both grades' base layouts and      Base sign-off of both grades
        commit f6a8e25 moved the shift views' walk    views rebuilt and signed off at    at that commit, with the
-       of the scan_en tree into one shared script,   the first commit of the change     rebuilt check passing
+       of the scan_en tree into one common script,   the first commit of the change     rebuilt check passing
        so only the 1.0 GHz views were shown equal
        to the committed ones
 J4     Same-cycle cases of the table of requests     A later phase of the faults run    The change's bench sweeps

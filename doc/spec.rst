@@ -777,15 +777,15 @@ any other spare on a chain (finding K5).
 
 Only the nets whose pins changed are routed again, 29 at 1.0 GHz and 33 at
 1.2 GHz, the 13 and 14 new nets included. They are routed on M1 to M4 in a
-session of their own (``eco/route_changed.tcl``), in which every other net is
-held as special wiring of its exact shapes, so that the router neither moves
-nor reroutes it. A plain incremental route moves neighbouring wires and clock
-trunks, which would break the held layers and shift hold at FF (finding K3).
-The session fails on an open, a marker, wiring above M4 or a held shape that
-changed. ``eco/splice_def.py`` then splices the new wiring into the patched
-DEF and proves the other nets, the special nets and the other sections
-byte-identical, and a second run of the session checks the spliced layout
-whole.
+separate router run (``eco/route_changed.tcl``), in which all other nets are
+held as special wiring of their present shapes, so that the router neither
+moves nor reroutes them. A plain incremental route moves neighbouring wires
+and clock trunks, which would break the held layers and shift hold at FF
+(finding K3). The router run fails on an open, a marker, wiring above M4 or a
+held shape that changed. ``eco/splice_def.py`` then splices the new wiring
+into the patched DEF and proves the other nets, the special nets and the
+other sections byte-identical, and a second router run checks the spliced
+layout whole.
 
 The patch's anchors, the base nets that gain or lose a pin, were chosen among
 base nets wired on M1 to M4 only. A rerouted net therefore has no wiring on
@@ -797,11 +797,12 @@ then made by the flow's own stages in ``build/GRADE/single``.
 14.5 Sign-off
 -------------
 
-The change has its own sign-off configuration, ``signoff/kkr_single.toml``,
-with the grade files ``signoff/kkr_single.grade_1g0.toml`` and
+The change is signed off with the configuration ``signoff/kkr_single.toml``
+and the grade files ``signoff/kkr_single.grade_1g0.toml`` and
 ``signoff/kkr_single.grade_1g2.toml``. It includes the locked limits of the
-base, and its own names give the change its own output folder and its own
-rows in the sign-off record (finding K4). ``make signoff CONFIG=kkr_single
+base. The grade files set the names ``kkr-single`` and ``kkr-1g2-single``,
+which keep the change's output folders and rows in the sign-off record apart
+from the base's (finding K4). ``make signoff CONFIG=kkr_single
 GRADE=1g2`` signs off the 1.2 GHz change. A ``[frozen]`` table names the
 grade's base layout (``build/GRADE/flow/final.def``) and keeps its base
 layers, placement, clock tree, ports, pins, pin order and outline, with the
