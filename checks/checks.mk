@@ -23,16 +23,26 @@ CHECK_RAM      ?= tb/models/fakeram7_256x256.sv
 
 CHECK_FLOW     ?= $(or $(BUILD),build/flow)
 CHECK_SYNTH    ?= $(or $(SYNTH),$(CHECK_FLOW)/synth)/kkr.v
-CHECK_STITCHED ?= $(CHECK_FLOW)/final.v
 CHECK_CHAINS   ?= $(CHECK_FLOW)/logs/7_cts.log
 CHECK_PLACED   ?= $(CHECK_FLOW)/6_place_detail.def
-CHECK_FINAL    ?= $(CHECK_FLOW)/final.def
 CHECK_SPARES   ?= $(CHECK_FLOW)/5_spares.def
 CHECK_SPEF     ?=
 CHECK_SDC      ?= $(or $(SDC_FUNC),constraints/kkr_func.sdc)
 CHECK_LEF      ?= $(or $(VIEWS),$(CHECK_FLOW)/views)/kkr.lef
 CHECK_LEF_DIR  ?= $(or $(PLATFORM),$(FLOW_HOME)/platforms/asap7)/lef
 CHECK_TECH_LEF ?= $(CHECK_LEF_DIR)/asap7_tech_1x_201209.lef
+
+# A metal change keeps the base's stages and has a final layout of its own.
+CHECK_LAYOUT    ?= $(or $(LAYOUT),$(CHECK_FLOW))
+CHECK_FINAL     ?= $(CHECK_LAYOUT)/final.def
+CHECK_STITCHED  ?= $(CHECK_LAYOUT)/final.v
+CHECK_FLOORPLAN ?= $(CHECK_FLOW)/1_floorplan.def
+
+# The patch netlist of a metal change, empty for the base. The spares that
+# it uses and the spare flops that it links into chains are held to it.
+CHECK_PATCH    ?=
+PATCH_OPTION    = $(if $(CHECK_PATCH),-patch $(CHECK_PATCH))
+CHAINS_PATCH    = $(if $(CHECK_PATCH),--patch $(CHECK_PATCH))
 
 # The stage table moves to the routed layout, its SPEF and propagated clocks
 # once they exist.
@@ -52,9 +62,9 @@ $(CELL_MODELS) &: checks/cell_models.tcl
 
 CHECK_TARGETS = check-reset-rtl check-reset-gates check-scan check-slvt \
                 check-depth check-stages check-dups check-clock-slew check-lef-pins \
-                check-spares check-view-ports
+                check-spares check-view-ports $(if $(CHECK_PATCH),check-chains)
 
-.PHONY: checks check-faults check-reset check-slvt-synth $(CHECK_TARGETS)
+.PHONY: checks check-faults check-reset check-slvt-synth check-chains $(CHECK_TARGETS)
 
 check-reset: check-reset-rtl check-reset-gates
 
@@ -69,7 +79,7 @@ check-reset-gates: $(CELL_MODELS)
 	    -out $(CHECKS_OUT)/reset_xcheck/gates
 
 check-scan: $(CELL_MODELS)
-	CHECK_OPTIONS='-netlist $(CHECK_STITCHED) -chain_report $(CHECK_CHAINS) -cells $(CHECKS_OUT)/cells -models $(CHECK_RAM) -out $(CHECKS_OUT)/scan_shift' \
+	CHECK_OPTIONS='-netlist $(CHECK_STITCHED) -chain_report $(CHECK_CHAINS) $(PATCH_OPTION) -cells $(CHECKS_OUT)/cells -models $(CHECK_RAM) -out $(CHECKS_OUT)/scan_shift' \
 	$(RUN_CHECK) scan_shift $(CHECKS_OUT)/scan_shift $(OPENROAD_CHECK) checks/scan_shift.tcl
 
 check-slvt:
@@ -112,8 +122,18 @@ check-view-ports:
 
 # The spares of the routed layout are held to the spare stage's own layout.
 check-spares:
-	CHECK_OPTIONS='-layout $(CHECK_FINAL) -reference $(CHECK_SPARES) -out $(CHECKS_OUT)/spares' \
+	CHECK_OPTIONS='-layout $(CHECK_FINAL) -reference $(CHECK_SPARES) $(PATCH_OPTION) -out $(CHECKS_OUT)/spares' \
 	$(RUN_CHECK) spares $(CHECKS_OUT)/spares $(OPENROAD_CHECK) checks/spares.tcl
+
+# The floorplan check's chains on the final layout. A metal change's chains
+# differ from the clock tree stage's, so make checks runs this one where a
+# patch is given.
+check-chains:
+	@mkdir -p $(CHECKS_OUT)
+	python3 checks/floorplan_check.py --settings flow/settings.tcl --lef-dir $(CHECK_LEF_DIR) \
+	    --floorplan $(CHECK_FLOORPLAN) --placed $(CHECK_FINAL) --only chains $(CHAINS_PATCH) \
+	    > $(CHECKS_OUT)/chains.log 2>&1; status=$$?; cat $(CHECKS_OUT)/chains.log; \
+	    if [ -n "$(CHECK_STATUS_FILE)" ]; then echo $$status > "$(CHECK_STATUS_FILE)"; fi; exit $$status
 
 # Every check, each run even where an earlier one fails. A check that has
 # nothing to judge is counted apart and does not fail the target.
@@ -142,7 +162,8 @@ checks:
 
 FAULT_TARGETS = fault-reset fault-scan fault-slvt fault-depth fault-stages \
                 fault-dups fault-clock-slew fault-lef-pins fault-spares \
-                fault-scan-spare fault-chains-spare
+                fault-scan-spare fault-chains-spare fault-spares-used \
+                fault-scan-used fault-chains-used
 
 .PHONY: $(FAULT_TARGETS)
 
@@ -158,7 +179,7 @@ fault-scan: $(CELL_MODELS)
 	BAD_SOURCE=$(CHECK_STITCHED) BAD_OUTPUT=$(FAULTS_OUT)/scan_shift/kkr_bad.v \
 	    $(OPENROAD_CHECK) tests/cases/scan_shift_bad/make_bad.tcl > $(FAULTS_OUT)/make_scan_bad.log 2>&1 \
 	    || { tail -5 $(FAULTS_OUT)/make_scan_bad.log; exit 1; }
-	CHECK_OPTIONS='-netlist $(FAULTS_OUT)/scan_shift/kkr_bad.v -cells $(CHECKS_OUT)/cells -models $(CHECK_RAM) -out $(FAULTS_OUT)/scan_shift' \
+	CHECK_OPTIONS='-netlist $(FAULTS_OUT)/scan_shift/kkr_bad.v $(PATCH_OPTION) -cells $(CHECKS_OUT)/cells -models $(CHECK_RAM) -out $(FAULTS_OUT)/scan_shift' \
 	$(RUN_CHECK) --expect-fail 'chain 3: .* bits out at the traced length' \
 	    scan_shift $(FAULTS_OUT)/scan_shift $(OPENROAD_CHECK) checks/scan_shift.tcl
 
@@ -221,7 +242,7 @@ SPARES_BAD = $(FAULTS_OUT)/spares_bad
 
 define make_spares_bad
 	@mkdir -p $(SPARES_BAD)
-	BAD_SOURCE=$(CHECK_FINAL) BAD_DIR=$(SPARES_BAD) \
+	BAD_SOURCE=$(CHECK_FINAL) BAD_PATCH=$(CHECK_PATCH) BAD_DIR=$(SPARES_BAD) \
 	    $(OPENROAD_CHECK) tests/cases/spares_bad/make_bad.tcl > $(FAULTS_OUT)/make_spares_bad.log 2>&1 \
 	    || { tail -5 $(FAULTS_OUT)/make_spares_bad.log; exit 1; }
 	@grep '^make_bad:' $(FAULTS_OUT)/make_spares_bad.log
@@ -230,7 +251,7 @@ endef
 # $(1) case, $(2) a failure that the case must cause. A miss is noted and
 # the cases after it still run.
 define spare_fault
-	CHECK_OPTIONS='-layout $(SPARES_BAD)/$(1).def -reference $(CHECK_SPARES) -out $(FAULTS_OUT)/spares/$(1)' \
+	CHECK_OPTIONS='-layout $(SPARES_BAD)/$(1).def -reference $(CHECK_SPARES) $(PATCH_OPTION) -out $(FAULTS_OUT)/spares/$(1)' \
 	$(RUN_CHECK) --expect-fail '$(2)' spares $(FAULTS_OUT)/spares/$(1) $(OPENROAD_CHECK) checks/spares.tcl \
 	    || echo $(1) >> $(FAULTS_OUT)/spares/missed
 endef
@@ -238,7 +259,7 @@ endef
 fault-spares:
 	$(make_spares_bad)
 	@mkdir -p $(FAULTS_OUT)/spares; rm -f $(FAULTS_OUT)/spares/missed
-	CHECK_OPTIONS='-layout $(SPARES_BAD)/clean.def -reference $(CHECK_SPARES) -out $(FAULTS_OUT)/spares/clean' \
+	CHECK_OPTIONS='-layout $(SPARES_BAD)/clean.def -reference $(CHECK_SPARES) $(PATCH_OPTION) -out $(FAULTS_OUT)/spares/clean' \
 	$(RUN_CHECK) spares $(FAULTS_OUT)/spares/clean $(OPENROAD_CHECK) checks/spares.tcl \
 	    || echo "clean (did not pass)" >> $(FAULTS_OUT)/spares/missed
 	$(call spare_fault,missing,group spare_[0-9_]+ lacks xor2_0 \(XOR2x1_ASAP7_75t_R\))
@@ -256,19 +277,76 @@ fault-spares:
 # The scan checks take a spare flop on a chain as a fault.
 fault-scan-spare: $(CELL_MODELS)
 	$(make_spares_bad)
-	CHECK_OPTIONS='-netlist $(SPARES_BAD)/chain.v -cells $(CHECKS_OUT)/cells -models $(CHECK_RAM) -out $(FAULTS_OUT)/scan_shift_spare' \
+	CHECK_OPTIONS='-netlist $(SPARES_BAD)/chain.v $(PATCH_OPTION) -cells $(CHECKS_OUT)/cells -models $(CHECK_RAM) -out $(FAULTS_OUT)/scan_shift_spare' \
 	$(RUN_CHECK) --expect-fail 'chain 2 passes spare flop spare_[0-9_]+_flop_1' \
 	    scan_shift $(FAULTS_OUT)/scan_shift_spare $(OPENROAD_CHECK) checks/scan_shift.tcl
 
 fault-chains-spare:
 	$(make_spares_bad)
 	python3 checks/floorplan_check.py --settings flow/settings.tcl --lef-dir $(CHECK_LEF_DIR) \
-	    --floorplan $(SPARES_BAD)/clean.def --placed $(SPARES_BAD)/clean.def --only chains \
+	    --floorplan $(SPARES_BAD)/clean.def --placed $(SPARES_BAD)/clean.def --only chains $(CHAINS_PATCH) \
 	    > $(FAULTS_OUT)/chains_spare_clean.log 2>&1 || { cat $(FAULTS_OUT)/chains_spare_clean.log; exit 1; }
 	! python3 checks/floorplan_check.py --settings flow/settings.tcl --lef-dir $(CHECK_LEF_DIR) \
-	    --floorplan $(SPARES_BAD)/chain.def --placed $(SPARES_BAD)/chain.def --only chains \
+	    --floorplan $(SPARES_BAD)/chain.def --placed $(SPARES_BAD)/chain.def --only chains $(CHAINS_PATCH) \
 	    > $(FAULTS_OUT)/chains_spare.log 2>&1 || { cat $(FAULTS_OUT)/chains_spare.log; exit 1; }
 	grep 'FAIL chains chain 2 passes spare flop spare_' $(FAULTS_OUT)/chains_spare.log
+
+# Patched copies of the routed layout, one fault of a used spare in each.
+# The base has no patch of its own, so the case writes a small one.
+USED_BAD   = $(FAULTS_OUT)/spares_used_bad
+USED_PATCH = $(or $(CHECK_PATCH),$(USED_BAD)/patch.v)
+
+define make_used_bad
+	@mkdir -p $(USED_BAD)
+	BAD_SOURCE=$(CHECK_FINAL) BAD_PATCH=$(CHECK_PATCH) BAD_DIR=$(USED_BAD) \
+	    $(OPENROAD_CHECK) tests/cases/spares_used_bad/make_bad.tcl > $(FAULTS_OUT)/make_used_bad.log 2>&1 \
+	    || { tail -5 $(FAULTS_OUT)/make_used_bad.log; exit 1; }
+	@grep '^make_bad:' $(FAULTS_OUT)/make_used_bad.log
+endef
+
+# $(1) case, $(2) a failure that the case must cause
+define used_fault
+	CHECK_OPTIONS='-layout $(USED_BAD)/$(1).def -reference $(CHECK_SPARES) -patch $(USED_PATCH) -out $(FAULTS_OUT)/spares_used/$(1)' \
+	$(RUN_CHECK) --expect-fail '$(2)' spares $(FAULTS_OUT)/spares_used/$(1) $(OPENROAD_CHECK) checks/spares.tcl \
+	    || echo $(1) >> $(FAULTS_OUT)/spares_used/missed
+endef
+
+fault-spares-used:
+	$(make_used_bad)
+	@mkdir -p $(FAULTS_OUT)/spares_used; rm -f $(FAULTS_OUT)/spares_used/missed
+	CHECK_OPTIONS='-layout $(USED_BAD)/clean.def -reference $(CHECK_SPARES) -patch $(USED_PATCH) -out $(FAULTS_OUT)/spares_used/clean' \
+	$(RUN_CHECK) spares $(FAULTS_OUT)/spares_used/clean $(OPENROAD_CHECK) checks/spares.tcl \
+	    || echo "clean (did not pass)" >> $(FAULTS_OUT)/spares_used/missed
+	$(call used_fault,used_tied,used spare spare_[0-9_]+_flop_[01] pin SE is left on tie net spare_[0-9_]+_tie_lo)
+	$(call used_fault,used_wrong,used spare spare_[0-9_]+_[a-z0-9]+_[0-9]+ pin [A-Z0-9]+ is on [^ ]+. the patch puts it on )
+	$(call used_fault,base_open,[^ ]+ pin [A-Z0-9]+ is open. the patch moves it to eco_)
+	$(call used_fault,unused_output,spare_[0-9_]+_[a-z0-9]+_[0-9]+ output Y is connected to eco_)
+	$(call used_fault,chain_other,spare flop spare_[0-9_]+_flop_[01] is on chain [0-7])
+	@if [ -s $(FAULTS_OUT)/spares_used/missed ]; then echo "spares_used: not caught: $$(tr '\n' ' ' < $(FAULTS_OUT)/spares_used/missed)"; exit 1; fi
+
+# The shift runs through the chain that the patch lengthens. It must lose
+# the pattern where the linked spare's SE is left tied, and the trace must
+# fail on a spare flop that the patch does not name.
+fault-scan-used: $(CELL_MODELS)
+	$(make_used_bad)
+	CHECK_OPTIONS='-netlist $(USED_BAD)/clean.v -chain_report $(CHECK_CHAINS) -patch $(USED_PATCH) -cells $(CHECKS_OUT)/cells -models $(CHECK_RAM) -out $(FAULTS_OUT)/scan_shift_used/clean' \
+	$(RUN_CHECK) scan_shift $(FAULTS_OUT)/scan_shift_used/clean $(OPENROAD_CHECK) checks/scan_shift.tcl
+	CHECK_OPTIONS='-netlist $(USED_BAD)/used_tied.v -patch $(USED_PATCH) -cells $(CHECKS_OUT)/cells -models $(CHECK_RAM) -out $(FAULTS_OUT)/scan_shift_used/used_tied' \
+	$(RUN_CHECK) --expect-fail 'chain [0-7]: [0-9]+ of 64 bits out at the traced length' \
+	    scan_shift $(FAULTS_OUT)/scan_shift_used/used_tied $(OPENROAD_CHECK) checks/scan_shift.tcl
+	CHECK_OPTIONS='-netlist $(USED_BAD)/chain_other.v -patch $(USED_PATCH) -cells $(CHECKS_OUT)/cells -models $(CHECK_RAM) -out $(FAULTS_OUT)/scan_shift_used/chain_other' \
+	$(RUN_CHECK) --expect-fail 'chain [0-7] passes spare flop spare_[0-9_]+_flop_[01]' \
+	    scan_shift $(FAULTS_OUT)/scan_shift_used/chain_other $(OPENROAD_CHECK) checks/scan_shift.tcl
+
+fault-chains-used:
+	$(make_used_bad)
+	python3 checks/floorplan_check.py --settings flow/settings.tcl --lef-dir $(CHECK_LEF_DIR) \
+	    --floorplan $(USED_BAD)/clean.def --placed $(USED_BAD)/clean.def --only chains --patch $(USED_PATCH) \
+	    > $(FAULTS_OUT)/chains_used_clean.log 2>&1 || { cat $(FAULTS_OUT)/chains_used_clean.log; exit 1; }
+	! python3 checks/floorplan_check.py --settings flow/settings.tcl --lef-dir $(CHECK_LEF_DIR) \
+	    --floorplan $(USED_BAD)/chain_other.def --placed $(USED_BAD)/chain_other.def --only chains --patch $(USED_PATCH) \
+	    > $(FAULTS_OUT)/chains_used.log 2>&1 || { cat $(FAULTS_OUT)/chains_used.log; exit 1; }
+	grep 'FAIL chains chain [0-7] passes spare flop spare_' $(FAULTS_OUT)/chains_used.log
 
 check-faults:
 	@mkdir -p $(FAULTS_OUT)

@@ -2,12 +2,14 @@
 # make_bad.tcl  Layouts with one fault of the spare plan each
 # ===========================================================================
 
-# Run in openroad with BAD_SOURCE and BAD_DIR in the environment. The wires
+# Run in openroad with BAD_SOURCE and BAD_DIR in the environment, and
+# BAD_PATCH where the layout carries a metal change. The wires
 # are dropped first, since the spare check reads no routing, and the result
 # is written as clean.def, on which the check must pass. Each fault is then
 # made on that layout, written as CASE.def and undone before the next. The
 # layout with a spare flop on a chain is also written as chain.v for the
-# scan shift check.
+# scan shift check. The groups whose spares the patch uses are left out, so
+# that each fault stays the one that its case names.
 
 source checks/views.tcl
 source checks/walk.tcl
@@ -36,9 +38,15 @@ proc find {name} {
 }
 
 # Groups by name, each fault in a group of its own
+set used {}
+if {[info exists ::env(BAD_PATCH)] && $::env(BAD_PATCH) ne ""} {
+    foreach cell [read_patch $::env(BAD_PATCH)] {
+        if {[regexp {^(spare_\d\d_\d+)_} [lindex $cell 1] -> prefix]} { lappend used $prefix }
+    }
+}
 set groups {}
 foreach inst [$block getInsts] {
-    if {[regexp {^(spare_\d\d_\d+)_tielo_0$} [$inst getName] -> prefix]} { lappend groups $prefix }
+    if {[regexp {^(spare_\d\d_\d+)_tielo_0$} [$inst getName] -> prefix] && $prefix ni $used} { lappend groups $prefix }
 }
 set groups [lsort $groups]
 if {[llength $groups] < 20} {
