@@ -101,7 +101,7 @@
      apb_expect(ADDR_CTRL, 32'h1);
      apb_expect(ADDR_STATUS, STATUS_IDLE);
      apb_check(1'b1, ADDR_DARK, 32'h001, 1'b1);
-@@ -1746,6 +1775,206 @@
+@@ -1746,6 +1775,213 @@
      clear_events();
      expect_counts(0, 0, 0);
      apb_check(1'b1, ADDR_CTRL, 32'h0, 1'b0);
@@ -241,8 +241,8 @@
 +  task automatic meet_sweeps();
 +    int codes [$];
 +    int plain;
-+    int single;
-+    int off;
++    int point;
++    int rearm_point;
 +    int clear_point;
 +    apb_check(1'b1, ADDR_IRQ_ENABLE, 32'h0, 1'b0);
 +    apb_check(1'b1, ADDR_CTRL, 32'h0, 1'b0);
@@ -258,13 +258,17 @@
 +      fail($sformatf("ENABLE written 1: admission does not switch once within the transfer:%s", meet_text(codes)));
 +    end
 +    meet_ctrl_sweep("disable", CTRL_ENABLE, 32'h0, 1, codes);
-+    off = meet_switch(codes, 100, 10);
-+    if (off != plain) fail($sformatf("ENABLE written 0: switch at %0d, not at %0d:%s", off, plain, meet_text(codes)));
++    point = meet_switch(codes, 100, 10);
++    if (point != plain) begin
++      fail($sformatf("ENABLE written 0: switch at %0d, not at %0d:%s", point, plain, meet_text(codes)));
++    end
 +
 +    // the same with SINGLE at 1: admission and the clear switch together
 +    meet_ctrl_sweep("single", CTRL_SINGLE, CTRL_SINGLE | CTRL_ENABLE, 1, codes);
-+    off = meet_switch(codes, 13, 102);
-+    if (off != plain) fail($sformatf("ENABLE written 1 with SINGLE: switch at %0d, not at %0d:%s", off, plain, meet_text(codes)));
++    point = meet_switch(codes, 13, 102);
++    if (point != plain) begin
++      fail($sformatf("ENABLE written 1 with SINGLE: switch at %0d, not at %0d:%s", point, plain, meet_text(codes)));
++    end
 +
 +    // SINGLE written 0 at edge 0 or 1 of an admitted frame: no clear is left
 +    meet_ctrl_sweep("single off", CTRL_SINGLE | CTRL_ENABLE, CTRL_ENABLE, 1, codes);
@@ -277,18 +281,21 @@
 +    // edges 0, 1 and 2. A write at edge 1 stands over the clear, and only
 +    // the pixel at edge 2 sees it: one trial admits twice.
 +    meet_ctrl_sweep("re-arm", CTRL_SINGLE | CTRL_ENABLE, CTRL_SINGLE | CTRL_ENABLE, 3, codes);
-+    single = -1;
++    rearm_point = -1;
 +    foreach (codes[i]) begin
-+      if (codes[i] == 212 && single < 0) single = i;
-+      else if (codes[i] != (single < 0 ? 123 : 122)) single = -2;
-+      if (single == -2) break;
++      if (rearm_point < 0 && codes[i] == 212) begin
++        rearm_point = i;
++      end else if (codes[i] != (rearm_point < 0 ? 123 : 122)) begin
++        rearm_point = -1;
++        break;
++      end
 +    end
-+    if (single < 1) begin
++    if (rearm_point < 1) begin
 +      fail($sformatf("re-arming in the clearing cycle: no single trial with the written ENABLE standing:%s",
 +                     meet_text(codes)));
-+    end else if (single != plain - 2) begin
++    end else if (rearm_point != plain - 2) begin
 +      fail($sformatf("re-arming in the clearing cycle: write at edge 1 seen at offset %0d, expected %0d",
-+                     single, plain - 2));
++                     rearm_point, plain - 2));
 +    end
 +
 +    // counter and flag clears against their event: one switch, to 1
@@ -308,7 +315,7 @@
    endtask
  
    // =========================================================================
-@@ -1999,9 +2228,14 @@
+@@ -1999,9 +2235,14 @@
    task automatic test_reset_sweep();
      power_on_reset();
      check_reset_values();
@@ -326,7 +333,7 @@
        end
      end
      reset_pulse_core(RESET_MIN_NS);
-@@ -2163,6 +2397,146 @@
+@@ -2163,6 +2404,163 @@
    endtask
  
    // =========================================================================
@@ -404,6 +411,23 @@
 +    single_capture();
 +    expect_counts(2, 1, 0);
 +
++    // re-armed in intake: the busy rule still drops a frame, a later one is taken
++    clear_events();
++    apb_check(1'b1, ADDR_CTRL, CTRL_SINGLE | CTRL_ENABLE, 1'b0);
++    start = edge_count + 30;
++    slots = '{start, start + FRAME_PIXELS + 100, start + OCCUPANCY + 3};
++    fork
++      send_frames(slots);
++      begin
++        wait_edge(start + 600);
++        apb_check(1'b1, ADDR_CTRL, CTRL_SINGLE | CTRL_ENABLE, 1'b0);
++        apb_expect(ADDR_CTRL, CTRL_SINGLE | CTRL_ENABLE);
++      end
++    join
++    drain_fields();
++    expect_counts(2, 1, 0);
++    apb_expect(ADDR_CTRL, CTRL_SINGLE);
++
 +    // another kernel between two captures, each field against its own case
 +    first_case = case_name;
 +    case_name  = "single/refocus";
@@ -415,7 +439,7 @@
 +    configure_case(1'b1, 4);
 +    single_capture();
 +    expect_counts(4, 1, 0);
-+    if (fields_data_good != 5) fail($sformatf("%0d fields compared in full, expected 5", fields_data_good));
++    if (fields_data_good != 7) fail($sformatf("%0d fields compared in full, expected 7", fields_data_good));
 +
 +    // an admitted frame that fails a check still uses up the write
 +    clear_events();
@@ -466,14 +490,14 @@
 +    apb_check(1'b1, ADDR_IRQ_ENABLE, 32'h7, 1'b0);
 +    single_capture();
 +    expect_counts(1, 1, 0);
-+    if (fields_data_good != 6) fail($sformatf("%0d fields compared in full, expected 6", fields_data_good));
++    if (fields_data_good != 8) fail($sformatf("%0d fields compared in full, expected 8", fields_data_good));
 +  endtask
 +
 +  // =========================================================================
    // Run
    // =========================================================================
  
-@@ -2175,6 +2549,7 @@
+@@ -2175,6 +2573,7 @@
        "reset_apb":    test_reset_apb();
        "reset_sweep":  test_reset_sweep();
        "reset_random": test_reset_random();
@@ -481,7 +505,7 @@
        default:        fail($sformatf("unknown test %s", test_name));
      endcase
      drain_fields();
-@@ -2189,6 +2564,7 @@
+@@ -2189,6 +2588,7 @@
        "faults":     return 500000.0;
        "reset_core": return 500000.0;
        "reset_apb":  return 300000.0;
@@ -489,7 +513,7 @@
        default:      return 200000.0;
      endcase
    endfunction
-@@ -2197,6 +2573,7 @@
+@@ -2197,6 +2597,7 @@
      real offset;
      void'($value$plusargs("period_ns=%f", clk_period));
      void'($value$plusargs("seed=%d", seed));
