@@ -161,6 +161,9 @@ One frame of four          ``single``         first pixels at edges 0, 4,096, 38
                                               writable with no further ``CTRL`` write
 Re-arming                  ``single``         a frame dropped before the next write, then
                                               one exact field for each of two writes
+Re-arming in intake        ``single``         ``CTRL`` written 3 again during intake: a
+                                              frame inside the occupancy dropped, the next
+                                              one admitted and exact, ``CTRL`` reading 2
 Kernel change              ``single``         the refocus case's kernel written between two
                                               captures, then the cell case's again, each
                                               field compared with the model for its kernel
@@ -227,26 +230,87 @@ covered as section 2 describes.
 6.3 Run times
 -------------
 
-The run times below were measured by sign-off's bench check on the patched
-copies, with the change's twelve runs, while another sign-off ran on the
-machine. The twelve runs of release 1.2 took 5.62 s in all on the same copies.
+The run times below are the processor times that Verilator reported in
+sign-off's bench check on the patched copies, with the change's twelve runs,
+while another sign-off ran on the machine. Their sum is sign-off's figure
+``rtl_simulation_s``. The twelve runs of release 1.2 took 5.62 s in all on the
+same copies.
 
 =======================================  ========
 Run                                      Time, s
 =======================================  ========
-``+test=frame +case=cell +seed=11``      0.37
-``+test=frame +case=noise +seed=12``     0.60
-``+test=frame +case=extreme +seed=13``   0.38
-``+test=frame +case=point +seed=14``     0.46
-``+test=workload +case=cell +seed=1``    1.43
+``+test=frame +case=cell +seed=11``      0.32
+``+test=frame +case=noise +seed=12``     0.65
+``+test=frame +case=extreme +seed=13``   0.35
+``+test=frame +case=point +seed=14``     0.66
+``+test=workload +case=cell +seed=1``    1.13
 ``+test=faults +seed=2``                 0.65
-``+test=reset_core +seed=3``             1.05
-``+test=reset_apb +seed=4``              0.60
-``+test=reset_sweep +seed=5 +rounds=2``  0.61
-``+test=single +case=cell +seed=6``      2.06
-``+test=reset_random +seed=7``           0.18
-``+test=reset_random +seed=8``           0.22
-Total                                    8.58
+``+test=reset_core +seed=3``             1.18
+``+test=reset_apb +seed=4``              0.32
+``+test=reset_sweep +seed=5 +rounds=2``  0.33
+``+test=single +case=cell +seed=6``      2.05
+``+test=reset_random +seed=7``           0.12
+``+test=reset_random +seed=8``           0.12
+Total                                    7.86
 =======================================  ========
 
 The total is well within the specification's limit of 40 s.
+
+6.4 Failing cases
+-----------------
+
+The change's bench was run on the RTL of release 1.2, without the change, to
+see that its new checks fail. The ``single`` run and the faults run fail, and
+the other ten runs pass. In the faults run the two sweeps of ``ENABLE`` alone
+pass, as they must on that RTL, and the first sweep with ``SINGLE`` fails.
+Some of the failing lines are given below.
+
+.. code-block:: text
+
+   ERROR 87351.394 ns, clk edge 87351: read of 0004 gave 00000000, expected 00000002
+   ERROR 134884.286 ns, clk edge 134884: read of 001c gave 2, model from 3 to 3
+   ERROR 229578.505 ns, clk edge 229579: read of 0004 gave 00000001, expected 00000003 or 00000002
+
+Three wrong copies of the change, each with one of the faults of finding K1 in
+the Kupari-KKR Design Review Results (section 6), were run with the faults
+and ``single`` runs. Each is caught, as listed below.
+
+==============================================  ============================================
+Wrong copy                                      Failing runs and cases
+==============================================  ============================================
+The clear wins over a ``CTRL`` write in the     faults, in the sweeps that write ``SINGLE``
+same cycle                                      at 0 and that re-arm
+The intake's registered copy of ``ENABLE`` is   faults, in the re-arming sweep, and
+not cleared                                     ``single``, in the start fault on the
+                                                second pixel
+The clear is taken from the receiving register  ``single``, in the first pixel with
+                                                ``pix_sol`` at 0
+==============================================  ============================================
+
+6.5 Mutants and coverage
+------------------------
+
+On the patched copies the sign-off mutant check catches 29 of 30 mutants over
+all modules and 18 of 20 in control logic, with two and four others proved
+equivalent and one set aside. The survivors are numbered 29, 94 and 109 in
+this draw and are the three survivors of section 4, the last being the one
+numbered 106 there. Three mutants of the draw lie in the changed logic. The
+reset value of ``ENABLE`` inverted (31) and the write of ``SINGLE`` stuck at 0
+(105) are caught, the second by the sweeps of the faults run. The register
+hit stuck at 1 in the ``CTRL`` write term (103) was proved equivalent.
+
+The runs cover 1,297 of 1,299 lines (99.8%) and 739 of 743 branches (99.5%)
+of the patched RTL. The points not reached are the four of section 4, and
+every line and branch of the change is reached.
+
+6.6 What is not checked
+-----------------------
+
+Section 5 holds for the bench of release 1.2. The change's bench checks a
+``CTRL`` write against a first pixel edge by edge, as section 6.2 describes,
+while counter and flag clears are still checked only for a single switch,
+since their events may land up to three cycles after the pixel. The sweeps
+take the bridge's latency to be repeatable at a clock phase clear of the
+``clk`` edges, and would fail, not pass, if it were not. The netlist
+runs of sign-off were not made for the change, since they need the change's
+synthesized and final netlists.
