@@ -311,6 +311,7 @@ Section 5 holds for the bench of release 1.2. The change's bench checks a
 while counter and flag clears are still checked only for a single switch,
 since their events may land up to three cycles after the pixel. The sweeps
 take the bridge's latency to be repeatable at a clock phase clear of the
-``clk`` edges, and would fail, not pass, if it were not. The netlist
-runs of sign-off were not made for the change, since they need the change's
-synthesized and final netlists.
+``clk`` edges, and would fail, not pass, if it were not. Sign-off's netlist
+runs passed on the synthesized and final netlists of the 1.0 GHz grade's
+change, every run from three random starts and from all ones. Those of the
+1.2 GHz grade were not run.
