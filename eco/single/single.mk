@@ -121,3 +121,10 @@ single-paths: $(SINGLE_DIR)/paths.tcl
 	        > $(SINGLE_BUILD)/paths/$$case.log 2>&1 || { tail -5 $(SINGLE_BUILD)/paths/$$case.log; exit 1; }; \
 	done
 	@grep -h '^paths:' $(SINGLE_BUILD)/paths/*.log | tee $(SINGLE_BUILD)/paths.txt
+
+# Wire length and vias of the rerouted nets, in the base and after the change
+.PHONY: single-wiring
+
+single-wiring: $(SINGLE_BUILD)/final.def eco/net_wiring.py
+	python3 eco/net_wiring.py --before $(BUILD)/final.def --after $< \
+	    --nets $(SINGLE_BUILD)/eco_patch_nets.txt | tee $(SINGLE_BUILD)/wiring.txt
