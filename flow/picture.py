@@ -14,7 +14,20 @@ parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--lef", action="append", required=True)
 parser.add_argument("--width", type=int, default=1200)
 parser.add_argument("--out", required=True)
+parser.add_argument("--window", type=float, nargs=4, metavar=("X0", "Y0", "X1", "Y1"),
+                    help="part of the die to draw, in um")
+parser.add_argument("--used", help="cells of a change, one name first on each line")
+parser.add_argument("--nets", help="nets of a change, whose wiring is drawn")
 options = parser.parse_args()
+
+def names_in(path):
+    if not path:
+        return set()
+    with open(path) as handle:
+        return {line.split()[0].replace("\\", "") for line in handle if line.strip()}
+
+used = names_in(options.used)
+changed_nets = names_in(options.nets)
 
 # Cell sizes from the LEF abstracts
 sizes = {}
@@ -47,24 +60,46 @@ for line in open(options.def_file):
     elif line.startswith("COMPONENTS"):
         in_components = True
     elif line.startswith("END COMPONENTS"):
-        break
+        in_components = False
+        if not changed_nets:
+            break
     elif in_components:
         match = component.match(line)
         if match:
             name, master, x, y, orientation = match.groups()
             instances.append((name, master, float(x) / units, float(y) / units, orientation))
 
+# Wiring of the changed nets, as segments in um
+segments = []
+if changed_nets:
+    with open(options.def_file) as handle:
+        text = handle.read()
+    section = text[text.index("\nNETS "):text.index("\nEND NETS")]
+    for record in section.split(";")[1:]:
+        match = re.match(r"\s*- (\S+)", record)
+        if not match or match.group(1).replace("\\", "") not in changed_nets:
+            continue
+        for path in re.split(r"\+ ROUTED|\bNEW\b", record)[1:]:
+            points = []
+            x = y = None
+            for point in re.finditer(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", path):
+                x = x if point.group(1) == "*" else float(point.group(1)) / units
+                y = y if point.group(2) == "*" else float(point.group(2)) / units
+                points.append((x, y))
+            segments.extend(zip(points, points[1:]))
+
 # Each pixel counts the share of its area that logic cells cover. Fillers are
 # left out, macros, clock buffers, hold buffers and spare cells get colours of
 # their own. A spare row is drawn three pixels high, so that every group shows.
-x0, y0, x1, y1 = die
+x0, y0, x1, y1 = options.window if options.window else die
 scale = options.width / (x1 - x0)
 height = int(round((y1 - y0) * scale))
 logic = numpy.zeros((height, options.width))
 kind = numpy.zeros((height, options.width), dtype=numpy.uint8)
+used_boxes = []
 
 def pixel_span(low, high, limit):
-    return max(0, int(low * scale)), min(limit, int(numpy.ceil(high * scale)))
+    return max(0, int(low * scale)), max(0, min(limit, int(numpy.ceil(high * scale))))
 
 for name, master, x, y, orientation in instances:
     if master.startswith("FILLER") or master not in sizes:
@@ -76,6 +111,8 @@ for name, master, x, y, orientation in instances:
     row0, row1 = pixel_span(y1 - y - cell_height, y1 - y, height)
     if master in block_masters:
         kind[row0:row1, column0:column1] = 1
+    elif name in used:
+        used_boxes.append((row0, row1, column0, column1))
     elif name.startswith("spare_"):
         middle = (row0 + row1) // 2
         kind[max(0, middle - 1):min(height, middle + 2), column0:column1] = 4
@@ -95,6 +132,17 @@ image[kind == 3] = (230, 150, 40)
 image[kind == 1] = (150, 150, 150)
 image[kind == 2] = (210, 30, 30)
 image[kind == 4] = (20, 160, 60)
+# Changed wiring in black, one pixel wide, under the used cells drawn two
+# pixels larger all round
+for (ax, ay), (bx, by) in segments:
+    steps = int(max(abs(bx - ax), abs(by - ay)) * scale) + 1
+    for step in range(steps + 1):
+        column = int((ax + (bx - ax) * step / steps - x0) * scale)
+        row = int((y1 - (ay + (by - ay) * step / steps)) * scale)
+        if 0 <= row < height and 0 <= column < options.width:
+            image[row, column] = (0, 0, 0)
+for row0, row1, column0, column1 in used_boxes:
+    image[max(0, row0 - 2):row1 + 2, max(0, column0 - 2):column1 + 2] = (200, 0, 200)
 
 def chunk(tag, data):
     return struct.pack(">I", len(data)) + tag + data + struct.pack(">I", zlib.crc32(tag + data) & 0xFFFFFFFF)

@@ -128,3 +128,15 @@ single-paths: $(SINGLE_DIR)/paths.tcl
 single-wiring: $(SINGLE_BUILD)/final.def eco/net_wiring.py
 	python3 eco/net_wiring.py --before $(BUILD)/final.def --after $< \
 	    --nets $(SINGLE_BUILD)/eco_patch_nets.txt | tee $(SINGLE_BUILD)/wiring.txt
+
+# The changed part of the layout: used spares magenta, the changed nets'
+# wiring black, unused spares green
+.PHONY: single-picture
+
+single-picture: $(SINGLE_BUILD)/change.png
+
+$(SINGLE_BUILD)/change.png: $(SINGLE_BUILD)/final.def flow/picture.py
+	grep '^spare_' $(SINGLE_BUILD)/eco_patch_pins.txt > $(SINGLE_BUILD)/used_spares.txt
+	python3 flow/picture.py --def $< $(addprefix --lef ,$(CELL_LEFS) $(PLATFORM)/lef/fakeram7_256x256.lef) \
+	    --window 36 30 96 115 --width 600 --used $(SINGLE_BUILD)/used_spares.txt \
+	    --nets $(SINGLE_BUILD)/eco_patch_nets.txt --out $@
