@@ -66,14 +66,14 @@ single-equivalence: RTL = $(SINGLE_RTL)
 single-equivalence: $(SINGLE_BUILD)/1_patch.odb $(SINGLE_RTL)
 	$(call equivalence,$(SINGLE_BUILD)/1_patch.v,$(SINGLE_BUILD)/equivalence,$(SYNTH))
 
-# The changed nets are routed on M1 to M4 around every other net's wiring,
+# The changed nets are routed on M2 to M4 around every other net's wiring,
 # held as it is, and spliced into the patched DEF.
-SINGLE_ROUTE_LAYERS = M1 M4
+SINGLE_ROUTE_LAYERS = M2 M4
 SINGLE_ROUTE_ENV    = PATCHED_DEF=$(SINGLE_BUILD)/1_patch.def ROUTE_NETS=$(SINGLE_BUILD)/eco_patch_nets.txt \
                       ROUTE_LAYERS="$(SINGLE_ROUTE_LAYERS)" ROUTE_THREADS=$(THREADS) ROUTE_OUT=$(SINGLE_BUILD)/route
 
 $(SINGLE_BUILD)/2_route.def: $(SINGLE_BUILD)/1_patch.def eco/route_changed.tcl eco/splice_def.py \
-                             tools/hooks/route_changed.tcl
+                             tools/hooks/route_changed.tcl $(SINGLE_DIR)/single.mk
 	@rm -rf $(SINGLE_BUILD)/route && mkdir -p $(SINGLE_BUILD)/route
 	$(SINGLE_ROUTE_ENV) $(call layout_stage,eco/route_changed.tcl,$(SINGLE_BUILD)/logs/2_route.log)
 	python3 eco/splice_def.py --patched $(SINGLE_BUILD)/1_patch.def --nets $(SINGLE_BUILD)/eco_patch_nets.txt \
