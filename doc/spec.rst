@@ -776,21 +776,25 @@ any other spare on a chain (finding K5).
 ------------
 
 Only the nets whose pins changed are routed again, 29 at 1.0 GHz and 33 at
-1.2 GHz, the 13 and 14 new nets included. They are routed on M1 to M4 in a
+1.2 GHz, the 13 and 14 new nets included. They are routed on M2 to M4 in a
 separate router run (``eco/route_changed.tcl``), in which all other nets are
 held as special wiring of their present shapes, so that the router neither
 moves nor reroutes them. A plain incremental route moves neighbouring wires
 and clock trunks, which would break the held layers and shift hold at FF
 (finding K3). The router run fails on an open, a marker, wiring above M4 or a
-held shape that changed. ``eco/splice_def.py`` then splices the new wiring
+held shape that changed. The first sign-off run of the change (r026) routed
+on M1 to M4 and failed drc on two V0.M1.AUX.3 markers, where short M1 pieces
+from the spares' pins ran beside the cells' own vias, a rule that the
+router's check does not know. No M1 wire is laid since. ``eco/splice_def.py`` then splices the new wiring
 into the patched DEF and proves the other nets, the special nets and the
 other sections byte-identical, and a second router run checks the spliced
 layout whole.
 
 The patch's anchors, the base nets that gain or lose a pin, were chosen among
 base nets wired on M1 to M4 only. A rerouted net therefore has no wiring on
-M5 or above in the base, so M5 to M9 and the vias V4 to V8 stay as they are
-and only the masks of M1 to M4 and the vias up to V3 change. The spliced DEF
+M5 or above in the base, so M5 to M9 and the vias V4 to V8 stay as they are.
+The masks that change are M2 to M4, the vias V1 to V3, and M1 in the landing
+pads of the vias on the pins that the patch moves. The spliced DEF
 is read back into a database, and the finish stage, the GDS and the views are
 then made by the flow's own stages in ``build/GRADE/single``.
 
