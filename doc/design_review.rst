@@ -236,7 +236,7 @@ J2     No change had yet been made on the spare      Single-frame capture is the
        cells, so nothing showed that a functional    metal-only change, made on         kkr-single and
        change could be made on them in the metal     release 1.2's spares in both       kkr-1g2-single
        layers alone                                  grades with its routing held to
-                                                     M1 to M4 (specification, section
+                                                     M2 to M4 (specification, section
                                                      14)
 J3     The 1.2 GHz views were not rebuilt after      Both grades' base layouts and      Base sign-off of both grades
        commit f6a8e25 moved the shift views' walk    views rebuilt and signed off at    at that commit, with the

@@ -27,7 +27,7 @@ gds   = "build/$grade/single/final.gds"
 start  = "build/$grade/flow/final.def"
 keep   = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
 layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "Single-frame capture is made in M1 to M4 and the vias up to V3, on spare cells that release 1.2 placed; every cell, fill cell and clock tree pin stays where the base has it."
+reason = "Single-frame capture is wired on M2 to M4 with the vias up to V3, on spare cells that release 1.2 placed; every cell, fill cell and clock tree pin stays where the base has it."
 
 [[goal]]
 figure = "cells_added"
