@@ -33,3 +33,37 @@ kkr-1g2,setup_slack_ns,0.108829
 kkr-1g2,synth_cells,51278
 kkr-1g2,timed_endpoints,43234
 kkr-1g2,wire_length_um,537351
+kkr-1g2-single,bench_frame_latency_cycles,43037
+kkr-1g2-single,bench_frames_dropped,5
+kkr-1g2-single,bench_workload_end_ns,411191
+kkr-1g2-single,bench_workload_start_ns,86071
+kkr-1g2-single,cell_area_um2,8452.24
+kkr-1g2-single,core_area_um2,44722
+kkr-1g2-single,die_area_um2,46954.9
+kkr-1g2-single,excepted_endpoints,3472
+kkr-1g2-single,exceptions,25
+kkr-1g2-single,hold_slack_ns,0.007895
+kkr-1g2-single,max_delays_ns,27.2499
+kkr-1g2-single,period_ns,0.8333
+kkr-1g2-single,power_mw,72.2252
+kkr-1g2-single,setup_slack_ns,0.108829
+kkr-1g2-single,synth_cells,51705
+kkr-1g2-single,timed_endpoints,43238
+kkr-1g2-single,wire_length_um,537724
+kkr-single,bench_frame_latency_cycles,43037
+kkr-single,bench_frames_dropped,5
+kkr-single,bench_workload_end_ns,411191
+kkr-single,bench_workload_start_ns,86071
+kkr-single,cell_area_um2,8258.84
+kkr-single,core_area_um2,44722
+kkr-single,die_area_um2,46954.9
+kkr-single,excepted_endpoints,3472
+kkr-single,exceptions,25
+kkr-single,hold_slack_ns,0.008227
+kkr-single,max_delays_ns,27.8
+kkr-single,period_ns,1
+kkr-single,power_mw,64.6286
+kkr-single,setup_slack_ns,0.114806
+kkr-single,synth_cells,49518
+kkr-single,timed_endpoints,43238
+kkr-single,wire_length_um,528560
