@@ -271,6 +271,14 @@ Some of the failing lines are given below.
    ERROR 134884.286 ns, clk edge 134884: read of 001c gave 2, model from 3 to 3
    ERROR 229578.505 ns, clk edge 229579: read of 0004 gave 00000001, expected 00000003 or 00000002
 
+The same runs were made at gate level on release 1.2's 1.0 GHz netlists,
+the synthesized one and the final one of the base layout, from three random
+starts and from all ones, as sign-off's gate simulation runs them. The
+faults run and the ``single`` run fail on both netlists from every start with
+the same first errors as on the RTL, and the other ten runs pass (20 of 24
+items). The 1.2 GHz base netlists were not run so. On both grades' changed
+netlists every run passes (sign-off runs r027 and r028).
+
 Three wrong copies of the change, each with one of the faults of finding K1 in
 the Kupari-KKR Design Review Results (section 6), were run with the faults
 and ``single`` runs. Each is caught, as listed below.
