@@ -133,8 +133,8 @@ the SDC views to sign-off's port figures within 1 ps (64 figures).
 - The drc check reads a sample of the die's windows, so its pass does not
   cover every window of the die.
 - ``SINGLE`` is tested on the RTL and both netlists by the bench at the
-  ports, and the base's netlists fail the new runs
-  (Kupari-KKR Verification, section 6.4). The scan
+  ports. The new runs fail on release 1.2's RTL and on its 1.0 GHz
+  netlists (Kupari-KKR Verification, section 6.4). The scan
   shift simulation covers the new register's hop, and no capture mode is
   timed, as for the base.
 - Power and IR drop rest on the SRAM's typical view and are estimates, as
