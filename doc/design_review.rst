@@ -234,15 +234,15 @@ Id     Gap                                           Fix                        
 =====  ============================================  =================================  ============================
 J2     No change had yet been made on the spare      Single-frame capture is the first  Sign-off's frozen check of
        cells, so nothing showed that a functional    metal-only change, made on         kkr-single and
-       change could be made on them in the metal     release 1.2's spares in both       kkr-1g2-single
-       layers alone                                  grades with its routing held to
-                                                     M2 to M4 (specification, section
+       change could be made on them in the metal     release 1.2's spares in both       kkr-1g2-single, runs r027
+       layers alone                                  grades with its routing held to    and r028 and the release
+                                                     M2 to M4 (specification, section   runs r029 and r030
                                                      14)
-J3     The 1.2 GHz views were not rebuilt after      Both grades' base layouts and      Base sign-off of both grades
-       commit f6a8e25 moved the shift views' walk    views rebuilt and signed off at    at that commit, with the
-       of the scan_en tree into one common script,   the first commit of the change     rebuilt check passing
-       so only the 1.0 GHz views were shown equal
-       to the committed ones
+J3     The 1.2 GHz views were not rebuilt after      Both grades' base layouts and      Base sign-off runs r024 and
+       commit f6a8e25 moved the shift views' walk    views rebuilt and signed off at    r025 at commit e4a6cd9, with
+       of the scan_en tree into one common script,   the first commit of the change     the rebuilt check passing 9
+       so only the 1.0 GHz views were shown equal                                       of 9 in both, so no view was
+       to the committed ones                                                            committed again
 J4     Same-cycle cases of the table of requests     A later phase of the faults run    The change's bench sweeps
        that meet were checked only through totals,   sweeps first pixels over the       (Kupari-KKR Verification,
        and SINGLE adds cases that turn on a single   edges around CTRL and clear        section 6.2)

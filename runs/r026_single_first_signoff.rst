@@ -1,6 +1,6 @@
-=============================================
+==============================================
 r026 First sign-off of the single-frame change
-=============================================
+==============================================
 
 1 Run
 =====

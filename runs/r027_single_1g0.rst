@@ -27,27 +27,27 @@ four groups and moves four pins of base cells. Each cell sits in the group
 nearest its loads, and every base net that gains or loses a pin is wired on
 M1 to M4 in the base. The used spares are listed below.
 
-====================  ======  =====  =====================  =================================================  ====================
-Instance              Cell    Group  Function               Inputs                                             Output
-====================  ======  =====  =====================  =================================================  ====================
-spare_03_3_flop_0     SDFHx1  03_3   ``SINGLE`` register    D ``eco_single_next``, SI ``_00758_``,             ``eco_single_n``
-                                                            SE ``net607``
-spare_03_3_inv_1      INVx1   03_3   ``SINGLE``             ``eco_single_n``                                   ``eco_single``
-spare_02_3_inv_1      INVx1   02_3   ``CTRL`` write or      ``u_regs._1228_``                                  ``eco_ctrl_load``
-                                     reset
-spare_03_3_aoi22_0    AOI22x1 03_3   ``SINGLE`` next state  ``eco_ctrl_load``, ``_10030_``,                    ``eco_single_next_n``
-                                                            ``u_regs._1228_``, ``eco_single``
-spare_03_3_inv_0      INVx1   03_3   ``SINGLE`` next state  ``eco_single_next_n``                              ``eco_single_next``
-spare_03_3_nor2_0     NOR2x1  03_3   admission clear        ``eco_single_n``, ``u_intake._04187_``             ``eco_clear``
-spare_02_3_nor2_1     NOR2x1  02_3   ``ENABLE`` kept        ``eco_ctrl_load``, ``eco_clear``                   ``eco_enable_keep``
-spare_03_4_inv_1      INVx1   03_4   intake copy            ``u_intake._03585_``                               ``eco_port_enable_n``
-spare_03_4_nor2_1     NOR2x1  03_4   intake copy cleared    ``eco_port_enable_n``, ``eco_clear``               ``eco_port_enable``
-spare_02_2_nor2_0     NOR2x1  02_2   ``CTRL`` word          ``_10021_``, ``_08298_``                           ``eco_ctrl_word``
-spare_02_2_nand2_1    NAND2x1 02_2   ``CTRL`` read          ``eco_ctrl_word``, ``u_regs._0593_``               ``eco_ctrl_read_n``
-spare_02_2_oai21_0    OAI21x1 02_2   read of bit 1          ``eco_ctrl_read_n``, ``eco_single_n``,             ``eco_read_term_n``
-                                                            ``u_regs._1424_``
-spare_02_2_inv_1      INVx1   02_2   read of bit 1          ``eco_read_term_n``                                ``eco_read_term``
-====================  ======  =====  =====================  =================================================  ====================
+====================  =======  =====  =====================  =================================================  ====================
+Instance              Cell     Group  Function               Inputs                                             Output
+====================  =======  =====  =====================  =================================================  ====================
+spare_03_3_flop_0     SDFHx1   03_3   ``SINGLE`` register    D ``eco_single_next``, SI ``_00758_``,             ``eco_single_n``
+                                                             SE ``net607``
+spare_03_3_inv_1      INVx1    03_3   ``SINGLE``             ``eco_single_n``                                   ``eco_single``
+spare_02_3_inv_1      INVx1    02_3   ``CTRL`` write or      ``u_regs._1228_``                                  ``eco_ctrl_load``
+                                      reset
+spare_03_3_aoi22_0    AOI22x1  03_3   ``SINGLE`` next state  ``eco_ctrl_load``, ``_10030_``,                    ``eco_single_next_n``
+                                                             ``u_regs._1228_``, ``eco_single``
+spare_03_3_inv_0      INVx1    03_3   ``SINGLE`` next state  ``eco_single_next_n``                              ``eco_single_next``
+spare_03_3_nor2_0     NOR2x1   03_3   admission clear        ``eco_single_n``, ``u_intake._04187_``             ``eco_clear``
+spare_02_3_nor2_1     NOR2x1   02_3   ``ENABLE`` kept        ``eco_ctrl_load``, ``eco_clear``                   ``eco_enable_keep``
+spare_03_4_inv_1      INVx1    03_4   intake copy            ``u_intake._03585_``                               ``eco_port_enable_n``
+spare_03_4_nor2_1     NOR2x1   03_4   intake copy cleared    ``eco_port_enable_n``, ``eco_clear``               ``eco_port_enable``
+spare_02_2_nor2_0     NOR2x1   02_2   ``CTRL`` word          ``_10021_``, ``_08298_``                           ``eco_ctrl_word``
+spare_02_2_nand2_1    NAND2x1  02_2   ``CTRL`` read          ``eco_ctrl_word``, ``u_regs._0593_``               ``eco_ctrl_read_n``
+spare_02_2_oai21_0    OAI21x1  02_2   read of bit 1          ``eco_ctrl_read_n``, ``eco_single_n``,             ``eco_read_term_n``
+                                                             ``u_regs._1424_``
+spare_02_2_inv_1      INVx1    02_2   read of bit 1          ``eco_read_term_n``                                ``eco_read_term``
+====================  =======  =====  =====================  =================================================  ====================
 
 The base pins that the patch moves are listed below.
 
@@ -86,9 +86,12 @@ VIA23              102       179       +77
 VIA34              38        224       +186
 =================  ========  ========  ========
 
-No wire or via of another net moved. The masks that such a change would make
-again are M2, M3, M4, V1, V2, V3 and M1, the last in the pads of the vias on
-the pins that the patch moves. Sign-off's frozen check held V4 to M9 with no
+No wire or via of another net moved. The changed area is drawn in
+``runs/r029_change.png`` from the layout of the release run r029, which
+equals this run's: used spares magenta, the rerouted nets' wiring black,
+unused spares green (``make single-picture``). The masks that such a
+change would make again are M2, M3, M4, V1, V2, V3 and M1, the last in the
+pads of the vias on the pins that the patch moves. Sign-off's frozen check held V4 to M9 with no
 change and gave the figures below.
 
 =================  =======  =====

@@ -30,27 +30,27 @@ M1 to M4 in the base. The 1.2 GHz base has no reset net wired on M1 to M4
 only, so the written bit is gated with the reset by two spares of its own.
 The used spares are listed below.
 
-====================  ======  =====  =====================  =================================================  ====================
-Instance              Cell    Group  Function               Inputs                                             Output
-====================  ======  =====  =====================  =================================================  ====================
-spare_02_3_flop_1     SDFHx1  02_3   ``SINGLE`` register    D ``eco_single_next``, SI ``_01521_``,             ``eco_single_n``
-                                                            SE ``net633``
-spare_02_3_inv_1      INVx1   02_3   ``SINGLE``             ``eco_single_n``                                   ``eco_single``
-spare_03_3_nand2_0    NAND2x1 03_3   written bit 1, reset   ``_07751_``, ``net3849``                           ``eco_write_bit1_n``
-spare_03_3_inv_0      INVx1   03_3   written bit 1          ``eco_write_bit1_n``                               ``eco_write_bit1``
-spare_02_3_aoi22_0    AOI22x1 02_3   ``SINGLE`` next state  ``u_regs._0852_``, ``eco_write_bit1``,             ``eco_single_next_n``
-                                                            ``u_regs._0853_``, ``eco_single``
-spare_02_3_inv_0      INVx1   02_3   ``SINGLE`` next state  ``eco_single_next_n``                              ``eco_single_next``
-spare_02_3_nor2_1     NOR2x1  02_3   admission clear        ``eco_single_n``, ``u_intake._03212_``             ``eco_clear``
-spare_02_2_nor2_1     NOR2x1  02_2   ``ENABLE`` kept        ``u_regs._0852_``, ``eco_clear``                   ``eco_enable_keep``
-spare_03_4_inv_1      INVx1   03_4   intake copy            ``u_intake._03753_``                               ``eco_port_enable_n``
-spare_03_4_nor2_0     NOR2x1  03_4   intake copy cleared    ``eco_port_enable_n``, ``eco_clear``               ``eco_port_enable``
-spare_02_2_nor2_0     NOR2x1  02_2   ``CTRL`` word          ``_10133_``, ``_10137_``                           ``eco_ctrl_word``
-spare_02_2_nand2_1    NAND2x1 02_2   ``CTRL`` read          ``eco_ctrl_word``, ``u_regs._0249_``               ``eco_ctrl_read_n``
-spare_02_2_oai21_0    OAI21x1 02_2   read of bit 1          ``eco_ctrl_read_n``, ``eco_single_n``,             ``eco_read_term_n``
-                                                            ``u_regs._0878_``
-spare_02_2_inv_1      INVx1   02_2   read of bit 1          ``eco_read_term_n``                                ``eco_read_term``
-====================  ======  =====  =====================  =================================================  ====================
+====================  =======  =====  =====================  =================================================  ====================
+Instance              Cell     Group  Function               Inputs                                             Output
+====================  =======  =====  =====================  =================================================  ====================
+spare_02_3_flop_1     SDFHx1   02_3   ``SINGLE`` register    D ``eco_single_next``, SI ``_01521_``,             ``eco_single_n``
+                                                             SE ``net633``
+spare_02_3_inv_1      INVx1    02_3   ``SINGLE``             ``eco_single_n``                                   ``eco_single``
+spare_03_3_nand2_0    NAND2x1  03_3   written bit 1, reset   ``_07751_``, ``net3849``                           ``eco_write_bit1_n``
+spare_03_3_inv_0      INVx1    03_3   written bit 1          ``eco_write_bit1_n``                               ``eco_write_bit1``
+spare_02_3_aoi22_0    AOI22x1  02_3   ``SINGLE`` next state  ``u_regs._0852_``, ``eco_write_bit1``,             ``eco_single_next_n``
+                                                             ``u_regs._0853_``, ``eco_single``
+spare_02_3_inv_0      INVx1    02_3   ``SINGLE`` next state  ``eco_single_next_n``                              ``eco_single_next``
+spare_02_3_nor2_1     NOR2x1   02_3   admission clear        ``eco_single_n``, ``u_intake._03212_``             ``eco_clear``
+spare_02_2_nor2_1     NOR2x1   02_2   ``ENABLE`` kept        ``u_regs._0852_``, ``eco_clear``                   ``eco_enable_keep``
+spare_03_4_inv_1      INVx1    03_4   intake copy            ``u_intake._03753_``                               ``eco_port_enable_n``
+spare_03_4_nor2_0     NOR2x1   03_4   intake copy cleared    ``eco_port_enable_n``, ``eco_clear``               ``eco_port_enable``
+spare_02_2_nor2_0     NOR2x1   02_2   ``CTRL`` word          ``_10133_``, ``_10137_``                           ``eco_ctrl_word``
+spare_02_2_nand2_1    NAND2x1  02_2   ``CTRL`` read          ``eco_ctrl_word``, ``u_regs._0249_``               ``eco_ctrl_read_n``
+spare_02_2_oai21_0    OAI21x1  02_2   read of bit 1          ``eco_ctrl_read_n``, ``eco_single_n``,             ``eco_read_term_n``
+                                                             ``u_regs._0878_``
+spare_02_2_inv_1      INVx1    02_2   read of bit 1          ``eco_read_term_n``                                ``eco_read_term``
+====================  =======  =====  =====================  =================================================  ====================
 
 The base pins that the patch moves are listed below.
 
@@ -90,9 +90,12 @@ VIA23              130       208       +78
 VIA34              38        230       +192
 =================  ========  ========  ========
 
-No wire or via of another net moved. The masks that such a change would make
-again are M2, M3, M4, V1, V2, V3 and M1, the last in the pads of the vias on
-the pins that the patch moves. Sign-off's frozen check held V4 to M9 with no
+No wire or via of another net moved. The changed area is drawn in
+``runs/r030_change.png`` from the layout of the release run r030, which
+equals this run's: used spares magenta, the rerouted nets' wiring black,
+unused spares green (``make single-picture``). The masks that such a
+change would make again are M2, M3, M4, V1, V2, V3 and M1, the last in the
+pads of the vias on the pins that the patch moves. Sign-off's frozen check held V4 to M9 with no
 change and gave the figures below.
 
 =================  =======  =====

@@ -108,6 +108,14 @@ r021   1g0    7985b8d      sign-off            +114.8  0      +8.2  \-        0 
 r022   1g2    7985b8d      sign-off            +108.8  0      +7.9  \-        0    25210
 r023   1g0    7985b8d      ECO                 +109.3  0      +8.4  \-        0    25124
 r023   1g2    7985b8d      ECO                 +102.4  0      +8.2  \-        0    25317
+r024   1g0    e4a6cd9      sign-off            +114.8  0      +8.2  \-        0    25017
+r025   1g2    e4a6cd9      sign-off            +108.8  0      +7.9  \-        0    25210
+r026   1g0    4b20cb2      change, routed      +109.3  0      +8.4  \-        0    25124
+r026   1g0    4b20cb2      sign-off            +114.8  0      +8.2  \-        2    25017
+r027   1g0    d7b1b12      change, routed      +109.3  0      +8.4  \-        0    25124
+r027   1g0    d7b1b12      sign-off            +114.8  0      +8.2  \-        0    25017
+r028   1g2    d7b1b12      change, routed      +102.4  0      +8.2  \-        0    25317
+r028   1g2    d7b1b12      sign-off            +108.8  0      +7.9  \-        0    25210
 =====  =====  ===========  ==================  ======  =====  ====  ========  ===  =====
 
 The global-route stage of r012 on the 1.2 GHz grade stopped on one clock pin
@@ -119,7 +127,12 @@ commit c7dff9d stopped on one clock pin over its slew limit
 (``r017_spare_cells.rst``). From r016 on, a sign-off row's area is the cell
 and macro area of sign-off's placement check, spares included. Run r023
 built both grades of the release commit again through the views, to compare
-the sums of their files with the release runs'.
+the sums of their files with the release runs'. Runs r024 and r025 signed
+off the base at the first commit of the single-frame change. From r026 on,
+a row marked "change" belongs to that change: "change, routed" gives the
+router's own timing of the changed layout once its nets are routed, and its
+sign-off rows are those of ``kkr-single`` and ``kkr-1g2-single``. The two
+DRC markers of r026 are sign-off's drc markers (``r026_single_first_signoff.rst``).
 
 2 Records
 =========
@@ -151,6 +164,11 @@ r020   ``r019_base_signoff.rst``
 r021   ``r021_release_1_2.rst``
 r022   ``r021_release_1_2.rst``
 r023   ``r021_release_1_2.rst``
+r024   ``signoff/r024_kkr.txt``
+r025   ``signoff/r025_kkr-1g2.txt``
+r026   ``r026_single_first_signoff.rst``
+r027   ``r027_single_1g0.rst``
+r028   ``r028_single_1g2.rst``
 =====  =====================================
 
 Two builds between r007 and r008 have no row, since each was made only to
