@@ -632,6 +632,22 @@ group. Fill, decap and tap cells are not counted. The dont_touch marks are
 not carried in a DEF and are not checked, and placement legality is left to
 sign-off. CI runs the same check on the clock tree stage's layout.
 
+After a metal-only change the check also reads the change's patch netlist,
+and a spare named in it is used. Each listed pin of a used spare must be on
+the patch's net and none may stay on a tie net, every base pin that the
+patch moves must be on its new net, and every other spare stays tied and
+open. A used spare flop may lie on a scan chain only where the patch links
+it in, right ahead of the flop whose SI it takes. The 20 um reach holds for
+the full groups of the base, and it still holds after the change, since no
+full group loses its cells' places. The check also reports, for every type,
+the largest distance from a logic cell to the nearest group in which a cell
+of that type is still free, and the distance to a group that keeps a free
+cell of every type. These distances are not a limit, because a change that
+takes every cell of a type from a group leaves a gap of about one pattern
+pitch there. After single-frame capture they are 23.3 um at 1.0 GHz and
+33.8 um at 1.2 GHz (section 14). A later change takes its cells from groups
+within 20 um of its logic that are still free in the types it needs.
+
 13 Base of record
 =================
 
