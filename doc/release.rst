@@ -6,10 +6,193 @@
 Kupari-KKR Engine Release Notes
 =====================================
 
-1 Release 1.2
+1 Release 1.3
 =============
 
 1.1 Release
+-----------
+
+Release 1.3 adds single-frame capture, ``CTRL.SINGLE``, to the hardened
+block ``kkr`` in both speed grades, as a change made in the metal layers
+alone on release 1.2's layout. With ``SINGLE`` at 1 the admission of a
+frame also clears ``CTRL.ENABLE``, so that each write of ``ENABLE`` = 1 takes
+exactly one frame (Kupari-KKR Interface, section 2.5). The base layout is
+that of release 1.2, rebuilt by ``make`` from the frozen RTL of commit
+5c7a51f and the frozen flow, and compared with the sums of section 2.5
+before the patch is applied. Every cell, fill cell, clock tree pin, pin and
+the outline stay as they are, and so do M5 to M9 and the vias V4 to V8. The
+release is identified by the commits and runs below.
+
+=============================  ==================================================
+Item                           Value
+=============================  ==================================================
+Version                        1.3
+Release commit                 a868b6d
+Base layout                    release 1.2 (commit 7985b8d), final DEF and GDS
+                               equal to its sums in both grades
+Frozen RTL                     commit 5c7a51f, with ``eco/single/rtl.patch``
+Base sign-off runs             r024 and r025, ``make signoff`` and ``make signoff
+                               GRADE=1g2`` on a clean clone of commit e4a6cd9, the
+                               change's first commit,
+                               ``SIGNOFF PASS kkr: 30 passed`` and ``SIGNOFF PASS
+                               kkr-1g2: 30 passed``, the project's checks 11
+                               passed in both
+Sign-off run, 1.0 GHz          r027, ``make signoff CONFIG=kkr_single`` with
+                               ``--record`` on a clean clone of commit d7b1b12,
+                               ``SIGNOFF PASS kkr-single: 30 passed``, the
+                               project's checks 12 passed
+Sign-off run, 1.2 GHz          r028, the same with ``GRADE=1g2``, ``SIGNOFF PASS
+                               kkr-1g2-single: 30 passed``, the project's checks
+                               12 passed
+Release run, 1.0 GHz           r029, ``make release CONFIG=kkr_single`` on a clean
+                               clone of commit a868b6d, ``SIGNOFF PASS
+                               kkr-single: 31 passed``, the project's checks 12
+                               passed
+Release run, 1.2 GHz           r030, ``make release CONFIG=kkr_single GRADE=1g2``
+                               on a clean clone of commit a868b6d, ``SIGNOFF
+                               PASS kkr-1g2-single: 31 passed``, the project's checks 12
+                               passed
+=============================  ==================================================
+
+Both release runs rebuilt the base and the change from the RTL, applied the
+release bars, under which nothing may be open, compared the locked limits
+and testbench, compared the change's committed views with the ones just
+built (``rebuilt``), held the main figures to the rows that runs r027 and
+r028 recorded (``record``), and compared the changed layout with the base
+(``frozen``). The first sign-off run of the change, r026, failed drc on two
+markers where the router had laid M1 beside the spares' vias, and the change
+is routed on M2 to M4 since (``runs/r026_single_first_signoff.rst``).
+
+1.2 Changes from release 1.2
+----------------------------
+
+The changes below apply to both grades.
+
+- ``CTRL`` bit 1 is ``SINGLE``. The RTL change is a few lines in the
+  register file and the intake (Kupari-KKR Engine Design Specification,
+  section 14.2), kept as a patch to a copy of the frozen RTL.
+- The change is made on the spare cells. A patch netlist per grade binds
+  its gates to the spares of the groups nearest their loads and moves four
+  base pins, and only the nets whose pins change are routed again, with
+  every other net's wiring held (specification, sections 14.3 and 14.4).
+- The new register is a spare flop linked into the nearest scan chain in
+  metal, so the block stays full scan. The spare, scan shift and chain
+  checks read the patch netlist.
+- The bench change adds the single-capture run and a later phase of the
+  faults run that sweeps first pixels over the cycles around ``CTRL``
+  writes, in the twelve runs that the command allows (Kupari-KKR
+  Verification, section 6).
+- The change signs off under ``signoff/kkr_single.toml`` as ``kkr-single``
+  and ``kkr-1g2-single``, with a ``[frozen]`` table on the base layout, and
+  its views are committed under ``views/single/1g0`` and
+  ``views/single/1g2``.
+
+1.3 Change by grade
+-------------------
+
+The figures of the change in each grade are listed below, from the ECO
+records ``runs/r027_single_1g0.rst`` and ``runs/r028_single_1g2.rst``.
+
+===========================  ==========================  ==========================
+Figure                       1.0 GHz                     1.2 GHz
+===========================  ==========================  ==========================
+Spare cells used             13 in groups 02_2, 02_3,    14 in groups 02_2, 02_3,
+                             03_3, 03_4                  03_3, 03_4
+Base pins moved              4                           4
+Nets rerouted                29 (13 new)                 33 (14 new)
+Wire added                   308.9 um on M2 to M4        373.4 um on M2 to M4
+Cells added, removed,        0, 0, 0, 0                  0, 0, 0, 0
+resized, moved
+Layers held                  V4 to M9                    V4 to M9
+Masks changed                M2 to M4, V1 to V3, M1 in   the same
+                             the pads of vias on moved
+                             pins
+New register on chain        1, now 1,409 flops          0, now 1,409 flops
+New paths, setup at SS       +169.5 ps                   +122.0 ps
+New paths, hold at FF        +14.2 ps                    +13.8 ps
+===========================  ==========================  ==========================
+
+1.4 Targets
+-----------
+
+Every target of release 1.2 is met in both grades at the grade's period.
+The figures of the two release runs are listed below.
+
+===========================  ==========================  ======================  ======================
+Target                       Specification               1.0 GHz, run r029       1.2 GHz, run r030
+===========================  ==========================  ======================  ======================
+Core clock at SS             1.0 or 1.2 GHz, 0.63 V      +114.8 ps setup         +108.8 ps setup
+Hold at FF, both modes       at least +5 ps              +8.2 ps                 +7.9 ps
+APB clock, shift mode        200 MHz, 100 MHz            every item met          every item met
+Port-register skew           5% of the period            30.2 ps (of 50)         23.5 ps (of 41.7)
+Clock tree slew              50 ps, both modes           42.9 ps at SS           42.4 ps at SS
+Outline, pins                release 1.2's               equal                   equal
+SLVT share                   at most 28%                 4.20%                   6.34%
+Static IR drop               3% per rail                 VDD 1.17%, VSS 1.00%    VDD 1.30%, VSS 0.95%
+Read-to-write depth          at most 17 cycles           15                      15
+Frame latency                at most 48,000 cycles       43,037                  43,037
+Stage spread                 20% of the period           145.4 ps (of 200)       125.6 ps (of 166.7)
+Placed cells                 about 50,000                55,124, of which 825    56,021, of which 825
+                                                         spares
+Views against sign-off       within 1 ps, every port     64 figures within 1 ps  64 figures within 1 ps
+                             group
+Power at TT                  for information             64.63 mW                72.23 mW
+DRC and LVS                  clean                       0 markers, passed       0 markers, passed
+===========================  ==========================  ======================  ======================
+
+1.5 Checksums
+-------------
+
+The SHA-256 sums of the change's files that are not committed are listed
+below, as the release runs wrote them (``make view-sums CONFIG=kkr_single``).
+
+==================  =====  ================================================================
+File                Grade  SHA-256
+==================  =====  ================================================================
+``kkr.gds``         1g0    1d16e1e953bf3afe54d3d14d470148683d6d38ae425c3e9eb39f8b1a42f3d4e6
+``final.def``       1g0    ff0d0c9aea7d20172e11eb378e9e32d5f13de24357b13e8c68d8f0942164cd6e
+``kkr.v``           1g0    65d22882570677e2b7c0be86ef8512cc84674b827ce27a20027a3997e8d35d0b
+``kkr_SS.spef``     1g0    a40ba77b45fec700135d54b7494757cb1da851a6b12f4477baec14fb803fcc79
+``kkr_FF.spef``     1g0    a40ba77b45fec700135d54b7494757cb1da851a6b12f4477baec14fb803fcc79
+``kkr.gds``         1g2    2514976e7a901a0062453cf80c2551178bc40087744f8809d90ee48f8232c56d
+``final.def``       1g2    7c0a41f5a9b618bf36fbbc6e60d323ca9b1f35943ff3e6ea0e520ecdd33b9934
+``kkr.v``           1g2    f0748b9e9819c8f0586d84d4f86be8f4365bfe394138c007d706c317849a1927
+``kkr_SS.spef``     1g2    de94920cca093007ea5e2f92786c68a5720c16aca017df21c7312eee8a89e035
+``kkr_FF.spef``     1g2    de94920cca093007ea5e2f92786c68a5720c16aca017df21c7312eee8a89e035
+==================  =====  ================================================================
+
+The files are those of ``build/GRADE/single``. A second build of the same
+scripts in the working tree gave the same sums for every file, and the
+changed layouts equal those of runs r027 and r028 byte for byte.
+
+1.6 Open and estimated items
+----------------------------
+
+Nothing is pending in either grade, and there is no ``signoff/pending`` or
+``tb/pending``. The items of section 2.6 still hold, with the changes below.
+
+- A metal-only change has now been made on the spares. After it, some logic
+  cells lie farther than the 20 um reach from a group that still has a free
+  cell of every type: 23.3 um at 1.0 GHz (225 cells beyond 20 um) and
+  33.8 um at 1.2 GHz (1,089 cells), while every cell stays within 15.1 um of
+  a full group. A later change must take its cells from groups that are
+  still free in the types it needs.
+- The drc check reads a sample of the die's windows in each run.
+- ``make single-equivalence``, the project's own equivalence run of the
+  patched layout's netlist against the patched RTL, ended with no answer
+  after 15 minutes on the first version of the 1.0 GHz patch, because it
+  paired no register with the spare flop that holds ``SINGLE``. It was not
+  run again and is not part of the checks. Sign-off's equiv and rtl
+  checks proved the changed layout against the netlist synthesized from the
+  patched RTL and against that RTL in every run of the change.
+- The faults run of release 1.2 wrote all ones to ``CTRL`` and read back 1.
+  With ``SINGLE`` that reads 3, so the change's bench writes 0xFFFFFFFD
+  there and checks the all-ones write in the single-capture run.
+
+2 Release 1.2
+=============
+
+2.1 Release
 -----------
 
 Release 1.2 makes the hardened block ``kkr`` a base for later changes, in
@@ -57,7 +240,7 @@ one settings reader. The 1.0 GHz views rebuilt after them are byte-identical
 to the committed ones, and the project's checks passed 11 of 11 on the
 release layout. The 1.2 GHz views were not rebuilt.
 
-1.2 Changes from release 1.1
+2.2 Changes from release 1.1
 ----------------------------
 
 The changes below apply to both grades.
@@ -90,7 +273,7 @@ The changes below apply to both grades.
   new build by sign-off's ``rebuilt`` check. The GDS is written without
   time stamps and the SPEF views without a date.
 
-1.3 Targets
+2.3 Targets
 -----------
 
 Every target of the requirements is closed in both grades. The figures of
@@ -129,7 +312,7 @@ The per-stage tables and duplicated-register lists are
 ``runs/r021_dup_list.txt`` and ``runs/r022_dup_list.txt``. The closure of
 both grades is recorded by class in ``runs/r019_base_signoff.rst``.
 
-1.4 Spare cells
+2.4 Spare cells
 ---------------
 
 The spare cells of both grades are listed below beside the function's
@@ -148,10 +331,10 @@ Share of the cell area          1.27%               1.24%
 Largest distance to a group     15.01 um (of 20)    15.12 um (of 20)
 ==============================  ==================  ==================
 
-The starting utilization of section 1.3 is that of the function's cells,
+The starting utilization of section 2.3 is that of the function's cells,
 since the spares are added after the floorplan.
 
-1.5 Views and checksums
+2.5 Views and checksums
 -----------------------
 
 ``make views GRADE=...`` writes the views of a grade, and the committed
@@ -175,11 +358,11 @@ File                Grade  SHA-256
 ``kkr_FF.spef``     1g2    a6a4e186fe800d340800e60d01623324ee2812dec0029f0533d1379e994afba5
 ==================  =====  ================================================================
 
-1.6 Open and estimated items
+2.6 Open and estimated items
 ----------------------------
 
 Nothing is pending in either grade, and there is no ``signoff/pending`` or
-``tb/pending``. The items of section 3.4 still hold, with the changes below.
+``tb/pending``. The items of section 4.4 still hold, with the changes below.
 
 - The timing models read ``rst_n`` and ``presetn`` 27 to 221 ps optimistic
   against sign-off, because their bound ignores clock latency while the
@@ -194,10 +377,10 @@ Nothing is pending in either grade, and there is no ``signoff/pending`` or
 - The period appears twice in the 1.2 GHz grade's sign-off file: as the
   functional mode's variable and as the power workload's ``+period_ns``.
 
-2 Release 1.1
+3 Release 1.1
 =============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.1 adds a speed grade to the hardened block ``kkr``. The same RTL,
@@ -235,7 +418,7 @@ apart from commit 6a39743, which has the Makefile take each grade's sign-off
 name from its sign-off file. The names, and so every output folder, stay as
 they were.
 
-2.2 Changes from release 1.0
+3.2 Changes from release 1.0
 ----------------------------
 
 The changes below apply to both grades.
@@ -252,7 +435,7 @@ The changes below apply to both grades.
   slacks moved from +96.5 to +86.2 ps (setup) and from +6.3 to
   +5.3 ps (hold).
 
-2.3 Targets
+3.3 Targets
 -----------
 
 Every target of the requirements is closed in both grades. The figures of
@@ -286,12 +469,12 @@ The per-stage tables and duplicated-register lists are
 ``runs/r015_dup_list.txt`` and ``runs/r014_dup_list.txt``. The closure of
 the 1.2 GHz grade is recorded by class in ``runs/r013_grade_1g2_signoff.rst``.
 
-2.4 Views
+3.4 Views
 ---------
 
 ``make views GRADE=...`` writes each grade's views into
 ``build/GRADE/flow/views``. They are the same kinds of file as in release 1.0
-(section 3.3). The functional SDC view of the 1.2 GHz grade gives ``clk`` a
+(section 4.3). The functional SDC view of the 1.2 GHz grade gives ``clk`` a
 period of 833.3 ps. ``make view-summary GRADE=1g2`` read the views of run
 r014 (``runs/r014_view_summary.txt``). Its smallest margins against the port
 budgets were ``pix_*`` hold at +26.0 ps (SS) and +22.3 ps (FF), and
@@ -299,11 +482,11 @@ budgets were ``pix_*`` hold at +26.0 ps (SS) and +22.3 ps (FF), and
 of each grade equals release 1.0's in every pin and in size
 (``make check-lef-pins``).
 
-2.5 Open and estimated items
+3.5 Open and estimated items
 ----------------------------
 
 Nothing is pending in either grade, and there is no ``signoff/pending`` or
-``tb/pending``. The items of section 3.4 still hold, with the changes below.
+``tb/pending``. The items of section 4.4 still hold, with the changes below.
 
 - Hold at FF keeps +1.8 ps in the 1.2 GHz grade, on the ``scan_in[7]`` port
   into the head of the ``pclk`` chain, a path that only the shift mode uses.
@@ -314,10 +497,10 @@ Nothing is pending in either grade, and there is no ``signoff/pending`` or
 - The period appears twice in the 1.2 GHz grade's sign-off file: as the
   functional mode's variable and as the power workload's ``+period_ns``.
 
-3 Release 1.0
+4 Release 1.0
 =============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.0 hands the hardened block ``kkr`` to chip integration: the
@@ -350,7 +533,7 @@ and documents, apart from commit c632aa2, which drops one unused variable
 and rewraps a comment in two flow scripts. A rebuild after it gives the same
 final DEF, byte for byte.
 
-3.2 Targets
+4.2 Targets
 -----------
 
 Every target of the requirements is closed. The targets and the figures of
@@ -383,7 +566,7 @@ duplicated-register list, clock slew) passed in the same run. The per-stage
 table and the duplicated-register list are ``runs/r009_stage_table.txt`` and
 ``runs/r009_dup_list.txt``.
 
-3.3 Views
+4.3 Views
 ---------
 
 ``make views`` writes the hand-off views from the signed-off routed
@@ -431,7 +614,7 @@ irq      delay max   +2057.5 ps   +2160.5 ps
 irq      delay min   +174.3 ps    +78.2 ps
 =======  ==========  ===========  ===========
 
-3.4 Open and estimated items
+4.4 Open and estimated items
 ----------------------------
 
 Nothing is pending at sign-off. The items below are estimates, assumptions

@@ -116,6 +116,8 @@ r027   1g0    d7b1b12      change, routed      +109.3  0      +8.4  \-        0 
 r027   1g0    d7b1b12      sign-off            +114.8  0      +8.2  \-        0    25017
 r028   1g2    d7b1b12      change, routed      +102.4  0      +8.2  \-        0    25317
 r028   1g2    d7b1b12      sign-off            +108.8  0      +7.9  \-        0    25210
+r029   1g0    a868b6d      sign-off            +114.8  0      +8.2  \-        0    25017
+r030   1g2    a868b6d      sign-off            +108.8  0      +7.9  \-        0    25210
 =====  =====  ===========  ==================  ======  =====  ====  ========  ===  =====
 
 The global-route stage of r012 on the 1.2 GHz grade stopped on one clock pin
@@ -169,6 +171,8 @@ r025   ``signoff/r025_kkr-1g2.txt``
 r026   ``r026_single_first_signoff.rst``
 r027   ``r027_single_1g0.rst``
 r028   ``r028_single_1g2.rst``
+r029   ``r029_release_1_3.rst``
+r030   ``r029_release_1_3.rst``
 =====  =====================================
 
 Two builds between r007 and r008 have no row, since each was made only to

@@ -17,81 +17,99 @@ speed grades from one RTL, with the core clock at 1.0 GHz or 1.2 GHz: about
 the eight imaging channels. Both grades have the same outline, pins, macro
 row and power grid.
 
-![Final layout of the 1.2 GHz grade, run r020: macros grey, logic shaded by density, clock buffers red, hold buffers orange, spare cell groups green](runs/r020_final.png)
+![Final layout of the 1.2 GHz grade with single-frame capture, run r030: macros grey, logic shaded by density, clock buffers red, hold buffers orange, spare cell groups green, the spares that the change uses magenta](runs/r030_final.png)
 
 ## Status
 
-This is release 1.2, commit 7985b8d (`doc/release.rst`). It makes the
-block a base for later changes: 825 spare cells for changes in the metal
-layers alone, hold at FF of at least 5 ps at sign-off in both grades and
-modes, SDC views and timing models for each mode and corner, and the
-grade's abstract, models and SDC views committed under `views/GRADE`. Its
-release runs, each `make release` on a clean clone of that commit with the
-locked limits and testbench compared, ended as below. Later commits change
-records and documents, apart from f6a8e25, e99eaf9 and 8a1f00a, which make
-the shift views and the view-ports check share one walk of the `scan_en`
-tree, mend the status file of a check run alone, and let two checks share
-one settings reader. The 1.0 GHz views rebuilt after them are byte-identical
-to the committed ones, and the project's checks passed 11 of 11 on the
-release layout; the 1.2 GHz views were not rebuilt.
+This is release 1.3 (`doc/release.rst`), the first change made on the
+block after release 1.2, and made in the metal layers alone on both grades:
+`CTRL.SINGLE`, single-frame capture. With `SINGLE` at 1, the admission of a
+frame also clears `CTRL.ENABLE`, so each write of `ENABLE` = 1 takes exactly
+one frame (Kupari-KKR Interface, section 2.5). The base layout is release
+1.2's (commit 7985b8d), rebuilt by `make` from the frozen RTL and flow and
+compared with the sums of its release notes. The change is a patch netlist
+per grade on release 1.2's spare cells, 13 cells at 1.0 GHz and 14 at
+1.2 GHz, routed on M2 to M4 around the held wiring of every other net; M5 to
+M9, the vias V4 to V8, every cell, fill cell and clock tree pin are those of
+the base (`eco/single/`, Kupari-KKR Engine Design Specification, section
+14). The change signs off under its own configuration,
+`signoff/kkr_single.toml`, with a `[frozen]` table on the base layout.
 
 | Grade | Command | Release run | Sign-off | Project's checks |
 |---|---|---|---|---|
-| 1.0 GHz | `make release` | r021 | `SIGNOFF PASS kkr: 30 passed; not applicable: frozen, antenna, levels, faults` | 11 passed, 0 failed |
-| 1.2 GHz | `make release GRADE=1g2` | r022 | `SIGNOFF PASS kkr-1g2: 30 passed; not applicable: frozen, antenna, levels, faults` | 11 passed, 0 failed |
+| 1.0 GHz | `make release CONFIG=kkr_single` | r029 | `SIGNOFF PASS kkr-single: 31 passed; not applicable: antenna, levels, faults` | 12 passed, 0 failed |
+| 1.2 GHz | `make release CONFIG=kkr_single GRADE=1g2` | r030 | `SIGNOFF PASS kkr-1g2-single: 31 passed; not applicable: antenna, levels, faults` | 12 passed, 0 failed |
 
-- Both grades are closed. Their sign-off runs r019 and r020 (`make signoff
-  SIGNOFF_FLAGS=--record` on a clean clone of commit 95c304a) passed with 29
-  checks and 11 own checks each and wrote their rows of `runs/signoff.csv`.
-  The closure is recorded by class in `runs/r019_base_signoff.rst`, after
-  the hold study (r016), the first builds with spares (r017) and the stage
-  spread fix (r018).
-- The `rebuilt` check compares the committed views with the ones just
-  built, and a second clean build of the release commit (r023) gave the
-  same SHA-256 sums as the release runs for the GDS, final DEF, netlist and
-  SPEF views of both grades.
-- Releases 1.1 (commit 797ab90) and 1.0 (commit ac41944) stay in
-  `doc/release.rst`, sections 2 and 3.
+- The release commit is a868b6d. Later commits change records, documents
+  and pictures only. Releases 1.2 (commit 7985b8d), 1.1 (797ab90) and 1.0
+  (ac41944) stay in `doc/release.rst`, sections 2 to 4.
+- The change's sign-off runs r027 and r028 (`make signoff CONFIG=kkr_single
+  SIGNOFF_FLAGS=--record` on a clean clone of commit d7b1b12) passed with 30
+  checks each, `frozen` among them, and wrote the rows of `kkr-single` and
+  `kkr-1g2-single` in `runs/signoff.csv`. The first run, r026, failed drc on
+  two markers where the router had laid M1 beside the spares' vias; the
+  change has been routed on M2 to M4 since (`runs/r026_single_first_signoff.rst`).
+  The ECO records are `runs/r027_single_1g0.rst` and `runs/r028_single_1g2.rst`.
+- `frozen` passed in both grades: no cell added, removed, resized or moved,
+  V4 to M9 unchanged, 29 nets rerouted at 1.0 GHz and 33 at 1.2 GHz, the
+  nets whose pins the patch moves.
+- The base configuration is still release 1.2: its sign-off runs r024 and
+  r025 at the change's first commit e4a6cd9 passed with 30 checks each,
+  `rebuilt` included, and the project's checks passed 11 of 11.
 - Nothing is pending in either grade, so there is no `signoff/pending` or
-  `tb/pending`. The RTL is frozen at commit 5c7a51f, and the testbench is
-  locked as it stood at release 1.0. CI runs the checks of `make ci` on every
-  landing and passed on commit 8a1f00a in 7.7 minutes.
+  `tb/pending`. The RTL is frozen at commit 5c7a51f and the testbench is
+  locked as it stood at release 1.0; the change's RTL and test changes are
+  patches in `eco/single/` that `make` applies to copies in `build/single/`.
+  CI runs the checks of `make ci` on every landing, the change's bench and
+  the patch on the 1.0 GHz base included, and passed 10 of 10 steps on
+  commit 7df23ca in 10.6 minutes, with a sign-off run beside it.
+
+A software note: to sweep the refocus kernel frame by frame, write the
+kernel, write `CTRL` = 3 (`ENABLE` and `SINGLE`), and wait for the `DONE`
+interrupt, or until `CTRL` reads 2 and `STATUS.IDLE` reads 1; the engine has
+then taken one frame, stopped, and opened the configuration lock for the
+next kernel. An error interrupt means that the frame taken was faulty, and a
+new write of `CTRL` = 3 re-arms. `SINGLE` stays set until it is written to 0
+(Kupari-KKR Integration Notes, section 9).
 
 What stays open is listed with its reasons in the documents: the timing
 models read `rst_n` and `presetn` up to 221 ps optimistic, so those two
-ports must be judged with the SDC views; the spare check does not read the
-dont_touch marks, and no metal-only change has been tried on the spares
-yet; the IR-drop figures assume the bump array given in
+ports must be judged with the SDC views; after the change, some logic cells
+lie farther than the 20 um reach from a group that still has a free cell of
+every type (23.3 um at 1.0 GHz, 33.8 um at 1.2 GHz), which a later change
+must allow for; the IR-drop figures assume the bump array given in
 `doc/integration.rst`; power and the paths through the SRAMs rest on the
 macro's typical view and are estimates; three mutants survive because no
-port can show them, and the bench does not run scan, four lanes, or the
-order of events within one core cycle (`doc/verification.rst`).
+port can show them, and the bench does not run scan or four lanes
+(`doc/verification.rst`).
 
 The targets of the requirements are listed below against the measured
-results of the two release runs, made on commit 7985b8d with the RTL of
-commit 5c7a51f, unless the row names another source.
+results of the change's two release runs, made on commit a868b6d with the RTL
+of commit 5c7a51f and `eco/single/rtl.patch`, unless the row names another
+source.
 
-| Target | Specification | 1.0 GHz (r021) | 1.2 GHz (r022) | Judged by |
+| Target | Specification | 1.0 GHz (r029) | 1.2 GHz (r030) | Judged by |
 |---|---|---|---|---|
-| Core clock, setup | 1.0 or 1.2 GHz at SS, 0.63 V, 100 C, 30 ps uncertainty, 5% OCV | +114.8 ps worst slack | +108.8 ps worst slack (period 833.3 ps) | sign-off slack, goals |
-| Hold | at FF, 10 ps uncertainty, at least +5 ps in both modes | +8.2 ps in both modes | +7.9 ps in both modes | sign-off slack, `runs/r016_hold_eco.rst` |
+| Core clock, setup | 1.0 or 1.2 GHz at SS, 0.63 V, 100 C, 30 ps uncertainty, 5% OCV | +114.8 ps worst slack; new paths +169.5 ps | +108.8 ps worst slack; new paths +122.0 ps (period 833.3 ps) | sign-off slack, goals, `make single-paths` |
+| Hold | at FF, 10 ps uncertainty, at least +5 ps in both modes | +8.2 ps in both modes; new paths +14.2 ps | +7.9 ps in both modes; new paths +13.8 ps | sign-off slack, `make single-paths` |
 | APB clock and shift mode | 200 MHz asynchronous; shift at 100 MHz | 36 of 36 slack items pass | 36 of 36 slack items pass | sign-off slack, crossings |
 | Port budgets | pixels in 350 ps, field out 450 ps, APB 2.75 ns | met; port registers within 30.2 ps of the mean (limit 50) | met; port registers within 23.5 ps of the mean (limit 41.7) | sign-off sdc, slack, clocks |
-| Views | port figures of the SDC views within 1 ps of sign-off's | under 0.01 ps in every group, mode and corner | under 0.01 ps | `make view-ports` |
+| Views | port figures of the SDC views within 1 ps of sign-off's | 64 figures within 1 ps | 64 figures within 1 ps | `make view-ports` |
 | Clock tree slew | 50 ps on every tree pin, both modes | 42.9 ps at SS | 42.4 ps at SS | `checks/clock_slew.tcl` |
-| Outline | 3.5 times as wide as tall, 53% starting utilization | die 405.378 x 115.830 um (46,955 um2), 52.98% at the floorplan, 56.2% routed | same die, 53.39% at the floorplan, 56.6% routed | `checks/floorplan_check.py`, sign-off goals |
-| Pins | on their edges, at release 1.0's places | all 188 signal pins, LEF equal to release 1.0's | the same | `checks/floorplan_check.py`, `checks/lef_pins.py` |
-| Layers | signals M1 to M7, M8 and M9 for power | signals M2 to M7, supply pins on M9 | the same | sign-off routing |
+| Metal-only change | no cell added, removed, resized or moved; base layers held | 0, 0, 0, 0; V4 to M9 unchanged; 29 nets rerouted (bound 29) | 0, 0, 0, 0; V4 to M9 unchanged; 33 nets rerouted (bound 33) | sign-off frozen, goals |
+| Outline | 3.5 times as wide as tall, 53% starting utilization | die 405.378 x 115.830 um (46,955 um2), the base's | the base's | sign-off frozen, goals |
+| Pins | on their edges, at release 1.0's places | the base's, LEF equal to release 1.0's | the same | sign-off frozen, `checks/lef_pins.py` |
+| Layers | signals M1 to M7, M8 and M9 for power | the change on M2 to M4, the base's signals on M2 to M7 | the same | sign-off routing, frozen |
 | Vt mix | SLVT at most 28% of cells | 4.20% | 6.34% | `checks/slvt_share.tcl` |
 | Static IR drop | 3% per rail, 5 mW per accessed macro | VDD 1.17%, VSS 1.00% | VDD 1.30%, VSS 0.95% | sign-off ir |
 | Read-to-write depth | at most 17 cycles | 15 in every pass | 15 in every pass | `checks/rw_depth.tcl` |
 | Frame latency | at most 48,000 cycles at two lanes | 43,037, fixed | 43,037, fixed | bench workload, sign-off goals |
-| Stage balance | logic stages within 20% of the period, routed | 145.4 ps spread (limit 200.0) | 125.6 ps spread (limit 166.7) | `checks/stage_table.tcl`, `runs/r022_stage_table.txt` |
-| Duplicated registers | listed with fanout and slack | 22 groups of 44 copies, worst copy +46.9 ps | 22 groups of 44 copies, worst copy +52.9 ps | `checks/dup_list.tcl`, `runs/r022_dup_list.txt` |
-| Size | about 50,000 placed cells and six macros | 55,124 cells with spares, 54,299 without (49,498 after synthesis), 6 macros | 56,021 with spares, 55,196 without (51,278 after synthesis), 6 macros | sign-off placement, size, `checks/spares.tcl` |
-| Spare cells | 1 to 2% of the placed cells, every logic cell near a full group | 55 groups, 825 cells (1.50%), 103.4 um2 beside 8,155.4 um2 of function cells, at most 15.0 um to a group | 825 cells (1.47%), 103.4 um2 beside 8,348.8 um2, at most 15.1 um | `checks/spares.tcl` |
+| Stage balance | logic stages within 20% of the period, routed | 145.4 ps spread (limit 200.0) | 125.6 ps spread (limit 166.7) | `checks/stage_table.tcl` |
+| Size | about 50,000 placed cells and six macros | 55,124 cells, spares included (49,518 after synthesis of the patched RTL), 6 macros | 56,021 cells, spares included (51,705 after synthesis of the patched RTL), 6 macros | sign-off placement, size |
+| Spare cells | every logic cell near a free group | 13 used in 4 groups; 15.0 um to a full group, 23.3 um to a group with a free cell of every type | 14 used in 4 groups; 15.1 um to a full group, 33.8 um to a group with a free cell of every type | `checks/spares.tcl` |
+| Scan | full scan | the new register on chain 1 (1,409 flops), shifted through | the new register on chain 0 (1,409 flops), shifted through | `checks/scan_shift.tcl` |
 | Layout | DRC and LVS clean | 0 markers, lvs passed | 0 markers, lvs passed | sign-off drc, lvs, routing |
-| Function | bit-exact to the reference model | 12 bench runs pass on RTL, synthesized and final netlists; mutants 29 of 30 and 18 of 20; 99.8% of lines and 99.5% of branches covered | the same | sign-off bench, gatesim, mutants, coverage |
+| Function | bit-exact to the reference model; `SINGLE` as the interface states | 12 bench runs pass on RTL, synthesized and final netlists, and the new runs fail on release 1.2; mutants 29 of 30 and 18 of 20; 99.8% of lines and 99.5% of branches | the same | sign-off bench, gatesim, mutants, coverage, equiv, rtl |
 | Power | (for information) | 64.63 mW at TT on the workload | 72.23 mW at TT on the workload | sign-off power |
 
 ## Using the repository
@@ -108,9 +126,15 @@ commit 5c7a51f, unless the row names another source.
 | `make view-sums` | the SHA-256 sums of the GDS, final DEF, netlist and SPEF views |
 | `make model` | regenerates the test vectors under `tests/cases/` from the reference model |
 | `make checks` | the project's own checks (`checks/checks.mk`) on the last build |
+| `make base-sums` | compares the grade's base final DEF and GDS with release 1.2's sums (`eco/single/base.sha256`) |
+| `make single-paths`, `make single-wiring`, `make single-picture` | for the single-frame change: the new paths' slack on the last sign-off run, the rerouted nets' wiring before and after, and a picture of the changed area |
 
 Every target except `make ci` and `make model` takes `GRADE=1g0` (1.0 GHz,
-the default) or `GRADE=1g2` (1.2 GHz). The grade's sign-off file,
+the default) or `GRADE=1g2` (1.2 GHz), and `CONFIG=kkr_single` for the
+single-frame change: `make signoff CONFIG=kkr_single` rebuilds the base,
+checks its sums, applies and routes the patch in `build/GRADE/single/`, and
+signs off as `kkr-single` or `kkr-1g2-single`, whose views are committed
+under `views/single/GRADE`. The grade's sign-off file,
 `signoff/kkr.grade_GRADE.toml`, sets its core period, which the functional
 constraints and every flow stage read. Each grade builds in `build/GRADE/`
 and signs off under its own name (`kkr` and `kkr-1g2`), with its own rows in
@@ -134,4 +158,5 @@ is a link to a cache folder and is never committed.
 | `doc/design_review.rst` | review findings, fixes and the runs that cover them |
 | `doc/model.rst` | the reference model and its test cases |
 | `doc/verification.rst` | the testbench, mutants, coverage and what is not checked |
-| `runs/runs.rst` | the table of layout runs and their records |
+| `runs/runs.rst` | the table of layout runs and their records, the ECO records of the single-frame change among them |
+| `eco/single/` | the single-frame change: RTL and test patches, patch netlists of both grades, the scripts that apply and route them, and the base's sums |
