@@ -177,7 +177,10 @@ Nothing is pending in either grade, and there is no ``signoff/pending`` or
   33.8 um at 1.2 GHz (1,089 cells), while every cell stays within 15.1 um of
   a full group. A later change must take its cells from groups that are
   still free in the types it needs.
-- The drc check reads a sample of the die's windows in each run.
+- The drc check reads a sample of the die's windows in each run (99 of
+  492). A second draw with ``--seed 2`` on the layouts of the release runs
+  passed in both grades as well. Windows that neither draw read are not
+  checked.
 - ``make single-equivalence``, the project's own equivalence run of the
   patched layout's netlist against the patched RTL, ended with no answer
   after 15 minutes on the first version of the 1.0 GHz patch, because it

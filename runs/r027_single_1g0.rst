@@ -134,7 +134,8 @@ the SDC views to sign-off's port figures within 1 ps (64 figures).
 =============
 
 - The drc check reads a sample of the die's windows, so its pass does not
-  cover every window of the die.
+  cover every window of the die. A second draw (``signoff run --only drc
+  --seed 2``) on the same layout passed too.
 - ``SINGLE`` is tested on the RTL and both netlists by the bench at the
   ports. The new runs fail on release 1.2's RTL and on its 1.0 GHz
   netlists (Kupari-KKR Verification, section 6.4). The scan

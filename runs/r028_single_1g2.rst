@@ -138,7 +138,8 @@ scan hop into the register's SI, which needed no delay cell.
 =============
 
 - The drc check reads a sample of the die's windows, so its pass does not
-  cover every window of the die.
+  cover every window of the die. A second draw (``signoff run --only drc
+  --seed 2``) on the same layout passed too.
 - ``SINGLE`` is tested on the RTL and both netlists by the bench at the
   ports. The new runs fail on release 1.2's RTL and on its 1.0 GHz
   netlists, and were not run on its 1.2 GHz netlists (Kupari-KKR
