@@ -4,9 +4,13 @@
 # ===========================================================================
 
 import argparse
+import os
 import re
 import sys
 from collections import defaultdict
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
+from def_wires import POINT, net_records, wire_paths
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--before", required=True, help="DEF of the base layout")
@@ -14,41 +18,21 @@ parser.add_argument("--after", required=True, help="DEF of the changed layout")
 parser.add_argument("--nets", required=True, help="one net name a line")
 args = parser.parse_args()
 
-POINT = re.compile(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)")
-
-
 def read_nets(path):
     with open(path) as handle:
         text = handle.read()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-    start = text.find("\nNETS ")
-    end = text.find("\nEND NETS", start)
-    if start < 0 or end < 0:
-        sys.exit(f"net_wiring: {path} has no NETS section")
-    nets = {}
-    for record in text[start:end].split(";")[1:]:
-        match = re.match(r"\s*- (\S+)", record)
-        if match:
-            nets[match.group(1).replace("\\", "")] = record
-    return nets, units
+    try:
+        return net_records(text, path), units
+    except SystemExit as error:
+        sys.exit(f"net_wiring: {error}")
 
 
 # Wire length per layer in um and vias per via name
 def wiring(record, units):
     lengths = defaultdict(float)
     vias = defaultdict(int)
-    for path in re.split(r"\+ ROUTED|\bNEW\b", record)[1:]:
-        words = path.split()
-        if not words:
-            continue
-        layer = words[0]
-        rest = " ".join(words[1:])
-        points = []
-        x = y = None
-        for match in POINT.finditer(rest):
-            x = x if match.group(1) == "*" else int(match.group(1))
-            y = y if match.group(2) == "*" else int(match.group(2))
-            points.append((x, y))
+    for layer, points, rest in wire_paths(record):
         for (x1, y1), (x2, y2) in zip(points, points[1:]):
             lengths[layer] += (abs(x2 - x1) + abs(y2 - y1)) / units
         tail = POINT.sub(" ", rest).split()
@@ -79,20 +63,20 @@ for name in names:
         for via, count in vias.items():
             totals[side][1][via] += count
 
-layers = sorted(set(totals["before"][0]) | set(totals["after"][0]))
-vias = sorted(set(totals["before"][1]) | set(totals["after"][1]))
+# One table a kind: per layer (um, with a total) or per via (count)
+def table(title, kind, number, total):
+    keys = sorted(set(totals["before"][kind]) | set(totals["after"][kind]))
+    print(f"{title:<16} {'Before':>10} {'After':>10} {'Added':>10}")
+    for key in keys:
+        old = totals["before"][kind][key]
+        new = totals["after"][kind][key]
+        print(f"{key:<16} {old:{number}} {new:{number}} {new - old:+{number}}")
+    if total:
+        old = sum(totals["before"][kind].values())
+        new = sum(totals["after"][kind].values())
+        print(f"{total:<16} {old:{number}} {new:{number}} {new - old:+{number}}")
+
 
 print(f"{len(names)} nets, {sum(name in before for name in names)} of them in the base")
-print(f"{'Layer':<16} {'Before':>10} {'After':>10} {'Added':>10}")
-for layer in layers:
-    old = totals["before"][0][layer]
-    new = totals["after"][0][layer]
-    print(f"{layer:<16} {old:10.2f} {new:10.2f} {new - old:+10.2f}")
-old = sum(totals["before"][0].values())
-new = sum(totals["after"][0].values())
-print(f"{'all, um':<16} {old:10.2f} {new:10.2f} {new - old:+10.2f}")
-print(f"{'Via':<16} {'Before':>10} {'After':>10} {'Added':>10}")
-for via in vias:
-    old = totals["before"][1][via]
-    new = totals["after"][1][via]
-    print(f"{via:<16} {old:10d} {new:10d} {new - old:+10d}")
+table("Layer", 0, "10.2f", "all, um")
+table("Via", 1, "10d", None)

@@ -9,6 +9,8 @@ import zlib
 
 import numpy
 
+from def_wires import net_records, wire_paths
+
 parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--lef", action="append", required=True)
@@ -60,9 +62,7 @@ for line in open(options.def_file):
     elif line.startswith("COMPONENTS"):
         in_components = True
     elif line.startswith("END COMPONENTS"):
-        in_components = False
-        if not changed_nets:
-            break
+        break
     elif in_components:
         match = component.match(line)
         if match:
@@ -74,18 +74,11 @@ segments = []
 if changed_nets:
     with open(options.def_file) as handle:
         text = handle.read()
-    section = text[text.index("\nNETS "):text.index("\nEND NETS")]
-    for record in section.split(";")[1:]:
-        match = re.match(r"\s*- (\S+)", record)
-        if not match or match.group(1).replace("\\", "") not in changed_nets:
+    for name, record in net_records(text, options.def_file).items():
+        if name not in changed_nets:
             continue
-        for path in re.split(r"\+ ROUTED|\bNEW\b", record)[1:]:
-            points = []
-            x = y = None
-            for point in re.finditer(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", path):
-                x = x if point.group(1) == "*" else float(point.group(1)) / units
-                y = y if point.group(2) == "*" else float(point.group(2)) / units
-                points.append((x, y))
+        for layer, points, rest in wire_paths(record):
+            points = [(x / units, y / units) for x, y in points]
             segments.extend(zip(points, points[1:]))
 
 # Each pixel counts the share of its area that logic cells cover. Fillers are
