@@ -59,7 +59,10 @@ release bars, under which nothing may be open, compared the locked limits
 and testbench, compared the change's committed views with the ones just
 built (``rebuilt``), held the main figures to the rows that runs r027 and
 r028 recorded (``record``), and compared the changed layout with the base
-(``frozen``). The first sign-off run of the change, r026, failed drc on two
+(``frozen``). Commits after a868b6d change records, documents and pictures,
+apart from 2a586cf, which lets the picture script and the change's wiring
+report share one reader of a DEF's wire paths with byte-identical results.
+The first sign-off run of the change, r026, failed drc on two
 markers where the router had laid M1 beside the spares' vias, and the change
 is routed on M2 to M4 since (``runs/r026_single_first_signoff.rst``).
 

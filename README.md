@@ -41,7 +41,11 @@ the base (`eco/single/`, Kupari-KKR Engine Design Specification, section
 | 1.2 GHz | `make release CONFIG=kkr_single GRADE=1g2` | r030 | `SIGNOFF PASS kkr-1g2-single: 31 passed; not applicable: antenna, levels, faults` | 12 passed, 0 failed |
 
 - The release commit is a868b6d. Later commits change records, documents
-  and pictures only. Releases 1.2 (commit 7985b8d), 1.1 (797ab90) and 1.0
+  and pictures only, apart from 2a586cf, which lets the picture script and
+  the change's wiring report share one reader of a DEF's wire paths; the
+  base picture, both change pictures and both wiring reports came out
+  byte-identical. The changed-area pictures were drawn again after the
+  release runs (f07de91), since the first ones showed r026's routing. Releases 1.2 (commit 7985b8d), 1.1 (797ab90) and 1.0
   (ac41944) stay in `doc/release.rst`, sections 2 to 4.
 - The change's sign-off runs r027 and r028 (`make signoff CONFIG=kkr_single
   SIGNOFF_FLAGS=--record` on a clean clone of commit d7b1b12) passed with 30
