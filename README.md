@@ -66,7 +66,8 @@ the base (`eco/single/`, Kupari-KKR Engine Design Specification, section
   patches in `eco/single/` that `make` applies to copies in `build/single/`.
   CI runs the checks of `make ci` on every landing, the change's bench and
   the patch on the 1.0 GHz base included, and passed 10 of 10 steps on
-  commit 7df23ca in 10.6 minutes, with a sign-off run beside it.
+  commit f07de91 in 12.4 minutes (7df23ca: 10.6 minutes, with a sign-off
+  run beside it).
 
 A software note: to sweep the refocus kernel frame by frame, write the
 kernel, write `CTRL` = 3 (`ENABLE` and `SINGLE`), and wait for the `DONE`
