@@ -53,20 +53,50 @@ $(VIEWS)/$(DESIGN)_%_FF.sdc: constraints/$(DESIGN)_%.sdc $(VIEW_SPEFS) $(VIEW_DE
 	    > $(VIEW_LOGS)/13_views_$*_FF.log 2>&1 || { grep '^views\|Error' $(VIEW_LOGS)/13_views_$*_FF.log; exit 1; }
 	@grep '^views:' $(VIEW_LOGS)/13_views_$*_FF.log
 
-# Each model is written from the SDC view of its mode and corner, and the
-# run of the functional model at SS writes the abstract too.
-$(VIEWS)/$(DESIGN)_func_SS.lib $(VIEWS)/$(DESIGN).lef &: $(VIEWS)/$(DESIGN)_func_SS.sdc $(LAYOUT)/final.odb \
-                                                         $(VIEW_DEPS) tools/hooks/views.tcl
+# Each model is written from the SDC view of its mode and corner into
+# views/written, and the run of the functional model at SS writes the
+# abstract too. The sign-off timer then times each input with its driving
+# cell (flow/model_drivers.tcl).
+VIEW_WRITTEN   = $(VIEWS)/written
+VIEW_DRIVERS   = CORNERS=$(2) VIEW_MODE=$(1) VIEWS=$(VIEWS) sta -no_splash -no_init -exit -threads $(VIEW_THREADS) \
+                 flow/model_drivers.tcl > $(VIEW_LOGS)/13_views_$(1)_$(3)_drivers.log 2>&1 \
+                 || { grep -v '^read\|Warning' $(VIEW_LOGS)/13_views_$(1)_$(3)_drivers.log | tail -10; exit 1; }
+
+$(VIEW_WRITTEN)/$(DESIGN)_func_SS.lib $(VIEWS)/$(DESIGN).lef &: $(VIEWS)/$(DESIGN)_func_SS.sdc $(LAYOUT)/final.odb \
+                                                                $(VIEW_DEPS) tools/hooks/views.tcl
 	CORNERS=slow VIEW_STEP=model VIEW_MODE=func VIEW_LEF=1 $(VIEW_ENV) \
 	    $(call layout_stage,flow/views.tcl,$(VIEW_LOGS)/13_views_func_SS_model.log)
 
-$(VIEWS)/$(DESIGN)_%_SS.lib: $(VIEWS)/$(DESIGN)_%_SS.sdc $(LAYOUT)/final.odb $(VIEW_DEPS) tools/hooks/views.tcl
+$(VIEW_WRITTEN)/$(DESIGN)_%_SS.lib: $(VIEWS)/$(DESIGN)_%_SS.sdc $(LAYOUT)/final.odb $(VIEW_DEPS) tools/hooks/views.tcl
 	CORNERS=slow VIEW_STEP=model VIEW_MODE=$* $(VIEW_ENV) \
 	    $(call layout_stage,flow/views.tcl,$(VIEW_LOGS)/13_views_$*_SS_model.log)
 
-$(VIEWS)/$(DESIGN)_%_FF.lib: $(VIEWS)/$(DESIGN)_%_FF.sdc $(LAYOUT)/final.odb $(VIEW_DEPS) tools/hooks/views.tcl
+$(VIEW_WRITTEN)/$(DESIGN)_%_FF.lib: $(VIEWS)/$(DESIGN)_%_FF.sdc $(LAYOUT)/final.odb $(VIEW_DEPS) tools/hooks/views.tcl
 	CORNERS=fast VIEW_STEP=model VIEW_MODE=$* $(VIEW_ENV) \
 	    $(call layout_stage,flow/views.tcl,$(VIEW_LOGS)/13_views_$*_FF_model.log)
+
+$(VIEW_WRITTEN)/$(DESIGN)_%_SS.drivers: $(VIEW_WRITTEN)/$(DESIGN)_%_SS.lib $(VIEWS)/$(DESIGN).v flow/model_drivers.tcl
+	$(call VIEW_DRIVERS,$*,slow,SS)
+	@grep '^model_drivers:' $(VIEW_LOGS)/13_views_$*_SS_drivers.log
+
+$(VIEW_WRITTEN)/$(DESIGN)_%_FF.drivers: $(VIEW_WRITTEN)/$(DESIGN)_%_FF.lib $(VIEWS)/$(DESIGN).v flow/model_drivers.tcl
+	$(call VIEW_DRIVERS,$*,fast,FF)
+	@grep '^model_drivers:' $(VIEW_LOGS)/13_views_$*_FF_drivers.log
+
+# The hand-off model is the written one with the reset arcs made for a chip
+# that reads it alone, each input's arcs corrected for its driving cell and
+# the margin on every setup and hold arc (flow/model_arcs.tcl). The margin is
+# derived in the integration notes, section 4.4.
+MODEL_MARGIN_PS ?= 1.0
+
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEW_WRITTEN)/$(DESIGN)_%.lib $(VIEW_WRITTEN)/$(DESIGN)_%.drivers $(VIEWS)/$(DESIGN)_%.sdc \
+                          $(VIEWS)/$(DESIGN).v flow/model_arcs.tcl
+	MODEL_WRITTEN=$< MODEL_RESETS=$(<:.lib=.resets) MODEL_DRIVERS=$(<:.lib=.drivers) MODEL_SDC=$(VIEWS)/$(DESIGN)_$*.sdc \
+	MODEL_NETLIST=$(VIEWS)/$(DESIGN).v \
+	MODEL_CORNER=$(call view_corner,$*) MODEL_MARGIN=$(MODEL_MARGIN_PS) MODEL_OUT=$@ \
+	    sta -no_splash -no_init -exit -threads 1 flow/model_arcs.tcl > $(VIEW_LOGS)/13_views_$*_arcs.log 2>&1 \
+	    || { grep -v '^read\|Warning' $(VIEW_LOGS)/13_views_$*_arcs.log | tail -10; exit 1; }
+	@grep '^model_arcs:' $(VIEW_LOGS)/13_views_$*_arcs.log
 
 # ---------------------------------------------------------------------------
 # Committed views and checksums
@@ -120,16 +150,22 @@ view-summary-fails: $(VIEW_FILES) flow/view_summary.py
 # Port figures against sign-off
 # ---------------------------------------------------------------------------
 
-# Every port group of the views is timed in one run for each mode and
-# corner (netlist view, the kit's Liberty of the corner, the SRAM's, the SPEF
-# view and the SDC view), and compared with the same figures of sign-off's
-# run, timed on its own layout, parasitics and constraints as read. Each
-# model is timed in a wrapper that instantiates it under the SDC view's port
-# constraints. On sign-off's own layout, parasitics and constraints the
-# layout tool's timer put output figures up to 13 ps below sign-off's, and
-# OpenSTA gave sign-off's, so the check times in OpenSTA.
+# The flat timing of the views is one run for each mode and corner (netlist
+# view, the kit's Liberty of the corner, the SRAM's, the SPEF view and the
+# SDC view), held to the same port groups of sign-off's run, timed on its own
+# layout, parasitics and constraints as read. Each model is read alone, as a
+# chip reads it: in a wrapper that instantiates it under the SDC view's
+# clocks, port delays, drives and loads, without the exceptions on the
+# resets, and each of its ports is held to the flat timing. Both are timed
+# at the SDC view's clock drive and again with 50 ps at the clocks. The
+# models and SDC views judged are the committed ones, which are the
+# hand-off. On sign-off's own layout, parasitics and constraints the layout
+# tool's timer put output figures up to 13 ps below sign-off's, and OpenSTA
+# gave sign-off's, so the check times in OpenSTA.
 VIEW_SIGNOFF  ?= $(SIGNOFF_OUT)/$(SIGNOFF_NAME)
 VIEW_PORTS    ?= $(LAYOUT)/view_ports
+VIEW_JUDGED   ?= $(VIEW_COMMITTED)
+VIEW_RESETS    = rst_n presetn
 VIEW_STA       = timeout 1200 sta -no_splash -no_init -exit -threads $(VIEW_THREADS)
 VIEW_COMPARE   = python3 checks/view_ports.py compare --cases $(VIEW_CASES) \
                  --layout $(LAYOUT)/final.def --signoff-layout $(VIEW_SIGNOFF)/layout/final.def
@@ -138,57 +174,89 @@ view_corner    = $(lastword $(subst _, ,$(1)))
 view_spef      = $(VIEWS)/$(DESIGN)_$(call view_corner,$(1)).spef
 signoff_sdc    = $(VIEW_SIGNOFF)/timing/$(call view_mode,$(1))/$(call view_corner,$(1))/effective.sdc
 signoff_spef   = $(VIEW_SIGNOFF)/parasitics/$(call view_corner,$(1)).spef
+VIEW_RUNS      = signoff views views50 model model50
 
 .PHONY: view-ports view-ports-fails
 
-view-ports: $(VIEW_CASES:%=$(VIEW_PORTS)/views_%.txt) $(VIEW_CASES:%=$(VIEW_PORTS)/signoff_%.txt) \
-            $(VIEW_CASES:%=$(VIEW_PORTS)/model_%.txt) checks/view_ports.py
+view-ports: $(foreach run,$(VIEW_RUNS),$(VIEW_CASES:%=$(VIEW_PORTS)/$(run)_%.txt)) checks/view_ports.py
 	$(VIEW_COMPARE) --figures $(VIEW_PORTS) --report $(VIEW_SIGNOFF)/report.json \
 	    > $(VIEW_PORTS)/view_ports.txt 2>&1; status=$$?; cat $(VIEW_PORTS)/view_ports.txt; exit $$status
 
-# $(1) side, $(2) mode and corner, $(3) netlist, $(4) SDC, $(5) its time unit, $(6) SPEF, $(7) figure file
+# $(1) side, $(2) mode and corner, $(3) netlist, $(4) SDC, $(5) its time unit, $(6) SPEF, $(7) figure
+# file, $(8) clock transition, empty for the SDC's drive
 define view_timing
 	@mkdir -p $(dir $(7))
 	VIEW_SIDE=$(1) VIEW_MODE=$(call view_mode,$(2)) VIEW_CORNER=$(call view_corner,$(2)) \
 	VIEW_NETLIST=$(3) VIEW_TOP=$(DESIGN) VIEW_SDC=$(4) VIEW_SDC_UNIT=$(5) VIEW_SPEF=$(6) \
-	VIEW_FIGURES=$(7).new $(VIEW_STA) checks/view_ports.tcl > $(7:.txt=.log) 2>&1 \
+	VIEW_CLOCK_SLEW=$(8) VIEW_FIGURES=$(7).new $(VIEW_STA) checks/view_ports.tcl > $(7:.txt=.log) 2>&1 \
 	    || { grep -v '^read\|Warning' $(7:.txt=.log) | tail -10; exit 1; }
 	mv $(7).new $(7)
 endef
 
-$(VIEW_PORTS)/views_%.txt: $(VIEWS)/$(DESIGN)_%.sdc $(VIEWS)/$(DESIGN).v $(VIEW_SPEFS) checks/view_ports.tcl
-	$(call view_timing,views,$*,$(VIEWS)/$(DESIGN).v,$<,ps,$(call view_spef,$*),$@)
+# $(1) mode and corner, $(2) model, $(3) SDC view, $(4) flat figure file, $(5) figure file, $(6) clock
+# transition
+define model_timing
+	python3 checks/view_ports.py wrapper --netlist $(VIEWS)/$(DESIGN).v --design $(DESIGN) \
+	    --sdc $(3) --figures $(4) --resets $(VIEW_RESETS) --out $(5:.txt=_wrapper)
+	VIEW_SIDE=model VIEW_MODE=$(call view_mode,$(1)) VIEW_CORNER=$(call view_corner,$(1)) VIEW_MODEL=$(2) \
+	VIEW_NETLIST=$(5:.txt=_wrapper).v VIEW_TOP=$(DESIGN)_wrapper VIEW_SDC=$(5:.txt=_wrapper).sdc \
+	VIEW_SDC_UNIT=ps VIEW_CLOCK_SLEW=$(6) VIEW_FIGURES=$(5).new $(VIEW_STA) checks/view_ports.tcl \
+	    > $(5:.txt=.log) 2>&1 || { grep -v '^read\|Warning' $(5:.txt=.log) | tail -10; exit 1; }
+	mv $(5).new $(5)
+endef
+
+$(VIEW_PORTS)/views_%.txt: $(VIEW_JUDGED)/$(DESIGN)_%.sdc $(VIEWS)/$(DESIGN).v $(VIEW_SPEFS) checks/view_ports.tcl
+	$(call view_timing,views,$*,$(VIEWS)/$(DESIGN).v,$<,ps,$(call view_spef,$*),$@,)
+
+$(VIEW_PORTS)/views50_%.txt: $(VIEW_JUDGED)/$(DESIGN)_%.sdc $(VIEWS)/$(DESIGN).v $(VIEW_SPEFS) checks/view_ports.tcl
+	$(call view_timing,views,$*,$(VIEWS)/$(DESIGN).v,$<,ps,$(call view_spef,$*),$@,50)
 
 $(VIEW_PORTS)/signoff_%.txt: $(VIEW_SIGNOFF)/report.json checks/view_ports.tcl flow/port_tree.tcl
-	$(call view_timing,signoff,$*,$(VIEW_SIGNOFF)/layout/final.v,$(call signoff_sdc,$*),ns,$(call signoff_spef,$*),$@)
+	$(call view_timing,signoff,$*,$(VIEW_SIGNOFF)/layout/final.v,$(call signoff_sdc,$*),ns,$(call signoff_spef,$*),$@,)
 
-$(VIEW_PORTS)/model_%.txt: $(VIEWS)/$(DESIGN)_%.lib $(VIEWS)/$(DESIGN)_%.sdc $(VIEW_PORTS)/views_%.txt \
+$(VIEW_PORTS)/model_%.txt: $(VIEW_JUDGED)/$(DESIGN)_%.lib $(VIEW_JUDGED)/$(DESIGN)_%.sdc $(VIEW_PORTS)/views_%.txt \
                           checks/view_ports.tcl checks/view_ports.py
-	python3 checks/view_ports.py wrapper --netlist $(VIEWS)/$(DESIGN).v --design $(DESIGN) \
-	    --sdc $(VIEWS)/$(DESIGN)_$*.sdc --figures $(VIEW_PORTS)/views_$*.txt --out $(VIEW_PORTS)/wrapper_$*
-	VIEW_SIDE=model VIEW_MODE=$(call view_mode,$*) VIEW_CORNER=$(call view_corner,$*) VIEW_MODEL=$< \
-	VIEW_NETLIST=$(VIEW_PORTS)/wrapper_$*.v VIEW_TOP=$(DESIGN)_wrapper VIEW_SDC=$(VIEW_PORTS)/wrapper_$*.sdc \
-	VIEW_SDC_UNIT=ps VIEW_FIGURES=$@.new $(VIEW_STA) checks/view_ports.tcl > $(@:.txt=.log) 2>&1 \
-	    || { grep -v '^read\|Warning' $(@:.txt=.log) | tail -10; exit 1; }
-	mv $@.new $@
+	$(call model_timing,$*,$<,$(VIEW_JUDGED)/$(DESIGN)_$*.sdc,$(VIEW_PORTS)/views_$*.txt,$@,)
+
+$(VIEW_PORTS)/model50_%.txt: $(VIEW_JUDGED)/$(DESIGN)_%.lib $(VIEW_JUDGED)/$(DESIGN)_%.sdc $(VIEW_PORTS)/views50_%.txt \
+                            checks/view_ports.tcl checks/view_ports.py
+	$(call model_timing,$*,$<,$(VIEW_JUDGED)/$(DESIGN)_$*.sdc,$(VIEW_PORTS)/views50_$*.txt,$@,50)
 
 # The check must fail on an SDC view whose fld_* output budget at FF is 2 ps
-# longer, and on a shift view that holds scan_en at 1 on the port, which leaves
-# the registers behind the clock gates unclocked.
-VIEW_BAD = $(LAYOUT)/view_ports_bad
+# longer, on a shift view that holds scan_en at 1 on the port, which leaves
+# the registers behind the clock gates unclocked, and on three bad models:
+# the functional model at SS as written, which is release 1.3's, with the
+# writer's reset arcs; the functional model at FF with one input that is not
+# its group's worst read 3 ps optimistic; and the shift model at FF with the
+# writer's fold along the clock transition put back on the rst_n arcs.
+VIEW_BAD      = $(LAYOUT)/view_ports_bad
+VIEW_MAKE_BAD = python3 tests/cases/view_ports_bad/make_bad.py
 
-view-ports-fails: view-ports
+view-ports-fails: $(foreach run,$(VIEW_RUNS),$(VIEW_CASES:%=$(VIEW_PORTS)/$(run)_%.txt)) $(VIEW_WRITTEN)/$(DESIGN)_func_SS.lib \
+                  $(VIEW_WRITTEN)/$(DESIGN)_shift_FF.lib tests/cases/view_ports_bad/make_bad.py
 	@rm -rf $(VIEW_BAD) && mkdir -p $(VIEW_BAD)
 	cp $(VIEW_PORTS)/*.txt $(VIEW_BAD)/
 	sed 's/^\(set_output_delay \)450\.0000\( .* -max .*fld_\)/\1452.0000\2/' \
-	    $(VIEWS)/$(DESIGN)_func_FF.sdc > $(VIEW_BAD)/$(DESIGN)_func_FF.sdc
-	! cmp -s $(VIEW_BAD)/$(DESIGN)_func_FF.sdc $(VIEWS)/$(DESIGN)_func_FF.sdc
-	$(call view_timing,views,func_FF,$(VIEWS)/$(DESIGN).v,$(VIEW_BAD)/$(DESIGN)_func_FF.sdc,ps,$(call view_spef,FF),$(VIEW_BAD)/views_func_FF.txt)
+	    $(VIEW_JUDGED)/$(DESIGN)_func_FF.sdc > $(VIEW_BAD)/$(DESIGN)_func_FF.sdc
+	! cmp -s $(VIEW_BAD)/$(DESIGN)_func_FF.sdc $(VIEW_JUDGED)/$(DESIGN)_func_FF.sdc
+	$(call view_timing,views,func_FF,$(VIEWS)/$(DESIGN).v,$(VIEW_BAD)/$(DESIGN)_func_FF.sdc,ps,$(call view_spef,FF),$(VIEW_BAD)/views_func_FF.txt,)
 	sed '/^set_case_analysis 1 \[get_pins {.*\/SE}\]$$/d' \
-	    $(VIEWS)/$(DESIGN)_shift_SS.sdc > $(VIEW_BAD)/$(DESIGN)_shift_SS.sdc
+	    $(VIEW_JUDGED)/$(DESIGN)_shift_SS.sdc > $(VIEW_BAD)/$(DESIGN)_shift_SS.sdc
 	echo 'set_case_analysis 1 [get_ports {scan_en}]' >> $(VIEW_BAD)/$(DESIGN)_shift_SS.sdc
-	$(call view_timing,views,shift_SS,$(VIEWS)/$(DESIGN).v,$(VIEW_BAD)/$(DESIGN)_shift_SS.sdc,ps,$(call view_spef,SS),$(VIEW_BAD)/views_shift_SS.txt)
+	$(call view_timing,views,shift_SS,$(VIEWS)/$(DESIGN).v,$(VIEW_BAD)/$(DESIGN)_shift_SS.sdc,ps,$(call view_spef,SS),$(VIEW_BAD)/views_shift_SS.txt,)
+	$(call model_timing,func_SS,$(VIEW_WRITTEN)/$(DESIGN)_func_SS.lib,$(VIEW_JUDGED)/$(DESIGN)_func_SS.sdc,$(VIEW_PORTS)/views_func_SS.txt,$(VIEW_BAD)/model_func_SS.txt,)
+	$(VIEW_MAKE_BAD) pick --flat $(VIEW_PORTS)/views_func_FF.txt --figures $(VIEW_PORTS)/model_func_FF.txt > $(VIEW_BAD)/shifted.txt
+	read pin check < $(VIEW_BAD)/shifted.txt && $(VIEW_MAKE_BAD) shift --model $(VIEW_JUDGED)/$(DESIGN)_func_FF.lib \
+	    --pin "$$pin" --check $$check --out $(VIEW_BAD)/$(DESIGN)_func_FF.lib
+	$(call model_timing,func_FF,$(VIEW_BAD)/$(DESIGN)_func_FF.lib,$(VIEW_JUDGED)/$(DESIGN)_func_FF.sdc,$(VIEW_PORTS)/views_func_FF.txt,$(VIEW_BAD)/model_func_FF.txt,)
+	$(VIEW_MAKE_BAD) slope --model $(VIEW_JUDGED)/$(DESIGN)_shift_FF.lib --written $(VIEW_WRITTEN)/$(DESIGN)_shift_FF.lib \
+	    --pin rst_n --out $(VIEW_BAD)/$(DESIGN)_shift_FF.lib
+	$(call model_timing,shift_FF,$(VIEW_BAD)/$(DESIGN)_shift_FF.lib,$(VIEW_JUDGED)/$(DESIGN)_shift_FF.sdc,$(VIEW_PORTS)/views50_shift_FF.txt,$(VIEW_BAD)/model50_shift_FF.txt,50)
 	! $(VIEW_COMPARE) --figures $(VIEW_BAD) --report $(VIEW_SIGNOFF)/report.json \
 	    > $(VIEW_BAD)/view_ports.txt 2>&1 || { cat $(VIEW_BAD)/view_ports.txt; exit 1; }
 	grep 'view_ports: FAIL func_FF fld_ setup: views .* more than 1 ps' $(VIEW_BAD)/view_ports.txt
 	grep 'view_ports: FAIL shift_SS views: [1-9][0-9]* registers unclocked' $(VIEW_BAD)/view_ports.txt
+	grep "view_ports: FAIL func_SS at the SDC's clock drive: presetn setup: .* optimistic" $(VIEW_BAD)/view_ports.txt
+	read pin check < $(VIEW_BAD)/shifted.txt && grep -F "view_ports: FAIL func_FF at the SDC's clock drive: $$pin $$check: " \
+	    $(VIEW_BAD)/view_ports.txt
+	grep 'view_ports: FAIL shift_FF at 50 ps at the clocks: rst_n setup: .* optimistic' $(VIEW_BAD)/view_ports.txt
