@@ -115,9 +115,11 @@ check-lef-pins:
 	    --out $(CHECKS_OUT)/lef_pins
 
 # The views' port figures against sign-off's run of the same layout, whose
-# timing runs are independent and go four at a time
+# timing runs are independent and go four at a time, and the check's bad
+# inputs, on which it must fail
 check-view-ports:
-	$(MAKE) --no-print-directory -j4 view-ports
+	@status=0; $(MAKE) --no-print-directory -j4 view-ports || status=1; \
+	$(MAKE) --no-print-directory -j4 view-ports-fails || status=1; exit $$status
 	@if [ -n "$(CHECK_STATUS_FILE)" ]; then echo 0 > "$(CHECK_STATUS_FILE)"; fi
 
 # The spares of the routed layout are held to the spare stage's own layout.

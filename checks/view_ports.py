@@ -23,11 +23,16 @@ class CheckError(Exception):
 FIGURE = re.compile(r"figure (\S+) (setup|hold) (?:(untimed)|(-?[\d.]+(?:e-?\d+)?) (\S+) (\S+))$")
 
 
+def slack_value(text):
+    return None if text == "untimed" else float(text)
+
+
 def read_figures(path):
     name = os.path.basename(path)
     if not os.path.isfile(path):
         raise CheckError(f"{name}: missing")
-    found = {"groups": {}, "figures": {}, "references": {}, "registers": None, "end": False}
+    found = {"groups": {}, "figures": {}, "references": {}, "ports": {}, "registers": None,
+             "clocks": None, "end": False}
     with open(path) as figures:
         for number, line in enumerate(figures, 1):
             text = line.rstrip("\n")
@@ -38,6 +43,10 @@ def read_figures(path):
                 found["case"] = tuple(words[1:])
             elif words[:1] == ["registers"] and len(words) == 4 and words[2] == "unclocked":
                 found["registers"] = (int(words[1]), int(words[3]))
+            elif words[:1] == ["clocks"] and len(words) == 2:
+                found["clocks"] = words[1]
+            elif words[:1] == ["port"] and len(words) == 5:
+                found["ports"][words[2]] = (words[1], slack_value(words[3]), slack_value(words[4]))
             elif words[:1] == ["reference"] and len(words) == 5:
                 found["references"][words[1]] = (words[2], float(words[3]), float(words[4]))
             elif words[:1] == ["group"] and len(words) >= 4 and words[2] in ("input", "output"):
@@ -51,6 +60,8 @@ def read_figures(path):
                 raise CheckError(f"{name}:{number}: cannot read '{text[:60]}'")
     if not found["end"]:
         raise CheckError(f"{name}: no end line, the run stopped early")
+    if found["clocks"] is None or not found["ports"]:
+        raise CheckError(f"{name}: no clock drive or no port figures")
     for group in found["groups"]:
         for check in ("setup", "hold"):
             if (group, check) not in found["figures"]:
@@ -106,7 +117,14 @@ PORT_ONLY = ("create_clock", "set_clock_uncertainty", "set_propagated_clock", "s
              "set_false_path")
 
 
-def write_wrapper_sdc(sdc_path, references, path):
+def names_only(command, ports):
+    """True where every object that the command names is one of the ports."""
+    names = re.findall(r"get_ports \{([^}]+)\}", command)
+    others = re.findall(r"get_(?:pins|cells|clocks|nets)", command)
+    return bool(names) and not others and all(name in ports for name in names)
+
+
+def write_wrapper_sdc(sdc_path, references, resets, path):
     with open(sdc_path) as sdc:
         lines = sdc.read().split("\n")
     commands, current, number = [], "", 0
@@ -121,6 +139,10 @@ def write_wrapper_sdc(sdc_path, references, path):
     for number, command in commands:
         word = command.split()[0]
         if word == "current_design":
+            continue
+        # A chip reads the model without the block's exceptions on the resets.
+        if word in ("set_max_delay", "set_false_path") and names_only(command, resets):
+            dropped[f"{word} on the resets"] = dropped.get(f"{word} on the resets", 0) + 1
             continue
         if match := DELAY.fullmatch(command):
             kind, value, clock, side, ports = match.groups()
@@ -192,6 +214,13 @@ UNTIMED = {
     ("scan_en", "setup"): "held, a false path in the shift views",
     ("scan_en", "hold"): "held, a false path in the shift views",
 }
+# Ports that load nothing, with the reason
+UNLOADED = {
+    "apb_paddr[0]": "selects a byte of a word and loads nothing",
+    "apb_paddr[1]": "selects a byte of a word and loads nothing",
+}
+CHECKS = ("setup", "hold")
+DRIVES = (("sdc", "views", "model"), ("50", "views50", "model50"))
 
 
 def sha256(path):
@@ -202,82 +231,168 @@ def sha256(path):
     return digest.hexdigest()
 
 
+def untimed_reason(group, port, check):
+    return UNTIMED.get((group, check)) or UNLOADED.get(port)
+
+
+def drive_name(drive):
+    return "the SDC's clock drive" if drive == "sdc" else f"{drive} ps at the clocks"
+
+
+def compare_groups(case, views, signoff, items, failures):
+    """The flat timing of the views against sign-off's, group by group."""
+    confirmed = 0
+    for item, check, end_kind, port, value, tolerance in items:
+        group = group_of(signoff["groups"], port, end_kind)
+        if group is None:
+            continue
+        figure = signoff["figures"][group, check]
+        if figure is None or abs(figure[0] - value) > tolerance + 1e-6:
+            timed = "untimed" if figure is None else f"{figure[0]:.3f} ps"
+            failures.append(f"{case}: {item} is {value:.3f} ps at {port}, timed here {timed}")
+            print(f"  {item} at {port}: {value:.3f} ps, timed here {timed}  FAIL")
+        else:
+            print(f"  {item} at {port}: {value:.3f} ps, timed here {figure[0]:.3f} ps")
+            confirmed += 1
+    if not confirmed:
+        failures.append(f"{case}: no worst item of sign-off confirms the figures timed here")
+
+    compared = 0
+    print(f"  {'group':<10} {'check':<6} {'views':>10} {'sign-off':>10} {'diff':>7}  ps")
+    for group in views["groups"]:
+        for check in CHECKS:
+            ours, theirs = views["figures"][group, check], signoff["figures"][group, check]
+            texts = ["untimed" if value is None else f"{value[0]:.2f}" for value in (ours, theirs)]
+            difference = verdict = ""
+            if (group, check) in UNTIMED:
+                if ours is not None or theirs is not None:
+                    verdict = f"  FAIL, timed where it is {UNTIMED[group, check]}"
+                else:
+                    verdict = f"  {UNTIMED[group, check]}"
+            elif ours is None or theirs is None:
+                verdict = "  FAIL, untimed"
+            else:
+                compared += 1
+                delta = ours[0] - theirs[0]
+                difference = f"{delta:+.2f}"
+                if abs(delta) > 1.0:
+                    verdict = "  FAIL, more than 1 ps"
+            if verdict.startswith("  FAIL"):
+                failures.append(f"{case} {group} {check}: views {texts[0]}, sign-off {texts[1]}, "
+                                f"{verdict.removeprefix('  FAIL, ')}")
+            print(f"  {group:<10} {check:<6} {texts[0]:>10} {texts[1]:>10} {difference:>7}{verdict}")
+
+    # Sign-off's own timing must time exactly the ports that the flat timing times.
+    for port, (group, *slacks) in sorted(signoff["ports"].items()):
+        if port not in views["ports"]:
+            failures.append(f"{case} {port}: timed by sign-off's run, missing from the views' run")
+            continue
+        for check, theirs, ours in zip(CHECKS, slacks, views["ports"][port][1:]):
+            if (theirs is None) != (ours is None):
+                timed = "untimed" if ours is None else "timed"
+                failures.append(f"{case} {port} {check}: {timed} on the views, not so in sign-off's run")
+    return compared, confirmed
+
+
+def compare_ports(case, drive, flat, model, options, failures, extremes):
+    """Every port of the model read alone against the flat timing."""
+    compared = 0
+    worst = {}
+    for port, (group, *flat_slacks) in sorted(flat["ports"].items()):
+        if port not in model["ports"]:
+            failures.append(f"{case} at {drive_name(drive)}: {port} is not a port of the model")
+            continue
+        for check, ours, theirs in zip(CHECKS, model["ports"][port][1:], flat_slacks):
+            reason = untimed_reason(group, port, check)
+            where = f"{case} at {drive_name(drive)}: {port} {check}"
+            if reason:
+                if ours is not None or theirs is not None:
+                    failures.append(f"{where} is timed where it is {reason}")
+                continue
+            if theirs is None:
+                failures.append(f"{where} is untimed in the flat timing")
+                continue
+            if ours is None:
+                failures.append(f"{where} is timed flat and untimed through the model")
+                continue
+            compared += 1
+            delta = ours - theirs
+            if delta > options.optimistic + 1e-9:
+                failures.append(f"{where}: model {ours:.2f}, flat {theirs:.2f}, "
+                                f"{delta:+.2f} ps optimistic, more than {options.optimistic:g} ps")
+            elif delta < -options.pessimistic - 1e-9:
+                failures.append(f"{where}: model {ours:.2f}, flat {theirs:.2f}, "
+                                f"{delta:+.2f} ps pessimistic, more than {options.pessimistic:g} ps")
+            low, high = worst.get((group, check), ((delta, port), (delta, port)))
+            worst[group, check] = (min(low, (delta, port)), max(high, (delta, port)))
+            for key, better in (("optimistic", delta > 0), ("pessimistic", delta < 0)):
+                if better and abs(delta) > abs(extremes[drive][key][0]):
+                    extremes[drive][key] = (delta, case, port, check)
+
+    print(f"  model read alone at {drive_name(drive)}: model less flat by port, ps")
+    print(f"  {'group':<10} {'check':<6} {'ports':>5} {'lowest':>8} {'at':<16} {'highest':>8} {'at':<16}")
+    for group in flat["groups"]:
+        for check in CHECKS:
+            if (group, check) not in worst:
+                count = sum(1 for port, values in flat["ports"].items() if values[0] == group)
+                reason = UNTIMED.get((group, check), "untimed")
+                print(f"  {group:<10} {check:<6} {count:>5}  {reason}")
+                continue
+            (low, low_port), (high, high_port) = worst[group, check]
+            count = sum(1 for port, values in flat["ports"].items()
+                        if values[0] == group and not untimed_reason(group, port, check))
+            print(f"  {group:<10} {check:<6} {count:>5} {low:>+8.2f} {low_port:<16} {high:>+8.2f} {high_port:<16}")
+    return compared
+
+
 def compare(options):
     failures = []
     if sha256(options.layout) != sha256(options.signoff_layout):
         raise CheckError(f"{options.signoff_layout} is not {options.layout}: sign-off judged another layout")
     print(f"view_ports: layout {os.path.basename(options.layout)} is the one that sign-off judged")
-    confirmed = compared = 0
+    confirmed = compared = port_compared = 0
+    extremes = {drive: {"optimistic": (0.0, "", "", ""), "pessimistic": (0.0, "", "", "")}
+                for drive, _, _ in DRIVES}
     for case in options.cases:
         mode, corner = case.split("_")
-        views = read_figures(os.path.join(options.figures, f"views_{case}.txt"))
-        signoff = read_figures(os.path.join(options.figures, f"signoff_{case}.txt"))
-        model = read_figures(os.path.join(options.figures, f"model_{case}.txt"))
-        for name, found in (("views", views), ("sign-off", signoff), ("model", model)):
+        runs = {"signoff": read_figures(os.path.join(options.figures, f"signoff_{case}.txt"))}
+        for _, flat, model in DRIVES:
+            for name in (flat, model):
+                runs[name] = read_figures(os.path.join(options.figures, f"{name}_{case}.txt"))
+        for name, found in runs.items():
             if found["case"][:2] != (mode, corner):
                 raise CheckError(f"{name} figures of {case} are of {' '.join(found['case'][:2])}")
-        if set(views["groups"]) != set(signoff["groups"]) or set(views["groups"]) != set(model["groups"]):
-            raise CheckError(f"{case}: the runs time different port groups")
+            if set(found["groups"]) != set(runs["signoff"]["groups"]):
+                raise CheckError(f"{case}: the {name} run times other port groups")
+        for drive, flat, model in DRIVES:
+            for name in (flat, model):
+                if runs[name]["clocks"] != drive:
+                    raise CheckError(f"{name} figures of {case} are at clock drive {runs[name]['clocks']}")
 
         print(f"\n{mode} mode at {corner}")
-        for name, found in (("views", views), ("sign-off", signoff)):
-            total, unclocked = found["registers"]
+        for name in ("views", "signoff", "views50"):
+            total, unclocked = runs[name]["registers"]
             print(f"  {name}: {unclocked} of {total} register clock pins without a rising clock edge")
             if unclocked:
                 failures.append(f"{case} {name}: {unclocked} registers unclocked")
-
-        # Sign-off's figures as timed here, against its own worst items
         items = signoff_items(options.report, mode, corner)
-        session_confirmed = 0
-        for item, check, end_kind, port, value, tolerance in items:
-            group = group_of(signoff["groups"], port, end_kind)
-            if group is None:
-                continue
-            figure = signoff["figures"][group, check]
-            if figure is None or abs(figure[0] - value) > tolerance + 1e-6:
-                timed = "untimed" if figure is None else f"{figure[0]:.3f} ps"
-                failures.append(f"{case}: {item} is {value:.3f} ps at {port}, timed here {timed}")
-                print(f"  {item} at {port}: {value:.3f} ps, timed here {timed}  FAIL")
-            else:
-                print(f"  {item} at {port}: {value:.3f} ps, timed here {figure[0]:.3f} ps")
-                session_confirmed += 1
-        if not session_confirmed:
-            failures.append(f"{case}: no worst item of sign-off confirms the figures timed here")
-        confirmed += session_confirmed
-
-        print(f"  {'group':<10} {'check':<6} {'views':>10} {'sign-off':>10} {'diff':>7} {'model':>10} {'diff':>7}  ps")
-        for group in views["groups"]:
-            for check in ("setup", "hold"):
-                ours, theirs, modelled = (found["figures"][group, check] for found in (views, signoff, model))
-                texts = ["untimed" if value is None else f"{value[0]:.2f}" for value in (ours, theirs, modelled)]
-                difference = model_difference = ""
-                verdict = ""
-                if (group, check) in UNTIMED:
-                    if ours is not None or theirs is not None:
-                        verdict = f"  FAIL, timed where it is {UNTIMED[group, check]}"
-                    else:
-                        verdict = f"  {UNTIMED[group, check]}"
-                elif ours is None or theirs is None:
-                    verdict = "  FAIL, untimed"
-                else:
-                    compared += 1
-                    delta = ours[0] - theirs[0]
-                    difference = f"{delta:+.2f}"
-                    if abs(delta) > options.limit:
-                        verdict = f"  FAIL, more than {options.limit:g} ps"
-                if modelled is not None and theirs is not None:
-                    model_difference = f"{modelled[0] - theirs[0]:+.2f}"
-                if verdict.startswith("  FAIL"):
-                    reason = verdict.removeprefix("  FAIL, ")
-                    failures.append(f"{case} {group} {check}: views {texts[0]}, sign-off {texts[1]}, {reason}")
-                print(f"  {group:<10} {check:<6} {texts[0]:>10} {texts[1]:>10} {difference:>7} "
-                      f"{texts[2]:>10} {model_difference:>7}{verdict}")
+        groups_compared, items_confirmed = compare_groups(case, runs["views"], runs["signoff"], items, failures)
+        compared += groups_compared
+        confirmed += items_confirmed
+        for drive, flat, model in DRIVES:
+            port_compared += compare_ports(case, drive, runs[flat], runs[model], options, failures, extremes)
 
     print()
+    for drive, _, _ in DRIVES:
+        for key in ("optimistic", "pessimistic"):
+            delta, case, port, check = extremes[drive][key]
+            where = f" ({case} {port} {check})" if port else ""
+            print(f"view_ports: model read alone at {drive_name(drive)}, most {key} {delta:+.2f} ps{where}")
     for failure in failures:
         print(f"view_ports: FAIL {failure}")
     verdict = "FAIL" if failures else "PASS"
-    print(f"view_ports: {verdict}, {compared} port figures compared at a limit of {options.limit:g} ps, "
+    print(f"view_ports: {verdict}, {compared} group figures against sign-off at 1 ps, {port_compared} port "
+          f"figures of the models within +{options.optimistic:g} and -{options.pessimistic:g} ps, "
           f"{confirmed} worst items of sign-off confirmed, {len(failures)} failures")
     return 1 if failures else 0
 
@@ -291,6 +406,7 @@ def main():
     wrapper.add_argument("--design", required=True)
     wrapper.add_argument("--sdc", required=True)
     wrapper.add_argument("--figures", required=True)
+    wrapper.add_argument("--resets", nargs="+", required=True)
     wrapper.add_argument("--out", required=True)
 
     check = commands.add_parser("compare", help="compare the figure files")
@@ -299,13 +415,14 @@ def main():
     check.add_argument("--report", required=True)
     check.add_argument("--layout", required=True)
     check.add_argument("--signoff-layout", required=True)
-    check.add_argument("--limit", type=float, default=1.0)
+    check.add_argument("--optimistic", type=float, default=1.0)
+    check.add_argument("--pessimistic", type=float, default=10.0)
     options = parser.parse_args()
 
     if options.command == "wrapper":
         references = read_figures(options.figures)["references"]
         write_wrapper_netlist(netlist_ports(options.netlist, options.design), options.design, options.out + ".v")
-        dropped = write_wrapper_sdc(options.sdc, references, options.out + ".sdc")
+        dropped = write_wrapper_sdc(options.sdc, references, set(options.resets), options.out + ".sdc")
         print("view_ports: wrapper constraints leave out "
               + ", ".join(f"{count} {word}" for word, count in sorted(dropped.items())))
         return 0

@@ -1,5 +1,5 @@
 # ===========================================================================
-# view_ports.tcl  Worst port slack by group, one mode and corner
+# view_ports.tcl  Worst port slack by group and by port
 # ===========================================================================
 
 set side    $::env(VIEW_SIDE)
@@ -28,10 +28,32 @@ if {$side eq "model"} {
 read_verilog $::env(VIEW_NETLIST)
 link_design $::env(VIEW_TOP)
 
+# At the second clock drive the clock ports lose the SDC's driving cell, which
+# would override it, and take the transition that the SDC allows on clock
+# paths.
+set sdc $::env(VIEW_SDC)
+set clock_slew [expr {[info exists ::env(VIEW_CLOCK_SLEW)] ? $::env(VIEW_CLOCK_SLEW) : ""}]
+if {$clock_slew ne ""} {
+    set file [open $sdc]
+    set text [read $file]
+    close $file
+    set dropped [regsub -all -line {^set_driving_cell .*\[get_ports \{(clk|pclk)\}\]\n} $text {} text]
+    if {$dropped != 2} {
+        error "view_ports: $dropped clock driving cells in $sdc, not 2"
+    }
+    set sdc $::env(VIEW_FIGURES).sdc
+    set file [open $sdc w]
+    puts -nonewline $file $text
+    close $file
+}
+
 # Sign-off writes its constraints in ns.
 set_cmd_units -time $::env(VIEW_SDC_UNIT) -capacitance fF
-read_sdc $::env(VIEW_SDC)
+read_sdc $sdc
 set_cmd_units -time ps -capacitance fF
+if {$clock_slew ne ""} {
+    set_input_transition $clock_slew [get_ports {clk pclk}]
+}
 
 # Sign-off times the registers behind the clock gates in shift mode, which
 # this timer leaves unclocked once scan_en is held at 1 on the port. Its
@@ -61,6 +83,7 @@ if {$side ne "model"} {
 
 set figures [open $::env(VIEW_FIGURES) w]
 puts $figures "case $mode $corner $side"
+puts $figures "clocks [expr {$clock_slew eq "" ? "sdc" : $clock_slew}]"
 
 if {$side ne "model"} {
     set pins [all_registers -edge_triggered -clock_pins]
@@ -121,6 +144,25 @@ foreach {group end patterns} $port_groups {
         } else {
             puts $figures "figure $group $check [join $worst { }]"
         }
+    }
+}
+# Worst slack of each port, setup and hold. The slack properties of a port
+# read a figure where no path is constrained, so each port's paths are found.
+foreach {group end patterns} $port_groups {
+    set where [expr {$end eq "input" ? "-from" : "-to"}]
+    foreach port [get_ports $patterns] {
+        set texts {}
+        foreach delay {max min} {
+            set worst ""
+            foreach path [find_timing_paths $where $port -path_delay $delay -group_path_count 1] {
+                set slack [get_property $path slack]
+                if {$worst eq "" || $slack < $worst} {
+                    set worst $slack
+                }
+            }
+            lappend texts [expr {$worst eq "" ? "untimed" : $worst}]
+        }
+        puts $figures "port $group [get_full_name $port] [join $texts { }]"
     }
 }
 puts $figures "end"
