@@ -1,11 +1,12 @@
 # ---------------------------------------------------------------------------
-# model_drivers.tcl  Input slacks with the SDC view's driving cells
+# model_drivers.tcl  Reset paths and driven inputs of a model, timed flat
 # ---------------------------------------------------------------------------
 
-# Each input of a model's mode and corner is timed flat in the sign-off timer
-# with its driving cell, one port at a time, under the constraints that the
-# model was written from, with the clocks at their ports ideal.
-# flow/model_arcs.tcl sets each figure against the model's own reading.
+# The reset paths and each input of a model's mode and corner are timed flat
+# in the sign-off timer, under the constraints that the model was written
+# from, with the clocks at their ports ideal. flow/model_arcs.tcl makes the
+# reset arcs from the first and sets the second against the model's own
+# reading.
 source flow/settings.tcl
 source flow/corners.tcl
 set views $::env(VIEWS)
@@ -43,8 +44,42 @@ proc port_path {port edge delay} {
     return $worst
 }
 
-set measured [open $views/written/${design}_${mode}_$tag.drivers w]
-set count 0
+set measured [open $views/written/${design}_${mode}_$tag.ports w]
+
+# Reset paths
+# The writer takes the capture register's clock insertion off each setup
+# arc, which the resets' bound ignores. Their paths are timed here as the
+# writer drives the port, from an ideal source at each data transition, and
+# each figure is the data arrival at the register less the bound's required
+# time, counted from the port's arrival. In shift mode the reset of rst_n
+# reaches the registers through 0.8 ns of logic, on which the layout tool's
+# timer read 1.8 ps more than the sign-off timer, so the figures are taken
+# here.
+foreach port $scan_reset_ports {
+    foreach edge {rise fall} {
+        foreach slew {0 5 10 20 40 80 160 320} {
+            set_input_transition -$edge $slew [get_ports $port]
+            set path [lindex [find_timing_paths -${edge}_from [get_ports $port] -path_delay max \
+                                  -sort_by_slack] 0]
+            if {$path eq ""} {
+                error "model_drivers: no setup path from $port"
+            }
+            set start [lindex [get_property $path points] 0]
+            set clock [get_name [get_property $path endpoint_clock]]
+            set figure [expr {-([get_property $path slack] + [get_property $start arrival])}]
+            puts $measured [format "reset %s %s %s %g %.4f %s" $port $clock $edge $slew $figure \
+                                [get_full_name [get_property $path endpoint]]]
+        }
+        set_input_transition -$edge 0 [get_ports $port]
+    }
+}
+
+# Inputs with their driving cells
+# Every input takes its driving cell before any is timed, since the timer
+# carries the slowest transition at a pin over all its inputs, and the slow
+# edges of the other ports' drivers lengthen the reset paths of shift mode
+# by 1.8 ps.
+set driven {}
 foreach line [split [string map [list "\\\n" " "] $text] \n] {
     if {![regexp {^set_driving_cell .*\[get_ports \{([^\}]+)\}\]$} $line -> port]} {
         continue
@@ -53,6 +88,9 @@ foreach line [split [string map [list "\\\n" " "] $text] \n] {
         continue
     }
     eval $line
+    lappend driven $port
+}
+foreach port $driven {
     foreach edge {rise fall} {
         foreach delay {max min} {
             set worst [port_path $port $edge $delay]
@@ -61,7 +99,6 @@ foreach line [split [string map [list "\\\n" " "] $text] \n] {
             }
         }
     }
-    incr count
 }
 close $measured
-puts "model_drivers: $count inputs timed with their driving cells"
+puts "model_drivers: [llength $scan_reset_ports] resets, [llength $driven] inputs timed with their driving cells"

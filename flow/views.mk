@@ -55,8 +55,8 @@ $(VIEWS)/$(DESIGN)_%_FF.sdc: constraints/$(DESIGN)_%.sdc $(VIEW_SPEFS) $(VIEW_DE
 
 # Each model is written from the SDC view of its mode and corner into
 # views/written, and the run of the functional model at SS writes the
-# abstract too. The sign-off timer then times each input with its driving
-# cell (flow/model_drivers.tcl).
+# abstract too. The sign-off timer then times the reset paths and each input
+# with its driving cell (flow/model_drivers.tcl).
 VIEW_WRITTEN   = $(VIEWS)/written
 VIEW_DRIVERS   = CORNERS=$(2) VIEW_MODE=$(1) VIEWS=$(VIEWS) sta -no_splash -no_init -exit -threads $(VIEW_THREADS) \
                  flow/model_drivers.tcl > $(VIEW_LOGS)/13_views_$(1)_$(3)_drivers.log 2>&1 \
@@ -75,25 +75,23 @@ $(VIEW_WRITTEN)/$(DESIGN)_%_FF.lib: $(VIEWS)/$(DESIGN)_%_FF.sdc $(LAYOUT)/final.
 	CORNERS=fast VIEW_STEP=model VIEW_MODE=$* $(VIEW_ENV) \
 	    $(call layout_stage,flow/views.tcl,$(VIEW_LOGS)/13_views_$*_FF_model.log)
 
-$(VIEW_WRITTEN)/$(DESIGN)_%_SS.drivers: $(VIEW_WRITTEN)/$(DESIGN)_%_SS.lib $(VIEWS)/$(DESIGN).v flow/model_drivers.tcl
+$(VIEW_WRITTEN)/$(DESIGN)_%_SS.ports: $(VIEW_WRITTEN)/$(DESIGN)_%_SS.lib $(VIEWS)/$(DESIGN).v flow/model_drivers.tcl
 	$(call VIEW_DRIVERS,$*,slow,SS)
 	@grep '^model_drivers:' $(VIEW_LOGS)/13_views_$*_SS_drivers.log
 
-$(VIEW_WRITTEN)/$(DESIGN)_%_FF.drivers: $(VIEW_WRITTEN)/$(DESIGN)_%_FF.lib $(VIEWS)/$(DESIGN).v flow/model_drivers.tcl
+$(VIEW_WRITTEN)/$(DESIGN)_%_FF.ports: $(VIEW_WRITTEN)/$(DESIGN)_%_FF.lib $(VIEWS)/$(DESIGN).v flow/model_drivers.tcl
 	$(call VIEW_DRIVERS,$*,fast,FF)
 	@grep '^model_drivers:' $(VIEW_LOGS)/13_views_$*_FF_drivers.log
 
 # The hand-off model is the written one with the reset arcs made for a chip
-# that reads it alone, each input's arcs corrected for its driving cell and
-# the margin on every setup and hold arc (flow/model_arcs.tcl). The margin is
-# derived in the integration notes, section 4.4.
-MODEL_MARGIN_PS ?= 1.0
+# that reads it alone and each input's arcs corrected for its driving cell
+# (flow/model_arcs.tcl).
 
-$(VIEWS)/$(DESIGN)_%.lib: $(VIEW_WRITTEN)/$(DESIGN)_%.lib $(VIEW_WRITTEN)/$(DESIGN)_%.drivers $(VIEWS)/$(DESIGN)_%.sdc \
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEW_WRITTEN)/$(DESIGN)_%.lib $(VIEW_WRITTEN)/$(DESIGN)_%.ports $(VIEWS)/$(DESIGN)_%.sdc \
                           $(VIEWS)/$(DESIGN).v flow/model_arcs.tcl
-	MODEL_WRITTEN=$< MODEL_RESETS=$(<:.lib=.resets) MODEL_DRIVERS=$(<:.lib=.drivers) MODEL_SDC=$(VIEWS)/$(DESIGN)_$*.sdc \
+	MODEL_WRITTEN=$< MODEL_PORTS=$(<:.lib=.ports) MODEL_SDC=$(VIEWS)/$(DESIGN)_$*.sdc \
 	MODEL_NETLIST=$(VIEWS)/$(DESIGN).v \
-	MODEL_CORNER=$(call view_corner,$*) MODEL_MARGIN=$(MODEL_MARGIN_PS) MODEL_OUT=$@ \
+	MODEL_CORNER=$(call view_corner,$*) MODEL_OUT=$@ \
 	    sta -no_splash -no_init -exit -threads 1 flow/model_arcs.tcl > $(VIEW_LOGS)/13_views_$*_arcs.log 2>&1 \
 	    || { grep -v '^read\|Warning' $(VIEW_LOGS)/13_views_$*_arcs.log | tail -10; exit 1; }
 	@grep '^model_arcs:' $(VIEW_LOGS)/13_views_$*_arcs.log

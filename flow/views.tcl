@@ -205,39 +205,14 @@ if {$step eq "model"} {
     report_unclocked
 
     # The model as written goes to a folder of its own, and make gives it to
-    # flow/model_arcs.tcl, which writes the reset arcs and the corrections.
+    # flow/model_arcs.tcl, which rebuilds the reset arcs and corrects the
+    # input arcs.
     file mkdir $views/written
     set model $views/written/${design}_${mode}_$tag.lib
     write_timing_model -library_name ${design}_${mode}_$tag -cell_name $design $model.raw
     finish_view $model.raw $model * "Timing model of $design in $mode mode at $tag"
     report_clock_latency -digits 1
 
-    # Reset paths
-    # The writer takes the capture register's clock insertion off each setup
-    # arc, which the resets' bound ignores. Their paths are timed here as the
-    # writer drives the port, from an ideal source at each data transition,
-    # and each figure is the data arrival at the register less the bound's
-    # required time, counted from the port's arrival.
-    set measured [open $views/written/${design}_${mode}_$tag.resets w]
-    foreach port $scan_reset_ports {
-        foreach edge {rise fall} {
-            foreach slew {0 5 10 20 40 80 160 320} {
-                set_input_transition -$edge $slew [get_ports $port]
-                set path [lindex [find_timing_paths -${edge}_from [get_ports $port] -path_delay max \
-                                      -sort_by_slack] 0]
-                if {$path eq ""} {
-                    error "views: no setup path from $port"
-                }
-                set start [lindex [get_property $path points] 0]
-                set clock [get_name [get_property $path endpoint_clock]]
-                set figure [expr {-([get_property $path slack] + [get_property $start arrival])}]
-                puts $measured [format "reset %s %s %s %g %.4f %s" $port $clock $edge $slew $figure \
-                                    [get_full_name [get_property $path endpoint]]]
-            }
-            set_input_transition -$edge 0 [get_ports $port]
-        }
-    }
-    close $measured
 
     # The abstract does not depend on the mode or the corner.
     if {[info exists ::env(VIEW_LEF)]} {
