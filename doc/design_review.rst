@@ -176,7 +176,10 @@ E3     Hold of scan_in[7] into the head of the pclk  high      Cause found by ru
 E4     A 1 ps agreement between the timing models    medium    The SDC views are held to 1 ps     view-ports check; the
        and sign-off can't be measured, since the               on the netlist and SPEF views.     models' difference and its
        models carry no driving cell and no inner               For the models the difference      method in the integration
-       reference pin                                           is measured and given              notes
+       reference pin                                           is measured and given. Since       notes. Since release 1.4,
+                                                               release 1.4 every port of each     the check on every port
+                                                               model read alone is held to the    (section 7, L4), with
+                                                               flat timing of the SDC view        presetn at 50 ps open (J6)
 E5     Checksums and rebuilt fail on views that      medium    GDS written without timestamps,    Sign-off rebuilt; two clean
        carry build times                                       SPEF views with a blank date,      builds compared (run r023)
                                                                SDC views without a date
@@ -248,4 +251,70 @@ J4     Same-cycle cases of the table of requests     A later phase of the faults
        and SINGLE adds cases that turn on a single   edges around CTRL and clear        section 6.2)
        edge                                          writes, with the outcome required
                                                      at each offset
+=====  ============================================  =================================  ============================
+
+7 Timing models read alone
+==========================
+
+The job of release 1.4, timing models that chip integration reads alone, was
+read against the requirements, the committed models and SDC views, the
+view-ports check and the documentation of sign-off. The five findings are
+listed below, and each was taken into the job as found.
+
+=====  ============================================  ========  =================================  ============================
+Id     Failing case                                  Severity  Fix                                Covered by
+=====  ============================================  ========  =================================  ============================
+L1     The check's wrapper kept the SDC view's       high      The wrapper drops the exceptions   The view-ports check on all
+       maximum delay on the resets, so a reset arc             on the resets. Each reset arc      16 models, run r031 and the
+       was judged against its bound. A chip that               gives the bound at its clock's     release runs. presetn at SS
+       reads the model alone judges it against the             period (integration notes,         with 50 ps at the clocks
+       period: 2,500 ps against 5,000 ps for                   section 4.3), and the notes say    stays open (J6)
+       presetn in func, 13,000 ps against 10,000 ps            that it holds at that period
+       in shift                                                only
+L2     The writer's fold grows along the clock-      high      The reset arcs are rebuilt from    The comparison at 50 ps, and
+       transition axis of each reset table, and the            their paths, flat along the        the bad input with the fold
+       wrapper drove the clocks from a zero                    clock-transition axis, and every   put back on rst_n, caught at
+       transition, so only the first rows were                 port is compared again with 50 ps  50 ps in shift mode at FF
+       read                                                    at clk and pclk
+L3     pix_* hold at FF at 1.2 GHz read 1.82 ps      medium    The cause was found by run r031:   The view-ports check in
+       optimistic, so a bound of +1 ps fails two of            the driving cell's delay into the  every configuration, run
+       the four configurations once the resets are             pin's lumped capacitance against   r031
+       fixed                                                   the extracted port net, up to
+                                                               14.5 ps on the scan_in nets. The
+                                                               inputs' arcs are corrected by it,
+                                                               and no margin was needed
+L4     The check kept one worst path per group, so   medium    Setup and hold figures of every    The bad input with one input
+       a port that is not its group's worst could              port, on the model read alone and  that is not its group's worst
+       be 3 ps optimistic without moving a figure              on the flat timing of the same     read 3 ps optimistic, named
+                                                               netlist, SPEF and SDC view         in the failure
+L5     The check read the built models, but the      low       The check judges the committed     The view-ports check in the
+       hand-off is the committed copy, and                     models and SDC views, and          release runs, with rebuilt
+       rebuilt allows Liberty figures to differ by             rebuilt binds the built ones to    passing
+       1% or 0.5 ps                                            them
+=====  ============================================  ========  =================================  ============================
+
+The gaps below were found before and during the job.
+
+=====  ============================================  =================================  ============================
+Id     Gap                                           Fix                                Covered by
+=====  ============================================  =================================  ============================
+J1     The models read rst_n and presetn 27 to       Reset arcs rebuilt from their      Run r031, and the bad input
+       221 ps optimistic in a wrapper that kept      paths at the clock's period        of release 1.3's models,
+       their bound, and integrators were sent to     (finding L1)                       which fails on presetn
+       the SDC view for them                                                            2,524 ps optimistic
+J5     Per port, the long scan_in nets read up to    The driver correction of the       Run r031, all four
+       11.5 ps optimistic in hold and 14.3 ps        integration notes, section 4.3,    configurations
+       pessimistic in setup, hidden by the group     taken against the model's own
+       figures. The writer's setup arcs also read    reading, with every input driven
+       up to 4.8 ps below its own timing of the      while each is timed
+       same nets from an ideal source, and the
+       other ports' drivers lengthen the shift
+       reset path of rst_n by 1.8 ps
+J6     presetn at SS with 50 ps at the clocks reads  None found. The flat figure moves  Listed in signoff/pending;
+       11.3 to 11.4 ps pessimistic. The bound        with the clock's arrival at the    the check fails on it in
+       ignores the capture clock's latency while     pin, 11.3 ps at SS, and a reset    every configuration
+       the budget counts from a register's clock,    arc flat along the clock
+       so the flat figure gains the clock's          transition can follow neither way
+       arrival at the pin when it is gone, and the
+       model cannot follow
 =====  ============================================  =================================  ============================

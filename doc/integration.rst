@@ -238,107 +238,121 @@ Clock      Corner  Mean, 1.0 GHz   Skew, 1.0 GHz   Mean, 1.2 GHz   Skew, 1.2 GHz
 ``pclk``   FF      34.8 ps         0.8 ps          35.0 ps         0.8 ps
 =========  ======  ==============  ==============  ==============  ==============
 
-4.3 Figures of the timing models
---------------------------------
+4.3 Reading the timing models
+-----------------------------
 
-The worst figure of each port group in the functional Liberty models of the
-1.0 GHz grade is listed below with its margin against the budget (run r019).
-It was read at 50 ps of slew on clock and data pins and at the loads of
-section 4.1. Each limit takes the period, the budget and the model's
-insertion delay at its less favourable end, so a positive margin means the
-budget holds with that much to spare. The chip's own clock uncertainty comes
-off the margin.
+Each timing model serves one mode and one corner, and is read alone: with the
+chip's clocks at ``clk`` and ``pclk``, the port delays of section 4.1, and
+the chip's own drivers and loads. The block's exceptions are not needed. The
+budgets that count from a reference register (section 4.2) count from the
+clock at the model's pin plus that register's clock arrival, which the SDC
+view of the same mode and corner gives. The models carry no on-chip-variation
+derate, so the chip's 5% derates must be applied to the instance (section
+8.3).
 
-=======  ==========  ===========  ===========  ===========  ===========
-Ports    Check       SS worst     SS margin    FF worst     FF margin
-=======  ==========  ===========  ===========  ===========  ===========
-pix_*    setup       91.0 ps      +274.1 ps    27.5 ps      +438.6 ps
-pix_*    hold        96.7 ps      +82.4 ps     69.3 ps      +46.0 ps
-fld_*    delay max   447.9 ps     +281.2 ps    238.1 ps     +427.2 ps
-fld_*    delay min   385.1 ps     +100.2 ps    215.6 ps     +31.7 ps
-apb_*    setup       514.7 ps     +1680.0 ps   247.4 ps     +1964.9 ps
-apb_*    hold        -17.7 ps     +64.4 ps     -4.2 ps      +34.8 ps
-apb_*    delay max   305.0 ps     +1991.6 ps   148.8 ps     +2131.7 ps
-apb_*    delay min   229.5 ps     +174.2 ps    119.2 ps     +81.6 ps
-irq      delay max   256.7 ps     +2039.9 ps   124.9 ps     +2155.6 ps
-irq      delay min   234.8 ps     +179.6 ps    118.1 ps     +80.5 ps
-=======  ==========  ===========  ===========  ===========  ===========
+The models are written by the layout tool from the SDC view without its
+driving cells, and are then edited by ``flow/model_arcs.tcl`` in two ways.
 
-The same figures of the 1.2 GHz grade, read in the same way at its period of
-833.3 ps, are listed below (run r020).
+1. Reset arcs. ``rst_n`` and ``presetn`` are bounded in the SDC by a maximum
+   delay that ignores clock latency, with no hold check. The writer folds the
+   capture register's insertion delay into their setup arcs, and a chip that
+   reads the model alone judges the arc against the clock's period. Each reset
+   setup arc is therefore rebuilt from its path, timed from an ideal source
+   at each data transition of the table, as
 
-=======  ==========  ===========  ===========  ===========  ===========
-Ports    Check       SS worst     SS margin    FF worst     FF margin
-=======  ==========  ===========  ===========  ===========  ===========
-pix_*    setup       7.7 ps       +185.9 ps    2.7 ps       +292.0 ps
-pix_*    hold        143.4 ps     +44.6 ps     107.2 ps     +20.7 ps
-fld_*    delay max   431.4 ps     +139.9 ps    243.7 ps     +267.5 ps
-fld_*    delay min   338.2 ps     +48.5 ps     210.3 ps     +21.7 ps
-apb_*    setup       572.6 ps     +1622.2 ps   277.5 ps     +1934.6 ps
-apb_*    hold        -16.3 ps     +63.0 ps     -3.2 ps      +33.7 ps
-apb_*    delay max   322.9 ps     +1973.8 ps   155.1 ps     +2125.4 ps
-apb_*    delay min   235.0 ps     +179.8 ps    121.0 ps     +83.1 ps
-irq      delay max   256.1 ps     +2040.6 ps   124.7 ps     +2155.9 ps
-irq      delay min   233.6 ps     +178.4 ps    117.8 ps     +79.9 ps
-=======  ==========  ===========  ===========  ===========  ===========
+       arc = A - B + T - U + L
 
-The margin of the ``fld_*`` maximum delay shrinks most at 1.2 GHz, by
-141.3 ps at SS and 159.7 ps at FF, since the field budget of 450 ps is
-absolute while the period is 166.7 ps shorter.
+   where A is the data arrival at the first synchronizer stage, counted from
+   the port, plus that register's setup time, B is the bound, which counts
+   from the clock edge and so includes the port budget, T is the clock's
+   period in the mode, U the setup uncertainty of 30 ps and L the clock's
+   early arrival at the model's pin from the SDC view's driving cell. A chip
+   that applies the port budget and reads the arc against T then finds the
+   slack that the bound gives.
+   The arc is the same in every row of the clock-transition axis, since the
+   bound ignores clock latency. The models hold no hold arc for the resets,
+   whose hold stays a false path in the SDC.
+2. Driver correction. Read alone, the model gets the driving cell's delay
+   into the pin's lumped capacitance and then the arc, which the writer made
+   from an ideal source through the port's wires. The flat timing computes
+   the same cell into the extracted wires. On the long ``scan_in`` nets the
+   two readings differ by up to 14.5 ps at SS, setup and hold in opposite
+   directions. Each input's arcs are moved, for each edge, by the difference
+   between its flat slack with the SDC view's driving cell
+   (``flow/model_drivers.tcl``, in the sign-off timer) and the model's own
+   reading of the same cell, with the clocks ideal at the pins. Every input
+   is driven while each is timed, since the timer carries the slowest
+   transition at a pin over all of its inputs, and the other ports' drivers
+   lengthen the reset paths of shift mode by 1.8 ps.
 
-The shift models give the same worst figures as the functional models of
-their corner, and are judged against the shift budgets at 10 ns. The setup
-and maximum delay margins of the scan ports are then over 6.6 ns in both
-grades.
-Their hold and minimum delay margins, from the worst pin of each check, are
-listed below.
+The table below gives the values of the reset arcs' terms, with the port
+budget that B includes (in ps, T_clk being the core period of the grade).
 
-=========  ==========  ======  ==========  ==========  ==========  ==========
-Ports      Check       Clock   1.0 GHz SS  1.0 GHz FF  1.2 GHz SS  1.2 GHz FF
-=========  ==========  ======  ==========  ==========  ==========  ==========
-scan_in*   hold        clk     +40.6 ps    +11.0 ps    +23.1 ps    +30.3 ps
-scan_in*   hold        pclk    +64.2 ps    +33.8 ps    +63.8 ps    +33.5 ps
-scan_out*  delay min   clk     +91.4 ps    +34.9 ps    +65.1 ps    +25.2 ps
-scan_out*  delay min   pclk    +131.9 ps   +59.4 ps    +138.0 ps   +62.8 ps
-=========  ==========  ======  ==========  ==========  ==========  ==========
+===========  ======  ========  =============  ============  ============
+Reset        Mode    Clock     T              B             Budget
+===========  ======  ========  =============  ============  ============
+``rst_n``    func    ``clk``   T_clk          1.3 T_clk     0.3 T_clk
+``presetn``  func    ``pclk``  5000           1500 + T_clk  1500
+``rst_n``    shift   ``clk``   10000          13000         3000
+``presetn``  shift   ``pclk``  10000          13000         3000
+===========  ======  ========  =============  ============  ============
+
+Note that the reset arcs hold at these periods only, and for a clock that
+reaches the block's pin with the arrival of the SDC view's drive (L, 2.2 ps
+for ``clk`` and 5.4 ps for ``pclk`` at FF, 4.0 ps and 11.3 ps at SS). A clock
+that arrives later at the pin gives the reset that much more slack in a chip
+that reads the model alone, while the flat timing of the bound gives it less,
+because the budget counts from a register's clock and the bound ignores the
+capture clock's latency. The input arcs are corrected for the SDC view's
+driving cell, ``BUFx4_ASAP7_75t_R``, and hold best for drivers of that
+strength.
 
 In both grades the models hold no arc for ``test_mode`` and ``scan_en``,
 which are held constant in both modes, nor for ``apb_paddr[1:0]``, which load
-nothing. The resets ``rst_n`` and ``presetn`` have setup arcs only, since
-their paths are bounded by a maximum delay and have no hold check.
+nothing.
 
 4.4 Accuracy of the timing models
 ---------------------------------
 
-Each model was timed against sign-off in the view-ports check (section
-8.2). A wrapper netlist that instantiates the model was timed in OpenSTA
-under the port constraints of the SDC view of the same mode and corner, with
-its loads, driving cells and derates. A budget that the SDC view counts from
-its reference register counts in the wrapper from the clock at the model's
-pin plus that register's clock arrival, the late arrival for maximum delays
-and the early one for minimum delays. The worst setup and hold slack of each
-port group was then compared with sign-off's figure at the same mode and
-corner. The largest differences are listed below, other groups meaning
-all port groups except the two resets. A negative difference means that the
-model reads less slack than sign-off and is pessimistic.
+The view-ports check (section 8.2) times each committed model alone, in a
+wrapper netlist under the SDC view's clocks, port delays, driving cells,
+loads and derates and without its exceptions on the resets, and compares
+the setup and hold slack of every port with the flat timing of the same
+netlist, SPEF and SDC view. It does so with the SDC view's clock drive, and
+again with a 50 ps transition at ``clk`` and ``pclk``, at which the flat
+timing is repeated. A model may read a port at most 1 ps optimistic and at
+most 10 ps pessimistic. A negative difference below means that the model
+reads less slack than the flat timing and is pessimistic. The largest
+differences of run r031 are listed below. The base layout and the
+single-frame change gave the same figures in each grade, since they share
+their port nets.
 
-========================================  ======================  ======================
-Figure                                    1.0 GHz (r019)          1.2 GHz (r020)
-========================================  ======================  ======================
-Other groups, most pessimistic            -1.69 ps, ``scan_in``   -2.97 ps, ``scan_in``
-                                          setup at SS             setup at FF
-Other groups, most optimistic             +0.58 ps, ``scan_in``   +1.82 ps, ``pix_*``
-                                          hold at SS              hold at FF
-``rst_n`` setup                           +90.8 to +211.6 ps      +139.9 to +220.6 ps
-``presetn`` setup                         +26.9 to +42.7 ps       +27.0 to +42.5 ps
-========================================  ======================  ======================
+========================================  =================================  ================================
+Figure                                    1.0 GHz, base and change           1.2 GHz, base and change
+========================================  =================================  ================================
+Most optimistic, SDC view's clock drive   +0.53 ps, ``apb_prdata[18]`` hold  +0.55 ps, ``apb_prdata[7]`` hold
+Most pessimistic, SDC view's clock drive  -0.68 ps, ``fld_data[54]`` setup   -0.92 ps, ``scan_out[3]`` hold
+Inputs, SDC view's clock drive            -0.45 to +0.43 ps                  -0.44 to +0.42 ps
+Most optimistic, 50 ps at the clocks      +0.28 ps, ``scan_out[5]`` setup    +0.47 ps, ``scan_out[2]`` setup
+``rst_n`` setup, SDC view's drive         -0.00 to +0.00 ps                  -0.00 to +0.00 ps
+``rst_n`` setup, 50 ps                    -4.04 to -2.24 ps                  -4.04 to -2.24 ps
+``presetn`` setup, SDC view's drive       -0.01 ps                           -0.01 to -0.00 ps
+``presetn`` setup, 50 ps                  -11.34 to -5.39 ps                 -11.38 to -5.40 ps
+========================================  =================================  ================================
 
-The other groups gave the same largest differences in both modes. Port
-figures timed with the models can therefore differ from sign-off's by up to
-3 ps, apart from the resets. The figures of ``rst_n`` and ``presetn`` are
-optimistic, because their bound ignores clock latency and the model folds
-the insertion delay into their setup arcs. These two ports must be judged
-with the SDC view.
+``presetn`` at SS with 50 ps at the clocks is the one figure outside the
+bounds, 11.3 to 11.4 ps pessimistic in both modes, and is listed as open.
+With the clock's arrival at the pin gone (11.3 ps at SS), the flat figure
+gains that much through the reference register's clock, and the flat reset
+arc cannot follow. The other figures at 50 ps are within +0.5 and -5.4 ps.
+No margin was needed on the arcs.
+
+Before the edit, the models of release 1.3, read alone against the
+periods, gave ``presetn`` up to 2,524 ps (1.0 GHz) and 2,691 ps (1.2 GHz)
+optimistic in functional mode and 2,998 ps pessimistic in shift mode, and
+``rst_n`` 66 to 2,937 ps pessimistic. The long ``scan_in`` nets read up to
+11.5 ps optimistic in hold and 14.3 ps pessimistic in setup at 1.0 GHz, and
+7.1 ps and 8.6 ps at 1.2 GHz (run r031).
 
 5 Power and supply
 ==================
@@ -589,27 +603,36 @@ the spare flops included), and the shift models time all registers as well.
 
 ``make view-ports`` times each port group of the views in OpenSTA, once for
 each mode and corner, with the netlist view, the kit's Liberty of the corner,
-the SRAM's view, the SPEF view and the SDC view. It compares the worst setup
-and hold slack of each group with the same figure timed on sign-off's
-layout, parasitics and constraints, which it confirms against sign-off's
-worst items. It fails at a difference over 1 ps, and ``make checks`` runs
-it. Its results in both runs are listed below.
+the SRAM's view, the SPEF view and the committed SDC view. It compares the
+worst setup and hold slack of each group with the same figure timed on
+sign-off's layout, parasitics and constraints, which it confirms against
+sign-off's worst items, and fails at a difference over 1 ps. It then reads
+each committed timing model alone and holds every port to this flat timing
+(section 4.4). ``make checks`` runs it, and then its bad inputs, on each of
+which it must fail: an SDC view with a ``fld_*`` budget 2 ps longer, a shift
+view that holds ``scan_en`` on the port, release 1.3's models, a model with
+one input that is not its group's worst read 3 ps optimistic, and a reset arc
+with the writer's fold put back. Its results in run r031 are listed below,
+the same in all four configurations.
 
 ==========================================  ==============  ==============
-Figure                                      1.0 GHz (r019)  1.2 GHz (r020)
+Figure                                      1.0 GHz (r031)  1.2 GHz (r031)
 ==========================================  ==============  ==============
-Port figures compared                       64              64
+Group figures of the SDC views compared     64              64
 Worst items of sign-off confirmed           11              11
-Largest difference of the SDC views         0.002 ps        0.001 ps
-Result                                      pass            pass
+Port figures of the models compared         2,896           2,896
+Figures outside the bounds                  2 (presetn)     2 (presetn)
+Bad inputs caught, 1.0 GHz change           5 of 5          \-
 ==========================================  ==============  ==============
 
 8.3 Timing models
 -----------------
 
 Each timing model is written from the SDC view of its mode and corner
-without the driving cells, and takes the same reference registers. The
-shift models time the scan ports against the shift budgets (section 4.3).
+without the driving cells, and takes the same reference registers. The model
+as written is kept in ``views/written`` of the build, and the committed model
+is that file after the edits of section 4.3. The shift models time the scan
+ports against the shift budgets.
 The models carry no on-chip-variation derate, so the chip's 5% derates must
 be applied to the instance. They hold no exception that ends on an inner
 register (the bridge's synchronizers and held words). The SRAM has a typical

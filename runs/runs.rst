@@ -118,6 +118,8 @@ r028   1g2    d7b1b12      change, routed      +102.4  0      +8.2  \-        0 
 r028   1g2    d7b1b12      sign-off            +108.8  0      +7.9  \-        0    25210
 r029   1g0    a868b6d      sign-off            +114.8  0      +8.2  \-        0    25017
 r030   1g2    a868b6d      sign-off            +108.8  0      +7.9  \-        0    25210
+r031   1g0    6e83f1b      views and models    +114.8  0      +8.2  \-        \-   25017
+r031   1g2    6e83f1b      views and models    +108.8  0      +7.9  \-        \-   25210
 =====  =====  ===========  ==================  ======  =====  ====  ========  ===  =====
 
 The global-route stage of r012 on the 1.2 GHz grade stopped on one clock pin
@@ -135,6 +137,9 @@ a row marked "change" belongs to that change: "change, routed" gives the
 router's own timing of the changed layout once its nets are routed, and its
 sign-off rows are those of ``kkr-single`` and ``kkr-1g2-single``. The two
 DRC markers of r026 are sign-off's drc markers (``r026_single_first_signoff.rst``).
+Run r031 built no layout: it wrote and judged the timing models of the base
+and the change of both grades on the released layouts, and its rows give
+sign-off's slack of those layouts (``r031_models.rst``).
 
 2 Records
 =========
@@ -173,6 +178,7 @@ r027   ``r027_single_1g0.rst``
 r028   ``r028_single_1g2.rst``
 r029   ``r029_release_1_3.rst``
 r030   ``r029_release_1_3.rst``
+r031   ``r031_models.rst``
 =====  =====================================
 
 Two builds between r007 and r008 have no row, since each was made only to
