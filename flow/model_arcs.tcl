@@ -7,19 +7,18 @@
 # register's clock insertion off the arc, which the bound ignores. Each
 # reset's setup arcs are therefore replaced by the bound at the period:
 #   arc = figure + period - setup uncertainty + clock arrival at the pin
-# where the figure, measured by flow/model_drivers.tcl on the flat layout, is the data
-# arrival at the register less the bound's required time, counted from the
-# port. The arc is flat along the clock transition, since the bound ignores
-# clock latency. The clock arrival at the model's pin, from the SDC's driving
-# cell, is the early one that the model read alone adds to the capture edge.
+# where the figure, timed flat by flow/model_drivers.tcl, is the data arrival
+# at the register less the bound's required time, counted from the port. The
+# arc is flat along the clock transition, since the bound ignores clock
+# latency. The clock arrival at the model's pin, from the SDC's driving cell,
+# is the early one that the model read alone adds to the capture edge.
 #
 # Every input's arcs then take the driver correction. Read alone, the model
 # gets the SDC's driving cell's delay into the pin's lumped capacitance and
 # then the arc, which the writer made from an ideal source through the port's
-# wires; the flat timing computes the same cell into the extracted wires. The
-# correction is the flat slack with the driving cell less the slack from an
-# ideal source at the lumped transition, delayed by the lumped delay, for
-# each edge, setup and hold (integration notes, section 4.3).
+# wires; the flat timing computes the same cell into the extracted wires. For
+# each edge, setup and hold, the model's own reading with the clocks ideal
+# less the flat slack is added to the arcs (integration notes, section 4.3).
 
 set written $::env(MODEL_WRITTEN)
 set out     $::env(MODEL_OUT)
