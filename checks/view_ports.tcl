@@ -146,6 +146,7 @@ foreach {group end patterns} $port_groups {
         }
     }
 }
+
 # Worst slack of each port, setup and hold. The slack properties of a port
 # read a figure where no path is constrained, so each port's paths are found.
 foreach {group end patterns} $port_groups {
