@@ -323,7 +323,8 @@ again with a 50 ps transition at ``clk`` and ``pclk``, at which the flat
 timing is repeated. A model may read a port at most 1 ps optimistic and at
 most 10 ps pessimistic. A negative difference below means that the model
 reads less slack than the flat timing and is pessimistic. The largest
-differences of run r031 are listed below. The base layout and the
+differences of run r031 are listed below, and the release runs r032 to r035
+gave the same. The base layout and the
 single-frame change gave the same figures in each grade, since they share
 their port nets.
 
@@ -612,17 +613,17 @@ each committed timing model alone and holds every port to this flat timing
 which it must fail: an SDC view with a ``fld_*`` budget 2 ps longer, a shift
 view that holds ``scan_en`` on the port, release 1.3's models, a model with
 one input that is not its group's worst read 3 ps optimistic, and a reset arc
-with the writer's fold put back. Its results in run r031 are listed below,
-the same in all four configurations.
+with the writer's fold put back. Its results in run r031 and the release
+runs r032 to r035 are listed below, the same in all four configurations.
 
 ==========================================  ==============  ==============
-Figure                                      1.0 GHz (r031)  1.2 GHz (r031)
+Figure                                      1.0 GHz         1.2 GHz
 ==========================================  ==============  ==============
 Group figures of the SDC views compared     64              64
 Worst items of sign-off confirmed           11              11
 Port figures of the models compared         2,896           2,896
 Figures outside the bounds                  2 (presetn)     2 (presetn)
-Bad inputs caught, 1.0 GHz change           5 of 5          \-
+Bad inputs caught, release runs             5 of 5 in each  5 of 5 in each
 ==========================================  ==============  ==============
 
 8.3 Timing models

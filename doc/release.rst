@@ -6,10 +6,126 @@
 Kupari-KKR Engine Release Notes
 =====================================
 
-1 Release 1.3
+1 Release 1.4 (not released)
+============================
+
+1.1 State
+---------
+
+Release 1.4 changes the timing models of the block, so that chip
+integration can read them alone, on the four layouts of release 1.3: the
+base of each grade, which is release 1.2's layout, and the single-frame
+change of each grade. The layouts, the RTL, the constraints, the layout
+stages and ``eco/`` are as they were. It is not released, since one item is
+open: read from the models alone with 50 ps at the clocks, ``presetn``
+setup at SS is 11.3 to 11.4 ps pessimistic against the flat timing, over the
+10 ps that the models may be (``signoff/pending``; Kupari-KKR Integration
+Notes, section 4.4). ``make release`` therefore fails in every configuration.
+
+The release runs below were each ``make release`` on a clean clone of
+commit 2e62740, with the locked limits beside it. Sign-off passed in every
+one, ``rebuilt`` included, and the project's checks failed only on the
+view-ports check, on the open item.
+
+=================  ==========================================  =====  ==================================  ===================
+Layout             Command                                     Run    Sign-off                            Project's checks
+=================  ==========================================  =====  ==================================  ===================
+base, 1.0 GHz      ``make release``                            r032   ``SIGNOFF PASS kkr: 30 passed``     10 passed, 1 failed
+base, 1.2 GHz      ``make release GRADE=1g2``                  r033   ``SIGNOFF PASS kkr-1g2: 30          10 passed, 1 failed
+                                                                      passed``
+change, 1.0 GHz    ``make release CONFIG=kkr_single``          r034   ``SIGNOFF PASS kkr-single: 31       11 passed, 1 failed
+                                                                      passed``
+change, 1.2 GHz    ``make release CONFIG=kkr_single            r035   ``SIGNOFF PASS kkr-1g2-single:      11 passed, 1 failed
+                   GRADE=1g2``                                        31 passed``
+=================  ==========================================  =====  ==================================  ===================
+
+The runs record is ``runs/r031_models.rst``, and the status lines of each
+run are in ``runs/signoff/r032_kkr.txt`` to ``r035_kkr-1g2-single.txt``. In
+every run the bad inputs of the view-ports check failed as they must, and
+the views just built equalled the committed ones byte for byte.
+
+1.2 Changes from release 1.3
+----------------------------
+
+- Each model is written as before into ``views/written`` of the build and
+  then edited by ``flow/model_arcs.tcl``. The setup arcs of ``rst_n`` and
+  ``presetn`` give the SDC's bound at their clock's period, the same in every
+  row of the clock-transition axis, and every input's arcs are corrected for
+  the SDC view's driving cell, from the flat timing of each input in the
+  sign-off timer (``flow/model_drivers.tcl``). The integration notes,
+  section 4.3, derive the arcs.
+- The view-ports check judges the committed models and SDC views. It reads
+  each model alone, without the SDC view's exceptions on the resets, and
+  holds every port to the flat timing of the same netlist, SPEF and SDC
+  view, at the SDC view's clock drive and with 50 ps at the clocks: at most
+  1 ps optimistic and 10 ps pessimistic. It fails on release 1.3's models, on
+  one input 3 ps optimistic that is not its group's worst, and on an ``rst_n``
+  arc with the writer's fold put back, and ``make checks`` runs these bad
+  inputs.
+- The models as written are byte-identical to release 1.3's on all four
+  layouts.
+
+1.3 Checksums
+-------------
+
+The SHA-256 sums of the 16 committed models are listed below. The LEF and
+the SDC views are those of release 1.3 and 1.2.
+
+====================  =====  ======  ================================================================
+File                  Grade  Layout  SHA-256
+====================  =====  ======  ================================================================
+``kkr_func_FF.lib``   1g0    base    0da2ed722bcc9877087d774101a68b9780391a79b1f1bb3e5ea98e3d087b86ca
+``kkr_func_SS.lib``   1g0    base    c59ec0a502922800c599454f6eb737cbe685bac6dc8914a52ec7db6ecd77040d
+``kkr_shift_FF.lib``  1g0    base    e873278c0c7f2349cff0655114eb7c4703689d9e729d83f46dc7d64fcca58265
+``kkr_shift_SS.lib``  1g0    base    f03a1cc32d93f29a18e47e070f3e5450dbf962ec3712487d5be32bfd0e9f54b9
+``kkr_func_FF.lib``   1g2    base    8a8071d8870c549def57ae1960d382fc7f98c77428743cbe1a400fea222b8428
+``kkr_func_SS.lib``   1g2    base    f97127a16f5fbc37900bfff37a449709fde5a92074b7a02c0e578f00f6a9e7c8
+``kkr_shift_FF.lib``  1g2    base    a7b3aa1d2bc2894033187898fee16f67d8bf28a45916001ea43621049c2619a9
+``kkr_shift_SS.lib``  1g2    base    a4afb16e0c820e6fd84315dc86746e6b5b9d8ad049970a82bc3e2f273e7db30b
+``kkr_func_FF.lib``   1g0    change  acae21056d4f6977edf96e7a95cae3fb477495fb3dc063e8023b45ae9b6c837a
+``kkr_func_SS.lib``   1g0    change  52440f104078f93ab045132001d155e7f688e222ddf4e0acdea5c66284850a4b
+``kkr_shift_FF.lib``  1g0    change  ccbbc024a90e7eb25b9d93f9d52084a83c2ae7a716717775e0857e22660c9964
+``kkr_shift_SS.lib``  1g0    change  be66a94c8a9fb19bd76d46c9e314fccffa26b1da59ed3913892fe9e94edca71a
+``kkr_func_FF.lib``   1g2    change  bd4e71da816a3bfdd14bad62ef2ac1eb5f23c95d1f778feef3372ba9e5c8e1a6
+``kkr_func_SS.lib``   1g2    change  1b46d605fe5de8d9a2945678d3b7fd1efee03983c48ed542c3611e57427038ef
+``kkr_shift_FF.lib``  1g2    change  5a60358f5e2a4175358a872c4bf5272bbc54e2ae1c39e2017befb46365e48ea9
+``kkr_shift_SS.lib``  1g2    change  be4c59d1f88c49d5da76db42eb05a1b3b99de88484ea373b960a8408751afd12
+====================  =====  ======  ================================================================
+
+The layouts of the release runs were compared with the sums of the earlier
+releases (sections 2.5 and 3.5), and every file listed below was equal.
+
+===============  =====  ===========================  ====================================
+Layout           Grade  Files equal                  Sums of
+===============  =====  ===========================  ====================================
+base             1g0    final DEF, GDS, netlist,     release 1.2 (r032)
+                        SPEF
+base             1g2    final DEF, GDS, netlist,     release 1.2 (r033)
+                        SPEF
+change           1g0    final DEF, GDS, netlist,     release 1.3 (r034), and its base's
+                        SPEF                         DEF equal to release 1.2's
+change           1g2    final DEF, GDS, netlist,     release 1.3 (r035), and its base's
+                        SPEF                         DEF equal to release 1.2's
+===============  =====  ===========================  ====================================
+
+1.4 Open and estimated items
+----------------------------
+
+The items of section 2.6 still hold, with the changes below.
+
+- Open: ``presetn`` setup at SS, read from the models alone with 50 ps at
+  the clocks, is 11.3 to 11.4 ps pessimistic (limit 10 ps) in both modes of
+  all four configurations (Kupari-KKR Integration Notes, section 4.4).
+- The reset arcs hold at the clock periods of the modes only, and for a
+  clock that reaches the block's pin as from the SDC view's driving cell.
+  The input arcs are corrected for that driving cell, ``BUFx4_ASAP7_75t_R``.
+- Closed: the models no longer read ``rst_n`` and ``presetn`` optimistic,
+  and the resets need not be judged with the SDC views.
+
+2 Release 1.3
 =============
 
-1.1 Release
+2.1 Release
 -----------
 
 Release 1.3 adds single-frame capture, ``CTRL.SINGLE``, to the hardened
@@ -18,7 +134,7 @@ alone on release 1.2's layout. With ``SINGLE`` at 1 the admission of a
 frame also clears ``CTRL.ENABLE``, so that each write of ``ENABLE`` = 1 takes
 exactly one frame (Kupari-KKR Interface, section 2.5). The base layout is
 that of release 1.2, rebuilt by ``make`` from the frozen RTL of commit
-5c7a51f and the frozen flow, and compared with the sums of section 2.5
+5c7a51f and the frozen flow, and compared with the sums of section 3.5
 before the patch is applied. Every cell, fill cell, clock tree pin, pin and
 the outline stay as they are, and so do M5 to M9 and the vias V4 to V8. The
 release is identified by the commits and runs below.
@@ -66,7 +182,7 @@ The first sign-off run of the change, r026, failed drc on two
 markers where the router had laid M1 beside the spares' vias, and the change
 is routed on M2 to M4 since (``runs/r026_single_first_signoff.rst``).
 
-1.2 Changes from release 1.2
+2.2 Changes from release 1.2
 ----------------------------
 
 The changes below apply to both grades.
@@ -90,7 +206,7 @@ The changes below apply to both grades.
   its views are committed under ``views/single/1g0`` and
   ``views/single/1g2``.
 
-1.3 Change by grade
+2.3 Change by grade
 -------------------
 
 The figures of the change in each grade are listed below, from the ECO
@@ -115,7 +231,7 @@ New paths, setup at SS       +169.5 ps                   +122.0 ps
 New paths, hold at FF        +14.2 ps                    +13.8 ps
 ===========================  ==========================  ==========================
 
-1.4 Targets
+2.4 Targets
 -----------
 
 Every target of release 1.2 is met in both grades at the grade's period.
@@ -143,7 +259,7 @@ Power at TT                  for information             64.63 mW               
 DRC and LVS                  clean                       0 markers, passed       0 markers, passed
 ===========================  ==========================  ======================  ======================
 
-1.5 Checksums
+2.5 Checksums
 -------------
 
 The SHA-256 sums of the change's files that are not committed are listed
@@ -168,11 +284,11 @@ The files are those of ``build/GRADE/single``. A second build of the same
 scripts in the working tree gave the same sums for every file, and the
 changed layouts equal those of runs r027 and r028 byte for byte.
 
-1.6 Open and estimated items
+2.6 Open and estimated items
 ----------------------------
 
 Nothing is pending in either grade, and there is no ``signoff/pending`` or
-``tb/pending``. The items of section 2.6 still hold, with the changes below.
+``tb/pending``. The items of section 3.6 still hold, with the changes below.
 
 - A metal-only change has now been made on the spares. After it, some logic
   cells lie farther than the 20 um reach from a group that still has a free
@@ -195,10 +311,10 @@ Nothing is pending in either grade, and there is no ``signoff/pending`` or
   With ``SINGLE`` that reads 3, so the change's bench writes 0xFFFFFFFD
   there and checks the all-ones write in the single-capture run.
 
-2 Release 1.2
+3 Release 1.2
 =============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.2 makes the hardened block ``kkr`` a base for later changes, in
@@ -246,7 +362,7 @@ one settings reader. The 1.0 GHz views rebuilt after them are byte-identical
 to the committed ones, and the project's checks passed 11 of 11 on the
 release layout. The 1.2 GHz views were not rebuilt.
 
-2.2 Changes from release 1.1
+3.2 Changes from release 1.1
 ----------------------------
 
 The changes below apply to both grades.
@@ -279,7 +395,7 @@ The changes below apply to both grades.
   new build by sign-off's ``rebuilt`` check. The GDS is written without
   time stamps and the SPEF views without a date.
 
-2.3 Targets
+3.3 Targets
 -----------
 
 Every target of the requirements is closed in both grades. The figures of
@@ -318,7 +434,7 @@ The per-stage tables and duplicated-register lists are
 ``runs/r021_dup_list.txt`` and ``runs/r022_dup_list.txt``. The closure of
 both grades is recorded by class in ``runs/r019_base_signoff.rst``.
 
-2.4 Spare cells
+3.4 Spare cells
 ---------------
 
 The spare cells of both grades are listed below beside the function's
@@ -337,10 +453,10 @@ Share of the cell area          1.27%               1.24%
 Largest distance to a group     15.01 um (of 20)    15.12 um (of 20)
 ==============================  ==================  ==================
 
-The starting utilization of section 2.3 is that of the function's cells,
+The starting utilization of section 3.3 is that of the function's cells,
 since the spares are added after the floorplan.
 
-2.5 Views and checksums
+3.5 Views and checksums
 -----------------------
 
 ``make views GRADE=...`` writes the views of a grade, and the committed
@@ -364,11 +480,11 @@ File                Grade  SHA-256
 ``kkr_FF.spef``     1g2    a6a4e186fe800d340800e60d01623324ee2812dec0029f0533d1379e994afba5
 ==================  =====  ================================================================
 
-2.6 Open and estimated items
+3.6 Open and estimated items
 ----------------------------
 
 Nothing is pending in either grade, and there is no ``signoff/pending`` or
-``tb/pending``. The items of section 4.4 still hold, with the changes below.
+``tb/pending``. The items of section 5.4 still hold, with the changes below.
 
 - The timing models read ``rst_n`` and ``presetn`` 27 to 221 ps optimistic
   against sign-off, because their bound ignores clock latency while the
@@ -383,10 +499,10 @@ Nothing is pending in either grade, and there is no ``signoff/pending`` or
 - The period appears twice in the 1.2 GHz grade's sign-off file: as the
   functional mode's variable and as the power workload's ``+period_ns``.
 
-3 Release 1.1
+4 Release 1.1
 =============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.1 adds a speed grade to the hardened block ``kkr``. The same RTL,
@@ -424,7 +540,7 @@ apart from commit 6a39743, which has the Makefile take each grade's sign-off
 name from its sign-off file. The names, and so every output folder, stay as
 they were.
 
-3.2 Changes from release 1.0
+4.2 Changes from release 1.0
 ----------------------------
 
 The changes below apply to both grades.
@@ -441,7 +557,7 @@ The changes below apply to both grades.
   slacks moved from +96.5 to +86.2 ps (setup) and from +6.3 to
   +5.3 ps (hold).
 
-3.3 Targets
+4.3 Targets
 -----------
 
 Every target of the requirements is closed in both grades. The figures of
@@ -475,12 +591,12 @@ The per-stage tables and duplicated-register lists are
 ``runs/r015_dup_list.txt`` and ``runs/r014_dup_list.txt``. The closure of
 the 1.2 GHz grade is recorded by class in ``runs/r013_grade_1g2_signoff.rst``.
 
-3.4 Views
+4.4 Views
 ---------
 
 ``make views GRADE=...`` writes each grade's views into
 ``build/GRADE/flow/views``. They are the same kinds of file as in release 1.0
-(section 4.3). The functional SDC view of the 1.2 GHz grade gives ``clk`` a
+(section 5.3). The functional SDC view of the 1.2 GHz grade gives ``clk`` a
 period of 833.3 ps. ``make view-summary GRADE=1g2`` read the views of run
 r014 (``runs/r014_view_summary.txt``). Its smallest margins against the port
 budgets were ``pix_*`` hold at +26.0 ps (SS) and +22.3 ps (FF), and
@@ -488,11 +604,11 @@ budgets were ``pix_*`` hold at +26.0 ps (SS) and +22.3 ps (FF), and
 of each grade equals release 1.0's in every pin and in size
 (``make check-lef-pins``).
 
-3.5 Open and estimated items
+4.5 Open and estimated items
 ----------------------------
 
 Nothing is pending in either grade, and there is no ``signoff/pending`` or
-``tb/pending``. The items of section 4.4 still hold, with the changes below.
+``tb/pending``. The items of section 5.4 still hold, with the changes below.
 
 - Hold at FF keeps +1.8 ps in the 1.2 GHz grade, on the ``scan_in[7]`` port
   into the head of the ``pclk`` chain, a path that only the shift mode uses.
@@ -503,10 +619,10 @@ Nothing is pending in either grade, and there is no ``signoff/pending`` or
 - The period appears twice in the 1.2 GHz grade's sign-off file: as the
   functional mode's variable and as the power workload's ``+period_ns``.
 
-4 Release 1.0
+5 Release 1.0
 =============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.0 hands the hardened block ``kkr`` to chip integration: the
@@ -539,7 +655,7 @@ and documents, apart from commit c632aa2, which drops one unused variable
 and rewraps a comment in two flow scripts. A rebuild after it gives the same
 final DEF, byte for byte.
 
-4.2 Targets
+5.2 Targets
 -----------
 
 Every target of the requirements is closed. The targets and the figures of
@@ -572,7 +688,7 @@ duplicated-register list, clock slew) passed in the same run. The per-stage
 table and the duplicated-register list are ``runs/r009_stage_table.txt`` and
 ``runs/r009_dup_list.txt``.
 
-4.3 Views
+5.3 Views
 ---------
 
 ``make views`` writes the hand-off views from the signed-off routed
@@ -620,7 +736,7 @@ irq      delay max   +2057.5 ps   +2160.5 ps
 irq      delay min   +174.3 ps    +78.2 ps
 =======  ==========  ===========  ===========
 
-4.4 Open and estimated items
+5.4 Open and estimated items
 ----------------------------
 
 Nothing is pending at sign-off. The items below are estimates, assumptions

@@ -121,3 +121,15 @@ The first per-port runs used the ports' slack properties, which read a
 figure on unconstrained ports (``test_mode``, ``apb_paddr[1:0]``); the check
 finds each port's paths instead. The bad inputs were run here on the 1.0 GHz
 change's layout only; the release runs run them on every layout.
+
+6 Release runs
+==============
+
+The release runs r032 to r035, ``make release`` in each configuration on
+clean clones of commit 2e62740, built the models again and gave the
+figures of section 3 in every configuration. Each signed off (``SIGNOFF
+PASS``, 30 checks on the base and 31 on the change, ``rebuilt`` 9 of 9), and
+the project's checks failed only on view-ports, on the two ``presetn``
+figures above, with all five bad inputs caught. The built views equalled the
+committed ones byte for byte, and the final DEF, GDS, netlist and SPEF views
+equalled the sums of release 1.2 (base) and 1.3 (change).

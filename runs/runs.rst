@@ -120,6 +120,10 @@ r029   1g0    a868b6d      sign-off            +114.8  0      +8.2  \-        0 
 r030   1g2    a868b6d      sign-off            +108.8  0      +7.9  \-        0    25210
 r031   1g0    6e83f1b      views and models    +114.8  0      +8.2  \-        \-   25017
 r031   1g2    6e83f1b      views and models    +108.8  0      +7.9  \-        \-   25210
+r032   1g0    2e62740      sign-off            +114.8  0      +8.2  \-        0    25017
+r033   1g2    2e62740      sign-off            +108.8  0      +7.9  \-        0    25210
+r034   1g0    2e62740      sign-off            +114.8  0      +8.2  \-        0    25017
+r035   1g2    2e62740      sign-off            +108.8  0      +7.9  \-        0    25210
 =====  =====  ===========  ==================  ======  =====  ====  ========  ===  =====
 
 The global-route stage of r012 on the 1.2 GHz grade stopped on one clock pin
@@ -139,7 +143,10 @@ sign-off rows are those of ``kkr-single`` and ``kkr-1g2-single``. The two
 DRC markers of r026 are sign-off's drc markers (``r026_single_first_signoff.rst``).
 Run r031 built no layout: it wrote and judged the timing models of the base
 and the change of both grades on the released layouts, and its rows give
-sign-off's slack of those layouts (``r031_models.rst``).
+sign-off's slack of those layouts (``r031_models.rst``). Runs r032 to r035
+are the release runs of release 1.4, r032 and r033 on the base and r034 and
+r035 on the change, each of which rebuilt its layout equal to the earlier
+release's.
 
 2 Records
 =========
@@ -179,6 +186,10 @@ r028   ``r028_single_1g2.rst``
 r029   ``r029_release_1_3.rst``
 r030   ``r029_release_1_3.rst``
 r031   ``r031_models.rst``
+r032   ``signoff/r032_kkr.txt``, ``r031_models.rst``
+r033   ``signoff/r033_kkr-1g2.txt``, ``r031_models.rst``
+r034   ``signoff/r034_kkr-single.txt``, ``r031_models.rst``
+r035   ``signoff/r035_kkr-1g2-single.txt``, ``r031_models.rst``
 =====  =====================================
 
 Two builds between r007 and r008 have no row, since each was made only to

@@ -21,53 +21,65 @@ row and power grid.
 
 ## Status
 
-This is release 1.3 (`doc/release.rst`), the first change made on the
-block after release 1.2, and made in the metal layers alone on both grades:
-`CTRL.SINGLE`, single-frame capture. With `SINGLE` at 1, the admission of a
-frame also clears `CTRL.ENABLE`, so each write of `ENABLE` = 1 takes exactly
-one frame (Kupari-KKR Interface, section 2.5). The base layout is release
-1.2's (commit 7985b8d), rebuilt by `make` from the frozen RTL and flow and
-compared with the sums of its release notes. The change is a patch netlist
-per grade on release 1.2's spare cells, 13 cells at 1.0 GHz and 14 at
-1.2 GHz, routed on M2 to M4 around the held wiring of every other net; M5 to
-M9, the vias V4 to V8, every cell, fill cell and clock tree pin are those of
-the base (`eco/single/`, Kupari-KKR Engine Design Specification, section
-14). The change signs off under its own configuration,
-`signoff/kkr_single.toml`, with a `[frozen]` table on the base layout.
+This is the work of release 1.4, timing models that chip integration can
+read alone, on release 1.3's four layouts: the base of each grade (release
+1.2, commit 7985b8d) and the single-frame change `CTRL.SINGLE` of each
+grade (release 1.3, commit a868b6d). The layouts, the RTL, the constraints,
+the layout stages and `eco/` are unchanged; only the writing of the Liberty
+models and the check that judges them changed. Each model is written as
+before and then edited (`flow/model_arcs.tcl`): the setup arcs of `rst_n`
+and `presetn` give the SDC's bound at their clock's period, flat along the
+clock transition, and every input's arcs are corrected for the SDC view's
+driving cell, whose delay into the extracted port net the model read alone
+would miss by up to 14.5 ps on the long `scan_in` nets (Kupari-KKR
+Integration Notes, sections 4.3 and 4.4).
 
-| Grade | Command | Release run | Sign-off | Project's checks |
+Release 1.4 is not released. One item is open, so `make release` fails in
+every configuration: with 50 ps at the clocks, the models read `presetn`
+setup at SS 11.3 to 11.4 ps pessimistic against the flat timing, over the
+10 ps allowed (`signoff/pending`). At the SDC view's own clock drive it is
+within 0.01 ps. The bound ignores the capture clock's latency while the
+port budget counts from a register's clock, so the flat figure moves with
+the clock's arrival at the pin and no flat reset arc can follow it at both
+drives (`runs/r031_models.rst`, review gap J6).
+
+The four release runs, each `make release` on a clean clone of commit
+2e62740 with the locked limits beside it, gave the results below. Sign-off
+passed in every one, with `rebuilt` binding the built models to the
+committed ones, and the project's checks failed only on the view-ports
+check's listed miss (excerpts in `runs/signoff/r032_kkr.txt` to
+`r035_kkr-1g2-single.txt`).
+
+| Layout | Command | Run | Sign-off | Project's checks |
 |---|---|---|---|---|
-| 1.0 GHz | `make release CONFIG=kkr_single` | r029 | `SIGNOFF PASS kkr-single: 31 passed; not applicable: antenna, levels, faults` | 12 passed, 0 failed |
-| 1.2 GHz | `make release CONFIG=kkr_single GRADE=1g2` | r030 | `SIGNOFF PASS kkr-1g2-single: 31 passed; not applicable: antenna, levels, faults` | 12 passed, 0 failed |
+| base, 1.0 GHz | `make release` | r032 | `SIGNOFF PASS kkr: 30 passed; not applicable: frozen, antenna, levels, faults` | 10 passed, 1 failed (view-ports, `presetn` at 50 ps) |
+| base, 1.2 GHz | `make release GRADE=1g2` | r033 | `SIGNOFF PASS kkr-1g2: 30 passed; not applicable: frozen, antenna, levels, faults` | 10 passed, 1 failed (the same) |
+| change, 1.0 GHz | `make release CONFIG=kkr_single` | r034 | `SIGNOFF PASS kkr-single: 31 passed; not applicable: antenna, levels, faults` | 11 passed, 1 failed (the same) |
+| change, 1.2 GHz | `make release CONFIG=kkr_single GRADE=1g2` | r035 | `SIGNOFF PASS kkr-1g2-single: 31 passed; not applicable: antenna, levels, faults` | 11 passed, 1 failed (the same) |
 
-- The release commit is a868b6d. Later commits change records, documents
-  and pictures only, apart from 2a586cf, which lets the picture script and
-  the change's wiring report share one reader of a DEF's wire paths; the
-  base picture, both change pictures and both wiring reports came out
-  byte-identical. The changed-area pictures were drawn again after the
-  release runs (f07de91), since the first ones showed r026's routing. Releases 1.2 (commit 7985b8d), 1.1 (797ab90) and 1.0
-  (ac41944) stay in `doc/release.rst`, sections 2 to 4.
-- The change's sign-off runs r027 and r028 (`make signoff CONFIG=kkr_single
-  SIGNOFF_FLAGS=--record` on a clean clone of commit d7b1b12) passed with 30
-  checks each, `frozen` among them, and wrote the rows of `kkr-single` and
-  `kkr-1g2-single` in `runs/signoff.csv`. The first run, r026, failed drc on
-  two markers where the router had laid M1 beside the spares' vias; the
-  change has been routed on M2 to M4 since (`runs/r026_single_first_signoff.rst`).
-  The ECO records are `runs/r027_single_1g0.rst` and `runs/r028_single_1g2.rst`.
-- `frozen` passed in both grades: no cell added, removed, resized or moved,
-  V4 to M9 unchanged, 29 nets rerouted at 1.0 GHz and 33 at 1.2 GHz, the
-  nets whose pins the patch moves.
-- The base configuration is still release 1.2: its sign-off runs r024 and
-  r025 at the change's first commit e4a6cd9 passed with 30 checks each,
-  `rebuilt` included, and the project's checks passed 11 of 11.
-- Nothing is pending in either grade, so there is no `signoff/pending` or
-  `tb/pending`. The RTL is frozen at commit 5c7a51f and the testbench is
-  locked as it stood at release 1.0; the change's RTL and test changes are
-  patches in `eco/single/` that `make` applies to copies in `build/single/`.
-  CI runs the checks of `make ci` on every landing, the change's bench and
-  the patch on the 1.0 GHz base included, and passed 10 of 10 steps on
-  commit f07de91 in 12.4 minutes (7df23ca: 10.6 minutes, with a sign-off
-  run beside it).
+- Every release run rebuilt its layout with the final DEF, GDS, netlist and
+  SPEF views equal to the sums of release 1.2 (base) and 1.3 (change), and
+  views equal to the committed ones byte for byte. The later commits change
+  documents, records and comments only.
+- The model run r031 (`runs/r031_models.rst`) judged the new models on the
+  four released layouts, and the release runs gave the same figures: every
+  port of the 16 models, read alone, is within +0.55 and -0.92 ps of the
+  flat timing at the SDC view's clock drive, the
+  resets within 0.01 ps, and within +0.47 ps and -5.4 ps with 50 ps at the
+  clocks apart from `presetn` at SS. Release 1.3's models read `presetn`
+  up to 2,691 ps optimistic alone, and the `scan_in` nets 11.5 ps optimistic
+  in hold.
+- The models as written, before the edit, are byte-identical to release
+  1.3's on all four layouts. The view-ports check fails on them, on a model
+  with one input that is not its group's worst read 3 ps optimistic, and on
+  an `rst_n` arc with the writer's fold put back.
+- Releases 1.3 (commit a868b6d), 1.2 (7985b8d), 1.1 (797ab90) and 1.0
+  (ac41944) stay in `doc/release.rst`, sections 2 to 5. The RTL is frozen at
+  commit 5c7a51f and the testbench is locked as it stood at release 1.0.
+- CI runs the checks of `make ci` on every landing; `.ci/run` with an empty
+  HOME on a clean clone passed 10 of 10 steps on commit b85c452, the last
+  commit that changes code, in 14.0 minutes with a release run's checks
+  beside it.
 
 A software note: to sweep the refocus kernel frame by frame, write the
 kernel, write `CTRL` = 3 (`ENABLE` and `SINGLE`), and wait for the `DONE`
@@ -77,21 +89,22 @@ next kernel. An error interrupt means that the frame taken was faulty, and a
 new write of `CTRL` = 3 re-arms. `SINGLE` stays set until it is written to 0
 (Kupari-KKR Integration Notes, section 9).
 
-What stays open is listed with its reasons in the documents: the timing
-models read `rst_n` and `presetn` up to 221 ps optimistic, so those two
-ports must be judged with the SDC views; after the change, some logic cells
-lie farther than the 20 um reach from a group that still has a free cell of
-every type (23.3 um at 1.0 GHz, 33.8 um at 1.2 GHz), which a later change
-must allow for; the IR-drop figures assume the bump array given in
-`doc/integration.rst`; power and the paths through the SRAMs rest on the
-macro's typical view and are estimates; three mutants survive because no
-port can show them, and the bench does not run scan or four lanes
-(`doc/verification.rst`).
+What stays open is listed with its reasons in the documents: `presetn`
+read from the models at SS with 50 ps at the clocks, as above; after the
+single-frame change, some logic cells lie farther than the 20 um reach from
+a group that still has a free cell of every type (23.3 um at 1.0 GHz,
+33.8 um at 1.2 GHz), which a later change must allow for; the IR-drop
+figures assume the bump array given in `doc/integration.rst`; power and the
+paths through the SRAMs rest on the macro's typical view and are estimates;
+three mutants survive because no port can show them, and the bench does not
+run scan or four lanes (`doc/verification.rst`).
 
 The targets of the requirements are listed below against the measured
-results of the change's two release runs, made on commit a868b6d with the RTL
-of commit 5c7a51f and `eco/single/rtl.patch`, unless the row names another
-source.
+results of the change's two release runs of release 1.3, made on commit
+a868b6d with the RTL of commit 5c7a51f and `eco/single/rtl.patch`, unless the
+row names another source. The release runs of release 1.4 rebuilt the same
+layouts, and the timing models' row gives their figures, equal for the base
+and the change of each grade.
 
 | Target | Specification | 1.0 GHz (r029) | 1.2 GHz (r030) | Judged by |
 |---|---|---|---|---|
@@ -100,6 +113,7 @@ source.
 | APB clock and shift mode | 200 MHz asynchronous; shift at 100 MHz | 36 of 36 slack items pass | 36 of 36 slack items pass | sign-off slack, crossings |
 | Port budgets | pixels in 350 ps, field out 450 ps, APB 2.75 ns | met; port registers within 30.2 ps of the mean (limit 50) | met; port registers within 23.5 ps of the mean (limit 41.7) | sign-off sdc, slack, clocks |
 | Views | port figures of the SDC views within 1 ps of sign-off's | 64 figures within 1 ps | 64 figures within 1 ps | `make view-ports` |
+| Timing models | every port, read alone, at most 1 ps optimistic and 10 ps pessimistic against the flat timing, at the SDC view's clock drive and with 50 ps at the clocks | every port within +0.53 and -0.68 ps at the SDC view's drive, resets within 0.01 ps; with 50 ps at the clocks within +0.28 and -5.4 ps except `presetn` at SS, -11.34 ps (open) (r032, r034) | within +0.55 and -0.92 ps, resets within 0.01 ps; with 50 ps within +0.47 and -5.4 ps except `presetn` at SS, -11.38 ps (open) (r033, r035) | `make view-ports` |
 | Clock tree slew | 50 ps on every tree pin, both modes | 42.9 ps at SS | 42.4 ps at SS | `checks/clock_slew.tcl` |
 | Metal-only change | no cell added, removed, resized or moved; base layers held | 0, 0, 0, 0; V4 to M9 unchanged; 29 nets rerouted (bound 29) | 0, 0, 0, 0; V4 to M9 unchanged; 33 nets rerouted (bound 33) | sign-off frozen, goals |
 | Outline | 3.5 times as wide as tall, 53% starting utilization | die 405.378 x 115.830 um (46,955 um2), the base's | the base's | sign-off frozen, goals |
@@ -127,7 +141,7 @@ source.
 | `make views` | the hand-off views in `build/GRADE/flow/views/`: GDS, LEF, netlist, SPEF at SS and FF, and a Liberty model and an SDC for each mode and corner (`-j3` builds them side by side) |
 | `make views-commit` | copies the grade's LEF, models and SDC views into `views/GRADE/`, which sign-off compares with the ones just built |
 | `make view-summary` | reads the views as an integrator would and prints what it read |
-| `make view-ports` | times every port group of the views in OpenSTA and compares it with the grade's last sign-off run, within 1 ps |
+| `make view-ports` | times every port group of the SDC views in OpenSTA against the grade's last sign-off run, within 1 ps, and every port of the committed models read alone against that flat timing, at two clock drives |
 | `make view-sums` | the SHA-256 sums of the GDS, final DEF, netlist and SPEF views |
 | `make model` | regenerates the test vectors under `tests/cases/` from the reference model |
 | `make checks` | the project's own checks (`checks/checks.mk`) on the last build |
@@ -159,7 +173,7 @@ is a link to a cache folder and is never committed.
 | `doc/spec.rst` | design specification: arithmetic, pass schedule, memories, pipeline, timeline, clocks, floorplan |
 | `doc/interface.rst` | ports, streams, registers, admission, faults, resets |
 | `doc/integration.rst` | notes for chip integration |
-| `doc/release.rst` | releases 1.2, 1.1 and 1.0: commits, runs, targets, spares, views, checksums and what stays open or estimated |
+| `doc/release.rst` | release 1.4 (not released) and releases 1.3 to 1.0: commits, runs, targets, spares, views, checksums and what stays open or estimated |
 | `doc/design_review.rst` | review findings, fixes and the runs that cover them |
 | `doc/model.rst` | the reference model and its test cases |
 | `doc/verification.rst` | the testbench, mutants, coverage and what is not checked |
