@@ -197,30 +197,36 @@ proc format_row {values} {
     return [join $texts ,]
 }
 
-# Setup and hold tables as written, by pin, check and data edge
+# Setup and hold tables as written, by pin, check and data edge, with the
+# lines of their values
 set tables {}
 set pin ""
 set type ""
 set related ""
 set table ""
+set number -1
 foreach line $lines {
+    incr number
     if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
         set type ""
     } elseif {[regexp {^\s*related_pin : "([^"]+)";} $line -> related]} {
     } elseif {[regexp {^\s*timing_type : (\S+);} $line -> type]} {
     } elseif {[regexp {^\s*(rise|fall)_constraint\((\S+)\) \{} $line -> edge table_template]
-              && [regexp {^(setup|hold)_rising$} $type -> check]} {
+              && [regexp {^(setup|hold)_(rising|falling)$} $type -> check]} {
         set table [list $pin $check $edge]
-        set text ""
+        set first ""
         continue
     }
-    if {$table ne ""} {
-        append text $line
-        if {[string match *)\;* $line]} {
-            set numbers [split [regsub -all {\s+} [string map {values( "" ) "" ; "" \\ "" \" ""} $text] ""] ,]
-            dict set tables $table [list $related $table_template $numbers]
-            set table ""
-        }
+    if {$table eq ""} continue
+    if {$first eq ""} {
+        if {![string match *values(* $line]} continue
+        set first $number
+    }
+    if {[string match *)\;* $line]} {
+        set text [string map {values( "" ) "" ; "" \\ "" \" ""} [join [lrange $lines $first $number] ""]]
+        set numbers [split [regsub -all {\s+} $text ""] ,]
+        dict set tables $table [list $related $table_template $numbers $first $number $type]
+        set table ""
     }
 }
 
@@ -280,81 +286,59 @@ puts [format "model_arcs: %d driver corrections, the largest %+.3f ps at %s" \
 
 # Tables are rewritten whole: the reset arcs from their figures, and every
 # setup and hold table with its pin's correction added to each value.
-set edited {}
-set pin ""
-set type ""
-set table ""
-set rows {}
+set replaced {}
 set reset_tables 0
 set corrected_tables 0
-foreach line $lines {
-    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
-        set type ""
-    } elseif {[regexp {^\s*timing_type : (\S+);} $line -> type]} {
-    } elseif {[regexp {^\s*(rise|fall)_constraint\((\S+)\) \{} $line -> edge table_template]
-              && [regexp {^(setup|hold)_(rising|falling)$} $type -> check]} {
-        set table $edge
-        set rows {}
-        lappend edited $line
-        continue
+dict for {key found} $tables {
+    lassign $key pin check table
+    lassign $found related table_template numbers first last type
+    if {$table_template eq "scalar"} {
+        set layout {}
+        set row_count 1
+        set column_count 1
+    } elseif {![dict exists $templates $table_template index_2]} {
+        error "model_arcs: $pin $type table $table_template is not a table of two transitions"
+    } else {
+        set layout [dict get $templates $table_template]
+        set row_count [llength [split [dict get $layout index_1] ,]]
+        set column_count [llength [split [dict get $layout index_2] ,]]
     }
-    if {$table ne ""} {
-        if {[regexp {values\((.*)} $line]} {
-            set rows [list $line]
-        } elseif {[llength $rows]} {
-            lappend rows $line
-        } else {
-            lappend edited $line
-            continue
-        }
-        if {![string match *)\;* $line]} {
-            continue
-        }
-        set text [string map {values( "" ) "" ; "" \\ "" \" ""} [join $rows ""]]
-        set numbers [split [regsub -all {\s+} $text ""] ,]
-        if {$table_template eq "scalar"} {
-            set layout {}
-            set row_count 1
-            set column_count 1
-        } elseif {![dict exists $templates $table_template index_2]} {
-            error "model_arcs: $pin $type table $table_template is not a table of two transitions"
-        } else {
-            set layout [dict get $templates $table_template]
-            set row_count [llength [split [dict get $layout index_1] ,]]
-            set column_count [llength [split [dict get $layout index_2] ,]]
-        }
-        if {[llength $numbers] != $row_count * $column_count} {
-            error "model_arcs: $pin $type $table table has [llength $numbers] values, not $row_count x $column_count"
-        }
-        if {$check eq "setup" && [dict exists $resets $pin]} {
-            if {$table_template eq "scalar" || [dict get $layout variable_1] ne "related_pin_transition"
-                || [dict get $layout variable_2] ne "constrained_pin_transition"} {
-                error "model_arcs: $pin setup table $table_template is not clock by data transition"
-            }
-            set row {}
-            foreach slew [split [dict get $layout index_2] ,] {
-                lappend row [reset_arc [dict get $resets $pin] $table $slew]
-            }
-            set numbers [concat {*}[lrepeat $row_count $row]]
-            incr reset_tables
-        }
-        if {[dict exists $corrections [list $pin $table $check]]} {
-            set offset [dict get $corrections [list $pin $table $check]]
-        } else {
-            error "model_arcs: $pin $table $check has an arc but no driver correction"
-        }
-        set numbers [lmap value $numbers {expr {$value + $offset}}]
-        incr corrected_tables
-        set formatted {}
-        for {set index 0} {$index < $row_count} {incr index} {
-            lappend formatted "\"[format_row [lrange $numbers [expr {$index * $column_count}] \
-                                              [expr {($index + 1) * $column_count - 1}]]]\""
-        }
-        lappend edited " values([join $formatted ",\\\n "]);"
-        set table ""
-        continue
+    if {[llength $numbers] != $row_count * $column_count} {
+        error "model_arcs: $pin $type $table table has [llength $numbers] values, not $row_count x $column_count"
     }
-    lappend edited $line
+    if {$check eq "setup" && [dict exists $resets $pin]} {
+        if {$table_template eq "scalar" || [dict get $layout variable_1] ne "related_pin_transition"
+            || [dict get $layout variable_2] ne "constrained_pin_transition"} {
+            error "model_arcs: $pin setup table $table_template is not clock by data transition"
+        }
+        set row {}
+        foreach slew [split [dict get $layout index_2] ,] {
+            lappend row [reset_arc [dict get $resets $pin] $table $slew]
+        }
+        set numbers [concat {*}[lrepeat $row_count $row]]
+        incr reset_tables
+    }
+    if {![dict exists $corrections [list $pin $table $check]]} {
+        error "model_arcs: $pin $table $check has an arc but no driver correction"
+    }
+    set offset [dict get $corrections [list $pin $table $check]]
+    set numbers [lmap value $numbers {expr {$value + $offset}}]
+    incr corrected_tables
+    set formatted {}
+    for {set index 0} {$index < $row_count} {incr index} {
+        lappend formatted "\"[format_row [lrange $numbers [expr {$index * $column_count}] \
+                                          [expr {($index + 1) * $column_count - 1}]]]\""
+    }
+    dict set replaced $first [list $last " values([join $formatted ",\\\n "]);"]
+}
+set edited {}
+for {set number 0} {$number < [llength $lines]} {incr number} {
+    if {[dict exists $replaced $number]} {
+        lassign [dict get $replaced $number] number values
+        lappend edited $values
+    } else {
+        lappend edited [lindex $lines $number]
+    }
 }
 if {$reset_tables != 2 * [dict size $resets]} {
     error "model_arcs: $reset_tables reset tables rewritten, not [expr {2 * [dict size $resets]}]"

@@ -30,15 +30,16 @@ close $file
 read_sdc $model_sdc
 read_spef $views/${design}_$tag.spef
 
-# Worst path from a port's edge: its capture clock, the port's arrival and the
-# slack, empty where none is timed
+# Worst path from a port's edge: its capture clock, the port's arrival, the
+# slack and the endpoint, empty where none is timed
 proc port_path {port edge delay} {
     set worst ""
     foreach path [find_timing_paths -${edge}_from [get_ports $port] -path_delay $delay -group_path_count 1] {
         set slack [get_property $path slack]
         if {$worst eq "" || $slack < [lindex $worst 2]} {
             set start [lindex [get_property $path points] 0]
-            set worst [list [get_name [get_property $path endpoint_clock]] [get_property $start arrival] $slack]
+            set worst [list [get_name [get_property $path endpoint_clock]] [get_property $start arrival] $slack \
+                           [get_full_name [get_property $path endpoint]]]
         }
     }
     return $worst
@@ -59,16 +60,13 @@ foreach port $scan_reset_ports {
     foreach edge {rise fall} {
         foreach slew {0 5 10 20 40 80 160 320} {
             set_input_transition -$edge $slew [get_ports $port]
-            set path [lindex [find_timing_paths -${edge}_from [get_ports $port] -path_delay max \
-                                  -sort_by_slack] 0]
-            if {$path eq ""} {
+            set worst [port_path $port $edge max]
+            if {$worst eq ""} {
                 error "model_drivers: no setup path from $port"
             }
-            set start [lindex [get_property $path points] 0]
-            set clock [get_name [get_property $path endpoint_clock]]
-            set figure [expr {-([get_property $path slack] + [get_property $start arrival])}]
-            puts $measured [format "reset %s %s %s %g %.4f %s" $port $clock $edge $slew $figure \
-                                [get_full_name [get_property $path endpoint]]]
+            lassign $worst clock arrival slack end
+            set figure [expr {-($slack + $arrival)}]
+            puts $measured [format "reset %s %s %s %g %.4f %s" $port $clock $edge $slew $figure $end]
         }
         set_input_transition -$edge 0 [get_ports $port]
     }
@@ -95,7 +93,7 @@ foreach port $driven {
         foreach delay {max min} {
             set worst [port_path $port $edge $delay]
             if {$worst ne ""} {
-                puts $measured [format "driver %s %s %s %s %.4f %.4f" $port $edge $delay {*}$worst]
+                puts $measured [format "driver %s %s %s %s %.4f %.4f" $port $edge $delay {*}[lrange $worst 0 2]]
             }
         }
     }

@@ -86,7 +86,6 @@ $(VIEW_WRITTEN)/$(DESIGN)_%_FF.ports: $(VIEW_WRITTEN)/$(DESIGN)_%_FF.lib $(VIEWS
 # The hand-off model is the written one with the reset arcs made for a chip
 # that reads it alone and each input's arcs corrected for its driving cell
 # (flow/model_arcs.tcl).
-
 $(VIEWS)/$(DESIGN)_%.lib: $(VIEW_WRITTEN)/$(DESIGN)_%.lib $(VIEW_WRITTEN)/$(DESIGN)_%.ports $(VIEWS)/$(DESIGN)_%.sdc \
                           $(VIEWS)/$(DESIGN).v flow/model_arcs.tcl
 	MODEL_WRITTEN=$< MODEL_PORTS=$(<:.lib=.ports) MODEL_SDC=$(VIEWS)/$(DESIGN)_$*.sdc \

@@ -213,7 +213,6 @@ if {$step eq "model"} {
     finish_view $model.raw $model * "Timing model of $design in $mode mode at $tag"
     report_clock_latency -digits 1
 
-
     # The abstract does not depend on the mode or the corner.
     if {[info exists ::env(VIEW_LEF)]} {
         write_abstract_lef -bloat_occupied_layers $views/$design.lef.raw
