@@ -60,7 +60,11 @@ check's listed miss (excerpts in `runs/signoff/r032_kkr.txt` to
 - Every release run rebuilt its layout with the final DEF, GDS, netlist and
   SPEF views equal to the sums of release 1.2 (base) and 1.3 (change), and
   views equal to the committed ones byte for byte. The later commits change
-  documents, records and comments only.
+  documents, records and comments, apart from 63958aa, which lets the model
+  editor parse each table once and the reset figures use the drivers'
+  script's path helper; the 16 models rebuilt with it are byte-identical,
+  and `make checks CONFIG=kkr_single GRADE=1g2` on r035's layout gave the
+  same result (11 passed, 1 failed on the listed miss).
 - The model run r031 (`runs/r031_models.rst`) judged the new models on the
   four released layouts, and the release runs gave the same figures: every
   port of the 16 models, read alone, is within +0.55 and -0.92 ps of the
@@ -77,9 +81,9 @@ check's listed miss (excerpts in `runs/signoff/r032_kkr.txt` to
   (ac41944) stay in `doc/release.rst`, sections 2 to 5. The RTL is frozen at
   commit 5c7a51f and the testbench is locked as it stood at release 1.0.
 - CI runs the checks of `make ci` on every landing; `.ci/run` with an empty
-  HOME on a clean clone passed 10 of 10 steps on commit b85c452, the last
-  commit that changes code, in 14.0 minutes with a release run's checks
-  beside it.
+  HOME on a clean clone passed 10 of 10 steps on commit 63958aa, the last
+  commit that changes code, in 16.5 minutes with the project's checks
+  running beside it, and on b85c452 in 14.0 minutes.
 
 A software note: to sweep the refocus kernel frame by frame, write the
 kernel, write `CTRL` = 3 (`ENABLE` and `SINGLE`), and wait for the `DONE`
