@@ -20,6 +20,7 @@ class CheckError(Exception):
 # Figure files of the timing runs
 # ---------------------------------------------------------------------------
 
+EDGES = ("rise", "fall")
 FIGURE = re.compile(r"figure (\S+) (setup|hold) (?:(untimed)|(-?[\d.]+(?:e-?\d+)?) (\S+) (\S+))$")
 
 
@@ -31,8 +32,8 @@ def read_figures(path):
     name = os.path.basename(path)
     if not os.path.isfile(path):
         raise CheckError(f"{name}: missing")
-    found = {"groups": {}, "figures": {}, "references": {}, "ports": {}, "registers": None,
-             "clocks": None, "end": False}
+    found = {"groups": {}, "figures": {}, "references": {}, "ports": {}, "resets": {}, "arrivals": {},
+             "registers": None, "clocks": None, "end": False}
     with open(path) as figures:
         for number, line in enumerate(figures, 1):
             text = line.rstrip("\n")
@@ -47,6 +48,13 @@ def read_figures(path):
                 found["clocks"] = words[1]
             elif words[:1] == ["port"] and len(words) == 5:
                 found["ports"][words[2]] = (words[1], slack_value(words[3]), slack_value(words[4]))
+            elif words[:1] == ["reset"] and len(words) in (4, 5) and words[2] in EDGES \
+                    and (len(words) == 5) != (words[3] == "untimed"):
+                found["resets"][words[1], words[2]] = None if len(words) == 4 else (float(words[3]), words[4])
+            elif words[:1] == ["arrival"] and len(words) == 5 and (words[3] == "none") == (words[4] == "none"):
+                unread = words[3] == "none"
+                found["arrivals"][words[1]] = (words[2], None if unread else float(words[3]),
+                                               None if unread else float(words[4]))
             elif words[:1] == ["reference"] and len(words) == 5:
                 found["references"][words[1]] = (words[2], float(words[3]), float(words[4]))
             elif words[:1] == ["group"] and len(words) >= 4 and words[2] in ("input", "output"):
@@ -305,6 +313,8 @@ def compare_ports(case, drive, flat, model, options, failures, extremes):
         for check, ours, theirs in zip(CHECKS, model["ports"][port][1:], flat_slacks):
             reason = untimed_reason(group, port, check)
             where = f"{case} at {drive_name(drive)}: {port} {check}"
+            if drive != "sdc" and port in RESETS and check == "setup" and not reason:
+                continue
             if reason:
                 if ours is not None or theirs is not None:
                     failures.append(f"{where} is timed where it is {reason}")
@@ -336,12 +346,102 @@ def compare_ports(case, drive, flat, model, options, failures, extremes):
             if (group, check) not in worst:
                 count = sum(1 for port, values in flat["ports"].items() if values[0] == group)
                 reason = UNTIMED.get((group, check), "untimed")
+                if drive != "sdc" and group in RESETS and check == "setup":
+                    reason = "judged net of the clock's arrival, below"
                 print(f"  {group:<10} {check:<6} {count:>5}  {reason}")
                 continue
             (low, low_port), (high, high_port) = worst[group, check]
             count = sum(1 for port, values in flat["ports"].items()
                         if values[0] == group and not untimed_reason(group, port, check))
             print(f"  {group:<10} {check:<6} {count:>5} {low:>+8.2f} {low_port:<16} {high:>+8.2f} {high_port:<16}")
+    return compared
+
+
+# At the second clock drive each reset is judged net of the change in its
+# clock's arrival at the model's pin. The reset's bound ignores the capture
+# clock's latency, but its port budget counts from a register's clock, which
+# reaches that register through the block's pin: the flat figure moves with
+# the clock's arrival at the pin. A chip that reads the model alone counts
+# the budget and the capture from the pin, so there the arrival cancels. The
+# arcs agree with the bound at the SDC view's drive (integration notes,
+# section 4.3). The change is the model run's early rising arrival at the
+# SDC view's drive less that at the second drive, the reading of which the
+# arcs were made; the flat run's change at the block's pin stands beside it.
+RESETS = ("rst_n", "presetn")
+ARRIVAL_AGREEMENT = 0.5
+
+
+def arrival_change(runs, first, second, clock):
+    """The clock's arrival at the first drive less that at the second, or None."""
+    arrivals = [runs[name]["arrivals"].get(clock, (None, None, None)) for name in (first, second)]
+    if any(arrival is None for _, arrival, _ in arrivals):
+        return None
+    return arrivals[0][1] - arrivals[1][1]
+
+
+def compare_resets(case, drive, runs, options, failures, spans):
+    """Each reset's setup figure by data edge, judged net of the clock's arrival."""
+    where = f"{case} at {drive_name(drive)}"
+    flat_run, model_run = [(flat, model) for name, flat, model in DRIVES if name == drive][0]
+    print(f"  resets at {drive_name(drive)}: model less flat, ps; judged = raw + the clock's arrival change at the pin")
+    print(f"  {'case':<8} {'port':<8} {'edge':<5} {'clock':<6} {'raw':>8} {'model':>8} {'flat':>8} {'judged':>8}")
+    compared = 0
+    disagreeing = set()
+    for port in RESETS:
+        timed = 0
+        for edge in EDGES:
+            figures = [runs[name]["resets"].get((port, edge), "missing") for name in (model_run, flat_run)]
+            if "missing" in figures:
+                failures.append(f"{where}: {port} setup {edge}: no reset figure in the "
+                                f"{(model_run, flat_run)[figures.index('missing')]} run")
+                continue
+            model, flat = figures
+            if model is None and flat is None:
+                print(f"  {case:<8} {port:<8} {edge:<5} untimed in both")
+                continue
+            if model is None or flat is None:
+                failures.append(f"{where}: {port} setup {edge}: timed {'flat' if model is None else 'through the model'}"
+                                f" only")
+                continue
+            if model[1] != flat[1]:
+                failures.append(f"{where}: {port} setup {edge}: captured by {model[1]} through the model, "
+                                f"by {flat[1]} flat")
+                continue
+            clock = flat[1]
+            raw = model[0] - flat[0]
+            timed += 1
+            changes = {"model": arrival_change(runs, "model", model_run, clock),
+                       "flat": arrival_change(runs, "views", flat_run, clock)}
+            missing = [side for side, change in changes.items() if change is None]
+            if missing:
+                pins = " and ".join("the model's pin" if side == "model" else "the block's pin" for side in missing)
+                failures.append(f"{where}: {port} setup {edge}: no arrival of {clock} at {pins}, "
+                                f"so its figure cannot be judged")
+                print(f"  {case:<8} {port:<8} {edge:<5} {clock:<6} {raw:>+8.2f}  no arrival of {clock}")
+                continue
+            if abs(changes["model"] - changes["flat"]) > ARRIVAL_AGREEMENT + 1e-9 and clock not in disagreeing:
+                disagreeing.add(clock)
+                failures.append(f"{case}: clock {clock} arrives {changes['model']:+.2f} ps earlier at the model's pin "
+                                f"and {changes['flat']:+.2f} ps earlier at the block's pin at {drive_name(drive)}, "
+                                f"more than {ARRIVAL_AGREEMENT:g} ps apart")
+            judged = raw + changes["model"]
+            compared += 1
+            verdicts = []
+            for name, value in (("raw", raw), ("judged", judged)):
+                within = -options.pessimistic - 1e-9 <= value <= options.optimistic + 1e-9
+                verdicts.append(f"{name} {'within' if within else 'outside'}")
+                spans[name] = (min(spans[name][0], (value, case, port, edge)),
+                               max(spans[name][1], (value, case, port, edge)))
+            if judged > options.optimistic + 1e-9:
+                failures.append(f"{where}: {port} setup {edge}: judged {judged:+.2f} ps optimistic, more than "
+                                f"{options.optimistic:g} ps (raw {raw:+.2f}, arrival change {changes['model']:+.2f})")
+            elif judged < -options.pessimistic - 1e-9:
+                failures.append(f"{where}: {port} setup {edge}: judged {judged:+.2f} ps pessimistic, more than "
+                                f"{options.pessimistic:g} ps (raw {raw:+.2f}, arrival change {changes['model']:+.2f})")
+            print(f"  {case:<8} {port:<8} {edge:<5} {clock:<6} {raw:>+8.2f} {changes['model']:>+8.2f} {changes['flat']:>+8.2f} "
+                  f"{judged:>+8.2f}  {', '.join(verdicts)}")
+        if not timed:
+            failures.append(f"{where}: {port} setup is untimed at both edges")
     return compared
 
 
@@ -353,6 +453,9 @@ def compare(options):
     confirmed = compared = port_compared = 0
     extremes = {drive: {"optimistic": (0.0, "", "", ""), "pessimistic": (0.0, "", "", "")}
                 for drive, _, _ in DRIVES}
+    infinite = (float("inf"), "", "", "")
+    spans = {name: (infinite, (-infinite[0], "", "", "")) for name in ("raw", "judged")}
+    reset_compared = 0
     for case in options.cases:
         mode, corner = case.split("_")
         runs = {"signoff": read_figures(os.path.join(options.figures, f"signoff_{case}.txt"))}
@@ -381,18 +484,26 @@ def compare(options):
         confirmed += items_confirmed
         for drive, flat, model in DRIVES:
             port_compared += compare_ports(case, drive, runs[flat], runs[model], options, failures, extremes)
+        reset_compared += compare_resets(case, "50", runs, options, failures, spans)
 
     print()
     for drive, _, _ in DRIVES:
         for key in ("optimistic", "pessimistic"):
             delta, case, port, check = extremes[drive][key]
             where = f" ({case} {port} {check})" if port else ""
-            print(f"view_ports: model read alone at {drive_name(drive)}, most {key} {delta:+.2f} ps{where}")
+            print(f"view_ports: model read alone at {drive_name(drive)}, most {key} {delta:+.2f} ps{where}"
+                  + (", resets aside" if drive != "sdc" else ""))
+    for name in ("raw", "judged"):
+        if reset_compared:
+            (low, *low_at), (high, *high_at) = spans[name]
+            print(f"view_ports: resets at {drive_name('50')}, {name} from {low:+.2f} ps ({' '.join(low_at)}) "
+                  f"to {high:+.2f} ps ({' '.join(high_at)})")
     for failure in failures:
         print(f"view_ports: FAIL {failure}")
     verdict = "FAIL" if failures else "PASS"
     print(f"view_ports: {verdict}, {compared} group figures against sign-off at 1 ps, {port_compared} port "
-          f"figures of the models within +{options.optimistic:g} and -{options.pessimistic:g} ps, "
+          f"figures and {reset_compared} judged reset figures of the models within +{options.optimistic:g} "
+          f"and -{options.pessimistic:g} ps, "
           f"{confirmed} worst items of sign-off confirmed, {len(failures)} failures")
     return 1 if failures else 0
 

@@ -166,5 +166,57 @@ foreach {group end patterns} $port_groups {
         puts $figures "port $group [get_full_name $port] [join $texts { }]"
     }
 }
+# Worst setup slack of each reset by its data edge, with the capture clock.
+# At the second clock drive the model's reset figures are judged net of the
+# change in the clock's arrival at its pin (integration notes, section 4.3).
+foreach port [get_ports {rst_n presetn}] {
+    foreach edge {rise fall} {
+        set worst {}
+        foreach path [find_timing_paths -${edge}_from $port -path_delay max -group_path_count 1] {
+            set slack [get_property $path slack]
+            if {$worst eq "" || $slack < [lindex $worst 0]} {
+                set worst [list $slack [get_name [get_property $path endpoint_clock]]]
+            }
+        }
+        puts $figures "reset [get_full_name $port] $edge [expr {$worst eq "" ? "untimed" : [join $worst { }]}]"
+    }
+}
+
+# Early rising arrival and transition of each clock where it enters the
+# block: at the model's pin when the model is read alone, and in the flat
+# timing at the earliest load of the clock port's net (the net of its name),
+# since the timer puts the driving cell's delay on that net and not on the
+# port. The model's reset arcs hold the early rising arrival at the SDC
+# view's drive.
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        set name [get_full_name $source]
+        if {$side eq "model"} {
+            set pin [get_pins u_block/$name]
+        } else {
+            set pin ""
+            set earliest ""
+            foreach load [get_pins -of_objects [get_nets $name]] {
+                if {[get_property $load direction] ne "input"} continue
+                set time [get_property $load arrival_min_rise]
+                if {[string is double -strict $time] && ($earliest eq "" || $time < $earliest)} {
+                    set pin $load
+                    set earliest $time
+                }
+            }
+            if {$pin eq ""} {
+                puts $figures "arrival [get_name $clock] $name none none"
+                continue
+            }
+        }
+        set arrival [get_property $pin arrival_min_rise]
+        set slew [get_property $pin slew_min_rise]
+        if {![string is double -strict $arrival] || ![string is double -strict $slew]} {
+            set arrival none
+            set slew none
+        }
+        puts $figures "arrival [get_name $clock] [get_full_name $pin] $arrival $slew"
+    }
+}
 puts $figures "end"
 close $figures

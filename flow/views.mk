@@ -154,11 +154,15 @@ view-summary-fails: $(VIEW_FILES) flow/view_summary.py
 # chip reads it: in a wrapper that instantiates it under the SDC view's
 # clocks, port delays, drives and loads, without the exceptions on the
 # resets, and each of its ports is held to the flat timing. Both are timed
-# at the SDC view's clock drive and again with 50 ps at the clocks. The
-# models and SDC views judged are the committed ones, which are the
-# hand-off. On sign-off's own layout, parasitics and constraints the layout
-# tool's timer put output figures up to 13 ps below sign-off's, and OpenSTA
-# gave sign-off's, so the check times in OpenSTA.
+# at the SDC view's clock drive and again with 50 ps at the clocks. At the
+# second drive each reset's setup figure, by data edge, is judged net of the
+# change in its clock's arrival at the model's pin, which the model's own
+# runs read, with the flat runs' change at the block's pin beside it
+# (integration notes, section 4.3). The models and SDC views judged are the
+# committed ones, which are the hand-off. On sign-off's own layout,
+# parasitics and constraints the layout tool's timer put output figures up to
+# 13 ps below sign-off's, and OpenSTA gave sign-off's, so the check times in
+# OpenSTA.
 VIEW_SIGNOFF  ?= $(SIGNOFF_OUT)/$(SIGNOFF_NAME)
 VIEW_PORTS    ?= $(LAYOUT)/view_ports
 VIEW_JUDGED   ?= $(VIEW_COMMITTED)
@@ -219,41 +223,143 @@ $(VIEW_PORTS)/model50_%.txt: $(VIEW_JUDGED)/$(DESIGN)_%.lib $(VIEW_JUDGED)/$(DES
                             checks/view_ports.tcl checks/view_ports.py
 	$(call model_timing,$*,$<,$(VIEW_JUDGED)/$(DESIGN)_$*.sdc,$(VIEW_PORTS)/views50_$*.txt,$@,50)
 
-# The check must fail on an SDC view whose fld_* output budget at FF is 2 ps
-# longer, on a shift view that holds scan_en at 1 on the port, which leaves
-# the registers behind the clock gates unclocked, and on three bad models:
-# the functional model at SS as written, which is release 1.3's, with the
-# writer's reset arcs; the functional model at FF with one input that is not
-# its group's worst read 3 ps optimistic; and the shift model at FF with the
-# writer's fold along the clock transition put back on the rst_n arcs.
-VIEW_BAD      = $(LAYOUT)/view_ports_bad
-VIEW_MAKE_BAD = python3 tests/cases/view_ports_bad/make_bad.py
+# The check must fail on ten bad inputs, each in a folder of its own that
+# holds the good figures and the bad input's, for its own reason only: every
+# FAIL line must match the case's pattern, and the named lines must be there.
+#   sdc_fld          an SDC view whose fld_* output budget at FF is 2 ps longer
+#   scan_en_port     a shift view that holds scan_en at 1 on the port, which
+#                    leaves the registers behind the clock gates unclocked
+#   written          the functional model at SS as written, which is release
+#                    1.3's, with the writer's reset arcs
+#   shifted          the functional model at FF with one input that is not
+#                    its group's worst read 3 ps optimistic
+#   fold_first       the shift model at FF with the writer's fold along the
+#                    clock transition put back on the rst_n arcs, counted from
+#                    the table's first row
+#   fold_presetn     the functional model at SS with that fold on presetn,
+#                    counted from the SDC view's clock transition at the pin:
+#                    it passes at the SDC view's drive, and at 50 ps its raw
+#                    figure passes and its judged figure fails
+#   slope_rst_n      the functional model at SS with rst_n's arcs unchanged at
+#                    the SDC view's clock transition and 3 ps less at 50 ps:
+#                    the raw figure passes, the judged one fails
+#   slope_presetn    the same on presetn, in the shift model at SS
+#   no_arrival       a 50 ps run of the functional model at SS that could not
+#                    read pclk's arrival at the model's pin
+#   arrivals_apart   the flat 50 ps run of the functional view at FF with
+#                    clk's arrival at the block's pin moved by 1 ps
+VIEW_BAD      ?= $(LAYOUT)/view_ports_bad
+VIEW_MAKE_BAD  = python3 tests/cases/view_ports_bad/make_bad.py
+VIEW_GOOD      = $(foreach run,$(VIEW_RUNS),$(VIEW_CASES:%=$(VIEW_PORTS)/$(run)_%.txt))
+VIEW_BAD_CASES = sdc_fld scan_en_port written shifted fold_first fold_presetn slope_rst_n slope_presetn \
+                 no_arrival arrivals_apart
+VIEW_BAD_DEPS  = $(VIEW_GOOD) checks/view_ports.py checks/view_ports.tcl tests/cases/view_ports_bad/make_bad.py
+SDC_DRIVE      = at the SDC.s clock drive
+DRIVE_50       = at 50 ps at the clocks
 
-view-ports-fails: $(foreach run,$(VIEW_RUNS),$(VIEW_CASES:%=$(VIEW_PORTS)/$(run)_%.txt)) $(VIEW_WRITTEN)/$(DESIGN)_func_SS.lib \
-                  $(VIEW_WRITTEN)/$(DESIGN)_shift_FF.lib tests/cases/view_ports_bad/make_bad.py
-	@rm -rf $(VIEW_BAD) && mkdir -p $(VIEW_BAD)
-	cp $(VIEW_PORTS)/*.txt $(VIEW_BAD)/
+view-ports-fails: $(VIEW_BAD_CASES:%=$(VIEW_BAD)/%/caught)
+
+# $(1) folder
+define bad_folder
+	@rm -rf $(1) && mkdir -p $(1)
+	cp $(VIEW_GOOD) $(1)/
+endef
+
+# $(1) folder, $(2) pattern that every FAIL line matches, $(3) patterns of lines that must be found,
+# separated by |&, $(4) pattern of a line that must not be found, or empty
+define bad_caught
+	! $(VIEW_COMPARE) --figures $(1) --report $(VIEW_SIGNOFF)/report.json > $(1)/view_ports.txt 2>&1 \
+	    || { cat $(1)/view_ports.txt; echo "view-ports-fails: $(notdir $(1)) was not caught"; exit 1; }
+	@grep -q '^view_ports: FAIL ' $(1)/view_ports.txt \
+	    || { tail -5 $(1)/view_ports.txt; echo "view-ports-fails: $(notdir $(1)) failed without a FAIL line"; exit 1; }
+	@! grep '^view_ports: FAIL ' $(1)/view_ports.txt | grep -vE -- "^view_ports: FAIL $(2)" \
+	    || { echo "view-ports-fails: $(notdir $(1)) failed for another reason too"; exit 1; }
+	@$(foreach pattern,$(subst |&, ,$(subst $(space),~,$(3))),grep -E -- "$(subst ~, ,$(pattern))" $(1)/view_ports.txt \
+	    || { echo "view-ports-fails: $(notdir $(1)) lacks '$(subst ~, ,$(pattern))'"; exit 1; };) true
+	@$(if $(4),! grep -E -- "$(4)" $(1)/view_ports.txt || { echo "view-ports-fails: $(notdir $(1)) has '$(4)'"; exit 1; })
+	touch $(1)/caught
+endef
+space := $(subst ,, )
+
+$(VIEW_BAD)/sdc_fld/caught: $(VIEW_BAD_DEPS)
+	$(call bad_folder,$(@D))
 	sed 's/^\(set_output_delay \)450\.0000\( .* -max .*fld_\)/\1452.0000\2/' \
-	    $(VIEW_JUDGED)/$(DESIGN)_func_FF.sdc > $(VIEW_BAD)/$(DESIGN)_func_FF.sdc
-	! cmp -s $(VIEW_BAD)/$(DESIGN)_func_FF.sdc $(VIEW_JUDGED)/$(DESIGN)_func_FF.sdc
-	$(call view_timing,views,func_FF,$(VIEWS)/$(DESIGN).v,$(VIEW_BAD)/$(DESIGN)_func_FF.sdc,ps,$(call view_spef,FF),$(VIEW_BAD)/views_func_FF.txt,)
+	    $(VIEW_JUDGED)/$(DESIGN)_func_FF.sdc > $(@D)/$(DESIGN)_func_FF.sdc
+	! cmp -s $(@D)/$(DESIGN)_func_FF.sdc $(VIEW_JUDGED)/$(DESIGN)_func_FF.sdc
+	$(call view_timing,views,func_FF,$(VIEWS)/$(DESIGN).v,$(@D)/$(DESIGN)_func_FF.sdc,ps,$(call view_spef,FF),$(@D)/views_func_FF.txt,)
+	$(call bad_caught,$(@D),func_FF.* fld_,FAIL func_FF fld_ setup: views .* more than 1 ps,)
+
+$(VIEW_BAD)/scan_en_port/caught: $(VIEW_BAD_DEPS)
+	$(call bad_folder,$(@D))
 	sed '/^set_case_analysis 1 \[get_pins {.*\/SE}\]$$/d' \
-	    $(VIEW_JUDGED)/$(DESIGN)_shift_SS.sdc > $(VIEW_BAD)/$(DESIGN)_shift_SS.sdc
-	echo 'set_case_analysis 1 [get_ports {scan_en}]' >> $(VIEW_BAD)/$(DESIGN)_shift_SS.sdc
-	$(call view_timing,views,shift_SS,$(VIEWS)/$(DESIGN).v,$(VIEW_BAD)/$(DESIGN)_shift_SS.sdc,ps,$(call view_spef,SS),$(VIEW_BAD)/views_shift_SS.txt,)
-	$(call model_timing,func_SS,$(VIEW_WRITTEN)/$(DESIGN)_func_SS.lib,$(VIEW_JUDGED)/$(DESIGN)_func_SS.sdc,$(VIEW_PORTS)/views_func_SS.txt,$(VIEW_BAD)/model_func_SS.txt,)
-	$(VIEW_MAKE_BAD) pick --flat $(VIEW_PORTS)/views_func_FF.txt --figures $(VIEW_PORTS)/model_func_FF.txt > $(VIEW_BAD)/shifted.txt
-	read pin check < $(VIEW_BAD)/shifted.txt && $(VIEW_MAKE_BAD) shift --model $(VIEW_JUDGED)/$(DESIGN)_func_FF.lib \
-	    --pin "$$pin" --check $$check --out $(VIEW_BAD)/$(DESIGN)_func_FF.lib
-	$(call model_timing,func_FF,$(VIEW_BAD)/$(DESIGN)_func_FF.lib,$(VIEW_JUDGED)/$(DESIGN)_func_FF.sdc,$(VIEW_PORTS)/views_func_FF.txt,$(VIEW_BAD)/model_func_FF.txt,)
-	$(VIEW_MAKE_BAD) slope --model $(VIEW_JUDGED)/$(DESIGN)_shift_FF.lib --written $(VIEW_WRITTEN)/$(DESIGN)_shift_FF.lib \
-	    --pin rst_n --out $(VIEW_BAD)/$(DESIGN)_shift_FF.lib
-	$(call model_timing,shift_FF,$(VIEW_BAD)/$(DESIGN)_shift_FF.lib,$(VIEW_JUDGED)/$(DESIGN)_shift_FF.sdc,$(VIEW_PORTS)/views50_shift_FF.txt,$(VIEW_BAD)/model50_shift_FF.txt,50)
-	! $(VIEW_COMPARE) --figures $(VIEW_BAD) --report $(VIEW_SIGNOFF)/report.json \
-	    > $(VIEW_BAD)/view_ports.txt 2>&1 || { cat $(VIEW_BAD)/view_ports.txt; exit 1; }
-	grep 'view_ports: FAIL func_FF fld_ setup: views .* more than 1 ps' $(VIEW_BAD)/view_ports.txt
-	grep 'view_ports: FAIL shift_SS views: [1-9][0-9]* registers unclocked' $(VIEW_BAD)/view_ports.txt
-	grep "view_ports: FAIL func_SS at the SDC's clock drive: presetn setup: .* optimistic" $(VIEW_BAD)/view_ports.txt
-	read pin check < $(VIEW_BAD)/shifted.txt && grep -F "view_ports: FAIL func_FF at the SDC's clock drive: $$pin $$check: " \
-	    $(VIEW_BAD)/view_ports.txt
-	grep 'view_ports: FAIL shift_FF at 50 ps at the clocks: rst_n setup: .* optimistic' $(VIEW_BAD)/view_ports.txt
+	    $(VIEW_JUDGED)/$(DESIGN)_shift_SS.sdc > $(@D)/$(DESIGN)_shift_SS.sdc
+	echo 'set_case_analysis 1 [get_ports {scan_en}]' >> $(@D)/$(DESIGN)_shift_SS.sdc
+	$(call view_timing,views,shift_SS,$(VIEWS)/$(DESIGN).v,$(@D)/$(DESIGN)_shift_SS.sdc,ps,$(call view_spef,SS),$(@D)/views_shift_SS.txt,)
+	$(call bad_caught,$(@D),shift_SS,FAIL shift_SS views: [1-9][0-9]* registers unclocked,)
+
+$(VIEW_BAD)/written/caught: $(VIEW_BAD_DEPS) $(VIEW_WRITTEN)/$(DESIGN)_func_SS.lib
+	$(call bad_folder,$(@D))
+	$(call model_timing,func_SS,$(VIEW_WRITTEN)/$(DESIGN)_func_SS.lib,$(VIEW_JUDGED)/$(DESIGN)_func_SS.sdc,$(VIEW_PORTS)/views_func_SS.txt,$(@D)/model_func_SS.txt,)
+	$(call bad_caught,$(@D),func_SS $(SDC_DRIVE): ,FAIL func_SS $(SDC_DRIVE): presetn setup: .* optimistic,)
+
+$(VIEW_BAD)/shifted/caught: $(VIEW_BAD_DEPS)
+	$(call bad_folder,$(@D))
+	$(VIEW_MAKE_BAD) pick --flat $(VIEW_PORTS)/views_func_FF.txt --figures $(VIEW_PORTS)/model_func_FF.txt > $(@D)/shifted.pin
+	read pin check < $(@D)/shifted.pin && $(VIEW_MAKE_BAD) shift --model $(VIEW_JUDGED)/$(DESIGN)_func_FF.lib \
+	    --pin "$$pin" --check $$check --out $(@D)/$(DESIGN)_func_FF.lib
+	$(call model_timing,func_FF,$(@D)/$(DESIGN)_func_FF.lib,$(VIEW_JUDGED)/$(DESIGN)_func_FF.sdc,$(VIEW_PORTS)/views_func_FF.txt,$(@D)/model_func_FF.txt,)
+	! $(VIEW_COMPARE) --figures $(@D) --report $(VIEW_SIGNOFF)/report.json > $(@D)/view_ports.txt 2>&1 \
+	    || { cat $(@D)/view_ports.txt; echo "view-ports-fails: shifted was not caught"; exit 1; }
+	@read pin check < $(@D)/shifted.pin && line="view_ports: FAIL func_FF at the SDC's clock drive: $$pin $$check: " && \
+	grep -F -- "$$line" $(@D)/view_ports.txt | grep -- '+[0-9.]* ps optimistic' \
+	    || { echo "view-ports-fails: shifted lacks '$$line'"; exit 1; }; \
+	! grep '^view_ports: FAIL ' $(@D)/view_ports.txt | grep -vF -- "$$line" \
+	    || { echo "view-ports-fails: shifted failed for another reason too"; exit 1; }
+	touch $(@D)/caught
+
+$(VIEW_BAD)/fold_first/caught: $(VIEW_BAD_DEPS) $(VIEW_WRITTEN)/$(DESIGN)_shift_FF.lib
+	$(call bad_folder,$(@D))
+	$(VIEW_MAKE_BAD) fold --model $(VIEW_JUDGED)/$(DESIGN)_shift_FF.lib --written $(VIEW_WRITTEN)/$(DESIGN)_shift_FF.lib \
+	    --pin rst_n --out $(@D)/$(DESIGN)_shift_FF.lib
+	$(call model_timing,shift_FF,$(@D)/$(DESIGN)_shift_FF.lib,$(VIEW_JUDGED)/$(DESIGN)_shift_FF.sdc,$(VIEW_PORTS)/views50_shift_FF.txt,$(@D)/model50_shift_FF.txt,50)
+	$(call bad_caught,$(@D),shift_FF $(DRIVE_50): rst_n setup (rise|fall): judged ,FAIL shift_FF $(DRIVE_50): rst_n setup (rise|fall): judged .* optimistic,)
+
+# $(1) case, $(2) pin, $(3) clock: the bad model at both drives, of which only
+# the judged figure at 50 ps fails, and the raw figure passes
+define bad_reset
+	$(call model_timing,$(1),$(@D)/$(DESIGN)_$(1).lib,$(VIEW_JUDGED)/$(DESIGN)_$(1).sdc,$(VIEW_PORTS)/views_$(1).txt,$(@D)/model_$(1).txt,)
+	$(call model_timing,$(1),$(@D)/$(DESIGN)_$(1).lib,$(VIEW_JUDGED)/$(DESIGN)_$(1).sdc,$(VIEW_PORTS)/views50_$(1).txt,$(@D)/model50_$(1).txt,50)
+	$(call bad_caught,$(@D),$(1) $(DRIVE_50): $(2) setup (rise|fall): judged .* optimistic,FAIL $(1) $(DRIVE_50): $(2) setup (rise|fall): judged .* optimistic|&^  $(1) +$(2) +(rise|fall) +$(3) .* raw within$(comma) judged outside,^  $(1) +$(2) +(rise|fall) +$(3) .* raw outside)
+endef
+comma := ,
+
+$(VIEW_BAD)/fold_presetn/caught: $(VIEW_BAD_DEPS) $(VIEW_WRITTEN)/$(DESIGN)_func_SS.lib
+	$(call bad_folder,$(@D))
+	$(VIEW_MAKE_BAD) fold --model $(VIEW_JUDGED)/$(DESIGN)_func_SS.lib --written $(VIEW_WRITTEN)/$(DESIGN)_func_SS.lib \
+	    --pin presetn --clock pclk --at $(VIEW_PORTS)/model_func_SS.txt --out $(@D)/$(DESIGN)_func_SS.lib
+	$(call bad_reset,func_SS,presetn,pclk)
+
+$(VIEW_BAD)/slope_rst_n/caught: $(VIEW_BAD_DEPS)
+	$(call bad_folder,$(@D))
+	$(VIEW_MAKE_BAD) slope --model $(VIEW_JUDGED)/$(DESIGN)_func_SS.lib --pin rst_n --clock clk \
+	    --at $(VIEW_PORTS)/model_func_SS.txt --to $(VIEW_PORTS)/model50_func_SS.txt --by 3 --out $(@D)/$(DESIGN)_func_SS.lib
+	$(call bad_reset,func_SS,rst_n,clk)
+
+$(VIEW_BAD)/slope_presetn/caught: $(VIEW_BAD_DEPS)
+	$(call bad_folder,$(@D))
+	$(VIEW_MAKE_BAD) slope --model $(VIEW_JUDGED)/$(DESIGN)_shift_SS.lib --pin presetn --clock pclk \
+	    --at $(VIEW_PORTS)/model_shift_SS.txt --to $(VIEW_PORTS)/model50_shift_SS.txt --by 3 --out $(@D)/$(DESIGN)_shift_SS.lib
+	$(call bad_reset,shift_SS,presetn,pclk)
+
+$(VIEW_BAD)/no_arrival/caught: $(VIEW_BAD_DEPS)
+	$(call bad_folder,$(@D))
+	sed 's/^\(arrival pclk \S*\) .*/\1 none none/' $(VIEW_PORTS)/model50_func_SS.txt > $(@D)/model50_func_SS.txt
+	! cmp -s $(@D)/model50_func_SS.txt $(VIEW_PORTS)/model50_func_SS.txt
+	$(call bad_caught,$(@D),func_SS $(DRIVE_50): presetn setup (rise|fall): no arrival of pclk at the model.s pin,FAIL func_SS $(DRIVE_50): presetn setup (rise|fall): no arrival of pclk at the model.s pin,)
+
+$(VIEW_BAD)/arrivals_apart/caught: $(VIEW_BAD_DEPS)
+	$(call bad_folder,$(@D))
+	awk '$$1 == "arrival" && $$2 == "clk" { $$4 = sprintf("%.6f", $$4 + 1) } { print }' \
+	    $(VIEW_PORTS)/views50_func_FF.txt > $(@D)/views50_func_FF.txt
+	! cmp -s $(@D)/views50_func_FF.txt $(VIEW_PORTS)/views50_func_FF.txt
+	$(call bad_caught,$(@D),func_FF: clock clk arrives ,FAIL func_FF: clock clk arrives .* more than 0.5 ps apart,)
