@@ -310,11 +310,57 @@ J5     Per port, the long scan_in nets read up to    The driver correction of th
        same nets from an ideal source, and the
        other ports' drivers lengthen the shift
        reset path of rst_n by 1.8 ps
-J6     presetn at SS with 50 ps at the clocks reads  None found. The flat figure moves  Listed in signoff/pending;
-       11.3 to 11.4 ps pessimistic. The bound        with the clock's arrival at the    the check fails on it in
-       ignores the capture clock's latency while     pin, 11.3 ps at SS, and a reset    every configuration
-       the budget counts from a register's clock,    arc flat along the clock
-       so the flat figure gains the clock's          transition can follow neither way
+J6     presetn at SS with 50 ps at the clocks reads  Closed by section 8: the reset     The view-ports check in the
+       11.3 to 11.4 ps pessimistic. The bound        figures at 50 ps are judged net    release runs r036 to r039,
+       ignores the capture clock's latency while     of the clock's arrival change at   judged -0.06 to -0.01 ps; the
+       the budget counts from a register's clock,    the model's pin (finding L6)       bad inputs of section 8
+       so the flat figure gains the clock's
        arrival at the pin when it is gone, and the
        model cannot follow
 =====  ============================================  =================================  ============================
+
+8 Reset figures net of the clock's arrival
+==========================================
+
+Release 1.4 was held back by J6. The job's window and the change that
+closes it were read against the requirements, the view-ports check, the
+models and the integration notes. The findings are listed below. L6 is the
+cause of J6; M1 to M5 were found in the review of this change, and each was
+taken into it as found.
+
+=====  ============================================  ========  =================================  ============================
+Id     Failing case                                  Severity  Fix                                Covered by
+=====  ============================================  ========  =================================  ============================
+L6     The job's window (+1 to -10 ps, 11 ps wide)   high      At 50 ps at the clocks each reset  The view-ports check in the
+       was narrower than pclk's arrival at the pin             figure is judged net of the        release runs r036 to r039;
+       from the SDC view's drive, 11.3 ps at SS,               change in its clock's arrival at   the bad inputs fold_presetn,
+       by which the flat figure of the bound moves             the model's pin, from the model's  slope_rst_n, slope_presetn,
+       while a chip's reading of the model does                own run; the bounds, the arcs      no_arrival and
+       not, so a model exact at the SDC view's                 and the other ports stay as they   arrivals_apart, run r040
+       drive had to fail at 50 ps                              were
+M1     The integration notes gave the wrong reason   medium    Section 4.3 of the integration     Integration notes, sections
+       for the arrival: that a later clock at the              notes says that a chip sees the    4.3 and 4.4; the model and
+       pin gives the reset more slack in a chip                model's figure at any arrival and  flat arrival changes agree
+       that reads the model alone, where the                   that only the block's own flat     within 0.12 ps in r036 to
+       arrival cancels there                                   bound moves                        r039
+M2     The adjustment of rst_n had no failing case:  medium    A bad input with rst_n's arcs      Bad input slope_rst_n: raw
+       rst_n's raw figures lie inside the bounds,              unchanged at the SDC view's clock  -1.04 ps passes, judged
+       so an error in its judged figure went                   transition and 3 ps optimistic at  +3.00 ps fails, in every
+       unseen                                                  50 ps                              release run
+M3     A fold counted from the table's first row is  medium    A bad input with the fold on       Run r040 (the first-row fold
+       caught at the SDC view's drive already, so              presetn counted from the SDC       on rst_n reads +1.59 ps at
+       it does not test the judged figure                      view's clock transition: it        the SDC view's drive, shift
+                                                               passes there, raw at 50 ps, and    FF); bad input fold_presetn,
+                                                               fails judged                       judged +1.95 ps
+M4     The arrival must be the one that the model's  medium    The check reads the model run's    Bad inputs no_arrival (names
+       run reads, the early rising arrival from                early rising arrival at the pin,   presetn) and arrivals_apart
+       which the arcs' L was made, and never a                 prints the flat run's beside it,   (names clk), in every
+       constant                                                fails if they differ by more than  release run
+                                                               0.5 ps, and fails on a missing
+                                                               one
+M5     The README's CI time, 16.5 minutes, came      low       CI is run on the release commit    CI on the release commit,
+       from a commit before the release, with the              from a clean clone with an empty   its time in the README
+       project's checks running beside it, and did             HOME, and the README gives its
+       not show that CI keeps within the 20                    time and what ran beside it
+       minutes that it aims at
+=====  ============================================  ========  =================================  ============================

@@ -297,15 +297,82 @@ Reset        Mode    Clock     T              B             Budget
 ``presetn``  shift   ``pclk``  10000          13000         3000
 ===========  ======  ========  =============  ============  ============
 
-Note that the reset arcs hold at these periods only, and for a clock that
-reaches the block's pin with the arrival of the SDC view's drive (L, 2.2 ps
-for ``clk`` and 5.4 ps for ``pclk`` at FF, 4.0 ps and 11.3 ps at SS). A clock
-that arrives later at the pin gives the reset that much more slack in a chip
-that reads the model alone, while the flat timing of the bound gives it less,
-because the budget counts from a register's clock and the bound ignores the
-capture clock's latency. The input arcs are corrected for the SDC view's
-driving cell, ``BUFx4_ASAP7_75t_R``, and hold best for drivers of that
-strength.
+Note that the reset arcs hold at these periods only. They agree with the
+bound at the clock's arrival at the block's pin that the SDC view's drive
+gives (L: 2.2 ps for ``clk`` and 5.4 ps for ``pclk`` at FF, 4.0 ps and
+11.3 ps at SS). A chip that reads the model alone sees the model's figure at
+any arrival: it counts the port budget from the reference register's clock,
+which reaches that register through the model's pin, and the capture edge
+from the same pin, so the arrival cancels. Only the block's own flat timing of the bound
+moves with the arrival, since the bound ignores the capture clock's latency
+while the budget counts from a register's clock that the arrival delays.
+With 50 ps at ``pclk``, where the clock reaches the pin about 11.3 ps
+earlier at SS than from the SDC view's drive, the flat figure of
+``presetn``'s bound gains those 11.3 ps and the model's figure does not. The
+view-ports check judges the reset figures at its second clock drive net of
+that change (section 4.4). The input arcs are corrected for the SDC
+view's driving cell, ``BUFx4_ASAP7_75t_R``, and hold best for drivers of
+that strength.
+
+The worst figure of each port group in the functional models is listed
+below with its margin against the budget, as ``make view-summary`` reads
+the models alone, in the release runs r036 (1.0 GHz) and r037 (1.2 GHz), at
+50 ps of transition on clock and data pins and at the loads of section 4.1.
+Each limit takes the period, the budget and the model's insertion delay at
+its less favourable end, so a positive margin means that the budget holds
+with that much to spare. The chip's own clock uncertainty comes off the
+margin. The single-frame change's models (r038, r039) give the same figures
+within 0.2 ps at 1.0 GHz and 0.1 ps at 1.2 GHz.
+
+===========  ==========  ===========  ===========  ===========  ===========
+Ports        Check       SS worst     SS margin    FF worst     FF margin
+===========  ==========  ===========  ===========  ===========  ===========
+``pix_*``    setup       90.3 ps      +274.9 ps    27.5 ps      +438.7 ps
+``pix_*``    hold        96.9 ps      +82.2 ps     69.5 ps      +45.8 ps
+``fld_*``    delay max   447.9 ps     +281.2 ps    238.1 ps     +427.2 ps
+``fld_*``    delay min   385.1 ps     +100.2 ps    215.6 ps     +31.7 ps
+``apb_*``    setup       514.2 ps     +1680.5 ps   247.0 ps     +1965.3 ps
+``apb_*``    hold        -18.1 ps     +64.7 ps     -4.3 ps      +34.9 ps
+``apb_*``    delay max   305.0 ps     +1991.6 ps   148.8 ps     +2131.7 ps
+``apb_*``    delay min   229.5 ps     +174.2 ps    119.2 ps     +81.6 ps
+``irq``      delay max   256.7 ps     +2039.9 ps   124.9 ps     +2155.6 ps
+``irq``      delay min   234.8 ps     +179.6 ps    118.1 ps     +80.5 ps
+===========  ==========  ===========  ===========  ===========  ===========
+
+The same figures of the 1.2 GHz grade, read in the same way at its period of
+833.3 ps:
+
+===========  ==========  ===========  ===========  ===========  ===========
+Ports        Check       SS worst     SS margin    FF worst     FF margin
+===========  ==========  ===========  ===========  ===========  ===========
+``pix_*``    setup       7.6 ps       +186.0 ps    2.6 ps       +292.1 ps
+``pix_*``    hold        143.7 ps     +44.4 ps     109.2 ps     +18.8 ps
+``fld_*``    delay max   431.4 ps     +139.9 ps    243.7 ps     +267.5 ps
+``fld_*``    delay min   338.2 ps     +48.5 ps     210.3 ps     +21.7 ps
+``apb_*``    setup       571.8 ps     +1623.0 ps   277.0 ps     +1935.1 ps
+``apb_*``    hold        -16.5 ps     +63.1 ps     -3.2 ps      +33.7 ps
+``apb_*``    delay max   322.9 ps     +1973.8 ps   155.1 ps     +2125.4 ps
+``apb_*``    delay min   235.0 ps     +179.8 ps    121.0 ps     +83.1 ps
+``irq``      delay max   256.1 ps     +2040.6 ps   124.7 ps     +2155.9 ps
+``irq``      delay min   233.6 ps     +178.4 ps    117.8 ps     +79.9 ps
+===========  ==========  ===========  ===========  ===========  ===========
+
+The shift models give the same worst figures as the functional models of
+their corner, and are judged against the shift budgets at 10 ns, at which
+the setup and maximum delay margins of the scan ports are over 6.6 ns in
+both grades. Their hold and minimum delay margins, from the worst pin of
+each check, are listed below. The ``scan_in`` hold margins lie 0.8 to
+4.2 ps below those of release 1.2's models (runs r021 and r022), by the
+driver correction above.
+
+=============  ==========  ========  ==========  ==========  ==========  ==========
+Ports          Check       Clock     1.0 GHz SS  1.0 GHz FF  1.2 GHz SS  1.2 GHz FF
+=============  ==========  ========  ==========  ==========  ==========  ==========
+``scan_in*``   hold        ``clk``   +39.1 ps    +10.0 ps    +18.9 ps    +26.4 ps
+``scan_in*``   hold        ``pclk``  +63.2 ps    +32.9 ps    +62.9 ps    +32.7 ps
+``scan_out*``  delay min   ``clk``   +91.4 ps    +34.9 ps    +65.1 ps    +25.2 ps
+``scan_out*``  delay min   ``pclk``  +131.9 ps   +59.4 ps    +138.0 ps   +62.8 ps
+=============  ==========  ========  ==========  ==========  ==========  ==========
 
 In both grades the models hold no arc for ``test_mode`` and ``scan_en``,
 which are held constant in both modes, nor for ``apb_paddr[1:0]``, which load
@@ -322,31 +389,55 @@ netlist, SPEF and SDC view. It does so with the SDC view's clock drive, and
 again with a 50 ps transition at ``clk`` and ``pclk``, at which the flat
 timing is repeated. A model may read a port at most 1 ps optimistic and at
 most 10 ps pessimistic. A negative difference below means that the model
-reads less slack than the flat timing and is pessimistic. The largest
-differences of run r031 are listed below, and the release runs r032 to r035
-gave the same. The base layout and the
-single-frame change gave the same figures in each grade, since they share
-their port nets.
+reads less slack than the flat timing and is pessimistic.
+
+At the second drive the setup figure of each reset, for each data edge, is
+judged net of the change in its clock's arrival at the model's pin, for the
+reason given in section 4.3: the judged difference is the raw one plus the
+model run's early rising arrival of the clock at the pin with the SDC
+view's drive less that with 50 ps, which is the reading from which the
+arcs' L was made. The flat runs read the same change at the block's pin
+(at the clock port net's first load, since the timer puts a driving cell's
+delay on the net), and the check fails if the two differ by more than
+0.5 ps, or if either can't be read. The bounds are the same; every other
+port, and the resets at the SDC view's drive, are judged as they read.
+
+The largest differences of the release runs r036 to r039 are listed below.
+The base layout and the single-frame change gave the same figures in each
+grade, since they share their port nets.
 
 ========================================  =================================  ================================
 Figure                                    1.0 GHz, base and change           1.2 GHz, base and change
 ========================================  =================================  ================================
 Most optimistic, SDC view's clock drive   +0.53 ps, ``apb_prdata[18]`` hold  +0.55 ps, ``apb_prdata[7]`` hold
 Most pessimistic, SDC view's clock drive  -0.68 ps, ``fld_data[54]`` setup   -0.92 ps, ``scan_out[3]`` hold
-Inputs, SDC view's clock drive            -0.45 to +0.43 ps                  -0.44 to +0.42 ps
-Most optimistic, 50 ps at the clocks      +0.28 ps, ``scan_out[5]`` setup    +0.47 ps, ``scan_out[2]`` setup
+Most optimistic, 50 ps, resets aside      +0.28 ps, ``scan_out[5]`` setup    +0.47 ps, ``scan_out[2]`` setup
+Most pessimistic, 50 ps, resets aside     -0.61 ps, ``scan_out[4]`` hold     -1.04 ps, ``scan_out[3]`` hold
 ``rst_n`` setup, SDC view's drive         -0.00 to +0.00 ps                  -0.00 to +0.00 ps
-``rst_n`` setup, 50 ps                    -4.04 to -2.24 ps                  -4.04 to -2.24 ps
+``rst_n`` setup, 50 ps, raw               -4.04 to -2.24 ps                  -4.04 to -2.24 ps
+``rst_n`` setup, 50 ps, judged            -0.00 to +0.00 ps                  -0.00 to +0.00 ps
 ``presetn`` setup, SDC view's drive       -0.01 ps                           -0.01 to -0.00 ps
-``presetn`` setup, 50 ps                  -11.34 to -5.39 ps                 -11.38 to -5.40 ps
+``presetn`` setup, 50 ps, raw             -11.37 to -5.39 ps                 -11.40 to -5.40 ps
+``presetn`` setup, 50 ps, judged          -0.06 to -0.02 ps                  -0.06 to -0.01 ps
 ========================================  =================================  ================================
 
-``presetn`` at SS with 50 ps at the clocks is the one figure outside the
-bounds, 11.3 to 11.4 ps pessimistic in both modes, and is listed as open.
-With the clock's arrival at the pin gone (11.3 ps at SS), the flat figure
-gains that much through the reference register's clock, and the flat reset
-arc cannot follow. The other figures at 50 ps are within +0.5 and -5.4 ps.
-No margin was needed on the arcs.
+The raw figure of ``presetn`` at SS, 11.3 to 11.4 ps pessimistic in both
+modes, lies outside the bounds; judged, every reset figure lies within
+0.06 ps. The clocks' arrival changes behind the judged figures, model run
+and flat run, are listed below (ps, the same in both modes).
+
+=========  ======  ===================  ===================  ===================  ===================
+Clock      Corner  1.0 GHz, model       1.0 GHz, flat        1.2 GHz, model       1.2 GHz, flat
+=========  ======  ===================  ===================  ===================  ===================
+``clk``    SS      +4.04                +4.06                +4.04                +4.06
+``clk``    FF      +2.25                +2.26                +2.25                +2.26
+``pclk``   SS      +11.31               +11.21               +11.35               +11.26
+``pclk``   FF      +5.37                +5.25                +5.39                +5.28
+=========  ======  ===================  ===================  ===================  ===================
+
+The two runs agree within 0.12 ps. The model runs compute the driving cell
+into the pin's lumped capacitance and the flat runs into the extracted net;
+the difference was not traced further. No margin was needed on the arcs.
 
 Before the edit, the models of release 1.3, read alone against the
 periods, gave ``presetn`` up to 2,524 ps (1.0 GHz) and 2,691 ps (1.2 GHz)
@@ -609,22 +700,31 @@ worst setup and hold slack of each group with the same figure timed on
 sign-off's layout, parasitics and constraints, which it confirms against
 sign-off's worst items, and fails at a difference over 1 ps. It then reads
 each committed timing model alone and holds every port to this flat timing
-(section 4.4). ``make checks`` runs it, and then its bad inputs, on each of
-which it must fail: an SDC view with a ``fld_*`` budget 2 ps longer, a shift
-view that holds ``scan_en`` on the port, release 1.3's models, a model with
-one input that is not its group's worst read 3 ps optimistic, and a reset arc
-with the writer's fold put back. Its results in run r031 and the release
-runs r032 to r035 are listed below, the same in all four configurations.
+(section 4.4). ``make checks`` runs it, and then its ten bad inputs, each in
+a folder of its own with the good figures, on each of which it must fail for
+that input's reason only, on the named port or clock: an SDC view with a
+``fld_*`` budget 2 ps longer; a shift view that holds ``scan_en`` on the
+port; release 1.3's functional model at SS; a model with one input that is
+not its group's worst read 3 ps optimistic; the writer's fold put back on
+the ``rst_n`` arcs, counted from the table's first row; that fold on
+``presetn``, counted from the SDC view's clock transition at the pin, which
+passes at the SDC view's drive and raw at 50 ps and fails judged; ``rst_n``
+and ``presetn`` arcs unchanged at the SDC view's clock transition and 3 ps
+optimistic at 50 ps, whose raw figures pass and judged figures fail; a model
+run that could not read ``pclk``'s arrival at the pin; and a flat run with
+``clk``'s arrival moved by 1 ps. Its results in the release runs r036 to
+r039 are listed below, the same in all four configurations.
 
-==========================================  ==============  ==============
-Figure                                      1.0 GHz         1.2 GHz
-==========================================  ==============  ==============
-Group figures of the SDC views compared     64              64
-Worst items of sign-off confirmed           11              11
-Port figures of the models compared         2,896           2,896
-Figures outside the bounds                  2 (presetn)     2 (presetn)
-Bad inputs caught, release runs             5 of 5 in each  5 of 5 in each
-==========================================  ==============  ==============
+==========================================  ================  ================
+Figure                                      1.0 GHz           1.2 GHz
+==========================================  ================  ================
+Group figures of the SDC views compared     64                64
+Worst items of sign-off confirmed           11                11
+Port figures of the models compared         2,888             2,888
+Reset figures judged at 50 ps               16                16
+Figures outside the bounds                  0                 0
+Bad inputs caught, release runs             10 of 10 in each  10 of 10 in each
+==========================================  ================  ================
 
 8.3 Timing models
 -----------------

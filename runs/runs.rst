@@ -124,6 +124,12 @@ r032   1g0    2e62740      sign-off            +114.8  0      +8.2  \-        0 
 r033   1g2    2e62740      sign-off            +108.8  0      +7.9  \-        0    25210
 r034   1g0    2e62740      sign-off            +114.8  0      +8.2  \-        0    25017
 r035   1g2    2e62740      sign-off            +108.8  0      +7.9  \-        0    25210
+r036   1g0    512f030      sign-off            +114.8  0      +8.2  \-        0    25017
+r037   1g2    512f030      sign-off            +108.8  0      +7.9  \-        0    25210
+r038   1g0    512f030      sign-off            +114.8  0      +8.2  \-        0    25017
+r039   1g2    512f030      sign-off            +108.8  0      +7.9  \-        0    25210
+r040   1g0    28ce511      views and models    +114.8  0      +8.2  \-        \-   25017
+r040   1g2    28ce511      views and models    +108.8  0      +7.9  \-        \-   25210
 =====  =====  ===========  ==================  ======  =====  ====  ========  ===  =====
 
 The global-route stage of r012 on the 1.2 GHz grade stopped on one clock pin
@@ -146,7 +152,11 @@ and the change of both grades on the released layouts, and its rows give
 sign-off's slack of those layouts (``r031_models.rst``). Runs r032 to r035
 are the release runs of release 1.4, r032 and r033 on the base and r034 and
 r035 on the change, each of which rebuilt its layout equal to the earlier
-release's.
+release's; they failed the view-ports check on ``presetn``. Runs r036 to
+r039 are the release runs of release 1.4 on commit 512f030, in the same
+order, and each passed. Run r040, made before them, built no layout: it ran
+the view-ports check of commit 28ce511 on the layouts of r032 to r035, and
+its rows give sign-off's slack of those layouts (``r040_reset_arrival.rst``).
 
 2 Records
 =========
@@ -190,6 +200,11 @@ r032   ``signoff/r032_kkr.txt``, ``r031_models.rst``
 r033   ``signoff/r033_kkr-1g2.txt``, ``r031_models.rst``
 r034   ``signoff/r034_kkr-single.txt``, ``r031_models.rst``
 r035   ``signoff/r035_kkr-1g2-single.txt``, ``r031_models.rst``
+r036   ``signoff/r036_kkr.txt``, ``r036_view_summary.txt``
+r037   ``signoff/r037_kkr-1g2.txt``, ``r037_view_summary.txt``
+r038   ``signoff/r038_kkr-single.txt``, ``r038_view_summary.txt``
+r039   ``signoff/r039_kkr-1g2-single.txt``, ``r039_view_summary.txt``
+r040   ``r040_reset_arrival.rst``
 =====  =====================================
 
 Two builds between r007 and r008 have no row, since each was made only to
