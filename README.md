@@ -77,7 +77,8 @@ The four release runs, each `make release` on a clean clone of commit
 - CI runs the checks of `make ci` on every landing; `.ci/run` with an empty
   HOME on a clean clone of the release commit 512f030 passed 10 of 10 steps
   in 12.9 minutes (772 s), within the 20 minutes that CI aims at, with the
-  release run r036 running beside it.
+  release run r036 running beside it, and on c0010ae, which changes
+  documents and records only, in 13.8 minutes (827 s) with nothing beside it.
 
 A software note: to sweep the refocus kernel frame by frame, write the
 kernel, write `CTRL` = 3 (`ENABLE` and `SINGLE`), and wait for the `DONE`
