@@ -302,6 +302,15 @@ def compare_groups(case, views, signoff, items, failures):
     return compared, confirmed
 
 
+def outside_bounds(delta, options):
+    """How a model's difference from the flat timing breaks the bounds, or None."""
+    if delta > options.optimistic + 1e-9:
+        return f"{delta:+.2f} ps optimistic, more than {options.optimistic:g} ps"
+    if delta < -options.pessimistic - 1e-9:
+        return f"{delta:+.2f} ps pessimistic, more than {options.pessimistic:g} ps"
+    return None
+
+
 def compare_ports(case, drive, flat, model, options, failures, extremes):
     """Every port of the model read alone against the flat timing."""
     compared = 0
@@ -327,12 +336,8 @@ def compare_ports(case, drive, flat, model, options, failures, extremes):
                 continue
             compared += 1
             delta = ours - theirs
-            if delta > options.optimistic + 1e-9:
-                failures.append(f"{where}: model {ours:.2f}, flat {theirs:.2f}, "
-                                f"{delta:+.2f} ps optimistic, more than {options.optimistic:g} ps")
-            elif delta < -options.pessimistic - 1e-9:
-                failures.append(f"{where}: model {ours:.2f}, flat {theirs:.2f}, "
-                                f"{delta:+.2f} ps pessimistic, more than {options.pessimistic:g} ps")
+            if broken := outside_bounds(delta, options):
+                failures.append(f"{where}: model {ours:.2f}, flat {theirs:.2f}, {broken}")
             low, high = worst.get((group, check), ((delta, port), (delta, port)))
             worst[group, check] = (min(low, (delta, port)), max(high, (delta, port)))
             for key, better in (("optimistic", delta > 0), ("pessimistic", delta < 0)):
@@ -428,16 +433,12 @@ def compare_resets(case, drive, runs, options, failures, spans):
             compared += 1
             verdicts = []
             for name, value in (("raw", raw), ("judged", judged)):
-                within = -options.pessimistic - 1e-9 <= value <= options.optimistic + 1e-9
-                verdicts.append(f"{name} {'within' if within else 'outside'}")
+                verdicts.append(f"{name} {'outside' if outside_bounds(value, options) else 'within'}")
                 spans[name] = (min(spans[name][0], (value, case, port, edge)),
                                max(spans[name][1], (value, case, port, edge)))
-            if judged > options.optimistic + 1e-9:
-                failures.append(f"{where}: {port} setup {edge}: judged {judged:+.2f} ps optimistic, more than "
-                                f"{options.optimistic:g} ps (raw {raw:+.2f}, arrival change {changes['model']:+.2f})")
-            elif judged < -options.pessimistic - 1e-9:
-                failures.append(f"{where}: {port} setup {edge}: judged {judged:+.2f} ps pessimistic, more than "
-                                f"{options.pessimistic:g} ps (raw {raw:+.2f}, arrival change {changes['model']:+.2f})")
+            if broken := outside_bounds(judged, options):
+                failures.append(f"{where}: {port} setup {edge}: judged {broken} "
+                                f"(raw {raw:+.2f}, arrival change {changes['model']:+.2f})")
             print(f"  {case:<8} {port:<8} {edge:<5} {clock:<6} {raw:>+8.2f} {changes['model']:>+8.2f} {changes['flat']:>+8.2f} "
                   f"{judged:>+8.2f}  {', '.join(verdicts)}")
         if not timed:
