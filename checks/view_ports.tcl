@@ -169,16 +169,11 @@ foreach {group end patterns} $port_groups {
 # Worst setup slack of each reset by its data edge, with the capture clock.
 # At the second clock drive the model's reset figures are judged net of the
 # change in the clock's arrival at its pin (integration notes, section 4.3).
-foreach port [get_ports {rst_n presetn}] {
+source flow/port_path.tcl
+foreach port {rst_n presetn} {
     foreach edge {rise fall} {
-        set worst {}
-        foreach path [find_timing_paths -${edge}_from $port -path_delay max -group_path_count 1] {
-            set slack [get_property $path slack]
-            if {$worst eq "" || $slack < [lindex $worst 0]} {
-                set worst [list $slack [get_name [get_property $path endpoint_clock]]]
-            }
-        }
-        puts $figures "reset [get_full_name $port] $edge [expr {$worst eq "" ? "untimed" : [join $worst { }]}]"
+        set worst [port_path $port $edge max]
+        puts $figures "reset $port $edge [expr {$worst eq "" ? "untimed" : "[lindex $worst 2] [lindex $worst 0]"}]"
     }
 }
 

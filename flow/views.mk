@@ -75,11 +75,11 @@ $(VIEW_WRITTEN)/$(DESIGN)_%_FF.lib: $(VIEWS)/$(DESIGN)_%_FF.sdc $(LAYOUT)/final.
 	CORNERS=fast VIEW_STEP=model VIEW_MODE=$* $(VIEW_ENV) \
 	    $(call layout_stage,flow/views.tcl,$(VIEW_LOGS)/13_views_$*_FF_model.log)
 
-$(VIEW_WRITTEN)/$(DESIGN)_%_SS.ports: $(VIEW_WRITTEN)/$(DESIGN)_%_SS.lib $(VIEWS)/$(DESIGN).v flow/model_drivers.tcl
+$(VIEW_WRITTEN)/$(DESIGN)_%_SS.ports: $(VIEW_WRITTEN)/$(DESIGN)_%_SS.lib $(VIEWS)/$(DESIGN).v flow/model_drivers.tcl flow/port_path.tcl
 	$(call VIEW_DRIVERS,$*,slow,SS)
 	@grep '^model_drivers:' $(VIEW_LOGS)/13_views_$*_SS_drivers.log
 
-$(VIEW_WRITTEN)/$(DESIGN)_%_FF.ports: $(VIEW_WRITTEN)/$(DESIGN)_%_FF.lib $(VIEWS)/$(DESIGN).v flow/model_drivers.tcl
+$(VIEW_WRITTEN)/$(DESIGN)_%_FF.ports: $(VIEW_WRITTEN)/$(DESIGN)_%_FF.lib $(VIEWS)/$(DESIGN).v flow/model_drivers.tcl flow/port_path.tcl
 	$(call VIEW_DRIVERS,$*,fast,FF)
 	@grep '^model_drivers:' $(VIEW_LOGS)/13_views_$*_FF_drivers.log
 
@@ -206,21 +206,21 @@ define model_timing
 	mv $(5).new $(5)
 endef
 
-$(VIEW_PORTS)/views_%.txt: $(VIEW_JUDGED)/$(DESIGN)_%.sdc $(VIEWS)/$(DESIGN).v $(VIEW_SPEFS) checks/view_ports.tcl
+$(VIEW_PORTS)/views_%.txt: $(VIEW_JUDGED)/$(DESIGN)_%.sdc $(VIEWS)/$(DESIGN).v $(VIEW_SPEFS) checks/view_ports.tcl flow/port_path.tcl
 	$(call view_timing,views,$*,$(VIEWS)/$(DESIGN).v,$<,ps,$(call view_spef,$*),$@,)
 
-$(VIEW_PORTS)/views50_%.txt: $(VIEW_JUDGED)/$(DESIGN)_%.sdc $(VIEWS)/$(DESIGN).v $(VIEW_SPEFS) checks/view_ports.tcl
+$(VIEW_PORTS)/views50_%.txt: $(VIEW_JUDGED)/$(DESIGN)_%.sdc $(VIEWS)/$(DESIGN).v $(VIEW_SPEFS) checks/view_ports.tcl flow/port_path.tcl
 	$(call view_timing,views,$*,$(VIEWS)/$(DESIGN).v,$<,ps,$(call view_spef,$*),$@,50)
 
-$(VIEW_PORTS)/signoff_%.txt: $(VIEW_SIGNOFF)/report.json checks/view_ports.tcl flow/port_tree.tcl
+$(VIEW_PORTS)/signoff_%.txt: $(VIEW_SIGNOFF)/report.json checks/view_ports.tcl flow/port_tree.tcl flow/port_path.tcl
 	$(call view_timing,signoff,$*,$(VIEW_SIGNOFF)/layout/final.v,$(call signoff_sdc,$*),ns,$(call signoff_spef,$*),$@,)
 
 $(VIEW_PORTS)/model_%.txt: $(VIEW_JUDGED)/$(DESIGN)_%.lib $(VIEW_JUDGED)/$(DESIGN)_%.sdc $(VIEW_PORTS)/views_%.txt \
-                          checks/view_ports.tcl checks/view_ports.py
+                          checks/view_ports.tcl flow/port_path.tcl checks/view_ports.py
 	$(call model_timing,$*,$<,$(VIEW_JUDGED)/$(DESIGN)_$*.sdc,$(VIEW_PORTS)/views_$*.txt,$@,)
 
 $(VIEW_PORTS)/model50_%.txt: $(VIEW_JUDGED)/$(DESIGN)_%.lib $(VIEW_JUDGED)/$(DESIGN)_%.sdc $(VIEW_PORTS)/views50_%.txt \
-                            checks/view_ports.tcl checks/view_ports.py
+                            checks/view_ports.tcl flow/port_path.tcl checks/view_ports.py
 	$(call model_timing,$*,$<,$(VIEW_JUDGED)/$(DESIGN)_$*.sdc,$(VIEW_PORTS)/views50_$*.txt,$@,50)
 
 # The check must fail on ten bad inputs, each in a folder of its own that
@@ -253,7 +253,7 @@ VIEW_MAKE_BAD  = python3 tests/cases/view_ports_bad/make_bad.py
 VIEW_GOOD      = $(foreach run,$(VIEW_RUNS),$(VIEW_CASES:%=$(VIEW_PORTS)/$(run)_%.txt))
 VIEW_BAD_CASES = sdc_fld scan_en_port written shifted fold_first fold_presetn slope_rst_n slope_presetn \
                  no_arrival arrivals_apart
-VIEW_BAD_DEPS  = $(VIEW_GOOD) checks/view_ports.py checks/view_ports.tcl tests/cases/view_ports_bad/make_bad.py
+VIEW_BAD_DEPS  = $(VIEW_GOOD) checks/view_ports.py checks/view_ports.tcl flow/port_path.tcl tests/cases/view_ports_bad/make_bad.py
 SDC_DRIVE      = at the SDC.s clock drive
 DRIVE_50       = at 50 ps at the clocks
 
