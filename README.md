@@ -61,7 +61,12 @@ The four release runs, each `make release` on a clean clone of commit
   SPEF views equal to the sums of release 1.2 (base) and 1.3 (change), with
   `rebuilt` passing and the views equal to the committed ones byte for byte;
   the 16 models are those of commit 2e62740. The commits after 512f030
-  change documents and records only.
+  change documents and records, apart from 1500110 and 2e803c0 of the
+  review: one bound test in `checks/view_ports.py` instead of three, and the
+  check's reset figures taken from the worst-path helper of
+  `flow/model_drivers.tcl`, now `flow/port_path.tcl`. On the release runs'
+  figures the check's reports are byte-identical, on r036's layout its
+  figure runs too, and the drivers' script gave byte-identical files.
 - Every port of the 16 models, read alone, is within +0.55 and -0.92 ps of
   the flat timing at the SDC view's clock drive, the resets within 0.01 ps,
   and within +0.47 and -1.04 ps with 50 ps at the clocks, the resets aside;
@@ -113,7 +118,7 @@ and the change of each grade.
 | APB clock and shift mode | 200 MHz asynchronous; shift at 100 MHz | 36 of 36 slack items pass | 36 of 36 slack items pass | sign-off slack, crossings |
 | Port budgets | pixels in 350 ps, field out 450 ps, APB 2.75 ns | met; port registers within 30.2 ps of the mean (limit 50) | met; port registers within 23.5 ps of the mean (limit 41.7) | sign-off sdc, slack, clocks |
 | Views | port figures of the SDC views within 1 ps of sign-off's | 64 figures within 1 ps | 64 figures within 1 ps | `make view-ports` |
-| Timing models | every port, read alone, at most 1 ps optimistic and 10 ps pessimistic against the flat timing, at the SDC view's clock drive and with 50 ps at the clocks | within +0.53 and -0.68 ps at the SDC view's drive, resets within 0.01 ps; with 50 ps within +0.28 and -0.61 ps, resets aside, and the resets -11.37 to -2.24 ps raw, -0.06 to +0.00 ps judged net of the clock's arrival (r036, r038) | within +0.55 and -0.92 ps, resets within 0.01 ps; with 50 ps within +0.47 and -1.04 ps, resets aside, and the resets -11.40 to -2.24 ps raw, -0.06 to +0.00 ps judged (r037, r039) | `make view-ports` |
+| Timing models | every port, read alone, at most 1 ps optimistic and 10 ps pessimistic against the flat timing, at the SDC view's clock drive and with 50 ps at the clocks | within +0.53 and -0.68 ps at the SDC view's drive, resets within 0.01 ps; with 50 ps within +0.28 and -0.61 ps, resets aside, and the resets -11.37 to -2.24 ps raw, -0.06 to +0.00 ps judged net of the clock's arrival (r036, r038, commit 512f030) | within +0.55 and -0.92 ps, resets within 0.01 ps; with 50 ps within +0.47 and -1.04 ps, resets aside, and the resets -11.40 to -2.24 ps raw, -0.06 to +0.00 ps judged (r037, r039, commit 512f030) | `make view-ports` |
 | Clock tree slew | 50 ps on every tree pin, both modes | 42.9 ps at SS | 42.4 ps at SS | `checks/clock_slew.tcl` |
 | Metal-only change | no cell added, removed, resized or moved; base layers held | 0, 0, 0, 0; V4 to M9 unchanged; 29 nets rerouted (bound 29) | 0, 0, 0, 0; V4 to M9 unchanged; 33 nets rerouted (bound 33) | sign-off frozen, goals |
 | Outline | 3.5 times as wide as tall, 53% starting utilization | die 405.378 x 115.830 um (46,955 um2), the base's | the base's | sign-off frozen, goals |
