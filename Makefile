@@ -16,9 +16,19 @@ GRADE      ?= 1g0
 
 # Sign-off configuration: kkr is release 1.2's base; a change made on the
 # base's layout has its own, kkr_CHANGE, whose layout is built in
-# build/GRADE/CHANGE from the base's.
+# build/GRADE/CHANGE from the base's. A revision, kkr_REVISION, is a new RTL
+# (the frozen one and its patches in eco/REVISION) with a whole layout of its
+# own, from synthesis on, in build/GRADE/REVISION.
 CONFIG     ?= $(DESIGN)
 CHANGE      = $(patsubst $(DESIGN)_%,%,$(filter $(DESIGN)_%,$(CONFIG)))
+REVISIONS   = lowpower
+REVISION    = $(filter $(REVISIONS),$(CHANGE))
+
+# A revision's stages read its patched copy of the frozen RTL.
+FROZEN_RTL := $(RTL)
+ifneq ($(REVISION),)
+RTL        := $(addprefix build/$(REVISION)/,$(FROZEN_RTL))
+endif
 GRADE_FILE  = signoff/$(CONFIG).grade_$(GRADE).toml
 CLK_PERIOD_PS := $(shell sed -n 's/^vars *= *{ *CLK_PERIOD_PS *= *"\([0-9.]*\)" *}.*/\1/p' $(GRADE_FILE) 2>/dev/null)
 ifneq ($(words $(CLK_PERIOD_PS)),1)
@@ -27,7 +37,8 @@ endif
 export CLK_PERIOD_PS
 
 GRADE_BUILD  = build/$(GRADE)
-BUILD       ?= $(GRADE_BUILD)/flow
+BASE_BUILD   = $(GRADE_BUILD)/flow
+BUILD       ?= $(if $(REVISION),$(GRADE_BUILD)/$(REVISION),$(BASE_BUILD))
 LAYOUT       = $(if $(CHANGE),$(GRADE_BUILD)/$(CHANGE),$(BUILD))
 CHECKS_OUT  ?= $(if $(CHANGE),$(LAYOUT)/checks,$(GRADE_BUILD)/checks)
 # The run's name is the one that the grade file gives ahead of its first
@@ -268,7 +279,7 @@ floorplan-check-fails:
 
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 CI_STEPS = ci-function ci-flow equivalence early floorplan-check floorplan-check-fails \
-           spares-cts signoff-verdict-fails ci-single ci-single-layout
+           spares-cts signoff-verdict-fails ci-single ci-single-layout ci-lowpower ci-lowpower-layout
 
 ci-function:
 	$(SIGNOFF) --only $(CI_FUNCTION_CHECKS) --out build/ci/function
@@ -324,6 +335,10 @@ CHECK_STITCHED     = $(LAYOUT)/final.v
 CHECK_STAGE_LAYOUT = $(LAYOUT)/final.def
 CHECK_STAGE_CLOCKS = propagated
 include checks/checks.mk
+
+# The low-power revision's sources and the guard on its check inputs, which
+# reads the names that checks.mk sets
+include eco/lowpower/lowpower.mk
 
 # Every result is rebuilt where its sources changed, through the GDS and the
 # views. Sign-off and the project's checks both run and leave their reports,

@@ -4,7 +4,7 @@
 
 SINGLE_DIR     = eco/single
 SINGLE_SOURCES = build/single
-SINGLE_RTL    := $(addprefix $(SINGLE_SOURCES)/,$(RTL))
+SINGLE_RTL    := $(addprefix $(SINGLE_SOURCES)/,$(FROZEN_RTL))
 SINGLE_BENCH   = $(SINGLE_SOURCES)/tb/kkr_tb.sv
 SINGLE_DESIGN  = $(SINGLE_SOURCES)/design.json
 
@@ -13,7 +13,7 @@ SINGLE_DESIGN  = $(SINGLE_SOURCES)/design.json
 single-sources: $(SINGLE_RTL) $(SINGLE_BENCH) $(SINGLE_DESIGN)
 
 # Patched copies of the frozen RTL and bench
-$(SINGLE_RTL) &: $(RTL) $(SINGLE_DIR)/rtl.patch
+$(SINGLE_RTL) &: $(FROZEN_RTL) $(SINGLE_DIR)/rtl.patch
 	rm -rf $(SINGLE_SOURCES)/rtl && mkdir -p $(SINGLE_SOURCES)
 	cp -r $(RTL_DIR) $(SINGLE_SOURCES)/rtl
 	patch -d $(SINGLE_SOURCES) -p1 --quiet --no-backup-if-mismatch < $(SINGLE_DIR)/rtl.patch

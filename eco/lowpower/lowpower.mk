@@ -1,0 +1,129 @@
+# ---------------------------------------------------------------------------
+# lowpower.mk  Low-power revision: sources, base start and input guard
+# ---------------------------------------------------------------------------
+
+LOWPOWER_DIR     = eco/lowpower
+LOWPOWER_SOURCES = build/lowpower
+LOWPOWER_RTL    := $(addprefix $(LOWPOWER_SOURCES)/,$(FROZEN_RTL))
+LOWPOWER_BENCH   = $(LOWPOWER_SOURCES)/tb/kkr_tb.sv
+LOWPOWER_DESIGN  = $(LOWPOWER_SOURCES)/design.json
+
+.PHONY: lowpower-sources lowpower-base lowpower-inputs-fails
+
+lowpower-sources: $(LOWPOWER_RTL) $(LOWPOWER_BENCH) $(LOWPOWER_DESIGN)
+
+# The single-frame change's RTL with the revision's patch on top, and the
+# change's bench unchanged
+$(LOWPOWER_RTL) &: $(SINGLE_RTL) $(LOWPOWER_DIR)/rtl.patch
+	rm -rf $(LOWPOWER_SOURCES)/rtl && mkdir -p $(LOWPOWER_SOURCES)
+	cp -r $(SINGLE_SOURCES)/rtl $(LOWPOWER_SOURCES)/rtl
+	patch -d $(LOWPOWER_SOURCES) -p1 --quiet --no-backup-if-mismatch < $(LOWPOWER_DIR)/rtl.patch
+
+$(LOWPOWER_BENCH): $(SINGLE_BENCH)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(LOWPOWER_DESIGN): design.json $(SINGLE_DIR)/runs.txt $(SINGLE_DIR)/design_json.py
+	@mkdir -p $(@D)
+	python3 $(SINGLE_DIR)/design_json.py --base design.json --runs $(SINGLE_DIR)/runs.txt \
+	    --sources $(LOWPOWER_SOURCES) > $@
+
+# The revision is a drop-in for the base, and sign-off's frozen check holds
+# its ports, pins and outline to the base's final DEF, which must be release
+# 1.2's own.
+lowpower-base:
+	$(MAKE) --no-print-directory base-sums CONFIG=$(DESIGN) GRADE=$(GRADE)
+
+ifeq ($(REVISION),lowpower)
+signoff: lowpower-sources lowpower-base
+endif
+
+# ---------------------------------------------------------------------------
+# Input guard
+# ---------------------------------------------------------------------------
+
+# Every input of the revision's own checks comes from its build and its
+# patched RTL; one left on the base's build or on the frozen RTL would judge
+# the base and pass.
+REVISION_INPUTS = $(CHECK_RTL) $(CHECK_SYNTH) $(CHECK_CHAINS) $(CHECK_PLACED) $(CHECK_SPARES) \
+                  $(CHECK_SPEF) $(CHECK_FINAL) $(CHECK_STITCHED) $(CHECK_FLOORPLAN) $(CHECK_LEF) \
+                  $(CHECK_STAGE_LAYOUT) $(CHECK_PATCH) $(VIEWS) $(VIEW_SIGNOFF) $(CHECKS_OUT)
+REVISION_STRAY  = $(filter $(BASE_BUILD)/% $(RTL_DIR)/%,$(REVISION_INPUTS))
+
+ifneq ($(REVISION),)
+ifneq ($(REVISION_STRAY),)
+$(error revision $(REVISION): check inputs outside its own build: $(REVISION_STRAY))
+endif
+endif
+
+# The guard must stop make on one check input that names the base's build.
+lowpower-inputs-fails:
+	@mkdir -p $(GRADE_BUILD)
+	! $(MAKE) --no-print-directory -n checks CONFIG=$(DESIGN)_lowpower \
+	    CHECK_PLACED=$(BASE_BUILD)/6_place_detail.def > $(GRADE_BUILD)/lowpower_inputs_fails.log 2>&1 \
+	    || { cat $(GRADE_BUILD)/lowpower_inputs_fails.log; exit 1; }
+	grep 'revision lowpower: check inputs outside its own build: $(BASE_BUILD)/6_place_detail.def' \
+	    $(GRADE_BUILD)/lowpower_inputs_fails.log
+
+# ---------------------------------------------------------------------------
+# Macro clock gates
+# ---------------------------------------------------------------------------
+
+# Each macro's clk pin on a tap fed by its own gate, on the final layout in
+# make checks and on the clock tree stage in CI
+CHECK_GATES_LAYOUT ?= $(CHECK_FINAL)
+GATES_BAD           = $(FAULTS_OUT)/macro_gates
+GATES_BAD_MACRO     = u_mem_fb0.u_macro
+
+.PHONY: check-macro-gates fault-macro-gates
+
+ifeq ($(REVISION),lowpower)
+CHECK_TARGETS += check-macro-gates
+endif
+
+check-macro-gates:
+	CHECK_OPTIONS='-layout $(CHECK_GATES_LAYOUT) -out $(CHECKS_OUT)/macro_gates' \
+	$(RUN_CHECK) macro_gates $(CHECKS_OUT)/macro_gates $(OPENROAD_CHECK) checks/macro_gates.tcl
+
+# The check must fail on the base's clock tree stage, whose taps hang on the
+# tree, and on the revision's with one gate bypassed.
+fault-macro-gates: $(BASE_BUILD)/7_cts.def
+	CHECK_OPTIONS='-layout $(BASE_BUILD)/7_cts.def -out $(GATES_BAD)/base' \
+	$(RUN_CHECK) --expect-fail 'u_mem_fa0.u_macro clock tap [^ ]+ is fed by [^ ]+, not by a clock gate' \
+	    macro_gates $(GATES_BAD)/base $(OPENROAD_CHECK) checks/macro_gates.tcl
+	@mkdir -p $(GATES_BAD)
+	BAD_SOURCE=$(CHECK_GATES_LAYOUT) BAD_MACRO=$(GATES_BAD_MACRO) BAD_OUTPUT=$(GATES_BAD)/bypass.def \
+	    $(OPENROAD_CHECK) tests/cases/macro_gates_bad/make_bad.tcl > $(GATES_BAD)/make_bad.log 2>&1 \
+	    || { tail -5 $(GATES_BAD)/make_bad.log; exit 1; }
+	CHECK_OPTIONS='-layout $(GATES_BAD)/bypass.def -out $(GATES_BAD)/bypass' \
+	$(RUN_CHECK) --expect-fail '$(GATES_BAD_MACRO) clock tap [^ ]+ is fed by [^ ]+, not by a clock gate' \
+	    macro_gates $(GATES_BAD)/bypass $(OPENROAD_CHECK) checks/macro_gates.tcl
+	@grep -c '^failure:' $(GATES_BAD)/bypass/report.txt | grep -qx 1 \
+	    || { echo "fault-macro-gates: the bypassed layout failed on more than its own macro"; exit 1; }
+
+# ---------------------------------------------------------------------------
+# CI
+# ---------------------------------------------------------------------------
+
+# The revision's bench on its patched RTL with the power table's bad input,
+# and its layout at 1.0 GHz: the
+# gates on the clock tree stage with the check's two bad inputs, the input
+# guard, and sign-off's frozen check of the final layout against the base's.
+# CI runs these from the base's configuration, whose clock tree stage and
+# final layout the steps before have built.
+CI_LOWPOWER_CHECKS ?= design,bench
+
+.PHONY: ci-lowpower ci-lowpower-layout
+
+ci-lowpower: lowpower-sources
+	signoff run signoff/$(DESIGN)_lowpower.toml -D grade=$(GRADE) --only $(CI_LOWPOWER_CHECKS) --out build/ci/lowpower
+	$(MAKE) --no-print-directory power-table-fails
+
+ci-lowpower-layout: lowpower-sources $(BASE_BUILD)/7_cts.odb $(BASE_BUILD)/final.def
+	$(MAKE) --no-print-directory finish CONFIG=$(DESIGN)_lowpower
+	$(MAKE) --no-print-directory check-macro-gates fault-macro-gates CONFIG=$(DESIGN)_lowpower \
+	    CHECK_GATES_LAYOUT=$(GRADE_BUILD)/lowpower/7_cts.def
+	$(MAKE) --no-print-directory lowpower-inputs-fails
+	signoff run signoff/$(DESIGN)_lowpower.toml -D grade=$(GRADE) --only frozen --out build/ci/lowpower-frozen
+
+include $(LOWPOWER_DIR)/power.mk
