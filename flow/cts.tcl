@@ -24,9 +24,19 @@ set dbu   [$block getDbUnitsPerMicron]
 
 # The macros come off clk while the tree is built. Left on, they form a
 # cluster of their own that the builder clocks well before the registers.
+# A macro behind its own clock gate takes the gate off the tree with it, and
+# the gate is hung on the tree in the tap's place below.
 set macros [lmap inst [$block getInsts] {if {[[$inst getMaster] isBlock]} {set inst} else continue}]
 foreach inst $macros {
-    set clock_net([$inst getName]) [[$inst findITerm clk] getNet]
+    set name [$inst getName]
+    set clock_net($name) [[$inst findITerm clk] getNet]
+    set macro_gate($name) ""
+    set driver [$clock_net($name) getFirstOutput]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        set macro_gate($name) [$driver getInst]
+        set gate_net($name) [[$macro_gate($name) findITerm CLK] getNet]
+        [$macro_gate($name) findITerm CLK] disconnect
+    }
     [$inst findITerm clk] disconnect
 }
 
@@ -145,8 +155,9 @@ set tap_candidates 12
 set wire_delay_per_um 0.25
 set tap_delay 20.0
 
-proc tap_slew {macro tap_inst feed_inst net} {
+proc tap_slew {macro tap_inst feed_inst net {gate ""}} {
     set pins [list $macro/clk [$tap_inst getName]/A [$tap_inst getName]/Y]
+    if {$gate ne ""} { set pins [list $macro/clk [$tap_inst getName]/Y [$gate getName]/CLK] }
     if {$feed_inst ne ""} { lappend pins [$feed_inst getName]/A [$feed_inst getName]/Y }
     foreach iterm [$net getITerms] {
         lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
@@ -218,6 +229,7 @@ proc worst_hold {pins} {
 foreach inst $macros {
     set name  [$inst getName]
     set pin   [$inst findITerm clk]
+    set gate  $macro_gate($name)
     set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
     set registers {}
     foreach start [get_fanin -to $inputs -startpoints_only -only_cells] {
@@ -225,8 +237,10 @@ foreach inst $macros {
         if {[llength $clock_pin]} { lappend registers [get_full_name $clock_pin] }
     }
     if {![llength $registers]} { error "cts: no bank-port register drives $name" }
-    set target [expr {[mean [lmap register $registers {late_arrival $register}]] - $macro_clock_lead}]
+    set register_mean [mean [lmap register $registers {late_arrival $register}]]
+    set target [expr {$register_mean - $macro_clock_lead}]
     set data_inputs [get_pins -of_objects [get_cells $name] -filter "direction == input && name != clk"]
+    set head_delay [expr {$gate eq "" ? $tap_delay : $tap_delay + $macro_gate_delay}]
 
     set pin_box [$pin getBBox]
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
@@ -235,22 +249,32 @@ foreach inst $macros {
     foreach net $tree_nets {
         lassign [net_driver_location $net] x y
         set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
-        set guess [expr {[net_arrival $net] + $tap_delay + $wire_delay_per_um * $distance}]
+        set guess [expr {[net_arrival $net] + $head_delay + $wire_delay_per_um * $distance}]
         lappend ranked [list [expr {abs($guess - $target)}] $net]
     }
     set ranked [lrange [lsort -real -index 0 $ranked] 0 [expr {$tap_candidates - 1}]]
 
+    # The head is the cell that the tree net feeds: the tap, or the macro's
+    # gate with the tap beside its output.
     $pin connect $clock_net($name)
     set pin_place [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]]
     set tap [insert_buffer -buffer_cell $macro_tap_buffer -load_pins [list $name/clk] \
         -buffer_name ${name}_clock_tap -net_name ${name}_clock_tap -location $pin_place]
     set tap_inst  [$block findInst [get_full_name $tap]]
-    set tap_input [$tap_inst findITerm A]
-    set feed [insert_buffer -buffer_cell $macro_feed_buffer -load_pins [list [$tap_inst getName]/A] \
+    if {$gate eq ""} {
+        set head_inst  $tap_inst
+        set head_input [$tap_inst findITerm A]
+    } else {
+        [$gate findITerm CLK] connect $gate_net($name)
+        set head_inst  $gate
+        set head_input [$gate findITerm CLK]
+    }
+    set head_pin [$head_inst getName]/[[$head_input getMTerm] getName]
+    set feed [insert_buffer -buffer_cell $macro_feed_buffer -load_pins [list $head_pin] \
         -buffer_name ${name}_clock_feed -net_name ${name}_clock_feed -location $pin_place]
     set feed_inst  [$block findInst [get_full_name $feed]]
     set feed_input [$feed_inst findITerm A]
-    set feed_net   [$tap_input getNet]
+    set feed_net   [$head_input getNet]
 
     set best_score 1e30
     foreach candidate $ranked {
@@ -260,47 +284,60 @@ foreach inst $macros {
         set middle_place [clear_of_macros [list [expr {($driver_x + $pin_x) / 2}] [expr {($driver_y + $pin_y) / 2}]]]
         set tap_place [clear_of_macros [list $pin_x $pin_y]]
         foreach way {pin driver feed middle} {
-            $tap_input disconnect
+            $head_input disconnect
             $feed_input disconnect
             if {$way in {feed middle}} {
                 $feed_input connect $net
-                $tap_input connect $feed_net
+                $head_input connect $feed_net
                 $feed_inst setLocation {*}[expr {$way eq "feed" ? $driver_place : $middle_place}]
-                $tap_inst setLocation {*}$tap_place
+                $head_inst setLocation {*}$tap_place
                 set used $feed_inst
             } else {
-                $tap_input connect $net
-                $tap_inst setLocation {*}[expr {$way eq "pin" ? $tap_place : $driver_place}]
+                $head_input connect $net
+                $head_inst setLocation {*}[expr {$way eq "pin" ? $tap_place : $driver_place}]
                 set used ""
+            }
+            if {$gate ne ""} {
+                lassign [$gate getLocation] gate_x gate_y
+                $tap_inst setLocation [expr {$gate_x + [[$gate getMaster] getWidth]}] $gate_y
             }
             estimate_parasitics -placement
             set arrival [late_arrival $name/clk]
-            set slew [tap_slew $name $tap_inst $used $net]
+            set slew [tap_slew $name $tap_inst $used $net $gate]
             set hold [worst_hold $data_inputs]
             set score [expr {abs($arrival - $target)}]
             if {$hold < $cts_hold_margin} { set score [expr {$score + 1000 + $cts_hold_margin - $hold}] }
             if {$slew > $macro_tap_slew} { set score [expr {$score + 10000 + $slew}] }
             if {$score < $best_score} {
                 set best_score $score
-                set best [list $net $way [$tap_inst getLocation] [$feed_inst getLocation] $arrival $slew $hold]
+                set best [list $net $way [$head_inst getLocation] [$feed_inst getLocation] $arrival $slew $hold \
+                    [$tap_inst getLocation]]
             }
         }
     }
-    lassign $best best_net best_way best_tap_place feed_place best_arrival best_slew best_hold
-    $tap_input disconnect
+    lassign $best best_net best_way best_head_place feed_place best_arrival best_slew best_hold best_tap_place
+    $head_input disconnect
     $feed_input disconnect
+    $head_inst setLocation {*}$best_head_place
     $tap_inst setLocation {*}$best_tap_place
     if {$best_way in {feed middle}} {
         $feed_input connect $best_net
-        $tap_input connect $feed_net
+        $head_input connect $feed_net
         $feed_inst setLocation {*}$feed_place
     } else {
-        $tap_input connect $best_net
+        $head_input connect $best_net
         odb::dbInst_destroy $feed_inst
         odb::dbNet_destroy $feed_net
     }
-    puts [format "cts: %-22s tap on %-24s by %-6s at %6.1f ps, target %6.1f ps, slew %5.1f ps, macro hold %+6.1f ps, %d bank-port registers" \
-        $name [$best_net getName] $best_way $best_arrival $target $best_slew $best_hold [llength $registers]]
+    if {$gate eq ""} {
+        puts [format "cts: %-22s tap on %-24s by %-6s at %6.1f ps, target %6.1f ps, slew %5.1f ps, macro hold %+6.1f ps, %d bank-port registers" \
+            $name [$best_net getName] $best_way $best_arrival $target $best_slew $best_hold [llength $registers]]
+    } else {
+        estimate_parasitics -placement
+        puts [format "cts: %-22s gate %s on %-24s by %-6s, gate clock at %6.1f ps, macro at %6.1f ps, target %6.1f ps, bank-port registers at %6.1f ps (%d), gate output slew %5.1f ps, tap slew %5.1f ps, macro hold %+6.1f ps" \
+            $name [$gate getName] [$best_net getName] $best_way [late_arrival $head_pin] $best_arrival $target \
+            $register_mean [llength $registers] [get_property [get_pins [$gate getName]/GCLK] slew_max] $best_slew $best_hold]
+    }
 }
 
 detailed_placement

@@ -217,6 +217,11 @@ set macro_feed_buffer   BUFx6f_ASAP7_75t_SL
 # Aim of the tap's own pins and of the tree net that feeds it
 set macro_tap_slew      32
 
+# A macro behind its own clock gate (the low-power revision) has the gate
+# ahead of the tap, and the nets are ranked with the gate's delay at SS into
+# the tap's input (ICGx1 into 2.6 fF at 40 ps).
+set macro_gate_delay    40
+
 # Setup repair aims every path at a tenth of the period, so that the lane
 # stages, which repair alone leaves at its margin, end within the stage
 # balance target of the short transport and pack stages with room for
