@@ -374,7 +374,8 @@ visits the flops of one tree leaf together and passes from leaf to leaf in
 falling order of clock arrival, so that a chain link never captures on a
 later clock than it launches on. Clock gates (``ICGx1``) behind ``kkr_icg``
 serve each lane, the intake, the formatter and the kernel port, with their test
-enable on ``scan_en``.
+enable on ``scan_en``. The low-power revision adds a gate for each macro and
+gates the other five bank ports (section 15).
 
 The speed grade only changes the core period. Both grades are built from the
 same frozen RTL, outline, pins, macro row and power grid, and they are listed
@@ -839,3 +840,109 @@ Nets rerouted, at most                      29                  33
 A sign-off run of the 1.0 GHz change limited to the frozen check passed 17
 of 17 items. It found V4 to M9 unchanged, no cell added, removed, resized or
 moved, and 29 nets rerouted.
+
+15 Low-power revision
+=====================
+
+15.1 Reason
+-----------
+
+The macro's Liberty view charges 1.345 pJ on each edge of its ``clk`` pin,
+whether ``ce_in`` is high or not. In releases 1.0 to 1.3 every macro takes the
+free-running ``clk``, so the six clock pins draw 16.1 mW at 1.0 GHz and
+19.4 mW at 1.2 GHz on the workload, while each frame macro is accessed in at
+most a quarter of the cycles of a pass and the intake and kernel macros in a
+few hundred cycles a frame. Five of the six bank ports also clock their
+address, write and read registers on every edge. The revision gates both at
+their access rate. It has no other effect on the function, and it includes
+single-frame capture (section 14).
+
+The revision is a new RTL with its own full layout, not a metal change. Its
+RTL is the frozen RTL of commit 5c7a51f with ``eco/single/rtl.patch`` and
+then ``eco/lowpower/rtl.patch`` applied, both by make into
+``build/lowpower/rtl``. The frozen RTL and ``eco/single`` stay as they are,
+so the base and the single-frame change still rebuild with their sums. The
+bench is the locked testbench with ``eco/single/tb.patch``.
+
+15.2 Clocking
+-------------
+
+The gates that the revision adds are listed below. Every one is an
+``ICGx1`` behind ``kkr_icg`` with its test enable on ``scan_en``, so every
+flop and macro behind it is clocked on each edge in ``shift``. Each enable
+includes the core's synchronized reset ``rst``, so a gate is held open while
+the core is in reset (section 8).
+
+===================================  ==============  ==========================  ==========================================
+Gate                                 Count           Enable                      Clocks
+===================================  ==============  ==========================  ==========================================
+``u_mem_*.u_icg``                    six, one a      ``ce | rst``                the macro's ``clk`` pin
+                                     macro
+``u_bank_*.g_gated.u_icg_request``   five (fa0,      ``rst | req_valid |         address, write word, ``mem_ce``,
+                                     fa1, fb0, fb1,  mem_ce | read_pending``     ``mem_we`` and ``read_pending``
+                                     intake)
+``u_bank_*.g_gated.u_icg_capture``   five            ``rst | read_pending``      the 256-bit read word
+===================================  ==============  ==========================  ==========================================
+
+A macro's gate takes the bank port's registered ``ce``, the same register
+that drives the macro's ``ce_in``. Every access of the sequencer, the
+formatter, the intake and the APB read-modify-write of the kernel reaches
+the macro through that register, so no access loses its edge, and an edge
+with ``ce_in`` low, which does nothing in the macro, is not passed. The read
+word now stays at its last value between accesses instead of going unknown
+after an idle edge. The bank port captures it only in the cycle after a read,
+as before. The bank ports use the ``GATED`` form of ``kkr_bank`` that the
+kernel's port has had since release 1.0. Its request clock also runs in the
+cycle after each access, so that ``mem_ce`` and ``read_pending`` return to 0.
+Its address and write registers hold their values between accesses, which
+the macro ignores while ``ce_in`` is low.
+
+No other register group is gated in the revision. The gates of section 8
+stay as they were.
+
+15.3 Layout
+-----------
+
+The revision keeps the base's floorplan: the die, the pins, the macro row
+and the power grid. Every stage from synthesis on is built from the patched
+RTL in ``build/GRADE/lowpower``, with the flow and settings of the base.
+The checks of the project read that folder and the patched RTL, and make
+stops with an error if one of their inputs lies in the base's build or in
+the frozen RTL (``lowpower-inputs-fails``).
+
+The clock tree stage takes each macro's ``clk`` pin and its gate off the
+tree while the tree is built. It then hangs the gate on the tree net that
+brings the macro's pin nearest to 50 ps ahead of the mean arrival of its
+bank-port registers, as it hangs the base's tap (section 10), and puts the
+tap buffer against the gate's output. Each macro's clock path is therefore a
+net of the ungated tree, then the macro's gate, then the tap, then the
+macro's pin. The ``ICGx1`` rises in 329 ps into 23 fF at SS, and the pin alone
+is 25 fF, so the gate drives only the tap's input (2.3 fF) over a few
+microns of wire. The nets are ranked with the gate's delay into that load,
+40 ps at SS, added to the tap's. The check ``checks/macro_gates.tcl`` fails
+unless each macro's pin hangs on a tap alone, the tap on its own gate alone,
+the gate on the ``clk`` tree with its enable from the macro's ``ce`` register
+and its test enable from ``scan_en``.
+
+15.4 Sign-off
+-------------
+
+The revision is signed off with ``signoff/kkr_lowpower.toml`` and the grade
+files ``signoff/kkr_lowpower.grade_1g0.toml`` and
+``signoff/kkr_lowpower.grade_1g2.toml``, which include the locked limits and
+set the names ``kkr-lowpower`` and ``kkr-1g2-lowpower``. ``make signoff
+CONFIG=kkr_lowpower GRADE=1g2`` builds and signs off the 1.2 GHz revision in
+``build/1g2/lowpower``. Its ``[frozen]`` table starts from the grade's base
+final DEF and keeps the ports, pins, pin order and outline, because the
+revision is a drop-in for the base. Its goals are listed below.
+
+==========================  ==================  ====================
+Item                        1.0 GHz             1.2 GHz
+==========================  ==================  ====================
+Sign-off name               ``kkr-lowpower``    ``kkr-1g2-lowpower``
+Power on the workload       at most 53.0 mW     at most 59.0 mW
+==========================  ==================  ====================
+
+Both power goals lie at least 18% below the single-frame change of release
+1.3 (64.63 and 72.23 mW).
+

@@ -101,6 +101,24 @@ fault-macro-gates: $(BASE_BUILD)/7_cts.def
 	@grep -c '^failure:' $(GATES_BAD)/bypass/report.txt | grep -qx 1 \
 	    || { echo "fault-macro-gates: the bypassed layout failed on more than its own macro"; exit 1; }
 
+# Each macro's clock arrival against its bank-port registers, and the setup
+# at SS and hold at FF of every new gate's enable, on a sign-off run's
+# netlist, parasitics and constraints (a run of the change gives the
+# arrivals alone)
+GATES_SIGNOFF ?= $(SIGNOFF_OUT)/$(SIGNOFF_NAME)
+GATES_OUT     ?= $(LAYOUT)/gates
+
+.PHONY: lowpower-gates
+
+lowpower-gates: $(LOWPOWER_DIR)/gates.tcl
+	@mkdir -p $(GATES_OUT)
+	@for case in func_SS func_FF shift_SS shift_FF; do \
+	    GATES_MODE=$${case%_*} GATES_CORNER=$${case#*_} GATES_SIGNOFF=$(GATES_SIGNOFF) \
+	    timeout 1200 sta -no_splash -no_init -exit -threads $(THREADS) $(LOWPOWER_DIR)/gates.tcl \
+	        > $(GATES_OUT)/$$case.log 2>&1 || { tail -5 $(GATES_OUT)/$$case.log; exit 1; }; \
+	done
+	@grep -h '^gates:' $(GATES_OUT)/*.log | tee $(GATES_OUT)/gates.txt
+
 # ---------------------------------------------------------------------------
 # CI
 # ---------------------------------------------------------------------------
