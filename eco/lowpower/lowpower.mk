@@ -86,20 +86,28 @@ check-macro-gates:
 	$(RUN_CHECK) macro_gates $(CHECKS_OUT)/macro_gates $(OPENROAD_CHECK) checks/macro_gates.tcl
 
 # The check must fail on the base's clock tree stage, whose taps hang on the
-# tree, and on the revision's with one gate bypassed.
-fault-macro-gates: $(BASE_BUILD)/7_cts.def
+# tree, and on the revision's with one gate bypassed, and with its enable or
+# test enable tied high, as the two gate mutants of the bench's draw build it
+# (doc/verification.rst). Each case fails on its own macro alone.
+fault-macro-gates:
 	CHECK_OPTIONS='-layout $(BASE_BUILD)/7_cts.def -out $(GATES_BAD)/base' \
 	$(RUN_CHECK) --expect-fail 'u_mem_fa0.u_macro clock tap [^ ]+ is fed by [^ ]+, not by a clock gate' \
 	    macro_gates $(GATES_BAD)/base $(OPENROAD_CHECK) checks/macro_gates.tcl
+	$(call gate_fault,bypass,$(GATES_BAD_MACRO) clock tap [^ ]+ is fed by [^ ]+, not by a clock gate)
+	$(call gate_fault,enable,$(GATES_BAD_MACRO) clock gate [^ ]+ ENA does not come from the ce register)
+	$(call gate_fault,test_enable,$(GATES_BAD_MACRO) clock gate [^ ]+ SE is not driven from scan_en)
+
+# $(1) kind, $(2) the failure that it must cause
+define gate_fault
 	@mkdir -p $(GATES_BAD)
-	BAD_SOURCE=$(CHECK_GATES_LAYOUT) BAD_MACRO=$(GATES_BAD_MACRO) BAD_OUTPUT=$(GATES_BAD)/bypass.def \
-	    $(OPENROAD_CHECK) tests/cases/macro_gates_bad/make_bad.tcl > $(GATES_BAD)/make_bad.log 2>&1 \
-	    || { tail -5 $(GATES_BAD)/make_bad.log; exit 1; }
-	CHECK_OPTIONS='-layout $(GATES_BAD)/bypass.def -out $(GATES_BAD)/bypass' \
-	$(RUN_CHECK) --expect-fail '$(GATES_BAD_MACRO) clock tap [^ ]+ is fed by [^ ]+, not by a clock gate' \
-	    macro_gates $(GATES_BAD)/bypass $(OPENROAD_CHECK) checks/macro_gates.tcl
-	@grep -c '^failure:' $(GATES_BAD)/bypass/report.txt | grep -qx 1 \
-	    || { echo "fault-macro-gates: the bypassed layout failed on more than its own macro"; exit 1; }
+	BAD_SOURCE=$(CHECK_GATES_LAYOUT) BAD_MACRO=$(GATES_BAD_MACRO) BAD_KIND=$(1) BAD_OUTPUT=$(GATES_BAD)/$(1).def \
+	    $(OPENROAD_CHECK) tests/cases/macro_gates_bad/make_bad.tcl > $(GATES_BAD)/make_$(1).log 2>&1 \
+	    || { tail -5 $(GATES_BAD)/make_$(1).log; exit 1; }
+	CHECK_OPTIONS='-layout $(GATES_BAD)/$(1).def -out $(GATES_BAD)/$(1)' \
+	$(RUN_CHECK) --expect-fail '$(2)' macro_gates $(GATES_BAD)/$(1) $(OPENROAD_CHECK) checks/macro_gates.tcl
+	@grep -c '^failure:' $(GATES_BAD)/$(1)/report.txt | grep -qx 1 \
+	    || { echo "fault-macro-gates: the $(1) case failed on more than its own macro"; exit 1; }
+endef
 
 # Each macro's clock arrival against its bank-port registers, and the setup
 # at SS and hold at FF of every new gate's enable, on a sign-off run's
