@@ -910,15 +910,17 @@ The checks of the project read that folder and the patched RTL, and make
 stops with an error if one of their inputs lies in the base's build or in
 the frozen RTL (``lowpower-inputs-fails``).
 
-The clock tree stage takes each macro's ``clk`` pin and its gate off the
-tree while the tree is built. It then hangs the gate on the tree net that
-brings the macro's pin nearest to 50 ps ahead of the mean arrival of its
-bank-port registers, as it hangs the base's tap (section 10), and puts the
-tap buffer against the gate's output. Each macro's clock path is therefore a
-net of the ungated tree, then the macro's gate, then the tap, then the
-macro's pin. The ``ICGx1`` rises in 329 ps into 23 fF at SS, and the pin alone
-is 25 fF, so the gate drives only the tap's input (2.3 fF) over a few
-microns of wire. The nets are ranked with the gate's delay into that load,
+In the base, the clock tree stage takes each macro's ``clk`` pin off the
+tree while the tree is built, and then feeds the pin from a tap buffer of
+its own, hung on the tree net that brings the pin nearest to 50 ps ahead of
+the mean arrival of its bank-port registers, so that the macros' input hold
+is met by skew. In the revision the stage takes the macro's gate off the
+tree with the pin, hangs the gate on the tree net in the tap's place, and
+puts the tap buffer against the gate's output. Each macro's clock path is
+therefore a net of the ungated tree, then the macro's gate, then the tap,
+then the macro's pin. The ``ICGx1`` rises in 329 ps into 23 fF at SS, and
+the pin alone is 25 fF, so the gate drives only the tap's input (2.3 fF) over
+a few microns of wire. The nets are ranked with the gate's delay into that load,
 40 ps at SS, added to the tap's. The check ``checks/macro_gates.tcl`` fails
 unless each macro's pin hangs on a tap alone, the tap on its own gate alone,
 the gate on the ``clk`` tree with its enable from the macro's ``ce`` register

@@ -323,3 +323,49 @@ take the bridge's latency to be repeatable at a clock phase clear of the
 runs passed on the synthesized and final netlists of the 1.0 GHz grade's
 change, every run from three random starts and from all ones. Those of the
 1.2 GHz grade were not run.
+
+7 Low-power revision
+====================
+
+7.1 Bench
+---------
+
+The revision changes no function, so it runs the bench of section 6 as it
+stands: the locked testbench with ``eco/single/tb.patch`` and the runs of
+``eco/single/runs.txt``, on the revision's RTL, its synthesized netlist and
+its final netlists. With the macros' clocks gated, the behavioural macro
+holds its read word between accesses instead of making it unknown after an
+idle edge. The bank ports still take the word only in the cycle after a
+read, so a bank port that took it at any other time would still be seen by
+the frame runs.
+
+7.2 Mutants and coverage
+------------------------
+
+In the revision's sign-off run r041 at 1.0 GHz the mutant check caught 27 of
+30 mutants over all modules, with two proved equivalent, and 18 of 20 in
+control logic, with four proved equivalent. Three of the survivors are those
+of section 4 (numbered 29, 95 and 110 in this draw). The two others are new,
+and are listed below. Each holds one of the revision's gates open, which
+changes the power and nothing that a port can show, so no bench run can
+catch it.
+
+=========  ================================================  ==================================
+Survivor   Mutation                                          Test that fails on its netlist
+=========  ================================================  ==================================
+11         ``rst`` stuck at 1 in ``ce | rst``, the enable    the macro gate check, bad input
+           of ``u_mem_fb0``'s gate                           ``enable`` (ENA tied high)
+14         the test enable of ``u_mem_intake``'s gate        the macro gate check, bad input
+           stuck at 1                                        ``test_enable`` (SE tied high)
+=========  ================================================  ==================================
+
+The macro gate check (``checks/macro_gates.tcl``) reads a layout, not the
+RTL, so it fails on a netlist built from such a mutant, and its two bad
+inputs stand for those netlists. It does not run on the mutated RTL of the
+draw. A macro gate held open adds about 2.2 mW at 1.0 GHz, which stays
+within the power goal, so no sign-off check fails on one. Mutants that close a gate are caught: the
+bank request gate's enable stuck at 0 (9) and ``mem_ce`` inverted in that
+enable (91) both break the frame runs.
+
+The runs cover 99.8% of the lines and 99.5% of the branches of the
+revision's RTL, as of the change's.
