@@ -33,6 +33,23 @@ kkr-1g2,setup_slack_ns,0.108829
 kkr-1g2,synth_cells,51278
 kkr-1g2,timed_endpoints,43234
 kkr-1g2,wire_length_um,537351
+kkr-1g2-lowpower,bench_frame_latency_cycles,43037
+kkr-1g2-lowpower,bench_frames_dropped,5
+kkr-1g2-lowpower,bench_workload_end_ns,411191
+kkr-1g2-lowpower,bench_workload_start_ns,86071
+kkr-1g2-lowpower,cell_area_um2,8185.05
+kkr-1g2-lowpower,core_area_um2,44722
+kkr-1g2-lowpower,die_area_um2,46954.9
+kkr-1g2-lowpower,excepted_endpoints,3506
+kkr-1g2-lowpower,exceptions,25
+kkr-1g2-lowpower,hold_slack_ns,0.007726
+kkr-1g2-lowpower,max_delays_ns,27.2499
+kkr-1g2-lowpower,period_ns,0.8333
+kkr-1g2-lowpower,power_mw,49.9046
+kkr-1g2-lowpower,setup_slack_ns,0.094278
+kkr-1g2-lowpower,synth_cells,48827
+kkr-1g2-lowpower,timed_endpoints,43271
+kkr-1g2-lowpower,wire_length_um,532035
 kkr-1g2-single,bench_frame_latency_cycles,43037
 kkr-1g2-single,bench_frames_dropped,5
 kkr-1g2-single,bench_workload_end_ns,411191
@@ -50,6 +67,23 @@ kkr-1g2-single,setup_slack_ns,0.108829
 kkr-1g2-single,synth_cells,51705
 kkr-1g2-single,timed_endpoints,43238
 kkr-1g2-single,wire_length_um,537724
+kkr-lowpower,bench_frame_latency_cycles,43037
+kkr-lowpower,bench_frames_dropped,5
+kkr-lowpower,bench_workload_end_ns,411191
+kkr-lowpower,bench_workload_start_ns,86071
+kkr-lowpower,cell_area_um2,8031.31
+kkr-lowpower,core_area_um2,44722
+kkr-lowpower,die_area_um2,46954.9
+kkr-lowpower,excepted_endpoints,3504
+kkr-lowpower,exceptions,25
+kkr-lowpower,hold_slack_ns,0.00794
+kkr-lowpower,max_delays_ns,27.8
+kkr-lowpower,period_ns,1
+kkr-lowpower,power_mw,46.7261
+kkr-lowpower,setup_slack_ns,0.143098
+kkr-lowpower,synth_cells,47353
+kkr-lowpower,timed_endpoints,43270
+kkr-lowpower,wire_length_um,525232
 kkr-single,bench_frame_latency_cycles,43037
 kkr-single,bench_frames_dropped,5
 kkr-single,bench_workload_end_ns,411191
