@@ -300,11 +300,14 @@ ci-single-layout: $(GRADE_BUILD)/single/final.def
 spares-cts: $(BUILD)/7_cts.odb
 	$(MAKE) --no-print-directory check-spares CHECK_FINAL=$(BUILD)/7_cts.def CHECKS_OUT=$(BUILD)/checks_cts
 
-# Every step runs, and the last line counts them.
+# Every step runs, and the last line counts them. The revision's layout is
+# built in its own folder beside the first steps, and its step waits for it.
 ci:
 	@mkdir -p $(BUILD); passed=0; failed=0; failures=""; \
+	$(MAKE) --no-print-directory ci-lowpower-build > $(GRADE_BUILD)/ci_lowpower_build.log 2>&1 & build=$$!; \
 	for step in $(CI_STEPS); do \
 	    echo "== $$step"; \
+	    if [ $$step = ci-lowpower-layout ] && ! wait $$build; then tail -20 $(GRADE_BUILD)/ci_lowpower_build.log; fi; \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
 	done; \

@@ -136,10 +136,14 @@ lowpower-gates: $(LOWPOWER_DIR)/gates.tcl
 # gates on the clock tree stage with the check's two bad inputs, the input
 # guard, and sign-off's frozen check of the final layout against the base's.
 # CI runs these from the base's configuration, whose clock tree stage and
-# final layout the steps before have built.
+# final layout the steps before have built; make ci builds the revision's
+# layout beside its first steps (ci-lowpower-build).
 CI_LOWPOWER_CHECKS ?= design,bench
 
-.PHONY: ci-lowpower ci-lowpower-layout
+.PHONY: ci-lowpower ci-lowpower-build ci-lowpower-layout
+
+ci-lowpower-build: lowpower-sources
+	$(MAKE) --no-print-directory finish CONFIG=$(DESIGN)_lowpower
 
 ci-lowpower: lowpower-sources
 	signoff run signoff/$(DESIGN)_lowpower.toml -D grade=$(GRADE) --only $(CI_LOWPOWER_CHECKS) --out build/ci/lowpower
