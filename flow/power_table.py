@@ -212,9 +212,12 @@ def read_instances(run, activity):
                 if instance.startswith("u_mem_"):
                     groups["macro_gate"] += dynamic
                     counts["macro_gate"] += cell.startswith("ICG")
+                # The tree below a bank port's gate takes its buffers' names from the gated net
                 if instance.startswith("u_bank_") and cell.startswith("ICG"):
                     groups["bank_gate"] += dynamic
                     counts["bank_gate"] += 1
+                elif leaf.startswith("clkbuf_") and "_u_bank_" in leaf:
+                    groups["bank_gate"] += dynamic
                 continue
 
             # Registers
@@ -342,7 +345,8 @@ def report_tables(before, after, labels, rst):
         rows.append([name, shown(cells), shown(clock), shown(cells + clock), share])
     lines += table(["Saving (mW)", "rows 1-5, 7, 8", "row 6", "saving", "share"], rows, rst)
     lines += [f"Item 1 is rows 1 and 2 with the clock cells under {code('u_mem_*')}, item 2 row 4 "
-              f"with the {code('ICG*')} cells under {code('u_bank_*')}, item 3 the rest.", ""]
+              f"with the {code('ICG*')} cells under {code('u_bank_*')} and the tree buffers below them "
+              f"({code('clkbuf_*_u_bank_*')}), item 3 the rest.", ""]
     if not shared:
         lines += [f"The runs differ by less than {TOLERANCE_MW} mW; no saving to share out.", ""]
     return lines
