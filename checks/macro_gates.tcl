@@ -18,13 +18,17 @@ read_options $::env(CHECK_OPTIONS) {
     out         build/checks/macro_gates
 }
 
-# Loads of a net, other than the driver
-proc net_loads {net} {
-    lmap iterm [$net getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}
-}
-
 proc pin_name {iterm} {
     return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Names of a net's loads other than the one pin
+proc other_loads {net pin} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && $iterm ne $pin} { lappend found [pin_name $iterm] }
+    }
+    return $found
 }
 
 # The registers in the logic cone ahead of a pin, with the ports that feed
@@ -110,7 +114,7 @@ run_check macro_gates $option(out) {
             continue
         }
         set tap [$driver getInst]
-        set others [lmap iterm [net_loads $tap_net] {if {$iterm ne $clock_pin} {pin_name $iterm} else continue}]
+        set others [other_loads $tap_net $clock_pin]
         if {[llength $others]} {
             lappend failures "$macro clock tap [$tap getName] also drives [join $others {, }]"
         }
@@ -124,7 +128,7 @@ run_check macro_gates $option(out) {
             continue
         }
         set gate [$gate_driver getInst]
-        set others [lmap iterm [net_loads $gate_net] {if {$iterm ne $tap_input} {pin_name $iterm} else continue}]
+        set others [other_loads $gate_net $tap_input]
         if {[llength $others]} {
             lappend failures "$macro clock gate [$gate getName] also drives [join $others {, }]"
         }
