@@ -19,7 +19,8 @@ release record.
 The block comes in two speed grades from the same RTL, with the core clock at
 1.0 GHz or 1.2 GHz. Both have the same outline, pins, macro row and power
 grid, so either grade fits the same place in the chip. These notes describe
-release 1.2, and section 9 adds what release 1.3 changes. Where a figure
+release 1.2, section 9 adds what release 1.3 changes, and section 10 the
+low-power revision of release 1.5. Where a figure
 differs between the grades, it is given in one column per grade, the 1.0 GHz
 figures from sign-off run r019 and the 1.2 GHz figures from sign-off run
 r020. Each run built its grade with ``make signoff`` from a clean clone of
@@ -804,3 +805,99 @@ are committed by ``make views-commit CONFIG=kkr_single``, under
 check of ``kkr-single`` and ``kkr-1g2-single`` compares them with the ones
 just built. The views of release 1.3 must not be mixed with those of release
 1.2, since the netlist, the timing models and the parasitics differ.
+
+10 Low-power revision
+=====================
+
+10.1 Drop-in
+------------
+
+Release 1.5 adds the low-power revision of both grades, a new RTL with its
+own layout that gates each SRAM macro's clock and the frame and intake bank
+ports at their access rate (Kupari-KKR Design Specification, section 15).
+It includes single-frame capture (section 9), so ``CTRL.SINGLE`` and the
+software of section 9.1 hold unchanged, and it has no other effect on the
+function or on the cycles at the ports.
+
+The revision is a drop-in for the base of its grade. Its die, pins, pin
+order, macro row and power grid are the base's, which sign-off's frozen
+check holds against the base's final DEF (ports, pins, pin order and
+outline). Its LEF is byte-identical to the base's of the same grade, so the
+abstract of section 2 and the pin table stand as they are. Its netlist,
+parasitics, timing models and SDC views are its own, and must not be mixed
+with those of the base or of the change. ``make views CONFIG=kkr_lowpower
+GRADE=1g2`` builds the 1.2 GHz revision's views into
+``build/1g2/lowpower/views``, and the LEF, models and SDC views are
+committed under ``views/lowpower/1g0`` and ``views/lowpower/1g2``, where
+sign-off's ``rebuilt`` check compares them.
+
+Each macro's clock pin is now driven through the macro's own clock gate and
+a tap buffer beside it, so its insertion delay at SS includes the gate's.
+The tree still aims each macro 50 ps ahead of the mean of its bank-port
+registers. In the sign-off runs the leads at SS were 27.8 to 51.9 ps at
+1.0 GHz and 38.7 to 82.5 ps at 1.2 GHz. The chip sees only the block's
+clock pins, whose insertion delays the revision's timing models give.
+
+10.2 Power
+----------
+
+The power of one instance on the workload of section 5.1 is listed below,
+for the change of release 1.3 (runs r038 and r039 of release 1.4, which
+rebuilt the layouts of r029 and r030) and for the revision (run r041). The
+rows come from ``flow/power_table.py`` (``make power-table
+CONFIG=kkr_lowpower``), which reads both sign-off runs. The macro clock-pin
+row is each macro's clock transitions in sign-off's power window times the
+1.345 pJ that its Liberty view charges on each edge. The other rows split
+sign-off's ``power/instances.tsv`` by cell and name, and the 5 mW that
+sign-off adds to each macro is a row of its own.
+
+==================================  ============  ============  ============  ============
+Group                               change 1.0    revision 1.0  change 1.2    revision 1.2
+==================================  ============  ============  ============  ============
+Macro clock pins                    16.140 mW     2.025 mW      19.353 mW     2.398 mW
+Macros' other pins and leakage      1.523 mW      1.037 mW      1.700 mW      1.078 mW
+Sign-off's 5 mW per macro           30.000 mW     30.000 mW     30.000 mW     30.000 mW
+Bank-port registers                 3.372 mW      1.080 mW      4.043 mW      1.260 mW
+Other registers                     5.737 mW      5.862 mW      7.329 mW      6.870 mW
+Clock network, with the gates       4.053 mW      3.010 mW      4.913 mW      3.828 mW
+Combinational logic                 3.711 mW      3.584 mW      4.706 mW      4.329 mW
+Standard-cell leakage               0.093 mW      0.128 mW      0.182 mW      0.140 mW
+Total                               64.629 mW     46.726 mW     72.225 mW     49.905 mW
+Eight instances                     517.0 mW      373.8 mW      577.8 mW      399.2 mW
+==================================  ============  ============  ============  ============
+
+The revision draws 27.7% less than the change at 1.0 GHz and 30.9% less at
+1.2 GHz. The macros' clock edges on the workload are listed below, counted
+as transitions, two to a cycle.
+
+==============  ==================  ==================
+Macro           1.0 GHz, edges/us   1.2 GHz, edges/us
+==============  ==================  ==================
+Change, each    2,000.0             2,398.1
+u_mem_kernel    50.0                59.3
+u_mem_fa0       358.8               425.0
+u_mem_fa1       358.8               425.0
+u_mem_fb0       358.8               425.0
+u_mem_fb1       358.8               425.0
+u_mem_intake    20.1                23.9
+==============  ==================  ==================
+
+Each frame macro is thus clocked in 17.9% of the cycles at 1.0 GHz and 17.7%
+at 1.2 GHz, and the intake and kernel macros in 1.0% and 2.5%. The saving by item of the revision is
+listed below. The first item is the macros' rows with the macro gates and
+taps, the second the bank-port registers with the bank gates and the tree
+below them, and the third the rest, which holds the free tree's change and
+the differences of placement and repair.
+
+===================================  ==================  ==================
+Item                                 1.0 GHz             1.2 GHz
+===================================  ==================  ==================
+Macro clock gates                    14.690 mW (82.1%)   17.695 mW (79.3%)
+Gated bank ports                     1.933 mW (10.8%)    2.320 mW (10.4%)
+Rest                                 1.279 mW (7.1%)     2.306 mW (10.3%)
+Total saving                         17.903 mW           22.321 mW
+===================================  ==================  ==================
+
+The figures rest on the macro's typical Liberty view and on sign-off's fixed
+5 mW a macro, and are estimates. The IR-drop check takes the same power.
+

@@ -6,10 +6,10 @@
 Kupari-KKR Engine Release Notes
 =====================================
 
-1 Release 1.4
+2 Release 1.4
 =============
 
-1.1 Release
+2.1 Release
 -----------
 
 Release 1.4 changes the timing models of the block, so that chip
@@ -30,7 +30,7 @@ Layouts                        release 1.2 (commit 7985b8d) for the base and
                                sums in all four configurations
 Frozen RTL                     commit 5c7a51f, with ``eco/single/rtl.patch`` for
                                the change
-Timing models                  the 16 models of commit 2e62740 (section 1.3)
+Timing models                  the 16 models of commit 2e62740 (section 2.3)
 =============================  ==================================================
 
 The release runs below were each ``make release`` on a clean clone of
@@ -62,7 +62,7 @@ In every release run the ten bad inputs of the view-ports check failed as
 they must, and the views just built equalled the committed ones byte for
 byte.
 
-1.2 Changes from release 1.3
+2.2 Changes from release 1.3
 ----------------------------
 
 - Each model is written as before into ``views/written`` of the build and
@@ -91,7 +91,7 @@ byte.
   and -11.40 to -2.24 ps raw, -0.06 to +0.00 ps judged in both grades
   (integration notes, section 4.4).
 
-1.3 Checksums
+2.3 Checksums
 -------------
 
 The SHA-256 sums of the 16 committed models are listed below. They are
@@ -120,7 +120,7 @@ File                  Grade  Layout  SHA-256
 ====================  =====  ======  ================================================================
 
 The layouts of the release runs were compared with the sums of the earlier
-releases (sections 2.5 and 3.5), and every file listed below was equal.
+releases (sections 3.5 and 4.5), and every file listed below was equal.
 
 ===============  =====  ===========================  ====================================
 Layout           Grade  Files equal                  Sums of
@@ -135,10 +135,10 @@ change           1g2    final DEF, GDS, netlist,     release 1.3 (r039), and its
                         SPEF                         DEF equal to release 1.2's
 ===============  =====  ===========================  ====================================
 
-1.4 Open and estimated items
+2.4 Open and estimated items
 ----------------------------
 
-The items of section 2.6 still hold, with the changes below.
+The items of section 3.6 still hold, with the changes below.
 
 - Closed: ``presetn`` setup at SS with 50 ps at the clocks, 11.3 to 11.4 ps
   pessimistic as read, is within 0.06 ps judged net of the clock's arrival
@@ -154,10 +154,10 @@ The items of section 2.6 still hold, with the changes below.
 - Closed: the models no longer read ``rst_n`` and ``presetn`` optimistic,
   and the resets need not be judged with the SDC views.
 
-2 Release 1.3
+3 Release 1.3
 =============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.3 adds single-frame capture, ``CTRL.SINGLE``, to the hardened
@@ -166,7 +166,7 @@ alone on release 1.2's layout. With ``SINGLE`` at 1 the admission of a
 frame also clears ``CTRL.ENABLE``, so that each write of ``ENABLE`` = 1 takes
 exactly one frame (Kupari-KKR Interface, section 2.5). The base layout is
 that of release 1.2, rebuilt by ``make`` from the frozen RTL of commit
-5c7a51f and the frozen flow, and compared with the sums of section 3.5
+5c7a51f and the frozen flow, and compared with the sums of section 4.5
 before the patch is applied. Every cell, fill cell, clock tree pin, pin and
 the outline stay as they are, and so do M5 to M9 and the vias V4 to V8. The
 release is identified by the commits and runs below.
@@ -214,7 +214,7 @@ The first sign-off run of the change, r026, failed drc on two
 markers where the router had laid M1 beside the spares' vias, and the change
 is routed on M2 to M4 since (``runs/r026_single_first_signoff.rst``).
 
-2.2 Changes from release 1.2
+3.2 Changes from release 1.2
 ----------------------------
 
 The changes below apply to both grades.
@@ -238,7 +238,7 @@ The changes below apply to both grades.
   its views are committed under ``views/single/1g0`` and
   ``views/single/1g2``.
 
-2.3 Change by grade
+3.3 Change by grade
 -------------------
 
 The figures of the change in each grade are listed below, from the ECO
@@ -263,7 +263,7 @@ New paths, setup at SS       +169.5 ps                   +122.0 ps
 New paths, hold at FF        +14.2 ps                    +13.8 ps
 ===========================  ==========================  ==========================
 
-2.4 Targets
+3.4 Targets
 -----------
 
 Every target of release 1.2 is met in both grades at the grade's period.
@@ -291,7 +291,7 @@ Power at TT                  for information             64.63 mW               
 DRC and LVS                  clean                       0 markers, passed       0 markers, passed
 ===========================  ==========================  ======================  ======================
 
-2.5 Checksums
+3.5 Checksums
 -------------
 
 The SHA-256 sums of the change's files that are not committed are listed
@@ -316,11 +316,11 @@ The files are those of ``build/GRADE/single``. A second build of the same
 scripts in the working tree gave the same sums for every file, and the
 changed layouts equal those of runs r027 and r028 byte for byte.
 
-2.6 Open and estimated items
+3.6 Open and estimated items
 ----------------------------
 
 Nothing is pending in either grade, and there is no ``signoff/pending`` or
-``tb/pending``. The items of section 3.6 still hold, with the changes below.
+``tb/pending``. The items of section 4.6 still hold, with the changes below.
 
 - A metal-only change has now been made on the spares. After it, some logic
   cells lie farther than the 20 um reach from a group that still has a free
@@ -343,10 +343,10 @@ Nothing is pending in either grade, and there is no ``signoff/pending`` or
   With ``SINGLE`` that reads 3, so the change's bench writes 0xFFFFFFFD
   there and checks the all-ones write in the single-capture run.
 
-3 Release 1.2
+4 Release 1.2
 =============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.2 makes the hardened block ``kkr`` a base for later changes, in
@@ -394,7 +394,7 @@ one settings reader. The 1.0 GHz views rebuilt after them are byte-identical
 to the committed ones, and the project's checks passed 11 of 11 on the
 release layout. The 1.2 GHz views were not rebuilt.
 
-3.2 Changes from release 1.1
+4.2 Changes from release 1.1
 ----------------------------
 
 The changes below apply to both grades.
@@ -427,7 +427,7 @@ The changes below apply to both grades.
   new build by sign-off's ``rebuilt`` check. The GDS is written without
   time stamps and the SPEF views without a date.
 
-3.3 Targets
+4.3 Targets
 -----------
 
 Every target of the requirements is closed in both grades. The figures of
@@ -466,7 +466,7 @@ The per-stage tables and duplicated-register lists are
 ``runs/r021_dup_list.txt`` and ``runs/r022_dup_list.txt``. The closure of
 both grades is recorded by class in ``runs/r019_base_signoff.rst``.
 
-3.4 Spare cells
+4.4 Spare cells
 ---------------
 
 The spare cells of both grades are listed below beside the function's
@@ -485,10 +485,10 @@ Share of the cell area          1.27%               1.24%
 Largest distance to a group     15.01 um (of 20)    15.12 um (of 20)
 ==============================  ==================  ==================
 
-The starting utilization of section 3.3 is that of the function's cells,
+The starting utilization of section 4.3 is that of the function's cells,
 since the spares are added after the floorplan.
 
-3.5 Views and checksums
+4.5 Views and checksums
 -----------------------
 
 ``make views GRADE=...`` writes the views of a grade, and the committed
@@ -512,11 +512,11 @@ File                Grade  SHA-256
 ``kkr_FF.spef``     1g2    a6a4e186fe800d340800e60d01623324ee2812dec0029f0533d1379e994afba5
 ==================  =====  ================================================================
 
-3.6 Open and estimated items
+4.6 Open and estimated items
 ----------------------------
 
 Nothing is pending in either grade, and there is no ``signoff/pending`` or
-``tb/pending``. The items of section 5.4 still hold, with the changes below.
+``tb/pending``. The items of section 6.4 still hold, with the changes below.
 
 - The timing models read ``rst_n`` and ``presetn`` 27 to 221 ps optimistic
   against sign-off, because their bound ignores clock latency while the
@@ -531,10 +531,10 @@ Nothing is pending in either grade, and there is no ``signoff/pending`` or
 - The period appears twice in the 1.2 GHz grade's sign-off file: as the
   functional mode's variable and as the power workload's ``+period_ns``.
 
-4 Release 1.1
+5 Release 1.1
 =============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.1 adds a speed grade to the hardened block ``kkr``. The same RTL,
@@ -572,7 +572,7 @@ apart from commit 6a39743, which has the Makefile take each grade's sign-off
 name from its sign-off file. The names, and so every output folder, stay as
 they were.
 
-4.2 Changes from release 1.0
+5.2 Changes from release 1.0
 ----------------------------
 
 The changes below apply to both grades.
@@ -589,7 +589,7 @@ The changes below apply to both grades.
   slacks moved from +96.5 to +86.2 ps (setup) and from +6.3 to
   +5.3 ps (hold).
 
-4.3 Targets
+5.3 Targets
 -----------
 
 Every target of the requirements is closed in both grades. The figures of
@@ -623,12 +623,12 @@ The per-stage tables and duplicated-register lists are
 ``runs/r015_dup_list.txt`` and ``runs/r014_dup_list.txt``. The closure of
 the 1.2 GHz grade is recorded by class in ``runs/r013_grade_1g2_signoff.rst``.
 
-4.4 Views
+5.4 Views
 ---------
 
 ``make views GRADE=...`` writes each grade's views into
 ``build/GRADE/flow/views``. They are the same kinds of file as in release 1.0
-(section 5.3). The functional SDC view of the 1.2 GHz grade gives ``clk`` a
+(section 6.3). The functional SDC view of the 1.2 GHz grade gives ``clk`` a
 period of 833.3 ps. ``make view-summary GRADE=1g2`` read the views of run
 r014 (``runs/r014_view_summary.txt``). Its smallest margins against the port
 budgets were ``pix_*`` hold at +26.0 ps (SS) and +22.3 ps (FF), and
@@ -636,11 +636,11 @@ budgets were ``pix_*`` hold at +26.0 ps (SS) and +22.3 ps (FF), and
 of each grade equals release 1.0's in every pin and in size
 (``make check-lef-pins``).
 
-4.5 Open and estimated items
+5.5 Open and estimated items
 ----------------------------
 
 Nothing is pending in either grade, and there is no ``signoff/pending`` or
-``tb/pending``. The items of section 5.4 still hold, with the changes below.
+``tb/pending``. The items of section 6.4 still hold, with the changes below.
 
 - Hold at FF keeps +1.8 ps in the 1.2 GHz grade, on the ``scan_in[7]`` port
   into the head of the ``pclk`` chain, a path that only the shift mode uses.
@@ -651,10 +651,10 @@ Nothing is pending in either grade, and there is no ``signoff/pending`` or
 - The period appears twice in the 1.2 GHz grade's sign-off file: as the
   functional mode's variable and as the power workload's ``+period_ns``.
 
-5 Release 1.0
+6 Release 1.0
 =============
 
-5.1 Release
+6.1 Release
 -----------
 
 Release 1.0 hands the hardened block ``kkr`` to chip integration: the
@@ -687,7 +687,7 @@ and documents, apart from commit c632aa2, which drops one unused variable
 and rewraps a comment in two flow scripts. A rebuild after it gives the same
 final DEF, byte for byte.
 
-5.2 Targets
+6.2 Targets
 -----------
 
 Every target of the requirements is closed. The targets and the figures of
@@ -720,7 +720,7 @@ duplicated-register list, clock slew) passed in the same run. The per-stage
 table and the duplicated-register list are ``runs/r009_stage_table.txt`` and
 ``runs/r009_dup_list.txt``.
 
-5.3 Views
+6.3 Views
 ---------
 
 ``make views`` writes the hand-off views from the signed-off routed
@@ -768,7 +768,7 @@ irq      delay max   +2057.5 ps   +2160.5 ps
 irq      delay min   +174.3 ps    +78.2 ps
 =======  ==========  ===========  ===========
 
-5.4 Open and estimated items
+6.4 Open and estimated items
 ----------------------------
 
 Nothing is pending at sign-off. The items below are estimates, assumptions

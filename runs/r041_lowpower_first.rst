@@ -89,7 +89,12 @@ placement, against well under 1 um for the other gates' roots.
 3 Timing
 ========
 
-At 1.0 GHz setup rose by 28.3 ps at sign-off. At 1.2 GHz it fell by
+With ideal clocks, detailed placement read +10.0 ps at 1.0 GHz against the
+base's +28.6 ps (r019), on a path from lane 1's exponential unit into its
+rotator (``u_lane[1].u_cexp_b.out_sin_im[2]`` to ``u_rot_b.s5_im_sin_low[22]``)
+where the base's worst path ran from the select unit into a lane. The
+repair after the tree took it to +108.0 ps, as in the base. At 1.0 GHz setup
+rose by 28.3 ps at sign-off. At 1.2 GHz it fell by
 14.5 ps, to +94.3 ps, on a path inside lane 0's rotator that launches and
 captures behind lane 0's own clock gate: the launching register is clocked
 at 283.9 ps and the capturing one at 244.6 ps, 39.3 ps earlier, so the

@@ -130,6 +130,18 @@ r038   1g0    512f030      sign-off            +114.8  0      +8.2  \-        0 
 r039   1g2    512f030      sign-off            +108.8  0      +7.9  \-        0    25210
 r040   1g0    28ce511      views and models    +114.8  0      +8.2  \-        \-   25017
 r040   1g2    28ce511      views and models    +108.8  0      +7.9  \-        \-   25210
+r041   1g0    60b78b4      detailed placement  +10.0   0      \-    \-        \-   24682
+r041   1g0    60b78b4      clock tree          +108.0  0      +6.3  \-        \-   24796
+r041   1g0    60b78b4      global route        +135.2  0      +5.7  1         \-   24885
+r041   1g0    60b78b4      detailed route      +137.9  0      +3.7  \-        0    24885
+r041   1g0    60b78b4      ECO                 +137.9  0      +8.2  \-        0    24896
+r041   1g0    60b78b4      sign-off            +143.1  0      +7.9  \-        0    24789
+r041   1g2    60b78b4      detailed placement  +10.2   0      \-    \-        \-   24851
+r041   1g2    60b78b4      clock tree          +90.0   0      +5.4  \-        \-   24983
+r041   1g2    60b78b4      global route        +82.4   0      +5.7  2         \-   25040
+r041   1g2    60b78b4      detailed route      +88.8   0      +4.3  \-        0    25040
+r041   1g2    60b78b4      ECO                 +88.8   0      +8.2  \-        0    25050
+r041   1g2    60b78b4      sign-off, timing    +94.3   0      +7.7  \-        \-   24943
 =====  =====  ===========  ==================  ======  =====  ====  ========  ===  =====
 
 The global-route stage of r012 on the 1.2 GHz grade stopped on one clock pin
