@@ -58,6 +58,43 @@ repair_timing -setup -setup_margin $eco_setup_margin
 # free scan_en would add a check at each scan enable pin that no mode times.
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
 
+# The chains stitched again along the tree end on a flop's own output and
+# start on a flop's own input, and the port buffers of the first stitch go
+# with the old order. Where no repair has buffered such a port since, it
+# would meet logic, so it gets a buffer of its own beside its pin. The test
+# ports, held by case analysis in both modes, are left as placement's port
+# buffering leaves them.
+proc is_repeater_pin {iterm} {
+    regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]
+}
+set port_buffer_cell BUFx2_ASAP7_75t_R
+set held_ports [list $scan_enable_port test_mode]
+set core [$block getCoreArea]
+set dbu  [$block getDbUnitsPerMicron]
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$bterm getName] in $held_ports} continue
+    set iterms [$net getITerms]
+    if {![llength $iterms]} continue
+    if {[$bterm getIoType] eq "OUTPUT"} {
+        if {[llength $iterms] == 1 && [is_repeater_pin [lindex $iterms 0]]} continue
+    } elseif {[llength [lmap iterm $iterms {if {[is_repeater_pin $iterm]} continue else {set iterm}}]] == 0} {
+        continue
+    }
+    set name [$bterm getName]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax]) / double($dbu)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax]) / double($dbu)}]
+    if {[$bterm getIoType] eq "OUTPUT"} {
+        set where [list -load_pins [get_ports $name]]
+    } else {
+        set where [list -net [get_nets -of_objects [get_ports $name]]]
+    }
+    set buffer [insert_buffer -buffer_cell $port_buffer_cell {*}$where -buffer_name port_buffer \
+        -net_name port_buffer -location [list $x $y]]
+    puts "eco: port $name met logic, buffered by [get_full_name $buffer]"
+}
+
 # Cells that the repair left as they were are locked while the new and
 # resized ones are legalized, so that routed wires stay valid. FIXED cells,
 # the spares among them, stay where they stand.
