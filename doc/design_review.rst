@@ -371,7 +371,8 @@ M5     The README's CI time, 16.5 minutes, came      low       CI is run on the 
 The revision (Kupari-KKR Design Specification, section 15) was read against
 the requirements, the clock tree stage, the Makefile, the checks and
 sign-off's power check before its first layout. The findings are listed
-below, each taken into the revision as found.
+below, each taken into the revision as found. N6 was found by the first
+release run of the 1.2 GHz revision.
 
 =====  ============================================  ========  =================================  ============================
 Id     Failing case                                  Severity  Fix                                Covered by
@@ -381,11 +382,11 @@ N1     The clock tree stage takes each macro's clk   high      A macro whose clk
        of the ungated tree. Run unchanged on the               tree with it, and the gate is      CI on its clock tree stage,
        revision, it would bypass every new gate                hung on the tree in the tap's      with the bad inputs base and
        and clock each macro in every cycle, while              place, with the tap against its    bypass; run r041; release
-       CI's equivalence of the spare-cell netlist,             output; checks/macro_gates.tcl     runs r042 and r043
+       CI's equivalence of the spare-cell netlist,             output; checks/macro_gates.tcl     runs r048 and r049
        written before the tree, still passed                   fails unless each macro's pin is
                                                                driven through its own gate
 N2     The Makefile took every kkr_NAME for a metal  high      A revision builds from synthesis   lowpower-inputs-fails in CI;
-       change on the base's build, so the SLVT                 on in build/GRADE/REVISION from    the checks of r042 and r043
+       change on the base's build, so the SLVT                 on in build/GRADE/REVISION from    the checks of r048 and r049
        share, duplicated registers, four-state and             its patched RTL, and make stops    read build/GRADE/lowpower
        depth simulations, spares and scan chains               with an error when a check input
        of the revision would have read the base's              lies in the base's build or the
@@ -393,21 +394,29 @@ N2     The Makefile took every kkr_NAME for a metal  high      A revision builds
 N3     A gate enabled by ce alone closes in reset,   medium    Every new gate's enable includes   The four-state simulations
        against the rule that every clock gate of a             rst (specification, section        and the reset runs of the
        domain is held open while its reset is                  15.2)                              bench on the revision in
-       asserted, and the bank registers behind a                                                  r041 to r043; the macro
+       asserted, and the bank registers behind a                                                  r041 to r049; the macro
        gated port would keep unknown values after                                                 gates' rst term has no
        power-up                                                                                   failing test, since no
                                                                                                   function depends on it
                                                                                                   (mutant 11)
 N4     Sign-off's instances.tsv gives one row a      medium    The clock-pin row is each          power-table-fails in CI;
-       macro, with its clock pin and other pins                macro's clock transitions in the   the power tables of r042
-       together, and leaves out the 5 mW a macro               power check's activity times       and r043 against r046 and
-       that sign-off adds after it, so a table from            1.345 pJ, the 5 mW is a row of     r047
+       macro, with its clock pin and other pins                macro's clock transitions in the   the power tables of r049
+       together, and leaves out the 5 mW a macro               power check's activity times       and r048 against r052 and
+       that sign-off adds after it, so a table from            1.345 pJ, the 5 mW is a row of     r053
        it alone puts the saving in the wrong row               its own, and the table fails
        and misses 30 mW                                        where its rows miss power_mw or
                                                                sign-off's group figures
 N5     The revision's views must be committed as     low       The LEF, models and SDC views are  Sign-off's rebuilt check in
-       the base's are, but not its GDS, netlist or             committed under                    r042 and r043; the release
+       the base's are, but not its GDS, netlist or             committed under                    r048 and r049; the release
        SPEF, which sign-off cannot compare and                 views/lowpower/GRADE and compared  notes' sums
        the repository must not hold                            by rebuilt; the release notes
                                                                give the sums of the others
+N6     The clock tree stage stitches the chains      high      The ECO stage buffers every port   Run r043 (found); the base's
+       again and connects each chain's end to its              that meets logic, after its own    final DEF and GDS rebuilt
+       scan output, and the port buffer of the                 repair, beside the port's pin;     with release 1.2's sums; the
+       first stitch goes with the old order; where             the test ports held by case        electrical and view-ports
+       no later repair buffered it, as scan_out[7]             analysis are left as placement     checks of r048
+       of the 1.2 GHz revision, sign-off's                     leaves them
+       electrical check failed and the model of
+       apb_prdata[9] read 225 ps pessimistic
 =====  ============================================  ========  =================================  ============================

@@ -834,16 +834,18 @@ sign-off's ``rebuilt`` check compares them.
 Each macro's clock pin is now driven through the macro's own clock gate and
 a tap buffer beside it, so its insertion delay at SS includes the gate's.
 The tree still aims each macro 50 ps ahead of the mean of its bank-port
-registers. In the sign-off runs the leads at SS were 27.8 to 51.9 ps at
-1.0 GHz and 38.7 to 82.5 ps at 1.2 GHz. The chip sees only the block's
+registers. In the release runs the leads at SS were 27.8 to 51.9 ps at
+1.0 GHz and 38.7 to 82.5 ps at 1.2 GHz (``make lowpower-gates`` on r049 and
+r048). The chip sees only the block's
 clock pins, whose insertion delays the revision's timing models give.
 
 10.2 Power
 ----------
 
 The power of one instance on the workload of section 5.1 is listed below,
-for the change of release 1.3 (runs r038 and r039 of release 1.4, which
-rebuilt the layouts of r029 and r030) and for the revision (run r041). The
+for the change of release 1.3 (release runs r052 and r053, whose layouts
+carry release 1.3's sums) and for the revision (release runs r049 and r048).
+The
 rows come from ``flow/power_table.py`` (``make power-table
 CONFIG=kkr_lowpower``), which reads both sign-off runs. The macro clock-pin
 row is each macro's clock transitions in sign-off's power window times the

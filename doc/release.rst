@@ -6,6 +6,168 @@
 Kupari-KKR Engine Release Notes
 =====================================
 
+1 Release 1.5
+=============
+
+1.1 Release
+-----------
+
+Release 1.5 adds the low-power revision of both grades, a new RTL with a
+layout of its own that gates each SRAM macro's clock and the frame and
+intake bank ports at their access rate, single-frame capture included
+(Kupari-KKR Design Specification, section 15). It is signed off as
+``kkr-lowpower`` and ``kkr-1g2-lowpower``. The base and the single-frame
+change of release 1.4 are rebuilt from the same commit with their layouts
+unchanged. The release is identified by the commit and runs below.
+
+=============================  ==================================================
+Item                           Value
+=============================  ==================================================
+Version                        1.5
+Release commit                 60b78b4
+Revision RTL                   commit 5c7a51f with ``eco/single/rtl.patch`` and
+                               then ``eco/lowpower/rtl.patch``
+Revision layouts               ``build/GRADE/lowpower``, sums in section 1.3
+Base and change layouts        release 1.2 (commit 7985b8d) and release 1.3
+                               (commit a868b6d), final DEF, GDS, netlist and
+                               SPEF equal to their sums
+=============================  ==================================================
+
+The release runs below were each ``make -j3 release`` on a clean clone of
+commit 896061a, with the locked limits beside it, one sign-off at a time.
+Sign-off passed in every one, ``rebuilt`` and ``record`` included, all of
+the project's checks passed, and ``make release`` exited 0.
+
+=================  ==========================================  =====  ======================================  ===================
+Layout             Command                                     Run    Sign-off                                Project's checks
+=================  ==========================================  =====  ======================================  ===================
+revision, 1.0 GHz  ``make release CONFIG=kkr_lowpower``        r049   V_R049                                  C_R049
+revision, 1.2 GHz  ``make release CONFIG=kkr_lowpower          r048   ``SIGNOFF PASS kkr-1g2-lowpower: 31     C_R048
+                   GRADE=1g2``                                        passed``
+base, 1.0 GHz      ``make release``                            r050   V_R050                                  C_R050
+base, 1.2 GHz      ``make release GRADE=1g2``                  r051   V_R051                                  C_R051
+change, 1.0 GHz    ``make release CONFIG=kkr_single``          r052   V_R052                                  C_R052
+change, 1.2 GHz    ``make release CONFIG=kkr_single            r053   V_R053                                  C_R053
+                   GRADE=1g2``
+=================  ==========================================  =====  ======================================  ===================
+
+The status lines of each run are in ``runs/signoff/r048_kkr-1g2-lowpower.txt``
+to ``r053_kkr-1g2-single.txt``, and the record of the runs in
+``runs/r048_release_1_5.rst``. A first attempt on commit 60b78b4 (runs r042
+and r043) passed at 1.0 GHz and failed at 1.2 GHz, where one scan output
+port had no buffer (``runs/r043_port_buffer.rst``); the ECO stage now
+buffers such a port, which changed nothing in the base, the change or the
+1.0 GHz revision.
+
+1.2 Changes from release 1.4
+----------------------------
+
+- ``eco/lowpower/rtl.patch`` clocks each macro through its own ``kkr_icg``,
+  enabled by the bank port's registered ``ce`` or ``rst`` with ``scan_en``
+  as test enable, and gives the frame and intake bank ports ``GATED`` = 1.
+  The frozen RTL and ``eco/single`` are unchanged.
+- ``CONFIG=kkr_lowpower`` builds the revision from synthesis on in
+  ``build/GRADE/lowpower``, from the patched RTL in ``build/lowpower``, and
+  signs it off with ``signoff/kkr_lowpower.toml``. Its ``[frozen]`` table
+  holds ports, pins, pin order and outline to the base's final DEF, and its
+  goals are ``power_mw`` at most 53.0 mW at 1.0 GHz and 59.0 mW at 1.2 GHz.
+  ``make signoff`` of the revision checks the base's sums first. Make stops
+  when a check input of the revision lies in the base's build or the frozen
+  RTL.
+- The clock tree stage hangs a gated macro's clock gate on the tree in the
+  tap's place, with the tap against the gate's output. The base's and the
+  change's layouts rebuilt with it equal their sums.
+- ``checks/macro_gates.tcl`` fails unless each macro's clock pin is driven
+  through its own gate, in ``make checks`` of the revision and in CI on its
+  clock tree stage with four bad inputs.
+- ``make power-table`` and ``make lowpower-gates`` give the power table
+  against the change and the macros' clock arrivals and the new gates'
+  enable slack.
+- CI runs the revision's bench and its 1.0 GHz layout through the finish
+  stage, the gate check with its bad inputs, the input guard and sign-off's
+  frozen check.
+
+1.3 Power and checksums
+-----------------------
+
+The power of one instance on the workload at TT is listed below, from
+``make power-table CONFIG=kkr_lowpower`` on the revision's release runs and
+the change's (Kupari-KKR Integration Notes, section 10.2).
+
+==========================  ==============  ==============
+Figure                      1.0 GHz         1.2 GHz
+==========================  ==============  ==============
+Change, release 1.3         64.63 mW        72.23 mW
+Revision, release 1.5       46.73 mW        49.91 mW
+Saving                      17.90 mW        22.32 mW
+Saving, share               27.7%           30.9%
+Goal of the revision        53.0 mW         59.0 mW
+==========================  ==============  ==============
+
+The SHA-256 sums of the revision's files that are not committed are listed
+below, as the release runs wrote them (``make view-sums
+CONFIG=kkr_lowpower``), with those of its committed models.
+
+======================  =====  ================================================================
+File                    Grade  SHA-256
+======================  =====  ================================================================
+``kkr.gds``             1g0    3efab4a1f7578a97682f23a18ec3bab484c902c1dbfdcfcd54b3cf0c7dc17f1e
+``final.def``           1g0    7920e9c89e81e56c15c6866e1c07663435ff8fe42ea24d5e4ae973275e1c2ed4
+``kkr.v``               1g0    22d860c91fafd543105e563a46f469eca800279069f3a9f7b25ef65cb9ce24a4
+``kkr_SS.spef``         1g0    3bd5ddc6f5986615333bb51659b335c2ab29eb095c439f160f4341ed858f3205
+``kkr_FF.spef``         1g0    3bd5ddc6f5986615333bb51659b335c2ab29eb095c439f160f4341ed858f3205
+``kkr_func_FF.lib``     1g0    05670fc22c78e507a0bfe4c380fe6586bd17a970c57924bcfa4dc19163ec4b1f
+``kkr_func_SS.lib``     1g0    9ab056c8ef0f8743e2df58b289faa6ade1cd4e394e91209975c82eec778904dd
+``kkr_shift_FF.lib``    1g0    37cd6748cfaccd1f6c0b6f8be2af63565a049cb28c6f7bfbf209b995fe56ef85
+``kkr_shift_SS.lib``    1g0    980247917b7c03761c2707a5702edd403a9f505dc855846bf49f1d59344aa82a
+``kkr.gds``             1g2    d1c228d63046182a45ca8e8ed4706cca96d9fad59084ce8ae4d64bb61ebfda93
+``final.def``           1g2    ed435a1864a4d4422534fe88b7a8cd759d013bb6eca9eb42e00bdb5cd0f3d503
+``kkr.v``               1g2    be5f3159beceb1b49cc30f1aee0cf3d7fdee95c7339a0c2108699522377011f8
+``kkr_SS.spef``         1g2    c3f85319b19c2681826ce459ca7e044b41f58b5479d6de0f9f1d648227e3e141
+``kkr_FF.spef``         1g2    c3f85319b19c2681826ce459ca7e044b41f58b5479d6de0f9f1d648227e3e141
+``kkr_func_FF.lib``     1g2    f3c00b521341e2e9870b5c3ff99cc169726f8b306333b93283088c8888c7179b
+``kkr_func_SS.lib``     1g2    95fff0780a791a2085ccf045464ac0cde951359da7a3b99ec66279731355f092
+``kkr_shift_FF.lib``    1g2    3f9d45f4f27b9a5a750d0f5e2be59eb1d8274fc040ca182ad032c45a44d5a2d4
+``kkr_shift_SS.lib``    1g2    cb6d4f09a4bb9c7cf22ccce98fe78a50398cd167e262a431d2b9e681ddc9cbb7
+======================  =====  ================================================================
+
+The layouts of the base and change runs were compared with the sums of
+releases 1.2 and 1.3 (sections 4.5 and 3.5), and every file listed below was
+equal.
+
+===============  =====  ===========================  ====================================
+Layout           Grade  Files equal                  Sums of
+===============  =====  ===========================  ====================================
+base             1g0    final DEF, GDS, netlist,     release 1.2 (r050)
+                        SPEF
+base             1g2    final DEF, GDS, netlist,     release 1.2 (r051)
+                        SPEF
+change           1g0    final DEF, GDS, netlist,     release 1.3 (r052), and its base's
+                        SPEF                         DEF equal to release 1.2's
+change           1g2    final DEF, GDS, netlist,     release 1.3 (r053), and its base's
+                        SPEF                         DEF equal to release 1.2's
+===============  =====  ===========================  ====================================
+
+1.4 Open and estimated items
+----------------------------
+
+The items of section 2.4 still hold for the base and the change, and hold
+for the revision, with the changes below.
+
+- The two mutants that hold a revision's gate open survive the bench, since
+  they change power alone; the macro gate check fails on the netlists they
+  would build, as its bad inputs show (Kupari-KKR Verification, section
+  7.2).
+- The revision's tightest clock pin at 1.0 GHz is the root of the intake
+  pipeline gate's subtree, 48.5 ps at SS against 50, whose root buffer lies
+  3.7 um from that gate (``runs/r041_lowpower_first.rst``).
+- CI covers the revision at 1.0 GHz only, as it covers the change. It runs
+  neither the project's equivalence of the revision's spare-cell netlist nor
+  its early sign-off; sign-off's equiv and rtl checks prove the revision's
+  netlists in its release runs.
+- Power rests on the macro's typical view and on sign-off's fixed 5 mW a
+  macro, and is an estimate.
+
 2 Release 1.4
 =============
 

@@ -342,7 +342,7 @@ the frame runs.
 7.2 Mutants and coverage
 ------------------------
 
-In the revision's sign-off run r041 at 1.0 GHz the mutant check caught 27 of
+In the revision's sign-off runs r041 and r048 the mutant check caught 27 of
 30 mutants over all modules, with two proved equivalent, and 18 of 20 in
 control logic, with four proved equivalent. Three of the survivors are those
 of section 4 (numbered 29, 95 and 110 in this draw). The two others are new,

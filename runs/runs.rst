@@ -142,6 +142,8 @@ r041   1g2    60b78b4      global route        +82.4   0      +5.7  2         \-
 r041   1g2    60b78b4      detailed route      +88.8   0      +4.3  \-        0    25040
 r041   1g2    60b78b4      ECO                 +88.8   0      +8.2  \-        0    25050
 r041   1g2    60b78b4      sign-off, timing    +94.3   0      +7.7  \-        \-   24943
+r042   1g0    60b78b4      sign-off            +143.1  0      +7.9  \-        0    24789
+r043   1g2    60b78b4      sign-off            +94.3   0      +7.7  \-        0    24943
 =====  =====  ===========  ==================  ======  =====  ====  ========  ===  =====
 
 The global-route stage of r012 on the 1.2 GHz grade stopped on one clock pin
@@ -169,6 +171,16 @@ r039 are the release runs of release 1.4 on commit 512f030, in the same
 order, and each passed. Run r040, made before them, built no layout: it ran
 the view-ports check of commit 28ce511 on the layouts of r032 to r035, and
 its rows give sign-off's slack of those layouts (``r040_reset_arrival.rst``).
+Run r041 is the low-power revision's first layout of both grades, built in
+the working tree with the flow of commit 60b78b4 (``r041_lowpower_first.rst``).
+Its 1.2 GHz sign-off row comes from a run limited to the checks that give the
+recorded figures, marked "timing". Runs r042 and r043 are the revision's
+first release runs on commit 60b78b4: r042 passed, and r043 failed sign-off's
+electrical check on one unbuffered scan output (``r043_port_buffer.rst``);
+the base run r044 that followed was stopped in its sign-off and has no row.
+Runs r048 to r053 are the release runs of release 1.5 on commit 896061a:
+r048 and r049 on the revision at 1.2 and 1.0 GHz, r050 and r051 on the base,
+and r052 and r053 on the change (``r048_release_1_5.rst``).
 
 2 Records
 =========
@@ -217,6 +229,15 @@ r037   ``signoff/r037_kkr-1g2.txt``, ``r037_view_summary.txt``
 r038   ``signoff/r038_kkr-single.txt``, ``r038_view_summary.txt``
 r039   ``signoff/r039_kkr-1g2-single.txt``, ``r039_view_summary.txt``
 r040   ``r040_reset_arrival.rst``
+r041   ``r041_lowpower_first.rst``
+r042   ``r043_port_buffer.rst``
+r043   ``r043_port_buffer.rst``
+r048   ``r048_release_1_5.rst``, ``r048_power.rst``, ``signoff/r048_kkr-1g2-lowpower.txt``
+r049   ``r048_release_1_5.rst``, ``r048_power.rst``, ``signoff/r049_kkr-lowpower.txt``
+r050   ``r048_release_1_5.rst``, ``signoff/r050_kkr.txt``
+r051   ``r048_release_1_5.rst``, ``signoff/r051_kkr-1g2.txt``
+r052   ``r048_release_1_5.rst``, ``r048_power.rst``, ``signoff/r052_kkr-single.txt``
+r053   ``r048_release_1_5.rst``, ``r048_power.rst``, ``signoff/r053_kkr-1g2-single.txt``
 =====  =====================================
 
 Two builds between r007 and r008 have no row, since each was made only to
