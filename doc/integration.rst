@@ -836,8 +836,19 @@ a tap buffer beside it, so its insertion delay at SS includes the gate's.
 The tree still aims each macro 50 ps ahead of the mean of its bank-port
 registers. In the release runs the leads at SS were 27.8 to 51.9 ps at
 1.0 GHz and 38.7 to 82.5 ps at 1.2 GHz (``make lowpower-gates`` on r049 and
-r048). The chip sees only the block's
-clock pins, whose insertion delays the revision's timing models give.
+r048). The chip sees only the block's clock pins. The insertion delays that the
+revision's functional models give at 50 ps of slew at the pin are listed
+below, as ``flow/view_summary.py``, the recipe of ``make view-summary``,
+read them from the release runs' views (``runs/r049_view_summary.txt`` and
+``runs/r048_view_summary.txt``), against the base's of section 3.2.
+
+=========  ======  ====================  ====================
+Clock      Corner  1.0 GHz (r049)        1.2 GHz (r048)
+=========  ======  ====================  ====================
+``clk``    SS      187.6 to 295.4 ps     177.9 to 292.3 ps
+``clk``    FF      116.5 to 193.4 ps     111.8 to 192.2 ps
+``pclk``   SS      48.2 to 58.2 ps       46.5 to 55.7 ps
+=========  ======  ====================  ====================
 
 10.2 Power
 ----------

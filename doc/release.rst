@@ -42,7 +42,7 @@ the project's checks passed, and ``make release`` exited 0.
 Layout             Command                                     Run    Sign-off                                Project's checks
 =================  ==========================================  =====  ======================================  ===================
 revision, 1.0 GHz  ``make release CONFIG=kkr_lowpower``        r049   V_R049                                  C_R049
-revision, 1.2 GHz  ``make release CONFIG=kkr_lowpower          r048   ``SIGNOFF PASS kkr-1g2-lowpower: 31     C_R048
+revision, 1.2 GHz  ``make release CONFIG=kkr_lowpower          r048   ``SIGNOFF PASS kkr-1g2-lowpower: 31     12 passed, 0 failed
                    GRADE=1g2``                                        passed``
 base, 1.0 GHz      ``make release``                            r050   V_R050                                  C_R050
 base, 1.2 GHz      ``make release GRADE=1g2``                  r051   V_R051                                  C_R051

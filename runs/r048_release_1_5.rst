@@ -14,7 +14,7 @@ sign-off ran at a time. CI ran beside r048 (below).
 =====  ==========================================  ======================================  ===================
 Run    Arguments                                   Sign-off                                Project's checks
 =====  ==========================================  ======================================  ===================
-r048   ``CONFIG=kkr_lowpower GRADE=1g2``           ``SIGNOFF PASS kkr-1g2-lowpower: 31     C_R048
+r048   ``CONFIG=kkr_lowpower GRADE=1g2``           ``SIGNOFF PASS kkr-1g2-lowpower: 31     12 passed, 0 failed
                                                    passed``
 r049   ``CONFIG=kkr_lowpower``                     V_R049                                  C_R049
 r050   none                                        V_R050                                  C_R050

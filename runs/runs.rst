@@ -144,6 +144,12 @@ r041   1g2    60b78b4      ECO                 +88.8   0      +8.2  \-        0 
 r041   1g2    60b78b4      sign-off, timing    +94.3   0      +7.7  \-        \-   24943
 r042   1g0    60b78b4      sign-off            +143.1  0      +7.9  \-        0    24789
 r043   1g2    60b78b4      sign-off            +94.3   0      +7.7  \-        0    24943
+r048   1g2    896061a      sign-off            +94.3   0      +7.7  \-        0    24943
+r049   1g0    896061a      sign-off            +143.1  0      +7.9  \-        0    24789
+r050   1g0    896061a      sign-off            +114.8  0      +8.2  \-        0    25017
+r051   1g2    896061a      sign-off            +108.8  0      +7.9  \-        0    25210
+r052   1g0    896061a      sign-off            +114.8  0      +8.2  \-        0    25017
+r053   1g2    896061a      sign-off            +108.8  0      +7.9  \-        0    25210
 =====  =====  ===========  ==================  ======  =====  ====  ========  ===  =====
 
 The global-route stage of r012 on the 1.2 GHz grade stopped on one clock pin

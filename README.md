@@ -50,7 +50,7 @@ to `r053_kkr-1g2-single.txt`).
 | Layout | Command | Run | Sign-off | 0 markers, lvs passed | 0 markers, lvs passed | Project's checks |
 |---|---|---|---|---|---|---|
 | revision, 1.0 GHz | `make release CONFIG=kkr_lowpower` | r049 | V_R049 | C_R049 |
-| revision, 1.2 GHz | `make release CONFIG=kkr_lowpower GRADE=1g2` | r048 | `SIGNOFF PASS kkr-1g2-lowpower: 31 passed; not applicable: antenna, levels, faults` | C_R048 |
+| revision, 1.2 GHz | `make release CONFIG=kkr_lowpower GRADE=1g2` | r048 | `SIGNOFF PASS kkr-1g2-lowpower: 31 passed; not applicable: antenna, levels, faults` | 12 passed, 0 failed |
 | base, 1.0 GHz | `make release` | r050 | V_R050 | C_R050 |
 | base, 1.2 GHz | `make release GRADE=1g2` | r051 | V_R051 | C_R051 |
 | change, 1.0 GHz | `make release CONFIG=kkr_single` | r052 | V_R052 | C_R052 |
@@ -75,7 +75,18 @@ to `r053_kkr-1g2-single.txt`).
 - Releases 1.4 to 1.0 stay in `doc/release.rst`, sections 2 to 6. The RTL
   is frozen at commit 5c7a51f and the testbench is locked as it stood at
   release 1.0.
-- CI_SENTENCE
+- CI runs the checks of `make ci` on every landing. `.ci/run` with an empty
+  HOME on a clean clone of the release commit 896061a passed 12 of 12 steps
+  in 20.4 minutes (1,222 s), with the release run r048 signing off beside
+  it, 0.4 minutes over the 20 minutes that CI aims at; on d9a7400, before the
+  revision's layout was built beside CI's first steps, it took 24.4 minutes
+  with sign-off runs beside it. No run with nothing beside it was made. CI
+  covers the revision at 1.0 GHz as it covers the change: its bench on the
+  patched RTL, the power table's bad input, its layout through the finish
+  stage, the macro gate check on the clock tree stage with its four bad
+  inputs, the input guard and sign-off's frozen check. It leaves out the
+  1.2 GHz revision, the revision's equivalence and early sign-off and its
+  views, which only its release runs cover, to keep CI near its time.
 
 A software note: to sweep the refocus kernel frame by frame, write the
 kernel, write `CTRL` = 3 (`ENABLE` and `SINGLE`), and wait for the `DONE`
@@ -113,22 +124,22 @@ figures of the change, equal for the base of each grade.
 | Hold | at FF, 10 ps uncertainty, at least +5 ps in both modes | +8.2 ps in both modes; new paths +14.2 ps | +7.9 ps in both modes; new paths +13.8 ps | +7.9 ps in both modes | +7.7 ps in both modes | sign-off slack, `make single-paths` |
 | APB clock and shift mode | 200 MHz asynchronous; shift at 100 MHz | 36 of 36 slack items pass | 36 of 36 slack items pass | 36 of 36 slack items pass | 36 of 36 slack items pass | sign-off slack, crossings |
 | Port budgets | pixels in 350 ps, field out 450 ps, APB 2.75 ns | met; port registers within 30.2 ps of the mean (limit 50) | met; port registers within 23.5 ps of the mean (limit 41.7) | met; port registers within 25.8 ps of the mean (limit 50) | met; port registers within 27.1 ps of the mean (limit 41.7) | sign-off sdc, slack, clocks |
-| Views | port figures of the SDC views within 1 ps of sign-off's | 64 figures within 1 ps | 64 figures within 1 ps | 64 figures within 1 ps | R048_VIEWS | `make view-ports` |
-| Timing models | every port, read alone, at most 1 ps optimistic and 10 ps pessimistic against the flat timing, at the SDC view's clock drive and with 50 ps at the clocks | within +0.53 and -0.68 ps at the SDC view's drive, resets within 0.01 ps; with 50 ps within +0.28 and -0.61 ps, resets aside, and the resets -11.37 to -2.24 ps raw, -0.06 to +0.00 ps judged net of the clock's arrival (r036, r038, commit 512f030) | within +0.55 and -0.92 ps, resets within 0.01 ps; with 50 ps within +0.47 and -1.04 ps, resets aside, and the resets -11.40 to -2.24 ps raw, -0.06 to +0.00 ps judged (r037, r039, commit 512f030) | within +0.39 and -0.69 ps at the SDC view's drive; with 50 ps within +0.53 and -0.64 ps, resets aside, and the resets -10.56 to -2.32 ps raw, -0.08 to +0.00 ps judged | R048_MODELS | `make view-ports` |
-| Clock tree slew | 50 ps on every tree pin, both modes | 42.9 ps at SS | 42.4 ps at SS | 48.5 ps at SS | R048_SLEW | `checks/clock_slew.tcl` |
+| Views | port figures of the SDC views within 1 ps of sign-off's | 64 figures within 1 ps | 64 figures within 1 ps | 64 figures within 1 ps | 64 figures within 1 ps | `make view-ports` |
+| Timing models | every port, read alone, at most 1 ps optimistic and 10 ps pessimistic against the flat timing, at the SDC view's clock drive and with 50 ps at the clocks | within +0.53 and -0.68 ps at the SDC view's drive, resets within 0.01 ps; with 50 ps within +0.28 and -0.61 ps, resets aside, and the resets -11.37 to -2.24 ps raw, -0.06 to +0.00 ps judged net of the clock's arrival (r036, r038, commit 512f030) | within +0.55 and -0.92 ps, resets within 0.01 ps; with 50 ps within +0.47 and -1.04 ps, resets aside, and the resets -11.40 to -2.24 ps raw, -0.06 to +0.00 ps judged (r037, r039, commit 512f030) | within +0.39 and -0.69 ps at the SDC view's drive; with 50 ps within +0.53 and -0.64 ps, resets aside, and the resets -10.56 to -2.32 ps raw, -0.08 to +0.00 ps judged | within +0.28 and -0.77 ps at the SDC view's drive; with 50 ps within +0.45 and -0.70 ps, resets aside, and the resets -8.83 to -2.30 ps raw, -0.06 to +0.00 ps judged | `make view-ports` |
+| Clock tree slew | 50 ps on every tree pin, both modes | 42.9 ps at SS | 42.4 ps at SS | 48.5 ps at SS | 44.3 ps at SS | `checks/clock_slew.tcl` |
 | Macro clock gates | each macro clocked through its own gate, held open in reset | \- (macros on the free clock) | \- | 6 of 6 through their own gate and tap; the 16 new gates' enables +287.3 ps setup at SS, +105.7 ps hold at FF, both modes | 6 of 6; enables +203.7 ps and +107.4 ps | `checks/macro_gates.tcl`, `make lowpower-gates` |
 | Metal-only change | no cell added, removed, resized or moved; base layers held | 0, 0, 0, 0; V4 to M9 unchanged; 29 nets rerouted (bound 29) | 0, 0, 0, 0; V4 to M9 unchanged; 33 nets rerouted (bound 33) | not a metal change: a layout of its own, with ports, pins, pin order and outline frozen to the base's (0 changes) | the same | sign-off frozen, goals |
 | Outline | 3.5 times as wide as tall, 53% starting utilization | die 405.378 x 115.830 um (46,955 um2), the base's | the base's | the base's | the base's | sign-off frozen, goals |
 | Pins | on their edges, at release 1.0's places | the base's, LEF equal to release 1.0's | the same | the base's, LEF byte-identical to the base's | the same | sign-off frozen, `checks/lef_pins.py` |
 | Layers | signals M1 to M7, M8 and M9 for power | the change on M2 to M4, the base's signals on M2 to M7 | the same | signals on M2 to M7 | the same | sign-off routing, frozen |
-| Vt mix | SLVT at most 28% of cells | 4.20% | 6.34% | 3.68% | R048_SLVT | `checks/slvt_share.tcl` |
+| Vt mix | SLVT at most 28% of cells | 4.20% | 6.34% | 3.68% | 5.84% | `checks/slvt_share.tcl` |
 | Static IR drop | 3% per rail, 5 mW per accessed macro | VDD 1.17%, VSS 1.00% | VDD 1.30%, VSS 0.95% | VDD 0.77%, VSS 0.63% | VDD 1.05%, VSS 1.01% | sign-off ir |
 | Read-to-write depth | at most 17 cycles | 15 in every pass | 15 in every pass | 15 in every pass | 15 in every pass | `checks/rw_depth.tcl` |
 | Frame latency | at most 48,000 cycles at two lanes | 43,037, fixed | 43,037, fixed | 43,037, fixed | 43,037, fixed | bench workload, sign-off goals |
-| Stage balance | logic stages within 20% of the period, routed | 145.4 ps spread (limit 200.0) | 125.6 ps spread (limit 166.7) | 127.9 ps spread (limit 200.0) | R048_STAGES | `checks/stage_table.tcl` |
+| Stage balance | logic stages within 20% of the period, routed | 145.4 ps spread (limit 200.0) | 125.6 ps spread (limit 166.7) | 127.9 ps spread (limit 200.0) | 96.2 ps spread (limit 166.7) | `checks/stage_table.tcl` |
 | Size | about 50,000 placed cells and six macros | 55,124 cells, spares included (49,518 after synthesis of the patched RTL), 6 macros | 56,021 cells, spares included (51,705 after synthesis of the patched RTL), 6 macros | 51,915 cells, spares included (47,353 after synthesis), 6 macros | 53,629 cells, spares included (48,827 after synthesis), 6 macros | sign-off placement, size |
-| Spare cells | every logic cell near a free group | 13 used in 4 groups; 15.0 um to a full group, 23.3 um to a group with a free cell of every type | 14 used in 4 groups; 15.1 um to a full group, 33.8 um to a group with a free cell of every type | none used; 15.0 um to a full group | R048_SPARES | `checks/spares.tcl` |
-| Scan | full scan | the new register on chain 1 (1,409 flops), shifted through | the new register on chain 0 (1,409 flops), shifted through | 9,953 flops on 8 chains, shifted through | R048_SCAN | `checks/scan_shift.tcl` |
+| Spare cells | every logic cell near a free group | 13 used in 4 groups; 15.0 um to a full group, 23.3 um to a group with a free cell of every type | 14 used in 4 groups; 15.1 um to a full group, 33.8 um to a group with a free cell of every type | none used; 15.0 um to a full group | none used; 15.1 um to a full group | `checks/spares.tcl` |
+| Scan | full scan | the new register on chain 1 (1,409 flops), shifted through | the new register on chain 0 (1,409 flops), shifted through | 9,953 flops on 8 chains, shifted through | the same | `checks/scan_shift.tcl` |
 | Layout | DRC and LVS clean | 0 markers, lvs passed | 0 markers, lvs passed | 0 markers, lvs passed | 0 markers, lvs passed | sign-off drc, lvs, routing |
 | Function | bit-exact to the reference model; `SINGLE` as the interface states | 12 bench runs pass on RTL, synthesized and final netlists, and the new runs fail on release 1.2; mutants 29 of 30 and 18 of 20; 99.8% of lines and 99.5% of branches | the same | the change's 12 bench runs pass on RTL, synthesized and final netlists; mutants 27 of 30 and 18 of 20; 99.8% of lines and 99.5% of branches | the same | sign-off bench, gatesim, mutants, coverage, equiv, rtl |
 | Power | for information; the revision at most 53.0 mW (1.0 GHz) and 59.0 mW (1.2 GHz) | 64.63 mW at TT on the workload | 72.23 mW at TT on the workload | 46.73 mW at TT on the workload (goal 53.0) | 49.91 mW at TT on the workload (goal 59.0) | sign-off power |
@@ -137,7 +148,7 @@ figures of the change, equal for the base of each grade.
 
 | Command | Result |
 |---|---|
-| `make ci` | the CI checks: sign-off lock, design, bench, mutants and coverage; the flow through global placement with its end checks; equivalence of the netlist with the spare cells; the early sign-off run; the floorplan and scan check; the spare check on the clock tree stage. `.ci/run` runs it. |
+| `make ci` | the CI checks: sign-off lock, design, bench, mutants and coverage; the flow through global placement with its end checks; equivalence of the netlist with the spare cells; the early sign-off run; the floorplan and scan check; the spare check on the clock tree stage; the single-frame change's bench and layout at 1.0 GHz with its frozen check; the low-power revision's bench, its layout at 1.0 GHz (built beside the first steps) with the macro gate check, its bad inputs, the input guard and its frozen check. `.ci/run` runs it. |
 | `make signoff` | rebuilds every result from a clean checkout (synthesis to GDS and the hand-off views), runs the sign-off command and the project's own checks, and fails where they fail |
 | `make release` | `make signoff` under the release bars, with nothing open |
 | `make views` | the hand-off views in `build/GRADE/flow/views/`: GDS, LEF, netlist, SPEF at SS and FF, and a Liberty model and an SDC for each mode and corner (`-j3` builds them side by side) |
