@@ -38,18 +38,16 @@ commit 896061a, with the locked limits beside it, one sign-off at a time.
 Sign-off passed in every one, ``rebuilt`` and ``record`` included, all of
 the project's checks passed, and ``make release`` exited 0.
 
-=================  ==========================================  =====  ======================================  ===================
-Layout             Command                                     Run    Sign-off                                Project's checks
-=================  ==========================================  =====  ======================================  ===================
-revision, 1.0 GHz  ``make release CONFIG=kkr_lowpower``        r049   V_R049                                  C_R049
-revision, 1.2 GHz  ``make release CONFIG=kkr_lowpower          r048   ``SIGNOFF PASS kkr-1g2-lowpower: 31     12 passed, 0 failed
-                   GRADE=1g2``                                        passed``
-base, 1.0 GHz      ``make release``                            r050   V_R050                                  C_R050
-base, 1.2 GHz      ``make release GRADE=1g2``                  r051   V_R051                                  C_R051
-change, 1.0 GHz    ``make release CONFIG=kkr_single``          r052   V_R052                                  C_R052
-change, 1.2 GHz    ``make release CONFIG=kkr_single            r053   V_R053                                  C_R053
-                   GRADE=1g2``
-=================  ==========================================  =====  ======================================  ===================
+=================  ==============================================  ====  ============================================  ===================
+Layout             Command                                         Run   Sign-off                                      Project's checks
+=================  ==============================================  ====  ============================================  ===================
+revision, 1.0 GHz  ``make release CONFIG=kkr_lowpower``            r049  ``SIGNOFF PASS kkr-lowpower: 31 passed``      12 passed, 0 failed
+revision, 1.2 GHz  ``make release CONFIG=kkr_lowpower GRADE=1g2``  r048  ``SIGNOFF PASS kkr-1g2-lowpower: 31 passed``  12 passed, 0 failed
+base, 1.0 GHz      ``make release``                                r050  ``SIGNOFF PASS kkr: 30 passed``               11 passed, 0 failed
+base, 1.2 GHz      ``make release GRADE=1g2``                      r051  ``SIGNOFF PASS kkr-1g2: 30 passed``           11 passed, 0 failed
+change, 1.0 GHz    ``make release CONFIG=kkr_single``              r052  ``SIGNOFF PASS kkr-single: 31 passed``        C_R052
+change, 1.2 GHz    ``make release CONFIG=kkr_single GRADE=1g2``    r053  ``V_R053``                                    C_R053
+=================  ==============================================  ====  ============================================  ===================
 
 The status lines of each run are in ``runs/signoff/r048_kkr-1g2-lowpower.txt``
 to ``r053_kkr-1g2-single.txt``, and the record of the runs in

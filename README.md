@@ -49,12 +49,12 @@ to `r053_kkr-1g2-single.txt`).
 
 | Layout | Command | Run | Sign-off | 0 markers, lvs passed | 0 markers, lvs passed | Project's checks |
 |---|---|---|---|---|---|---|
-| revision, 1.0 GHz | `make release CONFIG=kkr_lowpower` | r049 | V_R049 | C_R049 |
+| revision, 1.0 GHz | `make release CONFIG=kkr_lowpower` | r049 | `SIGNOFF PASS kkr-lowpower: 31 passed; not applicable: antenna, levels, faults` | 12 passed, 0 failed |
 | revision, 1.2 GHz | `make release CONFIG=kkr_lowpower GRADE=1g2` | r048 | `SIGNOFF PASS kkr-1g2-lowpower: 31 passed; not applicable: antenna, levels, faults` | 12 passed, 0 failed |
-| base, 1.0 GHz | `make release` | r050 | V_R050 | C_R050 |
-| base, 1.2 GHz | `make release GRADE=1g2` | r051 | V_R051 | C_R051 |
-| change, 1.0 GHz | `make release CONFIG=kkr_single` | r052 | V_R052 | C_R052 |
-| change, 1.2 GHz | `make release CONFIG=kkr_single GRADE=1g2` | r053 | V_R053 | C_R053 |
+| base, 1.0 GHz | `make release` | r050 | `SIGNOFF PASS kkr: 30 passed; not applicable: frozen, antenna, levels, faults` | 11 passed, 0 failed |
+| base, 1.2 GHz | `make release GRADE=1g2` | r051 | `SIGNOFF PASS kkr-1g2: 30 passed; not applicable: frozen, antenna, levels, faults` | 11 passed, 0 failed |
+| change, 1.0 GHz | `make release CONFIG=kkr_single` | r052 | `SIGNOFF PASS kkr-single: 31 passed; not applicable: antenna, levels, faults` | C_R052 |
+| change, 1.2 GHz | `make release CONFIG=kkr_single GRADE=1g2` | r053 | `V_R053` | C_R053 |
 
 - The revision's runs r048 and r049 give their layout and model sums in
   `doc/release.rst`, section 1.3; its LEF, models and SDC views are committed
