@@ -45,8 +45,8 @@ revision, 1.0 GHz  ``make release CONFIG=kkr_lowpower``            r049  ``SIGNO
 revision, 1.2 GHz  ``make release CONFIG=kkr_lowpower GRADE=1g2``  r048  ``SIGNOFF PASS kkr-1g2-lowpower: 31 passed``  12 passed, 0 failed
 base, 1.0 GHz      ``make release``                                r050  ``SIGNOFF PASS kkr: 30 passed``               11 passed, 0 failed
 base, 1.2 GHz      ``make release GRADE=1g2``                      r051  ``SIGNOFF PASS kkr-1g2: 30 passed``           11 passed, 0 failed
-change, 1.0 GHz    ``make release CONFIG=kkr_single``              r052  ``SIGNOFF PASS kkr-single: 31 passed``        C_R052
-change, 1.2 GHz    ``make release CONFIG=kkr_single GRADE=1g2``    r053  ``V_R053``                                    C_R053
+change, 1.0 GHz    ``make release CONFIG=kkr_single``              r052  ``SIGNOFF PASS kkr-single: 31 passed``        12 passed, 0 failed
+change, 1.2 GHz    ``make release CONFIG=kkr_single GRADE=1g2``    r053  ``SIGNOFF PASS kkr-1g2-single: 31 passed``    12 passed, 0 failed
 =================  ==============================================  ====  ============================================  ===================
 
 The status lines of each run are in ``runs/signoff/r048_kkr-1g2-lowpower.txt``
@@ -165,6 +165,9 @@ for the revision, with the changes below.
   netlists in its release runs.
 - Power rests on the macro's typical view and on sign-off's fixed 5 mW a
   macro, and is an estimate.
+- CI passed 12 of 12 on the release commit in 20.4 minutes in two runs,
+  each with a release run's sign-off or checks beside it, 0.4 minutes over
+  the 20 minutes that it aims at.
 
 2 Release 1.4
 =============

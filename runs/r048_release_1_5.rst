@@ -18,8 +18,8 @@ r048  ``CONFIG=kkr_lowpower GRADE=1g2``  ``SIGNOFF PASS kkr-1g2-lowpower: 31 pas
 r049  ``CONFIG=kkr_lowpower``            ``SIGNOFF PASS kkr-lowpower: 31 passed``      12 passed, 0 failed
 r050  none                               ``SIGNOFF PASS kkr: 30 passed``               11 passed, 0 failed
 r051  ``GRADE=1g2``                      ``SIGNOFF PASS kkr-1g2: 30 passed``           11 passed, 0 failed
-r052  ``CONFIG=kkr_single``              ``SIGNOFF PASS kkr-single: 31 passed``        C_R052
-r053  ``CONFIG=kkr_single GRADE=1g2``    ``V_R053``                                    C_R053
+r052  ``CONFIG=kkr_single``              ``SIGNOFF PASS kkr-single: 31 passed``        12 passed, 0 failed
+r053  ``CONFIG=kkr_single GRADE=1g2``    ``SIGNOFF PASS kkr-1g2-single: 31 passed``    12 passed, 0 failed
 ====  =================================  ============================================  ===================
 
 In each run of the revision the base's final DEF and GDS were first checked
@@ -90,7 +90,7 @@ Run    Layout   Grade  final DEF   GDS         netlist     SPEF        Sums of
 r050   base     1g0    778c69b8    aae3157a    0437ae52    34fe9082    release 1.2
 r051   base     1g2    948a307a    6e9840bc    430693db    a6a4e186    release 1.2
 r052   change   1g0    ff0d0c9a    1d16e1e9    65d22882    a40ba77b    release 1.3
-r053   change   1g2    S053_DEF    S053_GDS    S053_V      S053_SPEF   release 1.3
+r053   change   1g2    7c0a41f5    2514976e    f0748b9e    de94920c    release 1.3
 =====  =======  =====  ==========  ==========  ==========  ==========  ==============
 
 Each change run rebuilt its base first, with the final DEF of release 1.2,
@@ -102,6 +102,7 @@ the power table (``runs/r048_power.rst``).
 
 ``.ci/run`` with an empty HOME on a clean clone of commit 896061a passed
 12 of 12 steps in 1,222 s (20.4 minutes), with the release run r048
-signing off beside it. On commit d9a7400, before the revision's layout was
+signing off beside it, and again in 1,223 s with the project's checks of
+r053 running beside it, 0.4 minutes over the 20 minutes that CI aims at. On commit d9a7400, before the revision's layout was
 built beside CI's first steps, it had taken 1,462 s with sign-off runs
 beside it.

@@ -47,14 +47,14 @@ The six release runs, each `make release` on a clean clone of commit
 `make release` exited 0 in each (excerpts in `runs/signoff/r048_kkr-1g2-lowpower.txt`
 to `r053_kkr-1g2-single.txt`).
 
-| Layout | Command | Run | Sign-off | 0 markers, lvs passed | 0 markers, lvs passed | Project's checks |
-|---|---|---|---|---|---|---|
+| Layout | Command | Run | Sign-off | Project's checks |
+|---|---|---|---|---|
 | revision, 1.0 GHz | `make release CONFIG=kkr_lowpower` | r049 | `SIGNOFF PASS kkr-lowpower: 31 passed; not applicable: antenna, levels, faults` | 12 passed, 0 failed |
 | revision, 1.2 GHz | `make release CONFIG=kkr_lowpower GRADE=1g2` | r048 | `SIGNOFF PASS kkr-1g2-lowpower: 31 passed; not applicable: antenna, levels, faults` | 12 passed, 0 failed |
 | base, 1.0 GHz | `make release` | r050 | `SIGNOFF PASS kkr: 30 passed; not applicable: frozen, antenna, levels, faults` | 11 passed, 0 failed |
 | base, 1.2 GHz | `make release GRADE=1g2` | r051 | `SIGNOFF PASS kkr-1g2: 30 passed; not applicable: frozen, antenna, levels, faults` | 11 passed, 0 failed |
-| change, 1.0 GHz | `make release CONFIG=kkr_single` | r052 | `SIGNOFF PASS kkr-single: 31 passed; not applicable: antenna, levels, faults` | C_R052 |
-| change, 1.2 GHz | `make release CONFIG=kkr_single GRADE=1g2` | r053 | `V_R053` | C_R053 |
+| change, 1.0 GHz | `make release CONFIG=kkr_single` | r052 | `SIGNOFF PASS kkr-single: 31 passed; not applicable: antenna, levels, faults` | 12 passed, 0 failed |
+| change, 1.2 GHz | `make release CONFIG=kkr_single GRADE=1g2` | r053 | `SIGNOFF PASS kkr-1g2-single: 31 passed; not applicable: antenna, levels, faults` | 12 passed, 0 failed |
 
 - The revision's runs r048 and r049 give their layout and model sums in
   `doc/release.rst`, section 1.3; its LEF, models and SDC views are committed
@@ -77,10 +77,12 @@ to `r053_kkr-1g2-single.txt`).
   release 1.0.
 - CI runs the checks of `make ci` on every landing. `.ci/run` with an empty
   HOME on a clean clone of the release commit 896061a passed 12 of 12 steps
-  in 20.4 minutes (1,222 s), with the release run r048 signing off beside
-  it, 0.4 minutes over the 20 minutes that CI aims at; on d9a7400, before the
-  revision's layout was built beside CI's first steps, it took 24.4 minutes
-  with sign-off runs beside it. No run with nothing beside it was made. CI
+  in 20.4 minutes (1,222 s) with the release run r048 signing off beside
+  it, and again in 20.4 minutes (1,223 s) with the project's checks of r053
+  beside it, 0.4 minutes over the 20 minutes that CI aims at, which stays
+  open; on d9a7400, before the revision's layout was built beside CI's first
+  steps, it took 24.4 minutes with sign-off runs beside it. No run with
+  nothing beside it was made. CI
   covers the revision at 1.0 GHz as it covers the change: its bench on the
   patched RTL, the power table's bad input, its layout through the finish
   stage, the macro gate check on the clock tree stage with its four bad
@@ -107,7 +109,8 @@ more, which hold a gate open and change power alone, and the bench does not
 run scan or four lanes (`doc/verification.rst`). The timing models' input
 arcs are corrected for the SDC view's driving cell only, and no other
 driver was timed. The tightest clock pin of the revision at 1.0 GHz is the
-base's intake gate's subtree root, 48.5 ps at SS against 50.
+base's intake gate's subtree root, 48.5 ps at SS against 50. CI takes
+20.4 minutes, over its aim of 20.
 
 The targets of the requirements are listed below against the measured
 results of the change's two release runs of release 1.3, made on commit
