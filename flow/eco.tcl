@@ -4,6 +4,7 @@
 
 source flow/settings.tcl
 source flow/corners.tcl
+source flow/netlist_walk.tcl
 stage_hook eco
 read_corner_libraries
 set_thread_count $route_threads
@@ -64,9 +65,6 @@ repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margi
 # would meet logic, so it gets a buffer of its own beside its pin. The test
 # ports, held by case analysis in both modes, are left as placement's port
 # buffering leaves them.
-proc is_repeater_pin {iterm} {
-    regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]
-}
 set port_buffer_cell BUFx2_ASAP7_75t_R
 set held_ports [list $scan_enable_port test_mode]
 set core [$block getCoreArea]
@@ -76,16 +74,16 @@ foreach bterm [$block getBTerms] {
     if {$net eq "NULL" || [$net isSpecial] || [$bterm getName] in $held_ports} continue
     set iterms [$net getITerms]
     if {![llength $iterms]} continue
-    if {[$bterm getIoType] eq "OUTPUT"} {
-        if {[llength $iterms] == 1 && [is_repeater_pin [lindex $iterms 0]]} continue
-    } elseif {[llength [lmap iterm $iterms {if {[is_repeater_pin $iterm]} continue else {set iterm}}]] == 0} {
-        continue
-    }
+    set output [expr {[$bterm getIoType] eq "OUTPUT"}]
+    set logic [lmap iterm $iterms {
+        if {[is_repeater [[$iterm getInst] getMaster]]} continue else {set iterm}
+    }]
+    if {![llength $logic] && (!$output || [llength $iterms] == 1)} continue
     set name [$bterm getName]
     set box [[lindex [$bterm getBPins] 0] getBBox]
     set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax]) / double($dbu)}]
     set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax]) / double($dbu)}]
-    if {[$bterm getIoType] eq "OUTPUT"} {
+    if {$output} {
         set where [list -load_pins [get_ports $name]]
     } else {
         set where [list -net [get_nets -of_objects [get_ports $name]]]
