@@ -64,8 +64,11 @@ to `r053_kkr-1g2-single.txt`).
   committed ones of release 1.4. A first release attempt on commit 60b78b4
   (runs r042 and r043) failed at 1.2 GHz on one scan output port left
   without a buffer, which the ECO stage now buffers
-  (`runs/r043_port_buffer.rst`). The commits after 896061a change documents
-  and records only.
+  (`runs/r043_port_buffer.rst`). After 896061a, commit df2dc0d gives CI a
+  free-space guard and 7c593b7 lets the ECO stage's port-buffer step use
+  the shared repeater test; all six layouts, rebuilt from the ECO stage on
+  7c593b7, kept the final DEF, GDS and netlist sums of their release runs.
+  The other later commits change documents and records only.
 - Each macro's clock pin hangs on a tap buffer beside its own gate, and the
   gate on the clock tree where the tap of the base hung
   (`checks/macro_gates.tcl`, in the project's checks and in CI with four bad
@@ -76,13 +79,16 @@ to `r053_kkr-1g2-single.txt`).
   is frozen at commit 5c7a51f and the testbench is locked as it stood at
   release 1.0.
 - CI runs the checks of `make ci` on every landing. `.ci/run` with an empty
-  HOME on a clean clone of the release commit 896061a passed 12 of 12 steps
-  in 20.4 minutes (1,222 s) with the release run r048 signing off beside
-  it, and again in 20.4 minutes (1,223 s) with the project's checks of r053
-  beside it, 0.4 minutes over the 20 minutes that CI aims at, which stays
-  open; on d9a7400, before the revision's layout was built beside CI's first
-  steps, it took 24.4 minutes with sign-off runs beside it. No run with
-  nothing beside it was made. CI
+  HOME on a clean clone passed 12 of 12 steps in 18.6 minutes (1,118 s) on
+  commit c3f2592 with nothing beside it, and in 20.0 minutes (1,198 s) on
+  df2dc0d with layout rebuilds beside it; on the release commit 896061a it
+  took 20.4 minutes twice, each with a release run beside it. A landing's CI
+  run on c3f2592 had failed 634 s in, on a crash in the sign-off command's
+  reading of the RTL's ports in the change's bench step. The disk was then
+  found with 6.3 GB free, under the 6.9 GB that CI leaves in `build/`, and
+  the same commit passed once space was freed, so a full disk is the likely
+  cause. `.ci/run` now stops before its first step when fewer than 8 GB are
+  free, and says so. CI
   covers the revision at 1.0 GHz as it covers the change: its bench on the
   patched RTL, the power table's bad input, its layout through the finish
   stage, the macro gate check on the clock tree stage with its four bad
@@ -109,8 +115,9 @@ more, which hold a gate open and change power alone, and the bench does not
 run scan or four lanes (`doc/verification.rst`). The timing models' input
 arcs are corrected for the SDC view's driving cell only, and no other
 driver was timed. The tightest clock pin of the revision at 1.0 GHz is the
-base's intake gate's subtree root, 48.5 ps at SS against 50. CI takes
-20.4 minutes, over its aim of 20.
+base's intake gate's subtree root, 48.5 ps at SS against 50. CI meets its
+aim of 20 minutes alone (18.6) and takes 20.0 to 20.4 minutes with other
+runs beside it.
 
 The targets of the requirements are listed below against the measured
 results of the change's two release runs of release 1.3, made on commit
