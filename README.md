@@ -79,8 +79,9 @@ to `r053_kkr-1g2-single.txt`).
   is frozen at commit 5c7a51f and the testbench is locked as it stood at
   release 1.0.
 - CI runs the checks of `make ci` on every landing. `.ci/run` with an empty
-  HOME on a clean clone passed 12 of 12 steps in 18.6 minutes (1,118 s) on
-  commit c3f2592 with nothing beside it, and in 20.0 minutes (1,198 s) on
+  HOME on a clean clone passed 12 of 12 steps with nothing beside it in
+  18.6 minutes (1,118 s) on commit c3f2592 and in 18.8 minutes (1,126 s) on
+  eb76446, and in 20.0 minutes (1,198 s) on
   df2dc0d with layout rebuilds beside it; on the release commit 896061a it
   took 20.4 minutes twice, each with a release run beside it. A landing's CI
   run on c3f2592 had failed 634 s in, on a crash in the sign-off command's
