@@ -88,7 +88,7 @@ to `r053_kkr-1g2-single.txt`).
   reading of the RTL's ports in the change's bench step. The disk was then
   found with 6.3 GB free, under the 6.9 GB that CI leaves in `build/`, and
   the same commit passed once space was freed, so a full disk is the likely
-  cause. `.ci/run` now stops before its first step when fewer than 8 GB are
+  cause. `.ci/run` now stops before its first step when fewer than 10 GB are
   free, and says so. CI
   covers the revision at 1.0 GHz as it covers the change: its bench on the
   patched RTL, the power table's bad input, its layout through the finish
