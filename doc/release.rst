@@ -167,8 +167,9 @@ for the revision, with the changes below.
   macro, and is an estimate.
 - CI passed 12 of 12 on the release commit in 20.4 minutes in two runs,
   each with a release run's sign-off or checks beside it, 0.4 minutes over
-  the 20 minutes that it aims at. On commit c3f2592, with nothing beside
-  it, it passed in 18.6 minutes.
+  the 20 minutes that it aims at. With nothing beside it, it passed in
+  18.6 minutes on commit c3f2592 and in 18.8 and 20.0 minutes on later
+  commits with the same checks.
 - After the release commit, commit 7c593b7 changed the ECO stage's
   port-buffer step to the shared repeater test. All six layouts were
   rebuilt from the ECO stage on it, and their final DEF, GDS and netlist

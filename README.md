@@ -80,13 +80,14 @@ to `r053_kkr-1g2-single.txt`).
   release 1.0.
 - CI runs the checks of `make ci` on every landing. `.ci/run` with an empty
   HOME on a clean clone passed 12 of 12 steps with nothing beside it in
-  18.6 minutes (1,118 s) on commit c3f2592 and in 18.8 minutes (1,126 s) on
-  eb76446, and in 20.0 minutes (1,198 s) on
+  18.6 minutes (1,118 s) on commit c3f2592, 18.8 minutes (1,126 s) on
+  eb76446 and 20.0 minutes (1,197 s) on 779b899, and in 20.0 minutes
+  (1,198 s) on
   df2dc0d with layout rebuilds beside it; on the release commit 896061a it
   took 20.4 minutes twice, each with a release run beside it. A landing's CI
   run on c3f2592 had failed 634 s in, on a crash in the sign-off command's
   reading of the RTL's ports in the change's bench step. The disk was then
-  found with 6.3 GB free, under the 6.9 GB that CI leaves in `build/`, and
+  found with 6.3 GB free, under the 7 to 8 GB that a CI run takes, and
   the same commit passed once space was freed, so a full disk is the likely
   cause. `.ci/run` now stops before its first step when fewer than 10 GB are
   free, and says so. CI
@@ -117,8 +118,8 @@ run scan or four lanes (`doc/verification.rst`). The timing models' input
 arcs are corrected for the SDC view's driving cell only, and no other
 driver was timed. The tightest clock pin of the revision at 1.0 GHz is the
 base's intake gate's subtree root, 48.5 ps at SS against 50. CI meets its
-aim of 20 minutes alone (18.6) and takes 20.0 to 20.4 minutes with other
-runs beside it.
+aim of 20 minutes alone (18.6 to 20.0) and takes 20.0 to 20.4 minutes
+with other runs beside it.
 
 The targets of the requirements are listed below against the measured
 results of the change's two release runs of release 1.3, made on commit
