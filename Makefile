@@ -223,7 +223,7 @@ picture: $(LAYOUT)/$(DESIGN).png
 
 # Logic cells are shaded by how much of each pixel they cover, fillers left
 # out. Macros are grey, clock buffers red and hold buffers orange.
-$(LAYOUT)/$(DESIGN).png: $(LAYOUT)/final.def flow/picture.py
+$(LAYOUT)/$(DESIGN).png: $(LAYOUT)/final.def flow/picture.py flow/def_wires.py flow/power_table.py
 	@mkdir -p $(LAYOUT)/logs
 	python3 flow/picture.py --def $< $(addprefix --lef ,$(CELL_LEFS) $(PLATFORM)/lef/fakeram7_256x256.lef) \
 	    --width 900 --out $@ > $(LAYOUT)/logs/picture.log 2>&1 || { cat $(LAYOUT)/logs/picture.log; exit 1; }

@@ -10,6 +10,7 @@ import zlib
 import numpy
 
 from def_wires import net_records, wire_paths
+from power_table import CLOCK_TAP
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="def_file", required=True)
@@ -109,7 +110,7 @@ for name, master, x, y, orientation in instances:
     elif name.startswith("spare_"):
         middle = (row0 + row1) // 2
         kind[max(0, middle - 1):min(height, middle + 2), column0:column1] = 4
-    elif name.startswith("clkbuf") or re.search(r"_clock_(tap|feed)\d*$", name):
+    elif name.startswith("clkbuf") or CLOCK_TAP.search(name):
         kind[row0:row1, column0:column1] = 2
     else:
         logic[row0:row1, column0:column1] += width * cell_height * scale * scale / max(1, (row1 - row0) * (column1 - column0))
