@@ -150,6 +150,10 @@ r050   1g0    896061a      sign-off            +114.8  0      +8.2  \-        0 
 r051   1g2    896061a      sign-off            +108.8  0      +7.9  \-        0    25210
 r052   1g0    896061a      sign-off            +114.8  0      +8.2  \-        0    25017
 r053   1g2    896061a      sign-off            +108.8  0      +7.9  \-        0    25210
+r054   1g0    7c593b7      ECO                 +109.3  0      +8.4  \-        0    25124
+r054   1g2    7c593b7      ECO                 +102.4  0      +8.2  \-        0    25317
+r054   1g0    7c593b7      ECO, revision       +137.9  0      +8.2  \-        0    24896
+r054   1g2    7c593b7      ECO, revision       +88.8   0      +8.2  \-        0    25050
 =====  =====  ===========  ==================  ======  =====  ====  ========  ===  =====
 
 The global-route stage of r012 on the 1.2 GHz grade stopped on one clock pin
@@ -187,6 +191,9 @@ the base run r044 that followed was stopped in its sign-off and has no row.
 Runs r048 to r053 are the release runs of release 1.5 on commit 896061a:
 r048 and r049 on the revision at 1.2 and 1.0 GHz, r050 and r051 on the base,
 and r052 and r053 on the change (``r048_release_1_5.rst``).
+Run r054 rebuilt the base and the revision of both grades from the ECO
+stage with the flow of commit 7c593b7, in the working tree, and the change
+after them; every layout kept its release sums (``r054_eco_rebuild.rst``).
 
 2 Records
 =========
@@ -244,6 +251,7 @@ r050   ``r048_release_1_5.rst``, ``signoff/r050_kkr.txt``
 r051   ``r048_release_1_5.rst``, ``signoff/r051_kkr-1g2.txt``
 r052   ``r048_release_1_5.rst``, ``r048_power.rst``, ``signoff/r052_kkr-single.txt``
 r053   ``r048_release_1_5.rst``, ``r048_power.rst``, ``signoff/r053_kkr-1g2-single.txt``
+r054   ``r054_eco_rebuild.rst``
 =====  =====================================
 
 Two builds between r007 and r008 have no row, since each was made only to
