@@ -31,6 +31,8 @@ CHECK_SDC      ?= $(or $(SDC_FUNC),constraints/kkr_func.sdc)
 CHECK_LEF      ?= $(or $(VIEWS),$(CHECK_FLOW)/views)/kkr.lef
 CHECK_LEF_DIR  ?= $(or $(PLATFORM),$(FLOW_HOME)/platforms/asap7)/lef
 CHECK_TECH_LEF ?= $(CHECK_LEF_DIR)/asap7_tech_1x_201209.lef
+CHECK_PIN_REFERENCE ?= checks/kkr_pins_1g0.txt
+FLOORPLAN_SETTINGS  ?= --settings flow/settings.tcl
 
 # A metal change keeps the base's stages and has a final layout of its own.
 CHECK_LAYOUT    ?= $(or $(LAYOUT),$(CHECK_FLOW))
@@ -111,7 +113,7 @@ check-clock-slew:
 # The abstract of every grade keeps the pins of release 1.0.
 check-lef-pins:
 	$(RUN_CHECK) lef_pins $(CHECKS_OUT)/lef_pins \
-	    python3 checks/lef_pins.py --lef $(CHECK_LEF) --reference checks/kkr_pins_1g0.txt \
+	    python3 checks/lef_pins.py --lef $(CHECK_LEF) --reference $(CHECK_PIN_REFERENCE) \
 	    --out $(CHECKS_OUT)/lef_pins
 
 # The views' port figures against sign-off's run of the same layout, whose
@@ -132,7 +134,7 @@ check-spares:
 # patch is given.
 check-chains:
 	@mkdir -p $(CHECKS_OUT)
-	python3 checks/floorplan_check.py --settings flow/settings.tcl --lef-dir $(CHECK_LEF_DIR) \
+	python3 checks/floorplan_check.py $(FLOORPLAN_SETTINGS) --lef-dir $(CHECK_LEF_DIR) \
 	    --floorplan $(CHECK_FLOORPLAN) --placed $(CHECK_FINAL) --only chains $(CHAINS_PATCH) \
 	    > $(CHECKS_OUT)/chains.log 2>&1; status=$$?; cat $(CHECKS_OUT)/chains.log; \
 	    if [ -n "$(CHECK_STATUS_FILE)" ]; then echo $$status > "$(CHECK_STATUS_FILE)"; fi; exit $$status
@@ -236,7 +238,7 @@ fault-lef-pins:
 	$(RUN_CHECK) --expect-fail 'pin pix_sof: moved by 0\.064 um in x' \
 	    lef_pins $(FAULTS_OUT)/lef_pins \
 	    python3 checks/lef_pins.py --lef $(FAULTS_OUT)/lef_pins/kkr_bad.lef \
-	    --reference checks/kkr_pins_1g0.txt --out $(FAULTS_OUT)/lef_pins
+	    --reference $(CHECK_PIN_REFERENCE) --out $(FAULTS_OUT)/lef_pins
 
 # Bad copies of the routed layout, one fault of the spare plan in each,
 # beside a clean copy on which the checks must pass
@@ -285,10 +287,10 @@ fault-scan-spare: $(CELL_MODELS)
 
 fault-chains-spare:
 	$(make_spares_bad)
-	python3 checks/floorplan_check.py --settings flow/settings.tcl --lef-dir $(CHECK_LEF_DIR) \
+	python3 checks/floorplan_check.py $(FLOORPLAN_SETTINGS) --lef-dir $(CHECK_LEF_DIR) \
 	    --floorplan $(SPARES_BAD)/clean.def --placed $(SPARES_BAD)/clean.def --only chains $(CHAINS_PATCH) \
 	    > $(FAULTS_OUT)/chains_spare_clean.log 2>&1 || { cat $(FAULTS_OUT)/chains_spare_clean.log; exit 1; }
-	! python3 checks/floorplan_check.py --settings flow/settings.tcl --lef-dir $(CHECK_LEF_DIR) \
+	! python3 checks/floorplan_check.py $(FLOORPLAN_SETTINGS) --lef-dir $(CHECK_LEF_DIR) \
 	    --floorplan $(SPARES_BAD)/chain.def --placed $(SPARES_BAD)/chain.def --only chains $(CHAINS_PATCH) \
 	    > $(FAULTS_OUT)/chains_spare.log 2>&1 || { cat $(FAULTS_OUT)/chains_spare.log; exit 1; }
 	grep 'FAIL chains chain 2 passes spare flop spare_' $(FAULTS_OUT)/chains_spare.log
@@ -342,10 +344,10 @@ fault-scan-used: $(CELL_MODELS)
 
 fault-chains-used:
 	$(make_used_bad)
-	python3 checks/floorplan_check.py --settings flow/settings.tcl --lef-dir $(CHECK_LEF_DIR) \
+	python3 checks/floorplan_check.py $(FLOORPLAN_SETTINGS) --lef-dir $(CHECK_LEF_DIR) \
 	    --floorplan $(USED_BAD)/clean.def --placed $(USED_BAD)/clean.def --only chains --patch $(USED_PATCH) \
 	    > $(FAULTS_OUT)/chains_used_clean.log 2>&1 || { cat $(FAULTS_OUT)/chains_used_clean.log; exit 1; }
-	! python3 checks/floorplan_check.py --settings flow/settings.tcl --lef-dir $(CHECK_LEF_DIR) \
+	! python3 checks/floorplan_check.py $(FLOORPLAN_SETTINGS) --lef-dir $(CHECK_LEF_DIR) \
 	    --floorplan $(USED_BAD)/chain_other.def --placed $(USED_BAD)/chain_other.def --only chains --patch $(USED_PATCH) \
 	    > $(FAULTS_OUT)/chains_used.log 2>&1 || { cat $(FAULTS_OUT)/chains_used.log; exit 1; }
 	grep 'FAIL chains chain [0-7] passes spare flop spare_' $(FAULTS_OUT)/chains_used.log

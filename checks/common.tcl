@@ -114,6 +114,14 @@ proc read_settings {path names} {
     $reader eval [list source $path]
     set values [dict create]
     foreach name $names {
+        # A name that ends in ? is optional, and empty where no file sets it.
+        if {[string index $name end] eq "?"} {
+            set name [string range $name 0 end-1]
+            if {![$reader eval [list info exists $name]]} {
+                dict set values $name ""
+                continue
+            }
+        }
         dict set values $name [$reader eval [list set $name]]
     }
     interp delete $reader

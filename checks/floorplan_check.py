@@ -23,14 +23,34 @@ LAYER_ORDER = ["M%d" % level for level in range(1, 10)]
 # Readers
 # ---------------------------------------------------------------------------
 
-def read_settings(path):
-    """Plain 'set name value' lines of a Tcl settings file, braces joined."""
-    text = open(path).read()
+def read_settings(paths):
+    """Plain 'set name value' lines of Tcl settings files, braces joined; a
+    later file (a derivative's own settings) replaces what it sets again."""
     settings = {}
-    for match in re.finditer(r"^set\s+(\w+)\s+(\{[^}]*\}|\S+)", text, re.M):
-        value = match.group(2)
-        settings[match.group(1)] = value[1:-1].split() if value.startswith("{") else value
+    for path in paths:
+        for match in re.finditer(r"^set\s+(\w+)\s+(\{[^}]*\}|\S+)", open(path).read(), re.M):
+            value = match.group(2)
+            settings[match.group(1)] = value[1:-1].split() if value.startswith("{") else value
     return settings
+
+
+def read_pin_order(path):
+    """Signal pins of a pin file by edge, in order along the edge (west to
+    east, south to north), as the flow places them."""
+    boxes, top = {}, None
+    for line in open(path):
+        words = line.split()
+        if not words or words[0].startswith("#") or words[0] == "units":
+            continue
+        if len(words) != 6:
+            raise ValueError("%s: line not understood: %s" % (path, line.strip()))
+        boxes[words[0]] = [int(value) for value in words[2:]]
+    top = max(box[3] for box in boxes.values())
+    edges = collections.defaultdict(list)
+    for name, (x0, y0, x1, y1) in boxes.items():
+        edge = "bottom" if y0 == 0 else "top" if y1 == top else "left" if x0 == 0 else "none"
+        edges[edge].append(((x0 + x1) if edge in ("top", "bottom") else (y0 + y1), name))
+    return {edge: [name for _, name in sorted(pins)] for edge, pins in edges.items()}
 
 
 def read_lef_sizes(lef_dir):
@@ -188,11 +208,26 @@ class Checker:
                     label, " ".join("%.3f" % value for value in design.die), " ".join("%.3f" % value for value in die)))
         width, height = self.floorplan.die[2] - self.floorplan.die[0], self.floorplan.die[3] - self.floorplan.die[1]
         aspect = width / height
-        target = float(self.settings["aspect_ratio"])
-        if abs(aspect - target) > 0.01:
-            self.fail("outline", "die %.3f x %.3f um has aspect ratio %.3f, target %.2f within 0.01" % (width, height, aspect, target))
+        rule = self.settings.get("outline_rule")
+        if rule:
+            # A derivative's own rule: a fixed height and an area ceiling, in
+            # place of the aspect ratio
+            rule = dict(zip(rule[0::2], rule[1::2]))
+            wanted_height, max_area = float(rule["height"]), float(rule["max_area"])
+            if abs(height - wanted_height) > 1e-3:
+                self.fail("outline", "die %.3f x %.3f um is not %.3f um high, as the outline rule has it" % (width, height, wanted_height))
+            elif width * height > max_area:
+                self.fail("outline", "die %.3f x %.3f um covers %.1f um2, over the %.0f um2 of the outline rule" % (
+                    width, height, width * height, max_area))
+            else:
+                self.note("outline", "die %.3f x %.3f um, %.1f um2 within %.0f um2, height %.3f um" % (
+                    width, height, width * height, max_area, wanted_height))
         else:
-            self.note("outline", "die %.3f x %.3f um, aspect ratio %.4f, %.0f um2" % (width, height, aspect, width * height))
+            target = float(self.settings["aspect_ratio"])
+            if abs(aspect - target) > 0.01:
+                self.fail("outline", "die %.3f x %.3f um has aspect ratio %.3f, target %.2f within 0.01" % (width, height, aspect, target))
+            else:
+                self.note("outline", "die %.3f x %.3f um, aspect ratio %.4f, %.0f um2" % (width, height, aspect, width * height))
         rows = [row for row in self.floorplan.rows if row[0] >= self.core[0] - 1e-3]
         if rows:
             bottom, top = min(row[1] for row in rows), max(row[1] for row in rows) + self.row_height
@@ -281,6 +316,31 @@ class Checker:
                 if not edge or not low - 1e-3 <= along <= high + 1e-3:
                     self.fail("pins", "%s at %.3f %.3f is not on the %s edge between %.1f and %.1f" % (name, x, y, side, low, high))
         self.note("pins", "%d signal pins held to their edges" % placed)
+
+        # Each edge keeps the order of the released pin file.
+        try:
+            released = read_pin_order(self.settings["pin_list"])
+        except (OSError, ValueError, KeyError) as error:
+            self.fail("pins", "could not read the released pin order: %s" % error)
+            return
+        found = collections.defaultdict(list)
+        for name, (layers, location) in design.pins.items():
+            if name in ("VDD", "VSS") or location is None:
+                continue
+            x, y = location
+            edge = "bottom" if abs(y - design.die[1]) < 1 else "top" if abs(y - design.die[3]) < 1 else \
+                   "left" if abs(x - design.die[0]) < 1 else "right" if abs(x - design.die[2]) < 1 else "none"
+            found[edge].append((x if edge in ("top", "bottom") else y, name))
+        for edge in sorted(set(released) | set(found)):
+            order = [name for _, name in sorted(found.get(edge, []))]
+            wanted = released.get(edge, [])
+            if order != wanted:
+                first = next((index for index, (a, b) in enumerate(zip(order, wanted)) if a != b), min(len(order), len(wanted)))
+                self.fail("pins", "the %s edge holds %d pins, %s holds %d; they part at position %d (%s here, %s there)" % (
+                    edge, len(order), self.settings["pin_list"], len(wanted), first,
+                    order[first] if first < len(order) else "none", wanted[first] if first < len(wanted) else "none"))
+            else:
+                self.note("pins", "%s edge: %d pins in the order of %s" % (edge, len(order), self.settings["pin_list"]))
 
     def macros(self):
         design = self.placed
@@ -461,7 +521,7 @@ class Checker:
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", action="append", required=True, help="settings files, a derivative's own last")
     parser.add_argument("--lef-dir", required=True)
     parser.add_argument("--floorplan", required=True, help="DEF written by the floorplan stage")
     parser.add_argument("--placed", required=True, help="DEF with the stitched chains")

@@ -105,7 +105,7 @@ run_check spares $option(out) {
     }
 
     set plan [read_settings $option(settings) \
-        {spare_pattern spare_pitch spare_origin spare_reach spare_cells spare_tied_high scan_chains}]
+        {spare_pattern spare_pitch spare_origin spare_columns? spare_reach spare_cells spare_tied_high scan_chains}]
     dict with plan {}
 
     # Names
@@ -191,6 +191,15 @@ run_check spares $option(out) {
 
     # Groups
     lassign $spare_origin origin_x origin_y
+
+    # x of a pattern column: a derivative lists its columns (spare_columns),
+    # the base's stand every spare_pitch from its origin.
+    proc pattern_x {column} {
+        upvar 1 spare_columns columns origin_x origin_x spare_pitch pitch
+        if {[llength $columns] == 0} { return [expr {$origin_x + $column * $pitch}] }
+        if {$column >= [llength $columns]} { error "column $column is not among the [llength $columns] of spare_columns" }
+        return [lindex $columns $column]
+    }
     set full     {}
     set free     {}
     set on_point 0
@@ -237,7 +246,7 @@ run_check spares $option(out) {
 
         # A label's leading zero must not read as octal.
         scan $label %d_%d column row
-        set point_x [expr {round(($origin_x + $column * $spare_pitch) * $dbu)}]
+        set point_x [expr {round([pattern_x $column] * $dbu)}]
         set point_y [expr {round(($origin_y + $row * $spare_pitch) * $dbu)}]
         if {$point_x < $x_low || $point_x > $x_high || $point_y < $y_low || $point_y >= $y_high} {
             lappend failures [format "group %s does not cover its pattern point (%.3f, %.3f)" \
@@ -561,10 +570,16 @@ run_check spares $option(out) {
 
     # Pattern points in the core, for the record
     set points 0
-    for {set x [expr {$origin_x * $dbu}]} {$x < [$core xMax]} {set x [expr {$x + $spare_pitch * $dbu}]} {
-        for {set y [expr {$origin_y * $dbu}]} {$y < [$core yMax]} {set y [expr {$y + $spare_pitch * $dbu}]} {
-            incr points
+    set columns_in_core 0
+    if {[llength $spare_columns] > 0} {
+        foreach x $spare_columns { if {$x * $dbu < [$core xMax]} { incr columns_in_core } }
+    } else {
+        for {set x [expr {$origin_x * $dbu}]} {$x < [$core xMax]} {set x [expr {$x + $spare_pitch * $dbu}]} {
+            incr columns_in_core
         }
+    }
+    for {set y [expr {$origin_y * $dbu}]} {$y < [$core yMax]} {set y [expr {$y + $spare_pitch * $dbu}]} {
+        incr points $columns_in_core
     }
 
     # Report

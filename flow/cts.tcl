@@ -151,7 +151,7 @@ proc net_driver_location {net} {
 # tree pin over the tap slew limit, or leaves the macro inputs short of the
 # hold margin at FF, is taken only where none other is left.
 set tree_nets [ungated_tree_nets [[$block findBTerm clk] getNet]]
-set tap_candidates 12
+set tap_candidates [expr {[info exists macro_tap_candidates] ? $macro_tap_candidates : 12}]
 set wire_delay_per_um 0.25
 set tap_delay 20.0
 

@@ -98,19 +98,36 @@ set macro_y [snap_down [expr {$core_y1 - $macro_height}] $macro_grid_y]
 
 # Pairs that share a channel face it from both sides. The two macros between
 # channels stand back to back, at least a site apart, because the router marks
-# their facing obstructions at a gap of 0.014 um.
+# their facing obstructions at a gap of 0.014 um. A derivative that gives each
+# macro's x (macro_origin_x) has its channels derived in its specification; those
+# origins must lie on the macro grid and keep the same gaps.
 set x $core_x0
 set previous_channel ""
+set previous_end ""
 foreach {parent orientation channel} $macro_row {
     if {$previous_channel ne "" && $channel eq $previous_channel} {
         set x [expr {$x + 2 * $macro_halo + $channel_width($channel)}]
+        set least_gap [expr {2 * $macro_halo}]
     } elseif {$previous_channel ne ""} {
         set x [expr {$x + $site_width}]
+        set least_gap $site_width
     }
-    if {$parent eq [lindex $macro_row end-2]} {
+    if {[info exists macro_origin_x]} {
+        if {![dict exists $macro_origin_x $parent]} { error "floorplan: macro_origin_x gives no x for $parent" }
+        set x [dict get $macro_origin_x $parent]
+        if {abs($x - [snap_up $x $macro_grid_x]) > 1e-6} { error "floorplan: $parent at x $x is off the $macro_grid_x um grid" }
+        if {$previous_end ne "" && $x - $previous_end < $least_gap - 1e-6} {
+            error "floorplan: $parent at x $x stands [expr {$x - $previous_end}] um from the macro before it, under $least_gap um"
+        }
+        if {$x < $core_x0 - 1e-6 || $x + $macro_width > $core_x1 + 1e-6} { error "floorplan: $parent at x $x leaves the core" }
+    } elseif {$parent eq [lindex $macro_row end-2]} {
         set x [snap_down [expr {$core_x1 - $macro_width}] $macro_grid_x]
     } else {
         set x [snap_up $x $macro_grid_x]
+    }
+    if {$previous_channel ne "" && $channel eq $previous_channel} {
+        puts [format "floorplan: channel %s from %.3f to %.3f um, %.3f um between the halos" \
+            $channel $previous_end $x [expr {$x - $previous_end - 2 * $macro_halo}]]
     }
     set inst [find_macro $block $macro_master $parent]
     place_macro -macro_name [$inst getName] -location [list $x $macro_y] -orientation $orientation -exact
@@ -119,6 +136,7 @@ foreach {parent orientation channel} $macro_row {
     puts [format "floorplan: %-14s %-24s %-2s at %8.3f %8.3f" $parent [$inst getName] $orientation $x $macro_y]
     set x [expr {$x + $macro_width}]
     set previous_channel $channel
+    set previous_end $x
 }
 
 set order [lmap {parent orientation channel} $macro_row {set parent}]
@@ -137,6 +155,11 @@ foreach parent $order {
 # Every grade keeps the pins of release 1.0, where the edge constraints had
 # placed them on that netlist, so that each grade drops into the same slot.
 # A pin placer would move them with any change of the netlist.
+# A derivative's pins come from its own pin file, which make writes from
+# flow/pins.txt over its macro positions and names in PIN_FILE.
+if {[info exists ::env(PIN_FILE)] && $::env(PIN_FILE) ne ""} {
+    set pin_list $::env(PIN_FILE)
+}
 set pin_file [open $pin_list]
 set pin_lines [split [read $pin_file] \n]
 close $pin_file

@@ -261,3 +261,13 @@ set fill_cells {
     FILLERxp5_ASAP7_75t_L   FILLER_ASAP7_75t_L
     FILLERxp5_ASAP7_75t_SL  FILLER_ASAP7_75t_SL
 }
+
+# ---------------------------------------------------------------------------
+# Derivative
+# ---------------------------------------------------------------------------
+
+# A derivative's own settings, which make names in FLOW_SETTINGS, are read
+# last and replace the settings above that they set again.
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+    source $::env(FLOW_SETTINGS)
+}

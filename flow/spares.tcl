@@ -84,9 +84,18 @@ proc overlaps {x_low y_low x_high y_high boxes} {
 set pitch  [expr {round($spare_pitch * $dbu)}]
 set margin [expr {$site_width * 10}]
 lassign $spare_origin origin_x origin_y
+
+# The base's columns stand every spare_pitch from the origin; a derivative
+# lists its own (spare_columns), derived per channel.
+if {[info exists spare_columns] && [llength $spare_columns] > 0} {
+    set column_xs [lmap x $spare_columns {expr {round($x * $dbu)}}]
+} else {
+    set column_xs {}
+    for {set x [expr {round($origin_x * $dbu)}]} {$x < [$core xMax]} {incr x $pitch} { lappend column_xs $x }
+}
 set points {}
 set column 0
-for {set x [expr {round($origin_x * $dbu)}]} {$x < [$core xMax]} {incr x $pitch} {
+foreach x $column_xs {
     set line 0
     for {set y [expr {round($origin_y * $dbu)}]} {$y < [$core yMax]} {incr y $pitch} {
         set x_low  [expr {$x - $group_width / 2 - $margin}]
