@@ -19,15 +19,25 @@ GRADE      ?= 1g0
 # build/GRADE/CHANGE from the base's. A revision, kkr_REVISION, is a new RTL
 # (the frozen one and its patches in eco/REVISION) with a whole layout of its
 # own, from synthesis on, in build/GRADE/REVISION.
+# A derivative, kkr_DERIVATIVE, lays out a revision's synthesized netlist
+# again in a floorplan of its own, in build/GRADE/DERIVATIVE from the
+# floorplan on, with the settings of flow/settings.tcl overlaid by its own in
+# eco/DERIVATIVE/settings.tcl.
 CONFIG     ?= $(DESIGN)
 CHANGE      = $(patsubst $(DESIGN)_%,%,$(filter $(DESIGN)_%,$(CONFIG)))
 REVISIONS   = lowpower
 REVISION    = $(filter $(REVISIONS),$(CHANGE))
+DERIVATIVES = compact
+DERIVATIVE  = $(filter $(DERIVATIVES),$(CHANGE))
+DERIVED_FROM_compact = lowpower
+# The revision whose RTL and netlist the stages read
+NETLIST_REVISION = $(or $(REVISION),$(DERIVED_FROM_$(DERIVATIVE)))
 
-# A revision's stages read its patched copy of the frozen RTL.
+# A revision's stages read its patched copy of the frozen RTL, and so do a
+# derivative's checks.
 FROZEN_RTL := $(RTL)
-ifneq ($(REVISION),)
-RTL        := $(addprefix build/$(REVISION)/,$(FROZEN_RTL))
+ifneq ($(NETLIST_REVISION),)
+RTL        := $(addprefix build/$(NETLIST_REVISION)/,$(FROZEN_RTL))
 endif
 GRADE_FILE  = signoff/$(CONFIG).grade_$(GRADE).toml
 CLK_PERIOD_PS := $(shell sed -n 's/^vars *= *{ *CLK_PERIOD_PS *= *"\([0-9.]*\)" *}.*/\1/p' $(GRADE_FILE) 2>/dev/null)
@@ -38,7 +48,7 @@ export CLK_PERIOD_PS
 
 GRADE_BUILD  = build/$(GRADE)
 BASE_BUILD   = $(GRADE_BUILD)/flow
-BUILD       ?= $(if $(REVISION),$(GRADE_BUILD)/$(REVISION),$(BASE_BUILD))
+BUILD       ?= $(if $(REVISION)$(DERIVATIVE),$(GRADE_BUILD)/$(REVISION)$(DERIVATIVE),$(BASE_BUILD))
 LAYOUT       = $(if $(CHANGE),$(GRADE_BUILD)/$(CHANGE),$(BUILD))
 CHECKS_OUT  ?= $(if $(CHANGE),$(LAYOUT)/checks,$(GRADE_BUILD)/checks)
 # The run's name is the one that the grade file gives ahead of its first
@@ -46,7 +56,7 @@ CHECKS_OUT  ?= $(if $(CHANGE),$(LAYOUT)/checks,$(GRADE_BUILD)/checks)
 SIGNOFF_NAME := $(or $(shell sed -n '/^\[/q; s/^name *= *"\([^"]*\)".*/\1/p' $(GRADE_FILE)),$(DESIGN))
 SIGNOFF      = signoff run signoff/$(CONFIG).toml -D grade=$(GRADE)
 SIGNOFF_OUT  = $(GRADE_BUILD)/signoff
-SYNTH     = $(BUILD)/synth
+SYNTH     = $(if $(DERIVATIVE),$(GRADE_BUILD)/$(NETLIST_REVISION),$(BUILD))/synth
 LOGS      = $(BUILD)/logs
 STAMPS    = $(BUILD)/stamps
 FLOW_HOME ?= /opt/orfs/flow
@@ -56,7 +66,11 @@ CELL_LEFS = $(addprefix $(PLATFORM)/lef/asap7sc7p5t_28_,$(addsuffix _1x_220121a.
 
 include tools/tools.mk
 
+# Settings that a derivative lays over flow/settings.tcl, which reads them last
+FLOW_SETTINGS = $(if $(DERIVATIVE),eco/$(DERIVATIVE)/settings.tcl)
+
 export FLOW_HOME
+export FLOW_SETTINGS
 export FLOW_OUT = $(BUILD)
 export NETLIST  = $(SYNTH)/$(DESIGN).v
 export SDC      = $(SDC_FUNC)
@@ -73,13 +87,14 @@ all: place
 # Settings by stage
 # ---------------------------------------------------------------------------
 
-# Each stage depends on the sections of flow/settings.tcl that it reads. A
-# stamp is rewritten only when its section's text changes, so an edit restarts
-# the flow at the first stage that reads it.
-$(STAMPS)/%.tcl: flow/settings.tcl
+# Each stage depends on the sections of flow/settings.tcl that it reads, and
+# on the same sections of a derivative's own settings. A stamp is rewritten
+# only when its sections' text changes, so an edit restarts the flow at the
+# first stage that reads it.
+$(STAMPS)/%.tcl: flow/settings.tcl $(FLOW_SETTINGS)
 	@mkdir -p $(@D)
-	@awk -v wanted="$*" 'rule && /^# [A-Z]/ { section = tolower(substr($$0, 3)); gsub(/ /, "_", section) } \
-	    { rule = /^# -+$$/ } section == wanted' $< > $@.new
+	@awk -v wanted="$*" 'FNR == 1 { section = "" } rule && /^# [A-Z]/ { section = tolower(substr($$0, 3)); gsub(/ /, "_", section) } \
+	    { rule = /^# -+$$/ } section == wanted' $^ > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 # The grade's period, rewritten only when it changes, so that a new period
@@ -100,10 +115,18 @@ STAGE_COMMON = flow/libraries.tcl $(SDC_FUNC) $(STAMPS)/design.tcl $(STAMPS)/per
 
 synth: $(SYNTH)/$(DESIGN).v
 
+ifeq ($(DERIVATIVE),)
 $(SYNTH)/$(DESIGN).v: $(RTL) $(SDC_FUNC) $(STAMPS)/period.txt tools/synth.tcl tools/tools.mk
 	$(call synthesize,$(SYNTH))
 	python3 flow/report_units.py $(SYNTH)/$(DESIGN).hier.v $(CELL_LEFS) > $(SYNTH)/units.txt
 	cat $(SYNTH)/units.txt
+else
+# A derivative's netlist is its revision's, which that revision's own make
+# builds or finds up to date, after this make has copied the revision's
+# sources once; it is never synthesized here a second time.
+$(SYNTH)/$(DESIGN).v: $(NETLIST_REVISION)-sources FORCE
+	$(MAKE) --no-print-directory synth CONFIG=$(DESIGN)_$(NETLIST_REVISION) GRADE=$(GRADE)
+endif
 
 # ---------------------------------------------------------------------------
 # Layout stages
@@ -250,13 +273,16 @@ early: $(BUILD)/6_place_detail.odb
 	$(SIGNOFF) --early $(BUILD)/6_place_detail.def --out $(BUILD)/early
 
 # The chains are stitched again along the clock tree, so their group reads
-# the clock tree stage.
-floorplan-check: $(BUILD)/6_place_detail.odb $(BUILD)/7_cts.odb
-	python3 checks/floorplan_check.py --settings flow/settings.tcl --lef-dir $(PLATFORM)/lef \
+# the clock tree stage (FLOORPLAN_CHAINS, the stage's database without its
+# suffix; CI reads a derivative's chains as stitched after global placement).
+FLOORPLAN_CHAINS ?= $(BUILD)/7_cts
+
+floorplan-check: $(BUILD)/6_place_detail.odb $(FLOORPLAN_CHAINS).odb
+	python3 checks/floorplan_check.py $(FLOORPLAN_SETTINGS) --lef-dir $(PLATFORM)/lef \
 	    --floorplan $(BUILD)/1_floorplan.def --placed $(BUILD)/6_place_detail.def \
 	    --only outline utilization keepouts pins macros layers
-	python3 checks/floorplan_check.py --settings flow/settings.tcl --lef-dir $(PLATFORM)/lef \
-	    --floorplan $(BUILD)/1_floorplan.def --placed $(BUILD)/7_cts.def --only chains
+	python3 checks/floorplan_check.py $(FLOORPLAN_SETTINGS) --lef-dir $(PLATFORM)/lef \
+	    --floorplan $(BUILD)/1_floorplan.def --placed $(FLOORPLAN_CHAINS).def --only chains
 
 # The check must reject a floorplan whose macros are mirrored the wrong way,
 # and an outline of the earlier shape.
@@ -279,7 +305,8 @@ floorplan-check-fails:
 
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 CI_STEPS = ci-function ci-flow equivalence early floorplan-check floorplan-check-fails \
-           spares-cts signoff-verdict-fails ci-single ci-single-layout ci-lowpower ci-lowpower-layout
+           spares-cts signoff-verdict-fails ci-single ci-single-layout ci-lowpower ci-lowpower-layout \
+           ci-compact
 
 ci-function:
 	$(SIGNOFF) --only $(CI_FUNCTION_CHECKS) --out build/ci/function
@@ -301,7 +328,9 @@ spares-cts: $(BUILD)/7_cts.odb
 	$(MAKE) --no-print-directory check-spares CHECK_FINAL=$(BUILD)/7_cts.def CHECKS_OUT=$(BUILD)/checks_cts
 
 # Every step runs, and the last line counts them. The revision's layout is
-# built in its own folder beside the first steps, and its step waits for it.
+# built in its own folder beside the first steps, with the derivative's
+# placement beside it once the revision's netlist is synthesized, and the
+# revision's step waits for both.
 ci:
 	@mkdir -p $(BUILD); passed=0; failed=0; failures=""; \
 	$(MAKE) --no-print-directory ci-lowpower-build > $(GRADE_BUILD)/ci_lowpower_build.log 2>&1 & build=$$!; \
@@ -337,11 +366,17 @@ CHECK_FINAL        = $(LAYOUT)/final.def
 CHECK_STITCHED     = $(LAYOUT)/final.v
 CHECK_STAGE_LAYOUT = $(LAYOUT)/final.def
 CHECK_STAGE_CLOCKS = propagated
+# A derivative's abstract is held to its own pin listing of its grade.
+CHECK_PIN_REFERENCE = $(if $(DERIVATIVE),checks/$(CONFIG)_pins_$(GRADE).txt,checks/kkr_pins_1g0.txt)
+# Settings that the floorplan check reads, a derivative's own last
+FLOORPLAN_SETTINGS  = --settings flow/settings.tcl $(addprefix --settings ,$(FLOW_SETTINGS))
 include checks/checks.mk
 
 # The low-power revision's sources and the guard on its check inputs, which
-# reads the names that checks.mk sets
+# reads the names that checks.mk sets, and the compact derivative's, which
+# reads the revision's list
 include eco/lowpower/lowpower.mk
+include eco/compact/compact.mk
 
 # Every result is rebuilt where its sources changed, through the GDS and the
 # views. Sign-off and the project's checks both run and leave their reports,
@@ -349,7 +384,7 @@ include eco/lowpower/lowpower.mk
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOG   ?= $(SIGNOFF_OUT)/$(SIGNOFF_NAME).log
 
-signoff: views $(LAYOUT)/final.gds signoff/$(DESIGN).bumps.toml
+signoff: views $(LAYOUT)/final.gds $(BUMPS_FILE)
 	@mkdir -p $(SIGNOFF_OUT)
 	$(SIGNOFF) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(SIGNOFF_NAME) \
 	    > $(SIGNOFF_LOG) 2>&1; echo $$? > $(SIGNOFF_OUT)/$(SIGNOFF_NAME).status
@@ -380,11 +415,20 @@ signoff-verdict-fails:
 	    > $(BUILD)/signoff_verdict_fails.log 2>&1 || { cat $(BUILD)/signoff_verdict_fails.log; exit 1; }
 	grep 'signoff-verdict: not signed off' $(BUILD)/signoff_verdict_fails.log
 
-# Feed points of the IR-drop check, under the bumps over the M9 straps
-bumps: signoff/$(DESIGN).bumps.toml
+# Feed points of the IR-drop check, under the bumps over the M9 straps. A
+# derivative has a file of its own, from its own die (eco/compact/compact.mk).
+BUMPS_FILE = signoff/$(if $(DERIVATIVE),$(CONFIG),$(DESIGN)).bumps.toml
 
-signoff/$(DESIGN).bumps.toml: $(BUILD)/2_pdn.odb signoff/bump_sources.py $(STAMPS)/power_grid.tcl
-	python3 signoff/bump_sources.py --def $(BUILD)/2_pdn.def --settings flow/settings.tcl > $@.new
+bumps: $(BUMPS_FILE)
+
+# The base's file comes from the base's own power grid alone, which a
+# revision's make has the base's make build first ($(REVISION)-base).
+ifeq ($(REVISION),)
+signoff/$(DESIGN).bumps.toml: $(BASE_BUILD)/2_pdn.odb signoff/bump_sources.py $(BASE_BUILD)/stamps/power_grid.tcl
+else
+signoff/$(DESIGN).bumps.toml: $(REVISION)-base signoff/bump_sources.py
+endif
+	python3 signoff/bump_sources.py --def $(BASE_BUILD)/2_pdn.def --settings flow/settings.tcl > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 # Timing, limits and clocks alone, between layouts

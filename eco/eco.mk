@@ -9,12 +9,17 @@ BASE_SUMS = eco/single/base.sha256
 .PHONY: base-sums
 
 base-sums: $(BUILD)/final.def $(BUILD)/final.gds
+	$(call release_sums,base-sums,$(BUILD),$(BASE_SUMS),release 1.2)
+
+# $(1) target, $(2) build folder, $(3) file of sums, $(4) release
+define release_sums
 	@status=0; for file in final.def final.gds; do \
-	    wanted=$$(awk -v grade=$(GRADE) -v file=$$file '$$1 == grade && $$2 == file { print $$3 }' $(BASE_SUMS)); \
-	    found=$$(sha256sum $(BUILD)/$$file | cut -d' ' -f1); \
-	    if [ -z "$$wanted" ]; then echo "base-sums: no sum of $$file for grade $(GRADE)"; status=1; \
-	    elif [ "$$found" != "$$wanted" ]; then echo "base-sums: $(BUILD)/$$file is $$found, release 1.2 has $$wanted"; status=1; \
-	    else echo "base-sums: $$file of grade $(GRADE) is release 1.2's"; fi; \
+	    wanted=$$(awk -v grade=$(GRADE) -v file=$$file '$$1 == grade && $$2 == file { print $$3 }' $(3)); \
+	    found=$$(sha256sum $(2)/$$file | cut -d' ' -f1); \
+	    if [ -z "$$wanted" ]; then echo "$(1): no sum of $$file for grade $(GRADE)"; status=1; \
+	    elif [ "$$found" != "$$wanted" ]; then echo "$(1): $(2)/$$file is $$found, $(4) has $$wanted"; status=1; \
+	    else echo "$(1): $$file of grade $(GRADE) is $(4)'s"; fi; \
 	done; exit $$status
+endef
 
 include eco/single/single.mk

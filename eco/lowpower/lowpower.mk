@@ -77,7 +77,8 @@ GATES_BAD_MACRO     = u_mem_fb0.u_macro
 
 .PHONY: check-macro-gates fault-macro-gates
 
-ifeq ($(REVISION),lowpower)
+# The revision's checks, and a derivative's of its netlist
+ifeq ($(NETLIST_REVISION),lowpower)
 CHECK_TARGETS += check-macro-gates
 endif
 
@@ -142,8 +143,14 @@ CI_LOWPOWER_CHECKS ?= design,bench
 
 .PHONY: ci-lowpower ci-lowpower-build ci-lowpower-layout
 
+# The revision's netlist is synthesized first; the derivative's placement,
+# which reads it, then runs beside the revision's layout and never remakes
+# it (eco/compact/compact.mk).
 ci-lowpower-build: lowpower-sources
-	$(MAKE) --no-print-directory finish CONFIG=$(DESIGN)_lowpower
+	$(MAKE) --no-print-directory synth CONFIG=$(DESIGN)_lowpower
+	@$(MAKE) --no-print-directory ci-compact-build > $(GRADE_BUILD)/ci_compact_build.log 2>&1 & compact=$$!; \
+	$(MAKE) --no-print-directory finish CONFIG=$(DESIGN)_lowpower; status=$$?; \
+	wait $$compact || { tail -20 $(GRADE_BUILD)/ci_compact_build.log; status=1; }; exit $$status
 
 ci-lowpower: lowpower-sources
 	signoff run signoff/$(DESIGN)_lowpower.toml -D grade=$(GRADE) --only $(CI_LOWPOWER_CHECKS) --out build/ci/lowpower
