@@ -3,15 +3,35 @@
 # ---------------------------------------------------------------------------
 
 # Worst path from a port's edge: its capture clock, the port's arrival, the
-# slack and the endpoint, empty where none is timed
+# slack and the endpoint, empty where none is timed. A path with no capture
+# clock is passed by: under a max_delay that names only its start, the timer
+# also ends a path at a pin that a constant blocks (presetn at the AND term
+# of the test-mode reset bypass, test_mode being 0), where no register
+# captures it. Where only such paths come first, the search goes on through
+# the paths of each group, one for each endpoint, to the worst that a clock
+# captures.
 proc port_path {port edge delay} {
     set worst ""
+    set passed 0
     foreach path [find_timing_paths -${edge}_from [get_ports $port] -path_delay $delay -group_path_count 1] {
+        if {[get_property $path endpoint_clock] eq "NULL"} { incr passed; continue }
         set slack [get_property $path slack]
         if {$worst eq "" || $slack < [lindex $worst 2]} {
             set start [lindex [get_property $path points] 0]
             set worst [list [get_name [get_property $path endpoint_clock]] [get_property $start arrival] $slack \
                            [get_full_name [get_property $path endpoint]]]
+        }
+    }
+    if {$worst eq "" && $passed} {
+        foreach path [find_timing_paths -${edge}_from [get_ports $port] -path_delay $delay \
+                          -group_path_count 100000 -endpoint_path_count 1] {
+            if {[get_property $path endpoint_clock] eq "NULL"} continue
+            set slack [get_property $path slack]
+            if {$worst eq "" || $slack < [lindex $worst 2]} {
+                set start [lindex [get_property $path points] 0]
+                set worst [list [get_name [get_property $path endpoint_clock]] [get_property $start arrival] $slack \
+                               [get_full_name [get_property $path endpoint]]]
+            }
         }
     }
     return $worst
