@@ -33,6 +33,23 @@ kkr-1g2,setup_slack_ns,0.108829
 kkr-1g2,synth_cells,51278
 kkr-1g2,timed_endpoints,43234
 kkr-1g2,wire_length_um,537351
+kkr-1g2-compact,bench_frame_latency_cycles,43037
+kkr-1g2-compact,bench_frames_dropped,5
+kkr-1g2-compact,bench_workload_end_ns,411191
+kkr-1g2-compact,bench_workload_start_ns,86071
+kkr-1g2-compact,cell_area_um2,8375.55
+kkr-1g2-compact,core_area_um2,35677.6
+kkr-1g2-compact,die_area_um2,37560.2
+kkr-1g2-compact,excepted_endpoints,3506
+kkr-1g2-compact,exceptions,25
+kkr-1g2-compact,hold_slack_ns,0.007885
+kkr-1g2-compact,max_delays_ns,27.2499
+kkr-1g2-compact,period_ns,0.8333
+kkr-1g2-compact,power_mw,50.5328
+kkr-1g2-compact,setup_slack_ns,0.101709
+kkr-1g2-compact,synth_cells,48827
+kkr-1g2-compact,timed_endpoints,43271
+kkr-1g2-compact,wire_length_um,498939
 kkr-1g2-lowpower,bench_frame_latency_cycles,43037
 kkr-1g2-lowpower,bench_frames_dropped,5
 kkr-1g2-lowpower,bench_workload_end_ns,411191
@@ -67,6 +84,23 @@ kkr-1g2-single,setup_slack_ns,0.108829
 kkr-1g2-single,synth_cells,51705
 kkr-1g2-single,timed_endpoints,43238
 kkr-1g2-single,wire_length_um,537724
+kkr-compact,bench_frame_latency_cycles,43037
+kkr-compact,bench_frames_dropped,5
+kkr-compact,bench_workload_end_ns,411191
+kkr-compact,bench_workload_start_ns,86071
+kkr-compact,cell_area_um2,8150.99
+kkr-compact,core_area_um2,35677.6
+kkr-compact,die_area_um2,37560.2
+kkr-compact,excepted_endpoints,3504
+kkr-compact,exceptions,25
+kkr-compact,hold_slack_ns,0.008063
+kkr-compact,max_delays_ns,27.8
+kkr-compact,period_ns,1
+kkr-compact,power_mw,47.113
+kkr-compact,setup_slack_ns,0.149089
+kkr-compact,synth_cells,47353
+kkr-compact,timed_endpoints,43270
+kkr-compact,wire_length_um,497805
 kkr-lowpower,bench_frame_latency_cycles,43037
 kkr-lowpower,bench_frames_dropped,5
 kkr-lowpower,bench_workload_end_ns,411191
