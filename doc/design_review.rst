@@ -420,3 +420,73 @@ N6     The clock tree stage stitches the chains      high      The ECO stage buf
        electrical check failed and the model of
        apb_prdata[9] read 225 ps pessimistic
 =====  ============================================  ========  =================================  ============================
+
+10 Compact derivative
+=====================
+
+The derivative (Kupari-KKR Engine Design Specification, section 16) was read
+against the requirements, the Makefile, the flow's settings and scripts, the
+checks and the sign-off configuration before its first layout. P1 to P5 are
+the findings of that reading, each taken into the derivative as found. P6
+to P9 were found by its first layouts and views.
+
+=====  ============================================  ========  =================================  ============================
+Id     Failing case                                  Severity  Fix                                Covered by
+=====  ============================================  ========  =================================  ============================
+P1     The requirements' outline (3.5 to 1 at 53%    high      The derivative has a rule of its   compact-floorplan-fails in
+       starting utilization, die at most 47,000                own (height 115.830 um, die at     CI (a die a site wider, two
+       um2) can't hold a die of 80% of the base's              most 37,564 um2, utilization       rows taller); the floorplan
+       area with these cells: 53% needs a core of              stated as derived), held by the    check of runs r059 and r060
+       about 44,700 um2. Checked against it, the               floorplan check in place of the    and of CI; the base's
+       derivative fails; checked against nothing,              aspect, while the released         floorplan-check-fails (the
+       its outline is unjudged                                 layouts keep 3.5 to 1 and 53%;     old outline) still fails
+                                                               the locked 47,000 um2 goal and
+                                                               the derivative's own 37,564 um2
+                                                               goal both apply at sign-off
+P2     signoff/kkr.bumps.toml is rebuilt by make     high      The derivative has its own         The derivative's sign-off
+       from whichever build's power grid it is                 signoff/kkr_compact.bumps.toml     runs read 12 + 12 bumps;
+       given and included by the base, the change              from its own grid, included in     the base's file rebuilt
+       and the revision; made from the                         its configuration in place of      byte-identical from the
+       derivative's grid it would hold 8 columns               the base's, whose rule now reads   base's grid in the release
+       of bumps, and a later run of theirs would               the base's build alone (the        clones, and git status
+       have no bump east of about 321 um                       revision's make builds the base    unchanged after the release
+                                                               first)                             runs
+P3     A pin placer run afresh breaks the            high      eco/compact/pins.py writes the     Sign-off's frozen check
+       interleaved order of flow/pins.txt, which               pin file from flow/pins.txt,       (ports, pin_order against
+       sign-off's pin_order compares; and the LEF              each group moved whole over its    the revision's final DEF);
+       pin check compares every abstract with                  channel; the floorplan check       the floorplan check's order
+       release 1.0's, so the derivative's release              holds each edge to that order;     rule and its bad input
+       would fail on its own pins                              the LEF pin check takes a          (two south pins swapped);
+                                                               listing of the derivative's own    check-lef-pins on
+                                                               of each grade                      checks/kkr_compact_pins_*
+P4     The base's spare columns, every 21.6 um,      medium    The derivative's columns are       The spare check on the clock
+       would leave a channel edge up to 22 um from             derived per channel in its own     tree stage (run r057, 17.2 um
+       its first group in narrower channels                    settings; the base's pattern is    before the last two columns)
+                                                               unchanged                          and on the final layouts of
+                                                                                                  r059 to r062
+P5     CI builds the revision's netlist in the       medium    CI synthesizes the revision        CI on the release commit:
+       background; a derivative's step that                    first, then builds the             its ci-compact step, its
+       synthesized or copied the same files beside             derivative's placement beside      time alone and its disk
+       it would race it, and new steps could take              the revision's layout, telling     peak (README, Status)
+       CI past its 20-minute aim                               make that the netlist is old
+P6     In a channel as narrow as the revision's      high      Each channel is at least 14 um     Run r055 (found); runs r056
+       share of logic gives E (13.7 and 14.2 um                between the halos and wide         to r060
+       between the halos), the rows get no taps                enough to keep the macro's gate
+       and are dropped, and at 15.0 um the intake              and tap near its pin
+       macro's tap misses the slew limit                       (specification, section 16.3)
+P7     In the derivative's channels the 12 tree      high      The derivative ranks 40 nets       Runs r057 (found) and r058;
+       nets ranked for a macro's tap all lay far               (macro_tap_candidates); the base   every tap within 32 ps in
+       up the tree for u_mem_fb1 and u_mem_intake,             ranks 12 as before                 r059 to r062
+       and every tap put a tree pin over the aim
+P8     flow/port_path.tcl took the first path of     high      A path with no capture clock is    The derivative's views of
+       each group from a port; under a max_delay               passed by, and where only such     both grades; the released
+       that names only its start, the timer ends               come first the search goes on      views rebuilt equal to the
+       one from presetn at a pin that test_mode                through one path for each          committed ones on the
+       blocks, with no clock, and the derivative's             endpoint                           release commit
+       view build stopped there
+P9     make -j3 release of the derivative could      medium    The derivative's netlist rule      The release runs r061 and
+       run the revision's synthesis (for its own               copies the revision's sources      r062 on clean clones
+       netlist) and the revision's layout (for the             once in this make, then has the
+       frozen start) in two makes at once on the               revision's make synthesize; the
+       same files                                              revision's layout starts after
+=====  ============================================  ========  =================================  ============================

@@ -19,8 +19,9 @@ release record.
 The block comes in two speed grades from the same RTL, with the core clock at
 1.0 GHz or 1.2 GHz. Both have the same outline, pins, macro row and power
 grid, so either grade fits the same place in the chip. These notes describe
-release 1.2, section 9 adds what release 1.3 changes, and section 10 the
-low-power revision of release 1.5. Where a figure
+release 1.2, section 9 adds what release 1.3 changes, section 10 the
+low-power revision of release 1.5, and section 11 the compact derivative of
+release 1.6. Where a figure
 differs between the grades, it is given in one column per grade, the 1.0 GHz
 figures from sign-off run r019 and the 1.2 GHz figures from sign-off run
 r020. Each run built its grade with ``make signoff`` from a clean clone of
@@ -914,3 +915,158 @@ Total saving                         17.903 mW           22.321 mW
 The figures rest on the macro's typical Liberty view and on sign-off's fixed
 5 mW a macro, and are estimates. The IR-drop check takes the same power.
 
+
+11 Compact derivative
+=====================
+
+11.1 Not a drop-in
+------------------
+
+Release 1.6 adds the compact derivative of both grades, the low-power
+revision laid out again in a die of the base's height and 80% of its area
+for a chip with narrower channel columns (Kupari-KKR Engine Design
+Specification, section 16). Its netlist is the revision's of the same grade,
+so the function, the registers, the cycles at the ports, ``CTRL.SINGLE``
+and the software of section 9.1 are the revision's.
+
+The derivative is not a drop-in for the base or the revision. It has its
+own abstract, its own pin positions on the north and south edges and its
+own supply straps; it keeps the same ports on the same edges in the same
+order along each edge, which sign-off's frozen check holds against the
+revision's final DEF of the grade. Its views are its own and must not be
+mixed with those of the other layouts. ``make views CONFIG=kkr_compact
+GRADE=1g2`` builds the 1.2 GHz views into ``build/1g2/compact/views``, and
+the LEF, models and SDC views are committed under ``views/compact/1g0`` and
+``views/compact/1g2``, where sign-off's ``rebuilt`` check compares them. The
+two grades' LEFs are byte-identical.
+
+==================  ====================  =========================================
+Item                Value                 Note
+==================  ====================  =========================================
+Size                324.270 x 115.830 um  the derivative's die, 37,560.2 um2
+Class               ``BLOCK``             every copy placed in R0
+Signal pins         188                   M4 to M7, on the die edge
+Supply pins         ``VDD``, ``VSS``      30 M9 straps a rail, 10.8 um apart
+Obstructions        M1 to M9              the whole outline, implant layers too
+==================  ====================  =========================================
+
+11.2 Pins
+---------
+
+The pin groups are listed below with the centre coordinates of their first
+and last pins along the edge, as the derivative's LEF gives them. The west
+edge is the base's (section 2.2), pin for pin. Each group on the north and
+south edges keeps the base's layers, pitch and span and stands over the
+channel that it feeds.
+
+==========================================  ======  ==========  ========  ========
+Pins                                        Edge    Layers      From um   To um
+==========================================  ======  ==========  ========  ========
+``rst_n``                                   north   M5          159.228   159.228
+``clk``                                     north   M7          166.160   166.160
+``pix_data[11:0]``, ``pix_sof``,            north   M5, M7      274.448   275.792
+``pix_sol``, ``pix_valid``
+``fld_valid``, ``fld_sol``, ``fld_sof``,    south   M5, M7      155.024   170.192
+``fld_data[63:0]``
+west pins, as in section 2.2                west    M4, M6        2.172    27.920
+==========================================  ======  ==========  ========  ========
+
+11.3 Clocks and timing
+----------------------
+
+The tree still aims each macro 50 ps ahead of the mean of its bank-port
+registers, through the macro's own gate and tap as in the revision. The
+insertion delays that the derivative's functional models give at 50 ps of
+slew at the pin are listed below, as ``make view-summary CONFIG=kkr_compact``
+read them from the views of runs r059 and r060 (``runs/r059_view_summary.txt``
+and ``runs/r060_view_summary.txt``), against the revision's of section 10.1:
+at SS the low end of the insertion rises by 8.4 ps at 1.0 GHz and 0.2 ps
+at 1.2 GHz, and its high end falls by 4.4 and 26.8 ps. The worst
+slack that sign-off found is listed below against the revision's release
+runs.
+
+===================  ======  ==============  ==============  ==============  ==============
+Check                Corner  revision 1.0    derivative 1.0  revision 1.2    derivative 1.2
+===================  ======  ==============  ==============  ==============  ==============
+Setup                SS      +143.1 ps       +149.1 ps       +94.3 ps        +101.7 ps
+Hold, both modes     FF      +7.9 ps         +8.1 ps         +7.7 ps         +7.9 ps
+Port-register skew   SS      25.8 ps         24.4 ps         27.1 ps         15.7 ps
+===================  ======  ==============  ==============  ==============  ==============
+
+=========  ======  ====================  ====================
+Clock      Corner  1.0 GHz (r059)        1.2 GHz (r060)
+=========  ======  ====================  ====================
+``clk``    SS      196.0 to 291.0 ps     178.1 to 265.5 ps
+``clk``    FF      120.6 to 187.3 ps     110.9 to 173.0 ps
+``pclk``   SS      42.6 to 50.9 ps       42.8 to 51.1 ps
+=========  ======  ====================  ====================
+
+The port budgets and constraints are those of section 4; the SDC views are
+the derivative's own.
+
+11.4 Supply feed
+----------------
+
+The grid has the base's straps and pitches over the narrower die. The
+IR-drop sign-off fed it from the same bump array as the base's, laid centred
+on the derivative's die, as listed below.
+
+==========================  ==========================================
+Item                        Value
+==========================  ==========================================
+M9 straps of each rail      1.6 um wide, 10.8 um apart, 30 per rail
+Bump pitch and pad          43.2 um, 16 um square, as the base's
+Bumps over one block        8 columns x 3 rows, 12 ``VDD``, 12 ``VSS``
+First bump centre           (10.935, 14.715) um in block coordinates
+Feed points                 240 ``VDD`` and 240 ``VSS`` on M9
+==========================  ==========================================
+
+The chip's bump array for the derivative's copies must keep the pitch, the
+pads and the chessboard of nets, with a bump centre at (10.935, 14.715) um
+of each copy; the IR-drop figures of section 11.5 hold for that feed only.
+
+11.5 Power and IR drop
+----------------------
+
+The power of one instance on the workload of section 5.1 is listed below
+against the revision's release runs r049 and r048, as ``make power-table
+CONFIG=kkr_compact POWER_BEFORE=...`` gave it with the revision's sign-off
+run as its first column (``runs/r059_power_table.txt`` and
+``runs/r060_power_table.txt``).
+
+==================================  ============  ==============  ============  ==============
+Group                               revision 1.0  derivative 1.0  revision 1.2  derivative 1.2
+==================================  ============  ==============  ============  ==============
+Macro clock pins                    2.025 mW      2.025 mW        2.398 mW      2.398 mW
+Macros' other pins and leakage      1.037 mW      0.997 mW        1.078 mW      1.030 mW
+Sign-off's 5 mW per macro           30.000 mW     30.000 mW       30.000 mW     30.000 mW
+Bank-port registers                 1.080 mW      1.026 mW        1.260 mW      1.245 mW
+Other registers, spares included    5.862 mW      6.026 mW        6.870 mW      7.245 mW
+Clock network, with the gates       3.010 mW      3.111 mW        3.828 mW      3.758 mW
+Combinational logic                 3.584 mW      3.774 mW        4.329 mW      4.668 mW
+Standard-cell leakage               0.128 mW      0.155 mW        0.140 mW      0.190 mW
+Total                               46.726 mW     47.113 mW       49.905 mW     50.533 mW
+Eight instances                     373.8 mW      376.9 mW        399.2 mW      404.3 mW
+==================================  ============  ==============  ============  ==============
+
+The derivative draws 0.39 mW (0.8%) more than the revision at 1.0 GHz and
+0.63 mW (1.3%) more at 1.2 GHz, within its goals of 53.0 and 59.0 mW. The
+macros' clock edges are the revision's. The rise lies in the registers,
+the logic and the leakage: the derivative has 926 and 1,043 more cells
+(52,841 and 54,672 placed) and 832 and 927 more hold buffers, of which 382
+and 421 stand in chains into the data inputs of one macro (``u_mem_fa0`` at
+1.0 GHz, ``u_mem_fb1`` at 1.2 GHz), whose clock tap hangs on a nearer tree
+net with a smaller lead (specification, section 16.8). Its shorter wires
+carry 3.3% and 4.3% less capacitance.
+
+The static drop that sign-off found with the feed of section 11.4 is listed
+below.
+
+==========  ==============  ==============  ==============  ==============
+Rail        revision 1.0    derivative 1.0  revision 1.2    derivative 1.2
+==========  ==============  ==============  ==============  ==============
+worst       0.77%           0.72%           1.05%           1.04%
+==========  ==============  ==============  ==============  ==============
+
+The figures rest on the macro's typical Liberty view and on sign-off's fixed
+5 mW a macro, and are estimates.

@@ -948,3 +948,251 @@ Power on the workload       at most 53.0 mW     at most 59.0 mW
 Both power goals lie at least 18% below the single-frame change of release
 1.3 (64.63 and 72.23 mW).
 
+
+16 Compact derivative
+=====================
+
+16.1 Reason and outline rule
+----------------------------
+
+The chip places the engine once in each of its eight imaging channels, so
+every um2 of the engine counts eight times. The base's outline (section 10)
+was set by a starting utilization of 53% at an aspect of 3.5 to 1, not by
+what the cells need: after routing the standard cells fill about a third of
+the core that the macros and their keep-outs leave. The compact derivative
+lays out the low-power revision (section 15) again for a chip with narrower
+channel columns. It keeps the base's height, so that the receiver to the
+north and the classifier to the south keep theirs, and its width shrinks.
+
+The derivative is a product of its own. Its RTL is the revision's exactly,
+and its netlist is the revision's synthesized netlist of the same grade,
+which ``make`` takes from the revision's build and never synthesizes again.
+Its stages from the floorplan on are built in ``build/GRADE/compact`` with
+the settings of ``eco/compact/settings.tcl`` laid over the base's. The
+requirements' outline rule (3.5 to 1, 53% at the start, die at most
+47,000 um2) stays the rule of the six released layouts. The derivative
+cannot meet it by its purpose, since 53% of these cells and macros needs a
+core of about 44,700 um2. Its own rule replaces the aspect ratio and the
+starting utilization for it alone:
+
+- the die is 115.830 um high, as the base's;
+- the die area is at most 37,564 um2, 80.0% of the base's 46,955 um2, so the
+  width is at most 324.30 um;
+- the starting utilization follows from the netlist and is stated, not
+  chosen.
+
+The locked goal of at most 47,000 um2 of die still applies and is met.
+
+16.2 Outline
+------------
+
+The height keeps the base's 413 rows, its margins of 2.16 um and its macro
+grid, so the macro row stands at y = 28.08 um as in the base. The widest die
+within 37,564 um2 whose core is a whole number of 0.054 um sites has 5,925
+sites:
+
+==========  ===================  ==============
+Outline     Size (um)            Area (um2)
+==========  ===================  ==============
+Die         324.270 x 115.830    37,560.2
+Core        319.950 x 111.510    35,677.6
+==========  ===================  ==============
+
+The die is 79.99% of the base's and 2.80 times as wide as it is tall. The
+revision's netlists hold 6,776.6 um2 of cells at 1.0 GHz and 6,939.8 um2 at
+1.2 GHz, with 16,758.0 um2 of macros, so the core starts at 65.96% and
+66.42% utilization. The floorplan check holds the derivative to 66.2%
+within 0.5 points, to its height and to its area ceiling, and still holds
+the released layouts to 3.5 to 1 and 53%.
+
+16.3 Channels
+-------------
+
+The six macros, their 2 um halos and the two back-to-back gaps take
+212.4 um of the core's width, which leaves 107.6 um for the three channels
+before the macro grid rounds the origins. Each channel is derived from
+what it must carry:
+
+- **Pins.** Each channel faces two macros' pin edges, 523 pins a macro on
+  M4 along the 84 um edge: 256 read-data, 256 write-data, 8 address, write
+  enable, chip enable and clock. Beside them stand the two bank ports and
+  memory wrappers, about 167 um2 a macro (``kkr_bank`` and ``kkr_sram`` of
+  the 1.0 GHz netlist), which at 50% take 7.6 um of an 87.6 um high channel.
+  A channel must also be at least 14 um wide between its halos, or its rows
+  get no taps.
+- **Logic.** In the revision's routed layouts (runs r049 and r048, read by
+  ``flow/channel_use.py``) channels W, C and E hold 1,407 to 1,556, 3,570 to
+  3,599 and 772 to 778 um2 of cells, and the south band 2,254 to 2,281 um2.
+  Held at the derivative's mean share of the free core (about 47%), that
+  logic would need about 144 um of channels, so a third of it moves to the
+  south band, whose 7,653 um2 then fill to about half.
+- **Tracks.** The read and write words cross the bottom of the macro row on
+  their way to and from the lanes in channel C and the south band. In the
+  revision's routed layouts W, C and E are crossed there by at most 478,
+  1,672 and 206 vertical wires, and the macros by about 300 more on M5 and
+  M7. M3, M5 and M7 give 27.8, 19.4 and 13.8 vertical tracks a micron after
+  the straps, and 45.7 after the router's 25% reserve, so the crossings need
+  10.5, 36.6 and 4.5 um.
+
+W and E carry fewer vertical wires than any width over 14 um holds, so
+their widths are set by their logic. C carries the read words of four
+macros to the lanes, which need 36.6 um of tracks beside the wiring of its
+own logic. Each channel is therefore given an equal share for its logic, and
+C its tracks on top: ``3 s + 36.6 = 107.6`` gives ``s`` = 23.7 um, so W and
+E are about 23.7 um wide and C about 60.3 um. On the macro grid the channels
+are:
+
+=======  ======================  ==========  ==================
+Channel  Between the pin edges   Width (um)  Between the halos
+=======  ======================  ==========  ==================
+W        35.410 to 63.504 um     28.094      24.094
+C        130.450 to 194.832 um   64.382      60.382
+E        261.778 to 288.576 um   26.798      22.798
+=======  ======================  ==========  ==================
+
+A first plan shared the width in proportion to the revision's channel logic
+(28.4, 65.1 and 13.7 um between the halos). Channel E then had no rows
+under the 14 um rule, and at 15.0 um the clock tap of ``u_mem_intake``
+reached 68 ps of slew at SS against the 50 ps limit, since no tree net near
+its clock pin arrived early enough in a channel that full (run r055). The
+plan above was judged at global routing in both grades (run r056) and
+taken.
+
+In the derivative's routed layouts each channel and the south band hold
+cells over 46% to 52% of their area (runs r059 and r060). The longest
+read-word route, from ``u_mem_fa0``'s read pins to its bank port's capture
+registers in channel C (``flow/read_words.py``), is 162.3 um at 1.0 GHz and
+175.1 um at 1.2 GHz, against 192.7 and 188.1 um in the revision.
+
+16.4 Macro row
+--------------
+
+The macro order, orientations and pin-edge faces are the base's (section
+10), since the derivation gave no reason to change them. The origins, all at
+y = 28.080 um, are given below.
+
+=======  ==================  ===========  ==========  ==========
+Order    Instance            Orientation  x (um)      Pins face
+=======  ==================  ===========  ==========  ==========
+1        ``u_mem_kernel``    MY           2.160       channel W
+2        ``u_mem_fa0``       R0           63.504      channel W
+3        ``u_mem_fa1``       MY           97.200      channel C
+4        ``u_mem_fb0``       R0           194.832     channel C
+5        ``u_mem_fb1``       MY           228.528     channel E
+6        ``u_mem_intake``    R0           288.576     channel E
+=======  ==================  ===========  ==========  ==========
+
+16.5 Pins
+---------
+
+The derivative has the same ports on the same edges in the same order as
+the revision: pixels and ``clk`` north, the field south, APB, ``irq``,
+``pclk``, test and scan west. Sign-off's frozen check holds its ports and
+the order of its pins on each edge to the revision's final DEF of the same
+grade, because a chip's channel routing keeps that order. The pin file is
+written by ``eco/compact/pins.py`` from ``flow/pins.txt``, whose interleaved
+order it keeps (``fld_data[19]``, ``fld_data[52]``, ``fld_data[22]`` and so
+on). The west pins keep their places, as the derivative keeps the base's
+west edge. Each north and south group keeps its layers, shapes, pitch and
+span, and moves whole by the multiple of 0.192 um (the common pitch of the
+M5 and M7 tracks) that brings its centre nearest the centre of the channel
+that it feeds:
+
+==============================  =====  ===================  ==========  ===================
+Group                           Edge   Span (um)            Moved (um)  Over
+==============================  =====  ===================  ==========  ===================
+``rst_n``, ``clk``              north  159.216 to 166.176   -40.128     channel C
+``pix_*`` (15 pins)             north  274.432 to 275.808   -47.232     channel E
+``fld_*`` (67 pins)             south  155.008 to 170.208   -52.992     channel C
+APB, ``irq``, ``pclk``, test    west   as in the base       0           \-
+and scan (104 pins)
+==============================  =====  ===================  ==========  ===================
+
+Within the pixel and field groups the pins stand 0.192 um apart on each of
+M5 and M7, as in the base. The LEF pin check holds each grade's abstract to
+a listing of the derivative's own (``checks/kkr_compact_pins_GRADE.txt``,
+written by ``make compact-pins-reference`` from its first signed-off
+abstract), so that the derivative's release compares its own pins and
+supply shapes.
+
+16.6 Power grid and bumps
+-------------------------
+
+The grid keeps the base's straps and pitches on M5 to M9 (section 10), laid
+over the narrower die. The IR-drop check is fed from the same bump array as
+the base's, 43.2 um apart with 16 um pads, VDD and VSS alternating, laid
+centred on the derivative's die by ``signoff/bump_sources.py``: 8 columns
+and 3 rows, the first bump at (10.935, 14.715) um, 12 VDD and 12 VSS bumps
+feeding 240 points each on M9. The derivative's file
+``signoff/kkr_compact.bumps.toml`` is made from its own power grid (``make
+bumps CONFIG=kkr_compact``) and its sign-off configuration includes it in
+place of the base's, whose file is made from the base's grid alone.
+
+16.7 Spare cells
+----------------
+
+The spare groups are the base's (section 12), but the base's columns, every
+21.6 um, would leave a narrow channel's edge up to 22 um from its first
+group. The derivative's columns are derived per channel from its macro
+positions: the base's columns outside the channels, one column at the
+centre of W (49.457 um) and of E (275.177 um) and two at the quarters of C
+(147.546 and 177.737 um), and, where two columns still stand more than
+21.6 um apart, one halfway between them (61.449, 132.093, 162.642, 190.389
+and 260.709 um). Over a macro such a column holds groups in the south band
+alone; the one at 162.642 um stands in C and gives C a third column.
+The 19 columns and the base's five rows give 95 pattern points, of which
+39 keep a group clear of the macros' keep-outs: 19 in the south band and 5
+in each of the four rows above it, one in W, three in C and one in E. The
+spare check counted them on the final layouts of runs r059 and r060 as
+below.
+
+================================  ==================  ==================
+Figure                            1.0 GHz (r059)      1.2 GHz (r060)
+================================  ==================  ==================
+Groups, full                      39 of 39            39 of 39
+Spare cells, of them flops        585, 78             585, 78
+Spare area                        73.4 um2            73.4 um2
+Share of the function's area      0.91%               0.88%
+Largest distance to a group       16.21 um (of 20)    16.33 um (of 20)
+================================  ==================  ==================
+
+The farthest cells stand at the top of channel C, beside the halo of
+``u_mem_fa1``, 12 um above the top row of groups. The spare check holds
+every logic cell to 20 um of a full group on the clock tree stage and on
+the final layout; on the clock tree stage of run r057, before the halfway
+columns at 61.4 and 162.6 um were added, the farthest cell stood 17.2 um
+from a group, at the south edge between the columns at 147.5 and 177.7 um.
+
+16.8 Clock taps
+---------------
+
+The clock tree stage hangs each macro's gate on the tree net that brings
+its clock pin nearest 50 ps ahead of its bank-port registers (section 15.3),
+choosing among the tree nets ranked first by estimated arrival. The base
+ranks 12. In the derivative's channels the leaf nets near the clock pins of
+``u_mem_fb1`` and ``u_mem_intake`` arrive too late for that lead, so the
+twelve nets ranked first all lay far up the tree, and each way of hanging
+the tap on them put a tree pin over the 32 ps tap aim (51 and 76 ps at
+1.2 GHz, run r057). The derivative ranks 40, which takes in nearer nets
+within the aim. Where the lead that such a net gives falls short of the
+macros' input hold, hold repair adds the delay.
+
+16.9 Sign-off
+-------------
+
+The derivative is signed off with ``signoff/kkr_compact.toml`` and the grade
+files ``signoff/kkr_compact.grade_1g0.toml`` and
+``signoff/kkr_compact.grade_1g2.toml``, which include the locked limits and
+set the names ``kkr-compact`` and ``kkr-1g2-compact``. ``make signoff
+CONFIG=kkr_compact GRADE=1g2`` builds the revision's layout of the grade and
+checks its release 1.5 sums (the start of the frozen check), builds the
+derivative and signs it off. Its ``[frozen]`` table keeps the ports and the
+pin order of the revision's final DEF. Its goals are listed below.
+
+==========================  ==================  ====================
+Item                        1.0 GHz             1.2 GHz
+==========================  ==================  ====================
+Sign-off name               ``kkr-compact``     ``kkr-1g2-compact``
+Die area                    at most 37,564 um2  at most 37,564 um2
+Power on the workload       at most 53.0 mW     at most 59.0 mW
+==========================  ==================  ====================

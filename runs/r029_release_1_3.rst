@@ -43,4 +43,4 @@ was used.
 The changed layouts of both release runs are byte-identical to those of
 runs r027 and r028, and to a second build of the same scripts in the
 working tree, whose sums of the GDS, final DEF, netlist and SPEF views equal
-the release runs' (release notes, section 3.5).
+the release runs' (release notes, section 4.5).

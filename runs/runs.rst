@@ -154,6 +154,25 @@ r054   1g0    7c593b7      ECO                 +109.3  0      +8.4  \-        0 
 r054   1g2    7c593b7      ECO                 +102.4  0      +8.2  \-        0    25317
 r054   1g0    7c593b7      ECO, revision       +137.9  0      +8.2  \-        0    24896
 r054   1g2    7c593b7      ECO, revision       +88.8   0      +8.2  \-        0    25050
+r055   1g0    90128d4      clock tree          \-      \-     \-    \-        \-   \-
+r055   1g2    90128d4      global route        \-      \-     \-    \-        \-   \-
+r056   1g0    90128d4      global route        +120.3  0      +5.0  3         \-   \-
+r056   1g2    90128d4      global route        +90.5   0      +5.2  23        \-   \-
+r057   1g0    90128d4      ECO                 +147.3  0      +8.3  \-        0    \-
+r057   1g2    90128d4      global route        \-      \-     \-    \-        \-   \-
+r058   1g2    90128d4      global route        +96.3   0      +5.0  28        \-   \-
+r059   1g0    458ade8      detailed placement  +10.4   0      \-    \-        \-   24633
+r059   1g0    458ade8      clock tree          +115.0  0      +5.1  \-        \-   24789
+r059   1g0    458ade8      global route        +129.9  0      +5.1  6         \-   24987
+r059   1g0    458ade8      detailed route      +144.8  0      -0.6  \-        0    24987
+r059   1g0    458ade8      ECO                 +144.8  0      +8.3  \-        0    24996
+r059   1g0    458ade8      sign-off            +149.1  0      +8.1  \-        0    24909
+r060   1g2    458ade8      detailed placement  +8.3    0      \-    \-        \-   24793
+r060   1g2    458ade8      clock tree          +91.1   0      +5.0  \-        \-   25071
+r060   1g2    458ade8      global route        +92.0   0      +5.2  25        \-   25214
+r060   1g2    458ade8      detailed route      +97.3   0      +5.5  \-        0    25214
+r060   1g2    458ade8      ECO                 +97.3   0      +8.4  \-        0    25221
+r060   1g2    458ade8      sign-off            +101.7  0      +7.9  \-        0    25134
 =====  =====  ===========  ==================  ======  =====  ====  ========  ===  =====
 
 The global-route stage of r012 on the 1.2 GHz grade stopped on one clock pin
@@ -194,6 +213,16 @@ and r052 and r053 on the change (``r048_release_1_5.rst``).
 Run r054 rebuilt the base and the revision of both grades from the ECO
 stage with the flow of commit 7c593b7, in the working tree, and the change
 after them; every layout kept its release sums (``r054_eco_rebuild.rst``).
+
+Runs r055 to r060 are the compact derivative's first layouts
+(``r055_compact_floorplan.rst``, ``r059_compact_first.rst``), built from the
+revision's netlists in the working tree. Runs r055, r056 and r058 used
+scratch settings over the flow of commit 90128d4, and r057 that commit's
+first settings. r055 stopped at detailed placement with channel E at 13.7
+and 14.2 um, and at the clock tree stage (1.0 GHz) or global route
+(1.2 GHz) on a macro tap's slew with E at 15.0 um; r057 stopped at 1.2 GHz
+on one clock pin over its limit at global route, and its 1.0 GHz row is the
+flow's ECO timing. A row of these runs with dashes kept no figures.
 
 2 Records
 =========
@@ -252,6 +281,12 @@ r051   ``r048_release_1_5.rst``, ``signoff/r051_kkr-1g2.txt``
 r052   ``r048_release_1_5.rst``, ``r048_power.rst``, ``signoff/r052_kkr-single.txt``
 r053   ``r048_release_1_5.rst``, ``r048_power.rst``, ``signoff/r053_kkr-1g2-single.txt``
 r054   ``r054_eco_rebuild.rst``
+r055   ``r055_compact_floorplan.rst``
+r056   ``r055_compact_floorplan.rst``
+r057   ``r055_compact_floorplan.rst``
+r058   ``r055_compact_floorplan.rst``
+r059   ``r059_compact_first.rst``, ``r059_view_summary.txt``, ``r059_power_table.txt``, ``r059_final.png``
+r060   ``r059_compact_first.rst``, ``r060_view_summary.txt``, ``r060_power_table.txt``
 =====  =====================================
 
 Two builds between r007 and r008 have no row, since each was made only to
