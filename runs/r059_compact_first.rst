@@ -17,7 +17,7 @@ Run             Sign-off                                                        
 ==============  =========================================================================  ==================
 r059, 1.0 GHz   ``SIGNOFF PASS kkr-compact: 30 passed; not applicable: antenna, levels,    12 passed, 0 failed
                 faults, record``
-r060, 1.2 GHz   ``SIGNOFF PASS kkr-1g2-compact: 30 passed; not applicable: antenna,        R060_CHECKS
+r060, 1.2 GHz   ``SIGNOFF PASS kkr-1g2-compact: 30 passed; not applicable: antenna,        12 passed, 0 failed
                 levels, faults, record``
 ==============  =========================================================================  ==================
 
@@ -105,4 +105,7 @@ eight chains, 39 spare groups full with every logic cell within 16.21 um
 of one, the LEF pins equal to the derivative's listing, every macro's
 clock through its own gate and tap, and the view-ports check within
 +0.32 and -0.65 ps at the SDC view's drive, with its ten bad inputs
-caught. R060_CHECK_FIGURES
+caught. At 1.2 GHz they gave SLVT 6.00%, stage spread 126.8 ps (limit
+166.7), 22 groups, clock tree slew at most 45.3 ps at SS, depth 15, 9,953
+flops shifted, 39 spare groups with every logic cell within 16.33 um, and
+the view-ports check within +0.35 and -0.61 ps at the SDC view's drive.
