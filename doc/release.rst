@@ -6,10 +6,210 @@
 Kupari-KKR Engine Release Notes
 =====================================
 
-1 Release 1.5
+1 Release 1.6
 =============
 
 1.1 Release
+-----------
+
+Release 1.6 adds the compact derivative of both grades: the low-power
+revision of release 1.5 laid out again, from its synthesized netlist, in a
+die of the base's height and 80% of its area, 324.270 x 115.830 um, for a
+chip with narrower channel columns (Kupari-KKR Design Specification,
+section 16). It is signed off as ``kkr-compact`` and ``kkr-1g2-compact``.
+The base, the single-frame change and the revision of both grades are
+rebuilt from the same commit with their layouts and views unchanged. The
+release is identified by the commit and runs below.
+
+=============================  ==================================================
+Item                           Value
+=============================  ==================================================
+Version                        1.6
+Release commit                 e2d872e
+Derivative netlist             the revision's synthesized netlist of the grade
+                               (RTL of commit 5c7a51f with ``eco/single/rtl.patch``
+                               and ``eco/lowpower/rtl.patch``)
+Derivative layouts             ``build/GRADE/compact``, sums in section 1.3
+Released layouts               base (release 1.2), change (release 1.3) and
+                               revision (release 1.5) of both grades, rebuilt
+                               equal to their sums (runs r063 and r064)
+=============================  ==================================================
+
+The release runs below were each ``make -j3 release`` on a clean clone of
+commit e2d872e, with the locked limits beside it, one sign-off at a time.
+Sign-off passed in both, ``frozen``, ``rebuilt``, ``goals`` and ``record``
+included, all of the project's checks passed, and ``make release`` exited
+0. Runs r063 and r064 rebuilt the released layouts beside them (section
+1.3).
+
+===================  ===============================================  ====  ============================================  ===================
+Layout               Command                                          Run   Sign-off                                      Project's checks
+===================  ===============================================  ====  ============================================  ===================
+derivative, 1.0 GHz  ``make release CONFIG=kkr_compact``              r061  ``SIGNOFF PASS kkr-compact: 31 passed``       12 passed, 0 failed
+derivative, 1.2 GHz  ``make release CONFIG=kkr_compact GRADE=1g2``    r062  ``SIGNOFF PASS kkr-1g2-compact: 31 passed``   12 passed, 0 failed
+===================  ===============================================  ====  ============================================  ===================
+
+Not applicable in both: antenna, levels and faults. The status lines of
+each run are in ``runs/signoff/r061_kkr-compact.txt`` and
+``runs/signoff/r062_kkr-1g2-compact.txt``, and the record of the runs in
+``runs/r061_release_1_6.rst``. The derivative's first layouts (runs r059
+and r060, ``runs/r059_compact_first.rst``) were built and signed off in the
+working tree before the release commit, and the release runs rebuilt them
+byte for byte. Commits after e2d872e change documents and records only.
+
+1.2 Changes from release 1.5
+----------------------------
+
+- ``CONFIG=kkr_compact`` lays out the revision's netlist of the grade, which
+  the revision's own make synthesizes, from the floorplan on in
+  ``build/GRADE/compact``, with ``eco/compact/settings.tcl`` read over
+  ``flow/settings.tcl``: the die, the macro origins of the derived channels,
+  the spare columns and 40 tree nets for each macro's clock tap.
+- ``eco/compact/pins.py`` writes the derivative's pin file from
+  ``flow/pins.txt``, each north and south group moved whole over its
+  channel, in the released order; the west edge is the base's.
+- The derivative has its own bump file ``signoff/kkr_compact.bumps.toml``,
+  from its own power grid; the base's file is now made from the base's grid
+  alone.
+- ``signoff/kkr_compact.toml`` and its grade files hold the ports and the
+  pin order to the revision's final DEF of the grade, whose release 1.5 sums
+  ``make signoff`` checks first, and set the goals ``die_area_um2`` at most
+  37,564 um2 and ``power_mw`` at most 53.0 and 59.0 mW.
+- The floorplan check holds the derivative to its outline rule (height,
+  area ceiling, stated utilization) and every layout to the pin order of
+  ``flow/pins.txt``; the LEF pin check takes the derivative's own listings.
+  Make stops when a check input of the derivative lies in another
+  configuration's build.
+- ``flow/port_path.tcl`` passes by a path that no clock captures, which the
+  derivative's first view build met (review P8); the released views
+  rebuilt equal.
+- CI builds the derivative's 1.0 GHz placement beside the revision's layout
+  and runs its floorplan check with the new rules' bad inputs and the input
+  guard's.
+
+1.3 Figures and checksums
+-------------------------
+
+The figures of the derivative's release runs are listed below against the
+revision's release runs of release 1.5 (r049 and r048).
+
+==================================  ==============  ==============  ==============  ==============
+Figure                              revision 1.0    derivative 1.0  revision 1.2    derivative 1.2
+                                    (r049)          (r061)          (r048)          (r062)
+==================================  ==============  ==============  ==============  ==============
+Die                                 46,954.9 um2    37,560.2 um2    46,954.9 um2    37,560.2 um2
+Starting utilization                52.62%          65.96%          52.99%          66.42%
+Utilization after routing           55.7%           70.1%           56.0%           70.7%
+Setup at SS                         +143.1 ps       +149.1 ps       +94.3 ps        +101.7 ps
+Hold at FF, both modes              +7.9 ps         +8.1 ps         +7.7 ps         +7.9 ps
+Port-register skew                  25.8 ps         24.4 ps         27.1 ps         15.7 ps
+Clock tree slew at SS               48.5 ps         43.1 ps         44.3 ps         45.3 ps
+Stage spread                        127.9 ps        107.6 ps        96.2 ps         126.8 ps
+SLVT share                          3.68%           4.29%           5.84%           6.00%
+Placed cells, spares included       51,915          52,841          53,629          54,672
+Spare groups, farthest cell         55, 15.0 um     39, 16.2 um     55, 15.1 um     39, 16.3 um
+Routed wire length                  525,232 um      497,805 um      532,040 um      498,939 um
+Longest read-word route             192.7 um        162.3 um        188.1 um        175.1 um
+Static IR drop, worst rail          0.77%           0.72%           1.05%           1.04%
+Power on the workload, TT           46.73 mW        47.11 mW        49.90 mW        50.53 mW
+Power goal                          53.0 mW         53.0 mW         59.0 mW         59.0 mW
+==================================  ==============  ==============  ==============  ==============
+
+The derivative's area is 20.0% below the revision's, for 0.39 mW (0.8%)
+more power at 1.0 GHz and 0.63 mW (1.3%) more at 1.2 GHz, which lies in the
+registers, the logic and the leakage of its 926 and 1,043 more cells,
+most of them hold buffers (Kupari-KKR Integration Notes, section 11.5).
+Its power table against the revision is ``make power-table
+CONFIG=kkr_compact POWER_BEFORE=...``, with the revision's release run as
+the first column (``runs/r059_power_table.txt`` and
+``runs/r060_power_table.txt``).
+
+The SHA-256 sums of the derivative's files that are not committed are
+listed below, as ``make view-sums CONFIG=kkr_compact`` wrote them, with
+those of its committed models and abstract. The release runs' final DEF,
+GDS, netlist and SPEF equal those of the first layouts r059 and r060.
+
+======================  =====  ================================================================
+File                    Grade  SHA-256
+======================  =====  ================================================================
+``kkr.gds``             1g0    26e1f1a77dfd0928d933ea974823ada8ba3d16ad3f7a1876fef48d1c121883b2
+``final.def``           1g0    b390fa41c6a490b73de42c5871e6122a4ffe77bdd410287dd91fc7026e70aca3
+``kkr.v``               1g0    2b7f98c2a5a433bd5fe5210dd810506529646e3b7d1174c92057d5929faa57f3
+``kkr_SS.spef``         1g0    479ea9ddae88ab201655af967d6d841d176f190223b37e348a99d898207c0139
+``kkr_FF.spef``         1g0    479ea9ddae88ab201655af967d6d841d176f190223b37e348a99d898207c0139
+``kkr_func_FF.lib``     1g0    1933be582ecbe8225a5fe40c7de3436eeb98b12b6727cfd70985157bfc9820dc
+``kkr_func_SS.lib``     1g0    9408ee595cdb70ecc5134a75c1ea542bbafef9d63418423a42b55f29718a8881
+``kkr_shift_FF.lib``    1g0    8723b447ffee1ee3ad6055a4c3248a0e1e5184c9eb625b717fae20b395614a94
+``kkr_shift_SS.lib``    1g0    7664b70d648b5d011687b987f0a3d1eef70ccca4dd4aa90e0c7421ca7a148caf
+``kkr.gds``             1g2    ba4f73d6143b53adde7116d0d2d15ffbf2f69b4c3a2e3f4580e5b8519f29a850
+``final.def``           1g2    ba2b13567e8281f01395b331836250100288bab4cc6fe723487e46e4fa322e5b
+``kkr.v``               1g2    dabb93184f7b844e2209ccf14eee8efe7ce52f6cf182ad4f2a111bd82c461b9b
+``kkr_SS.spef``         1g2    187811a44b10e8bf5736a0610ada2d2b029aa182f3e2ea3fbb469a59acda16a6
+``kkr_FF.spef``         1g2    187811a44b10e8bf5736a0610ada2d2b029aa182f3e2ea3fbb469a59acda16a6
+``kkr_func_FF.lib``     1g2    0c81ed0e5f00812568fda95cbfd1b683a4235c6109ddd5874fd6123f22b16181
+``kkr_func_SS.lib``     1g2    f7cd38dcbae04d59d0361ce2715b245033addcc819bf11cfb6e8a28a1ef59fdb
+``kkr_shift_FF.lib``    1g2    512379b4dc32883fdc51bf88f2419e504f809b3c313f2e69177aa68d39890e07
+``kkr_shift_SS.lib``    1g2    72e6fc572e2ab9095172f958dcf6236013d37400e695f8645a8b8fb7a9970537
+``kkr.lef``             both   dac09e7a44545baecf5762eb09b27ecbe5f3a4791fb97d0513f7b1e8245e2b11
+======================  =====  ================================================================
+
+The six released layouts were rebuilt on the release commit, each with
+``make -j2 views`` on a clean clone (run r063 for 1.0 GHz, r064 for
+1.2 GHz), and compared with the sums of releases 1.2, 1.3 and 1.5 (sections
+5.5, 4.5 and 2.3) and with their committed views. Every file listed below
+was equal, and ``git status`` showed no change in either clone, the base's
+bump file ``signoff/kkr.bumps.toml`` included (SHA-256 fd67afba, release
+1.5's).
+
+===============  =====  ==============================================  ============================
+Layout           Grade  Files equal                                     Sums of
+===============  =====  ==============================================  ============================
+base             1g0    final DEF, GDS, netlist, SPEF; 9 committed      release 1.2 (778c69b8 DEF)
+                        views of ``views/1g0``
+base             1g2    the same; ``views/1g2``                         release 1.2 (948a307a)
+change           1g0    the same; ``views/single/1g0``                  release 1.3 (ff0d0c9a)
+change           1g2    the same; ``views/single/1g2``                  release 1.3 (7c0a41f5)
+revision         1g0    the same; ``views/lowpower/1g0``                release 1.5 (7920e9c8)
+revision         1g2    the same; ``views/lowpower/1g2``                release 1.5 (ed435a18)
+===============  =====  ==============================================  ============================
+
+Each derivative release run also rebuilt the revision's layout of its
+grade from synthesis and checked its final DEF and GDS against release
+1.5's sums before signing off (``compact-start``).
+
+1.4 Open and estimated items
+----------------------------
+
+The items of section 2.4 still hold for the revision and the derivative,
+with the changes below.
+
+- The derivative is not a drop-in for the base or the revision: it has its
+  own abstract, pin positions and views, with the same ports and pin order.
+- Its outline rule is its own (specification, section 16.1) and does not
+  meet the requirements' 3.5 to 1 at 53%, which it cannot by its purpose;
+  the locked die-area goal of 47,000 um2 and its own of 37,564 um2 are met.
+- Its IR-drop figures assume the base's bump array laid centred on its own
+  die, first bump at (10.935, 14.715) um (Kupari-KKR Integration Notes,
+  section 11.4).
+- Two of its macros' clock taps hang on nearer tree nets with a smaller
+  lead than 50 ps, and hold repair added 382 and 421 buffers into their
+  data inputs; the derivative has 832 and 927 more hold buffers than the
+  revision in all, and draws 0.8% and 1.3% more power.
+- Its farthest logic cell lies 16.21 and 16.33 um from a spare group, within
+  the 20 um reach, against about 15 um in the base.
+- Global routing left 6 and 25 gcell edges one track over, which detailed
+  routing cleared with no violation.
+- CI covers the derivative at 1.0 GHz through detailed placement only, with
+  its floorplan check, the new rules' bad inputs and its input guard; its
+  clock tree, routing, sign-off, checks and the 1.2 GHz grade are covered by
+  its release runs alone.
+- The builds of the first plan (run r055) and of runs r056 and r058 were
+  made with scratch settings and not kept.
+
+2 Release 1.5
+=============
+
+2.1 Release
 -----------
 
 Release 1.5 adds the low-power revision of both grades, a new RTL with a
@@ -27,7 +227,7 @@ Version                        1.5
 Release commit                 60b78b4
 Revision RTL                   commit 5c7a51f with ``eco/single/rtl.patch`` and
                                then ``eco/lowpower/rtl.patch``
-Revision layouts               ``build/GRADE/lowpower``, sums in section 1.3
+Revision layouts               ``build/GRADE/lowpower``, sums in section 2.3
 Base and change layouts        release 1.2 (commit 7985b8d) and release 1.3
                                (commit a868b6d), final DEF, GDS, netlist and
                                SPEF equal to their sums
@@ -57,7 +257,7 @@ port had no buffer (``runs/r043_port_buffer.rst``); the ECO stage now
 buffers such a port, which changed nothing in the base, the change or the
 1.0 GHz revision.
 
-1.2 Changes from release 1.4
+2.2 Changes from release 1.4
 ----------------------------
 
 - ``eco/lowpower/rtl.patch`` clocks each macro through its own ``kkr_icg``,
@@ -85,7 +285,7 @@ buffers such a port, which changed nothing in the base, the change or the
   stage, the gate check with its bad inputs, the input guard and sign-off's
   frozen check.
 
-1.3 Power and checksums
+2.3 Power and checksums
 -----------------------
 
 The power of one instance on the workload at TT is listed below, from
@@ -130,7 +330,7 @@ File                    Grade  SHA-256
 ======================  =====  ================================================================
 
 The layouts of the base and change runs were compared with the sums of
-releases 1.2 and 1.3 (sections 4.5 and 3.5), and every file listed below was
+releases 1.2 and 1.3 (sections 5.5 and 4.5), and every file listed below was
 equal.
 
 ===============  =====  ===========================  ====================================
@@ -146,10 +346,10 @@ change           1g2    final DEF, GDS, netlist,     release 1.3 (r053), and its
                         SPEF                         DEF equal to release 1.2's
 ===============  =====  ===========================  ====================================
 
-1.4 Open and estimated items
+2.4 Open and estimated items
 ----------------------------
 
-The items of section 2.4 still hold for the base and the change, and hold
+The items of section 3.4 still hold for the base and the change, and hold
 for the revision, with the changes below.
 
 - The two mutants that hold a revision's gate open survive the bench, since
@@ -175,10 +375,10 @@ for the revision, with the changes below.
   rebuilt from the ECO stage on it, and their final DEF, GDS and netlist
   equalled the sums above. No sign-off was run on 7c593b7.
 
-2 Release 1.4
+3 Release 1.4
 =============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.4 changes the timing models of the block, so that chip
@@ -199,7 +399,7 @@ Layouts                        release 1.2 (commit 7985b8d) for the base and
                                sums in all four configurations
 Frozen RTL                     commit 5c7a51f, with ``eco/single/rtl.patch`` for
                                the change
-Timing models                  the 16 models of commit 2e62740 (section 2.3)
+Timing models                  the 16 models of commit 2e62740 (section 3.3)
 =============================  ==================================================
 
 The release runs below were each ``make release`` on a clean clone of
@@ -231,7 +431,7 @@ In every release run the ten bad inputs of the view-ports check failed as
 they must, and the views just built equalled the committed ones byte for
 byte.
 
-2.2 Changes from release 1.3
+3.2 Changes from release 1.3
 ----------------------------
 
 - Each model is written as before into ``views/written`` of the build and
@@ -260,7 +460,7 @@ byte.
   and -11.40 to -2.24 ps raw, -0.06 to +0.00 ps judged in both grades
   (integration notes, section 4.4).
 
-2.3 Checksums
+3.3 Checksums
 -------------
 
 The SHA-256 sums of the 16 committed models are listed below. They are
@@ -289,7 +489,7 @@ File                  Grade  Layout  SHA-256
 ====================  =====  ======  ================================================================
 
 The layouts of the release runs were compared with the sums of the earlier
-releases (sections 3.5 and 4.5), and every file listed below was equal.
+releases (sections 4.5 and 5.5), and every file listed below was equal.
 
 ===============  =====  ===========================  ====================================
 Layout           Grade  Files equal                  Sums of
@@ -304,10 +504,10 @@ change           1g2    final DEF, GDS, netlist,     release 1.3 (r039), and its
                         SPEF                         DEF equal to release 1.2's
 ===============  =====  ===========================  ====================================
 
-2.4 Open and estimated items
+3.4 Open and estimated items
 ----------------------------
 
-The items of section 3.6 still hold, with the changes below.
+The items of section 4.6 still hold, with the changes below.
 
 - Closed: ``presetn`` setup at SS with 50 ps at the clocks, 11.3 to 11.4 ps
   pessimistic as read, is within 0.06 ps judged net of the clock's arrival
@@ -323,10 +523,10 @@ The items of section 3.6 still hold, with the changes below.
 - Closed: the models no longer read ``rst_n`` and ``presetn`` optimistic,
   and the resets need not be judged with the SDC views.
 
-3 Release 1.3
+4 Release 1.3
 =============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.3 adds single-frame capture, ``CTRL.SINGLE``, to the hardened
@@ -335,7 +535,7 @@ alone on release 1.2's layout. With ``SINGLE`` at 1 the admission of a
 frame also clears ``CTRL.ENABLE``, so that each write of ``ENABLE`` = 1 takes
 exactly one frame (Kupari-KKR Interface, section 2.5). The base layout is
 that of release 1.2, rebuilt by ``make`` from the frozen RTL of commit
-5c7a51f and the frozen flow, and compared with the sums of section 4.5
+5c7a51f and the frozen flow, and compared with the sums of section 5.5
 before the patch is applied. Every cell, fill cell, clock tree pin, pin and
 the outline stay as they are, and so do M5 to M9 and the vias V4 to V8. The
 release is identified by the commits and runs below.
@@ -383,7 +583,7 @@ The first sign-off run of the change, r026, failed drc on two
 markers where the router had laid M1 beside the spares' vias, and the change
 is routed on M2 to M4 since (``runs/r026_single_first_signoff.rst``).
 
-3.2 Changes from release 1.2
+4.2 Changes from release 1.2
 ----------------------------
 
 The changes below apply to both grades.
@@ -407,7 +607,7 @@ The changes below apply to both grades.
   its views are committed under ``views/single/1g0`` and
   ``views/single/1g2``.
 
-3.3 Change by grade
+4.3 Change by grade
 -------------------
 
 The figures of the change in each grade are listed below, from the ECO
@@ -432,7 +632,7 @@ New paths, setup at SS       +169.5 ps                   +122.0 ps
 New paths, hold at FF        +14.2 ps                    +13.8 ps
 ===========================  ==========================  ==========================
 
-3.4 Targets
+4.4 Targets
 -----------
 
 Every target of release 1.2 is met in both grades at the grade's period.
@@ -460,7 +660,7 @@ Power at TT                  for information             64.63 mW               
 DRC and LVS                  clean                       0 markers, passed       0 markers, passed
 ===========================  ==========================  ======================  ======================
 
-3.5 Checksums
+4.5 Checksums
 -------------
 
 The SHA-256 sums of the change's files that are not committed are listed
@@ -485,11 +685,11 @@ The files are those of ``build/GRADE/single``. A second build of the same
 scripts in the working tree gave the same sums for every file, and the
 changed layouts equal those of runs r027 and r028 byte for byte.
 
-3.6 Open and estimated items
+4.6 Open and estimated items
 ----------------------------
 
 Nothing is pending in either grade, and there is no ``signoff/pending`` or
-``tb/pending``. The items of section 4.6 still hold, with the changes below.
+``tb/pending``. The items of section 5.6 still hold, with the changes below.
 
 - A metal-only change has now been made on the spares. After it, some logic
   cells lie farther than the 20 um reach from a group that still has a free
@@ -512,10 +712,10 @@ Nothing is pending in either grade, and there is no ``signoff/pending`` or
   With ``SINGLE`` that reads 3, so the change's bench writes 0xFFFFFFFD
   there and checks the all-ones write in the single-capture run.
 
-4 Release 1.2
+5 Release 1.2
 =============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.2 makes the hardened block ``kkr`` a base for later changes, in
@@ -563,7 +763,7 @@ one settings reader. The 1.0 GHz views rebuilt after them are byte-identical
 to the committed ones, and the project's checks passed 11 of 11 on the
 release layout. The 1.2 GHz views were not rebuilt.
 
-4.2 Changes from release 1.1
+5.2 Changes from release 1.1
 ----------------------------
 
 The changes below apply to both grades.
@@ -596,7 +796,7 @@ The changes below apply to both grades.
   new build by sign-off's ``rebuilt`` check. The GDS is written without
   time stamps and the SPEF views without a date.
 
-4.3 Targets
+5.3 Targets
 -----------
 
 Every target of the requirements is closed in both grades. The figures of
@@ -635,7 +835,7 @@ The per-stage tables and duplicated-register lists are
 ``runs/r021_dup_list.txt`` and ``runs/r022_dup_list.txt``. The closure of
 both grades is recorded by class in ``runs/r019_base_signoff.rst``.
 
-4.4 Spare cells
+5.4 Spare cells
 ---------------
 
 The spare cells of both grades are listed below beside the function's
@@ -654,10 +854,10 @@ Share of the cell area          1.27%               1.24%
 Largest distance to a group     15.01 um (of 20)    15.12 um (of 20)
 ==============================  ==================  ==================
 
-The starting utilization of section 4.3 is that of the function's cells,
+The starting utilization of section 5.3 is that of the function's cells,
 since the spares are added after the floorplan.
 
-4.5 Views and checksums
+5.5 Views and checksums
 -----------------------
 
 ``make views GRADE=...`` writes the views of a grade, and the committed
@@ -681,11 +881,11 @@ File                Grade  SHA-256
 ``kkr_FF.spef``     1g2    a6a4e186fe800d340800e60d01623324ee2812dec0029f0533d1379e994afba5
 ==================  =====  ================================================================
 
-4.6 Open and estimated items
+5.6 Open and estimated items
 ----------------------------
 
 Nothing is pending in either grade, and there is no ``signoff/pending`` or
-``tb/pending``. The items of section 6.4 still hold, with the changes below.
+``tb/pending``. The items of section 7.4 still hold, with the changes below.
 
 - The timing models read ``rst_n`` and ``presetn`` 27 to 221 ps optimistic
   against sign-off, because their bound ignores clock latency while the
@@ -700,10 +900,10 @@ Nothing is pending in either grade, and there is no ``signoff/pending`` or
 - The period appears twice in the 1.2 GHz grade's sign-off file: as the
   functional mode's variable and as the power workload's ``+period_ns``.
 
-5 Release 1.1
+6 Release 1.1
 =============
 
-5.1 Release
+6.1 Release
 -----------
 
 Release 1.1 adds a speed grade to the hardened block ``kkr``. The same RTL,
@@ -741,7 +941,7 @@ apart from commit 6a39743, which has the Makefile take each grade's sign-off
 name from its sign-off file. The names, and so every output folder, stay as
 they were.
 
-5.2 Changes from release 1.0
+6.2 Changes from release 1.0
 ----------------------------
 
 The changes below apply to both grades.
@@ -758,7 +958,7 @@ The changes below apply to both grades.
   slacks moved from +96.5 to +86.2 ps (setup) and from +6.3 to
   +5.3 ps (hold).
 
-5.3 Targets
+6.3 Targets
 -----------
 
 Every target of the requirements is closed in both grades. The figures of
@@ -792,12 +992,12 @@ The per-stage tables and duplicated-register lists are
 ``runs/r015_dup_list.txt`` and ``runs/r014_dup_list.txt``. The closure of
 the 1.2 GHz grade is recorded by class in ``runs/r013_grade_1g2_signoff.rst``.
 
-5.4 Views
+6.4 Views
 ---------
 
 ``make views GRADE=...`` writes each grade's views into
 ``build/GRADE/flow/views``. They are the same kinds of file as in release 1.0
-(section 6.3). The functional SDC view of the 1.2 GHz grade gives ``clk`` a
+(section 7.3). The functional SDC view of the 1.2 GHz grade gives ``clk`` a
 period of 833.3 ps. ``make view-summary GRADE=1g2`` read the views of run
 r014 (``runs/r014_view_summary.txt``). Its smallest margins against the port
 budgets were ``pix_*`` hold at +26.0 ps (SS) and +22.3 ps (FF), and
@@ -805,11 +1005,11 @@ budgets were ``pix_*`` hold at +26.0 ps (SS) and +22.3 ps (FF), and
 of each grade equals release 1.0's in every pin and in size
 (``make check-lef-pins``).
 
-5.5 Open and estimated items
+6.5 Open and estimated items
 ----------------------------
 
 Nothing is pending in either grade, and there is no ``signoff/pending`` or
-``tb/pending``. The items of section 6.4 still hold, with the changes below.
+``tb/pending``. The items of section 7.4 still hold, with the changes below.
 
 - Hold at FF keeps +1.8 ps in the 1.2 GHz grade, on the ``scan_in[7]`` port
   into the head of the ``pclk`` chain, a path that only the shift mode uses.
@@ -820,10 +1020,10 @@ Nothing is pending in either grade, and there is no ``signoff/pending`` or
 - The period appears twice in the 1.2 GHz grade's sign-off file: as the
   functional mode's variable and as the power workload's ``+period_ns``.
 
-6 Release 1.0
+7 Release 1.0
 =============
 
-6.1 Release
+7.1 Release
 -----------
 
 Release 1.0 hands the hardened block ``kkr`` to chip integration: the
@@ -856,7 +1056,7 @@ and documents, apart from commit c632aa2, which drops one unused variable
 and rewraps a comment in two flow scripts. A rebuild after it gives the same
 final DEF, byte for byte.
 
-6.2 Targets
+7.2 Targets
 -----------
 
 Every target of the requirements is closed. The targets and the figures of
@@ -889,7 +1089,7 @@ duplicated-register list, clock slew) passed in the same run. The per-stage
 table and the duplicated-register list are ``runs/r009_stage_table.txt`` and
 ``runs/r009_dup_list.txt``.
 
-6.3 Views
+7.3 Views
 ---------
 
 ``make views`` writes the hand-off views from the signed-off routed
@@ -937,7 +1137,7 @@ irq      delay max   +2057.5 ps   +2160.5 ps
 irq      delay min   +174.3 ps    +78.2 ps
 =======  ==========  ===========  ===========
 
-6.4 Open and estimated items
+7.4 Open and estimated items
 ----------------------------
 
 Nothing is pending at sign-off. The items below are estimates, assumptions

@@ -1024,8 +1024,9 @@ what it must carry:
   ``flow/channel_use.py``) channels W, C and E hold 1,407 to 1,556, 3,570 to
   3,599 and 772 to 778 um2 of cells, and the south band 2,254 to 2,281 um2.
   Held at the derivative's mean share of the free core (about 47%), that
-  logic would need about 144 um of channels, so a third of it moves to the
-  south band, whose 7,653 um2 then fill to about half.
+  logic would need about 144 um of channels, so about a quarter of it
+  moves to the south band, whose 7,653 um2 then fill to about half (46% and
+  48% in runs r059 and r060).
 - **Tracks.** The read and write words cross the bottom of the macro row on
   their way to and from the lanes in channel C and the south band. In the
   revision's routed layouts W, C and E are crossed there by at most 478,

@@ -173,6 +173,10 @@ r060   1g2    458ade8      global route        +92.0   0      +5.2  25        \-
 r060   1g2    458ade8      detailed route      +97.3   0      +5.5  \-        0    25214
 r060   1g2    458ade8      ECO                 +97.3   0      +8.4  \-        0    25221
 r060   1g2    458ade8      sign-off            +101.7  0      +7.9  \-        0    25134
+r061   1g0    e2d872e      sign-off            +149.1  0      +8.1  \-        0    24909
+r062   1g2    e2d872e      sign-off            +101.7  0      +7.9  \-        0    25134
+r063   1g0    e2d872e      views, released     \-      \-     \-    \-        \-   \-
+r064   1g2    e2d872e      views, released     \-      \-     \-    \-        \-   \-
 =====  =====  ===========  ==================  ======  =====  ====  ========  ===  =====
 
 The global-route stage of r012 on the 1.2 GHz grade stopped on one clock pin
@@ -223,6 +227,10 @@ and 14.2 um, and at the clock tree stage (1.0 GHz) or global route
 (1.2 GHz) on a macro tap's slew with E at 15.0 um; r057 stopped at 1.2 GHz
 on one clock pin over its limit at global route, and its 1.0 GHz row is the
 flow's ECO timing. A row of these runs with dashes kept no figures.
+Runs r061 and r062 are the release runs of release 1.6 on commit e2d872e,
+on the derivative at 1.0 and 1.2 GHz, and r063 and r064 rebuilt the base,
+the change and the revision of each grade with their views on the same
+commit, every file equal to its release sums (``r061_release_1_6.rst``).
 
 2 Records
 =========
@@ -287,6 +295,10 @@ r057   ``r055_compact_floorplan.rst``
 r058   ``r055_compact_floorplan.rst``
 r059   ``r059_compact_first.rst``, ``r059_view_summary.txt``, ``r059_power_table.txt``, ``r059_final.png``
 r060   ``r059_compact_first.rst``, ``r060_view_summary.txt``, ``r060_power_table.txt``
+r061   ``r061_release_1_6.rst``, ``signoff/r061_kkr-compact.txt``, ``r061_stage_table.txt``, ``r061_dup_list.txt``
+r062   ``r061_release_1_6.rst``, ``signoff/r062_kkr-1g2-compact.txt``, ``r062_stage_table.txt``, ``r062_dup_list.txt``
+r063   ``r061_release_1_6.rst``
+r064   ``r061_release_1_6.rst``
 =====  =====================================
 
 Two builds between r007 and r008 have no row, since each was made only to
