@@ -464,11 +464,11 @@ P4     The base's spare columns, every 21.6 um,      medium    The derivative's 
        its first group in narrower channels                    settings; the base's pattern is    before the last two columns)
                                                                unchanged                          and on the final layouts of
                                                                                                   r059 to r062
-P5     CI builds the revision's netlist in the       medium    CI synthesizes the revision        CI on the release commit:
-       background; a derivative's step that                    first, then builds the             its ci-compact step, its
-       synthesized or copied the same files beside             derivative's placement beside      time alone and its disk
-       it would race it, and new steps could take              the revision's layout, telling     peak (README, Status)
-       CI past its 20-minute aim                               make that the netlist is old
+P5     CI builds the revision's netlist in the       medium    CI synthesizes the revision        CI on commit b30773b (the
+       background; a derivative's step that                    first, then builds the             release commit's code):
+       synthesized or copied the same files beside             derivative's placement beside      13 of 13 in 19.5 minutes
+       it would race it, and new steps could take              the revision's layout, telling     alone, build/ at 7.5 GB at
+       CI past its 20-minute aim                               make that the netlist is old       most (README, Status)
 P6     In a channel as narrow as the revision's      high      Each channel is at least 14 um     Run r055 (found); runs r056
        share of logic gives E (13.7 and 14.2 um                between the halos and wide         to r060
        between the halos), the rows get no taps                enough to keep the macro's gate

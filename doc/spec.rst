@@ -1018,8 +1018,9 @@ what it must carry:
   enable, chip enable and clock. Beside them stand the two bank ports and
   memory wrappers, about 167 um2 a macro (``kkr_bank`` and ``kkr_sram`` of
   the 1.0 GHz netlist), which at 50% take 7.6 um of an 87.6 um high channel.
-  A channel must also be at least 14 um wide between its halos, or its rows
-  get no taps.
+  A channel must also be wider than the 14 um under which the tap step
+  drops a row; at 13.7 and 14.2 um between the halos channel E kept no rows
+  (run r055).
 - **Logic.** In the revision's routed layouts (runs r049 and r048, read by
   ``flow/channel_use.py``) channels W, C and E hold 1,407 to 1,556, 3,570 to
   3,599 and 772 to 778 um2 of cells, and the south band 2,254 to 2,281 um2.
