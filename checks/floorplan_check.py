@@ -9,10 +9,12 @@ the exit status is 1 on any failure. --only limits the run to some groups."""
 import argparse
 import collections
 import fnmatch
-import glob
 import os
 import re
 import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
+from layout_text import read_lef, read_settings  # noqa: E402
 
 GROUPS = ("outline", "utilization", "keepouts", "pins", "macros", "chains", "layers")
 ORIENTATION = {"R0": "N", "MY": "FN", "MX": "FS", "R180": "S"}
@@ -22,17 +24,6 @@ LAYER_ORDER = ["M%d" % level for level in range(1, 10)]
 # ---------------------------------------------------------------------------
 # Readers
 # ---------------------------------------------------------------------------
-
-def read_settings(paths):
-    """Plain 'set name value' lines of Tcl settings files, braces joined; a
-    later file (a derivative's own settings) replaces what it sets again."""
-    settings = {}
-    for path in paths:
-        for match in re.finditer(r"^set\s+(\w+)\s+(\{[^}]*\}|\S+)", open(path).read(), re.M):
-            value = match.group(2)
-            settings[match.group(1)] = value[1:-1].split() if value.startswith("{") else value
-    return settings
-
 
 def read_pin_order(path):
     """Signal pins of a pin file by edge, in order along the edge (west to
@@ -51,23 +42,6 @@ def read_pin_order(path):
         edge = "bottom" if y0 == 0 else "top" if y1 == top else "left" if x0 == 0 else "none"
         edges[edge].append(((x0 + x1) if edge in ("top", "bottom") else (y0 + y1), name))
     return {edge: [name for _, name in sorted(pins)] for edge, pins in edges.items()}
-
-
-def read_lef_sizes(lef_dir):
-    sizes, classes = {}, {}
-    for path in glob.glob(os.path.join(lef_dir, "*.lef")):
-        macro = None
-        for line in open(path):
-            words = line.split()
-            if not words:
-                continue
-            if words[0] == "MACRO":
-                macro = words[1]
-            elif macro and words[0] == "SIZE":
-                sizes[macro] = (float(words[1]), float(words[3]))
-            elif macro and words[0] == "CLASS":
-                classes[macro] = " ".join(words[1:]).rstrip(" ;")
-    return sizes, classes
 
 
 def plain(name):
@@ -528,7 +502,7 @@ def main():
     parser.add_argument("--only", nargs="*", choices=GROUPS, default=list(GROUPS))
     parser.add_argument("--patch", help="patch netlist of a metal change, whose linked spare flops may stand on a chain")
     arguments = parser.parse_args()
-    sizes, classes = read_lef_sizes(arguments.lef_dir)
+    sizes, classes, _ = read_lef(arguments.lef_dir)
     checker = Checker(read_settings(arguments.settings), sizes, classes,
                       Def(arguments.floorplan), Def(arguments.placed), arguments.only, arguments.patch)
     sys.exit(checker.run())

@@ -12,13 +12,13 @@ counted apart."""
 
 import argparse
 import collections
-import glob
 import os
 import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from def_wires import net_records, wire_paths  # noqa: E402
+from layout_text import read_lef  # noqa: E402
 
 
 def main():
@@ -29,15 +29,7 @@ def main():
     parser.add_argument("--halo", type=float, default=2.0)
     arguments = parser.parse_args()
 
-    sizes = {}
-    for path in glob.glob(os.path.join(arguments.lef_dir, "*.lef")):
-        macro = None
-        for line in open(path):
-            words = line.split()
-            if words and words[0] == "MACRO":
-                macro = words[1]
-            elif words and words[0] == "SIZE" and macro:
-                sizes[macro] = (float(words[1]), float(words[3]))
+    sizes = read_lef(arguments.lef_dir)[0]
     text = open(arguments.def_path).read()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     start, end = text.find("\nCOMPONENTS "), text.find("\nEND COMPONENTS")

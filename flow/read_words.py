@@ -10,36 +10,16 @@ the DEF holds wires, the wire length of the nets along the way. Prints one
 line for each macro and a last line for the longest of all."""
 
 import argparse
+import os
 import re
 import sys
 
-sys.path.insert(0, __file__.rsplit("/", 2)[0] + "/flow")
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from def_wires import net_records, wire_paths  # noqa: E402
+from layout_text import read_lef  # noqa: E402
 
 REPEATER = re.compile(r"^(BUF|INV|HB)")
 REGISTER = re.compile(r"^(DFF|SDF|ASYNC_DFF)")
-
-
-def read_lef(paths):
-    """Size of each macro and the lower left of each pin's first shape"""
-    sizes, pins = {}, {}
-    for path in paths:
-        macro = pin = None
-        for line in open(path):
-            words = line.split()
-            if not words:
-                continue
-            if words[0] == "MACRO":
-                macro = words[1]
-            elif words[0] == "SIZE" and macro:
-                sizes[macro] = (float(words[1]), float(words[3]))
-            elif words[0] == "PIN" and macro:
-                pin = words[1]
-            elif words[0] == "RECT" and macro and pin and (macro, pin) not in pins:
-                pins[(macro, pin)] = (float(words[1]), float(words[2]), float(words[3]), float(words[4]))
-            elif words[0] == "END" and len(words) > 1 and words[1] == pin:
-                pin = None
-    return sizes, pins
 
 
 def pin_point(location, orient, size, rect):
@@ -64,7 +44,7 @@ def main():
     parser.add_argument("--pin", default="rd_out")
     arguments = parser.parse_args()
 
-    sizes, lef_pins = read_lef(arguments.lef)
+    sizes, _, lef_pins = read_lef(arguments.lef)
     text = open(arguments.def_path).read()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     start, end = text.find("\nCOMPONENTS "), text.find("\nEND COMPONENTS")

@@ -13,8 +13,11 @@ order along each edge, the pitch within each group and each group's span are
 thus the released ones."""
 
 import argparse
-import re
+import os
 import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "flow"))
+from layout_text import read_lef, read_settings  # noqa: E402
 
 # Edge, channel and ports of each group that moves
 GROUPS = (
@@ -27,24 +30,6 @@ STEP_UM = 0.192
 
 def fail(message):
     sys.exit("pins: %s" % message)
-
-
-def read_settings(paths):
-    """Plain 'set name value' lines, braces joined; a later file replaces."""
-    settings = {}
-    for path in paths:
-        for match in re.finditer(r"^set\s+(\w+)\s+(\{[^}]*\}|\S+)", open(path).read(), re.M):
-            value = match.group(2)
-            settings[match.group(1)] = value[1:-1].split() if value.startswith("{") else value
-    return settings
-
-
-def macro_width(lef, master):
-    text = open(lef).read()
-    match = re.search(r"MACRO %s\b.*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)" % re.escape(master), text, re.S)
-    if not match:
-        fail("%s has no SIZE of %s" % (lef, master))
-    return float(match.group(1))
 
 
 def channels(settings, width):
@@ -70,7 +55,10 @@ def main():
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings)
-    spans = channels(settings, macro_width(arguments.lef, settings["macro_master"]))
+    sizes = read_lef([arguments.lef])[0]
+    if settings["macro_master"] not in sizes:
+        fail("%s has no SIZE of %s" % (arguments.lef, settings["macro_master"]))
+    spans = channels(settings, sizes[settings["macro_master"]][0])
     die = [float(value) for value in settings["die_area"]]
 
     units, pins, header = None, [], []
