@@ -55,7 +55,13 @@ each run are in ``runs/signoff/r061_kkr-compact.txt`` and
 ``runs/r061_release_1_6.rst``. The derivative's first layouts (runs r059
 and r060, ``runs/r059_compact_first.rst``) were built and signed off in the
 working tree before the release commit, and the release runs rebuilt them
-byte for byte. Commits after e2d872e change documents and records only.
+byte for byte. Commits after e2d872e change documents and records, apart
+from e08b855, which gives the floorplan check, the derivative's pin script
+and the two channel reports one reader of settings and LEF text. Their
+outputs on the base, the revision and the derivative are unchanged, the
+derivative's pin file is byte-identical and no stage reads the other
+scripts, so no layout was built again on it; CI passed on it (section
+1.4).
 
 1.2 Changes from release 1.5
 ----------------------------
