@@ -211,9 +211,10 @@ with the changes below.
   its release runs alone.
 - The builds of the first plan (run r055) and of runs r056 and r058 were
   made with scratch settings and not kept.
-- CI passed 13 of 13 in 19.5 minutes alone on commit b30773b, the release
-  commit's code with later records, within its 20-minute aim; its
-  ``build/`` peaked at 7.5 GB, under the 10 GB that ``.ci/run`` asks for.
+- CI passed 13 of 13 alone in 19.5 minutes on commit b30773b, the release
+  commit's code with later records, and in 18.6 minutes on f5b6003, after
+  e08b855, within its 20-minute aim; its ``build/`` peaked at 7.5 GB,
+  under the 10 GB that ``.ci/run`` asks for.
 
 2 Release 1.5
 =============

@@ -30,8 +30,10 @@ clock at 1.0 or 1.2 GHz) and, in each, four layouts:
 
 ## Status
 
-Release 1.6 is released, from commit e2d872e: the compact derivative of
-both grades (Kupari-KKR Design Specification, section 16). Both release
+Release 1.6 is released, from commit e2d872e (figures from its release
+runs; later commits change documents and records, and e08b855 shares one
+text reader among four scripts with their outputs unchanged): the compact
+derivative of both grades (Kupari-KKR Design Specification, section 16). Both release
 runs, each `make -j3 release` on a clean clone of that commit with the
 locked limits beside it, one sign-off at a time, passed and exited 0
 (excerpts in `runs/signoff/r061_kkr-compact.txt` and
@@ -69,10 +71,11 @@ locked limits beside it, one sign-off at a time, passed and exited 0
   section 1.3). Their figures stay in the release notes, sections 2 to 7.
   The RTL is frozen at commit 5c7a51f and the testbench is locked as it
   stood at release 1.0.
-- **CI.** `.ci/run` with an empty HOME on a clean clone of commit b30773b
-  (the release commit's code, with later records) passed 13 of 13 steps
-  in 19.5 minutes (1,172 s) with nothing beside it, within its 20-minute
-  aim; a run on f627ea3 beside a sign-off took 25.7 minutes. CI builds the
+- **CI.** `.ci/run` with an empty HOME on a clean clone passed 13 of 13
+  steps with nothing beside it in 19.5 minutes (1,172 s) on commit
+  b30773b (the release commit's code) and in 18.6 minutes (1,116 s) on
+  f5b6003 (with the shared reader of e08b855), within its 20-minute aim; a
+  run on f627ea3 beside a sign-off took 25.7 minutes. CI builds the
   revision's netlist first, then the derivative's 1.0 GHz placement from it
   beside the revision's layout, and runs the derivative's floorplan check
   (its outline rule, pin order and chains), the new rules' three bad
@@ -88,8 +91,7 @@ For the derivative: it is not a drop-in; its IR-drop figures assume the
 base's bump array laid centred on its own die; in each grade one macro's
 clock tap hangs on a nearer tree net, whose smaller lead hold repair makes
 up with about 400 buffers into that macro's data inputs, and the
-derivative draws 0.8% and 1.3%
-more power than the revision; its farthest logic cell lies 16.2 and 16.3 um
+derivative draws 0.8% and 1.3% more power than the revision; its farthest logic cell lies 16.2 and 16.3 um
 from a spare group (reach 20 um, about 15 um in the base); and CI covers it
 at 1.0 GHz through placement only. For all layouts: power and the paths
 through the SRAMs rest on the macro's typical view and are estimates; three
