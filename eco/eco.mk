@@ -22,4 +22,12 @@ define release_sums
 	done; exit $$status
 endef
 
+# A guard on the check inputs of a configuration must stop make on one input
+# that names another configuration's build. $(1) configuration, $(2) the
+# stray input as NAME=path, $(3) the line that the guard must print, $(4) log
+define guard_fails
+	! $(MAKE) --no-print-directory -n checks CONFIG=$(1) $(2) > $(strip $(4)) 2>&1 || { cat $(strip $(4)); exit 1; }
+	grep '$(strip $(3))' $(strip $(4))
+endef
+
 include eco/single/single.mk

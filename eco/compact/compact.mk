@@ -96,16 +96,12 @@ endif
 # build, and on one that names the base's.
 compact-inputs-fails:
 	@mkdir -p $(GRADE_BUILD)
-	! $(MAKE) --no-print-directory -n checks CONFIG=$(DESIGN)_compact \
-	    CHECK_SPEF=$(COMPACT_REVISION)/final.spef > $(GRADE_BUILD)/compact_inputs_fails.log 2>&1 \
-	    || { cat $(GRADE_BUILD)/compact_inputs_fails.log; exit 1; }
-	grep 'derivative compact: check inputs outside its own build: $(COMPACT_REVISION)/final.spef' \
-	    $(GRADE_BUILD)/compact_inputs_fails.log
-	! $(MAKE) --no-print-directory -n checks CONFIG=$(DESIGN)_compact \
-	    CHECK_PLACED=$(BASE_BUILD)/6_place_detail.def > $(GRADE_BUILD)/compact_inputs_fails_base.log 2>&1 \
-	    || { cat $(GRADE_BUILD)/compact_inputs_fails_base.log; exit 1; }
-	grep 'derivative compact: check inputs outside its own build: $(BASE_BUILD)/6_place_detail.def' \
-	    $(GRADE_BUILD)/compact_inputs_fails_base.log
+	$(call guard_fails,$(DESIGN)_compact,CHECK_SPEF=$(COMPACT_REVISION)/final.spef,\
+	    derivative compact: check inputs outside its own build: $(COMPACT_REVISION)/final.spef,\
+	    $(GRADE_BUILD)/compact_inputs_fails.log)
+	$(call guard_fails,$(DESIGN)_compact,CHECK_PLACED=$(BASE_BUILD)/6_place_detail.def,\
+	    derivative compact: check inputs outside its own build: $(BASE_BUILD)/6_place_detail.def,\
+	    $(GRADE_BUILD)/compact_inputs_fails_base.log)
 
 # ---------------------------------------------------------------------------
 # Floorplan check

@@ -59,11 +59,9 @@ endif
 # The guard must stop make on one check input that names the base's build.
 lowpower-inputs-fails:
 	@mkdir -p $(GRADE_BUILD)
-	! $(MAKE) --no-print-directory -n checks CONFIG=$(DESIGN)_lowpower \
-	    CHECK_PLACED=$(BASE_BUILD)/6_place_detail.def > $(GRADE_BUILD)/lowpower_inputs_fails.log 2>&1 \
-	    || { cat $(GRADE_BUILD)/lowpower_inputs_fails.log; exit 1; }
-	grep 'revision lowpower: check inputs outside its own build: $(BASE_BUILD)/6_place_detail.def' \
-	    $(GRADE_BUILD)/lowpower_inputs_fails.log
+	$(call guard_fails,$(DESIGN)_lowpower,CHECK_PLACED=$(BASE_BUILD)/6_place_detail.def,\
+	    revision lowpower: check inputs outside its own build: $(BASE_BUILD)/6_place_detail.def,\
+	    $(GRADE_BUILD)/lowpower_inputs_fails.log)
 
 # ---------------------------------------------------------------------------
 # Macro clock gates
