@@ -14,7 +14,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
-from layout_text import read_lef, read_settings  # noqa: E402
+from layout_text import pin_edge, read_lef, read_pin_file, read_settings  # noqa: E402
 
 GROUPS = ("outline", "utilization", "keepouts", "pins", "macros", "chains", "layers")
 ORIENTATION = {"R0": "N", "MY": "FN", "MX": "FS", "R180": "S"}
@@ -28,20 +28,13 @@ LAYER_ORDER = ["M%d" % level for level in range(1, 10)]
 def read_pin_order(path):
     """Signal pins of a pin file by edge, in order along the edge (west to
     east, south to north), as the flow places them."""
-    boxes, top = {}, None
-    for line in open(path):
-        words = line.split()
-        if not words or words[0].startswith("#") or words[0] == "units":
-            continue
-        if len(words) != 6:
-            raise ValueError("%s: line not understood: %s" % (path, line.strip()))
-        boxes[words[0]] = [int(value) for value in words[2:]]
-    top = max(box[3] for box in boxes.values())
+    units, pins = read_pin_file(path)
+    top = max(pin[5] for pin in pins)
     edges = collections.defaultdict(list)
-    for name, (x0, y0, x1, y1) in boxes.items():
-        edge = "bottom" if y0 == 0 else "top" if y1 == top else "left" if x0 == 0 else "none"
-        edges[edge].append(((x0 + x1) if edge in ("top", "bottom") else (y0 + y1), name))
-    return {edge: [name for _, name in sorted(pins)] for edge, pins in edges.items()}
+    for pin in pins:
+        edge = pin_edge(pin, top)
+        edges[edge].append(((pin[2] + pin[4]) if edge in ("top", "bottom") else (pin[3] + pin[5]), pin[0]))
+    return {edge: [name for _, name in sorted(names)] for edge, names in edges.items()}
 
 
 def plain(name):

@@ -43,3 +43,27 @@ def read_lef(paths):
             elif words[0] == "END" and len(words) > 1 and words[1] == pin:
                 pin = None
     return sizes, classes, pins
+
+
+# Signal pins of a pin file such as flow/pins.txt: its units a micron (None
+# where it gives none) and each pin as [name, layer, x0, y0, x1, y1]
+def read_pin_file(path):
+    units, pins = None, []
+    for line in open(path):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if words[0] == "units":
+            units = int(words[1])
+            continue
+        if len(words) != 6:
+            raise ValueError("%s: line not understood: %s" % (path, line.strip()))
+        pins.append([words[0], words[1]] + [int(value) for value in words[2:]])
+    return units, pins
+
+
+# The die edge of a pin of such a file, by its box: bottom, top (where the
+# box reaches the highest top of all), left, or none
+def pin_edge(pin, top):
+    x0, y0, x1, y1 = pin[2:6]
+    return "bottom" if y0 == 0 else "top" if y1 == top else "left" if x0 == 0 else "none"
