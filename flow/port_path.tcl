@@ -11,10 +11,14 @@
 # the paths of each group, one for each endpoint, to the worst that a clock
 # captures.
 proc port_path {port edge delay} {
+    set paths [find_timing_paths -${edge}_from [get_ports $port] -path_delay $delay -group_path_count 1]
+    set clocked [clocked_paths $paths]
+    if {![llength $clocked] && [llength $paths]} {
+        set clocked [clocked_paths [find_timing_paths -${edge}_from [get_ports $port] -path_delay $delay \
+                                        -group_path_count 100000 -endpoint_path_count 1]]
+    }
     set worst ""
-    set passed 0
-    foreach path [find_timing_paths -${edge}_from [get_ports $port] -path_delay $delay -group_path_count 1] {
-        if {[get_property $path endpoint_clock] eq "NULL"} { incr passed; continue }
+    foreach path $clocked {
         set slack [get_property $path slack]
         if {$worst eq "" || $slack < [lindex $worst 2]} {
             set start [lindex [get_property $path points] 0]
@@ -22,17 +26,14 @@ proc port_path {port edge delay} {
                            [get_full_name [get_property $path endpoint]]]
         }
     }
-    if {$worst eq "" && $passed} {
-        foreach path [find_timing_paths -${edge}_from [get_ports $port] -path_delay $delay \
-                          -group_path_count 100000 -endpoint_path_count 1] {
-            if {[get_property $path endpoint_clock] eq "NULL"} continue
-            set slack [get_property $path slack]
-            if {$worst eq "" || $slack < [lindex $worst 2]} {
-                set start [lindex [get_property $path points] 0]
-                set worst [list [get_name [get_property $path endpoint_clock]] [get_property $start arrival] $slack \
-                               [get_full_name [get_property $path endpoint]]]
-            }
-        }
-    }
     return $worst
+}
+
+# The paths of a list that a clock captures
+proc clocked_paths {paths} {
+    set clocked {}
+    foreach path $paths {
+        if {[get_property $path endpoint_clock] ne "NULL"} { lappend clocked $path }
+    }
+    return $clocked
 }
