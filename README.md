@@ -106,12 +106,14 @@ corrected for the SDC view's driving cell only.
 ## Targets
 
 The targets of the requirements against the base's release runs (r021 and
-r022 of release 1.2, whose layouts every later release rebuilt unchanged;
-the timing models from release 1.4's runs r036 and r037) and the
-derivative's release runs r061 and r062. The change's and the revision's
-figures are in `doc/release.rst`.
+r022 of release 1.2 on commit 7985b8d, whose layouts every later release
+rebuilt unchanged; the views-and-models row from release 1.4's runs r036
+and r037 on 512f030, which release 1.5's r050 and r051 repeated) and the
+derivative's release runs r061 and r062 on e2d872e. Every target is closed
+in all four columns; what stays open or estimated is listed above. The
+change's and the revision's figures are in `doc/release.rst`.
 
-| Target | Specification | Base, 1.0 GHz | Base, 1.2 GHz | Derivative, 1.0 GHz (r061) | Derivative, 1.2 GHz (r062) |
+| Target | Specification | Base, 1.0 GHz (r021, 7985b8d) | Base, 1.2 GHz (r022, 7985b8d) | Derivative, 1.0 GHz (r061, e2d872e) | Derivative, 1.2 GHz (r062, e2d872e) |
 |---|---|---|---|---|---|
 | Core clock, setup | 1.0 or 1.2 GHz at SS, 0.63 V, 100 C, 30 ps uncertainty, 5% OCV | +114.8 ps | +108.8 ps | +149.1 ps | +101.7 ps |
 | Hold | at FF, at least +5 ps in both modes | +8.2 ps | +7.9 ps | +8.1 ps | +7.9 ps |
