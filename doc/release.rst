@@ -56,11 +56,16 @@ each run are in ``runs/signoff/r061_kkr-compact.txt`` and
 and r060, ``runs/r059_compact_first.rst``) were built and signed off in the
 working tree before the release commit, and the release runs rebuilt them
 byte for byte. Commits after e2d872e change documents and records, apart
-from e08b855, which gives the floorplan check, the derivative's pin script
-and the two channel reports one reader of settings and LEF text. Their
-outputs on the base, the revision and the derivative are unchanged, the
-derivative's pin file is byte-identical and no stage reads the other
-scripts, so no layout was built again on it; CI passed on it (section
+from four that remove repeated code with their outputs unchanged: e08b855
+(one reader of settings and LEF text for the floorplan check, the
+derivative's pin script and the two channel reports), 1963fe7 (one make
+macro for the input guards' bad inputs), d550143 (one reader of the pin
+file for the floorplan check and the pin script) and 20f85f8 (one loop in
+``flow/port_path.tcl``). The derivative's pin file is byte-identical, the
+floorplan check and the guards print and run the same, and ``port_path``
+returned the same on every port of four views; the derivative's 1.0 GHz
+views rebuilt on 20f85f8 equal the committed ones and its view-ports check
+passed. No layout was built again on them; CI passed on them (section
 1.4).
 
 1.2 Changes from release 1.5

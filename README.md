@@ -31,9 +31,10 @@ clock at 1.0 or 1.2 GHz) and, in each, four layouts:
 ## Status
 
 Release 1.6 is released, from commit e2d872e (figures from its release
-runs; later commits change documents and records, and e08b855 shares one
-text reader among four scripts with their outputs unchanged): the compact
-derivative of both grades (Kupari-KKR Design Specification, section 16).
+runs; later commits change documents and records, and four of them,
+e08b855 to 20f85f8, remove repeated code with their outputs unchanged):
+the compact derivative of both grades (Kupari-KKR Design Specification,
+section 16).
 Both release runs, each `make -j3 release` on a clean clone of that commit
 with the locked limits beside it, one sign-off at a time, passed and
 exited 0
