@@ -10,6 +10,7 @@ the DEF holds wires, the wire length of the nets along the way. Prints one
 line for each macro and a last line for the longest of all."""
 
 import argparse
+import collections
 import os
 import re
 import sys
@@ -59,12 +60,15 @@ def main():
 
     records = net_records(text, arguments.def_path)
     pins_of, nets_of, lengths, routed = {}, {}, {}, False
+    read_pins = collections.defaultdict(list)
     for net, record in records.items():
         members = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", record.split("+")[0])
         members = [(component.replace("\\", ""), pin) for component, pin in members]
         pins_of[net] = members
         for member in members:
             nets_of[member] = net
+            if member[1].startswith(arguments.pin):
+                read_pins[member[0]].append(member)
         length = 0
         for layer, points, rest in wire_paths(record):
             routed = True
@@ -80,16 +84,15 @@ def main():
         master, location, orient = components[macro]
         worst = None
         count = 0
-        for (component, pin), net in sorted(nets_of.items()):
-            if component != macro or not pin.startswith(arguments.pin):
-                continue
+        for component, pin in sorted(read_pins[macro]):
+            net = nets_of[(component, pin)]
             count += 1
-            rect = lef_pins.get((master, re.sub(r"\[\d+\]$", "", pin) + re.search(r"(\[\d+\])?$", pin).group(0)))
+            rect = lef_pins.get((master, pin))
             if rect is None:
                 sys.exit("read_words: the LEF has no pin %s of %s" % (pin, master))
             px, py = pin_point(location, orient, sizes[master], rect)
             # Breadth first through repeaters to the first register inputs
-            frontier, wire, found = [(net, lengths[net])], {}, []
+            frontier, found = [(net, lengths[net])], []
             seen = set()
             while frontier and not found:
                 following = []
