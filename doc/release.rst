@@ -56,12 +56,15 @@ each run are in ``runs/signoff/r061_kkr-compact.txt`` and
 and r060, ``runs/r059_compact_first.rst``) were built and signed off in the
 working tree before the release commit, and the release runs rebuilt them
 byte for byte. Commits after e2d872e change documents and records, apart
-from four that remove repeated code with their outputs unchanged: e08b855
+from five that remove repeated or needless code with their outputs
+unchanged: e08b855
 (one reader of settings and LEF text for the floorplan check, the
 derivative's pin script and the two channel reports), 1963fe7 (one make
 macro for the input guards' bad inputs), d550143 (one reader of the pin
-file for the floorplan check and the pin script) and 20f85f8 (one loop in
-``flow/port_path.tcl``). The derivative's pin file is byte-identical, the
+file for the floorplan check and the pin script), 20f85f8 (one loop in
+``flow/port_path.tcl``) and the next commit, which lets
+``flow/read_words.py`` gather each macro's pins once (its four reports
+equal). The derivative's pin file is byte-identical, the
 floorplan check and the guards print and run the same, and ``port_path``
 returned the same on every port of four views; the derivative's 1.0 GHz
 views rebuilt on 20f85f8 equal the committed ones and its view-ports check
@@ -217,9 +220,11 @@ with the changes below.
 - The builds of the first plan (run r055) and of runs r056 and r058 were
   made with scratch settings and not kept.
 - CI passed 13 of 13 alone in 19.5 minutes on commit b30773b, the release
-  commit's code with later records, and in 18.6 minutes on f5b6003, after
-  e08b855, within its 20-minute aim; its ``build/`` peaked at 7.5 GB,
-  under the 10 GB that ``.ci/run`` asks for.
+  commit's code with later records, in 18.6 minutes on f5b6003, after
+  e08b855, and in 17.4 minutes on 6023620, after 20f85f8, within its
+  20-minute aim; its ``build/`` peaked at 7.5 GB, under the 10 GB that
+  ``.ci/run`` asks for. No CI step runs ``flow/read_words.py``, changed
+  after 6023620.
 
 2 Release 1.5
 =============

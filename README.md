@@ -31,8 +31,8 @@ clock at 1.0 or 1.2 GHz) and, in each, four layouts:
 ## Status
 
 Release 1.6 is released, from commit e2d872e (figures from its release
-runs; later commits change documents and records, and four of them,
-e08b855 to 20f85f8, remove repeated code with their outputs unchanged):
+runs; later commits change documents and records, and five of them,
+from e08b855 on, remove repeated code with their outputs unchanged):
 the compact derivative of both grades (Kupari-KKR Design Specification,
 section 16).
 Both release runs, each `make -j3 release` on a clean clone of that commit
@@ -76,7 +76,9 @@ exited 0
 - **CI.** `.ci/run` with an empty HOME on a clean clone passed 13 of 13
   steps with nothing beside it in 19.5 minutes (1,172 s) on commit
   b30773b (the release commit's code) and in 18.6 minutes (1,116 s) on
-  f5b6003 (with the shared reader of e08b855), within its 20-minute aim; a
+  f5b6003 (with the shared reader of e08b855) and in 17.4 minutes
+  (1,042 s) on 6023620 (after the last shared-code commit that CI runs),
+  within its 20-minute aim; a
   run on f627ea3 beside a sign-off took 25.7 minutes. CI builds the
   revision's netlist first, then the derivative's 1.0 GHz placement from it
   beside the revision's layout, and runs the derivative's floorplan check
