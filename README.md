@@ -75,11 +75,11 @@ exited 0
   stood at release 1.0.
 - **CI.** `.ci/run` with an empty HOME on a clean clone passed 13 of 13
   steps with nothing beside it in 19.5 minutes (1,172 s) on commit
-  b30773b (the release commit's code) and in 18.6 minutes (1,116 s) on
+  b30773b (the release commit's code), in 18.6 minutes (1,116 s) on
   f5b6003 (with the shared reader of e08b855) and in 17.4 minutes
   (1,042 s) on 6023620 (after the last shared-code commit that CI runs),
-  within its 20-minute aim; a
-  run on f627ea3 beside a sign-off took 25.7 minutes. CI builds the
+  within its 20-minute aim; a run on f627ea3 beside a sign-off took 25.7
+  minutes. CI builds the
   revision's netlist first, then the derivative's 1.0 GHz placement from it
   beside the revision's layout, and runs the derivative's floorplan check
   (its outline rule, pin order and chains), the new rules' three bad
