@@ -218,6 +218,7 @@ module kkr_intake
   // ---------------------------------------------------------------------------
 
   logic        receiving;
+  logic        receiving_next;
   logic [12:0] pixel_count;
   logic [15:0] hold_count;
   logic [1:0]  error_backlog;
@@ -255,9 +256,27 @@ module kkr_intake
   // row check in one cycle, so error events are queued rather than merged.
   assign error_total = 3'(start_fault || gap_fault || row_fault || long_fault) + 3'(first_row_fault) + 3'(error_backlog);
 
+  // STATUS.INTAKE reads the value that receiving is about to load, so that
+  // it follows the frame from the admitting edge to the committing or
+  // dropping edge, as ENGINE follows the combinational commit.
+  always_comb begin
+    if (rst) begin
+      receiving_next = 1'b0;
+    end else if (start) begin
+      receiving_next = admit && port_sol;
+    end else if (in_frame) begin
+      receiving_next = !(gap_fault || row_fault);
+    end else begin
+      receiving_next = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    receiving <= receiving_next;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      receiving     <= 1'b0;
       pixel_count   <= 13'd0;
       hold_count    <= 16'd0;
       error_backlog <= 2'd0;
@@ -265,13 +284,9 @@ module kkr_intake
       ev_error      <= 1'b0;
     end else begin
       if (start) begin
-        receiving   <= admit && port_sol;
         pixel_count <= 13'd1;
       end else if (in_frame) begin
-        receiving   <= !(gap_fault || row_fault);
         pixel_count <= pixel_count + 13'd1;
-      end else begin
-        receiving   <= 1'b0;
       end
 
       if (commit_now) begin
@@ -287,7 +302,7 @@ module kkr_intake
   end
 
   assign commit      = commit_now;
-  assign intake_open = receiving;
+  assign intake_open = receiving_next;
 
   // ---------------------------------------------------------------------------
   // Clock gates

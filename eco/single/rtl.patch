@@ -61,13 +61,13 @@ diff --git a/rtl/kkr_intake.sv b/rtl/kkr_intake.sv
      end
    end
  
-@@ -286,6 +288,7 @@ module kkr_intake
+@@ -301,6 +303,7 @@ module kkr_intake
      end
    end
  
 +  assign frame_admit = admit;
    assign commit      = commit_now;
-   assign intake_open = receiving;
+   assign intake_open = receiving_next;
  
 diff --git a/rtl/kkr_regs.sv b/rtl/kkr_regs.sv
 --- a/rtl/kkr_regs.sv
