@@ -191,40 +191,43 @@ responses. Addresses are byte addresses, bits 1 and 0 are ignored, and every
 transfer moves 32 bits. Every transfer is carried to the core and back through
 synchronizers, so ``apb_pready`` stays 0 for at least two ``pclk`` cycles of
 the access phase. With both clocks at their functional rates a transfer
-completes within 16 ``pclk`` cycles of its access phase. ``apb_pready`` is 1
-only in the cycle that ends a transfer. ``apb_prdata`` carries the read data
-in that cycle of a read and is 0 in every other cycle. A transfer that ends
-with ``apb_pslverr`` at 1 changes nothing and reads 0.
+completes within 16 ``pclk`` cycles of its access phase. The core performs
+each transfer at one ``clk`` edge, at the same delay after the request for
+every address. ``apb_pready`` is 1 only in the cycle that ends a transfer.
+``apb_prdata`` carries the read data in that cycle of a read and is 0 in every
+other cycle. A transfer that ends with ``apb_pslverr`` at 1 changes nothing
+and reads 0.
 
 4.2 Register map
 ----------------
 
 The register map is listed below. Addresses not listed end with an error.
 
-============  ===============  ======  ==========  ===========================
-Address       Name             Access  Reset       Content
-============  ===============  ======  ==========  ===========================
-0x0000        ``ID``           RO      0x4B4B5202  bits 31:8 0x4B4B52, bits
-                                                   7:0 ``LANES``
-0x0004        ``CTRL``         RW      0           bit 0 ``ENABLE``, bit 1
-                                                   ``SINGLE``
-0x0008        ``STATUS``       RO      0x1         bit 0 ``IDLE``, bit 1
-                                                   ``INTAKE``, bit 2
-                                                   ``ENGINE``
-0x000C        ``IRQ_STATUS``   W1C     0           bit 0 ``DONE``, bit 1
-                                                   ``DROPPED``, bit 2
-                                                   ``ERROR``
-0x0010        ``IRQ_ENABLE``   RW      0           bits 2:0, as ``IRQ_STATUS``
-0x0014        ``DARK``         RW, L   0           bits 11:0, dark level
-0x0018        ``FRAME_COUNT``  RO, C   0           bits 15:0, fields sent
-0x001C        ``DROP_COUNT``   RO, C   0           bits 15:0, frames dropped
-0x0020        ``ERROR_COUNT``  RO, C   0           bits 15:0, faulty frames
-0x0100 +      ``BG[c]``        RW, L   0           bits 15:0, background of
-4c                                                 column c (0 to 63), Q4.11
-0x2000 +      ``KERNEL[i]``    RW, L   none        bits 15:0 kernel entry 2i,
-4i                                                 bits 31:16 entry 2i + 1,
-                                                   i from 0 to 2,047
-============  ===============  ======  ==========  ===========================
+============  ===============  ======  ================  ===========================
+Address       Name             Access  Reset             Content
+============  ===============  ======  ================  ===========================
+0x0000        ``ID``           RO      0x4B4B5202 at     bits 31:8 0x4B4B52, bits
+                                       ``LANES`` = 2,    7:0 ``LANES``
+                                       0x4B4B5204 at 4
+0x0004        ``CTRL``         RW      0                 bit 0 ``ENABLE``, bit 1
+                                                         ``SINGLE``
+0x0008        ``STATUS``       RO      0x1               bit 0 ``IDLE``, bit 1
+                                                         ``INTAKE``, bit 2
+                                                         ``ENGINE``
+0x000C        ``IRQ_STATUS``   W1C     0                 bit 0 ``DONE``, bit 1
+                                                         ``DROPPED``, bit 2
+                                                         ``ERROR``
+0x0010        ``IRQ_ENABLE``   RW      0                 bits 2:0, as ``IRQ_STATUS``
+0x0014        ``DARK``         RW, L   0                 bits 11:0, dark level
+0x0018        ``FRAME_COUNT``  RO, C   0                 bits 15:0, fields sent
+0x001C        ``DROP_COUNT``   RO, C   0                 bits 15:0, frames dropped
+0x0020        ``ERROR_COUNT``  RO, C   0                 bits 15:0, faulty frames
+0x0100 +      ``BG[c]``        RW, L   0                 bits 15:0, background of
+4c                                                       column c (0 to 63), Q4.11
+0x2000 +      ``KERNEL[i]``    RW, L   none              bits 15:0 kernel entry 2i,
+4i                                                       bits 31:16 entry 2i + 1,
+                                                         i from 0 to 2,047
+============  ===============  ======  ================  ===========================
 
 Bits not listed read 0 and ignore writes. Writes to ``ID`` and ``STATUS`` are
 ignored and end without error. A register marked C is cleared by a write of
@@ -236,12 +239,14 @@ section 4.4 says. ``IRQ_STATUS`` bits are cleared by writing 1.
 
 ``STATUS.INTAKE`` is 1 while an admitted frame is being received and not yet
 committed. ``STATUS.ENGINE`` is 1 from a frame's commitment to its last field
-pair. ``STATUS.IDLE`` is 1 when both are 0.
+pair. ``STATUS.IDLE`` is 1 when both are 0. ``INTAKE`` rises at the edge that
+admits a frame and falls at the edge that commits or drops it, and ``ENGINE``
+rises at the commitment and falls at the edge that samples the last pair.
 
 Kernel entry ``e = 64 * fr + fc`` belongs to row frequency ``fr`` and column
 frequency ``fc``, both in FFT order (0 to 63, where 32 to 63 are the negative
 frequencies). Bit 15 is the pass bit: 0 clears the spectrum at that frequency.
-Bits 14:0 are the phase as an unsigned fraction of a turn, so 0x4000 is a
+Bits 14:0 are the phase as an unsigned fraction of a turn, so 0x2000 is a
 quarter turn. The kernel memory is not cleared by any reset, and its content
 after power-up is undefined.
 
@@ -340,11 +345,12 @@ reset alone does the following.
 
 - While the slave is in reset, ``apb_pready``, ``apb_pslverr``,
   ``apb_prdata`` and ``irq`` are 0 and no transfer is taken.
-- A transfer in progress is abandoned. A write in progress is performed by the
-  core once or not at all.
+- A transfer in progress is abandoned, whether the master drops its signals
+  when ``presetn`` falls or holds them for up to three ``pclk`` cycles. A
+  write in progress is performed by the core once or not at all.
 - Frame processing and every core register are unaffected.
-- A transfer whose setup phase comes three or more ``pclk`` cycles after
-  ``presetn`` rises is handled normally.
+- A transfer whose setup phase is sampled by a ``pclk`` edge three or more
+  ``pclk`` periods after ``presetn`` rises is handled normally.
 - ``irq`` shows the core's interrupt level again within four ``pclk`` cycles
   after the slave leaves reset.
 
