@@ -344,13 +344,66 @@ detailed_placement
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------------------
+# Gated subtree roots
+# ---------------------------------------------------------------------------
+
+# The builder roots each gated subtree in its largest buffer, whose input
+# takes an ICGx1 output past clock_net_slew (46 ps at SS behind the intake's
+# background gate). The RTL fixes the gate's size, so such a root steps
+# down through clock_buffers while the gate's output is over clock_net_slew
+# and the root's own loads stay within it.
+proc load_slew {net} {
+    set slew 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set slew [expr {max($slew, [get_property $pin slew_max])}]
+    }
+    return $slew
+}
+
+set db [ord::get_db]
+set resized 0
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set net [[$gate findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    set loads [lmap iterm [$net getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
+    if {[llength $loads] != 1} continue
+    set root [[lindex $loads 0] getInst]
+    if {![string match clkbuf_* [$root getName]]} continue
+    set before [load_slew $net]
+    set size [lsearch -exact $clock_buffers [[$root getMaster] getName]]
+    while {$size > 0 && [load_slew $net] > $clock_net_slew} {
+        set master [[$root getMaster] getName]
+        $root swapMaster [$db findMaster [lindex $clock_buffers [expr {$size - 1}]]]
+        estimate_parasitics -placement
+        if {[load_slew [[$root findITerm Y] getNet]] > $clock_net_slew} {
+            $root swapMaster [$db findMaster $master]
+            estimate_parasitics -placement
+            break
+        }
+        incr size -1
+    }
+    if {[load_slew $net] != $before} {
+        incr resized
+        puts [format "cts: %s root %s is %s, gate output slew %.1f ps before, %.1f ps after, root loads %.1f ps" \
+            [$gate getName] [$root getName] [[$root getMaster] getName] $before [load_slew $net] \
+            [load_slew [[$root findITerm Y] getNet]]]
+    }
+}
+if {$resized} {
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+# ---------------------------------------------------------------------------
 # Tree drivers
 # ---------------------------------------------------------------------------
 
 # The builder aims its leaves under the limit but leaves some inner nets near
 # 45 ps. Their buffers are sized up, a step each round, until their loads
 # are within clock_net_slew or the largest size is reached.
-set db [ord::get_db]
 for {set round 0} {$round < 4} {incr round} {
     set drivers [dict create]
     foreach clock [lmap clock [all_clocks] {get_full_name $clock}] {
@@ -376,30 +429,38 @@ for {set round 0} {$round < 4} {incr round} {
     estimate_parasitics -placement
 }
 
-# A net still over clock_net_slew under the largest driver and longer than
-# clock_split_length is a long wire, such as one across a macro pair. It
-# gets a buffer of that size halfway, moved clear of the macros, because on
-# one such 95 um net the routed slew came 12 ps above the placement's
-# estimate and over the limit.
-set largest [lindex $clock_resize_buffers end]
-set split 0
-foreach name [dict keys $drivers] {
-    set inst [$block findInst $name]
-    if {[[$inst getMaster] getName] ne $largest} continue
+# A tree net whose loads lie clock_split_length or more from its driver gets
+# a buffer of the driver's size halfway, moved clear of the macros. The
+# placement's estimate of such a net runs low whatever its driver: on one
+# 95 um net the routed slew came 12 ps above it, and on one 74 um net global
+# route read 58.3 ps where the estimate gave 36.5 ps.
+set long_nets {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    if {[lsearch -exact $clock_resize_buffers [[$inst getMaster] getName]] < 0} continue
     set net [[$inst findITerm Y] getNet]
     set loads [lmap iterm [$net getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
-    set load_pins [lmap iterm $loads {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
     lassign [$inst getLocation] driver_x driver_y
     set load_x [mean [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 0}]]
     set load_y [mean [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 1}]]
     set length [expr {(abs($load_x - $driver_x) + abs($load_y - $driver_y)) / $dbu}]
-    if {$length < $clock_split_length} continue
+    if {$length >= $clock_split_length} {
+        lappend long_nets [list $inst $net $loads $length $load_x $load_y]
+    }
+}
+set split 0
+foreach entry $long_nets {
+    lassign $entry inst net loads length load_x load_y
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    set load_pins [lmap iterm $loads {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+    lassign [$inst getLocation] driver_x driver_y
     lassign [clear_of_macros [list [expr {round(($driver_x + $load_x) / 2)}] [expr {round(($driver_y + $load_y) / 2)}]]] x y
     set core [$block getCoreArea]
     set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
     set y [expr {min(max($y, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
     set before [tcl::mathfunc::max {*}[lmap pin $load_pins {get_property [get_pins $pin] slew_max}]]
-    insert_buffer -buffer_cell $largest -load_pins $load_pins -buffer_name ${name}_split \
+    insert_buffer -buffer_cell $master -load_pins $load_pins -buffer_name ${name}_split \
         -net_name [$net getName]_split -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     estimate_parasitics -placement
     set after [tcl::mathfunc::max {*}[lmap pin $load_pins {get_property [get_pins $pin] slew_max}]]

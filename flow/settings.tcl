@@ -199,8 +199,7 @@ set clock_resize_buffers {
 }
 
 # A tree net whose loads lie this far from its driver (um, Manhattan, to
-# their centre) and that stays over clock_net_slew under the largest driver
-# is split halfway. Shorter nets gain nothing from a split.
+# their centre) is split halfway. Shorter nets gain nothing from a split.
 set clock_split_length  50
 
 # The builder's double-spacing rule stays off every level of the tree. On the
