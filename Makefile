@@ -14,18 +14,17 @@ SDC_SHIFT = constraints/kkr_shift.sdc
 # so that both read one figure. Each grade builds in a folder of its own.
 GRADE      ?= 1g0
 
-# Sign-off configuration: kkr is release 1.2's base; a change made on the
-# base's layout has its own, kkr_CHANGE, whose layout is built in
-# build/GRADE/CHANGE from the base's. A revision, kkr_REVISION, is a new RTL
-# (the frozen one and its patches in eco/REVISION) with a whole layout of its
-# own, from synthesis on, in build/GRADE/REVISION.
+# Sign-off configuration: kkr is the base. A revision, kkr_REVISION, is a new
+# RTL (the base's with its patches in eco/REVISION) with a whole layout of its
+# own, from synthesis on, in build/GRADE/REVISION: single is the single-frame
+# change, lowpower the low-power revision on top of it.
 # A derivative, kkr_DERIVATIVE, lays out a revision's synthesized netlist
 # again in a floorplan of its own, in build/GRADE/DERIVATIVE from the
 # floorplan on, with the settings of flow/settings.tcl overlaid by its own in
 # eco/DERIVATIVE/settings.tcl.
 CONFIG     ?= $(DESIGN)
 CHANGE      = $(patsubst $(DESIGN)_%,%,$(filter $(DESIGN)_%,$(CONFIG)))
-REVISIONS   = lowpower
+REVISIONS   = lowpower single
 REVISION    = $(filter $(REVISIONS),$(CHANGE))
 DERIVATIVES = compact
 DERIVATIVE  = $(filter $(DERIVATIVES),$(CHANGE))
@@ -33,7 +32,7 @@ DERIVED_FROM_compact = lowpower
 # The revision whose RTL and netlist the stages read
 NETLIST_REVISION = $(or $(REVISION),$(DERIVED_FROM_$(DERIVATIVE)))
 
-# A revision's stages read its patched copy of the frozen RTL, and so do a
+# A revision's stages read its patched copy of the RTL, and so do a
 # derivative's checks.
 FROZEN_RTL := $(RTL)
 ifneq ($(NETLIST_REVISION),)
@@ -305,10 +304,10 @@ floorplan-check-fails:
 
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 CI_STEPS = ci-function ci-flow equivalence early floorplan-check floorplan-check-fails \
-           spares-cts signoff-verdict-fails ci-single ci-single-layout ci-lowpower ci-lowpower-layout \
+           spares-cts signoff-verdict-fails ci-single ci-lowpower ci-lowpower-layout \
            ci-compact
 
-ci-function:
+ci-function: base-sources
 	$(SIGNOFF) --only $(CI_FUNCTION_CHECKS) --out build/ci/function
 
 # The single-frame change's bench runs on its patched RTL and bench copies
@@ -316,12 +315,6 @@ CI_SINGLE_CHECKS ?= design,bench
 
 ci-single: single-sources
 	signoff run signoff/$(DESIGN)_single.toml -D grade=$(GRADE) --only $(CI_SINGLE_CHECKS) --out build/ci/single
-
-# The change on the 1.0 GHz base: the base's sums, the patch, its routing,
-# the spare check and sign-off's frozen check
-ci-single-layout: $(GRADE_BUILD)/single/final.def
-	$(MAKE) --no-print-directory check-spares CONFIG=$(DESIGN)_single
-	signoff run signoff/$(DESIGN)_single.toml -D grade=$(GRADE) --only frozen --out build/ci/single-frozen
 
 # The spare check on the clock tree stage, which CI builds for the chains
 spares-cts: $(BUILD)/7_cts.odb
@@ -353,8 +346,10 @@ clean:
 
 .PHONY: bench signoff release signoff-verdict signoff-verdict-fails bumps signoff-timing
 
-# Every run of tb/runs.txt on the RTL, as sign-off runs them
-bench:
+# Every run of the configuration's bench on its RTL, as sign-off runs them
+CONFIG_SOURCES = $(if $(NETLIST_REVISION),$(NETLIST_REVISION),base)-sources
+
+bench: $(CONFIG_SOURCES)
 	$(SIGNOFF) --only bench --out build/bench
 
 include model/model.mk

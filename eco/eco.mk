@@ -1,15 +1,19 @@
 # ---------------------------------------------------------------------------
-# eco.mk  Changes made on release 1.2's routed layout
+# eco.mk  Revisions and derivatives of the base
 # ---------------------------------------------------------------------------
 
-# A change is applied only to the layout of release 1.2 itself, so the base's
-# final DEF and GDS must carry the sums of that release's notes.
-BASE_SUMS = eco/single/base.sha256
+# Sign-off's frozen check holds each revision's ports, pins and outline to the
+# base's final DEF of its grade, which must then be the released one.
+BASE_SUMS    = eco/base.sha256
+RELEASE      = release 1.7
 
-.PHONY: base-sums
+.PHONY: base-sums $(addsuffix -base,$(REVISIONS))
 
 base-sums: $(BUILD)/final.def $(BUILD)/final.gds
-	$(call release_sums,base-sums,$(BUILD),$(BASE_SUMS),release 1.2)
+	$(call release_sums,base-sums,$(BUILD),$(BASE_SUMS),$(RELEASE))
+
+$(addsuffix -base,$(REVISIONS)):
+	$(MAKE) --no-print-directory base-sums CONFIG=$(DESIGN) GRADE=$(GRADE)
 
 # $(1) target, $(2) build folder, $(3) file of sums, $(4) release
 define release_sums
@@ -30,4 +34,5 @@ define guard_fails
 	grep '$(strip $(3))' $(strip $(4))
 endef
 
+include eco/status/status.mk
 include eco/single/single.mk

@@ -31,6 +31,18 @@ keep   = ["ports", "pin_order"]
 reason = "The derivative is the revision of its grade in a narrower die: a chip's channel routing keeps the order of the pins along each edge, so its ports and the order of its pins on each edge are the revision's; the pin positions, the outline, the cells and the wiring are its own layout's."
 
 # ---------------------------------------------------------------------------
+# Faults
+# ---------------------------------------------------------------------------
+
+# The bench's STATUS timing run must fail on the revision's RTL copy, which
+# the derivative's netlist comes from, with STATUS.INTAKE one cycle behind
+# the admission and the commitment.
+[[fault]]
+name  = "status_lag"
+build = "patch -p1 -d build/lowpower -i ../../tests/cases/status_lag.patch"
+fails = "bench:run/test=status,seed=9"
+
+# ---------------------------------------------------------------------------
 # Committed views
 # ---------------------------------------------------------------------------
 

@@ -30,6 +30,17 @@ keep   = ["ports", "pins", "pin_order", "outline"]
 reason = "The revision is a drop-in for the base of its grade: a chip places it in the base's site with the base's abstract, so its ports, pin shapes, pin order and outline are the base's; its cells and wiring are its own layout's."
 
 # ---------------------------------------------------------------------------
+# Faults
+# ---------------------------------------------------------------------------
+
+# The bench's STATUS timing run must fail on the revision's RTL copy with
+# STATUS.INTAKE one cycle behind the admission and the commitment.
+[[fault]]
+name  = "status_lag"
+build = "patch -p1 -d build/lowpower -i ../../tests/cases/status_lag.patch"
+fails = "bench:run/test=status,seed=9"
+
+# ---------------------------------------------------------------------------
 # Committed views
 # ---------------------------------------------------------------------------
 

@@ -14,9 +14,3 @@ vars = { CLK_PERIOD_PS = "1000" }
 [[mode]]
 name = "shift"
 sdc  = ["constraints/kkr_shift.sdc"]
-
-# The patch moves pins on 29 nets, its new nets included (eco/single/apply.tcl
-# lists them), and only those are routed again.
-[[goal]]
-figure = "nets_rerouted"
-max    = 29

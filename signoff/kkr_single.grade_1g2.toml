@@ -24,9 +24,3 @@ max    = 0.8334
 # The power check's workload runs the core clock at the grade's period.
 [power]
 workload = "test=workload,case=cell,seed=1 +period_ns=0.8333"
-
-# The patch moves pins on 33 nets, its new nets included (eco/single/apply.tcl
-# lists them), and only those are routed again.
-[[goal]]
-figure = "nets_rerouted"
-max    = 33

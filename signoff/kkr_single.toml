@@ -1,11 +1,11 @@
 # ---------------------------------------------------------------------------
-# kkr_single.toml  Sign-off of single-frame capture, a metal-only change
+# kkr_single.toml  Sign-off of the single-frame change
 # ---------------------------------------------------------------------------
 
-# The change is made on each grade's routed base layout of release 1.2 with
-# spare cells and new wiring alone. Its grade file gives its name, its modes
-# and the bound on rerouted nets: signoff run signoff/kkr_single.toml
-# -D grade=1g2 signs off the 1.2 GHz grade.
+# The change adds the SINGLE bit of CTRL in a new RTL, laid out from synthesis
+# on in the base's floorplan. Its grade file gives its name and its modes:
+# signoff run signoff/kkr_single.toml -D grade=1g2 signs off the 1.2 GHz
+# grade.
 include = ["signoff/kkr.limits.toml", "signoff/kkr.bumps.toml", "signoff/kkr.common.toml",
            "signoff/kkr_single.grade_$grade.toml"]
 design  = "build/single/design.json"
@@ -13,7 +13,7 @@ design  = "build/single/design.json"
 [vars]
 grade = "1g0"
 
-# The netlist synthesized from the patched RTL, and the patched layout
+# The netlist synthesized from the patched RTL, and the change's layout
 [files]
 synth = "build/$grade/single/synth/kkr.v"
 def   = "build/$grade/single/final.def"
@@ -25,25 +25,19 @@ gds   = "build/$grade/single/final.gds"
 
 [frozen]
 start  = "build/$grade/flow/final.def"
-keep   = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "Single-frame capture is wired on M2 to M4 with the vias up to V3, on spare cells that release 1.2 placed; every cell, fill cell and clock tree pin stays where the base has it."
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "The change is a drop-in for the base of its grade: a chip places it in the base's site with the base's abstract, so its ports, pin shapes, pin order and outline are the base's; its cells and wiring are its own layout's."
 
-[[goal]]
-figure = "cells_added"
-max    = 0
+# ---------------------------------------------------------------------------
+# Faults
+# ---------------------------------------------------------------------------
 
-[[goal]]
-figure = "cells_removed"
-max    = 0
-
-[[goal]]
-figure = "cells_resized"
-max    = 0
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
+# The bench's STATUS timing run must fail on the change's RTL copy with
+# STATUS.INTAKE one cycle behind the admission and the commitment.
+[[fault]]
+name  = "status_lag"
+build = "patch -p1 -d build/single -i ../../tests/cases/status_lag.patch"
+fails = "bench:run/test=status,seed=9"
 
 # ---------------------------------------------------------------------------
 # Committed views

@@ -48,12 +48,12 @@ compact-pins-reference: $(VIEWS)/$(DESIGN).lef
 # ---------------------------------------------------------------------------
 
 # Sign-off's frozen check holds the derivative's ports and pin order to the
-# revision's final DEF of its grade, which must be release 1.5's own. The
+# revision's final DEF of its grade, which must be the released one. The
 # revision's layout is built once its netlist is, so that no two makes work
 # on its files at once.
 compact-start: $(if $(DERIVATIVE),$(SYNTH)/$(DESIGN).v)
 	$(MAKE) --no-print-directory gds CONFIG=$(DESIGN)_$(DERIVED_FROM_compact) GRADE=$(GRADE)
-	$(call release_sums,compact-start,$(COMPACT_REVISION),$(COMPACT_START_SUMS),release 1.5)
+	$(call release_sums,compact-start,$(COMPACT_REVISION),$(COMPACT_START_SUMS),$(RELEASE))
 
 ifeq ($(DERIVATIVE),compact)
 signoff: lowpower-sources compact-start

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# lowpower.mk  Low-power revision: sources, base start and input guard
+# lowpower.mk  Low-power revision: sources and input guard
 # ---------------------------------------------------------------------------
 
 LOWPOWER_DIR     = eco/lowpower
@@ -8,7 +8,7 @@ LOWPOWER_RTL    := $(addprefix $(LOWPOWER_SOURCES)/,$(FROZEN_RTL))
 LOWPOWER_BENCH   = $(LOWPOWER_SOURCES)/tb/kkr_tb.sv
 LOWPOWER_DESIGN  = $(LOWPOWER_SOURCES)/design.json
 
-.PHONY: lowpower-sources lowpower-base lowpower-inputs-fails
+.PHONY: lowpower-sources lowpower-inputs-fails
 
 lowpower-sources: $(LOWPOWER_RTL) $(LOWPOWER_BENCH) $(LOWPOWER_DESIGN)
 
@@ -23,16 +23,10 @@ $(LOWPOWER_BENCH): $(SINGLE_BENCH)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(LOWPOWER_DESIGN): design.json $(SINGLE_DIR)/runs.txt $(SINGLE_DIR)/design_json.py
+$(LOWPOWER_DESIGN): design.json $(SINGLE_DIR)/runs.txt eco/design_json.py
 	@mkdir -p $(@D)
-	python3 $(SINGLE_DIR)/design_json.py --base design.json --runs $(SINGLE_DIR)/runs.txt \
+	python3 eco/design_json.py --base design.json --runs $(SINGLE_DIR)/runs.txt \
 	    --sources $(LOWPOWER_SOURCES) > $@
-
-# The revision is a drop-in for the base, and sign-off's frozen check holds
-# its ports, pins and outline to the base's final DEF, which must be release
-# 1.2's own.
-lowpower-base:
-	$(MAKE) --no-print-directory base-sums CONFIG=$(DESIGN) GRADE=$(GRADE)
 
 ifeq ($(REVISION),lowpower)
 signoff: lowpower-sources lowpower-base

@@ -8,5 +8,5 @@
 +test=reset_apb +seed=4
 +test=reset_sweep +seed=5 +rounds=2
 +test=single +case=cell +seed=6
-+test=reset_random +seed=7
-+test=reset_random +seed=8
++test=reset_random +seed=7 +rounds=2
++test=status +seed=9

@@ -12,15 +12,7 @@
    typedef enum int {
      R_ID, R_CTRL, R_STATUS, R_IRQ_STATUS, R_IRQ_ENABLE, R_DARK,
      R_FRAME_COUNT, R_DROP_COUNT, R_ERROR_COUNT, R_BG, R_KERNEL, R_NONE
-@@ -151,6 +156,7 @@
-   real   pclk_period = 5.0;
-   real   pclk_phase  = 0.0;
-   int    seed        = 1;
-+  int    rounds      = 1;
-   string test_name   = "frame";
-   string case_name   = "cell";
-   string vector_dir  = "tests/cases";
-@@ -330,6 +336,17 @@
+@@ -331,6 +336,17 @@
      end
    endfunction
  
@@ -38,7 +30,7 @@
    // value in force at an edge, and the bounds over a window of edges
    function automatic span_t span_at(int slot, int target);
      span_t found;
-@@ -456,6 +473,7 @@
+@@ -457,6 +473,7 @@
    int field_errors_here = 0;
  
    int drive_index = -1;
@@ -46,7 +38,7 @@
  
    function automatic void frame_fault(int kind);
      fault_total[kind]++;
-@@ -476,11 +494,20 @@
+@@ -477,11 +494,20 @@
  
    function automatic void frame_judge(int k, bit sol, int index);
      bit busy;
@@ -67,7 +59,7 @@
        admitted_total++;
        open_active = 1'b1;
        open_start  = k;
-@@ -691,6 +718,7 @@
+@@ -692,6 +718,7 @@
    int          x_start_edge  = 0;
    int          x_end_edge    = 0;
    int          x_access      = 0;
@@ -75,7 +67,7 @@
  
    function automatic reg_kind_t decode(logic [13:0] addr, output int index);
      logic [13:0] word;
-@@ -944,6 +972,7 @@
+@@ -945,6 +972,7 @@
      x_wdata       = wdata;
      x_reset_touch = !rst_n || (pclk_since_rrise + 2 < 6);
      x_start_edge  = edge_count;
@@ -83,7 +75,7 @@
      apb_psel      = 1'b1;
      apb_penable   = 1'b0;
      apb_pwrite    = write;
-@@ -1004,7 +1033,7 @@
+@@ -1005,7 +1033,7 @@
  
    function automatic logic [31:0] write_mask(reg_kind_t kind);
      case (kind)
@@ -92,7 +84,7 @@
        R_IRQ_ENABLE: return 32'h0000_0007;
        R_DARK:       return 32'h0000_0FFF;
        R_BG:         return 32'h0000_FFFF;
-@@ -1691,7 +1720,7 @@
+@@ -1692,7 +1720,7 @@
      apb_expect(ADDR_KERNEL + 14'(4 * (word ^ 1)) + 14'h2, 32'h5A3C_F069);
  
      // locks while enabled and idle
@@ -101,7 +93,7 @@
      apb_expect(ADDR_CTRL, 32'h1);
      apb_expect(ADDR_STATUS, STATUS_IDLE);
      apb_check(1'b1, ADDR_DARK, 32'h001, 1'b1);
-@@ -1746,6 +1775,213 @@
+@@ -1747,6 +1775,213 @@
      clear_events();
      expect_counts(0, 0, 0);
      apb_check(1'b1, ADDR_CTRL, 32'h0, 1'b0);
@@ -315,25 +307,7 @@
    endtask
  
    // =========================================================================
-@@ -1999,9 +2235,14 @@
-   task automatic test_reset_sweep();
-     power_on_reset();
-     check_reset_values();
--    for (int mode = 0; mode < 3; mode++) begin
--      for (int step = -10; step <= 60; step += (mode == 0 ? 1 : 2)) begin
--        sweep_point(mode, (step + 20 + mode) % 6, real'(step) + random_ns(999));
-+
-+    // a later round draws its points as a run of the next seed would
-+    for (int round = 0; round < rounds; round++) begin
-+      if (round > 0) void'($urandom(seed + round));
-+      for (int mode = 0; mode < 3; mode++) begin
-+        for (int step = -10; step <= 60; step += (mode == 0 ? 1 : 2)) begin
-+          sweep_point(mode, (step + 20 + mode) % 6, real'(step) + random_ns(999));
-+        end
-       end
-     end
-     reset_pulse_core(RESET_MIN_NS);
-@@ -2163,6 +2404,163 @@
+@@ -2393,6 +2628,163 @@
    endtask
  
    // =========================================================================
@@ -497,27 +471,19 @@
    // Run
    // =========================================================================
  
-@@ -2175,6 +2573,7 @@
-       "reset_apb":    test_reset_apb();
+@@ -2406,6 +2798,7 @@
        "reset_sweep":  test_reset_sweep();
        "reset_random": test_reset_random();
+       "status":       test_status();
 +      "single":       test_single();
        default:        fail($sformatf("unknown test %s", test_name));
      endcase
      drain_fields();
-@@ -2189,6 +2588,7 @@
-       "faults":     return 500000.0;
+@@ -2421,6 +2814,7 @@
        "reset_core": return 500000.0;
        "reset_apb":  return 300000.0;
+       "status":     return 400000.0;
 +      "single":     return 900000.0;
        default:      return 200000.0;
      endcase
    endfunction
-@@ -2197,6 +2597,7 @@
-     real offset;
-     void'($value$plusargs("period_ns=%f", clk_period));
-     void'($value$plusargs("seed=%d", seed));
-+    void'($value$plusargs("rounds=%d", rounds));
-     void'($value$plusargs("test=%s", test_name));
-     void'($value$plusargs("case=%s", case_name));
-     void'($value$plusargs("vectors=%s", vector_dir));

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ---------------------------------------------------------------------------
-# design_json.py  Design file of the single-frame change
+# design_json.py  Design file of a patched configuration
 # ---------------------------------------------------------------------------
 
 import argparse
@@ -11,6 +11,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--base", required=True)
 parser.add_argument("--runs", required=True)
 parser.add_argument("--sources", required=True)
+parser.add_argument("--bench-only", action="store_true")
 args = parser.parse_args()
 
 with open(args.base) as handle:
@@ -22,7 +23,8 @@ if not runs:
     sys.exit(f"design_json: {args.runs} lists no run")
 
 # RTL and bench move to the patched copies
-design["files"] = [f"{args.sources}/{path}" for path in design["files"]]
+if not args.bench_only:
+    design["files"] = [f"{args.sources}/{path}" for path in design["files"]]
 design["bench"]["files"] = [f"{args.sources}/{path}" for path in design["bench"]["files"]]
 design["bench"]["plusargs"] = runs
 
