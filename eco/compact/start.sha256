@@ -1,10 +1,10 @@
 # ---------------------------------------------------------------------------
-# start.sha256  Release 1.5's layout of the low-power revision, the start of
+# start.sha256  Release 1.7's layout of the low-power revision, the start of
 # the compact derivative's frozen check
 # ---------------------------------------------------------------------------
 
 # grade  file       SHA-256
-1g0      final.def  7920e9c89e81e56c15c6866e1c07663435ff8fe42ea24d5e4ae973275e1c2ed4
-1g0      final.gds  3efab4a1f7578a97682f23a18ec3bab484c902c1dbfdcfcd54b3cf0c7dc17f1e
-1g2      final.def  ed435a1864a4d4422534fe88b7a8cd759d013bb6eca9eb42e00bdb5cd0f3d503
-1g2      final.gds  d1c228d63046182a45ca8e8ed4706cca96d9fad59084ce8ae4d64bb61ebfda93
+1g0      final.def  3d14f1d26dca594fc3f89c9b5992cb9464f145795fc931c65fc9ef05cd43aaa3
+1g0      final.gds  3dceb36b0b6b06b99e6922658084798e637ecaec3b72eceec829f12682673ae3
+1g2      final.def  ba143040d1e9f361228810eb17bd5c40947618a1ae11237f540c5132995d1edf
+1g2      final.gds  88c7b3dc8862dfc76f6dc08aa3ef92425dea0b3b67ac35c6fb887d5d8c65e908
