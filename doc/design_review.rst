@@ -229,6 +229,11 @@ K5     A functional register left off every chain    medium    The patch links t
                                                                a chain
 =====  ============================================  ========  =================================  ============================
 
+Since release 1.7 the change is laid out from its RTL as a revision
+(Kupari-KKR Engine Design Specification, section 14.3), so the cases of K3
+and K5, which belong to a change in metal, no longer arise in the build.
+Their tests ran on release 1.3's layouts and run at commit d9ae3bd.
+
 Three gaps found while the change was made are listed below with the work
 and the check that now covers each.
 

@@ -20,8 +20,9 @@ The block comes in two speed grades from the same RTL, with the core clock at
 1.0 GHz or 1.2 GHz. Both have the same outline, pins, macro row and power
 grid, so either grade fits the same place in the chip. These notes describe
 release 1.2, section 9 adds what release 1.3 changes, section 10 the
-low-power revision of release 1.5, and section 11 the compact derivative of
-release 1.6. Where a figure
+low-power revision of release 1.5, section 11 the compact derivative of
+release 1.6, and section 12 release 1.7, which mends the timing of
+``STATUS.INTAKE`` and lays out all eight layouts again. Where a figure
 differs between the grades, it is given in one column per grade, the 1.0 GHz
 figures from sign-off run r019 and the 1.2 GHz figures from sign-off run
 r020. Each run built its grade with ``make signoff`` from a clean clone of
@@ -29,8 +30,8 @@ commit 95c304a and recorded the result.
 Both runs ended in SIGNOFF PASS with 29 checks passed, and the project's
 checks passed 11 of 11 in each.
 
-Release 1.2 adds spare cells to both grades (section 2.3), and its layouts
-are the base that later metal-only changes keep. Hold is now repaired in an
+Release 1.2 adds spare cells to both grades (section 2.3). Hold is now
+repaired in an
 ECO stage after detailed routing, on the extracted wires of each corner, to
 a margin of 6 ps in the router's timing. At sign-off, hold at FF must keep
 at least 5 ps of slack beyond its clock uncertainty in both modes. Setup
@@ -118,10 +119,11 @@ block's boundary. The power figures of section 5 include the spares, which
 draw 0.13 mW at 1.0 GHz and 0.16 mW at 1.2 GHz, nearly all of it in the spare
 flops.
 
-A later functional change is made with the spares nearest the changed logic
-and in the metal layers alone, so it keeps the base layers of release 1.2. It
-leaves the abstract and the pins as they are, and gives new versions of the
-other views. The spare flops are clocked from the ``clk`` tree as ordinary
+A later functional change of a few gates can be made with the spares nearest
+the changed logic, in the metal layers alone, as release 1.3 made
+single-frame capture on release 1.2's layouts. Such a change leaves the
+abstract and the pins as they are, and gives new versions of the other
+views. The spare flops are clocked from the ``clk`` tree as ordinary
 sinks. The cell list and the placement rule are given in the Kupari-KKR Engine
 Design Specification, section Spare cells.
 
@@ -790,15 +792,18 @@ can run with that interrupt masked.
 bits, so a write of 1 returns the engine to continuous capture and a write of
 0 stops it. A core reset clears ``SINGLE`` with ``ENABLE``.
 
-The ``SINGLE`` register is a spare flop linked into the nearest scan chain
-in metal, so in release 1.3 one chain of section 7.2 holds one more flop.
+In release 1.3 the ``SINGLE`` register was a spare flop linked into the
+nearest scan chain in metal, so one chain of section 7.2 held one more flop.
+Since release 1.7 the change is laid out whole and the flow stitches its
+chains (section 12).
 
 9.2 Views
 ---------
 
-The change is made in the metal layers of release 1.2's layouts. Sign-off's
-frozen check holds its outline, ports and pins to those of sections 2.1 and
-2.2, and the other views are new. ``make views CONFIG=kkr_single
+Since release 1.7 the change is a layout of its own in the base's floorplan,
+and its LEF is byte-identical to the base's. Sign-off's frozen check holds
+its outline, ports, pins and pin order to the base's final DEF, and the
+other views are its own. ``make views CONFIG=kkr_single
 GRADE=1g2`` builds the views of the 1.2 GHz change into
 ``build/1g2/single/views``, with the files of section 8.1. As for the base, the LEF, the timing models and the SDC views
 are committed by ``make views-commit CONFIG=kkr_single``, under

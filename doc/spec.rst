@@ -378,7 +378,7 @@ enable on ``scan_en``. The low-power revision adds a gate for each macro and
 gates the other five bank ports (section 15).
 
 The speed grade only changes the core period. Both grades are built from the
-same frozen RTL, outline, pins, macro row and power grid, and they are listed
+same RTL, outline, pins, macro row and power grid, and they are listed
 below.
 
 =========  ==========  ===========  ==============  ================================
@@ -633,7 +633,7 @@ group. Fill, decap and tap cells are not counted. The dont_touch marks are
 not carried in a DEF and are not checked, and placement legality is left to
 sign-off. CI runs the same check on the clock tree stage's layout.
 
-After a metal-only change the check also reads the change's patch netlist,
+For a metal-only change the check also reads the change's patch netlist,
 and a spare named in it is used. Each listed pin of a used spare must be on
 the patch's net and none may stay on a tie net, every base pin that the
 patch moves must be on its new net, and every other spare stays tied and
@@ -645,33 +645,39 @@ the largest distance from a logic cell to the nearest group in which a cell
 of that type is still free, and the distance to a group that keeps a free
 cell of every type. These distances are not a limit, because a change that
 takes every cell of a type from a group leaves a gap of about one pattern
-pitch there. After single-frame capture they are 23.3 um at 1.0 GHz and
-33.8 um at 1.2 GHz (section 14). A later change takes its cells from groups
-within 20 um of its logic that are still free in the types it needs.
+pitch there. After release 1.3's metal change (section 14.3) they were
+23.3 um at 1.0 GHz and 33.8 um at 1.2 GHz. A later change takes its cells
+from groups within 20 um of its logic that are still free in the types it
+needs.
 
 13 Base of record
 =================
 
-Release 1.2 is the base that later changes keep. Its layouts of both grades
-are rebuilt by ``make`` from the release commit alone, and a later change
-rebuilds them from that commit before it alters them. The base consists of
-the RTL of commit 5c7a51f, the locked testbench, the outline, pins, macro
-row and power grid of release 1.0, the spare cells of section 12, and the
-flow of the release commit. Each grade's abstract, timing models and SDC
-views are committed under ``views/GRADE`` and compared with the ones just
-built by sign-off's ``rebuilt`` check. The GDS, final DEF, netlist and SPEF
-views are not committed. The release notes give their SHA-256 sums as the
-release run wrote them, and two clean builds of the release commit give the
-same sums.
+Release 1.7 is the base that the revisions and the derivative keep. Its
+layouts of both grades are rebuilt by ``make`` from the release commit
+alone. The base consists of the RTL of commit a655319, the locked testbench
+with the patch ``eco/status/tb.patch``, the outline, pins, macro row and
+power grid of release 1.0, the spare cells of section 12, and the flow of
+the release commit. The RTL is that of commit 5c7a51f with one mend:
+``STATUS.INTAKE`` and the configuration lock's idle term take the value that
+the intake's ``receiving`` register is about to load, so that ``INTAKE``
+rises at the admitting edge and falls at the committing or dropping edge
+(Kupari-KKR Interface Specification, section 4.3). The bench patch adds the
+run ``status``, which reads ``STATUS`` in every cycle around the admission
+and the commitment of a lone frame, and folds the two ``reset_random`` runs
+into one of two rounds, so that the bench keeps twelve runs.
 
-A later functional change is made as an ECO on the routed database of this
-base, with the spare cells of the groups nearest the changed logic, and
-leaves the base layers as they are.
+Each grade's abstract, timing models and SDC views are committed under
+``views/GRADE`` and compared with the ones just built by sign-off's
+``rebuilt`` check. The GDS, final DEF, netlist and SPEF views are not
+committed. The release notes give their SHA-256 sums as the release runs
+wrote them, and two clean builds of the release commit give the same sums.
+The revisions' frozen check starts from the base's final DEF of the grade,
+and ``make signoff`` of a revision first compares it with the sums in
+``eco/base.sha256``.
 
-Release 1.3 keeps release 1.2 as its base layout. Its one change,
-single-frame capture (section 14), is made in the metal layers of both
-grades of that base, and the base's final DEF and GDS must carry the sums of
-the release notes before the change is applied.
+The layouts of releases 1.2 to 1.6 are rebuilt from commit d9ae3bd, whose
+RTL is that of commit 5c7a51f.
 
 14 Single-frame capture
 =======================
@@ -730,116 +736,41 @@ so a first pixel at edge 1 is still dropped.
 ``SINGLE`` is cleared with ``ENABLE`` by a core reset, synchronously from the
 synchronized reset as the other control registers are (section 8).
 
-14.3 Change in metal
---------------------
+14.3 Layout
+-----------
 
-The change is made in the metal layers alone, on the routed layouts of both
-grades of release 1.2 (release commit 7985b8d, runs r021 and r022). The
-frozen RTL, testbench and flow scripts are not edited and still rebuild
-release 1.2. The RTL change and the bench change are patches in
-``eco/single/`` (``rtl.patch`` and ``tb.patch``), which make applies to
-copies in ``build/single``. The patched RTL is synthesized as the base was,
-and the result is the netlist that equivalence checking proves the changed
-layout against. Before the change is applied, make compares each grade's
-base DEF and GDS with the sums of release 1.2 held in
-``eco/single/base.sha256``.
+The change is laid out as a revision, from synthesis on, in
+``build/GRADE/single``. Its RTL is the base's with ``eco/single/rtl.patch``
+applied by make into ``build/single/rtl``, and its bench is the base's with
+``eco/single/tb.patch`` on top, which adds the run ``single`` and folds the
+two ``reset_sweep`` runs into one of two rounds. It keeps the base's
+floorplan, the die, the pins, the macro row and the power grid, and every
+stage runs with the flow and settings of the base. The checks of the
+project read that folder and the patched RTL, and make stops with an error
+if one of their inputs lies in the base's build or in the base's RTL.
 
-A patch netlist for each grade (``eco/single/patch_1g0.v`` and
-``eco/single/patch_1g2.v``) binds the new gates to spare cells of the groups
-nearest their loads and moves four pins of base cells.
-``eco/single/apply.tcl`` applies it to the base's routed database. It checks
-each named cell and net against the base, lifts the dont_touch mark of the
-spares that it uses, moves their pins off the tie nets and leaves the changed
-nets without wiring. The spare cells used in each grade are listed below by
-role (section 12).
+Release 1.3 made the change in the metal layers of release 1.2's routed
+layouts instead, with the spare cells of section 12. Its scripts stay in the
+tree outside the build and CI: the patch netlists
+``eco/single/patch_1g0.v`` and ``eco/single/patch_1g2.v``,
+``eco/single/apply.tcl``, ``eco/single/import.tcl``,
+``eco/single/paths.tcl``, ``eco/route_changed.tcl``,
+``eco/splice_def.py``, ``eco/net_wiring.py`` and the make rules of
+``eco/single/metal.mk``. They run at commit d9ae3bd, whose base is release
+1.2's.
 
-==========  ============================================  =======  =======
-Role        Use                                           1.0 GHz  1.2 GHz
-==========  ============================================  =======  =======
-``flop``    the ``SINGLE`` register                       1        1
-``aoi22``   load term of ``SINGLE``                       1        1
-``nor2``    clear, its gating of ``ENABLE`` and of        4        4
-            ``port_enable``, ``CTRL`` address decode
-``nand2``   ``CTRL`` read-back, write term of bit 1       1        2
-``oai21``   ``CTRL`` read-back                            1        1
-``inv``     polarity of the terms above                   5        5
-total                                                     13       14
-==========  ============================================  =======  =======
-
-Both grades take their spares from the groups ``spare_02_2``, ``spare_02_3``,
-``spare_03_3`` and ``spare_03_4``. The grades differ in the load term of
-``SINGLE``, which each builds from the nets that its own synthesis left, so
-the 1.2 GHz grade uses one more ``nand2``. The base pins that the patch moves
-are listed below.
-
-==================================  ====================================  ====================================
-Pin                                 1.0 GHz                               1.2 GHz
-==================================  ====================================  ====================================
-Load term of ``ENABLE``             ``u_regs._3014_`` (AO32), B2          ``u_regs._2636_`` (AO32), B2
-D of the intake's copy              ``u_intake.port_enable``              ``u_intake.port_enable``
-``CTRL`` read-back, bit 1           ``u_regs._3349_`` (AND3), C           ``u_regs._3437_`` (OA211), C
-SI of the flop behind ``SINGLE``    ``u_intake.background[41][1]``        ``u_bank_kernel.mem_wdata[95]``
-==================================  ====================================  ====================================
-
-The ``SINGLE`` register joins the nearest scan chain in metal. Its SI comes
-from the QN of the flop ahead, its QN drives the SI of the flop behind, and
-its SE is on a leaf of the ``scan_en`` tree, so the block stays full scan and
-that chain grows by one flop. The spare check, the scan shift check and the
-floorplan check's chains read the patch netlist. They accept a spare flop
-that the patch links into a chain right ahead of its flop, and still fail on
-any other spare on a chain (finding K5).
-
-14.4 Routing
-------------
-
-Only the nets whose pins changed are routed again, 29 at 1.0 GHz and 33 at
-1.2 GHz, the 13 and 14 new nets included. They are routed on M2 to M4 in a
-separate router run (``eco/route_changed.tcl``), in which all other nets are
-held as special wiring of their present shapes, so that the router neither
-moves nor reroutes them. A plain incremental route moves neighbouring wires
-and clock trunks, which would break the held layers and shift hold at FF
-(finding K3). The router run fails on an open, a marker, wiring above M4 or a
-held shape that changed. The first sign-off run of the change (r026) routed
-on M1 to M4 and failed drc on two V0.M1.AUX.3 markers, where short M1 pieces
-from the spares' pins ran beside the cells' own vias, a rule that the
-router's check does not know. No M1 wire is laid since. ``eco/splice_def.py`` then splices the new wiring
-into the patched DEF and proves the other nets, the special nets and the
-other sections byte-identical, and a second router run checks the spliced
-layout whole.
-
-The patch's anchors, the base nets that gain or lose a pin, were chosen among
-base nets wired on M1 to M4 only. A rerouted net therefore has no wiring on
-M5 or above in the base, so M5 to M9 and the vias V4 to V8 stay as they are.
-The masks that change are M2 to M4, the vias V1 to V3, and M1 in the landing
-pads of the vias on the pins that the patch moves. The spliced DEF
-is read back into a database, and the finish stage, the GDS and the views are
-then made by the flow's own stages in ``build/GRADE/single``.
-
-14.5 Sign-off
+14.4 Sign-off
 -------------
 
-The change is signed off with the configuration ``signoff/kkr_single.toml``
-and the grade files ``signoff/kkr_single.grade_1g0.toml`` and
-``signoff/kkr_single.grade_1g2.toml``. It includes the locked limits of the
-base. The grade files set the names ``kkr-single`` and ``kkr-1g2-single``,
-which keep the change's output folders and rows in the sign-off record apart
-from the base's (finding K4). ``make signoff CONFIG=kkr_single
-GRADE=1g2`` signs off the 1.2 GHz change. A ``[frozen]`` table names the
-grade's base layout (``build/GRADE/flow/final.def``) and keeps its base
-layers, placement, clock tree, ports, pins, pin order and outline, with the
-layers V4 to M9 held. The goals of each grade are listed below.
-
-==========================================  ==================  ==================
-Item                                        1.0 GHz             1.2 GHz
-==========================================  ==================  ==================
-Sign-off name                               ``kkr-single``      ``kkr-1g2-single``
-Cells added, removed, resized or moved      0                   0
-Nets rerouted, at most                      29                  33
-==========================================  ==================  ==================
-
-A sign-off run of the 1.0 GHz change limited to the frozen check passed 17
-of 17 items. It found V4 to M9 unchanged, no cell added, removed, resized or
-moved, and 29 nets rerouted.
+The change is signed off with ``signoff/kkr_single.toml`` and the grade
+files ``signoff/kkr_single.grade_1g0.toml`` and
+``signoff/kkr_single.grade_1g2.toml``, which include the locked limits of
+the base and set the names ``kkr-single`` and ``kkr-1g2-single``. These keep
+the change's output folders and rows in the sign-off record apart from the
+base's (finding K4). ``make signoff CONFIG=kkr_single GRADE=1g2`` builds and
+signs off the 1.2 GHz change. Its ``[frozen]`` table starts from the grade's
+base final DEF and keeps the ports, pins, pin order and outline, because
+the change is a drop-in for the base.
 
 15 Low-power revision
 =====================
@@ -857,12 +788,10 @@ address, write and read registers on every edge. The revision gates both at
 their access rate. It has no other effect on the function, and it includes
 single-frame capture (section 14).
 
-The revision is a new RTL with its own full layout, not a metal change. Its
-RTL is the frozen RTL of commit 5c7a51f with ``eco/single/rtl.patch`` and
-then ``eco/lowpower/rtl.patch`` applied, both by make into
-``build/lowpower/rtl``. The frozen RTL and ``eco/single`` stay as they are,
-so the base and the single-frame change still rebuild with their sums. The
-bench is the locked testbench with ``eco/single/tb.patch``.
+The revision is a new RTL with its own full layout. Its RTL is the base's
+RTL with ``eco/single/rtl.patch`` and then ``eco/lowpower/rtl.patch``
+applied, both by make into ``build/lowpower/rtl``, and its bench is the
+single-frame change's.
 
 15.2 Clocking
 -------------
@@ -908,7 +837,7 @@ and the power grid. Every stage from synthesis on is built from the patched
 RTL in ``build/GRADE/lowpower``, with the flow and settings of the base.
 The checks of the project read that folder and the patched RTL, and make
 stops with an error if one of their inputs lies in the base's build or in
-the frozen RTL (``lowpower-inputs-fails``).
+the base's RTL (``lowpower-inputs-fails``).
 
 In the base, the clock tree stage takes each macro's ``clk`` pin off the
 tree while the tree is built, and then feeds the pin from a tap buffer of
@@ -1187,7 +1116,8 @@ files ``signoff/kkr_compact.grade_1g0.toml`` and
 ``signoff/kkr_compact.grade_1g2.toml``, which include the locked limits and
 set the names ``kkr-compact`` and ``kkr-1g2-compact``. ``make signoff
 CONFIG=kkr_compact GRADE=1g2`` builds the revision's layout of the grade and
-checks its release 1.5 sums (the start of the frozen check), builds the
+checks it against the sums in ``eco/compact/start.sha256`` (the start of
+the frozen check), builds the
 derivative and signs it off. Its ``[frozen]`` table keeps the ports and the
 pin order of the revision's final DEF. Its goals are listed below.
 

@@ -22,7 +22,10 @@ RTL, on the synthesized netlist and on the final netlist.
 ================
 
 The bench has twelve runs, listed in the design file. Each ends with
-``BENCH PASS`` and has a watchdog. The runs are listed below.
+``BENCH PASS`` and has a watchdog. The testbench is locked as release 1.0
+had it, and the base's bench is a copy with ``eco/status/tb.patch``, which
+adds the ``status`` run and folds the two ``reset_random`` runs into one of
+two rounds (section 8). The runs are listed below.
 
 ==================================  ==================================================
 Run                                 Content
@@ -53,9 +56,14 @@ extreme and point                   all 2,048 kernel words), one frame compared 
                                     the minimum length, ``presetn`` alone and both
                                     together, with error or normal end, no late
                                     landing, no stale acknowledge, and torn kernel words
-``reset_random``, two seeds         random inputs and reset levels at the start, resets
+``reset_random``, two rounds        random inputs and reset levels at the start, resets
                                     in random order, 24 rounds of minimum-length resets
-                                    alone and together with random traffic
+                                    alone and together with random traffic; the second
+                                    round draws from the next seed
+``status``                          ``STATUS`` read in each core cycle around the
+                                    admission and the commitment of a lone frame, a
+                                    first pixel dropped at the commitment and a long
+                                    fault there (section 8)
 ==================================  ==================================================
 
 The workload reports ``FIGURE frame_latency_cycles 43037`` for the worst
@@ -369,3 +377,85 @@ enable (91) both break the frame runs.
 
 The runs cover 99.8% of the lines and 99.5% of the branches of the
 revision's RTL, as of the change's.
+
+8 STATUS timing
+===============
+
+8.1 Run
+-------
+
+The run ``+test=status +seed=9`` reads ``STATUS`` in the core cycles around
+the admission and the commitment of a lone frame, which the Kupari-KKR
+Interface Specification, section 4.3, fixes. It is added to the base's bench
+by ``eco/status/tb.patch`` and so runs in every configuration. The bench
+first finds at which core edge a transfer is performed. It aims a ``CTRL``
+write of ``ENABLE`` at a ``pclk`` edge that lies clear of every ``clk``
+edge, sends a first pixel at a stepped offset from that edge, and takes the
+first offset at which the pixel is admitted, since a write performed at
+edge e is seen by first pixels from edge e + 1 on. Because every transfer
+is performed at the same delay after its request, a read aimed the same way
+is performed at a known edge.
+
+Each trial then sends one correct frame with ``CTRL`` at 1 and reads
+``STATUS`` once, in the cycle after one edge, and checks the value exactly.
+A core reset of the minimum length ends each trial, so that the next frame
+is again alone in the block. The trials are listed below.
+
+=============================================  ===============  ==========================
+Frame                                          Read after edge  Value expected
+=============================================  ===============  ==========================
+correct, nothing after it                      -3 to -1         0x1
+correct, nothing after it                      0 to 4           0x2
+correct, nothing after it                      4,093 to 4,095   0x2
+correct, nothing after it                      4,096 to 4,100   0x4
+correct, a first pixel at edge 4,096           4,093 to 4,100   as above; the pixel dropped
+long fault at edge 4,096                       4,093 to 4,095   0x2
+long fault at edge 4,096                       4,096 to 4,100   0x1
+=============================================  ===============  ==========================
+
+The run also checks the bench's own model of ``STATUS`` at each read, and the
+counters after each trial. It takes about 1.2 s of simulator time.
+
+8.2 Failing case
+----------------
+
+On the RTL before the mend, where ``STATUS.INTAKE`` was the ``receiving``
+register, the run fails with ``STATUS read 00000001 in the cycle after edge
+0 of a lone frame``, expected 0x2. Each sign-off configuration lists this
+case as a ``[[fault]]``: the patch ``tests/cases/status_lag.patch`` puts
+``STATUS.INTAKE`` back on the register, in ``rtl/`` for the base and in the
+patched copy for the change, the revision and the derivative, and sign-off's
+faults check requires the ``status`` run to fail on it.
+
+8.3 Folded runs
+---------------
+
+The second round of ``+test=reset_random +seed=7 +rounds=2`` reseeds from
+seed 8, turns the bench's core and APB checks off until both resets have
+acted again, as at power-up, and forgets the known kernel words, because
+its random bus and pixels can land any transfer. With a reseed alone, 11 of
+601 seeds failed at the start of the second round with ``apb_pready`` at 1
+outside an access phase, since the checks were still on. The second round
+starts from a running design, not from the netlist's power-up state, so the
+run draws the reset levels and order at power-up once where two runs drew
+them twice.
+
+8.4 Mutants, coverage and what is not reached
+---------------------------------------------
+
+On the mended base the mutant check caught 29 of 30 mutants over all
+modules and 18 of 20 in control logic, with the three survivors of section
+4, and the runs covered 1,297 of 1,299 lines (99.8%) and 741 of 745 branches
+(99.5%), from a run of ``signoff run signoff/kkr.toml --only
+mutants,coverage``. The ``status`` run does not reach the fall of
+``ENGINE`` at the last pair, since each trial ends in a core reset, the fall
+of ``INTAKE`` on gap, row and start faults, a first pixel with ``pix_sol``
+at 0, ``SINGLE`` at 1, or the configuration lock's idle term at edges 0 and
+4,096, which the mend also moved. The other runs read ``STATUS`` and the
+lock only within windows of a few cycles. The run needs a ``pclk`` edge at
+least 10 ps clear of every ``clk`` edge within its aiming range; with a
+``pclk`` period drawn at exactly 5 ns and its edges close to the ``clk``
+edges none exists, and the run then fails with a bench stimulus message.
+That draw comes about 3 times in 100,000 starts, gatesim's reseeded starts
+included.
+
