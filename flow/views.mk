@@ -238,8 +238,10 @@ $(VIEW_PORTS)/model50_%.txt: $(VIEW_JUDGED)/$(DESIGN)_%.lib $(VIEW_JUDGED)/$(DES
 #                    the table's first row
 #   fold_presetn     the functional model at SS with that fold on presetn,
 #                    counted from the SDC view's clock transition at the pin:
-#                    it passes at the SDC view's drive, and at 50 ps its raw
-#                    figure passes and its judged figure fails
+#                    it passes at the SDC view's drive, and at 50 ps its
+#                    judged figure fails; its raw figure passes or fails with
+#                    the layout's reset arrival, since the fold lands near the
+#                    10 ps bound
 #   slope_rst_n      the functional model at SS with rst_n's arcs unchanged at
 #                    the SDC view's clock transition and 3 ps less at 50 ps:
 #                    the raw figure passes, the judged one fails
@@ -337,7 +339,9 @@ $(VIEW_BAD)/fold_presetn/caught: $(VIEW_BAD_DEPS) $(VIEW_WRITTEN)/$(DESIGN)_func
 	$(call bad_folder,$(@D))
 	$(VIEW_MAKE_BAD) fold --model $(VIEW_JUDGED)/$(DESIGN)_func_SS.lib --written $(VIEW_WRITTEN)/$(DESIGN)_func_SS.lib \
 	    --pin presetn --clock pclk --at $(VIEW_PORTS)/model_func_SS.txt --out $(@D)/$(DESIGN)_func_SS.lib
-	$(call bad_reset,func_SS,presetn,pclk)
+	$(call model_timing,func_SS,$(@D)/$(DESIGN)_func_SS.lib,$(VIEW_JUDGED)/$(DESIGN)_func_SS.sdc,$(VIEW_PORTS)/views_func_SS.txt,$(@D)/model_func_SS.txt,)
+	$(call model_timing,func_SS,$(@D)/$(DESIGN)_func_SS.lib,$(VIEW_JUDGED)/$(DESIGN)_func_SS.sdc,$(VIEW_PORTS)/views50_func_SS.txt,$(@D)/model50_func_SS.txt,50)
+	$(call bad_caught,$(@D),func_SS $(DRIVE_50): presetn setup (rise|fall): judged .* optimistic,FAIL func_SS $(DRIVE_50): presetn setup (rise|fall): judged .* optimistic|&^  func_SS +presetn +(rise|fall) +pclk .* judged outside,)
 
 $(VIEW_BAD)/slope_rst_n/caught: $(VIEW_BAD_DEPS)
 	$(call bad_folder,$(@D))
