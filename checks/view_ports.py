@@ -182,6 +182,12 @@ ITEM = re.compile(r"(-?[\d.]+) ns \(at least [^)]*\), (\S+) to (\S+)")
 ITEM_CHECKS = {"setup": ("setup", "input"), "hold": ("hold", "input"),
                "output_setup": ("setup", "output"), "output_hold": ("hold", "output")}
 
+# A worst item is confirmed within the rounding of its printed figure and
+# 0.01 ps more, since the two timers' sums part in the last digit: one
+# output of the change's 1.0 GHz layout read 249.790 ps at sign-off and
+# 249.795 ps here.
+ITEM_ALLOWANCE = 0.01
+
 
 def signoff_items(report_path, mode, corner):
     with open(report_path) as report:
@@ -198,7 +204,8 @@ def signoff_items(report_path, mode, corner):
         digits = len(value.split(".")[1]) if "." in value else 0
         check, end_kind = ITEM_CHECKS[kind]
         port = start if end_kind == "input" else end
-        found.append((item["name"], check, end_kind, port, float(value) * 1000, 0.5 * 10 ** (3 - digits)))
+        found.append((item["name"], check, end_kind, port, float(value) * 1000,
+                      0.5 * 10 ** (3 - digits) + ITEM_ALLOWANCE))
     return found
 
 
