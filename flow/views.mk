@@ -239,12 +239,10 @@ $(VIEW_PORTS)/model50_%.txt: $(VIEW_JUDGED)/$(DESIGN)_%.lib $(VIEW_JUDGED)/$(DES
 #   fold_presetn     the functional model at SS with that fold on presetn,
 #                    counted from the SDC view's clock transition at the pin:
 #                    it passes at the SDC view's drive, and at 50 ps its
-#                    judged figure fails; its raw figure passes or fails with
-#                    the layout's reset arrival, since the fold lands near the
-#                    10 ps bound
+#                    judged figure fails
 #   slope_rst_n      the functional model at SS with rst_n's arcs unchanged at
 #                    the SDC view's clock transition and 3 ps less at 50 ps:
-#                    the raw figure passes, the judged one fails
+#                    the judged figure fails
 #   slope_presetn    the same on presetn, in the shift model at SS
 #   no_arrival       a 50 ps run of the functional model at SS that could not
 #                    read pclk's arrival at the model's pin
@@ -327,11 +325,13 @@ $(VIEW_BAD)/fold_first/caught: $(VIEW_BAD_DEPS) $(VIEW_WRITTEN)/$(DESIGN)_shift_
 	$(call bad_caught,$(@D),shift_FF $(DRIVE_50): rst_n setup (rise|fall): judged ,FAIL shift_FF $(DRIVE_50): rst_n setup (rise|fall): judged .* optimistic,)
 
 # $(1) case, $(2) pin, $(3) clock: the bad model at both drives, of which only
-# the judged figure at 50 ps fails, and the raw figure passes
+# the judged figure at 50 ps fails. Its raw figure passes or fails with the
+# layout's reset arrival: presetn's lies past the 10 ps bound in release
+# 1.7's layouts even in the good models.
 define bad_reset
 	$(call model_timing,$(1),$(@D)/$(DESIGN)_$(1).lib,$(VIEW_JUDGED)/$(DESIGN)_$(1).sdc,$(VIEW_PORTS)/views_$(1).txt,$(@D)/model_$(1).txt,)
 	$(call model_timing,$(1),$(@D)/$(DESIGN)_$(1).lib,$(VIEW_JUDGED)/$(DESIGN)_$(1).sdc,$(VIEW_PORTS)/views50_$(1).txt,$(@D)/model50_$(1).txt,50)
-	$(call bad_caught,$(@D),$(1) $(DRIVE_50): $(2) setup (rise|fall): judged .* optimistic,FAIL $(1) $(DRIVE_50): $(2) setup (rise|fall): judged .* optimistic|&^  $(1) +$(2) +(rise|fall) +$(3) .* raw within$(comma) judged outside,^  $(1) +$(2) +(rise|fall) +$(3) .* raw outside)
+	$(call bad_caught,$(@D),$(1) $(DRIVE_50): $(2) setup (rise|fall): judged .* optimistic,FAIL $(1) $(DRIVE_50): $(2) setup (rise|fall): judged .* optimistic|&^  $(1) +$(2) +(rise|fall) +$(3) .* judged outside,)
 endef
 comma := ,
 
@@ -339,9 +339,7 @@ $(VIEW_BAD)/fold_presetn/caught: $(VIEW_BAD_DEPS) $(VIEW_WRITTEN)/$(DESIGN)_func
 	$(call bad_folder,$(@D))
 	$(VIEW_MAKE_BAD) fold --model $(VIEW_JUDGED)/$(DESIGN)_func_SS.lib --written $(VIEW_WRITTEN)/$(DESIGN)_func_SS.lib \
 	    --pin presetn --clock pclk --at $(VIEW_PORTS)/model_func_SS.txt --out $(@D)/$(DESIGN)_func_SS.lib
-	$(call model_timing,func_SS,$(@D)/$(DESIGN)_func_SS.lib,$(VIEW_JUDGED)/$(DESIGN)_func_SS.sdc,$(VIEW_PORTS)/views_func_SS.txt,$(@D)/model_func_SS.txt,)
-	$(call model_timing,func_SS,$(@D)/$(DESIGN)_func_SS.lib,$(VIEW_JUDGED)/$(DESIGN)_func_SS.sdc,$(VIEW_PORTS)/views50_func_SS.txt,$(@D)/model50_func_SS.txt,50)
-	$(call bad_caught,$(@D),func_SS $(DRIVE_50): presetn setup (rise|fall): judged .* optimistic,FAIL func_SS $(DRIVE_50): presetn setup (rise|fall): judged .* optimistic|&^  func_SS +presetn +(rise|fall) +pclk .* judged outside,)
+	$(call bad_reset,func_SS,presetn,pclk)
 
 $(VIEW_BAD)/slope_rst_n/caught: $(VIEW_BAD_DEPS)
 	$(call bad_folder,$(@D))
