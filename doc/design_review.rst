@@ -370,6 +370,11 @@ M5     The README's CI time, 16.5 minutes, came      low       CI is run on the 
        minutes that it aims at
 =====  ============================================  ========  =================================  ============================
 
+On the 1.0 GHz base of release 1.7 the fold of M3 reads -10.32 ps raw at
+50 ps, just past the 10 ps bound, so the bad input fold_presetn now
+requires only its judged failure (+1.76 ps there) and takes either raw
+outcome.
+
 9 Low-power revision
 ====================
 

@@ -702,7 +702,8 @@ each mode and corner, with the netlist view, the kit's Liberty of the corner,
 the SRAM's view, the SPEF view and the committed SDC view. It compares the
 worst setup and hold slack of each group with the same figure timed on
 sign-off's layout, parasitics and constraints, which it confirms against
-sign-off's worst items, and fails at a difference over 1 ps. It then reads
+sign-off's worst items within their printed rounding and 0.01 ps, and fails
+at a difference over 1 ps. It then reads
 each committed timing model alone and holds every port to this flat timing
 (section 4.4). ``make checks`` runs it, and then its ten bad inputs, each in
 a folder of its own with the good figures, on each of which it must fail for
