@@ -3,36 +3,36 @@ kkr,bench_frame_latency_cycles,43037
 kkr,bench_frames_dropped,5
 kkr,bench_workload_end_ns,411191
 kkr,bench_workload_start_ns,86071
-kkr,cell_area_um2,8258.84
+kkr,cell_area_um2,8221.75
 kkr,core_area_um2,44722
 kkr,die_area_um2,46954.9
-kkr,excepted_endpoints,3470
+kkr,excepted_endpoints,3536
 kkr,exceptions,25
-kkr,hold_slack_ns,0.008227
+kkr,hold_slack_ns,0.007846
 kkr,max_delays_ns,27.8
 kkr,period_ns,1
-kkr,power_mw,64.628
-kkr,setup_slack_ns,0.114806
-kkr,synth_cells,49498
+kkr,power_mw,64.5159
+kkr,setup_slack_ns,0.133697
+kkr,synth_cells,49558
 kkr,timed_endpoints,43234
-kkr,wire_length_um,528251
+kkr,wire_length_um,535831
 kkr-1g2,bench_frame_latency_cycles,43037
 kkr-1g2,bench_frames_dropped,5
 kkr-1g2,bench_workload_end_ns,411191
 kkr-1g2,bench_workload_start_ns,86071
-kkr-1g2,cell_area_um2,8452.24
+kkr-1g2,cell_area_um2,8464.42
 kkr-1g2,core_area_um2,44722
 kkr-1g2,die_area_um2,46954.9
-kkr-1g2,excepted_endpoints,3470
+kkr-1g2,excepted_endpoints,3536
 kkr-1g2,exceptions,25
-kkr-1g2,hold_slack_ns,0.007895
+kkr-1g2,hold_slack_ns,0.008017
 kkr-1g2,max_delays_ns,27.2499
 kkr-1g2,period_ns,0.8333
-kkr-1g2,power_mw,72.225
-kkr-1g2,setup_slack_ns,0.108829
-kkr-1g2,synth_cells,51278
+kkr-1g2,power_mw,72.3927
+kkr-1g2,setup_slack_ns,0.098333
+kkr-1g2,synth_cells,51496
 kkr-1g2,timed_endpoints,43234
-kkr-1g2,wire_length_um,537351
+kkr-1g2,wire_length_um,544782
 kkr-1g2-compact,bench_frame_latency_cycles,43037
 kkr-1g2-compact,bench_frames_dropped,5
 kkr-1g2-compact,bench_workload_end_ns,411191
@@ -88,50 +88,50 @@ kkr-compact,bench_frame_latency_cycles,43037
 kkr-compact,bench_frames_dropped,5
 kkr-compact,bench_workload_end_ns,411191
 kkr-compact,bench_workload_start_ns,86071
-kkr-compact,cell_area_um2,8150.99
+kkr-compact,cell_area_um2,8092.05
 kkr-compact,core_area_um2,35677.6
 kkr-compact,die_area_um2,37560.2
-kkr-compact,excepted_endpoints,3504
+kkr-compact,excepted_endpoints,3570
 kkr-compact,exceptions,25
-kkr-compact,hold_slack_ns,0.008063
+kkr-compact,hold_slack_ns,0.007673
 kkr-compact,max_delays_ns,27.8
 kkr-compact,period_ns,1
-kkr-compact,power_mw,47.113
-kkr-compact,setup_slack_ns,0.149089
-kkr-compact,synth_cells,47353
+kkr-compact,power_mw,46.4551
+kkr-compact,setup_slack_ns,0.129198
+kkr-compact,synth_cells,47288
 kkr-compact,timed_endpoints,43270
-kkr-compact,wire_length_um,497805
+kkr-compact,wire_length_um,492528
 kkr-lowpower,bench_frame_latency_cycles,43037
 kkr-lowpower,bench_frames_dropped,5
 kkr-lowpower,bench_workload_end_ns,411191
 kkr-lowpower,bench_workload_start_ns,86071
-kkr-lowpower,cell_area_um2,8031.31
+kkr-lowpower,cell_area_um2,8144.77
 kkr-lowpower,core_area_um2,44722
 kkr-lowpower,die_area_um2,46954.9
-kkr-lowpower,excepted_endpoints,3504
+kkr-lowpower,excepted_endpoints,3570
 kkr-lowpower,exceptions,25
-kkr-lowpower,hold_slack_ns,0.00794
+kkr-lowpower,hold_slack_ns,0.008105
 kkr-lowpower,max_delays_ns,27.8
 kkr-lowpower,period_ns,1
-kkr-lowpower,power_mw,46.7261
-kkr-lowpower,setup_slack_ns,0.143098
-kkr-lowpower,synth_cells,47353
+kkr-lowpower,power_mw,46.6531
+kkr-lowpower,setup_slack_ns,0.135709
+kkr-lowpower,synth_cells,47288
 kkr-lowpower,timed_endpoints,43270
-kkr-lowpower,wire_length_um,525232
+kkr-lowpower,wire_length_um,524712
 kkr-single,bench_frame_latency_cycles,43037
 kkr-single,bench_frames_dropped,5
 kkr-single,bench_workload_end_ns,411191
 kkr-single,bench_workload_start_ns,86071
-kkr-single,cell_area_um2,8258.84
+kkr-single,cell_area_um2,8230.99
 kkr-single,core_area_um2,44722
 kkr-single,die_area_um2,46954.9
-kkr-single,excepted_endpoints,3472
+kkr-single,excepted_endpoints,3538
 kkr-single,exceptions,25
-kkr-single,hold_slack_ns,0.008227
+kkr-single,hold_slack_ns,0.007757
 kkr-single,max_delays_ns,27.8
 kkr-single,period_ns,1
-kkr-single,power_mw,64.6286
-kkr-single,setup_slack_ns,0.114806
-kkr-single,synth_cells,49518
+kkr-single,power_mw,64.6796
+kkr-single,setup_slack_ns,0.116837
+kkr-single,synth_cells,49522
 kkr-single,timed_endpoints,43238
-kkr-single,wire_length_um,528560
+kkr-single,wire_length_um,556018
