@@ -1076,3 +1076,66 @@ worst       0.77%           0.72%           1.05%           1.04%
 
 The figures rest on the macro's typical Liberty view and on sign-off's fixed
 5 mW a macro, and are estimates.
+
+12 Release 1.7
+==============
+
+12.1 STATUS timing
+------------------
+
+Release 1.7 changes what software reads in ``STATUS``, and nothing else at
+the ports. ``STATUS.INTAKE`` rises at the edge that admits a frame and falls
+at the edge that commits or drops it, and ``ENGINE`` rises at the
+commitment, so a lone frame reads ``INTAKE`` alone (0x2) through the cycle
+after edge 4,095 and ``ENGINE`` alone (0x4) from the cycle after edge 4,096,
+and never both together. Before, it read ``IDLE`` in the cycle after its
+admitting edge and 0x6 in the cycle after its committing edge. A driver that
+polls ``STATUS`` to tell intake from processing can therefore take 0x6 as
+two frames in the block, one in intake and one in the passes. With
+``ENABLE`` at 0, as single-frame capture leaves it, the configuration lock
+opens one cycle earlier after a frame dropped as faulty.
+
+12.2 Layouts and views
+----------------------
+
+The mend is in the RTL, so every layout of both grades is new, from
+synthesis on, with the flow of commit 59f4439, and the single-frame change
+is laid out whole like the revision. The abstracts of the base, the change
+and the revision are byte-identical to one another and to the base's of
+earlier releases, and the derivative's equals its own of release 1.6, so the
+pin tables of sections 2.2 and 11.2 stand. The netlists, the parasitics, the
+timing models and the SDC views are new and must not be mixed with those of
+earlier releases. The chains of section 7.2 are restitched in each layout.
+
+12.3 Figures
+------------
+
+The figures that sign-off and the project's checks gave on the signed-off
+layouts of release 1.7 are listed below (runs r068 to r075); the layouts
+not listed are not signed off yet. They take the place of the figures of
+sections 1 to 11 for these layouts, which stay those of the runs that they
+name.
+
+=======================  ============  ============  ============  ==============  ============  ============
+Figure                   base 1.0      change 1.0    revision 1.0  derivative 1.0  base 1.2      revision 1.2
+                         (r068)        (r069)        (r070)        (r071)          (r072)        (r074)
+=======================  ============  ============  ============  ==============  ============  ============
+Setup at SS              +133.7 ps     +116.8 ps     +135.7 ps     +129.2 ps       +98.3 ps      +101.5 ps
+Hold at FF, both modes   +7.8 ps       +7.8 ps       +8.1 ps       +7.7 ps         +8.0 ps       +7.9 ps
+Port-register skew       23.3 ps       15.6 ps       44.3 ps       13.7 ps         47.1 ps       29.3 ps
+Clock insertion at SS    236.3 ps      222.0 ps      250.5 ps      258.3 ps        231.1 ps      269.1 ps
+Clock skew at SS         33.5 ps       31.3 ps       59.0 ps       29.5 ps         58.1 ps       52.0 ps
+Clock tree slew          41.7 ps       42.1 ps       44.4 ps       42.9 ps         42.7 ps       \-
+Stage spread             146.2 ps      156.2 ps      152.8 ps      143.2 ps        124.2 ps      136.6 ps
+SLVT share               4.62%         4.20%         4.09%         4.63%           5.81%         6.01%
+Placed cells             54,735        54,901        53,020        52,995          56,175        54,861
+Farthest cell to spares  14.86 um      15.01 um      15.08 um      16.03 um        15.04 um      \-
+Routed wire length       535,831 um    556,018 um    524,712 um    492,528 um      544,782 um    545,066 um
+Static IR drop, worst    1.13%         1.12%         0.73%         0.77%           1.24%         1.06%
+Power on the workload    64.52 mW      64.68 mW      46.65 mW      46.46 mW        72.39 mW      50.57 mW
+Mutants caught           29/30, 18/20  29/30, 18/20  27/30, 18/20  27/30, 18/20    29/30, 18/20  27/30, 18/20
+=======================  ============  ============  ============  ==============  ============  ============
+
+Power and IR drop rest on the macro's typical Liberty view and on
+sign-off's fixed 5 mW a macro, and are estimates.
+

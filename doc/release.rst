@@ -6,10 +6,243 @@
 Kupari-KKR Engine Release Notes
 =====================================
 
-1 Release 1.6
+1 Release 1.7
 =============
 
 1.1 Release
+-----------
+
+Release 1.7 mends the timing of ``STATUS.INTAKE`` in every configuration.
+The flag now rises at the edge that admits a frame and falls at the edge
+that commits or drops it, so a lone frame never reads ``INTAKE`` and
+``ENGINE`` together (Kupari-KKR Interface Specification, section 4.3). The
+mend is in the RTL of the base, so the base, the single-frame change, the
+low-power revision and the compact derivative of both grades are laid out
+again from synthesis, each in one new run. The single-frame change, made in
+metal on release 1.2's layouts in release 1.3, is now laid out whole as a
+revision. The release is identified by the commit and runs below.
+
+=============================  ==================================================
+Item                           Value
+=============================  ==================================================
+Version                        1.7
+RTL                            commit a655319 (the RTL of 5c7a51f with the
+                               mend), with ``eco/single/rtl.patch`` for the
+                               change and ``eco/lowpower/rtl.patch`` on top
+                               for the revision and the derivative
+Bench                          the locked testbench with ``eco/status/tb.patch``,
+                               and ``eco/single/tb.patch`` on top for the
+                               change, the revision and the derivative
+Flow                           commit 59f4439
+Sign-off runs                  commit dc76015, in the working tree, one
+                               sign-off at a time (section 1.3)
+Layouts                        ``build/GRADE/flow``, ``single``, ``lowpower``
+                               and ``compact``, sums in section 1.4
+=============================  ==================================================
+
+The runs below signed off the layouts one at a time in the working tree at
+commit dc76015, the code and views of this release, whose later commits add
+a bad input's fix (f20ccc1, which builds no layout), documents and the
+recorded rows of ``runs/signoff.csv``. The base's runs are ``make release``,
+compared with rows that partial runs of their own recorded first (``--only``
+the checks that give the recorded figures, with ``--record``). The other
+layouts' runs are whole runs of ``make signoff SIGNOFF_FLAGS=--record``,
+which write their rows instead of comparing them, since a release run may
+not record; a release run of each after its recording run is still to be
+made (section 1.5). A first release run of the 1.0 GHz base, started with
+two partial runs beside it, was killed by the kernel when the machine ran
+out of memory, and the one that followed was stopped with it; since then one
+sign-off runs at a time, with the previous layout's project checks beside
+it.
+
+===================  =====================================================================  ====  ===================================================  =======================
+Layout               Command                                                                Run   Sign-off                                             Project's checks
+===================  =====================================================================  ====  ===================================================  =======================
+base, 1.0 GHz        ``make release``                                                       r068  ``SIGNOFF PASS kkr: 31 passed``                      11 passed, 0 failed (a)
+change, 1.0 GHz      ``make signoff SIGNOFF_FLAGS=--record CONFIG=kkr_single``              r069  ``SIGNOFF PASS kkr-single: 31 passed``               11 passed, 0 failed (b)
+revision, 1.0 GHz    ``make signoff SIGNOFF_FLAGS=--record CONFIG=kkr_lowpower``            r070  ``SIGNOFF PASS kkr-lowpower: 31 passed``             12 passed, 0 failed
+derivative, 1.0 GHz  ``make signoff SIGNOFF_FLAGS=--record CONFIG=kkr_compact``             r071  ``SIGNOFF PASS kkr-compact: 31 passed``              12 passed, 0 failed
+base, 1.2 GHz        ``make release GRADE=1g2``                                             r072  ``SIGNOFF FAIL kkr-1g2: 30 passed; failed: clocks``  11 passed, 0 failed
+change, 1.2 GHz      ``make signoff SIGNOFF_FLAGS=--record CONFIG=kkr_single GRADE=1g2``    \-    stopped, open                                        \-
+revision, 1.2 GHz    ``make signoff SIGNOFF_FLAGS=--record CONFIG=kkr_lowpower GRADE=1g2``  r074  ``SIGNOFF PASS kkr-1g2-lowpower: 31 passed``         \-
+derivative, 1.2 GHz  ``make signoff SIGNOFF_FLAGS=--record CONFIG=kkr_compact GRADE=1g2``   \-    not run, open                                        \-
+===================  =====================================================================  ====  ===================================================  =======================
+
+(a) ``make checks`` again on the same layout after commit f20ccc1: ``make
+release`` had failed the view-ports check on its bad input fold_presetn.
+(b) ``make checks`` after commits f20ccc1 and d2a061d passed 10 of 11, the
+view-ports check failing on its bad input slope_presetn, which passed when
+that check ran again alone after commit d7b924a. The later layouts' checks
+ran after these commits. Each fix changes how a bad input or a confirmation
+of sign-off's items is judged, not the check's bounds
+(``runs/r065_status_mend.rst``).
+
+
+1.2 Changes from release 1.6
+----------------------------
+
+- ``rtl/kkr_intake.sv`` takes ``intake_open``, which feeds
+  ``STATUS.INTAKE`` and the idle term of the configuration lock, from
+  ``receiving_next``, the value that the ``receiving`` register is about to
+  load, reset included. A lone frame now reads 0x2 from the cycle after its
+  admitting edge through the cycle after edge 4,095 and 0x4 from the cycle
+  after edge 4,096, where it read 0x1 and 0x6 before, and a frame dropped as
+  faulty at edge d reads 0x1 from the cycle after edge d. With
+  ``ENABLE`` at 0, as single-frame capture leaves it, the configuration
+  lock therefore opens one cycle earlier after a frame dropped as faulty;
+  around the admission and the commitment it is closed as before.
+  ``eco/single/rtl.patch`` is regenerated on the mended file with the same
+  changes.
+- The base's bench is the locked testbench with ``eco/status/tb.patch``,
+  which adds the run ``status`` and folds the two ``reset_random`` runs
+  into one of two rounds (Kupari-KKR Verification, section 8). The change's
+  bench patch applies on top of it. Each sign-off configuration lists the
+  mend's failing case as a ``[[fault]]`` (``tests/cases/status_lag.patch``).
+- The single-frame change is a revision, laid out whole from its patched RTL
+  in ``build/GRADE/single``, and its sign-off holds its ports, pins, pin
+  order and outline to the base's final DEF. The metal change's scripts stay
+  in the tree outside the build and CI and run at commit d9ae3bd
+  (specification, section 14.3). CI drops the metal change's layout step.
+- The clock tree stage sizes the root of each gated subtree for its
+  ``ICGx1`` gate, and splits every tree net of 50 um or more halfway
+  (``flow/cts.tcl``; runs r065 and r066 in ``runs/r065_status_mend.rst``).
+- ``eco/base.sha256`` and ``eco/compact/start.sha256`` hold the sums of this
+  release's base and revision, which ``make signoff`` of the revisions and
+  of the derivative checks first.
+- The Kupari-KKR Interface Specification gives the quarter turn of a kernel
+  phase as 0x2000, the ID at both lane counts, the edges of ``STATUS``, the
+  core's one access edge for every address, and the APB reset rules by
+  ``pclk`` edge.
+
+1.3 Figures
+-----------
+
+The figures of the signed-off layouts are listed below, from each run's
+sign-off report and the project's checks after it (clock tree slew, stage
+spread, SLVT share and spare reach).
+
+=======================  ============  ============  ============  ==============  ============  ============
+Figure                   base 1.0      change 1.0    revision 1.0  derivative 1.0  base 1.2      revision 1.2
+                         (r068)        (r069)        (r070)        (r071)          (r072)        (r074)
+=======================  ============  ============  ============  ==============  ============  ============
+Setup at SS              +133.7 ps     +116.8 ps     +135.7 ps     +129.2 ps       +98.3 ps      +101.5 ps
+Hold at FF, both modes   +7.8 ps       +7.8 ps       +8.1 ps       +7.7 ps         +8.0 ps       +7.9 ps
+Port-register skew       23.3 ps       15.6 ps       44.3 ps       13.7 ps         47.1 ps       29.3 ps
+Clock insertion at SS    236.3 ps      222.0 ps      250.5 ps      258.3 ps        231.1 ps      269.1 ps
+Clock skew at SS         33.5 ps       31.3 ps       59.0 ps       29.5 ps         58.1 ps       52.0 ps
+Clock tree slew          41.7 ps       42.1 ps       44.4 ps       42.9 ps         42.7 ps       \-
+Stage spread             146.2 ps      156.2 ps      152.8 ps      143.2 ps        124.2 ps      136.6 ps
+SLVT share               4.62%         4.20%         4.09%         4.63%           5.81%         6.01%
+Placed cells             54,735        54,901        53,020        52,995          56,175        54,861
+Farthest cell to spares  14.86 um      15.01 um      15.08 um      16.03 um        15.04 um      \-
+Routed wire length       535,831 um    556,018 um    524,712 um    492,528 um      544,782 um    545,066 um
+Static IR drop, worst    1.13%         1.12%         0.73%         0.77%           1.24%         1.06%
+Power on the workload    64.52 mW      64.68 mW      46.65 mW      46.46 mW        72.39 mW      50.57 mW
+Mutants caught           29/30, 18/20  29/30, 18/20  27/30, 18/20  27/30, 18/20    29/30, 18/20  27/30, 18/20
+=======================  ============  ============  ============  ==============  ============  ============
+
+Against the runs of the same layouts in earlier releases, at 1.0 GHz, the
+base reads +133.7 ps of setup against +114.8 ps (r021), the change +116.8 ps
+against its metal change's +114.8 ps (r029), the revision +135.7 ps against
++143.1 ps (r049) and the derivative +129.2 ps against +149.1 ps (r061), with
+hold between +7.7 and +8.1 ps in all four. The revision's port-register skew
+rose to 44.3 ps from 25.8 ps, within its 50 ps limit, and the 1.2 GHz
+base's reads 47.1 ps, over its 41.7 ps (section 1.5). Power moved by 1.4%
+at most: 64.52 mW against 64.63 mW for the base, 64.68 mW against 64.63 mW
+for the change, 46.65 mW against 46.73 mW for the revision and 46.46 mW
+against 47.11 mW for the derivative. Every gated subtree root is now a
+``BUFx8`` (runs r065 to r067), which takes the gates' outputs from 39 to
+46 ps down to 18 to 24 ps at the clock tree stage.
+
+1.4 Checksums
+-------------
+
+The SHA-256 sums of the layouts' files that are not committed are listed
+below, as the layouts of run r067 wrote them; the sign-off runs read these
+files. The abstracts are committed: ``views/1g0/kkr.lef`` (the base, the
+change and the revision of both grades) has SHA-256 8a7e196d, and the
+derivative's ``views/compact/1g0/kkr.lef`` (both grades) dac09e7a.
+
+==========  =====  ===============  ================================================================
+Layout      Grade  File             SHA-256
+==========  =====  ===============  ================================================================
+base        1g0    ``kkr.gds``      8b18ebf03e7e2d823adf3cd7711368002fb447cc1751e768ea258917e7e5f8a0
+base        1g0    ``final.def``    233a06633a429112f7b1cf6e7f4e93b6af5e1227ddc17b3365c8fb6f3159a535
+base        1g0    ``kkr.v``        71a2716fcbc4b7a7fafdf9146fa99f925a0dbd9b744927ad175415eed30ff765
+base        1g0    ``kkr_SS.spef``  92db7b15741d665fdc98ebac893f105d9170806f30605ac93d8a90a104a33e8e
+base        1g2    ``kkr.gds``      634636b83b7295de6e2f432000fb1e6d013d33477ab2152763ff8d2688add516
+base        1g2    ``final.def``    63bb111ef8c3adf1779fd726dbe49b6116e93834f5172febacb4a52d7b2b7d0a
+base        1g2    ``kkr.v``        9ce98facac6f6e291f05bc86bcbfd5b4cc81be28010da2a10fcb8b80f500cbd4
+base        1g2    ``kkr_SS.spef``  e3961e07e0abd20a11e44774a5acbaf0a1bcafd5be81909aedf316860adbfd80
+change      1g0    ``kkr.gds``      678a19b698b54ed2bdc678bfbc768d284fa2f248a6ce2a8e989db68caa9532e5
+change      1g0    ``final.def``    775e058fa24717c81f6bbd6a581072e996f7ffec866bfd0bbd3a0336f0df5eea
+change      1g0    ``kkr.v``        0e7dbe5b7dfb6d4facbee1aa50fc17a6223f0accdac5af682d511e0d41a52d47
+change      1g0    ``kkr_SS.spef``  807ecc01219e18d29da3be0149136fbefae05a77cf6d5f71754ae4255472c8df
+change      1g2    ``kkr.gds``      fd01788e47a694a0569a6a1ee5c77858495f505708d184e750af5aa47212eb22
+change      1g2    ``final.def``    8c5a07e7b9c04f7395f60f6d535b8a707be8d33081411d95c7760878360da655
+change      1g2    ``kkr.v``        e6ac155dce574f7da946d05553be4ec7a54bda4db87130c2f3b32ef124e8f440
+change      1g2    ``kkr_SS.spef``  ee5891fba653c58baffafa4fe6ba7b89975f341ed2eaa62e7bdfbba5743a2084
+revision    1g0    ``kkr.gds``      3dceb36b0b6b06b99e6922658084798e637ecaec3b72eceec829f12682673ae3
+revision    1g0    ``final.def``    3d14f1d26dca594fc3f89c9b5992cb9464f145795fc931c65fc9ef05cd43aaa3
+revision    1g0    ``kkr.v``        470ee754237a366d80102845004da2c8a5e69c929e09f1313c4c6d3df0736b5e
+revision    1g0    ``kkr_SS.spef``  9e2ae54b5e4565e08b0a3c7e68c4459f8a8ea719cfc1eb4b1843eeb10729e797
+revision    1g2    ``kkr.gds``      88c7b3dc8862dfc76f6dc08aa3ef92425dea0b3b67ac35c6fb887d5d8c65e908
+revision    1g2    ``final.def``    ba143040d1e9f361228810eb17bd5c40947618a1ae11237f540c5132995d1edf
+revision    1g2    ``kkr.v``        90c59aee9bb07a1e28c519394a5290483d2c999b964378375763658e6bade886
+revision    1g2    ``kkr_SS.spef``  6cc57c3d24b3991a23309e92975284875579ea191718ddf3d07318ac8f38157b
+derivative  1g0    ``kkr.gds``      690471c9ec7c7fdab0c93bdb80c8f4ac19f8acf636586d37df68e4a84c9287f2
+derivative  1g0    ``final.def``    56d19ec8fc585fac15ba6619c7f26011b3362fa35f6dbe8ce4b0fcf5e81b38b5
+derivative  1g0    ``kkr.v``        87bb86efa3dc1f1bc7f098b24222c13411c23b46b5c91f011e9dc097e66bf08e
+derivative  1g0    ``kkr_SS.spef``  2d6170f70a3295a36ba0d8d4afe39d76d33883b73dd238f4916e8bb662c80a35
+derivative  1g2    ``kkr.gds``      9c08c3625e38e44f8b8372ae2465c65ee2fe9ce0d4b2ab56d15c6779aebc9252
+derivative  1g2    ``final.def``    6ffbd6c37eefb119e12544c791cd13ce8cc5bd79d2b4b615e809b63db899e0da
+derivative  1g2    ``kkr.v``        d29918f766ca8e06a7068a4d9d1e758c988e4f5dfd460bc144bee5619a93e463
+derivative  1g2    ``kkr_SS.spef``  7f6d7db4f2c94721fa4f9187aa5ce882f5ad76f90c1736bb0f0f0d66449d7b59
+==========  =====  ===============  ================================================================
+
+1.5 Open and estimated items
+----------------------------
+
+The items of sections 2.4 and 3.4 still hold for the revision and the
+derivative, and those of section 4.4 for the base, with the changes below.
+
+- The 1.2 GHz base fails sign-off on the port-register skew, 47.1 ps at SS
+  against 41.7 ps (run r072, ``signoff/pending``): split buffers that the
+  clock tree stage adds to long nets of the intake pipeline gate's subtree
+  delay one port register behind them (``runs/r065_status_mend.rst``,
+  section 6). The change at 1.2 GHz has the same splits there.
+- No sign-off run of the change at 1.2 GHz and the derivative at 1.2 GHz was completed. Their layouts are built
+  (run r067) and their views committed, and they are not signed off.
+- The change's, the revision's and the derivative's sign-off runs wrote
+  their rows of ``runs/signoff.csv`` instead of comparing them, and none of
+  this release's layouts was signed off on a clean clone. A release run of
+  each, ``make release`` on a clean clone of the release commit, is still to
+  be made.
+- The base's and the change's 1.0 GHz project checks were run again on the
+  same layouts after two fixes to the view-ports check (f20ccc1, d2a061d),
+  since ``make release`` had failed them on that check alone: a bad input
+  that expected a raw reset figure within its bound, and a confirmation of
+  sign-off's worst items that allowed only the printed figure's rounding
+  (Kupari-KKR Verification; ``runs/r065_status_mend.rst``).
+- The ``status`` run does not reach the fall of ``ENGINE`` at the last
+  pair, the fall of ``INTAKE`` on gap, row and start faults, ``SINGLE`` at
+  1, or the configuration lock's idle term at edges 0 and 4,096, and it
+  fails on a ``pclk`` draw with no edge clear of the ``clk`` edges, about 3
+  times in 100,000 starts (Kupari-KKR Verification, section 8.4).
+- The second round of the folded ``reset_random`` run starts from a running
+  design, so that run draws the power-up reset levels and order once where
+  two runs drew them twice.
+- The change no longer keeps release 1.2's placement and clock tree: it is a
+  layout of its own with the base's abstract, and its spare cells are all
+  free again. The metal change's scripts are not built or tested after
+  commit d9ae3bd.
+- The layouts of releases 1.2 to 1.6 are not rebuilt from this commit; they
+  rebuild at commit d9ae3bd.
+
+2 Release 1.6
+=============
+
+2.1 Release
 -----------
 
 Release 1.6 adds the compact derivative of both grades: the low-power
@@ -29,7 +262,7 @@ Release commit                 e2d872e
 Derivative netlist             the revision's synthesized netlist of the grade
                                (RTL of commit 5c7a51f with ``eco/single/rtl.patch``
                                and ``eco/lowpower/rtl.patch``)
-Derivative layouts             ``build/GRADE/compact``, sums in section 1.3
+Derivative layouts             ``build/GRADE/compact``, sums in section 2.3
 Released layouts               base (release 1.2), change (release 1.3) and
                                revision (release 1.5) of both grades, rebuilt
                                equal to their sums (runs r063 and r064)
@@ -40,7 +273,7 @@ commit e2d872e, with the locked limits beside it, one sign-off at a time.
 Sign-off passed in both, ``frozen``, ``rebuilt``, ``goals`` and ``record``
 included, all of the project's checks passed, and ``make release`` exited
 0. Runs r063 and r064 rebuilt the released layouts beside them (section
-1.3).
+2.3).
 
 ===================  ===============================================  ====  ============================================  ===================
 Layout               Command                                          Run   Sign-off                                      Project's checks
@@ -69,9 +302,9 @@ floorplan check and the guards print and run the same, and ``port_path``
 returned the same on every port of four views; the derivative's 1.0 GHz
 views rebuilt on 20f85f8 equal the committed ones and its view-ports check
 passed. No layout was built again on them; CI passed on them (section
-1.4).
+2.4).
 
-1.2 Changes from release 1.5
+2.2 Changes from release 1.5
 ----------------------------
 
 - ``CONFIG=kkr_compact`` lays out the revision's netlist of the grade, which
@@ -101,7 +334,7 @@ passed. No layout was built again on them; CI passed on them (section
   and runs its floorplan check with the new rules' bad inputs and the input
   guard's.
 
-1.3 Figures and checksums
+2.3 Figures and checksums
 -------------------------
 
 The figures of the derivative's release runs are listed below against the
@@ -170,7 +403,7 @@ File                    Grade  SHA-256
 The six released layouts were rebuilt on the release commit, each with
 ``make -j2 views`` on a clean clone (run r063 for 1.0 GHz, r064 for
 1.2 GHz), and compared with the sums of releases 1.2, 1.3 and 1.5 (sections
-5.5, 4.5 and 2.3) and with their committed views. Every file listed below
+6.5, 5.5 and 3.3) and with their committed views. Every file listed below
 was equal, and ``git status`` showed no change in either clone, the base's
 bump file ``signoff/kkr.bumps.toml`` included (SHA-256 fd67afba, release
 1.5's).
@@ -191,10 +424,10 @@ Each derivative release run also rebuilt the revision's layout of its
 grade from synthesis and checked its final DEF and GDS against release
 1.5's sums before signing off (``compact-start``).
 
-1.4 Open and estimated items
+2.4 Open and estimated items
 ----------------------------
 
-The items of section 2.4 still hold for the revision and the derivative,
+The items of section 3.4 still hold for the revision and the derivative,
 with the changes below.
 
 - The derivative is not a drop-in for the base or the revision: it has its
@@ -226,10 +459,10 @@ with the changes below.
   ``.ci/run`` asks for. No CI step runs ``flow/read_words.py``, changed
   after 6023620.
 
-2 Release 1.5
+3 Release 1.5
 =============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.5 adds the low-power revision of both grades, a new RTL with a
@@ -247,7 +480,7 @@ Version                        1.5
 Release commit                 60b78b4
 Revision RTL                   commit 5c7a51f with ``eco/single/rtl.patch`` and
                                then ``eco/lowpower/rtl.patch``
-Revision layouts               ``build/GRADE/lowpower``, sums in section 2.3
+Revision layouts               ``build/GRADE/lowpower``, sums in section 3.3
 Base and change layouts        release 1.2 (commit 7985b8d) and release 1.3
                                (commit a868b6d), final DEF, GDS, netlist and
                                SPEF equal to their sums
@@ -277,7 +510,7 @@ port had no buffer (``runs/r043_port_buffer.rst``); the ECO stage now
 buffers such a port, which changed nothing in the base, the change or the
 1.0 GHz revision.
 
-2.2 Changes from release 1.4
+3.2 Changes from release 1.4
 ----------------------------
 
 - ``eco/lowpower/rtl.patch`` clocks each macro through its own ``kkr_icg``,
@@ -305,7 +538,7 @@ buffers such a port, which changed nothing in the base, the change or the
   stage, the gate check with its bad inputs, the input guard and sign-off's
   frozen check.
 
-2.3 Power and checksums
+3.3 Power and checksums
 -----------------------
 
 The power of one instance on the workload at TT is listed below, from
@@ -350,7 +583,7 @@ File                    Grade  SHA-256
 ======================  =====  ================================================================
 
 The layouts of the base and change runs were compared with the sums of
-releases 1.2 and 1.3 (sections 5.5 and 4.5), and every file listed below was
+releases 1.2 and 1.3 (sections 6.5 and 5.5), and every file listed below was
 equal.
 
 ===============  =====  ===========================  ====================================
@@ -366,10 +599,10 @@ change           1g2    final DEF, GDS, netlist,     release 1.3 (r053), and its
                         SPEF                         DEF equal to release 1.2's
 ===============  =====  ===========================  ====================================
 
-2.4 Open and estimated items
+3.4 Open and estimated items
 ----------------------------
 
-The items of section 3.4 still hold for the base and the change, and hold
+The items of section 4.4 still hold for the base and the change, and hold
 for the revision, with the changes below.
 
 - The two mutants that hold a revision's gate open survive the bench, since
@@ -395,10 +628,10 @@ for the revision, with the changes below.
   rebuilt from the ECO stage on it, and their final DEF, GDS and netlist
   equalled the sums above. No sign-off was run on 7c593b7.
 
-3 Release 1.4
+4 Release 1.4
 =============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.4 changes the timing models of the block, so that chip
@@ -419,7 +652,7 @@ Layouts                        release 1.2 (commit 7985b8d) for the base and
                                sums in all four configurations
 Frozen RTL                     commit 5c7a51f, with ``eco/single/rtl.patch`` for
                                the change
-Timing models                  the 16 models of commit 2e62740 (section 3.3)
+Timing models                  the 16 models of commit 2e62740 (section 4.3)
 =============================  ==================================================
 
 The release runs below were each ``make release`` on a clean clone of
@@ -451,7 +684,7 @@ In every release run the ten bad inputs of the view-ports check failed as
 they must, and the views just built equalled the committed ones byte for
 byte.
 
-3.2 Changes from release 1.3
+4.2 Changes from release 1.3
 ----------------------------
 
 - Each model is written as before into ``views/written`` of the build and
@@ -480,7 +713,7 @@ byte.
   and -11.40 to -2.24 ps raw, -0.06 to +0.00 ps judged in both grades
   (integration notes, section 4.4).
 
-3.3 Checksums
+4.3 Checksums
 -------------
 
 The SHA-256 sums of the 16 committed models are listed below. They are
@@ -509,7 +742,7 @@ File                  Grade  Layout  SHA-256
 ====================  =====  ======  ================================================================
 
 The layouts of the release runs were compared with the sums of the earlier
-releases (sections 4.5 and 5.5), and every file listed below was equal.
+releases (sections 5.5 and 6.5), and every file listed below was equal.
 
 ===============  =====  ===========================  ====================================
 Layout           Grade  Files equal                  Sums of
@@ -524,10 +757,10 @@ change           1g2    final DEF, GDS, netlist,     release 1.3 (r039), and its
                         SPEF                         DEF equal to release 1.2's
 ===============  =====  ===========================  ====================================
 
-3.4 Open and estimated items
+4.4 Open and estimated items
 ----------------------------
 
-The items of section 4.6 still hold, with the changes below.
+The items of section 5.6 still hold, with the changes below.
 
 - Closed: ``presetn`` setup at SS with 50 ps at the clocks, 11.3 to 11.4 ps
   pessimistic as read, is within 0.06 ps judged net of the clock's arrival
@@ -543,10 +776,10 @@ The items of section 4.6 still hold, with the changes below.
 - Closed: the models no longer read ``rst_n`` and ``presetn`` optimistic,
   and the resets need not be judged with the SDC views.
 
-4 Release 1.3
+5 Release 1.3
 =============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.3 adds single-frame capture, ``CTRL.SINGLE``, to the hardened
@@ -555,7 +788,7 @@ alone on release 1.2's layout. With ``SINGLE`` at 1 the admission of a
 frame also clears ``CTRL.ENABLE``, so that each write of ``ENABLE`` = 1 takes
 exactly one frame (Kupari-KKR Interface, section 2.5). The base layout is
 that of release 1.2, rebuilt by ``make`` from the frozen RTL of commit
-5c7a51f and the frozen flow, and compared with the sums of section 5.5
+5c7a51f and the frozen flow, and compared with the sums of section 6.5
 before the patch is applied. Every cell, fill cell, clock tree pin, pin and
 the outline stay as they are, and so do M5 to M9 and the vias V4 to V8. The
 release is identified by the commits and runs below.
@@ -603,7 +836,7 @@ The first sign-off run of the change, r026, failed drc on two
 markers where the router had laid M1 beside the spares' vias, and the change
 is routed on M2 to M4 since (``runs/r026_single_first_signoff.rst``).
 
-4.2 Changes from release 1.2
+5.2 Changes from release 1.2
 ----------------------------
 
 The changes below apply to both grades.
@@ -614,7 +847,8 @@ The changes below apply to both grades.
 - The change is made on the spare cells. A patch netlist per grade binds
   its gates to the spares of the groups nearest their loads and moves four
   base pins, and only the nets whose pins change are routed again, with
-  every other net's wiring held (specification, sections 14.3 and 14.4).
+  every other net's wiring held. The scripts stay in the tree and run at
+  commit d9ae3bd (specification, section 14.3).
 - The new register is a spare flop linked into the nearest scan chain in
   metal, so the block stays full scan. The spare, scan shift and chain
   checks read the patch netlist.
@@ -627,7 +861,7 @@ The changes below apply to both grades.
   its views are committed under ``views/single/1g0`` and
   ``views/single/1g2``.
 
-4.3 Change by grade
+5.3 Change by grade
 -------------------
 
 The figures of the change in each grade are listed below, from the ECO
@@ -652,7 +886,7 @@ New paths, setup at SS       +169.5 ps                   +122.0 ps
 New paths, hold at FF        +14.2 ps                    +13.8 ps
 ===========================  ==========================  ==========================
 
-4.4 Targets
+5.4 Targets
 -----------
 
 Every target of release 1.2 is met in both grades at the grade's period.
@@ -680,7 +914,7 @@ Power at TT                  for information             64.63 mW               
 DRC and LVS                  clean                       0 markers, passed       0 markers, passed
 ===========================  ==========================  ======================  ======================
 
-4.5 Checksums
+5.5 Checksums
 -------------
 
 The SHA-256 sums of the change's files that are not committed are listed
@@ -705,11 +939,11 @@ The files are those of ``build/GRADE/single``. A second build of the same
 scripts in the working tree gave the same sums for every file, and the
 changed layouts equal those of runs r027 and r028 byte for byte.
 
-4.6 Open and estimated items
+5.6 Open and estimated items
 ----------------------------
 
 Nothing is pending in either grade, and there is no ``signoff/pending`` or
-``tb/pending``. The items of section 5.6 still hold, with the changes below.
+``tb/pending``. The items of section 6.6 still hold, with the changes below.
 
 - A metal-only change has now been made on the spares. After it, some logic
   cells lie farther than the 20 um reach from a group that still has a free
@@ -732,10 +966,10 @@ Nothing is pending in either grade, and there is no ``signoff/pending`` or
   With ``SINGLE`` that reads 3, so the change's bench writes 0xFFFFFFFD
   there and checks the all-ones write in the single-capture run.
 
-5 Release 1.2
+6 Release 1.2
 =============
 
-5.1 Release
+6.1 Release
 -----------
 
 Release 1.2 makes the hardened block ``kkr`` a base for later changes, in
@@ -783,7 +1017,7 @@ one settings reader. The 1.0 GHz views rebuilt after them are byte-identical
 to the committed ones, and the project's checks passed 11 of 11 on the
 release layout. The 1.2 GHz views were not rebuilt.
 
-5.2 Changes from release 1.1
+6.2 Changes from release 1.1
 ----------------------------
 
 The changes below apply to both grades.
@@ -816,7 +1050,7 @@ The changes below apply to both grades.
   new build by sign-off's ``rebuilt`` check. The GDS is written without
   time stamps and the SPEF views without a date.
 
-5.3 Targets
+6.3 Targets
 -----------
 
 Every target of the requirements is closed in both grades. The figures of
@@ -855,7 +1089,7 @@ The per-stage tables and duplicated-register lists are
 ``runs/r021_dup_list.txt`` and ``runs/r022_dup_list.txt``. The closure of
 both grades is recorded by class in ``runs/r019_base_signoff.rst``.
 
-5.4 Spare cells
+6.4 Spare cells
 ---------------
 
 The spare cells of both grades are listed below beside the function's
@@ -874,10 +1108,10 @@ Share of the cell area          1.27%               1.24%
 Largest distance to a group     15.01 um (of 20)    15.12 um (of 20)
 ==============================  ==================  ==================
 
-The starting utilization of section 5.3 is that of the function's cells,
+The starting utilization of section 6.3 is that of the function's cells,
 since the spares are added after the floorplan.
 
-5.5 Views and checksums
+6.5 Views and checksums
 -----------------------
 
 ``make views GRADE=...`` writes the views of a grade, and the committed
@@ -901,11 +1135,11 @@ File                Grade  SHA-256
 ``kkr_FF.spef``     1g2    a6a4e186fe800d340800e60d01623324ee2812dec0029f0533d1379e994afba5
 ==================  =====  ================================================================
 
-5.6 Open and estimated items
+6.6 Open and estimated items
 ----------------------------
 
 Nothing is pending in either grade, and there is no ``signoff/pending`` or
-``tb/pending``. The items of section 7.4 still hold, with the changes below.
+``tb/pending``. The items of section 8.4 still hold, with the changes below.
 
 - The timing models read ``rst_n`` and ``presetn`` 27 to 221 ps optimistic
   against sign-off, because their bound ignores clock latency while the
@@ -920,10 +1154,10 @@ Nothing is pending in either grade, and there is no ``signoff/pending`` or
 - The period appears twice in the 1.2 GHz grade's sign-off file: as the
   functional mode's variable and as the power workload's ``+period_ns``.
 
-6 Release 1.1
+7 Release 1.1
 =============
 
-6.1 Release
+7.1 Release
 -----------
 
 Release 1.1 adds a speed grade to the hardened block ``kkr``. The same RTL,
@@ -961,7 +1195,7 @@ apart from commit 6a39743, which has the Makefile take each grade's sign-off
 name from its sign-off file. The names, and so every output folder, stay as
 they were.
 
-6.2 Changes from release 1.0
+7.2 Changes from release 1.0
 ----------------------------
 
 The changes below apply to both grades.
@@ -978,7 +1212,7 @@ The changes below apply to both grades.
   slacks moved from +96.5 to +86.2 ps (setup) and from +6.3 to
   +5.3 ps (hold).
 
-6.3 Targets
+7.3 Targets
 -----------
 
 Every target of the requirements is closed in both grades. The figures of
@@ -1012,12 +1246,12 @@ The per-stage tables and duplicated-register lists are
 ``runs/r015_dup_list.txt`` and ``runs/r014_dup_list.txt``. The closure of
 the 1.2 GHz grade is recorded by class in ``runs/r013_grade_1g2_signoff.rst``.
 
-6.4 Views
+7.4 Views
 ---------
 
 ``make views GRADE=...`` writes each grade's views into
 ``build/GRADE/flow/views``. They are the same kinds of file as in release 1.0
-(section 7.3). The functional SDC view of the 1.2 GHz grade gives ``clk`` a
+(section 8.3). The functional SDC view of the 1.2 GHz grade gives ``clk`` a
 period of 833.3 ps. ``make view-summary GRADE=1g2`` read the views of run
 r014 (``runs/r014_view_summary.txt``). Its smallest margins against the port
 budgets were ``pix_*`` hold at +26.0 ps (SS) and +22.3 ps (FF), and
@@ -1025,11 +1259,11 @@ budgets were ``pix_*`` hold at +26.0 ps (SS) and +22.3 ps (FF), and
 of each grade equals release 1.0's in every pin and in size
 (``make check-lef-pins``).
 
-6.5 Open and estimated items
+7.5 Open and estimated items
 ----------------------------
 
 Nothing is pending in either grade, and there is no ``signoff/pending`` or
-``tb/pending``. The items of section 7.4 still hold, with the changes below.
+``tb/pending``. The items of section 8.4 still hold, with the changes below.
 
 - Hold at FF keeps +1.8 ps in the 1.2 GHz grade, on the ``scan_in[7]`` port
   into the head of the ``pclk`` chain, a path that only the shift mode uses.
@@ -1040,10 +1274,10 @@ Nothing is pending in either grade, and there is no ``signoff/pending`` or
 - The period appears twice in the 1.2 GHz grade's sign-off file: as the
   functional mode's variable and as the power workload's ``+period_ns``.
 
-7 Release 1.0
+8 Release 1.0
 =============
 
-7.1 Release
+8.1 Release
 -----------
 
 Release 1.0 hands the hardened block ``kkr`` to chip integration: the
@@ -1076,7 +1310,7 @@ and documents, apart from commit c632aa2, which drops one unused variable
 and rewraps a comment in two flow scripts. A rebuild after it gives the same
 final DEF, byte for byte.
 
-7.2 Targets
+8.2 Targets
 -----------
 
 Every target of the requirements is closed. The targets and the figures of
@@ -1109,7 +1343,7 @@ duplicated-register list, clock slew) passed in the same run. The per-stage
 table and the duplicated-register list are ``runs/r009_stage_table.txt`` and
 ``runs/r009_dup_list.txt``.
 
-7.3 Views
+8.3 Views
 ---------
 
 ``make views`` writes the hand-off views from the signed-off routed
@@ -1157,7 +1391,7 @@ irq      delay max   +2057.5 ps   +2160.5 ps
 irq      delay min   +174.3 ps    +78.2 ps
 =======  ==========  ===========  ===========
 
-7.4 Open and estimated items
+8.4 Open and estimated items
 ----------------------------
 
 Nothing is pending at sign-off. The items below are estimates, assumptions

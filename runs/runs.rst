@@ -232,7 +232,57 @@ on the derivative at 1.0 and 1.2 GHz, and r063 and r064 rebuilt the base,
 the change and the revision of each grade with their views on the same
 commit, every file equal to its release sums (``r061_release_1_6.rst``).
 
-2 Records
+
+2 Runs of release 1.7
+=====================
+
+The runs of release 1.7 lay out every configuration again, so the layout
+of each row is named. Slacks, overflow, markers and area are as in section
+1; a global route row's slack is the flow's own after its repair.
+
+=====  ==========  =====  ===========  ==============  ======  =====  ====  ========  ===  =====
+Run    Layout      Grade  Flow commit  Stage reached   WNS     TNS    Hold  Overflow  DRC  Area
+=====  ==========  =====  ===========  ==============  ======  =====  ====  ========  ===  =====
+r065   revision    1g2    d9ae3bd      global route    +89.3   0      +5.1  2         \-   25247
+r066   revision    1g0    d9ae3bd      global route    \-      \-     \-    \-        \-   \-
+r067   base        1g0    59f4439      global route    +123.9  0      +6.1  0         \-   25076
+r067   base        1g0    59f4439      ECO             +125.9  0      +8.3  \-        0    25087
+r068   base        1g0    59f4439      sign-off        +133.7  0      +7.8  \-        0    24980
+r067   change      1g0    59f4439      global route    +104.2  0      +6.1  0         \-   25090
+r067   change      1g0    59f4439      ECO             +110.4  0      +8.2  \-        0    25096
+r069   change      1g0    59f4439      sign-off        +116.8  0      +7.8  \-        0    24989
+r067   revision    1g0    59f4439      global route    +124.0  0      +6.0  1         \-   25002
+r067   revision    1g0    59f4439      ECO             +129.5  0      +8.2  \-        0    25010
+r070   revision    1g0    59f4439      sign-off        +135.7  0      +8.1  \-        0    24903
+r067   derivative  1g0    59f4439      global route    +110.9  0      +5.3  4         \-   24925
+r067   derivative  1g0    59f4439      ECO             +115.0  0      +8.3  \-        0    24937
+r071   derivative  1g0    59f4439      sign-off        +129.2  0      +7.7  \-        0    24850
+r067   base        1g2    59f4439      global route    +89.2   0      +5.7  2         \-   25321
+r067   base        1g2    59f4439      ECO             +92.5   0      +8.4  \-        0    25329
+r072   base        1g2    59f4439      sign-off, FAIL  +98.3   0      +8.0  \-        0    25222
+r067   change      1g2    59f4439      global route    +81.4   0      +5.5  1         \-   25352
+r067   change      1g2    59f4439      ECO             +86.0   0      +8.2  \-        0    25360
+r067   revision    1g2    59f4439      global route    +92.9   0      +5.3  5         \-   25225
+r067   revision    1g2    59f4439      ECO             +97.7   0      +8.2  \-        0    25235
+r074   revision    1g2    59f4439      sign-off        +101.5  0      +7.9  \-        0    25129
+r067   derivative  1g2    59f4439      global route    +90.7   0      +5.0  10        \-   25151
+r067   derivative  1g2    59f4439      ECO             +94.4   0      +8.3  \-        0    25165
+=====  ==========  =====  ===========  ==============  ======  =====  ====  ========  ===  =====
+
+Runs r065 and r066 built all eight layouts from the RTL of commit a655319
+with the flow of commit d9ae3bd and with the gated-root sizing of r066
+added in the working tree. Each stopped in the global route stage of the
+revision on a clock pin over its slew limit, at 1.2 GHz in r065 and at
+1.0 GHz in r066; the other layouts of those runs were rebuilt by r067 and
+kept no rows. Run r067 built the eight layouts with the flow of commit
+59f4439, and runs r068 to r074 are sign-off runs of its layouts on commit
+dc76015, one at a time: r068 and r072 ``make release`` of the base, the
+others ``make signoff SIGNOFF_FLAGS=--record``. Run r072 failed on the
+port-register skew, and r073, of the 1.2 GHz change, was stopped five
+minutes in and has no row (``r065_status_mend.rst``). The 1.2 GHz change
+and derivative are not signed off.
+
+3 Records
 =========
 
 The runs that decided something have a record of their own.
@@ -299,6 +349,16 @@ r061   ``r061_release_1_6.rst``, ``signoff/r061_kkr-compact.txt``, ``r061_stage_
 r062   ``r061_release_1_6.rst``, ``signoff/r062_kkr-1g2-compact.txt``, ``r062_stage_table.txt``, ``r062_dup_list.txt``
 r063   ``r061_release_1_6.rst``
 r064   ``r061_release_1_6.rst``
+r065   ``r065_status_mend.rst``
+r066   ``r065_status_mend.rst``
+r067   ``r065_status_mend.rst``
+r073   ``r065_status_mend.rst``
+r068   ``r065_status_mend.rst``, ``signoff/r068_kkr.txt``, ``r068_stage_table.txt``, ``r068_dup_list.txt``, ``r068_final.png``
+r069   ``r065_status_mend.rst``, ``signoff/r069_kkr-single.txt``
+r070   ``r065_status_mend.rst``, ``signoff/r070_kkr-lowpower.txt``
+r071   ``r065_status_mend.rst``, ``signoff/r071_kkr-compact.txt``, ``r071_stage_table.txt``, ``r071_dup_list.txt``
+r072   ``r065_status_mend.rst``, ``signoff/r072_kkr-1g2.txt``, ``r072_stage_table.txt``, ``r072_dup_list.txt``
+r074   ``r065_status_mend.rst``, ``signoff/r074_kkr-1g2-lowpower.txt``
 =====  =====================================
 
 Two builds between r007 and r008 have no row, since each was made only to

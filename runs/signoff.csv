@@ -54,19 +54,19 @@ kkr-1g2-lowpower,bench_frame_latency_cycles,43037
 kkr-1g2-lowpower,bench_frames_dropped,5
 kkr-1g2-lowpower,bench_workload_end_ns,411191
 kkr-1g2-lowpower,bench_workload_start_ns,86071
-kkr-1g2-lowpower,cell_area_um2,8185.05
+kkr-1g2-lowpower,cell_area_um2,8370.7
 kkr-1g2-lowpower,core_area_um2,44722
 kkr-1g2-lowpower,die_area_um2,46954.9
-kkr-1g2-lowpower,excepted_endpoints,3506
+kkr-1g2-lowpower,excepted_endpoints,3570
 kkr-1g2-lowpower,exceptions,25
-kkr-1g2-lowpower,hold_slack_ns,0.007726
+kkr-1g2-lowpower,hold_slack_ns,0.007895
 kkr-1g2-lowpower,max_delays_ns,27.2499
 kkr-1g2-lowpower,period_ns,0.8333
-kkr-1g2-lowpower,power_mw,49.9046
-kkr-1g2-lowpower,setup_slack_ns,0.094278
-kkr-1g2-lowpower,synth_cells,48827
-kkr-1g2-lowpower,timed_endpoints,43271
-kkr-1g2-lowpower,wire_length_um,532035
+kkr-1g2-lowpower,power_mw,50.5704
+kkr-1g2-lowpower,setup_slack_ns,0.101484
+kkr-1g2-lowpower,synth_cells,48695
+kkr-1g2-lowpower,timed_endpoints,43270
+kkr-1g2-lowpower,wire_length_um,545066
 kkr-1g2-single,bench_frame_latency_cycles,43037
 kkr-1g2-single,bench_frames_dropped,5
 kkr-1g2-single,bench_workload_end_ns,411191

@@ -15,145 +15,132 @@ first pixel. This repository holds the hardened block `kkr` on ASAP7, about
 of the chip's eight imaging channels. It comes in two speed grades (core
 clock at 1.0 or 1.2 GHz) and, in each, four layouts:
 
-- the base (release 1.2), in a die of 405.378 x 115.830 um, 3.5 times as
-  wide as it is tall;
-- the single-frame change, made on the base in metal (release 1.3,
-  `CONFIG=kkr_single`);
-- the low-power revision, which clocks each SRAM only when it is accessed,
-  a layout of its own in the base's outline (release 1.5,
-  `CONFIG=kkr_lowpower`);
+- the base, in a die of 405.378 x 115.830 um, 3.5 times as wide as it is
+  tall;
+- the single-frame change, which adds `CTRL.SINGLE` (`CONFIG=kkr_single`);
+- the low-power revision, which clocks each SRAM only when it is accessed
+  (`CONFIG=kkr_lowpower`);
 - the compact derivative, the revision's netlist laid out again in a die of
   the base's height and 80% of its area, 324.270 x 115.830 um, for a chip
-  with narrower channel columns (release 1.6, `CONFIG=kkr_compact`).
+  with narrower channel columns (`CONFIG=kkr_compact`).
 
-![Final layout of the 1.0 GHz compact derivative, run r059: macros grey, logic shaded by density, clock buffers red, hold buffers orange, spare cell groups green](runs/r059_final.png)
+The change, the revision and the base share one outline, abstract and pin
+map, so each drops into the same site.
+
+![Final layout of the 1.0 GHz base of release 1.7, run r068: macros grey, logic shaded by density, clock buffers red, hold buffers orange, spare cell groups green](runs/r068_final.png)
 
 ## Status
 
-Release 1.6 is released, from commit e2d872e (figures from its release
-runs; later commits change documents and records, and five of them,
-from e08b855 on, remove repeated code with their outputs unchanged):
-the compact derivative of both grades (Kupari-KKR Design Specification,
-section 16).
-Both release runs, each `make -j3 release` on a clean clone of that commit
-with the locked limits beside it, one sign-off at a time, passed and
-exited 0
-(excerpts in `runs/signoff/r061_kkr-compact.txt` and
-`runs/signoff/r062_kkr-1g2-compact.txt`):
+Release 1.7 is in progress and not signed off: it mends the timing of
+`STATUS.INTAKE` in every configuration (Kupari-KKR Interface Specification,
+section 4.3). The flag now rises at the edge that admits a frame and falls
+at the edge that commits or drops it, so a lone frame never reads `INTAKE`
+and `ENGINE` together. The mend lies in the RTL of the base (commit
+a655319), so all eight layouts were laid out again from synthesis, each in
+one new run, with the flow of commit 59f4439 (run r067), and the
+single-frame change, made in metal in release 1.3, is now laid out whole as
+a revision. The bench's new run `status` reads `STATUS` in every core cycle
+around the admission and the commitment of a lone frame; it fails on the
+RTL before the mend, which each sign-off shows as a `[[fault]]`.
+
+The sign-off runs below were made one at a time in the working tree at
+commit dc76015, the code and views of the release. The base's runs are
+`make release`, compared with rows that partial runs recorded first; the
+others are whole runs of `make signoff SIGNOFF_FLAGS=--record`, which write
+their rows of `runs/signoff.csv` instead of comparing them, since sign-off
+refuses to record in a release run (excerpts in `runs/signoff/`, record in
+`runs/r065_status_mend.rst`).
 
 | Layout | Command | Run | Sign-off | Project's checks |
 |---|---|---|---|---|
-| derivative, 1.0 GHz | `make release CONFIG=kkr_compact` | r061 | `SIGNOFF PASS kkr-compact: 31 passed; not applicable: antenna, levels, faults` | 12 passed, 0 failed |
-| derivative, 1.2 GHz | `make release CONFIG=kkr_compact GRADE=1g2` | r062 | `SIGNOFF PASS kkr-1g2-compact: 31 passed; not applicable: antenna, levels, faults` | 12 passed, 0 failed |
+| base, 1.0 GHz | `make release` | r068 | `SIGNOFF PASS kkr: 31 passed; not applicable: frozen, antenna, levels` | 11 passed, 0 failed (a) |
+| change, 1.0 GHz | `make signoff SIGNOFF_FLAGS=--record CONFIG=kkr_single` | r069 | `SIGNOFF PASS kkr-single: 31 passed; not applicable: antenna, levels, record` | 11 passed, 0 failed (b) |
+| revision, 1.0 GHz | `make signoff SIGNOFF_FLAGS=--record CONFIG=kkr_lowpower` | r070 | `SIGNOFF PASS kkr-lowpower: 31 passed; not applicable: antenna, levels, record` | 12 passed, 0 failed |
+| derivative, 1.0 GHz | `make signoff SIGNOFF_FLAGS=--record CONFIG=kkr_compact` | r071 | `SIGNOFF PASS kkr-compact: 31 passed; not applicable: antenna, levels, record` | 12 passed, 0 failed |
+| base, 1.2 GHz | `make release GRADE=1g2` | r072 | `SIGNOFF FAIL kkr-1g2 (not signed off): 30 passed; failed: clocks; not applicable: frozen, antenna, levels` | 11 passed, 0 failed |
+| change, 1.2 GHz | `make signoff SIGNOFF_FLAGS=--record CONFIG=kkr_single GRADE=1g2` | - | stopped; open | - |
+| revision, 1.2 GHz | `make signoff SIGNOFF_FLAGS=--record CONFIG=kkr_lowpower GRADE=1g2` | r074 | `SIGNOFF PASS kkr-1g2-lowpower: 31 passed; not applicable: antenna, levels, record` | not finished |
+| derivative, 1.2 GHz | `make signoff SIGNOFF_FLAGS=--record CONFIG=kkr_compact GRADE=1g2` | - | not run; open | - |
 
-- **Outline.** The derivative's die is 37,560.2 um2, 80.0% of the base's,
-  under its own rule: the base's height, at most 37,564 um2, and a starting
-  utilization derived from the netlist (65.96% at 1.0 GHz, 66.42% at
-  1.2 GHz) rather than chosen. The requirements' rule of 3.5 to 1 at 53%
-  cannot hold this area, since 53% of these cells and macros needs a core
-  of about 44,700 um2; it stays the rule of the six released layouts, and
-  the floorplan check holds each layout to its own (specification, section
-  16.1). Channels W, C and E are 24.1, 60.4 and 22.8 um wide between the
-  macro halos, derived from the pins, logic and vertical tracks that each
-  carries (section 16.3).
-- **Against the revision** of the same grade, the derivative gives +149.1
-  and +101.7 ps of setup (revision +143.1 and +94.3), +8.1 and +7.9 ps of
-  hold, 47.11 and 50.53 mW (+0.8% and +1.3%; goals 53.0 and 59.0 mW),
-  5.2% and 6.2% less routed wire, and 926 and 1,043 more cells, mostly hold
-  buffers (Kupari-KKR Integration Notes, section 11).
-- **Not a drop-in.** The derivative has its own LEF, pin positions and
-  views (`views/compact/GRADE`), with the same ports in the same order on
-  each edge, which sign-off's frozen check holds to the revision's final
-  DEF. Its IR-drop feed assumes the base's bump array laid on its own die
-  (`signoff/kkr_compact.bumps.toml`).
-- **Released layouts unchanged.** The base, the change and the revision of
-  both grades were rebuilt on the release commit (runs r063 and r064):
-  their final DEF, GDS, netlist and SPEF equal the sums of releases 1.2,
-  1.3 and 1.5 and their views the committed ones (`doc/release.rst`,
-  section 1.3). Their figures stay in the release notes, sections 2 to 7.
-  The RTL is frozen at commit 5c7a51f and the testbench is locked as it
-  stood at release 1.0.
-- **CI.** `.ci/run` with an empty HOME on a clean clone passed 13 of 13
-  steps with nothing beside it in 19.5 minutes (1,172 s) on commit
-  b30773b (the release commit's code), in 18.6 minutes (1,116 s) on
-  f5b6003 (with the shared reader of e08b855) and in 17.4 minutes
-  (1,042 s) on 6023620 (after the last shared-code commit that CI runs),
-  within its 20-minute aim; a run on f627ea3 beside a sign-off took 25.7
-  minutes. CI builds the
-  revision's netlist first, then the derivative's 1.0 GHz placement from it
-  beside the revision's layout, and runs the derivative's floorplan check
-  (its outline rule, pin order and chains), the new rules' three bad
-  inputs and its input guard's two (`ci-compact`). It leaves out the
-  derivative's clock tree, routing, sign-off and checks and its 1.2 GHz
-  grade, which only its release runs cover, to stay within the aim.
-  `build/` peaked at 7.5 GB (GiB, sampled every 5 s) with the new steps,
-  and `.ci/run` stops before its first step with under 10 GB free.
+(a) `make checks` again on the same layout after commit f20ccc1, since
+`make release` had failed the view-ports check on its bad input
+fold_presetn. (b) `make checks` after commits f20ccc1 and d2a061d passed 10
+of 11, the view-ports check failing on its bad input slope_presetn, which
+passed when that check ran again alone after commit d7b924a. Each fix
+changes how a bad input or a confirmation of sign-off's items is judged,
+not the check's bounds (release notes, section 1.1).
 
-What stays open or estimated is listed with its reasons in the documents
-(`doc/release.rst`, section 1.4, and the items of earlier releases there).
-For the derivative: it is not a drop-in; its IR-drop figures assume the
-base's bump array laid centred on its own die; in each grade one macro's
-clock tap hangs on a nearer tree net, whose smaller lead hold repair makes
-up with about 400 buffers into that macro's data inputs, and the
-derivative draws 0.8% and 1.3% more power than the revision; its farthest logic cell lies 16.2 and 16.3 um
-from a spare group (reach 20 um, about 15 um in the base); and CI covers it
-at 1.0 GHz through placement only. For all layouts: power and the paths
-through the SRAMs rest on the macro's typical view and are estimates; three
-mutants survive because no port can show them, and on the revision and the
-derivative two more, which hold a gate open and change power alone; the
-bench does not run scan or four lanes (`doc/verification.rst`); after the
-single-frame change some logic cells lie farther than 20 um from a group
-with a free cell of every type; and the timing models' input arcs are
-corrected for the SDC view's driving cell only.
+- **Closed.** The mend and its test in the RTL and bench of every configuration; the 1.0 GHz base, the 1.0 GHz change, the 1.0 GHz revision and the 1.0 GHz derivative pass sign-off (SIGNOFF PASS) and the project's checks. The 1.2 GHz revision passes sign-off; its project checks had not finished at this commit.
+- **Open.** The 1.2 GHz base fails sign-off on the port-register skew, 47.1 ps against 41.7 ps at SS, listed in `signoff/pending`: split buffers that the clock tree stage adds to long nets of the intake pipeline gate's subtree delay one port register behind them (release notes, section 1.5). The 1.2 GHz change and the 1.2 GHz derivative are built (run r067) with views committed but not signed off. No layout of this release has had a release run on a clean clone, and the change's, the revision's and the derivative's runs recorded their rows rather than comparing them.
+- **Layouts.** The abstracts of the base, the change and the revision are
+  byte-identical to one another and to the base's of earlier releases, and
+  the derivative's equals release 1.6's. Timing models and SDC views are new
+  (`views/`), and `eco/base.sha256` and `eco/compact/start.sha256` hold this
+  release's base and revision sums. The layouts of releases 1.2 to 1.6 are
+  rebuilt at commit d9ae3bd, which also runs release 1.3's metal change
+  (its scripts stay in `eco/single/`, outside the build and CI).
+- **CI.** `.ci/run` with an empty HOME on a clean clone of dc76015 passed 12
+  of 12 steps in 25.3 minutes (1,520 s), with partial sign-off runs and a
+  sign-off beside it; it no longer builds the change in metal. The later
+  code commits change the view-ports check and one of its bad inputs, which
+  CI does not run.
+
+What stays open or estimated is listed with its reasons in the release
+notes (`doc/release.rst`, section 1.5, and the items of earlier releases
+there). For all layouts: power and the paths through the SRAMs rest on the
+macro's typical view and are estimates; three mutants survive because no
+port can show them, and on the revision and the derivative two more, which
+hold a gate open and change power alone; the bench does not run scan or
+four lanes, and the `status` run does not reach the fall of `ENGINE`, the
+faults other than the long one, `SINGLE` at 1 or the lock's idle term
+(Kupari-KKR Verification, section 8.4); and the timing models' input arcs
+are corrected for the SDC view's driving cell only. The derivative is not a
+drop-in, and its IR-drop feed assumes the base's bump array laid on its own
+die.
 
 ## Targets
 
-The targets of the requirements against the base's release runs (r021 and
-r022 of release 1.2 on commit 7985b8d, whose layouts every later release
-rebuilt unchanged; the views-and-models row from release 1.4's runs r036
-and r037 on 512f030, which release 1.5's r050 and r051 repeated) and the
-derivative's release runs r061 and r062 on e2d872e. Every target is closed
-in all four columns; what stays open or estimated is listed above. The
-change's and the revision's figures are in `doc/release.rst`.
+The targets of the requirements against the sign-off runs of release 1.7 on
+commit dc76015 (project checks as listed above). Every target is met in the 1.0 GHz columns; the 1.2 GHz base misses the port-register skew (marked). What stays open or estimated is listed above, and the change's and the revision's figures are in `doc/release.rst`, section 1.3. The 1.2 GHz derivative has no column, since it is not signed off.
 
-| Target | Specification | Base, 1.0 GHz (r021, 7985b8d) | Base, 1.2 GHz (r022, 7985b8d) | Derivative, 1.0 GHz (r061, e2d872e) | Derivative, 1.2 GHz (r062, e2d872e) |
-|---|---|---|---|---|---|
-| Core clock, setup | 1.0 or 1.2 GHz at SS, 0.63 V, 100 C, 30 ps uncertainty, 5% OCV | +114.8 ps | +108.8 ps | +149.1 ps | +101.7 ps |
-| Hold | at FF, at least +5 ps in both modes | +8.2 ps | +7.9 ps | +8.1 ps | +7.9 ps |
-| APB clock and shift mode | 200 MHz asynchronous; shift at 100 MHz | 36 of 36 slack items | 36 of 36 | 36 of 36 | 36 of 36 |
-| Port budgets | pixels in 350 ps, field out 450 ps, APB 2.75 ns; port registers within 5% of the period | met; 30.2 ps (limit 50) | met; 23.5 ps (limit 41.7) | met; 24.4 ps (limit 50) | met; 15.7 ps (limit 41.7) |
-| Views and models | SDC views within 1 ps of sign-off; each model port at most 1 ps optimistic, 10 ps pessimistic | 64 figures; +0.53 to -0.68 ps | 64 figures; +0.55 to -0.92 ps | 64 figures; +0.32 to -0.65 ps | 64 figures; +0.35 to -0.61 ps |
-| Clock tree slew | 50 ps on every tree pin, both modes | 42.9 ps | 42.4 ps | 43.1 ps | 45.3 ps |
-| Outline | base: 3.5 to 1 at 53%; derivative: 115.830 um high, at most 37,564 um2; die at most 47,000 um2 | 46,955 um2, 3.50 to 1, 52.98% | the same, 53.39% | 37,560 um2, 2.80 to 1, 65.96% | the same, 66.42% |
-| Pins and layers | pins on their edges in their order; signals M1 to M7 | release 1.0's | release 1.0's | the revision's order, own positions; M2 to M7 | the same |
-| Vt mix | SLVT at most 28% of cells | 4.20% | 6.34% | 4.29% | 6.00% |
-| Static IR drop | 3% per rail | 1.17% | 1.30% | 0.72% | 1.04% |
-| Read-to-write depth, frame latency | at most 17 cycles; at most 48,000 cycles | 15; 43,037 | 15; 43,037 | 15; 43,037 | 15; 43,037 |
-| Stage balance | logic stages within 20% of the period | 145.4 ps (200) | 125.6 ps (166.7) | 107.6 ps (200) | 126.8 ps (166.7) |
-| Size | about 50,000 placed cells and six macros | 55,124 cells, 6 macros | 56,021 | 52,841 | 54,672 |
-| Spare cells | every logic cell within 20 um of a full group | 15.0 um | 15.1 um | 16.2 um, 39 groups | 16.3 um, 39 groups |
-| Scan | full scan | 9,952 flops, shifted | the same | 9,953 flops, shifted | the same |
-| Layout | DRC and LVS clean | 0 markers, passed | 0, passed | 0, passed | 0, passed |
-| Function | bit-exact to the reference model | 12 bench runs pass on RTL, synthesized and final netlists; mutants 29 of 30 and 18 of 20; 99.8% lines, 99.5% branches | the same | the revision's 12 bench runs; mutants 27 of 30 and 18 of 20; 99.8% lines, 99.5% branches | the same |
-| Power | for information; derivative at most 53.0 and 59.0 mW | 64.63 mW | 72.23 mW | 47.11 mW | 50.53 mW |
+| Target | Specification | Base, 1.0 GHz (r068) | Base, 1.2 GHz (r072) | Derivative, 1.0 GHz (r071) |
+|---|---|---|---|---|
+| Core clock, setup | 1.0 or 1.2 GHz at SS, 0.63 V, 100 C, 30 ps uncertainty, 5% OCV | +133.7 ps | +98.3 ps | +129.2 ps |
+| Hold | at FF, at least +5 ps in both modes | +7.8 ps | +8.0 ps | +7.7 ps |
+| APB clock and shift mode | 200 MHz asynchronous; shift at 100 MHz | 36 of 36 slack items | 36 of 36 slack items | 36 of 36 slack items |
+| Port budgets | pixels in 350 ps, field out 450 ps, APB 2.75 ns; port registers within 5% of the period | met; 23.3 ps (limit 50) | **not met**; 47.1 ps (limit 41.7) | met; 13.7 ps (limit 50) |
+| Views and models | SDC views within 1 ps of sign-off; each model port at most 1 ps optimistic, 10 ps pessimistic | 64 figures; +0.37 to -0.82 ps | 64 figures; +0.31 to -0.67 ps | 64 figures; +0.16 to -0.73 ps |
+| Clock tree slew | 50 ps on every tree pin, both modes | 41.7 ps | 42.7 ps | 42.9 ps |
+| Outline | base: 3.5 to 1 at 53%; derivative: 115.830 um high, at most 37,564 um2; die at most 47,000 um2 | 46,955 um2, 3.50 to 1, 53.01% | 46,955 um2, 3.50 to 1, 53.39% | 37,560 um2, 2.80 to 1, 65.99% |
+| Pins and layers | pins on their edges in their order; signals M1 to M7 | release 1.0's | release 1.0's | release 1.6's: the revision's order, own positions; M2 to M7 |
+| Vt mix | SLVT at most 28% of cells | 4.62% | 5.81% | 4.63% |
+| Static IR drop | 3% per rail | 1.13% | 1.24% | 0.77% |
+| Read-to-write depth, frame latency | at most 17 cycles; at most 48,000 cycles | 15; 43,037 | 15; 43,037 | 15; 43,037 |
+| Stage balance | logic stages within 20% of the period | 146.2 ps (200.0) | 124.2 ps (166.7) | 143.2 ps (200.0) |
+| Size | about 50,000 placed cells and six macros | 54,735 cells, 6 macros | 56,175 cells, 6 macros | 52,995 cells, 6 macros |
+| Spare cells | every logic cell within 20 um of a full group | 14.9 um, 55 groups | 15.0 um, 55 groups | 16.0 um, 39 groups |
+| Scan | full scan | 9,952 flops, shifted | 9,952 flops, shifted | 9,953 flops, shifted |
+| Layout | DRC and LVS clean | 0 markers, passed | 0 markers, passed | 0 markers, passed |
+| Function | bit-exact to the reference model | 12 bench runs pass on RTL, synthesized and final netlists; mutants 29 of 30 and 18 of 20; 99.8% lines, 99.5% branches | 12 bench runs pass on RTL, synthesized and final netlists; mutants 29 of 30 and 18 of 20; 99.8% lines, 99.5% branches | 12 bench runs pass on RTL, synthesized and final netlists; mutants 27 of 30 and 18 of 20; 99.8% lines, 99.5% branches |
+| Power | for information; derivative at most 53.0 and 59.0 mW | 64.52 mW | 72.39 mW | 46.46 mW |
 
 ## Using the repository
 
 | Command | Result |
 |---|---|
-| `make ci` | the CI checks: sign-off lock, design, bench, mutants and coverage; the flow through global placement with its end checks; equivalence; the early sign-off run; the floorplan and scan check; the spare check on the clock tree stage; the change's bench and layout at 1.0 GHz with its frozen check; the revision's bench and 1.0 GHz layout with the macro gate check, its bad inputs, the input guard and its frozen check; the derivative's 1.0 GHz placement with its floorplan check, the new rules' bad inputs and its input guard. `.ci/run` runs it. |
+| `make ci` | the CI checks: sign-off lock, design, bench, mutants and coverage; the flow through global placement with its end checks; equivalence; the early sign-off run; the floorplan and scan check; the spare check on the clock tree stage; the change's bench; the revision's bench and 1.0 GHz layout with the macro gate check, its bad inputs, the input guard and its frozen check; the derivative's 1.0 GHz placement with its floorplan check, the new rules' bad inputs and its input guard. `.ci/run` runs it. |
 | `make signoff` | rebuilds every result from a clean checkout (synthesis to GDS and the hand-off views), runs the sign-off command and the project's own checks, and fails where they fail |
 | `make release` | `make signoff` under the release bars, with nothing open |
 | `make views`, `make views-commit` | the hand-off views in `build/GRADE/.../views/` (GDS, LEF, netlist, SPEF, and Liberty and SDC for each mode and corner), and the copy of the LEF, models and SDC views into `views/` that sign-off compares |
 | `make view-summary`, `make view-ports`, `make view-sums` | the views read back as an integrator would; every port of the SDC views and models timed against the last sign-off run; the sums of the views that are not committed |
 | `make checks` | the project's own checks (`checks/checks.mk`) on the last build |
-| `make base-sums`, `make compact-start` | the base's final DEF and GDS against release 1.2's sums; the revision's against release 1.5's |
+| `make base-sums`, `make compact-start` | the base's final DEF and GDS against release 1.7's sums (`eco/base.sha256`); the revision's, before the derivative's sign-off (`eco/compact/start.sha256`) |
 | `make power-table`, `make lowpower-gates` | a run's power split by group against an earlier run's; each macro's clock arrival and the new gates' enable slack |
 
 Every target except `make ci` takes `GRADE=1g0` (1.0 GHz, the default) or
 `GRADE=1g2`, and `CONFIG` names the layout: `kkr` (the base, the default),
-`kkr_single` (the change, built in `build/GRADE/single` from the base's
-layout), `kkr_lowpower` (the revision, from synthesis on in
+`kkr_single` (the change, from synthesis on in `build/GRADE/single`),
+`kkr_lowpower` (the revision, from synthesis on in
 `build/GRADE/lowpower`) or `kkr_compact` (the derivative, from the
 revision's netlist, floorplan on, in `build/GRADE/compact`). Each signs off
 under its own name (`kkr`, `kkr-single`, `kkr-lowpower`, `kkr-compact`, and
@@ -174,8 +161,8 @@ is a link to a cache folder and is never committed.
 | `doc/spec.rst` | design specification: arithmetic, pass schedule, memories, pipeline, timeline, clocks, floorplan, and the change, the revision and the derivative |
 | `doc/interface.rst` | ports, streams, registers, admission, faults, resets |
 | `doc/integration.rst` | notes for chip integration |
-| `doc/release.rst` | releases 1.6 to 1.0: commits, runs, targets, views, checksums and what stays open or estimated |
+| `doc/release.rst` | releases 1.7 to 1.0: commits, runs, targets, views, checksums and what stays open or estimated |
 | `doc/design_review.rst` | review findings, fixes and the runs that cover them |
 | `doc/model.rst`, `doc/verification.rst` | the reference model and its test cases; the testbench, mutants, coverage and what is not checked |
 | `runs/runs.rst` | the table of layout runs and their records |
-| `eco/single/`, `eco/lowpower/`, `eco/compact/` | the change, the revision and the derivative: patches, settings, make rules and their own scripts |
+| `eco/status/`, `eco/single/`, `eco/lowpower/`, `eco/compact/` | the base's bench patch and runs; the change, the revision and the derivative: patches, settings, make rules and their own scripts (the change's metal scripts of release 1.3, outside the build, in `eco/single/`) |
