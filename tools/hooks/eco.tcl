@@ -25,4 +25,9 @@ check_run -allow STA-1122
 # lays. Density is left to the KLayout deck.
 check_run -allow DRT-9890
 
+# The port-skew mend moves a register's clock pin onto another routed tree
+# net, whose extracted wires then lack the pin: the timer estimates that
+# net until the ECO's own extraction after detailed routing.
+check_run -allow STA-3192
+
 check_run {routed route_violations antennas clocked setup hold limits}
