@@ -200,7 +200,7 @@ $(BUILD)/9_route_detail.odb: $(BUILD)/8_route_global.odb flow/route_detail.tcl f
 # The ECO repairs setup and hold on the extracted wires of the routed
 # database, with the constraints read after them, and the finish stage reads
 # its result.
-$(BUILD)/10_eco.odb: $(BUILD)/9_route_detail.odb flow/eco.tcl flow/corners.tcl flow/netlist_walk.tcl \
+$(BUILD)/10_eco.odb: $(BUILD)/9_route_detail.odb flow/eco.tcl flow/port_skew.tcl flow/corners.tcl flow/netlist_walk.tcl \
                      $(STAGE_COMMON) $(STAMPS)/routing.tcl tools/hooks/eco.tcl
 	$(call layout_stage,flow/eco.tcl,$(LOGS)/10_eco.log)
 

@@ -5,6 +5,7 @@
 source flow/settings.tcl
 source flow/corners.tcl
 source flow/netlist_walk.tcl
+source flow/port_skew.tcl
 stage_hook eco
 read_corner_libraries
 set_thread_count $route_threads
@@ -47,6 +48,13 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# A port register whose clock lies past the aim of port_skew.tcl moves to a
+# nearer net of its own subtree ahead of the repair, which then mends the
+# setup and hold that the move shifts.
+report_port_skew "before the ECO" $port_skew_clocks
+mend_port_skew $block $port_skew_clocks
+
 # scan_en is held by case analysis, under which its tree shows no input slew.
 # It is left free during repair, so that the tree is sized for the slews
 # that sign-off reads in each mode.
@@ -157,6 +165,7 @@ read_extracted $out/10_eco.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+report_port_skew "after the ECO" $port_skew_clocks
 report_design_area
 report_checks -path_delay max -group_path_count 20 -format end > $out/reports/eco_ends.txt
 report_checks -path_delay max -fields {slew cap fanout} -digits 1 > $out/reports/eco_worst.txt
