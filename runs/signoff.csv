@@ -20,7 +20,7 @@ kkr-1g2,bench_frame_latency_cycles,43037
 kkr-1g2,bench_frames_dropped,5
 kkr-1g2,bench_workload_end_ns,411191
 kkr-1g2,bench_workload_start_ns,86071
-kkr-1g2,cell_area_um2,8464.42
+kkr-1g2,cell_area_um2,8464.7
 kkr-1g2,core_area_um2,44722
 kkr-1g2,die_area_um2,46954.9
 kkr-1g2,excepted_endpoints,3536
@@ -28,11 +28,11 @@ kkr-1g2,exceptions,25
 kkr-1g2,hold_slack_ns,0.008017
 kkr-1g2,max_delays_ns,27.2499
 kkr-1g2,period_ns,0.8333
-kkr-1g2,power_mw,72.3927
+kkr-1g2,power_mw,72.3926
 kkr-1g2,setup_slack_ns,0.098333
 kkr-1g2,synth_cells,51496
 kkr-1g2,timed_endpoints,43234
-kkr-1g2,wire_length_um,544782
+kkr-1g2,wire_length_um,544797
 kkr-1g2-compact,bench_frame_latency_cycles,43037
 kkr-1g2-compact,bench_frames_dropped,5
 kkr-1g2-compact,bench_workload_end_ns,411191
