@@ -71,19 +71,19 @@ kkr-1g2-single,bench_frame_latency_cycles,43037
 kkr-1g2-single,bench_frames_dropped,5
 kkr-1g2-single,bench_workload_end_ns,411191
 kkr-1g2-single,bench_workload_start_ns,86071
-kkr-1g2-single,cell_area_um2,8452.24
+kkr-1g2-single,cell_area_um2,8495.15
 kkr-1g2-single,core_area_um2,44722
 kkr-1g2-single,die_area_um2,46954.9
-kkr-1g2-single,excepted_endpoints,3472
+kkr-1g2-single,excepted_endpoints,3538
 kkr-1g2-single,exceptions,25
-kkr-1g2-single,hold_slack_ns,0.007895
+kkr-1g2-single,hold_slack_ns,0.007913
 kkr-1g2-single,max_delays_ns,27.2499
 kkr-1g2-single,period_ns,0.8333
-kkr-1g2-single,power_mw,72.2252
-kkr-1g2-single,setup_slack_ns,0.108829
-kkr-1g2-single,synth_cells,51705
+kkr-1g2-single,power_mw,71.7262
+kkr-1g2-single,setup_slack_ns,0.089394
+kkr-1g2-single,synth_cells,51902
 kkr-1g2-single,timed_endpoints,43238
-kkr-1g2-single,wire_length_um,537724
+kkr-1g2-single,wire_length_um,545776
 kkr-compact,bench_frame_latency_cycles,43037
 kkr-compact,bench_frames_dropped,5
 kkr-compact,bench_workload_end_ns,411191
