@@ -37,19 +37,19 @@ kkr-1g2-compact,bench_frame_latency_cycles,43037
 kkr-1g2-compact,bench_frames_dropped,5
 kkr-1g2-compact,bench_workload_end_ns,411191
 kkr-1g2-compact,bench_workload_start_ns,86071
-kkr-1g2-compact,cell_area_um2,8375.55
+kkr-1g2-compact,cell_area_um2,8319.26
 kkr-1g2-compact,core_area_um2,35677.6
 kkr-1g2-compact,die_area_um2,37560.2
-kkr-1g2-compact,excepted_endpoints,3506
+kkr-1g2-compact,excepted_endpoints,3570
 kkr-1g2-compact,exceptions,25
-kkr-1g2-compact,hold_slack_ns,0.007885
+kkr-1g2-compact,hold_slack_ns,0.007838
 kkr-1g2-compact,max_delays_ns,27.2499
 kkr-1g2-compact,period_ns,0.8333
-kkr-1g2-compact,power_mw,50.5328
-kkr-1g2-compact,setup_slack_ns,0.101709
-kkr-1g2-compact,synth_cells,48827
-kkr-1g2-compact,timed_endpoints,43271
-kkr-1g2-compact,wire_length_um,498939
+kkr-1g2-compact,power_mw,50.3882
+kkr-1g2-compact,setup_slack_ns,0.097313
+kkr-1g2-compact,synth_cells,48695
+kkr-1g2-compact,timed_endpoints,43270
+kkr-1g2-compact,wire_length_um,502850
 kkr-1g2-lowpower,bench_frame_latency_cycles,43037
 kkr-1g2-lowpower,bench_frames_dropped,5
 kkr-1g2-lowpower,bench_workload_end_ns,411191
