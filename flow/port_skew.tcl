@@ -9,16 +9,19 @@
 # the mean onto another net of its own clock subtree, one that the register
 # reaches within port_register_reach and whose arrival there lies nearest
 # the mean at both corners. The margin covers the flow's extraction against
-# sign-off's: over the eight layouts of release 1.7 the two read the worst
-# port register within 0.4 ps of each other on seven, and 3.4 ps apart on
-# the 1.2 GHz base (43.7 ps against 47.1 ps at SS).
+# sign-off's: on the six layouts of release 1.7 that sign-off judged before
+# the mend, the two read the worst port register within 1.2 ps of each other
+# on five and 3.4 ps apart on the 1.2 GHz base (43.7 ps against 47.1 ps at
+# SS), and 3.7 ps apart on that base after it (12.0 ps against 15.7 ps at
+# FF).
 set port_skew_margin      5
 set port_register_reach   20
 set port_wire_delay_per_um 0.25
 set port_skew_clocks      {clk pclk}
 
-proc port_skew_bound {} {
-    expr {max(0.05 * $::env(CLK_PERIOD_PS), 30.0)}
+# The bound of a clock, in ps
+proc port_skew_bound {clock} {
+    expr {max(0.05 * [get_property [get_clocks $clock] period], 30.0)}
 }
 
 # Midway between early and late rising arrival at a pin, in ps, at a corner
@@ -93,7 +96,7 @@ proc report_port_skew {label clocks} {
         }]] 0]
         lassign $worst - offset - pin corner
         puts [format "eco: port registers of %s %s: %d, furthest %+.1f ps from the mean at %s (%s), bound %.1f ps" \
-            $clock $label [llength $mine] $offset $corner $pin [port_skew_bound]]
+            $clock $label [llength $mine] $offset $corner $pin [port_skew_bound $clock]]
     }
 }
 
@@ -128,11 +131,11 @@ proc iterm_place {iterm} {
 proc mend_port_skew {block clocks} {
     global port_skew_margin port_register_reach port_wire_delay_per_um
     set dbu [$block getDbUnitsPerMicron]
-    set aim [expr {[port_skew_bound] - $port_skew_margin}]
     lassign [register_latencies $clocks] means times
     set moved 0
     foreach row [port_register_offsets $clocks $means $times] {
         lassign $row offset clock pin corner
+        set aim [expr {[port_skew_bound $clock] - $port_skew_margin}]
         if {abs($offset) <= $aim} continue
         set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
         set inst [$block findInst [string map {[ {\[} ] {\]}} $name]]
