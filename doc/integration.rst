@@ -1107,34 +1107,61 @@ pin tables of sections 2.2 and 11.2 stand. The netlists, the parasitics, the
 timing models and the SDC views are new and must not be mixed with those of
 earlier releases. The chains of section 7.2 are restitched in each layout.
 
+In the 1.2 GHz base, the ECO stage moved the clocks of two port registers
+of the intake pipeline (``u_intake.position_1[2]`` and ``position_6[6]``)
+onto other nets of their gate's subtree, nearer the mean arrival, since the
+clock tree stage's long-net splits had left them two buffers late (run
+r075). The port-register skew, which the port budgets of section 4 rest
+on, reads 15.7 ps there against its 41.7 ps bound (run r076). The other
+seven layouts are unchanged by that step.
+
 12.3 Figures
 ------------
 
-The figures that sign-off and the project's checks gave on the signed-off
-layouts of release 1.7 are listed below (runs r068 to r075); the layouts
-not listed are not signed off yet. They take the place of the figures of
-sections 1 to 11 for these layouts, which stay those of the runs that they
-name.
+The figures that sign-off and the project's checks gave on the layouts of
+release 1.7 are listed below (runs r068 to r078). They take the place of
+the figures of sections 1 to 11 for these layouts, which stay those of the
+runs that they name.
 
-=======================  ============  ============  ============  ==============  ============  ============
-Figure                   base 1.0      change 1.0    revision 1.0  derivative 1.0  base 1.2      revision 1.2
-                         (r068)        (r069)        (r070)        (r071)          (r072)        (r074)
-=======================  ============  ============  ============  ==============  ============  ============
-Setup at SS              +133.7 ps     +116.8 ps     +135.7 ps     +129.2 ps       +98.3 ps      +101.5 ps
-Hold at FF, both modes   +7.8 ps       +7.8 ps       +8.1 ps       +7.7 ps         +8.0 ps       +7.9 ps
-Port-register skew       23.3 ps       15.6 ps       44.3 ps       13.7 ps         47.1 ps       29.3 ps
-Clock insertion at SS    236.3 ps      222.0 ps      250.5 ps      258.3 ps        231.1 ps      269.1 ps
-Clock skew at SS         33.5 ps       31.3 ps       59.0 ps       29.5 ps         58.1 ps       52.0 ps
-Clock tree slew          41.7 ps       42.1 ps       44.4 ps       42.9 ps         42.7 ps       \-
-Stage spread             146.2 ps      156.2 ps      152.8 ps      143.2 ps        124.2 ps      136.6 ps
-SLVT share               4.62%         4.20%         4.09%         4.63%           5.81%         6.01%
-Placed cells             54,735        54,901        53,020        52,995          56,175        54,861
-Farthest cell to spares  14.86 um      15.01 um      15.08 um      16.03 um        15.04 um      \-
-Routed wire length       535,831 um    556,018 um    524,712 um    492,528 um      544,782 um    545,066 um
-Static IR drop, worst    1.13%         1.12%         0.73%         0.77%           1.24%         1.06%
-Power on the workload    64.52 mW      64.68 mW      46.65 mW      46.46 mW        72.39 mW      50.57 mW
-Mutants caught           29/30, 18/20  29/30, 18/20  27/30, 18/20  27/30, 18/20    29/30, 18/20  27/30, 18/20
-=======================  ============  ============  ============  ==============  ============  ============
+=======================  ============  ============  ============  ==============
+Figure                   base 1.0      change 1.0    revision 1.0  derivative 1.0
+                         (r068)        (r069)        (r070)        (r071)
+=======================  ============  ============  ============  ==============
+Setup at SS              +133.7 ps     +116.8 ps     +135.7 ps     +129.2 ps
+Hold at FF, both modes   +7.8 ps       +7.8 ps       +8.1 ps       +7.7 ps
+Port-register skew       23.3 ps       15.6 ps       44.3 ps       13.7 ps
+Clock insertion at SS    236.3 ps      222.0 ps      250.5 ps      258.3 ps
+Clock skew at SS         33.5 ps       31.3 ps       59.0 ps       29.5 ps
+Clock tree slew          41.7 ps       42.1 ps       44.4 ps       42.9 ps
+Stage spread             146.2 ps      156.2 ps      152.8 ps      143.2 ps
+SLVT share               4.62%         4.20%         4.09%         4.63%
+Placed cells             54,735        54,901        53,020        52,995
+Farthest cell to spares  14.86 um      15.01 um      15.08 um      16.03 um
+Routed wire length       535,831 um    556,018 um    524,712 um    492,528 um
+Static IR drop, worst    1.13%         1.12%         0.73%         0.77%
+Power on the workload    64.52 mW      64.68 mW      46.65 mW      46.46 mW
+Mutants caught           29/30, 18/20  29/30, 18/20  27/30, 18/20  27/30, 18/20
+=======================  ============  ============  ============  ==============
+
+=======================  ============  ============  ============  ==============
+Figure                   base 1.2      change 1.2    revision 1.2  derivative 1.2
+                         (r076)        (r077)        (r074)        (r078)
+=======================  ============  ============  ============  ==============
+Setup at SS              +98.3 ps      +89.4 ps      +101.5 ps     +97.3 ps
+Hold at FF, both modes   +8.0 ps       +7.9 ps       +7.9 ps       +7.8 ps
+Port-register skew       15.7 ps       22.2 ps       29.3 ps       15.5 ps
+Clock insertion at SS    231.1 ps      253.0 ps      269.1 ps      266.9 ps
+Clock skew at SS         58.3 ps       33.9 ps       52.0 ps       30.1 ps
+Clock tree slew          42.7 ps       40.7 ps       43.5 ps       45.2 ps
+Stage spread             124.2 ps      99.6 ps       136.6 ps      145.3 ps
+SLVT share               5.81%         5.14%         6.01%         6.70%
+Placed cells             56,178        57,720        54,861        54,222
+Farthest cell to spares  15.04 um      15.01 um      15.12 um      16.29 um
+Routed wire length       544,797 um    545,776 um    545,066 um    502,850 um
+Static IR drop, worst    1.24%         1.30%         1.06%         0.95%
+Power on the workload    72.39 mW      71.73 mW      50.57 mW      50.39 mW
+Mutants caught           29/30, 18/20  29/30, 18/20  27/30, 18/20  27/30, 18/20
+=======================  ============  ============  ============  ==============
 
 Power and IR drop rest on the macro's typical Liberty view and on
 sign-off's fixed 5 mW a macro, and are estimates.

@@ -33,27 +33,37 @@ RTL                            commit a655319 (the RTL of 5c7a51f with the
 Bench                          the locked testbench with ``eco/status/tb.patch``,
                                and ``eco/single/tb.patch`` on top for the
                                change, the revision and the derivative
-Flow                           commit 59f4439
-Sign-off runs                  commit dc76015, in the working tree, one
-                               sign-off at a time (section 1.3)
+Flow                           commit 59f4439, and for the ECO stage
+                               commits c3c8928 and 336562e, whose port-skew
+                               mend moves two port registers of the 1.2 GHz
+                               base and nothing elsewhere
+Sign-off runs                  commits dc76015 (r068 to r074) and f0755ce
+                               (r076 to r078), in the working tree, one
+                               sign-off at a time, and r079 on a clean clone
+                               of commit 2f004e3 (section 1.1)
 Layouts                        ``build/GRADE/flow``, ``single``, ``lowpower``
                                and ``compact``, sums in section 1.4
 =============================  ==================================================
 
-The runs below signed off the layouts one at a time in the working tree at
-commit dc76015, the code and views of this release, whose later commits add
-a bad input's fix (f20ccc1, which builds no layout), documents and the
-recorded rows of ``runs/signoff.csv``. The base's runs are ``make release``,
-compared with rows that partial runs of their own recorded first (``--only``
-the checks that give the recorded figures, with ``--record``). The other
-layouts' runs are whole runs of ``make signoff SIGNOFF_FLAGS=--record``,
-which write their rows instead of comparing them, since a release run may
-not record; a release run of each after its recording run is still to be
-made (section 1.5). A first release run of the 1.0 GHz base, started with
-two partial runs beside it, was killed by the kernel when the machine ran
-out of memory, and the one that followed was stopped with it; since then one
-sign-off runs at a time, with the previous layout's project checks beside
-it.
+The runs below signed off the layouts one at a time in the working tree.
+Runs r068 to r074 ran at commit dc76015; after run r072 failed the 1.2 GHz
+base on its port-register skew, the ECO stage's port-skew mend (run r075)
+laid that layout out again from its routed database and left the other
+seven byte-equal, and runs r076 to r078 ran on the code and views of
+commit f0755ce (the commits after it add records only). The 1.0 GHz base's run
+is ``make release``, compared with rows that partial runs of its own
+recorded first (``--only`` the checks that give the recorded figures, with
+``--record``). The other layouts' runs are whole runs of ``make signoff
+SIGNOFF_FLAGS=--record``, which write their rows instead of comparing them,
+since a release run may not record. Run r079, ``make release GRADE=1g2``
+on a clean clone of commit 2f004e3, rebuilt the 1.2 GHz base from synthesis
+byte-equal to r076's and compared its rows: ``SIGNOFF PASS kkr-1g2: 30
+passed`` (not applicable: lock, since the clone stood apart from the locked
+files, frozen, antenna, levels), and the project's checks 11 passed, 0
+failed. A first release run of the 1.0 GHz base, started with two partial runs beside it, was killed by the
+kernel when the machine ran out of memory, and the one that followed was
+stopped with it; since then one sign-off runs at a time, with at most the
+project checks of another layout and builds beside it.
 
 ===================  =====================================================================  ====  ===================================================  =======================
 Layout               Command                                                                Run   Sign-off                                             Project's checks
@@ -62,10 +72,11 @@ base, 1.0 GHz        ``make release``                                           
 change, 1.0 GHz      ``make signoff SIGNOFF_FLAGS=--record CONFIG=kkr_single``              r069  ``SIGNOFF PASS kkr-single: 31 passed``               11 passed, 0 failed (b)
 revision, 1.0 GHz    ``make signoff SIGNOFF_FLAGS=--record CONFIG=kkr_lowpower``            r070  ``SIGNOFF PASS kkr-lowpower: 31 passed``             12 passed, 0 failed
 derivative, 1.0 GHz  ``make signoff SIGNOFF_FLAGS=--record CONFIG=kkr_compact``             r071  ``SIGNOFF PASS kkr-compact: 31 passed``              12 passed, 0 failed
-base, 1.2 GHz        ``make release GRADE=1g2``                                             r072  ``SIGNOFF FAIL kkr-1g2: 30 passed; failed: clocks``  11 passed, 0 failed
-change, 1.2 GHz      ``make signoff SIGNOFF_FLAGS=--record CONFIG=kkr_single GRADE=1g2``    \-    stopped, open                                        \-
-revision, 1.2 GHz    ``make signoff SIGNOFF_FLAGS=--record CONFIG=kkr_lowpower GRADE=1g2``  r074  ``SIGNOFF PASS kkr-1g2-lowpower: 31 passed``         \-
-derivative, 1.2 GHz  ``make signoff SIGNOFF_FLAGS=--record CONFIG=kkr_compact GRADE=1g2``   \-    not run, open                                        \-
+base, 1.2 GHz        ``make signoff SIGNOFF_FLAGS=--record GRADE=1g2``                      r076  ``SIGNOFF PASS kkr-1g2: 30 passed``                  11 passed, 0 failed
+change, 1.2 GHz      ``make signoff SIGNOFF_FLAGS=--record CONFIG=kkr_single GRADE=1g2``    r077  ``SIGNOFF PASS kkr-1g2-single: 31 passed``           11 passed, 0 failed
+revision, 1.2 GHz    ``make signoff SIGNOFF_FLAGS=--record CONFIG=kkr_lowpower GRADE=1g2``  r074  ``SIGNOFF PASS kkr-1g2-lowpower: 31 passed``         12 passed, 0 failed (c)
+derivative, 1.2 GHz  ``make signoff SIGNOFF_FLAGS=--record CONFIG=kkr_compact GRADE=1g2``   r078  ``SIGNOFF PASS kkr-1g2-compact: 31 passed``          12 passed, 0 failed
+base, 1.2 GHz        ``make release GRADE=1g2`` on a clean clone of 2f004e3                 r079  ``SIGNOFF PASS kkr-1g2: 30 passed``                  11 passed, 0 failed
 ===================  =====================================================================  ====  ===================================================  =======================
 
 (a) ``make checks`` again on the same layout after commit f20ccc1: ``make
@@ -77,7 +88,11 @@ ran after these commits. These fixes loosen the check's own tests, though
 not its 1 ps and +1/-10 ps bounds: d2a061d confirms sign-off's worst items
 within 0.01 ps more than their rounding, and f20ccc1 and d7b924a no longer
 require the reset bad inputs' raw figure to pass (section 1.5,
-``runs/r065_status_mend.rst``).
+``runs/r065_status_mend.rst``). (c) ``make checks`` on r074's layout at
+commit f0755ce, since r074's own checks had not finished when its series
+ended. The 1.2 GHz base passes 30 checks where the 1.0 GHz base passed
+31, since its run recorded its rows and so did not judge ``record``; the
+base has no ``frozen`` table in either grade.
 
 
 1.2 Changes from release 1.6
@@ -108,6 +123,17 @@ require the reset bad inputs' raw figure to pass (section 1.5,
 - The clock tree stage sizes the root of each gated subtree for its
   ``ICGx1`` gate, and splits every tree net of 50 um or more halfway
   (``flow/cts.tcl``; runs r065 and r066 in ``runs/r065_status_mend.rst``).
+- The ECO stage reads each port register's clock against the mean of its
+  clock at SS and FF on the routed database's extraction, and moves a
+  register that lies more than 5 ps inside sign-off's port-skew bound from
+  the mean onto the net of its own subtree that it reaches within 20 um
+  whose arrival lies nearest the mean, ahead of its setup and hold repair
+  (``flow/port_skew.tcl``, commits 0b044b9 and c3c8928). In the 1.2 GHz
+  base it moved ``u_intake.position_1[2]`` and ``position_6[6]``, which the
+  clock tree stage's long-net splits had left two buffers late, and the
+  port-register skew fell from 47.1 ps (r072) to 15.7 ps (r076); it moves
+  nothing in the other seven layouts (run r075,
+  ``runs/r075_port_skew_eco.rst``).
 - ``eco/base.sha256`` and ``eco/compact/start.sha256`` hold the sums of this
   release's base and revision, which ``make signoff`` of the revisions and
   of the derivative checks first.
@@ -121,35 +147,58 @@ require the reset bad inputs' raw figure to pass (section 1.5,
 
 The figures of the signed-off layouts are listed below, from each run's
 sign-off report and the project's checks after it (clock tree slew, stage
-spread, SLVT share and spare reach).
+spread, SLVT share and spare reach; for the 1.2 GHz revision, the checks
+run on its layout in this series).
 
-=======================  ============  ============  ============  ==============  ============  ============
-Figure                   base 1.0      change 1.0    revision 1.0  derivative 1.0  base 1.2      revision 1.2
-                         (r068)        (r069)        (r070)        (r071)          (r072)        (r074)
-=======================  ============  ============  ============  ==============  ============  ============
-Setup at SS              +133.7 ps     +116.8 ps     +135.7 ps     +129.2 ps       +98.3 ps      +101.5 ps
-Hold at FF, both modes   +7.8 ps       +7.8 ps       +8.1 ps       +7.7 ps         +8.0 ps       +7.9 ps
-Port-register skew       23.3 ps       15.6 ps       44.3 ps       13.7 ps         47.1 ps       29.3 ps
-Clock insertion at SS    236.3 ps      222.0 ps      250.5 ps      258.3 ps        231.1 ps      269.1 ps
-Clock skew at SS         33.5 ps       31.3 ps       59.0 ps       29.5 ps         58.1 ps       52.0 ps
-Clock tree slew          41.7 ps       42.1 ps       44.4 ps       42.9 ps         42.7 ps       \-
-Stage spread             146.2 ps      156.2 ps      152.8 ps      143.2 ps        124.2 ps      136.6 ps
-SLVT share               4.62%         4.20%         4.09%         4.63%           5.81%         6.01%
-Placed cells             54,735        54,901        53,020        52,995          56,175        54,861
-Farthest cell to spares  14.86 um      15.01 um      15.08 um      16.03 um        15.04 um      \-
-Routed wire length       535,831 um    556,018 um    524,712 um    492,528 um      544,782 um    545,066 um
-Static IR drop, worst    1.13%         1.12%         0.73%         0.77%           1.24%         1.06%
-Power on the workload    64.52 mW      64.68 mW      46.65 mW      46.46 mW        72.39 mW      50.57 mW
-Mutants caught           29/30, 18/20  29/30, 18/20  27/30, 18/20  27/30, 18/20    29/30, 18/20  27/30, 18/20
-=======================  ============  ============  ============  ==============  ============  ============
+=======================  ============  ============  ============  ==============
+Figure                   base 1.0      change 1.0    revision 1.0  derivative 1.0
+                         (r068)        (r069)        (r070)        (r071)
+=======================  ============  ============  ============  ==============
+Setup at SS              +133.7 ps     +116.8 ps     +135.7 ps     +129.2 ps
+Hold at FF, both modes   +7.8 ps       +7.8 ps       +8.1 ps       +7.7 ps
+Port-register skew       23.3 ps       15.6 ps       44.3 ps       13.7 ps
+Clock insertion at SS    236.3 ps      222.0 ps      250.5 ps      258.3 ps
+Clock skew at SS         33.5 ps       31.3 ps       59.0 ps       29.5 ps
+Clock tree slew          41.7 ps       42.1 ps       44.4 ps       42.9 ps
+Stage spread             146.2 ps      156.2 ps      152.8 ps      143.2 ps
+SLVT share               4.62%         4.20%         4.09%         4.63%
+Placed cells             54,735        54,901        53,020        52,995
+Farthest cell to spares  14.86 um      15.01 um      15.08 um      16.03 um
+Routed wire length       535,831 um    556,018 um    524,712 um    492,528 um
+Static IR drop, worst    1.13%         1.12%         0.73%         0.77%
+Power on the workload    64.52 mW      64.68 mW      46.65 mW      46.46 mW
+Mutants caught           29/30, 18/20  29/30, 18/20  27/30, 18/20  27/30, 18/20
+=======================  ============  ============  ============  ==============
+
+=======================  ============  ============  ============  ==============
+Figure                   base 1.2      change 1.2    revision 1.2  derivative 1.2
+                         (r076)        (r077)        (r074)        (r078)
+=======================  ============  ============  ============  ==============
+Setup at SS              +98.3 ps      +89.4 ps      +101.5 ps     +97.3 ps
+Hold at FF, both modes   +8.0 ps       +7.9 ps       +7.9 ps       +7.8 ps
+Port-register skew       15.7 ps       22.2 ps       29.3 ps       15.5 ps
+Clock insertion at SS    231.1 ps      253.0 ps      269.1 ps      266.9 ps
+Clock skew at SS         58.3 ps       33.9 ps       52.0 ps       30.1 ps
+Clock tree slew          42.7 ps       40.7 ps       43.5 ps       45.2 ps
+Stage spread             124.2 ps      99.6 ps       136.6 ps      145.3 ps
+SLVT share               5.81%         5.14%         6.01%         6.70%
+Placed cells             56,178        57,720        54,861        54,222
+Farthest cell to spares  15.04 um      15.01 um      15.12 um      16.29 um
+Routed wire length       544,797 um    545,776 um    545,066 um    502,850 um
+Static IR drop, worst    1.24%         1.30%         1.06%         0.95%
+Power on the workload    72.39 mW      71.73 mW      50.57 mW      50.39 mW
+Mutants caught           29/30, 18/20  29/30, 18/20  27/30, 18/20  27/30, 18/20
+=======================  ============  ============  ============  ==============
 
 Against the runs of the same layouts in earlier releases, at 1.0 GHz, the
 base reads +133.7 ps of setup against +114.8 ps (r021), the change +116.8 ps
 against its metal change's +114.8 ps (r029), the revision +135.7 ps against
 +143.1 ps (r049) and the derivative +129.2 ps against +149.1 ps (r061), with
 hold between +7.7 and +8.1 ps in all four. The revision's port-register skew
-rose to 44.3 ps from 25.8 ps, within its 50 ps limit, and the 1.2 GHz
-base's reads 47.1 ps, over its 41.7 ps (section 1.5). Power moved by 1.4%
+rose to 44.3 ps from 25.8 ps, within its 50 ps limit. The 1.2 GHz base read
+47.1 ps, over its 41.7 ps, in run r072, and 15.7 ps after the ECO stage's
+port-skew step (r076), with its other figures within 0.2 ps or 0.1% of
+r072's. Power moved by 1.4%
 at most: 64.52 mW against 64.63 mW for the base, 64.68 mW against 64.63 mW
 for the change, 46.65 mW against 46.73 mW for the revision and 46.46 mW
 against 47.11 mW for the derivative. Every gated subtree root is now a
@@ -160,8 +209,9 @@ against 47.11 mW for the derivative. Every gated subtree root is now a
 -------------
 
 The SHA-256 sums of the layouts' files that are not committed are listed
-below, as the layouts of run r067 wrote them; the sign-off runs read these
-files. The abstracts are committed: ``views/1g0/kkr.lef`` (the base, the
+below, as the layouts of run r067 wrote them and run r075 rewrote them
+(the 1.2 GHz base new, the other seven byte-equal); the sign-off runs read
+these files. The abstracts are committed: ``views/1g0/kkr.lef`` (the base, the
 change and the revision of both grades) has SHA-256 8a7e196d, and the
 derivative's ``views/compact/1g0/kkr.lef`` (both grades) dac09e7a.
 
@@ -172,10 +222,10 @@ base        1g0    ``kkr.gds``      8b18ebf03e7e2d823adf3cd7711368002fb447cc1751
 base        1g0    ``final.def``    233a06633a429112f7b1cf6e7f4e93b6af5e1227ddc17b3365c8fb6f3159a535
 base        1g0    ``kkr.v``        71a2716fcbc4b7a7fafdf9146fa99f925a0dbd9b744927ad175415eed30ff765
 base        1g0    ``kkr_SS.spef``  92db7b15741d665fdc98ebac893f105d9170806f30605ac93d8a90a104a33e8e
-base        1g2    ``kkr.gds``      634636b83b7295de6e2f432000fb1e6d013d33477ab2152763ff8d2688add516
-base        1g2    ``final.def``    63bb111ef8c3adf1779fd726dbe49b6116e93834f5172febacb4a52d7b2b7d0a
-base        1g2    ``kkr.v``        9ce98facac6f6e291f05bc86bcbfd5b4cc81be28010da2a10fcb8b80f500cbd4
-base        1g2    ``kkr_SS.spef``  e3961e07e0abd20a11e44774a5acbaf0a1bcafd5be81909aedf316860adbfd80
+base        1g2    ``kkr.gds``      45bdd6d9b95bf44cf156832d0b25279a15264ed88006c2a42b8c9229bd490675
+base        1g2    ``final.def``    f9ff69a5bc4f227360a919151325d276f6dc2a7926a9751cd5d31783908f2386
+base        1g2    ``kkr.v``        c18b8d7b6bb671609ee647f68a3a11584db9ee2176d20e86cb7971fd4beda248
+base        1g2    ``kkr_SS.spef``  4a52deaadff7d68a5371bd96dc086616cbb0fc8b99b136ce723b6a78b51704f6
 change      1g0    ``kkr.gds``      678a19b698b54ed2bdc678bfbc768d284fa2f248a6ce2a8e989db68caa9532e5
 change      1g0    ``final.def``    775e058fa24717c81f6bbd6a581072e996f7ffec866bfd0bbd3a0336f0df5eea
 change      1g0    ``kkr.v``        0e7dbe5b7dfb6d4facbee1aa50fc17a6223f0accdac5af682d511e0d41a52d47
@@ -208,24 +258,30 @@ derivative  1g2    ``kkr_SS.spef``  7f6d7db4f2c94721fa4f9187aa5ce882f5ad76f90c17
 The items of sections 2.4 and 3.4 still hold for the revision and the
 derivative, and those of section 4.4 for the base, with the changes below.
 
-- The 1.2 GHz base fails sign-off on the port-register skew, 47.1 ps at SS
-  against 41.7 ps (run r072, ``signoff/pending``): split buffers that the
-  clock tree stage adds to long nets of the intake pipeline gate's subtree
-  delay one port register behind them (``runs/r065_status_mend.rst``,
-  section 6). The change at 1.2 GHz has the same splits there.
-- No sign-off run of the change at 1.2 GHz and the derivative at 1.2 GHz was completed. Their layouts are built
-  (run r067) and their views committed, and they are not signed off.
-- The change's, the revision's and the derivative's sign-off runs wrote
-  their rows of ``runs/signoff.csv`` instead of comparing them, and none of
-  this release's layouts was signed off on a clean clone. A release run of
-  each, ``make release`` on a clean clone of the release commit, is still to
-  be made.
+- Only the two bases have release runs (r068 in the working tree, r079 on a
+  clean clone). The other six layouts' runs wrote their rows of
+  ``runs/signoff.csv`` instead of comparing them, and have no release run;
+  their layouts rebuilt byte-equal on the clean clone of r079 from
+  synthesis, but were not signed off there. Run r079's lock check was not
+  applicable, since the clone stood apart from the locked files; the
+  working-tree runs compared the lock.
+- The clock tree stage splits long tree nets after the builder has
+  balanced the tree, so the leaves behind a split run late; the ECO
+  stage's port-skew step mends port registers alone. The clock skew at SS
+  reads 52.0 to 59.0 ps in the 1.2 GHz base, the 1.0 GHz revision and the
+  1.2 GHz revision, against 29.5 to 33.9 ps in the other layouts, and the
+  1.0 GHz revision's port-register skew reads 44.3 ps against its 50 ps
+  bound, inside the step's 45.0 ps aim (``runs/r075_port_skew_eco.rst``,
+  section 5).
 - The view-ports check's own tests were loosened to pass on these layouts:
   its confirmation of sign-off's worst items allows 0.01 ps beyond their
   rounding (d2a061d), and its three reset bad inputs no longer require their
   raw figure to pass, only their judged one to fail (f20ccc1, d7b924a).
-  Whether to keep these, or to build reset bad inputs whose raw figure stays
-  within its bound on every layout, is open.
+  They are kept: 0.01 ps is a hundredth of the smallest shift that any bad
+  input makes, and each reset bad input still fails the check on the figure
+  that the check judges. The raw figure of ``presetn`` lies past the bound
+  in the good models of some layouts too (-14.45 ps at SS on the 1.0 GHz
+  change, judged -0.03 ps), so a bad input could not require it within.
 - The base's and the change's 1.0 GHz project checks were run again on the
   same layouts after two fixes to the view-ports check (f20ccc1, d2a061d),
   since ``make release`` had failed them on that check alone: a bad input

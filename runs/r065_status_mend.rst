@@ -197,19 +197,20 @@ subtree before the splits, so each split adds its buffer's delay to the
 leaves behind it alone. The port skew limit is 41.7 ps at 1.2 GHz against
 50 ps at 1.0 GHz, where the same kind of split passed (the 1.0 GHz
 revision, with two splits in that subtree, read 44.3 ps). The items stand in
-``signoff/pending`` with their figures. The fix is the clock tree stage's:
-size a long net's driver up to the largest clock buffer before it is split,
-and split only a net still over the target, or balance the other leaves of
-a split subtree. Either changes every layout from the clock tree on, so it
-is left to the next layouts.
+``signoff/pending`` with their figures. A fix in the clock tree stage
+(size a long net's driver up to the largest clock buffer before it is
+split, and split only a net still over the target, or balance the other
+leaves of a split subtree) would change every layout from the clock tree
+on. The ECO stage's port-skew step of run r075 moves the two registers
+instead, and nothing in the other layouts (``r075_port_skew_eco.rst``).
 
 The change's 1.2 GHz run was started after r072 and stopped five minutes in,
 since its intake pipeline subtree holds two split buffers as the base's
 does; the revision's 1.2 GHz run took its place.
 
-7 Not signed off
-================
+7 The 1.2 GHz change and derivative
+===================================
 
-No sign-off run of the change at 1.2 GHz and the derivative at 1.2 GHz was completed: their layouts of r067 are
-built and their views committed, and they are not signed off.
-
+No sign-off run of the change at 1.2 GHz and the derivative at 1.2 GHz was
+completed in this series. Their layouts of r067 were signed off by runs r077
+and r078 after run r075 (``r075_port_skew_eco.rst``).

@@ -267,6 +267,11 @@ r067   revision    1g2    59f4439      ECO             +97.7   0      +8.2  \-  
 r074   revision    1g2    59f4439      sign-off        +101.5  0      +7.9  \-        0    25129
 r067   derivative  1g2    59f4439      global route    +90.7   0      +5.0  10        \-   25151
 r067   derivative  1g2    59f4439      ECO             +94.4   0      +8.3  \-        0    25165
+r075   base        1g2    c3c8928      ECO             +92.5   0      +8.4  \-        0    25329
+r076   base        1g2    c3c8928      sign-off        +98.3   0      +8.0  \-        0    25223
+r077   change      1g2    59f4439      sign-off        +89.4   0      +7.9  \-        0    25253
+r078   derivative  1g2    59f4439      sign-off        +97.3   0      +7.8  \-        0    25077
+r079   base        1g2    c3c8928      sign-off        +98.3   0      +8.0  \-        0    25223
 =====  ==========  =====  ===========  ==============  ======  =====  ====  ========  ===  =====
 
 Runs r065 and r066 built all eight layouts from the RTL of commit a655319
@@ -279,8 +284,15 @@ kept no rows. Run r067 built the eight layouts with the flow of commit
 dc76015, one at a time: r068 and r072 ``make release`` of the base, the
 others ``make signoff SIGNOFF_FLAGS=--record``. Run r072 failed on the
 port-register skew, and r073, of the 1.2 GHz change, was stopped five
-minutes in and has no row (``r065_status_mend.rst``). The 1.2 GHz change
-and derivative are not signed off.
+minutes in and has no row (``r065_status_mend.rst``). Run r075 reran the
+ECO stage, with the port-skew mend of commit c3c8928, on all eight
+layouts: it moved two port registers of the 1.2 GHz base and nothing in
+the other seven, which came out byte-equal to r067's, so their rows above
+stand. Runs r076 to r078 are sign-off runs of ``make signoff
+SIGNOFF_FLAGS=--record`` on the code of commit f0755ce, one at a time, and
+r079 rebuilt all eight layouts byte-equal on a clean clone of commit
+2f004e3 and made ``make release`` of the 1.2 GHz base there
+(``r075_port_skew_eco.rst``).
 
 3 Records
 =========
@@ -359,6 +371,11 @@ r070   ``r065_status_mend.rst``, ``signoff/r070_kkr-lowpower.txt``
 r071   ``r065_status_mend.rst``, ``signoff/r071_kkr-compact.txt``, ``r071_stage_table.txt``, ``r071_dup_list.txt``
 r072   ``r065_status_mend.rst``, ``signoff/r072_kkr-1g2.txt``, ``r072_stage_table.txt``, ``r072_dup_list.txt``
 r074   ``r065_status_mend.rst``, ``signoff/r074_kkr-1g2-lowpower.txt``
+r075   ``r075_port_skew_eco.rst``
+r076   ``r075_port_skew_eco.rst``, ``signoff/r076_kkr-1g2.txt``, ``r076_final.png``
+r077   ``r075_port_skew_eco.rst``, ``signoff/r077_kkr-1g2-single.txt``
+r078   ``r075_port_skew_eco.rst``, ``signoff/r078_kkr-1g2-compact.txt``
+r079   ``r075_port_skew_eco.rst``, ``signoff/r079_kkr-1g2.txt``
 =====  =====================================
 
 Two builds between r007 and r008 have no row, since each was made only to
