@@ -101,12 +101,10 @@ when its series of runs ended.
   to the signed-off ones (run r079, `runs/r075_port_skew_eco.rst`, section 6). The layouts of releases 1.2 to
   1.6 are rebuilt at commit d9ae3bd, which also runs release 1.3's metal
   change (its scripts stay in `eco/single/`, outside the build and CI).
-- **CI.** `.ci/run` with an empty HOME on a clean clone of c9e00ea passed 12
-  of 12 steps in 30.2 minutes (1,813 s), with a sign-off run, the clean
-  clone's eight layouts and a project check beside it, over its 20-minute
-  aim; it was not run alone on this release. The later commits change the
-  ECO step's bound for `pclk` and a comment (commit 336562e, all eight
-  layouts rebuilt byte-equal on it) and documents.
+- **CI.** `.ci/run` with an empty HOME on a clean clone of 6a8a68b (the
+  code of this release) passed 12 of 12 steps in 22.7 minutes (1,359 s),
+  alone on the machine, over its 20-minute aim. An earlier run on c9e00ea
+  passed 12 of 12 in 30.2 minutes with sign-off work beside it.
 
 What stays open or estimated is listed with its reasons in the release
 notes (`doc/release.rst`, section 1.5, and the items of earlier releases
