@@ -52,8 +52,7 @@ global_route -start_incremental
 # A port register whose clock lies past the aim of port_skew.tcl moves to a
 # nearer net of its own subtree ahead of the repair, which then mends the
 # setup and hold that the move shifts.
-report_port_skew "before the ECO" $port_skew_clocks
-mend_port_skew $block $port_skew_clocks
+mend_port_skew $block {*}[report_port_skew "before the ECO" $port_skew_clocks]
 
 # scan_en is held by case analysis, under which its tree shows no input slew.
 # It is left free during repair, so that the tree is sized for the slews

@@ -85,6 +85,8 @@ proc port_register_offsets {clocks means times} {
     lsort -real -decreasing -index 0 [lsort -index 2 $rows]
 }
 
+# Prints the furthest port register of each clock; returns the means and
+# the offsets, which the mend reads in the same timing state
 proc report_port_skew {label clocks} {
     lassign [register_latencies $clocks] means times
     set rows [port_register_offsets $clocks $means $times]
@@ -98,6 +100,7 @@ proc report_port_skew {label clocks} {
         puts [format "eco: port registers of %s %s: %d, furthest %+.1f ps from the mean at %s (%s), bound %.1f ps" \
             $clock $label [llength $mine] $offset $corner $pin [port_skew_bound $clock]]
     }
+    list $means $rows
 }
 
 # Nets of a register's clock subtree: from the net that a clock gate or the
@@ -127,13 +130,12 @@ proc iterm_place {iterm} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Moves each port register past the aim; returns the number moved
-proc mend_port_skew {block clocks} {
+# Moves each port register past the aim, from the means and offsets that
+# report_port_skew returned
+proc mend_port_skew {block means rows} {
     global port_skew_margin port_register_reach port_wire_delay_per_um
     set dbu [$block getDbUnitsPerMicron]
-    lassign [register_latencies $clocks] means times
-    set moved 0
-    foreach row [port_register_offsets $clocks $means $times] {
+    foreach row $rows {
         lassign $row offset clock pin corner
         set aim [expr {[port_skew_bound $clock] - $port_skew_margin}]
         if {abs($offset) <= $aim} continue
@@ -181,9 +183,7 @@ proc mend_port_skew {block clocks} {
         lassign $best net distance
         $clock_pin disconnect
         $clock_pin connect $net
-        incr moved
         puts [format "eco: port register %s %.1f ps from the mean at %s (aim %.1f ps) moved from %s to %s, %.1f um away, guessed %.1f ps" \
             $pin $offset $corner $aim [$own_net getName] [$net getName] $distance $best_score]
     }
-    return $moved
 }
