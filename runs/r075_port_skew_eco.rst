@@ -65,7 +65,9 @@ subtree (below the same gate) that it reaches within 20 um and whose
 arrival, guessed from the net's nearest load pin and 0.25 ps a um of wire,
 lies nearest the mean at both corners. The repair then mends the setup and
 hold that the move shifts, and the stage reports the furthest port register
-before and after. The 5 ps margin covers the 3.4 ps gap above. The aim is
+before and after. A scratch run of the stage on the 1.2 GHz base's routed
+database, before commit c3c8928, made the same two moves as run r075. The
+5 ps margin covers the 3.4 ps gap above. The aim is
 36.7 ps for ``clk`` at 1.2 GHz and 45.0 ps at 1.0 GHz (245 ps for
 ``pclk``), so no register of the other seven layouts moves. Commit c3c8928
 took the core clock's bound for ``pclk`` too; a later commit takes each
@@ -170,4 +172,7 @@ layouts in the working tree on that commit reran the ECO, finish and GDS
 stages: the same two registers of the 1.2 GHz base moved, nothing moved
 elsewhere, and every final DEF, GDS and netlist came out byte-equal to the
 signed-off ones, so the runs of section 4, runs r068 to r071 and r074,
-and the rebuilds of r079 stand for that commit.
+and the rebuilds of r079 stand for that commit. A later commit has the mend
+read the means and offsets that the step's first report has just timed,
+instead of timing every register again; the eight layouts rebuilt on it
+byte-equal once more, with the same two moves.
