@@ -63,8 +63,9 @@ and `runs/r075_port_skew_eco.rst`). Runs r068 to r074 ran on commit dc76015,
 and r076 to r078 on the code of commit f0755ce. Run r079 rebuilt all eight
 layouts from synthesis on a clean clone of commit 2f004e3, byte-equal to
 the signed-off ones, and ran `make release GRADE=1g2` there. Commit 336562e
-then changed the ECO step's bound for `pclk` and a comment; all eight
-layouts rebuilt byte-equal on it in the working tree.
+then changed the ECO step's bound for `pclk` and a comment, and commit
+97caa1f the way the step passes its timing; all eight layouts rebuilt
+byte-equal on each in the working tree.
 
 | Layout | Command | Run | Sign-off | Project's checks |
 |---|---|---|---|---|
@@ -104,7 +105,10 @@ when its series of runs ended.
 - **CI.** `.ci/run` with an empty HOME on a clean clone of 6a8a68b (the
   code of this release) passed 12 of 12 steps in 22.7 minutes (1,359 s),
   alone on the machine, over its 20-minute aim. An earlier run on c9e00ea
-  passed 12 of 12 in 30.2 minutes with sign-off work beside it.
+  passed 12 of 12 in 30.2 minutes with sign-off work beside it. Commit
+  97caa1f, after it, has the ECO step's mend reuse the timing of its first
+  report; all eight layouts rebuilt byte-equal on it and the 1.2 GHz base's
+  checks passed 11 of 11, but CI was not run on it.
 
 What stays open or estimated is listed with its reasons in the release
 notes (`doc/release.rst`, section 1.5, and the items of earlier releases
